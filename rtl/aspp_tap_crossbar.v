@@ -1,0 +1,108 @@
+`default_nettype none
+
+module aspp_tap_crossbar (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         scan_en,
+  input  wire [3:0]   grant,
+  input  wire [15:0]  grant_bank,
+  input  wire [511:0] bank_data,
+  output reg  [3:0]   tap_valid,
+  output wire [127:0] tap_data,
+  output wire         busy
+);
+
+  // granted bank of each branch, following its read to the group registers
+  reg [3:0]  issue_valid;
+  reg [15:0] issue_bank;
+  reg [3:0]  pin_valid;
+  reg [15:0] pin_bank;
+  reg [3:0]  read_valid;
+  reg [15:0] read_bank;
+  reg [3:0]  data_valid;
+  reg [7:0]  data_group;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid <= 4'd0;
+      pin_valid <= 4'd0;
+      read_valid <= 4'd0;
+      data_valid <= 4'd0;
+      tap_valid <= 4'd0;
+    end
+    else begin
+      issue_valid <= grant;
+      pin_valid <= issue_valid;
+      read_valid <= pin_valid;
+      data_valid <= read_valid;
+      tap_valid <= data_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    issue_bank <= grant_bank;
+    pin_bank <= issue_bank;
+    read_bank <= pin_bank;
+    data_group <= {read_bank[15:14], read_bank[11:10], read_bank[7:6], read_bank[3:2]};
+  end
+
+  // The floorplan places the banks in index order along the band, so banks 4q to 4q+3 are
+  // neighbours. Each group selects a word for every branch from its own SRAM outputs into
+  // registers beside it, and the centre picks one of the four groups, so no stage crosses the band.
+  wire [511:0] group_data;
+
+  genvar b;
+  genvar q;
+
+  generate
+    for (q = 0; q < 4; q = q + 1) begin : g_group
+      localparam [1:0] GROUP = q;
+      wire [127:0] group_banks = bank_data[128*q+127:128*q];
+
+      for (b = 0; b < 4; b = b + 1) begin : g_branch
+        wire       load = read_valid[b] & (read_bank[4*b+3:4*b+2] == GROUP);
+        wire       word_clk;
+        reg [31:0] word;
+
+        aspp_clock_gate u_word_gate (
+          .clk         (clk),
+          .enable      (load | ~rst_n),
+          .test_enable (scan_en),
+          .gated_clk   (word_clk)
+        );
+
+        always @(posedge word_clk) begin
+          word <= group_banks[32*read_bank[4*b+1:4*b] +: 32];
+        end
+
+        assign group_data[128*q+32*b+31:128*q+32*b] = word;
+      end
+    end
+  endgenerate
+
+  // group select per branch at the centre
+  generate
+    for (b = 0; b < 4; b = b + 1) begin : g_branch
+      wire       tap_clk;
+      reg [31:0] tap_word;
+
+      aspp_clock_gate u_tap_gate (
+        .clk         (clk),
+        .enable      (data_valid[b] | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (tap_clk)
+      );
+
+      always @(posedge tap_clk) begin
+        tap_word <= group_data[128*data_group[2*b+1:2*b]+32*b +: 32];
+      end
+
+      assign tap_data[32*b+31:32*b] = tap_word;
+    end
+  endgenerate
+
+  assign busy = |{issue_valid, pin_valid, read_valid, data_valid, tap_valid};
+
+endmodule
+
+`default_nettype wire
