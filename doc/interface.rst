@@ -35,7 +35,7 @@ output.
      - 1
      - in
      - ``core_clk``
-     - high in every second ``core_clk`` cycle, in the cycle before ``ctl_clk`` rises
+     - high in every second ``core_clk`` cycle, in each cycle that ends with a ``ctl_clk`` edge
    * - ``tile_tvalid``, ``tile_tready``, ``tile_tlast``
      - 1 each
      - in, out, in
@@ -107,10 +107,10 @@ output.
      - ``core_clk``
      - test mode and shift enable
    * - ``scan_in``, ``scan_out``
-     - 40 each
+     - 56 each
      - in, out
      - ``core_clk``
-     - chains 0 to 31 belong to the partitions (branch ``b`` chain ``i`` is ``8b+i``), 32 to 39
+     - chains 0 to 39 belong to the partitions (branch ``b`` chain ``i`` is ``10b+i``), 40 to 55
        to the top. Tied low in the RTL and stitched after placement
 
 ``csr_awprot`` and ``csr_arprot`` are not provided. ``csr_wstrb`` is ignored and every write
@@ -119,8 +119,8 @@ is a full word. Addresses are word aligned, and the two low address bits are ign
 Ports of ``aspp_branch``
 ========================
 
-All ports are on ``core_clk``. Inputs are registered on entry, and outputs are driven from
-registers.
+All ports are on ``core_clk``. Inputs are registered on entry, except ``out_ready``, which
+follows the usual valid and ready handshake. Outputs are driven from registers.
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +142,7 @@ registers.
      - in
      - test mode, shift enable
    * - ``scan_in``, ``scan_out``
-     - 8 each
+     - 10 each
      - in, out
      - scan chains, outputs tied low in the RTL
    * - ``tap_valid``
@@ -223,7 +223,9 @@ Control and status registers
 ============================
 
 All registers are 32 bits wide. Unlisted bits read 0 and ignore writes. Reads of unlisted
-addresses return 0 with an OKAY response.
+addresses return 0. Writes to read-only or unlisted addresses are ignored. Every response is OKAY.
+The reset column gives the value after the control reset for the registers of the control domain,
+and after the core reset for the performance counters, which are held in the core.
 
 .. list-table::
    :header-rows: 1
@@ -237,13 +239,12 @@ addresses return 0 with an OKAY response.
      - ``CTRL``
      - R/W
      - 0
-     - bit 0 ``START``: writing 1 requests a job. It reads 1 until the core has taken the request,
-       and writing 0 has no effect. Bit 1 ``FLUSH``: while 1 and no job runs, tile and weight beats
-       are accepted and dropped
+     - bit 0 ``START``: writing 1 requests a job. It reads 1 until the core has taken every
+       request written, and writing 0 has no effect. Bit 1 ``FLUSH``, described under Jobs
    * - 0x004
      - ``STATUS``
      - R
-     - 0
+     - see Status
      - bit 0 ``BUSY``, bit 1 ``DONE``, bit 2 ``ERR_WGT_ORDER``, bit 3 ``ERR_TILE_LAST``, bit 4
        ``ERR_CONFIG``, bit 5 ``ERR_CORE_RESET``, bit 6 ``ERR_PHASE``, bit 8 ``CORE_IN_RESET``. Bits
        1 to 6 are sticky
@@ -281,7 +282,8 @@ addresses return 0 with an OKAY response.
      - ``RATES``
      - R/W
      - 0x12_0C_06_01
-     - dilation rate of branch ``b`` in bits ``8b+4 : 8b`` (1 to 18)
+     - dilation rate of branch ``b`` in bits ``8b+4 : 8b`` (1 to 18, also checked for a branch in
+       1x1 mode, which does not use it)
    * - 0x024
      - ``MODES``
      - R/W
@@ -291,7 +293,7 @@ addresses return 0 with an OKAY response.
      - ``POOL_RECIP``
      - R/W
      - 0
-     - bits 15:0, reciprocal for the pooled means
+     - bits 23:0, reciprocal for the pooled means
    * - 0x030
      - ``PERF_WINDOW``
      - R
@@ -310,12 +312,194 @@ addresses return 0 with an OKAY response.
    * - 0x03C
      - ``INFO``
      - R
-     - ``COLUMNS``
-     - bits 3:0 ``COLUMNS``, bits 15:8 revision (1)
+     - 0x0000_0108
+     - bits 3:0 ``COLUMNS`` (8), bits 15:8 revision (1). A constant that no reset changes
+
+Jobs
+----
+
+The core takes a ``START`` request at a ``core_clk`` edge, called ``T`` here, once the previous job
+has ended. At ``T`` it raises ``BUSY`` and copies every setting as it stands before that edge.
+Settings written after ``START`` and before ``T`` are therefore used, so software changes them only
+while ``CTRL.START`` reads 0. ``START`` reads 0 from the first ``ctl_clk`` edge after ``T``, unless
+another request is kept.
 
 A job with ``G``, ``PASSES``, ``TILES`` or ``IMAGES`` of zero, ``G`` above 128, or a rate outside 1
-to 18 is refused: ``START`` is taken, ``ERR_CONFIG`` and ``DONE`` are set and no stream is read.
-A ``START`` written while a job runs stays pending and starts the next job when the current one
-ends. The performance counters are cleared when a job starts and hold their values after it ends.
+to 18 is refused. At edge ``T+1`` ``BUSY`` falls and ``DONE`` and ``ERR_CONFIG`` rise. No stream is
+read, and the performance counters keep their values.
 
-``DONE`` is set when the last beat of the job's results has been accepted on ``res_``.
+An accepted job runs from edge ``T+3+floor(G/K)``, at which the performance counters are cleared,
+until the edge at which ``BUSY`` falls and ``DONE`` rises. That edge follows the one that transfers
+the job's last result beat on ``res_``. No job runs in any other cycle, which includes the first
+``3+floor(G/K)`` cycles with ``BUSY`` high.
+
+Each stream input has a queue of two beats. ``tile_tready`` and ``wgt_tready`` depend only on the room
+in their queue, and each is high when its queue will hold at most one beat after the current edge.
+A running job takes beats from the queues until it has its ``242*G*PASSES*TILES*IMAGES`` tile beats
+and its last weight segment. Every other beat stays in its queue, so up to two beats of each stream
+wait there for the next job, and the port then holds its ready low.
+
+``FLUSH`` is a level that the core reads from the ``core_clk`` cycle after the ``ctl_clk`` edge that
+writes it. While ``FLUSH`` is 1 and ``BUSY`` is 0, the beat at the head of each queue is dropped in
+every cycle, so both ports take and drop one beat a cycle. Nothing is dropped while ``BUSY`` is 1,
+so a ``START`` written while ``FLUSH`` is still 1 loses no beat of its job. Dropped beats are not
+checked for ``tile_tlast`` or ``wgt_tdest``.
+
+The control domain keeps at most two ``START`` requests that the core has not taken, one presented
+to the core and one behind it, which is presented once the core has acknowledged the first. A
+``START`` written while both are kept is merged into the second. A request presented while a job
+runs is taken at the edge after the one at which that job ends, so ``BUSY`` is low for at least one
+cycle between jobs. A control reset drops the kept requests at the edge at which the control logic
+is reset. A request that the core has taken at that edge or before runs as a job to its end with the
+settings it copied, and ``BUSY`` shows whether it did. A core reset also drops the kept requests,
+together with the job.
+
+``DONE`` is set at the edge that ends a job. ``ERR_WGT_ORDER`` and ``ERR_TILE_LAST`` are set at the
+``core_clk`` edge after the one that takes the offending beat from its queue. A flag that is set and
+cleared in the same cycle stays set.
+
+Register access
+---------------
+
+While ``CORE_IN_RESET`` is high, ``csr_awready`` and ``csr_wready`` are low for every address. A
+write whose address or data the slave has already taken is held and completed, with its response,
+after the core reset ends. No error response is given. Reads go on during a core reset and return
+the core's flags and counters as they stand.
+
+Writing ``STATUS_CLEAR`` clears ``ERR_CORE_RESET`` and ``ERR_PHASE`` at the write, and passes the
+clears of bits 1 to 4 to the core as a request that it acknowledges. A ``STATUS`` read issued after
+the write response of a ``STATUS_CLEAR`` write returns the cleared bits, unless an event has set one
+again. ``csr_irq`` is a ``ctl_clk`` register. It rises at the ``ctl_clk`` edge after an enabled
+status bit is set and falls at the edge after the last enabled bit is cleared.
+
+Status
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - name
+     - held in
+     - set by
+     - cleared by
+     - after a core reset alone
+     - after a control reset alone
+   * - 0
+     - ``BUSY``
+     - core
+     - the core taking ``START``
+     - the end of the job or its refusal
+     - 0
+     - unchanged
+   * - 1
+     - ``DONE``
+     - core
+     - the end of a job or its refusal
+     - ``STATUS_CLEAR`` bit 1
+     - 0
+     - unchanged
+   * - 2
+     - ``ERR_WGT_ORDER``
+     - core
+     - a weight beat with an unexpected ``wgt_tdest``
+     - ``STATUS_CLEAR`` bit 2
+     - 0
+     - unchanged
+   * - 3
+     - ``ERR_TILE_LAST``
+     - core
+     - a misplaced or missing ``tile_tlast``
+     - ``STATUS_CLEAR`` bit 3
+     - 0
+     - unchanged
+   * - 4
+     - ``ERR_CONFIG``
+     - core
+     - a refused job
+     - ``STATUS_CLEAR`` bit 4
+     - 0
+     - unchanged
+   * - 5
+     - ``ERR_CORE_RESET``
+     - control
+     - ``CORE_IN_RESET`` rising while the control logic runs
+     - ``STATUS_CLEAR`` bit 5
+     - 1
+     - 0
+   * - 6
+     - ``ERR_PHASE``
+     - control
+     - ``ctl_phase`` disagreeing with the clock divider
+     - ``STATUS_CLEAR`` bit 6
+     - unchanged
+     - 0, unless ``ctl_phase`` disagrees after the release
+   * - 8
+     - ``CORE_IN_RESET``
+     - core reset pipeline
+     - the core reset
+     - the end of the core reset
+     - 0
+     - unchanged
+
+After a reset of both domains, as at power-on, ``STATUS`` reads 0. ``ERR_CORE_RESET`` is set at a
+``ctl_clk`` edge at which ``CORE_IN_RESET`` is high when it was low at the previous edge and the
+control logic ran at both. A core reset that is already under way when the control logic leaves its
+own reset therefore leaves it clear.
+
+Ports in reset
+--------------
+
+For the core reset, edge 1 is the first ``core_clk`` edge at which the synchroniser samples the new
+level of ``core_rst_n``. For the control reset, edge 1 is the first ``ctl_clk`` edge at which its
+synchroniser samples the new level of ``ctl_rst_n``. A pin that changes within the setup window of
+an edge can be sampled one edge later. A register listed at edge ``n`` takes its new value at that
+edge, so a ready that falls at edge ``n`` can still complete a transfer at edge ``n``, and one that
+rises at edge ``n`` completes its first transfer at edge ``n+1``.
+
+.. list-table:: Core reset, in ``core_clk`` edges
+   :header-rows: 1
+
+   * - signal
+     - ``core_rst_n`` falls
+     - ``core_rst_n`` rises
+   * - ``CORE_IN_RESET``
+     - rises at edge 3
+     - falls at edge 6
+   * - ``tile_tready``, ``wgt_tready``
+     - fall at edge 5
+     - rise at edge 6
+   * - ``res_tvalid``
+     - falls at edge 5, withdrawing a beat that has not been transferred
+     - stays low until the next job has results
+   * - ``csr_awready``, ``csr_wready``
+     - fall at the first ``ctl_clk`` edge after edge 3 (edge 4 or 5)
+     - rise at the first ``ctl_clk`` edge after edge 6 (edge 7 or 8)
+   * - other AXI4-Lite signals
+     - unchanged
+     - unchanged
+   * - logic of the top and the partitions
+     - reset at edge 6 and later
+     - runs from edge 6
+
+.. list-table:: Control reset, in ``ctl_clk`` edges
+   :header-rows: 1
+
+   * - signal
+     - ``ctl_rst_n`` falls
+     - ``ctl_rst_n`` rises
+   * - ``csr_awready``, ``csr_wready``, ``csr_arready``
+     - fall at edge 3
+     - rise at edge 4
+   * - ``csr_bvalid``, ``csr_rvalid``, ``csr_irq`` and the control registers
+     - reset at edge 4 and later
+     - run from edge 4
+   * - clock divider
+     - follows ``ctl_phase`` from ``core_clk`` edge 3 after the pin changes
+     - runs free from ``core_clk`` edge 3 after the pin changes
+   * - stream ports, ``STATUS`` bits 0 to 4 and 8, counters
+     - unchanged
+     - unchanged
+
+With a regular ``ctl_phase``, ``ctl_clk`` edges 3 and 4 are ``core_clk`` edges 5 and 7, or 6 and 8,
+counted like those of the core reset.

@@ -46,10 +46,15 @@ Job structure
 =============
 
 Software writes the job settings and sets ``START``. The core copies every setting into its own
-registers at that moment, so the control registers can be changed or reset while the job runs.
-A job covers ``IMAGES`` images. Each image is ``TILES`` tiles, and each tile is processed in
+registers when it takes the request, so the control registers can be changed or reset while the job
+runs. A job covers ``IMAGES`` images. Each image is ``TILES`` tiles, and each tile is processed in
 ``PASSES`` passes. A pass produces ``COLUMNS`` output channels in each branch for the 64 pixels of
 the tile, and reads the ``G`` groups of the tile one after another.
+
+A job takes exactly its own beats from the streams, which are ``242*G*PASSES*TILES*IMAGES`` tile
+beats and ``4*K*PASSES*TILES*IMAGES`` weight segments. Beats that follow them wait at the ports for
+the next job. The interface manual gives the cycles in which a job runs, and how ``FLUSH`` drops
+beats while none runs.
 
 Loop order of a job, outermost first::
 
@@ -70,10 +75,15 @@ Tile stream
 Every beat on ``tile_`` carries eight pixels. The 1,936 pixels of a haloed tile arrive in raster
 order, pixel ``n = 44*row + col`` in beat ``n / 8`` at bits ``32*(n mod 8)+31 : 32*(n mod 8)``.
 ``tile_tlast`` is high on beat 241 of every tile. A beat with ``tile_tlast`` in any other place, or
-beat 241 without it, sets ``ERR_TILE_LAST``.
+beat 241 without it, sets ``ERR_TILE_LAST``. Tiles are framed by the beat count alone, so a misplaced
+``tile_tlast`` does not move the end of a tile.
 
 The output pixel ``(y, x)``, with ``y`` and ``x`` from 0 to 7, lies at haloed position
 ``(18+y, 18+x)``. The halo of 18 pixels covers rate 18.
+
+The engine does not know where an image ends. The source sends every pixel of a haloed tile, and
+pixels outside the image, normally zero, are used like any other. This holds for the convolutions
+and, where such pixels fall in rows and columns 18 to 25 of a tile, for the pooled sums.
 
 Tile banks
 ----------
@@ -93,6 +103,14 @@ mapping is one-to-one because ``bank`` and ``floor(m / 16)`` are the low and hig
 Eight pixels of one beat always fall in eight different banks. Inside a row they have consecutive
 banks. A beat that crosses a row holds columns 40 to 43 of row ``r`` and 0 to 3 of row ``r+1``,
 which fall in banks ``14r+8`` to ``14r+11`` and ``14r+14`` to ``14r+17`` (mod 16).
+
+Group ``n`` of a job, counted over all its images, tiles and passes, is loaded into slot ``n mod 2``.
+Each bank has a write queue of two entries. A beat is accepted when its slot is free and the queues
+of its eight banks have room, and a queued write takes its bank in a cycle in which no read is
+issued to it. A slot becomes free when every address generator has been granted the last tap of
+the group in it. The last read of that group reaches the bank pins at least two cycles before the
+first write into the slot. A slot is ready for reading once every write of its tile has left the
+queues, so a write never meets a read of the same word.
 
 Bank conflicts
 --------------
@@ -151,8 +169,9 @@ group in 3x3 mode::
       for tap in 0 .. 8                  dy = tap / 3 - 1, dx = tap mod 3 - 1
         for half in 0 .. 1               pixel = 2*pair + half, y = pixel / 8, x = pixel mod 8
 
-which is 576 taps. In 1x1 mode a branch reads only the centre tap of pixels 0 to 63, one tap in
-every second cycle at most, which is 64 taps.
+which is 576 taps. In 1x1 mode a branch reads only the centre tap of pixels 0 to 63, which is 64
+taps. A branch in 1x1 mode presents no request in the cycle after a grant, so it issues one tap in
+every second cycle at most.
 
 A tap is fetched in five clock edges from the bank address issue to the partition's input register:
 
@@ -163,17 +182,28 @@ A tap is fetched in five clock edges from the bank address issue to the partitio
      - register
    * - before 1
      - the four address generators hold their requests (bank, word). The arbiter merges equal
-       requests, grants the rest and stalls the losers
+       requests, grants the rest and stalls the losers. One edge later the issue register under
+       the centre of the band holds the read enable and word of every bank
    * - 1
-     - bank address and enable at the SRAM pins
+     - bank address and enable at the SRAM pins, taken from the issue register, or from the head
+       of the bank's write queue when no read is issued to the bank
    * - 2
      - read, inside the SRAM
    * - 3
-     - read data, beside each bank
+     - bank group registers beside each group of four banks, one 32-bit word per branch selected
+       from the four SRAM outputs of the group
    * - 4
-     - crossbar output, one 32-bit tap and a valid bit per branch, driven to the partition pins
+     - crossbar output under the centre of the band, one 32-bit tap and a valid bit per branch
+       selected from the four bank group registers, driven to the partition pins
    * - 5
      - the partition's tap input register
+
+The banks are placed in order along the band, and banks ``4q`` to ``4q+3`` form bank group ``q``.
+The address generators, the arbiter, the issue register and the crossbar output register sit
+together under the centre of the band, so the stall loop from request to grant stays local and no
+stage crosses the whole band. The issue register is not counted in the five edges, which start at
+the bank address issue. A tap therefore reaches the partition's input register on the sixth edge
+after its grant.
 
 Arbiter
 -------
@@ -182,8 +212,9 @@ In every cycle each address generator that has a tap to issue presents one reque
 the same word of the same bank are merged and all of them are granted together. Among requests for
 different words of one bank, one word wins by rotating priority: the winner is the first requesting
 branch at or after a pointer, and the pointer moves one branch on after every cycle in which a
-request lost. Losing branches hold their request and retry in the next cycle. A tile write takes a
-bank only in a cycle in which no read is granted to it.
+request lost. The pointer is at branch 0 after reset and at every job start. Losing branches hold
+their request and retry in the next cycle. A tile write takes a bank only in a cycle in which the
+issue register holds no read for it.
 
 Sequencing
 ==========
@@ -206,6 +237,13 @@ equal to the current pass's parity), or at least ``2q+2`` (or ``p+1``) of its re
 (``seq_drain_count``). With a running results stream this never stalls. Results are written during
 the last group of a pass at two pixels every 18 cycles and read as soon as they are written.
 
+The top registers ``seq_half_full``, ``seq_drain_pass`` and ``seq_drain_count`` on arrival, and the
+drain check acts on values two cycles old. Within a pass both only move towards allowing a tap, so
+the delay can hold a tap but never release one early. When a branch checks a half for the first
+group of a chunk, every branch issued the last tap of the chunk that the half held before at least
+242 cycles earlier, because the tile slot of the group has been reloaded since. ``seq_half_full`` of
+that half therefore already refers to the new chunk.
+
 Branch partition
 ================
 
@@ -221,13 +259,14 @@ Weight memory
 The two fakeram_256x128 macros form one memory of 256 words of 256 bits, in two halves of 128
 words. A chunk of up to 14 groups fills one half, at word ``9*group + tap`` in 3x3 mode and
 ``group`` in 1x1 mode (group counted within the chunk). Bits ``32c+8l+7 : 32c+8l`` of a weight word
-hold the weight of output column ``c`` and input lane ``l``. Halves are filled and used in turn,
-starting with half 0 at the job start.
+hold the weight of output column ``c`` and input lane ``l``. Chunk ``n`` of a job, counted over all
+its passes, tiles and images, is loaded into and read from half ``n mod 2``.
 
 Each branch's words of a chunk arrive as one segment on ``wgt_``, ending with ``wgt_last``. The
 segment of a pass's last chunk starts with one header word, and the other segments have none.
 Requantization runs during the pass's last group, which reads that chunk's half, so the header is
-kept with the half. Header bits for column ``c``:
+kept with the half, in a register rather than in the memory. A new header replaces it only after the
+last requantization of that half has used it. Header bits for column ``c``:
 
 .. list-table::
    :header-rows: 1
@@ -243,6 +282,19 @@ kept with the half. Header bits for column ``c``:
    * - others
      - ignored
 
+A beat is transferred in a cycle in which ``wgt_valid`` and ``wgt_ready`` are both high.
+``wgt_ready`` comes from a register and is high only when the partition can take a beat in that
+cycle. The partition registers the beat and writes it into the memory in a cycle without a weight
+read, so while a 3x3 pass runs it takes at most one word in every second cycle. A half that still
+holds a chunk in use takes no word, and ``wgt_ready`` stays low until the last tap of that chunk has
+been registered. A header word also waits, with ``wgt_ready`` low, as long as a requantization that
+reads the header of its half is in the pipeline.
+
+The partition does not count the words of a segment, and ``wgt_last`` alone ends it. A segment
+that is too short leaves the words it did not reach as they were, and one that is too long writes
+on, from word 127 of its half back to word 0 of the same half. No status bit records this. The job
+runs to its end, and the results that use the chunk are undefined.
+
 Partial sums and requantization
 -------------------------------
 
@@ -256,16 +308,37 @@ requantized::
     if relu and rounded < 0: rounded = 0
     result  = min(max(rounded, -128), 127)
 
+The addition and the shift are exact, without truncation to any width. Because the product stays
+between ``-2**47`` and ``2**47``, every shift of 48 or more gives 0.
+
 The INT8 results of a pixel are written back into its word, column ``c`` at bits ``8c+7 : 8c``.
+
+A pixel's stored sum is read after its last tap and added to its accumulator. In 3x3 mode both
+words of a pair, sums or results, are written only after the pair's last tap has been registered,
+because the drain interlock below holds exactly that tap. In 1x1 mode a pixel's word is written
+after its own tap. Reads take the memory port first, then result writes, sum writes and drain reads.
 
 Drain
 -----
 
-A partition reads each result word as soon as it has been written, in pixel order, into a small
-queue in front of ``out_`` (``8*COLUMNS`` bits), at most one word a cycle and only in cycles the
-pass does not use. ``seq_drain_pass`` is the parity of the pass being read out and
+A partition reads each result word as soon as it has been written, in pixel order, into a queue
+of two words in front of ``out_`` (``8*COLUMNS`` bits), at most one word a cycle and only in cycles
+the pass does not use. ``seq_drain_pass`` is the parity of the pass being read out and
 ``seq_drain_count`` the number of its words read so far. After the 64th word the parity toggles and
-the count returns to zero. The first pass of a job has parity 0.
+the count returns to zero. Passes are counted over the whole job, across its tiles and images, so
+pass ``n`` of a job has parity ``n mod 2``, and the address generators count the parity the same
+way.
+
+In 3x3 mode the memory port is free in most cycles of a pass, and each result word is read out a
+few cycles after it has been written. In 1x1 mode the last group of a pass can take the port in
+every cycle, with a stored-sum read and a result write for each tap, so its result words are read
+out only when its taps pause or end. The first group of the next pass then waits at the drain
+interlock and the results stream lags, but no word is lost and the drain always completes.
+
+A word is transferred in a cycle in which ``out_valid`` and ``out_ready`` are both high, and it stays
+on ``out_data`` until then. ``out_ready`` is the one input of the partition that is not registered
+first. It only loads the output register, and the queue space for drain reads is counted from
+registers, so the pin reaches no other logic.
 
 Results stream
 ==============
@@ -286,9 +359,9 @@ pixels (rows and columns 18 to 25) of every group to 32-bit sums per channel in 
 fakeram7_64x256, channel ``8w+k`` in bits ``32k+31 : 32k`` of word ``w``. The first tile of an image
 writes the sums instead of adding. After the image's last pass each mean is::
 
-    mean = min(max((sum * POOL_RECIP + 2**15) >>> 16, -128), 127)
+    mean = min(max((sum * POOL_RECIP + 2**23) >>> 24, -128), 127)
 
-with ``POOL_RECIP`` unsigned 16-bit, normally ``round(65536 / (64 * TILES))``. The sums of one image
+with ``POOL_RECIP`` unsigned 24-bit, normally ``round(2**24 / (64 * TILES))``. The sums of one image
 fill the memory, so the first beat of the next image is held (``tile_tready`` low) until the last
 mean has been read. That time is counted in ``PERF_IMAGE_HOLD``.
 
@@ -298,7 +371,9 @@ Weights order check
 The top forwards each ``wgt_`` beat to the partition named by ``wgt_tdest``. Segments must come in
 the order of branches 0, 1, 2, 3 within every chunk, a segment ending with ``wgt_tlast``. A beat
 whose ``wgt_tdest`` is not the expected branch sets ``ERR_WGT_ORDER``. It is accepted and dropped,
-and the expected branch does not change, so the stream can never block.
+and the expected branch does not change, so the stream can never block. Beats are checked and
+forwarded only while a job runs and still expects segments. Other beats wait at the port and are
+not checked.
 
 Clocks
 ======
@@ -319,30 +394,55 @@ Clocks
      - 1,818 ps
      - AXI4-Lite slave and control registers
 
-A divide-by-two register on ``core_clk`` enables the gate, so ``ctl_clk`` can never run faster than
-550 MHz. While the control reset is asserted the register follows ``ctl_phase`` so that ``ctl_clk``
-rises in the cycles the chip's controller marks. After release it runs free and ``ERR_PHASE`` records
-any cycle in which ``ctl_phase`` disagrees. In scan mode the gate is held open and ``ctl_clk`` equals
-``core_clk``.
+A divide-by-two register on ``core_clk`` enables the gate, and ``ctl_clk`` rises with the
+``core_clk`` edge that ends each cycle in which the register is high. The register is never high in
+two cycles running, so two ``ctl_clk`` edges are always at least two ``core_clk`` cycles apart,
+whatever ``ctl_phase`` does. In scan mode the gate is held open and ``ctl_clk`` equals ``core_clk``.
+
+The chip drives ``ctl_phase`` from a ``core_clk`` register, high in every cycle that ends with a
+``ctl_clk`` edge. It is sampled on ``core_clk`` with an input budget of 410 ps. The AXI4-Lite ports
+are timed against ``ctl_clk`` with 900 ps in and out of its period, so the chip's AXI4-Lite master
+launches and captures on the ``core_clk`` edges that end the cycles marked by ``ctl_phase``.
+
+The divider takes the control reset through an ``aspp_reset_sync`` of its own on ``core_clk``,
+because the control logic's synchroniser runs on ``ctl_clk`` and cannot restart a stopped
+``ctl_clk``. While this copy of the reset is asserted, the divider realigns to ``ctl_phase``. After
+a cycle with the register high it goes low. After a cycle with it low it goes high when
+``ctl_phase`` was low in that cycle, and otherwise stays low for one more cycle, which skips one
+``ctl_clk`` edge. An edge is never skipped twice in a row, so ``ctl_clk`` keeps running during the
+control reset, with at most three ``core_clk`` cycles between edges, even when ``ctl_phase`` is
+stuck. With a regular ``ctl_phase`` one skip aligns the divider. After the release the divider runs
+free and ignores ``ctl_phase``. Once the control logic runs, a cycle in which ``ctl_phase`` differs
+from the divider sets ``ERR_PHASE`` within three ``core_clk`` cycles. A stuck or shifted
+``ctl_phase`` differs at least in every second cycle, so it sets ``ERR_PHASE`` at the first
+``ctl_clk`` edge at which the control logic runs.
 
 Paths between the two clocks are timed as ordinary single-cycle paths, so their protocol respects
-the 2:1 ratio. A core event (done, error) is held as a level until software clears it. A control
-request (``START``, ``FLUSH``, status clear) is a level that stays until the core acknowledges it, so
-the core acts on it exactly once whichever phase it arrives in.
+the 2:1 ratio. A core event (done, error) is held as a level until software clears it. ``START``
+and the clears of the core's status flags are requests, each a level that stays until the core
+acknowledges it, so the core acts on it exactly once whichever phase it arrives in. ``FLUSH`` and
+the job settings are plain register levels that the core reads directly. ``ERR_PHASE`` and
+``ERR_CORE_RESET`` describe the clock and the core as the control domain sees them, so they are held
+in the control domain and cleared by the control reset. The other status flags are held in the
+core.
 
 Resets
 ======
 
-``core_rst_n`` and ``ctl_rst_n`` are active low and may change at any time. Each passes through a
-two-stage ``aspp_reset_sync`` in its own domain that synchronises both edges, so that no
-asynchronous edge reaches any other flop. Every flop after the synchroniser has a synchronous reset
-and is a scan flop.
+``core_rst_n`` and ``ctl_rst_n`` are active low and may change at any time. ``core_rst_n`` passes a
+two-stage ``aspp_reset_sync`` on ``core_clk``. ``ctl_rst_n`` passes one on ``ctl_clk`` for the
+control logic and a second on ``core_clk`` for the clock divider. The synchronisers take both edges,
+so no asynchronous edge reaches any other flop. Every flop after the synchronisers is a scan flop,
+and every control flop has a synchronous reset. Data registers that are read only under a valid flag
+(weights, products, sums, queue words) have no reset.
 
-The core reset is then registered twice in the top. The second stage drives each partition's
-``core_rst_n`` pin, and the partition registers it once more, so the top's own logic is reset from a
-third stage at the same depth as the partitions. Port handshakes are lowered one cycle before the
-logic behind them is reset and raised one cycle after it is released, from registers. No port
-accepts a transfer while the logic behind it is in reset.
+The synchronised core reset is registered twice more in the top. The second stage drives each
+partition's ``core_rst_n`` pin, and the partition registers it once more. The top's units take their
+reset from copies of a third stage, so the top and the partitions enter and leave reset at the same
+edge. The synchronised control reset is registered once more on ``ctl_clk``. Each port handshake is
+driven from a register that goes low one edge before the logic behind it is reset and rises at the
+first edge at which that logic runs, so no port accepts a transfer while the logic behind it is in
+reset. The interface manual gives the edge of every port handshake.
 
 .. list-table::
    :header-rows: 1
@@ -352,36 +452,45 @@ accepts a transfer while the logic behind it is in reset.
      - what it does
    * - ``core_rst_n`` alone
      - 8 ``core_clk`` cycles
-     - aborts the job, clears the core and the partitions, sets ``ERR_CORE_RESET`` and clears a
-       pending ``START``. ``tile_tready``, ``wgt_tready`` and ``res_tvalid`` are low throughout,
-       and AXI4-Lite writes are not accepted while the core is in reset
+     - aborts the job and clears the core and the partitions, with their port queues and the beats
+       in them. Sets ``ERR_CORE_RESET`` and drops a ``START`` or status clear that the core has
+       not taken. A result beat offered on ``res_`` is withdrawn without a transfer
    * - ``ctl_rst_n`` alone
      - 8 ``ctl_clk`` cycles (16 ``core_clk`` cycles)
-     - clears the control registers and the AXI4-Lite slave. A running job goes on with its copied
-       settings, and its done and error flags stay in the core until they are read and cleared
+     - clears the control registers and the AXI4-Lite slave, abandons a transfer in progress there,
+       and realigns ``ctl_clk`` to ``ctl_phase``. A running job goes on with its copied settings, and
+       the core's status flags and counters stay as they are
    * - both
      - 16 ``core_clk`` cycles
      - both of the above
 
-The lengths cover the synchroniser, the register stages and the divide-by-two alignment, with
-margin. ``core_clk`` must run during either reset.
-
-A core reset in the middle of a stream leaves the rest of the packet at the sources. Software sets
-``FLUSH`` after such a reset: while it is set, and no job runs, the top accepts and drops every tile
-and weight beat. Software clears ``FLUSH`` once the sources are stopped, then starts the next job.
+The lengths cover the synchronisers, the register stages and one realignment of the divider, with
+margin. ``core_clk`` must run during either reset. A core reset in the middle of a stream leaves
+the rest of the packet at the sources. Software then sets ``FLUSH``, stops the sources, clears
+``FLUSH`` and starts the next job.
 
 Scan
 ====
 
-Scan is full. Every flop except the reset synchronisers' stages is a scan flop. The partition has 8
-chains and the top 8 chains of its own, each of at most 500 flops and balanced within 10%. The top
-brings all 40 chains to its ``scan_in`` and ``scan_out`` ports. ``scan_mode`` holds every clock gate
-open and keeps ``ctl_clk`` running at the core rate. Every register group with a load enable is
-clock gated through ``aspp_clock_gate``, whose test enable is ``scan_en``, and every gate enable is
-forced on during reset.
+Scan is full. Every flop except the reset synchronisers' stages is a scan flop. The partition has 10
+chains and the top 16 chains of its own, each of at most 500 flops and balanced within 10%. At the
+first synthesis the partition had 4,002 flops and the top 6,377, so these counts leave room for
+growth. The top brings all 56 chains to its ``scan_in`` and ``scan_out`` ports, and each chain
+starts and ends at the flops nearest to its ports on the south edge. ``scan_mode`` holds every
+clock gate open and keeps ``ctl_clk`` running at the core rate. Every register group with a load
+enable is clock gated through ``aspp_clock_gate``, whose test enable is ``scan_en``, and every gate
+enable is forced on during reset.
+
+In scan mode each ``aspp_reset_sync`` passes its reset pin straight to its output and bypasses its
+two stages, so the tester controls both resets directly in shift and in capture. The registers of
+the reset pipeline after the synchronisers are ordinary scan flops.
 
 Performance counters
 ====================
+
+The three counters are 32 bits wide and count modulo ``2**32``. Each is cleared by the core reset
+and when a job starts, and holds its value after the job ends. A refused job does not clear them,
+and the control reset leaves them as they are. A read while a job runs returns the count so far.
 
 .. list-table::
    :header-rows: 1
@@ -389,12 +498,18 @@ Performance counters
    * - counter
      - counts
    * - ``PERF_WINDOW``
-     - cycles from the first tap of the job at a partition input to the last one, both included
+     - cycles from the first cycle in which a tap of the job is in a partition's tap input register
+       to the latest such cycle, both included
    * - ``PERF_CONFLICT``
-     - cycles within the window in which at least one branch lost arbitration
+     - cycles since the job start in which at least one address generator lost arbitration
    * - ``PERF_IMAGE_HOLD``
-     - cycles in which the first beat of an image waited for the previous image's means
+     - cycles since the job start in which the first tile beat of an image other than the first
+       was waiting at the head of the tile input queue for the previous image's means. Cycles in
+       which no such beat has arrived are not counted
 
-The throughput figure is ``PERF_WINDOW`` divided by ``4*G*PASSES*TILES*IMAGES``, rounded up.
-Without bank conflicts and with the streams keeping up it is 144 cycles per input channel at any
-``COLUMNS``.
+The throughput figure is defined for a job of one image in which every branch is in 3x3 mode. It
+is ``PERF_WINDOW`` divided by ``4*G*PASSES*TILES``, rounded up. Without bank conflicts and with the
+streams keeping up it is 144 cycles per input channel at any ``COLUMNS``. Over several images the
+window also holds the waits at the image boundaries, which ``PERF_IMAGE_HOLD`` reports apart. A
+branch in 1x1 mode takes 64 taps per group while the tile stream needs 242 beats for it, so a job
+with every branch in 1x1 mode is paced by the tile stream and has no throughput figure.

@@ -60,7 +60,13 @@ module aspp (
 
   wire         ctl_clk;
   wire         partition_rst_n;
-  wire         rst_n;
+  wire         job_rst_n;
+  wire         tile_input_rst_n;
+  wire         tap_fetch_rst_n;
+  wire [3:0]   bank_group_rst_n;
+  wire         wgt_dist_rst_n;
+  wire         pool_rst_n;
+  wire         packer_rst_n;
   wire         core_ports_enable;
   wire         core_in_reset;
   wire         ctl_rst_core_n;
@@ -74,13 +80,14 @@ module aspp (
   wire [3:0]   clear_flags;
   wire         clear_ack;
   wire         flush;
+  wire         flush_idle;
   wire [7:0]   csr_groups;
   wire [7:0]   csr_passes;
   wire [15:0]  csr_tiles;
   wire [7:0]   csr_images;
   wire [19:0]  csr_rates;
   wire [3:0]   csr_modes;
-  wire [15:0]  csr_pool_recip;
+  wire [23:0]  csr_pool_recip;
 
   wire         busy;
   wire         done;
@@ -98,7 +105,7 @@ module aspp (
   wire [7:0]   cfg_images;
   wire [19:0]  cfg_rates;
   wire [3:0]   cfg_modes;
-  wire [15:0]  cfg_pool_recip;
+  wire [23:0]  cfg_pool_recip;
   wire [3:0]   cfg_chunks;
   wire [3:0]   cfg_chunk_base;
   wire [3:0]   cfg_chunk_extra;
@@ -145,7 +152,13 @@ module aspp (
     .core_rst_n        (core_rst_n),
     .ctl_rst_n         (ctl_rst_n),
     .partition_rst_n   (partition_rst_n),
-    .core_logic_rst_n  (rst_n),
+    .job_rst_n         (job_rst_n),
+    .tile_input_rst_n  (tile_input_rst_n),
+    .tap_fetch_rst_n   (tap_fetch_rst_n),
+    .bank_group_rst_n  (bank_group_rst_n),
+    .wgt_dist_rst_n    (wgt_dist_rst_n),
+    .pool_rst_n        (pool_rst_n),
+    .packer_rst_n      (packer_rst_n),
     .core_ports_enable (core_ports_enable),
     .core_in_reset     (core_in_reset),
     .ctl_rst_core_n    (ctl_rst_core_n),
@@ -214,10 +227,14 @@ module aspp (
   assign csr_bresp = 2'b00;
   assign csr_rresp = 2'b00;
 
+  // flush drops beats only while no job is busy, so a START written with
+  // FLUSH still set cannot lose the first beats of its job
+  assign flush_idle = flush & ~busy;
+
   // job control
   aspp_job_ctrl u_job_ctrl (
     .core_clk            (core_clk),
-    .rst_n               (rst_n),
+    .rst_n               (job_rst_n),
     .scan_en             (scan_en),
     .start_req           (start_req),
     .start_ack           (start_ack),
@@ -256,7 +273,7 @@ module aspp (
   // tile stream
   aspp_tile_input u_tile_input (
     .core_clk        (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (tile_input_rst_n),
     .scan_en         (scan_en),
     .ports_enable    (core_ports_enable),
     .tile_tvalid     (tile_tvalid),
@@ -265,7 +282,7 @@ module aspp (
     .tile_tlast      (tile_tlast),
     .job_start       (job_start),
     .job_active      (job_active),
-    .flush           (flush),
+    .flush           (flush_idle),
     .cfg_groups      (cfg_groups),
     .cfg_passes      (cfg_passes),
     .cfg_tiles       (cfg_tiles),
@@ -287,7 +304,8 @@ module aspp (
   // tile buffer and tap fetch
   aspp_tap_fetch u_tap_fetch (
     .core_clk        (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (tap_fetch_rst_n),
+    .bank_group_rst_n (bank_group_rst_n),
     .scan_en         (scan_en),
     .job_start       (job_start),
     .cfg_groups      (cfg_groups),
@@ -320,7 +338,7 @@ module aspp (
   // weight stream
   aspp_wgt_dist u_wgt_dist (
     .core_clk     (core_clk),
-    .rst_n        (rst_n),
+    .rst_n        (wgt_dist_rst_n),
     .scan_en      (scan_en),
     .ports_enable (core_ports_enable),
     .wgt_tvalid   (wgt_tvalid),
@@ -330,7 +348,7 @@ module aspp (
     .wgt_tdest    (wgt_tdest),
     .job_start    (job_start),
     .job_active   (job_active),
-    .flush        (flush),
+    .flush        (flush_idle),
     .cfg_chunks   (cfg_chunks),
     .cfg_passes   (cfg_passes),
     .cfg_tiles    (cfg_tiles),
@@ -454,7 +472,7 @@ module aspp (
   // pooling
   aspp_pool u_pool (
     .core_clk        (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (pool_rst_n),
     .scan_en         (scan_en),
     .job_start       (job_start),
     .cfg_groups      (cfg_groups),
@@ -478,7 +496,7 @@ module aspp (
     .COLUMNS (COLUMNS)
   ) u_packer (
     .core_clk     (core_clk),
-    .rst_n        (rst_n),
+    .rst_n        (packer_rst_n),
     .scan_en      (scan_en),
     .ports_enable (core_ports_enable),
     .job_start    (job_start),

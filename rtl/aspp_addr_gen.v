@@ -79,34 +79,54 @@ module aspp_addr_gen (
   reg [1:0]  tap_column;
   reg        half;
   reg [10:0] index;
+  reg        pair_end;
+  reg        last_tap_seen;
+  reg [10:0] step;
+  reg        index_restart;
 
   wire tap_end = mode_1x1 | (tap_row == 2'd2 && tap_column == 2'd2);
-  wire pair_end = half & tap_end;
   wire quad_end = pair[1:0] == 2'b11;
 
-  assign last_tap = pair_end & (pair == 5'd31);
+  assign last_tap = last_tap_seen;
 
-  reg [10:0] step;
+  // Pair end, last tap and the index step of the position are registered with
+  // the position, from the position before it, to keep them off the request
+  // and index paths. A first half always steps by one to the second.
+  wire [10:0] second_half_step = tap_end ? (quad_end ? quad_step : pair_step) : ((tap_column == 2'd2) ? row_step : tap_step);
 
-  always @(*) begin
-    if (!half)
-      step = 11'd1;
-    else if (!tap_end)
-      step = (tap_column == 2'd2) ? row_step : tap_step;
+  wire [10:0] index_next = last_tap_seen ? first_index : index + step;
+
+  // The first index is taken from its setting register in the cycle after the
+  // job start, so the rate products never reach the index in one cycle. A
+  // request is raised at that edge at the earliest.
+  always @(posedge clk) begin
+    if (!rst_n)
+      index_restart <= 1'b0;
     else
-      step = quad_end ? quad_step : pair_step;
+      index_restart <= job_start;
   end
-
-  wire [10:0] index_next = last_tap ? first_index : index + step;
 
   wire position_clk;
 
   aspp_clock_gate u_position_gate (
     .clk         (clk),
-    .enable      (grant | job_start | ~rst_n),
+    .enable      (grant | job_start | index_restart | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (position_clk)
   );
+
+  always @(posedge position_clk) begin
+    if (!rst_n || job_start) begin
+      pair_end <= 1'b0;
+      last_tap_seen <= 1'b0;
+      step <= 11'd1;
+    end
+    else if (grant) begin
+      pair_end <= ~half & tap_end;
+      last_tap_seen <= ~half & tap_end & (pair == 5'd31);
+      step <= half ? 11'd1 : second_half_step;
+    end
+  end
 
   always @(posedge position_clk) begin
     if (!rst_n || job_start) begin
@@ -115,19 +135,21 @@ module aspp_addr_gen (
       tap_column <= 2'd0;
       half <= 1'b0;
     end
-    else if (!half) begin
-      half <= 1'b1;
-    end
-    else if (!tap_end) begin
-      half <= 1'b0;
-      tap_column <= (tap_column == 2'd2) ? 2'd0 : tap_column + 2'd1;
-      tap_row <= (tap_column == 2'd2) ? tap_row + 2'd1 : tap_row;
-    end
-    else begin
-      half <= 1'b0;
-      tap_column <= 2'd0;
-      tap_row <= 2'd0;
-      pair <= pair + 5'd1;
+    else if (grant) begin
+      if (!half) begin
+        half <= 1'b1;
+      end
+      else if (!tap_end) begin
+        half <= 1'b0;
+        tap_column <= (tap_column == 2'd2) ? 2'd0 : tap_column + 2'd1;
+        tap_row <= (tap_column == 2'd2) ? tap_row + 2'd1 : tap_row;
+      end
+      else begin
+        half <= 1'b0;
+        tap_column <= 2'd0;
+        tap_row <= 2'd0;
+        pair <= pair + 5'd1;
+      end
     end
   end
 
@@ -136,11 +158,11 @@ module aspp_addr_gen (
       index <= 11'd0;
       bank_select <= 16'd0;
     end
-    else if (job_start) begin
-      index <= first_value;
-      bank_select <= 16'd1 << first_value[3:0];
+    else if (index_restart) begin
+      index <= first_index;
+      bank_select <= 16'd1 << first_index[3:0];
     end
-    else begin
+    else if (grant) begin
       index <= index_next;
       bank_select <= 16'd1 << index_next[3:0];
     end

@@ -53,7 +53,7 @@ module aspp_csr #(
   output reg  [7:0]  images,
   output reg  [19:0] rates,
   output reg  [3:0]  modes,
-  output reg  [15:0] pool_recip
+  output reg  [23:0] pool_recip
 );
 
   localparam [9:0] ADDR_CTRL = 10'h000;
@@ -215,7 +215,7 @@ module aspp_csr #(
       ADDR_IMAGES:          read_value = {24'd0, images};
       ADDR_RATES:           read_value = {3'd0, rates[19:15], 3'd0, rates[14:10], 3'd0, rates[9:5], 3'd0, rates[4:0]};
       ADDR_MODES:           read_value = {28'd0, modes};
-      ADDR_POOL_RECIP:      read_value = {16'd0, pool_recip};
+      ADDR_POOL_RECIP:      read_value = {8'd0, pool_recip};
       ADDR_PERF_WINDOW:     read_value = perf_window;
       ADDR_PERF_CONFLICT:   read_value = perf_conflict;
       ADDR_PERF_IMAGE_HOLD: read_value = perf_image_hold;
@@ -357,9 +357,9 @@ module aspp_csr #(
 
   always @(posedge pool_recip_clk) begin
     if (!rst_n)
-      pool_recip <= 16'd0;
+      pool_recip <= 24'd0;
     else
-      pool_recip <= write_data[15:0];
+      pool_recip <= write_data[23:0];
   end
 
   // start request

@@ -10,6 +10,7 @@ module aspp_ctl_clock (
 );
 
   reg  clock_enable;
+  reg  skipped;
   reg  mismatch_previous;
   wire mismatch;
 
@@ -17,14 +18,22 @@ module aspp_ctl_clock (
   // The enable is never high in two cycles running, so ctl_clk cannot run
   // faster than half the core rate whatever ctl_phase does. During the
   // control reset a low enable follows ctl_phase, which slips one cycle when
-  // the phase is wrong.
+  // the phase is wrong. It never slips twice in a row, so a stuck ctl_phase
+  // cannot stop ctl_clk before its own reset synchroniser has seen the reset.
   always @(posedge core_clk) begin
     if (clock_enable)
       clock_enable <= 1'b0;
     else if (!rst_n)
-      clock_enable <= ~ctl_phase;
+      clock_enable <= ~ctl_phase | skipped;
     else
       clock_enable <= 1'b1;
+  end
+
+  always @(posedge core_clk) begin
+    if (!rst_n)
+      skipped <= ~clock_enable & ctl_phase & ~skipped;
+    else
+      skipped <= 1'b0;
   end
 
   aspp_clock_gate u_ctl_gate (

@@ -17,7 +17,7 @@ module aspp_job_ctrl (
   input  wire [7:0]  csr_images,
   input  wire [19:0] csr_rates,
   input  wire [3:0]  csr_modes,
-  input  wire [15:0] csr_pool_recip,
+  input  wire [23:0] csr_pool_recip,
 
   input  wire        results_done,
   input  wire        err_tile_last_pulse,
@@ -37,7 +37,7 @@ module aspp_job_ctrl (
   output reg  [7:0]  cfg_images,
   output reg  [19:0] cfg_rates,
   output reg  [3:0]  cfg_modes,
-  output reg  [15:0] cfg_pool_recip,
+  output reg  [23:0] cfg_pool_recip,
   output reg  [3:0]  cfg_chunks,
   output reg  [3:0]  cfg_chunk_base,
   output reg  [3:0]  cfg_chunk_extra
@@ -90,7 +90,7 @@ module aspp_job_ctrl (
       cfg_images <= 8'd0;
       cfg_rates <= 20'd0;
       cfg_modes <= 4'd0;
-      cfg_pool_recip <= 16'd0;
+      cfg_pool_recip <= 24'd0;
     end
     else begin
       cfg_groups <= csr_groups;

@@ -45,6 +45,14 @@ module aspp_packer #(
   reg               final_loaded;
 
   wire              output_free;
+  wire              hold_free;
+  reg               hold_valid;
+  reg  [127:0]      hold_data;
+  reg               hold_last;
+  reg               hold_user;
+  wire              new_last;
+  wire              new_user;
+  wire [127:0]      new_data;
   wire              pair_high;
   wire              results_ready;
   wire              load_results;
@@ -56,6 +64,7 @@ module aspp_packer #(
   wire [127:0]      results_beat;
   wire              position_clk;
   wire              output_clk;
+  wire              hold_clk;
 
   genvar branch;
 
@@ -83,11 +92,14 @@ module aspp_packer #(
   // beat selection
   // Beat 2p carries pixel p of branches 0 and 1, beat 2p+1 that of
   // branches 2 and 3, the even branch in the low half.
+  // A beat is loaded whenever the hold register is empty, so res_tready reaches only the
+  // output and hold register enables and not the queues, the pool or the position counters.
   assign output_free = ~res_tvalid | res_tready;
+  assign hold_free = ~hold_valid;
   assign pair_high = beat[0];
   assign results_ready = pair_high ? (queue_valid[2] & queue_valid[3]) : (queue_valid[0] & queue_valid[1]);
-  assign load_results = output_free & ~means_phase & results_ready;
-  assign load_means = output_free & means_phase & means_valid;
+  assign load_results = hold_free & ~means_phase & results_ready;
+  assign load_means = hold_free & means_phase & means_valid;
   assign load = load_results | load_means;
   assign means_ready = load_means;
 
@@ -157,21 +169,27 @@ module aspp_packer #(
     end
   end
 
-  // output register
+  // output and hold registers
+  assign new_data = load_means ? means_data : results_beat;
+  assign new_last = load_means ? means_last : (beat == 7'd127);
+  assign new_user = load_means;
+
   always @(posedge core_clk) begin
     if (!rst_n) begin
       res_tvalid <= 1'b0;
+      hold_valid <= 1'b0;
       results_done <= 1'b0;
     end
     else begin
-      res_tvalid <= ports_enable & (load | (res_tvalid & ~res_tready));
-      results_done <= final_loaded & res_tvalid & res_tready & ~results_done;
+      res_tvalid <= ports_enable & (hold_valid | load | (res_tvalid & ~res_tready));
+      hold_valid <= ~output_free & (hold_valid | load);
+      results_done <= final_loaded & ~hold_valid & res_tvalid & res_tready & ~results_done;
     end
   end
 
   aspp_clock_gate u_output_gate (
     .clk         (core_clk),
-    .enable      (load | ~rst_n),
+    .enable      ((output_free & (hold_valid | load)) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
@@ -182,15 +200,35 @@ module aspp_packer #(
       res_tlast <= 1'b0;
       res_tuser <= 1'b0;
     end
-    else if (load_means) begin
-      res_tdata <= means_data;
-      res_tlast <= means_last;
-      res_tuser <= 1'b1;
+    else if (hold_valid) begin
+      res_tdata <= hold_data;
+      res_tlast <= hold_last;
+      res_tuser <= hold_user;
     end
     else begin
-      res_tdata <= results_beat;
-      res_tlast <= (beat == 7'd127);
-      res_tuser <= 1'b0;
+      res_tdata <= new_data;
+      res_tlast <= new_last;
+      res_tuser <= new_user;
+    end
+  end
+
+  aspp_clock_gate u_hold_gate (
+    .clk         (core_clk),
+    .enable      (load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always @(posedge hold_clk) begin
+    if (!rst_n) begin
+      hold_data <= 128'd0;
+      hold_last <= 1'b0;
+      hold_user <= 1'b0;
+    end
+    else begin
+      hold_data <= new_data;
+      hold_last <= new_last;
+      hold_user <= new_user;
     end
   end
 

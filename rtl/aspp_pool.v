@@ -7,7 +7,7 @@ module aspp_pool (
 
   input  wire         job_start,
   input  wire [7:0]   cfg_groups,
-  input  wire [15:0]  cfg_pool_recip,
+  input  wire [23:0]  cfg_pool_recip,
 
   input  wire         beat_accept,
   input  wire [255:0] beat_data,
@@ -67,15 +67,30 @@ module aspp_pool (
   reg  [6:0]   stage3_tag;
   reg  [5:0]   stage4_tag;
   reg  [5:0]   stage5_tag;
+  reg  [5:0]   stage6_tag;
+  reg  [5:0]   stage7_tag;
+  reg  [63:0]  pair_select;
   reg  [63:0]  pair_sums;
-  reg  [40:0]  product_low0;
-  reg  [40:0]  product_high0;
-  reg  [40:0]  product_low1;
-  reg  [40:0]  product_high1;
-  // the low 16 bits of the rounded products are dropped by the scaling
+  reg  [23:0]  low0_byte0;
+  reg  [23:0]  low0_byte1;
+  reg  [23:0]  low0_byte2;
+  reg  [23:0]  low1_byte0;
+  reg  [23:0]  low1_byte1;
+  reg  [23:0]  low1_byte2;
+  reg  [24:0]  high0_byte0;
+  reg  [24:0]  high0_byte1;
+  reg  [24:0]  high0_byte2;
+  reg  [24:0]  high1_byte0;
+  reg  [24:0]  high1_byte1;
+  reg  [24:0]  high1_byte2;
+  reg  [49:0]  upper0;
+  reg  [49:0]  upper1;
+  reg  [41:0]  lower0;
+  reg  [41:0]  lower1;
+  // the low 24 bits of the rounded products are dropped by the scaling
   /* verilator lint_off UNUSEDSIGNAL */
-  wire [49:0]  total0;
-  wire [49:0]  total1;
+  wire [57:0]  total0;
+  wire [57:0]  total1;
   /* verilator lint_on UNUSEDSIGNAL */
   reg  [33:0]  scaled0;
   reg  [33:0]  scaled1;
@@ -90,7 +105,9 @@ module aspp_pool (
   wire         group_tag_clk;
   wire         sram_address_clk;
   wire         word_clk;
+  wire         pair_clk;
   wire         product_clk;
+  wire         partial_clk;
   wire         scaled_clk;
   wire         means_clk;
   wire         readout_pair_clk;
@@ -327,6 +344,8 @@ module aspp_pool (
       stage3_tag <= 7'd0;
       stage4_tag <= 6'd0;
       stage5_tag <= 6'd0;
+      stage6_tag <= 6'd0;
+      stage7_tag <= 6'd0;
     end
     else begin
       stage1_tag <= {readout_issue & readout_last, readout_issue & (readout_pair[2:0] == 3'd7), readout_pair[2:0], pair_in_range, readout_read, readout_issue};
@@ -334,49 +353,88 @@ module aspp_pool (
       stage3_tag <= {stage2_tag[7:2], stage2_tag[0]};
       stage4_tag <= {stage3_tag[6:2], stage3_tag[0]};
       stage5_tag <= stage4_tag;
+      stage6_tag <= stage5_tag;
+      stage7_tag <= stage6_tag;
     end
   end
 
-  // multiply, first half
+  // pair select
   always @(*) begin
     case (stage3_tag[3:2])
-      2'd0:    pair_sums = word[63:0];
-      2'd1:    pair_sums = word[127:64];
-      2'd2:    pair_sums = word[191:128];
-      default: pair_sums = word[255:192];
+      2'd0:    pair_select = word[63:0];
+      2'd1:    pair_select = word[127:64];
+      2'd2:    pair_select = word[191:128];
+      default: pair_select = word[255:192];
     endcase
     if (!stage3_tag[1])
-      pair_sums = 64'd0;
+      pair_select = 64'd0;
   end
 
-  aspp_clock_gate u_product_gate (
+  aspp_clock_gate u_pair_gate (
     .clk         (core_clk),
     .enable      (stage3_tag[0]),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always @(posedge pair_clk) begin
+    pair_sums <= pair_select;
+  end
+
+  // multiply each half sum by each reciprocal byte
+  // A 32 by 8 multiply does not fit one cycle, so each sum is split into an
+  // unsigned low half and a signed high half.
+  aspp_clock_gate u_product_gate (
+    .clk         (core_clk),
+    .enable      (stage4_tag[0]),
     .test_enable (scan_en),
     .gated_clk   (product_clk)
   );
 
   always @(posedge product_clk) begin
-    product_low0 <= $signed(pair_sums[31:0]) * $signed({1'b0, cfg_pool_recip[7:0]});
-    product_high0 <= $signed(pair_sums[31:0]) * $signed({1'b0, cfg_pool_recip[15:8]});
-    product_low1 <= $signed(pair_sums[63:32]) * $signed({1'b0, cfg_pool_recip[7:0]});
-    product_high1 <= $signed(pair_sums[63:32]) * $signed({1'b0, cfg_pool_recip[15:8]});
+    low0_byte0 <= pair_sums[15:0] * cfg_pool_recip[7:0];
+    low0_byte1 <= pair_sums[15:0] * cfg_pool_recip[15:8];
+    low0_byte2 <= pair_sums[15:0] * cfg_pool_recip[23:16];
+    low1_byte0 <= pair_sums[47:32] * cfg_pool_recip[7:0];
+    low1_byte1 <= pair_sums[47:32] * cfg_pool_recip[15:8];
+    low1_byte2 <= pair_sums[47:32] * cfg_pool_recip[23:16];
+    high0_byte0 <= $signed(pair_sums[31:16]) * $signed({1'b0, cfg_pool_recip[7:0]});
+    high0_byte1 <= $signed(pair_sums[31:16]) * $signed({1'b0, cfg_pool_recip[15:8]});
+    high0_byte2 <= $signed(pair_sums[31:16]) * $signed({1'b0, cfg_pool_recip[23:16]});
+    high1_byte0 <= $signed(pair_sums[63:48]) * $signed({1'b0, cfg_pool_recip[7:0]});
+    high1_byte1 <= $signed(pair_sums[63:48]) * $signed({1'b0, cfg_pool_recip[15:8]});
+    high1_byte2 <= $signed(pair_sums[63:48]) * $signed({1'b0, cfg_pool_recip[23:16]});
   end
 
-  // multiply, second half and rounding
+  // partial sums of bytes 2 and 1, and of byte 0 with the rounding constant 2**23
+  aspp_clock_gate u_partial_gate (
+    .clk         (core_clk),
+    .enable      (stage5_tag[0]),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clk)
+  );
+
+  always @(posedge partial_clk) begin
+    upper0 <= {high0_byte2[24], high0_byte2, 24'd0} + {18'd0, low0_byte2, 8'd0} + {{9{high0_byte1[24]}}, high0_byte1, 16'd0} + {26'd0, low0_byte1};
+    upper1 <= {high1_byte2[24], high1_byte2, 24'd0} + {18'd0, low1_byte2, 8'd0} + {{9{high1_byte1[24]}}, high1_byte1, 16'd0} + {26'd0, low1_byte1};
+    lower0 <= {high0_byte0[24], high0_byte0, 16'd0} + {17'd0, low0_byte0} + 42'd8388608;
+    lower1 <= {high1_byte0[24], high1_byte0, 16'd0} + {17'd0, low1_byte0} + 42'd8388608;
+  end
+
+  // full sum, scaled by 2**-24
   aspp_clock_gate u_scaled_gate (
     .clk         (core_clk),
-    .enable      (stage4_tag[0]),
+    .enable      (stage6_tag[0]),
     .test_enable (scan_en),
     .gated_clk   (scaled_clk)
   );
 
-  assign total0 = {product_high0[40], product_high0, 8'd0} + {{9{product_low0[40]}}, product_low0} + 50'd32768;
-  assign total1 = {product_high1[40], product_high1, 8'd0} + {{9{product_low1[40]}}, product_low1} + 50'd32768;
+  assign total0 = {upper0, 8'd0} + {{16{lower0[41]}}, lower0};
+  assign total1 = {upper1, 8'd0} + {{16{lower1[41]}}, lower1};
 
   always @(posedge scaled_clk) begin
-    scaled0 <= total0[49:16];
-    scaled1 <= total1[49:16];
+    scaled0 <= total0[57:24];
+    scaled1 <= total1[57:24];
   end
 
   // saturation to INT8
@@ -400,7 +458,7 @@ module aspp_pool (
     for (position = 0; position < 8; position = position + 1) begin : assembly_slot
       aspp_clock_gate u_assembly_gate (
         .clk         (core_clk),
-        .enable      (stage5_tag[0] & (stage5_tag[3:1] == position)),
+        .enable      (stage7_tag[0] & (stage7_tag[3:1] == position)),
         .test_enable (scan_en),
         .gated_clk   (assembly_clk[position])
       );
@@ -425,9 +483,9 @@ module aspp_pool (
       means_last <= 1'b0;
     end
     else begin
-      if (stage5_tag[0] & stage5_tag[4]) begin
+      if (stage7_tag[0] & stage7_tag[4]) begin
         assembly_full <= 1'b1;
-        assembly_last <= stage5_tag[5];
+        assembly_last <= stage7_tag[5];
       end
       else if (assembly_move) begin
         assembly_full <= 1'b0;

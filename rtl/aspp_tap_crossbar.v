@@ -3,6 +3,7 @@
 module aspp_tap_crossbar (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire [3:0]   group_rst_n,
   input  wire         scan_en,
   input  wire [3:0]   grant,
   input  wire [15:0]  grant_bank,
@@ -66,7 +67,7 @@ module aspp_tap_crossbar (
 
         aspp_clock_gate u_word_gate (
           .clk         (clk),
-          .enable      (load | ~rst_n),
+          .enable      (load | ~group_rst_n[q]),
           .test_enable (scan_en),
           .gated_clk   (word_clk)
         );

@@ -3,6 +3,7 @@
 module aspp_tap_fetch (
   input  wire         core_clk,
   input  wire         rst_n,
+  input  wire [3:0]   bank_group_rst_n,
   input  wire         scan_en,
   input  wire         job_start,
   // the chunk split already carries the group count
@@ -161,7 +162,7 @@ module aspp_tap_fetch (
     for (k = 0; k < 16; k = k + 1) begin : g_bank
       aspp_tile_bank u_bank (
         .clk         (core_clk),
-        .rst_n       (rst_n),
+        .rst_n       (bank_group_rst_n[k/4]),
         .scan_en     (scan_en),
         .issue_read  (issue_read[k]),
         .issue_word  (issue_word[8*k+7:8*k]),
@@ -179,15 +180,16 @@ module aspp_tap_fetch (
   wire taps_in_flight;
 
   aspp_tap_crossbar u_crossbar (
-    .clk        (core_clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .grant      (grant),
-    .grant_bank (request_bank),
-    .bank_data  (bank_data),
-    .tap_valid  (tap_valid),
-    .tap_data   (tap_data),
-    .busy       (taps_in_flight)
+    .clk         (core_clk),
+    .rst_n       (rst_n),
+    .group_rst_n (bank_group_rst_n),
+    .scan_en     (scan_en),
+    .grant       (grant),
+    .grant_bank  (request_bank),
+    .bank_data   (bank_data),
+    .tap_valid   (tap_valid),
+    .tap_data    (tap_data),
+    .busy        (taps_in_flight)
   );
 
   always @(posedge core_clk) begin
@@ -198,13 +200,22 @@ module aspp_tap_fetch (
   end
 
   // performance counters
+  // Each counter is two 16-bit halves, and a carry out of the low half reaches
+  // the high half one cycle later. A read is therefore exact once the counters
+  // have stopped for a cycle, which they have long before the job ends.
   reg        tap_seen;
   reg        conflict_seen;
   reg        window_started;
   reg        window_closed;
-  reg [31:0] window_run;
-  reg [31:0] window_count;
-  reg [31:0] conflict_count;
+  reg [15:0] window_run_low;
+  reg [15:0] window_run_high;
+  reg        window_run_carry;
+  reg [15:0] window_count_low;
+  reg [15:0] window_count_high;
+  reg        window_count_carry;
+  reg [15:0] conflict_count_low;
+  reg [15:0] conflict_count_high;
+  reg        conflict_count_carry;
 
   // the window is timed at the partition inputs, one edge after tap_valid
   always @(posedge core_clk) begin
@@ -232,56 +243,124 @@ module aspp_tap_fetch (
   end
 
   wire window_counting = (tap_seen | window_started) & ~window_closed;
-  wire window_run_clk;
-  wire window_count_clk;
-  wire conflict_count_clk;
+  wire window_run_wrap = &window_run_low;
+  wire conflict_count_wrap = &conflict_count_low;
+  wire [15:0] window_run_low_next = window_run_low + 16'd1;
 
-  aspp_clock_gate u_window_run_gate (
+  // carries into the high halves
+  always @(posedge core_clk) begin
+    if (!rst_n || job_start) begin
+      window_run_carry <= 1'b0;
+      window_count_carry <= 1'b0;
+      conflict_count_carry <= 1'b0;
+    end
+    else begin
+      window_run_carry <= window_counting & window_run_wrap;
+      window_count_carry <= tap_seen & (window_run_carry | window_run_wrap);
+      conflict_count_carry <= conflict_seen & conflict_count_wrap;
+    end
+  end
+
+  wire window_run_low_clk;
+  wire window_run_high_clk;
+  wire window_count_low_clk;
+  wire window_count_high_clk;
+  wire conflict_count_low_clk;
+  wire conflict_count_high_clk;
+
+  aspp_clock_gate u_window_run_low_gate (
     .clk         (core_clk),
     .enable      (window_counting | job_start | ~rst_n),
     .test_enable (scan_en),
-    .gated_clk   (window_run_clk)
+    .gated_clk   (window_run_low_clk)
   );
 
-  aspp_clock_gate u_window_count_gate (
+  aspp_clock_gate u_window_run_high_gate (
+    .clk         (core_clk),
+    .enable      (window_run_carry | job_start | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (window_run_high_clk)
+  );
+
+  aspp_clock_gate u_window_count_low_gate (
     .clk         (core_clk),
     .enable      (tap_seen | job_start | ~rst_n),
     .test_enable (scan_en),
-    .gated_clk   (window_count_clk)
+    .gated_clk   (window_count_low_clk)
   );
 
-  aspp_clock_gate u_conflict_count_gate (
+  aspp_clock_gate u_window_count_high_gate (
+    .clk         (core_clk),
+    .enable      (tap_seen | window_count_carry | job_start | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (window_count_high_clk)
+  );
+
+  aspp_clock_gate u_conflict_count_low_gate (
     .clk         (core_clk),
     .enable      (conflict_seen | job_start | ~rst_n),
     .test_enable (scan_en),
-    .gated_clk   (conflict_count_clk)
+    .gated_clk   (conflict_count_low_clk)
   );
 
-  wire [31:0] window_run_next = window_run + 32'd1;
+  aspp_clock_gate u_conflict_count_high_gate (
+    .clk         (core_clk),
+    .enable      (conflict_count_carry | job_start | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (conflict_count_high_clk)
+  );
 
-  always @(posedge window_run_clk) begin
+  // window length
+  always @(posedge window_run_low_clk) begin
     if (!rst_n || job_start)
-      window_run <= 32'd0;
+      window_run_low <= 16'd0;
     else
-      window_run <= window_run_next;
+      window_run_low <= window_run_low_next;
   end
 
-  always @(posedge window_count_clk) begin
+  always @(posedge window_run_high_clk) begin
     if (!rst_n || job_start)
-      window_count <= 32'd0;
+      window_run_high <= 16'd0;
     else
-      window_count <= window_run_next;
+      window_run_high <= window_run_high + 16'd1;
   end
 
-  always @(posedge conflict_count_clk) begin
+  // window length at the last tap so far
+  // A tap copies the running count plus one, with a carry still owed to the
+  // high half kept in window_count_carry.
+  always @(posedge window_count_low_clk) begin
     if (!rst_n || job_start)
-      conflict_count <= 32'd0;
+      window_count_low <= 16'd0;
     else
-      conflict_count <= conflict_count + 32'd1;
+      window_count_low <= window_run_low_next;
   end
 
-  assign perf_window = window_count;
-  assign perf_conflict = conflict_count;
+  always @(posedge window_count_high_clk) begin
+    if (!rst_n || job_start)
+      window_count_high <= 16'd0;
+    else if (tap_seen)
+      window_count_high <= window_run_high;
+    else
+      window_count_high <= window_count_high + 16'd1;
+  end
+
+  // conflict cycles
+  always @(posedge conflict_count_low_clk) begin
+    if (!rst_n || job_start)
+      conflict_count_low <= 16'd0;
+    else
+      conflict_count_low <= conflict_count_low + 16'd1;
+  end
+
+  always @(posedge conflict_count_high_clk) begin
+    if (!rst_n || job_start)
+      conflict_count_high <= 16'd0;
+    else
+      conflict_count_high <= conflict_count_high + 16'd1;
+  end
+
+  assign perf_window = {window_count_high, window_count_low};
+  assign perf_conflict = {conflict_count_high, conflict_count_low};
 
 endmodule
 

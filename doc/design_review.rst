@@ -1,0 +1,150 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work against the requirements alone, by working concrete
+cases through it. A second round of cases on the same plan followed. Each fault below was shown
+with a failing case, and the plan or the specification was changed to remove it. No requirement
+was eased. The last column names the testbench run, assertion or layout run that covers the case,
+or the later run that will.
+
+First round
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A weight SRAM read on every tap leaves no cycle for writes, so a 512-channel pass loses about
+       900 cycles (145.8 a channel), and a word arriving in a read cycle is lost without a ready.
+     - high
+     - Order group, pair, tap, pixel. One weight word serves both pixels of a pair, the SRAM is read
+       in every second cycle and written in the others. Second accumulator set. ``wgt_`` has a
+       ready.
+     - bench ``workload`` (``channel_cycles``) and ``stalls`` (weights arriving during compute,
+       random stream stalls)
+   * - R2
+     - Weights sent branch after branch with no order rule deadlock a 256-channel job.
+     - high
+     - Two halves of 14 groups, the stream ordered by chunk and by branch within a chunk, order
+       checked by the top, a chunk started only when every branch holds it.
+     - bench ``workload`` (two chunks, stalling weight source) and ``errors`` (wrong
+       ``wgt_tdest`` order, ``ERR_WGT_ORDER`` expected)
+   * - R3
+     - The centre tap is the same word for every rate, so an arbiter that grants one request a
+       bank stalls three branches on every pixel.
+     - high
+     - Equal (bank, word) requests are merged and the crossbar sends the word to every requester.
+     - bench ``workload`` at rates 1, 6, 12, 18 (``channel_cycles`` at most 144, conflict share
+       printed) and ``mixed`` (1x1 branch causing real conflicts)
+   * - R4
+     - The pooled sums of image N take in image N+1's first tile, which loads during image N's last
+       pass.
+     - medium
+     - The first beat of a new image is held until the last mean has been read, counted in
+       ``PERF_IMAGE_HOLD``.
+     - bench ``images`` (two images back to back, ``res_tready`` low across the boundary)
+   * - R5
+     - With 6 or 7 columns the word formats still assume eight channels.
+     - medium
+     - Every format is sized by ``COLUMNS``, and a pass covers ``COLUMNS`` channels.
+     - the reference model takes ``COLUMNS`` as an input; bench at the chosen ``COLUMNS``
+   * - R6
+     - A 36 um spine between the partitions breaks the 12 um channel limit.
+     - high
+     - 2x2 partitions with 12 um channels both ways, keep-out in an east column, south half.
+     - floorplan check in CI (channel widths, keep-out place, blockages M1 to M7)
+   * - R7
+     - 780 ps of logic a stage is not available once scan flops, derate and clock OCV are counted.
+     - medium
+     - 700 ps a stage. Grant and crossbar are checked against it.
+     - placed timing at the slow corner, WNS within 5% of the period (runs/)
+   * - R8
+     - A repeater on the spine made the lower partitions' tap fetch six edges.
+     - medium
+     - No repeater. The crossbar register drives the lower partitions over about 150 um of
+       buffered wire.
+     - five-edge pipeline fixed in the RTL (specification, Tap fetch), placed timing of that path
+   * - R9
+     - The plan did not say which figure carries 52% utilization.
+     - medium
+     - 52% is the block measured flat, by the project's own script, and fixes the outline at RTL
+       freeze.
+     - utilization script in CI, seen to fail on a bad input
+   * - R10
+     - A control reset in mid-job returns rates, mode and reciprocal to their defaults.
+     - high
+     - Every setting is copied into the core at job start. Done and error flags stay in the core.
+     - bench ``resets`` (control reset in mid-job, results compared with the model)
+   * - R11
+     - A one-cycle core pulse can fall between two ``ctl_clk`` edges, a two-cycle control strobe
+       acts twice, and a stuck ``ctl_phase`` runs the control domain at 1.1 GHz.
+     - medium
+     - Core events are levels, control requests are levels held until acknowledged, and the gate
+       is enabled by an internal divide-by-two aligned to ``ctl_phase`` in reset, with
+       ``ERR_PHASE``.
+     - bench ``resets`` (both phases) and ``phase`` (disturbed ``ctl_phase``)
+   * - R12
+     - A reset asserted just before an edge lets a registered ready accept a beat into logic that
+       is being reset. The top released before the partitions. Gated registers skipped the reset.
+     - medium
+     - Handshakes lowered from registers one cycle ahead of the logic reset, top and partitions
+       released at the same depth, gate enables forced on in reset. The asynchronous ready gating
+       of the plan was removed by case S2.
+     - bench ``resets`` (each reset alone in mid-traffic, at minimum length, alone and together,
+       from a random start state, in each cycle of a transfer between the clocks, an access in the
+       first cycle after release)
+
+Second round
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The next pass overwrites results not yet drained: a 1x1 branch rewrites pixel 0 one MAC
+       latency after its first tap, and a long ``res_tready`` stall lets any branch overtake the
+       drain.
+     - high
+     - Each partition reads results as they are written. In the first group of a pass, a branch's
+       address generator issues the last tap of a pair, or a 1x1 pixel's tap, only after the
+       partition has read that pixel's previous result (``seq_drain_pass``, ``seq_drain_count``).
+     - bench ``mixed`` (1x1 with 3x3 branches) and ``backpressure`` (long ``res_tready`` stalls)
+   * - S2
+     - The asynchronous edge of a reset reaches ``tile_tready`` inside the source's setup window and
+       the D pins of running flops.
+     - high
+     - Both edges of each reset are synchronised. Handshakes are lowered from registers, and the
+       plan's asynchronous gating and its ``set_max_delay`` are gone.
+     - bench ``resets``, and the crossing check of sign-off (reset synchronisers only)
+   * - S3
+     - After a core reset the rest of an aborted packet enters the next job and misaligns every
+       tile.
+     - medium
+     - ``FLUSH`` accepts and drops tile and weight beats while no job runs. It is required between
+       a core-only reset and the next start.
+     - bench ``flush`` (sources resume mid-packet after a core reset)
+   * - S4
+     - A start written during a core-only reset is answered and lost.
+     - medium
+     - ``START`` and clears are levels held until the core acknowledges them. AXI4-Lite writes are
+       not accepted while the core is in reset, and a pending ``START`` is cleared by a core reset.
+     - bench ``flush`` (write during core reset and in the first cycle after it)
+   * - S5
+     - With 60 channels the chunks are 14 and 1 groups, and the one-group chunk is too short to
+       load the next pass's first chunk (151 cycles a channel).
+     - medium
+     - Chunks of nearly equal size (15 groups as 8 and 7).
+     - bench ``workload`` at 60 channels (``channel_cycles`` at most 144)
