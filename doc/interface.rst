@@ -195,7 +195,7 @@ follows the usual valid and ready handshake. Outputs are driven from registers.
      - out
      - parity of the pass whose results are being read out
    * - ``seq_drain_count``
-     - 7
+     - 6
      - out
      - result words of that pass read so far, 0 to 63
    * - ``out_valid``, ``out_ready``

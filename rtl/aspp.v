@@ -231,6 +231,13 @@ module aspp (
   // FLUSH still set cannot lose the first beats of its job
   assign flush_idle = flush & ~busy;
 
+  // a partition counts its drained words modulo 64 and marks the wrap with
+  // seq_drain_pass, so the top bit of each count field is zero
+  assign drain_count[6] = 1'b0;
+  assign drain_count[13] = 1'b0;
+  assign drain_count[20] = 1'b0;
+  assign drain_count[27] = 1'b0;
+
   // job control
   aspp_job_ctrl u_job_ctrl (
     .core_clk            (core_clk),
@@ -382,7 +389,7 @@ module aspp (
     .seq_start       (job_start),
     .seq_half_full   (half_full[1:0]),
     .seq_drain_pass  (drain_pass[0]),
-    .seq_drain_count (drain_count[6:0]),
+    .seq_drain_count (drain_count[5:0]),
     .out_valid       (branch_out_valid[0]),
     .out_ready       (branch_out_ready[0]),
     .out_data        (branch_out_data[WORD-1:0])
@@ -409,7 +416,7 @@ module aspp (
     .seq_start       (job_start),
     .seq_half_full   (half_full[3:2]),
     .seq_drain_pass  (drain_pass[1]),
-    .seq_drain_count (drain_count[13:7]),
+    .seq_drain_count (drain_count[12:7]),
     .out_valid       (branch_out_valid[1]),
     .out_ready       (branch_out_ready[1]),
     .out_data        (branch_out_data[2*WORD-1:WORD])
@@ -436,7 +443,7 @@ module aspp (
     .seq_start       (job_start),
     .seq_half_full   (half_full[5:4]),
     .seq_drain_pass  (drain_pass[2]),
-    .seq_drain_count (drain_count[20:14]),
+    .seq_drain_count (drain_count[19:14]),
     .out_valid       (branch_out_valid[2]),
     .out_ready       (branch_out_ready[2]),
     .out_data        (branch_out_data[3*WORD-1:2*WORD])
@@ -463,7 +470,7 @@ module aspp (
     .seq_start       (job_start),
     .seq_half_full   (half_full[7:6]),
     .seq_drain_pass  (drain_pass[3]),
-    .seq_drain_count (drain_count[27:21]),
+    .seq_drain_count (drain_count[26:21]),
     .out_valid       (branch_out_valid[3]),
     .out_ready       (branch_out_ready[3]),
     .out_data        (branch_out_data[4*WORD-1:3*WORD])

@@ -35,7 +35,7 @@ module aspp_branch #(
   input  wire                 seq_start,
   output wire [1:0]           seq_half_full,
   output wire                 seq_drain_pass,
-  output wire [6:0]           seq_drain_count,
+  output wire [5:0]           seq_drain_count,
 
   output wire                 out_valid,
   input  wire                 out_ready,

@@ -27,7 +27,7 @@ module aspp_psum_memory #(
   output reg                   drain_data_valid,
   output wire [8*COLUMNS-1:0]  drain_data,
   output wire                  drain_pass,
-  output wire [6:0]            drain_count
+  output wire [5:0]            drain_count
 );
 
   localparam WIDTH = 32 * COLUMNS;
@@ -121,7 +121,7 @@ module aspp_psum_memory #(
   end
 
   assign drain_pass = drained[6];
-  assign drain_count = {1'b0, drained[5:0]};
+  assign drain_count = drained[5:0];
 
   // memory port
   wire         memory_enable = read_now | memory_write | drain_read;
