@@ -1,0 +1,25 @@
+module aspp (core_clk);
+  input core_clk;
+  aspp_branch u_branch0 (.core_clk(core_clk));
+  aspp_branch u_branch1 (.core_clk(core_clk));
+  aspp_branch u_branch2 (.core_clk(core_clk));
+  aspp_branch u_branch3 (.core_clk(core_clk));
+  fakeram7_256x32 \u_tap_fetch.u_bank0.u_macro  (.clk(core_clk));
+  fakeram7_256x32 \u_tap_fetch.u_bank1.u_macro  (.clk(core_clk));
+  fakeram7_256x32 \u_tap_fetch.u_bank2.u_macro  (.clk(core_clk));
+  fakeram7_256x32 \u_tap_fetch.u_bank3.u_macro  (.clk(core_clk));
+  fakeram7_256x32 \u_tap_fetch.u_bank4.u_macro  (.clk(core_clk));
+  fakeram7_256x32 \u_tap_fetch.u_bank5.u_macro  (.clk(core_clk));
+  fakeram7_256x32 \u_tap_fetch.u_bank6.u_macro  (.clk(core_clk));
+  fakeram7_256x32 \u_tap_fetch.u_bank7.u_macro  (.clk(core_clk));
+  fakeram7_256x32 \u_tap_fetch.u_bank8.u_macro  (.clk(core_clk));
+  fakeram7_256x32 \u_tap_fetch.u_bank9.u_macro  (.clk(core_clk));
+  fakeram7_256x32 \u_tap_fetch.u_bank10.u_macro  (.clk(core_clk));
+  fakeram7_256x32 \u_tap_fetch.u_bank11.u_macro  (.clk(core_clk));
+  fakeram7_256x32 \u_tap_fetch.u_bank12.u_macro  (.clk(core_clk));
+  fakeram7_256x32 \u_tap_fetch.u_bank13.u_macro  (.clk(core_clk));
+  fakeram7_256x32 \u_tap_fetch.u_bank14.u_macro  (.clk(core_clk));
+  fakeram7_256x32 \u_tap_fetch.u_bank15.u_macro  (.clk(core_clk));
+  fakeram7_256x32 \u_tap_fetch.u_bank16.u_macro  (.clk(core_clk));
+  fakeram7_256x32 \u_tap_fetch.u_bank17.u_macro  (.clk(core_clk));
+endmodule
