@@ -1,0 +1,71 @@
+export PLATFORM = asap7
+export DESIGN_NAME = aspp
+export DESIGN_NICKNAME = aspp
+
+include $(KIT_MK)
+
+# netlist from synthesis, with the partitions as blocks
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/aspp/synth.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+
+# libraries and corners
+# The partition's views come from its own placed database, one corner a
+# session. The SRAMs have one typical view, which serves every corner.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+PARTITION_VIEWS = $(BUILD_DIR)/aspp_branch/views
+MACRO_LIBS = $(KIT_LIB_fakeram7_256x32) $(KIT_LIB_fakeram7_64x256)
+export SLOW_LIB_FILES = $(KIT_SLOW_LIB_FILES) $(MACRO_LIBS) $(PARTITION_VIEWS)/aspp_branch_slow.lib
+export TYPICAL_LIB_FILES = $(KIT_TYPICAL_LIB_FILES) $(MACRO_LIBS) $(PARTITION_VIEWS)/aspp_branch_typical.lib
+export FAST_LIB_FILES = $(KIT_FAST_LIB_FILES) $(MACRO_LIBS) $(PARTITION_VIEWS)/aspp_branch_fast.lib
+export ADDITIONAL_LIBS = $(MACRO_LIBS) $(PARTITION_VIEWS)/aspp_branch_typical.lib
+export ADDITIONAL_LEFS = $(KIT_LEF_fakeram7_256x32) $(KIT_LEF_fakeram7_64x256) $(PARTITION_VIEWS)/aspp_branch.lef
+
+# layers
+export MIN_ROUTING_LAYER = $(KIT_MIN_ROUTING_LAYER)
+export MIN_CLK_ROUTING_LAYER = $(KIT_MIN_CLK_ROUTING_LAYER)
+export MAX_ROUTING_LAYER = $(KIT_TOP_MAX_ROUTING_LAYER)
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# floorplan
+# The die is 325.9 by 271.6 um (1.2:1), with a core of 5,998 sites by 998
+# rows that holds both levels' cells, taps and SRAMs at 52% measured flat.
+# The partitions, at 140 by 97 um, fill the south-west of the core. The
+# band above them is 64 um high and the east column 31 um wide, with the
+# keep-out flush with the core's east edge at the column's south end.
+export DIE_AREA = 0 0 325.944 271.62
+export CORE_AREA = 1.026 1.08 324.918 270.54
+export KEEP_OUT = 294.918 10.0 324.918 40.0
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/floorplan_macros_aspp.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/scripts/floorplan_pdn_aspp.tcl
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/floorplan_vt.tcl
+export SKIP_VT_SWAP = 1
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/floorplan_post_aspp.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# The stock 10 um halo around each macro is a soft placement blockage,
+# which here would close both channels, the strip between the partitions
+# and the banks, and the channel inside each bank pair. The bank address
+# registers belong at the pins in that channel, and the channels carry
+# the repeaters to the lower partitions.
+export MACRO_PLACE_HALO = 1 1
+
+# scan
+# Reset synchroniser stages stay plain flops. The top's own sixteen chains
+# take scan ports 40 to 55, fixed under the east part of the vertical
+# channel between the partition pairs (141.0 to 152.9 um). The upper
+# partitions' chain ports take its west part.
+export SCAN_EXCLUDE = *_sync.stage1* *_sync.stage2*
+export SCAN_CHAINS = 16
+export SCAN_FIRST_PORT = 40
+export SCAN_PORT_REGION = 147.2 152.6
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/place_pins_aspp.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/place_global_post.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/place_repair.tcl
+export PLACE_DENSITY = 0.60
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,53 @@
+export PLATFORM = asap7
+export DESIGN_NAME = aspp_branch
+export DESIGN_NICKNAME = aspp_branch
+
+include $(KIT_MK)
+
+# netlist from synthesis
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/aspp_branch/synth.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+
+# libraries and corners
+# The SRAMs have one typical view, which serves every corner; the constraints derate it.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+MACRO_LIBS = $(KIT_LIB_fakeram_256x128) $(KIT_LIB_fakeram7_64x256)
+export SLOW_LIB_FILES = $(KIT_SLOW_LIB_FILES) $(MACRO_LIBS)
+export TYPICAL_LIB_FILES = $(KIT_TYPICAL_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(KIT_FAST_LIB_FILES) $(MACRO_LIBS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export ADDITIONAL_LEFS = $(KIT_LEF_fakeram_256x128) $(KIT_LEF_fakeram7_64x256)
+
+# layers
+export MIN_ROUTING_LAYER = $(KIT_MIN_ROUTING_LAYER)
+export MIN_CLK_ROUTING_LAYER = $(KIT_MIN_CLK_ROUTING_LAYER)
+export MAX_ROUTING_LAYER = $(KIT_PARTITION_MAX_ROUTING_LAYER)
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# floorplan
+# 140 by 97 um, 2,593 sites by 360 rows, with a core four rows in from the
+# edge. The first synthesis gave 8,430 um2 of cells and SRAMs, so the core
+# starts at 64% utilization.
+export DIE_AREA = 0 0 140.022 97.2
+export CORE_AREA = 0.756 1.08 139.266 96.12
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/floorplan_macros_aspp_branch.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/scripts/floorplan_pdn_aspp_branch.tcl
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/floorplan_vt.tcl
+export SKIP_VT_SWAP = 1
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/floorplan_scan_swap.tcl
+
+# scan
+# Ten chains of about 400 flops, with their ports on the south edge at
+# the partition's inner corner.
+export SCAN_CHAINS = 10
+export SCAN_PORT_REGION = 1 30
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/place_pins_aspp_branch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/place_global_post.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/place_repair.tcl
+export PLACE_DENSITY = 0.62
+export SKIP_REPORT_METRICS = 1

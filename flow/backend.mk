@@ -1,0 +1,48 @@
+# partition back end: clock tree, routing, GDS and views
+
+include flow/aspp_branch/backend.mk
+
+BACKEND_DIR := $(aspp_branch_DIR)
+BACKEND_RESULTS := $(aspp_branch_RESULTS)
+BACKEND_SETTINGS := flow/aspp_branch/backend.mk flow/aspp_branch/config.mk $(SDC_aspp_branch)
+
+.PHONY: aspp_branch-cts aspp_branch-route aspp_branch-final aspp_branch-views
+
+# clock tree and its timing repair
+$(eval $(call signature,$(BACKEND_DIR)/sig/cts,$(BACKEND_RESULTS)/3_place.odb $(BACKEND_SETTINGS) $(wildcard flow/scripts/cts_*.tcl),aspp_branch))
+
+$(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_DIR)/sig/cts
+	$(call backend_stages,aspp_branch,do-4_1_cts do-4_cts)
+	$(call backend_script,aspp_branch,flow/scripts/final_summary.tcl,SUMMARY_STAGE=4_cts)
+
+# global and detailed routing, antennas and fillers
+$(eval $(call signature,$(BACKEND_DIR)/sig/route,$(BACKEND_RESULTS)/4_cts.odb $(BACKEND_SETTINGS) $(wildcard flow/scripts/route_*.tcl),aspp_branch))
+
+$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_DIR)/sig/route
+	$(call backend_stages,aspp_branch,do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call backend_script,aspp_branch,flow/scripts/final_summary.tcl,SUMMARY_STAGE=5_route)
+
+# final database, extraction, DEF and GDS
+$(eval $(call signature,$(BACKEND_DIR)/sig/final,$(BACKEND_RESULTS)/5_route.odb $(BACKEND_SETTINGS) $(wildcard flow/scripts/final_*.tcl),aspp_branch))
+
+$(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.gds &: $(BACKEND_DIR)/sig/final
+	$(call backend_stages,aspp_branch,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	$(call backend_script,aspp_branch,flow/scripts/final_summary.tcl,SUMMARY_STAGE=6_final)
+	cp $(BACKEND_RESULTS)/6_final.def $(BACKEND_DIR)/final.def
+	cp $(BACKEND_RESULTS)/6_final.gds $(BACKEND_DIR)/final.gds
+
+# views for the top, from the routed partition
+# Each corner's Liberty is written in a session of its own, from the
+# constraints without driving cells, so that no view takes another
+# corner's delays.
+$(eval $(call signature,$(BACKEND_DIR)/sig/views,$(BACKEND_DIR)/final.def $(SDC_aspp_branch) flow/scripts/final_views.tcl,$(ABSTRACT_CORNERS)))
+
+$(BACKEND_DIR)/views.done: $(BACKEND_DIR)/sig/views
+	@mkdir -p $(VIEWS)
+	$(foreach corner,$(ABSTRACT_CORNERS),$(call backend_script,aspp_branch,flow/scripts/final_views.tcl,CORNERS=$(corner) TIMING_MODEL=1 VIEWS_DIR=$(abspath $(VIEWS))) &&) true
+	touch $@
+
+aspp_branch-cts: $(BACKEND_RESULTS)/4_cts.odb
+aspp_branch-route: $(BACKEND_RESULTS)/5_route.odb
+aspp_branch-final: $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.gds
+aspp_branch-views: $(BACKEND_DIR)/views.done

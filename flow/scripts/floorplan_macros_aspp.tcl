@@ -1,0 +1,125 @@
+# The four partitions form a 2x2 block in the south-west corner of the
+# core, with channels under 12 um both ways. The west pair is mirrored
+# (MY), so that every partition's pins sit at its north edge beside the
+# vertical channel. The tile banks stand in facing pairs along the north
+# edge, pins toward the channel of their pair, with the pool SRAM east of
+# them.
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set site_width 0.054
+set row_height 0.27
+
+proc snap {value origin pitch} {
+  expr {$origin + floor(($value - $origin) / $pitch + 1e-6) * $pitch}
+}
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
+}
+
+proc size_of {inst} {
+  set master [$inst getMaster]
+  list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
+}
+
+proc place {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+
+# partitions
+set partitions [instances_of aspp_branch]
+if {[llength $partitions] != 4} {
+  error "top macros: expected four aspp_branch instances"
+}
+lassign [size_of [lindex $partitions 0]] partition_width partition_height
+set channel_x [expr {220 * $site_width}]
+set channel_y [expr {44 * $row_height}]
+set west_x $core_left
+set east_x [expr {$west_x + $partition_width + $channel_x}]
+set south_y $core_bottom
+set north_y [expr {$south_y + $partition_height + $channel_y}]
+foreach inst $partitions {
+  switch -glob [$inst getName] {
+    *branch0 { place $inst $west_x $north_y MY }
+    *branch1 { place $inst $east_x $north_y R0 }
+    *branch2 { place $inst $west_x $south_y MY }
+    *branch3 { place $inst $east_x $south_y R0 }
+  }
+}
+
+# place_macro puts each copy on the routing tracks, which can widen a
+# channel by a few nanometres, so the placed channels are measured.
+set boxes [lmap inst $partitions {$inst getBBox}]
+foreach box $boxes {
+  foreach other $boxes {
+    set gap_x [expr {[$other xMin] - [$box xMax]}]
+    set gap_y [expr {[$other yMin] - [$box yMax]}]
+    set overlap_y [expr {min([$box yMax], [$other yMax]) > max([$box yMin], [$other yMin])}]
+    set overlap_x [expr {min([$box xMax], [$other xMax]) > max([$box xMin], [$other xMin])}]
+    if {($overlap_y && $gap_x > 0 && $gap_x > [ord::microns_to_dbu 12.0]) || ($overlap_x && $gap_y > 0 && $gap_y > [ord::microns_to_dbu 12.0])} {
+      error "top macros: a channel between the partitions is wider than 12 um"
+    }
+  }
+}
+
+# Only the band takes logic. The channels and the east column below the
+# band are soft placement blockages, which global placement keeps clear
+# and in which repair may still put repeaters. Logic that the placer had
+# put there, midway between the band and the partitions' pins, turned
+# paths of the band into two long wires.
+set block [ord::get_db_block]
+set channel_bottom [expr {$south_y + $partition_height}]
+set partition_right [expr {$east_x + $partition_width}]
+set band_bottom [expr {$north_y + $partition_height}]
+set east_bottom [expr {[lindex $::env(KEEP_OUT) 3] + 1.0}]
+foreach box [list \
+  [list $core_left $channel_bottom $partition_right $north_y] \
+  [list [expr {$west_x + $partition_width}] $core_bottom $east_x $band_bottom] \
+  [list $partition_right $east_bottom $core_right $band_bottom]] {
+  set blockage [odb::dbBlockage_create $block {*}[lmap value $box {ord::microns_to_dbu $value}]]
+  $blockage setSoft
+  puts "soft placement blockage at $box"
+}
+
+# tile banks in facing pairs
+set banks [instances_of fakeram7_256x32]
+if {[llength $banks] != 16} {
+  error "top macros: expected sixteen fakeram7_256x32"
+}
+lassign [size_of [lindex $banks 0]] bank_width bank_height
+set pair_channel 6.0
+set first_pair_x [expr {$core_left + 20.0}]
+set pair_pitch 28.5
+set bank_y [snap [expr {$core_top - $bank_height}] $core_bottom $row_height]
+for {set pair 0} {$pair < 8} {incr pair} {
+  set left_x [snap [expr {$first_pair_x + $pair * $pair_pitch}] $core_left $site_width]
+  set right_x [snap [expr {$left_x + $bank_width + $pair_channel}] $core_left $site_width]
+  place [lindex $banks [expr {2 * $pair}]] $left_x $bank_y MY
+  place [lindex $banks [expr {2 * $pair + 1}]] $right_x $bank_y R0
+}
+
+# pool SRAM east of the banks, pins facing them
+set pool [instances_of fakeram7_64x256]
+if {[llength $pool] != 1} {
+  error "top macros: expected one fakeram7_64x256"
+}
+lassign [size_of [lindex $pool 0]] pool_width pool_height
+set pool_x [snap [expr {$first_pair_x + 8 * $pair_pitch + 4.0}] $core_left $site_width]
+set pool_y [snap [expr {$core_top - $pool_height}] $core_bottom $row_height]
+place [lindex $pool 0] $pool_x $pool_y R0
+
+foreach inst [concat $partitions $banks $pool] {
+  puts "macro [$inst getName] at [$inst getLocation] [$inst getOrient]"
+}
