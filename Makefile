@@ -161,10 +161,10 @@ include scripts/checks.mk
 ci-place: aspp_branch-global-place
 place-branch: ci-place
 
-eqcheck-branch: $(BUILD)/aspp_branch/placed.v $(BUILD)/aspp_branch/synth.v
+equivalence-branch: $(BUILD)/aspp_branch/placed.v $(BUILD)/aspp_branch/synth.v
 	$(call equivalence,aspp_branch,$(BUILD)/aspp_branch/placed.v,$(BUILD)/aspp_branch/eqcheck,core_clk,scan_out)
 
-ci: signoff-sources ci-place eqcheck-branch aspp-synth early floorplan-check check-cases utilization
+ci: signoff-sources ci-place equivalence-branch aspp-synth early floorplan-check check-cases utilization
 
-.PHONY: ci eqcheck-branch pictures
+.PHONY: ci equivalence-branch pictures
 include flow/backend.mk
