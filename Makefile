@@ -162,7 +162,7 @@ ci-place: aspp_branch-global-place
 place-branch: ci-place
 
 equivalence-branch: $(BUILD)/aspp_branch/placed.v $(BUILD)/aspp_branch/synth.v
-	$(call equivalence,aspp_branch,$(BUILD)/aspp_branch/placed.v,$(BUILD)/aspp_branch/eqcheck,core_clk,scan_out)
+	$(call equivalence,aspp_branch,$(BUILD)/aspp_branch/placed.v,$(BUILD)/aspp_branch/equivalence,core_clk,scan_out)
 
 ci: signoff-sources ci-place equivalence-branch aspp-synth early floorplan-check check-cases utilization
 
