@@ -165,10 +165,6 @@ follows the usual valid and ready handshake. Outputs are driven from registers.
      - 1
      - in
      - 1x1 mode, static during a job
-   * - ``cfg_groups``
-     - 8
-     - in
-     - groups per pass ``G``, 1 to 128, static during a job
    * - ``cfg_chunks``
      - 4
      - in

@@ -25,9 +25,6 @@ module aspp_branch #(
   input  wire                 wgt_last,
 
   input  wire                 cfg_mode_1x1,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  wire [7:0]           cfg_groups,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  wire [3:0]           cfg_chunks,
   input  wire [3:0]           cfg_chunk_base,
   input  wire [3:0]           cfg_chunk_extra,

@@ -71,3 +71,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# structure
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition has no reset synchroniser, clock divider or test multiplexer, so test mode changes nothing inside it; the pin is kept so that both levels present the same test interface"
