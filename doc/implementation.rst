@@ -1,0 +1,502 @@
+==============
+Implementation
+==============
+
+The engine is built on ASAP7 for 1.1 GHz in two levels. The top level ``aspp`` holds the tile
+buffer, tap fetch, pooling, packer and control, with 17 SRAMs. The hardened partition
+``aspp_branch`` holds one convolution branch with three SRAMs and is placed four times. Both levels
+go through OpenROAD-flow-scripts with the project's own kit set-up, floorplan, power grid, pin, scan,
+clock tree and repair scripts as hooks. Figures below name the run in ``runs/runs.csv`` that made
+them.
+
+Sizes
+=====
+
+The sizes come from the first synthesis of the full-size RTL, not from the estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``aspp_branch``
+     - ``aspp`` (partitions as blocks)
+   * - estimate
+     - 26,000 cells
+     - 14,000 cells
+   * - first synthesis of the full-size RTL (run 001)
+     - 31,130 cells, 8,427 um2 with SRAMs
+     -
+   * - synthesis of the RTL of 22:30 (runs 004, 005)
+     - 26,880 cells, 4,002 registers, 7,956 um2 with SRAMs
+     - 23,648 cells, 6,377 registers, 10,743 um2 with SRAMs
+   * - after placement and repair (runs 024, 025)
+     - 30,933 cells
+     - 45,455 cells
+
+A cell takes about 0.135 um2 here against the 0.11 um2 of the estimate, and the top is 1.7 times
+its estimate, mainly because of the 16 bank write queues and the pool unit. ``COLUMNS`` stays at 8,
+which is the accepted value nearest 26,000 cells (runs 002 and 003 give 7 and 6 columns on the RTL
+of run 001).
+
+Partition floorplan
+===================
+
+The outline is 140.022 x 97.2 um, which is 2,593 sites of 0.054 um by 360 rows of 0.27 um. The
+core is set 14 sites and 4 rows in from the edge, so it measures 138.51 x 95.04 um, or 13,164 um2.
+The height holds the 84 um weight SRAMs with rows above and below them. The width follows from the
+area, because the first synthesis gave 8,427 um2 of cells and SRAMs (run 001), which is 64% of that
+core. At the plan's 123 x 89 um the same content would have filled about 80% of the core before
+scan flops and repair. Placed with scan flops, taps and repair, the partition holds 8,846 um2, which is 67% of the
+core (run 024).
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size (um)
+     - origin (um)
+     - orientation
+     - pin edge faces
+   * - ``u_weights.u_sram_high``
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - 0.756, 6.48
+     - MY
+     - east, the MAC array
+   * - ``u_weights.u_sram_low``
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - 67.446, 6.48
+     - R0
+     - west, the MAC array
+   * - ``u_psum.u_sram``
+     - fakeram7_64x256
+     - 33.25 x 46.8
+     - 106.002, 49.152
+     - R0
+     - west, the requantizers
+
+The two weight SRAMs stand 50 um apart with their pin edges facing each other, and the space
+between them is left for the MAC array, which takes the 256 weight bits of every cycle. The
+partial-sum SRAM takes the north-east corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - span (um, from the partition's west edge)
+     - layer
+   * - ``tap_``, ``wgt_``, ``cfg_``, ``seq_``, ``out_``, ``core_clk``, ``core_rst_n``
+     - north
+     - 1 to 84
+     - M5
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
+     - south
+     - 1 to 30, ``scan_en`` in the middle
+     - M5
+   * - VDD, VSS
+     - M6 straps over the whole partition
+     -
+     - M6
+
+All signal pins sit at the partition's west end. The west copies at the top are mirrored, so in
+every copy that end faces the vertical channel between the partition pairs.
+
+Top floorplan
+=============
+
+The block outline is fixed so that the block, measured flat, is at 52% utilization. The measure
+counts the standard cells, taps and SRAMs of both levels, with each partition counted by its own
+content and not by its outline. On the RTL of 22:48 this content was 45,391 um2 (run 009), which
+needs 87,290 um2 of core at 52%, or about 323.6 x 269.7 um at 1.2:1. Rounded to whole sites and
+rows, the core is 5,998 sites by 998 rows, 323.892 x 269.46 um or 87,276 um2, and the die is
+325.944 x 271.62 um (1.2000:1). On the RTL of commit 80a0859 the same measure reads 45,867 um2,
+52.6% (run 026).
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x (um)
+     - y (um)
+     - size
+   * - ``u_branch2`` (MY), ``u_branch3`` (R0)
+     - 1.026 and 152.928
+     - 1.08
+     - 140.022 x 97.2 each
+   * - ``u_branch0`` (MY), ``u_branch1`` (R0)
+     - 1.026 and 152.928
+     - 110.16
+     - 140.022 x 97.2 each
+   * - vertical channel
+     - 141.048 to 152.928
+     - 1.08 to 207.36
+     - 11.88 um wide (220 sites)
+   * - horizontal channel
+     - 1.026 to 292.95
+     - 98.28 to 110.16
+     - 11.88 um high (44 rows)
+   * - band
+     - 1.026 to 324.918
+     - 207.36 to 270.54
+     - 63.18 um high
+   * - east column
+     - 292.95 to 324.918
+     - 1.08 to 207.36
+     - 31.97 um wide
+   * - keep-out
+     - 294.918 to 324.918
+     - 10.0 to 40.0
+     - 30 x 30 um
+
+The partitions form a 2x2 block in the south-west corner of the core. The macro script measures
+the placed channels and stops the flow if one is wider than 12 um, because the placer puts each copy
+on the routing tracks, which once widened the vertical channel to 12.02 um. The keep-out lies at the
+south end of the east column, flush with the core's east edge, in the south half and away from the
+die centre. It is a hard placement blockage with routing obstructions on M1 to M7, and the rows are
+cut at its edges so that no tap cell lands in it. Only the M8 and M9 supply straps cross it.
+
+The band holds all the top's logic. The 16 tile banks (fakeram7_256x32, 8.36 x 42 um) stand along
+the north edge at y = 228.432 um in eight facing pairs at a 28.5 um pitch, the first 20 um from
+the core's west edge. In each pair the west bank is mirrored (MY) and the east one is R0, so their
+pin edges face a 6 um channel that holds the bank's address and data registers. The pool SRAM
+(fakeram7_64x256, R0) stands east of the banks at x = 252.99 um, its pins facing them. Between the
+banks and the upper partitions a 21 um strip of rows carries the address generators, the arbiter
+and the crossbar under the band's centre. The control interface sits at the band's west end, and
+the packer at its east end beside the results pins.
+
+The channels and the east column below the band are soft placement blockages. Global placement
+keeps logic out of them, and repair may still put repeaters there. The stock 10 um soft halo around
+each macro is cut to 1 um (``MACRO_PLACE_HALO``), because it closed both channels, the strip under
+the banks and each bank pair's pin channel. Run 025's record gives the effect of both settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - span (um)
+     - layer
+   * - ``tile_``
+     - north
+     - 1 to 163
+     - M5
+   * - ``wgt_``
+     - north
+     - 163 to 325
+     - M5
+   * - ``res_``
+     - east, along the band
+     - 208 to 271
+     - M4
+   * - ``csr_``, ``core_clk``, ``core_rst_n``, ``ctl_rst_n``, ``ctl_phase``
+     - west, along the band
+     - 208 to 271
+     - M4
+   * - ``scan_in``, ``scan_out`` bits 0 to 19 (upper partitions)
+     - south, under the vertical channel
+     - 142 to 147
+     - M5
+   * - ``scan_in``, ``scan_out`` bits 40 to 55 (top), ``scan_en``
+     - south, under the vertical channel
+     - 147.2 to 152.6, ``scan_en`` at 149.9
+     - M5
+   * - ``scan_in``, ``scan_out`` bits 20 to 39 (lower partitions), ``scan_mode``
+     - south
+     - chosen by the pin placer
+     - M5
+
+Clock structure
+===============
+
+``core_clk`` enters on the west edge of the band and drives one tree at each level. ``ctl_clk`` is
+``core_clk`` through the clock gate ``u_ctl_clock.u_ctl_gate`` and is defined as a generated clock
+on the gate's output, so the AXI4-Lite logic hangs on the same tree behind that gate. Paths
+between the two clocks are timed as single-cycle paths. Each partition receives ``core_clk`` at its
+``core_clk`` pin and has its own tree, whose insertion delay reaches the top through the partition's
+timing views.
+
+The partition's tree is built with a 45 ps slew target for register clock pins at the slow corner
+and a 40 ps skew bound. Estimated clock wires take the resistance of M5, where the long clock wires
+run, and clock routing starts at M4. The SRAM inputs need 50 ps of hold at every corner. Buffering
+the 543 SRAM inputs of a partition (about 3,100 in the block) for it would cost many hold buffers,
+so the SRAM clock pins are taken off the clock before the tree is built. After the tree is built,
+each SRAM clock pin is joined to the nearest tree net that the fast corner reaches at least 70 ps
+before the mean register, behind one BUFx8 for the SRAM pins of that net. The 70 ps cover the 50 ps of hold and the
+8 ps of hold uncertainty. The constraints are then read again on the propagated clocks, so that
+port budgets count from the mean register arrival.
+
+The top's clock tree has no settings yet. It must balance the partitions' clock pins, the bank and
+pool SRAMs, the register groups of the band and the ``ctl_clk`` gate.
+
+Power grid
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - partition
+     - top
+   * - M1, M2
+     - rails on every row, 0.018 um
+     - rails on every row, 0.018 um
+   * - M5
+     - 0.12 um straps, 5.4 um pitch, and 2.16 um pitch over each SRAM to reach its M4 rails
+     - as the partition, stopping at the partitions
+   * - M6
+     - 0.288 um straps, 5.4 um pitch, which are the partition's supply pins
+     - as the partition, stopping at the partitions
+   * - M7
+     - none
+     - 0.544 um straps, 10.8 um pitch, over everything, with vias to the partitions' M6 pins
+   * - M8, M9
+     - none
+     - 1.6 um mesh, 21.6 um pitch
+
+The partition keeps its grid at or below M6. The top's M7 straps run over the partitions and reach
+their M6 straps through vias, and the M8 and M9 mesh carries the supply across the die. The via
+arrays between M6 and M7 and between M8 and M9 use wider cut pitches than the stock ones, which
+break the kit's cut spacing.
+
+Static IR drop is limited to 2% per rail. Because the drops of the two levels add, the limit is
+shared out as 1.5% at the top and 0.5% in a partition. For IR analysis only, the SRAMs are counted at
+2 mW (256x32) and 5 mW (256x128 and 64x256). No IR analysis has run yet, because the supply feed
+points of neither level are placed.
+
+Scan
+====
+
+Synthesis maps every register to DFFHQN. After the floorplan each one is replaced under its own
+name by its scan twin SDFH, with ``SE`` on ``scan_en``, except the reset synchroniser stages of the
+top. The chains are stitched on the final global placement, with the ports already in place. The
+flops are divided into equal sectors around the middle of the scan port stretch, and each chain
+runs out through one half of its sector and back through the other, starting at the flop nearest
+its ``scan_in`` port and ending at the flop nearest its ``scan_out`` port. A BUFx4f beside the last
+flop drives the ``scan_out`` port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - scan flops
+     - flops a chain
+     - farthest end flop from its port
+     - run
+   * - ``aspp_branch``
+     - 10 (``scan_in[9:0]``)
+     - 4,001
+     - 400 and 401
+     - 31.2 um
+     - 024
+   * - ``aspp``
+     - 16 of its own, ports 40 to 55
+     - 7,105
+     - 444 and 445
+     - 258.6 um
+     - 025
+
+The top has 56 scan ports a direction. Chain ``i`` of ``u_branch`` ``b`` is bit ``10b+i``, and the
+top's own chains are bits 40 to 55. A chain holds at most 500 flops, so the counts leave room for
+growth.
+
+Timing budget
+=============
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - ``core_clk`` period
+     - 909
+   * - setup uncertainty
+     - 30
+   * - scan flop clock to output and setup
+     - 85 with LVT flops, 120 with RVT
+   * - clock on-chip variation
+     - about 20
+   * - left for logic and wire with RVT flops
+     - 739, which holds about 700 ps of delay under the 5% late derate
+
+Every stage is designed for about 700 ps of logic and wire at the slow corner. An SRAM output takes
+218 ps from the clock, and 240 ps with the 10% derate that a typical-only view carries, so SRAM
+outputs are registered with no logic in front of them. SLVT is limited to 32% of the cells.
+Synthesis chooses among LVT, RVT and SLVT, and every later sizing step keeps the threshold voltage
+that synthesis chose, because free swaps took SLVT past the limit (run 007's record).
+
+The partition's port budgets are the time outside the partition. Each port is registered on both
+sides, and each budget holds about 60 ps of clock to output or setup at the top's register, the
+top's buffered wire at about 100 ps per 100 um at the slow corner and its 5% derate, roughly
+doubled for detours and repeaters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget outside (ps)
+     - left inside (ps)
+     - reason
+   * - ``tap_`` in
+     - 450
+     - 429
+     - about 150 um from the crossbar register under the band's centre to a lower partition's
+       pins, about 220 ps
+   * - ``wgt_`` in, ``wgt_ready`` out
+     - 450
+     - 429
+     - the weight distributor sits beside the crossbar, with the same wire
+   * - ``cfg_``, ``seq_``, ``core_rst_n``
+     - 450
+     - 429
+     - the job control, the address generators and the reset stage sit in the band too
+   * - ``out_`` in and out
+     - 500
+     - 379
+     - the packer at the band's east end is about 280 um from the pins of ``u_branch2``, about
+       350 ps
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 450
+     - 429
+     - chains run to the top's scan ports on the south edge, no farther than the band
+
+The top's own port budgets are those of the specification and are listed in the integration notes.
+
+Flow
+====
+
+The kit set-up is written at build time by ``flow/kit/kit.tcl`` from the installed platform
+(``$FLOW_HOME/platforms/asap7``) into ``build/kit/kit.mk``. It only tightens the platform. It
+selects LVT, RVT and SLVT libraries for the slow (SS), typical (TT) and fast (FF) corners, with
+their cell LEF and GDS files, and the LEF and Liberty view of each of the three SRAMs, which have
+one typical view that serves every corner. The dont-use list keeps the platform's bars and adds
+the flops without a scan twin (DFFHQx4, DFFLQx4, DFFLQN, DFFASRHQNx1), the falling-edge scan flops
+and the latches, so that every flop can be swapped for SDFH. The script fails if a bar names no
+cell of the kit or if a file is missing. The routing layers are M2 to M6 in a partition, with
+supply pins on M6, and M2 to M7 at the top, with M8 and M9 for the supply mesh. Clocks route from
+M4 up.
+
+Each stage reruns when the content of its inputs or settings changes, not their dates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - make target
+     - hooks in ``flow/scripts``
+     - output
+   * - kit set-up
+     - ``kit``
+     -
+     - ``build/kit/kit.mk``
+   * - synthesis
+     - ``LEVEL-synth``
+     - (``tools/``)
+     - ``build/LEVEL/synth.v``
+   * - floorplan
+     - ``LEVEL-floorplan``
+     - ``floorplan_vt.tcl`` keeps each cell's threshold voltage in sizing.
+       ``floorplan_macros_LEVEL.tcl`` places the macros, and at the top the channel and east
+       column blockages. ``floorplan_pdn_LEVEL.tcl`` builds the grid.
+       ``floorplan_scan_swap.tcl`` swaps in the scan flops, after ``floorplan_keepout_aspp.tcl``
+       at the top
+     - ``build/LEVEL/work/results/2_floorplan.odb``
+   * - global placement
+     - ``LEVEL-global-place``
+     - ``place_pins_LEVEL.tcl`` constrains the pin sides. ``place_global_post.tcl`` stitches the
+       chains, moves buffers out of the keep-out and runs ``place_checks.tcl``, which fails on an
+       unconstrained endpoint, an unfixed, overlapping or outlying macro, or an unconnected supply
+       pin. The make rule also fails on a constraint that matches no object
+     - ``build/LEVEL/placed.def``, ``placed.v``
+   * - placement
+     - ``LEVEL-place``
+     - ``place_repair.tcl`` repairs setup on the legal placement. ``report_placed.tcl`` reports
+       placed timing and the cell mix
+     - ``build/LEVEL/legal.def``, ``work/reports/3_placed_*``
+   * - placed views
+     - ``abstract``
+     - ``abstract.tcl``, one corner a session
+     - ``build/aspp_branch/views/``
+   * - clock tree, partition
+     - ``aspp_branch-cts``
+     - ``cts_pre.tcl``, ``cts_post.tcl``, ``final_summary.tcl``
+     - ``4_cts.odb``
+   * - routing, partition
+     - ``aspp_branch-route``
+     - ``route_global_post.tcl`` repairs antennas with a 10% margin below each ratio.
+       ``route_detail_post.tcl`` repairs timing on extracted wires and fails on open wiring
+     - ``5_route.odb``
+   * - final, partition
+     - ``aspp_branch-final``
+     - ``final_summary.tcl``
+     - ``build/aspp_branch/final.def``, ``final.gds``
+   * - routed views, partition
+     - ``aspp_branch-views``
+     - ``final_views.tcl``, one corner a session
+     - ``build/aspp_branch/views/``
+   * - pictures
+     - ``pictures``
+     - ``picture.tcl``
+     - ``build/LEVEL/layout.png``
+
+``LEVEL`` is ``aspp_branch`` or ``aspp``. The top reads the partition's LEF and Liberty views, so
+its floorplan waits for them. Only plain fillers are used, because decap cells placed after
+routing can break the spacing to wires. The kit ships no layout of its SRAMs, so they are empty
+cells in the GDS.
+
+Setup margins
+=============
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup margin
+     - hold margin
+     - set in
+     - reason given
+   * - placement, both levels
+     - 20 ps
+     - none
+     - ``flow/scripts/place_repair.tcl``
+     - keeps placed timing close to what the clock tree and routing can hold
+   * - clock tree, partition
+     - 15 ps
+     - 6 ps
+     - ``SETUP_SLACK_MARGIN``, ``HOLD_SLACK_MARGIN`` in ``flow/aspp_branch/backend.mk``
+     - slack that routing and extraction take on the worst endpoints, and for hold the few
+       picoseconds that flat timing at the top loses
+   * - global route, partition
+     - 15 ps
+     - 6 ps
+     - the same variables, used by the stock repair after global routing
+     - as for the clock tree
+   * - after detailed routing, partition
+     - 5 ps
+     - 6 ps
+     - ``ROUTE_SETUP_MARGIN``, ``ROUTE_HOLD_MARGIN``
+     - repair on extracted wires, where global-route estimates and extraction differ
+   * - clock tree and global route, top
+     - none set
+     - none set
+     -
+     - the top's back end has no settings yet
+
+The requirement is that each margin covers the slack that the later stages lose on the 500 worst
+endpoints. ``report_placed.tcl`` writes those endpoints after placement, but no run has yet compared
+them with the same endpoints after the clock tree, global routing and extraction. The margins are
+therefore unproven at both levels, and the top has none after placement. This is an open item.
+
+Open items
+==========
+
+- The top's clock tree, routing, final stage and views are not yet part of the flow.
+- The flow uses the platform's wire estimates. The per-layer RC table for M1 to M7 and its
+  correlation with extraction (10% on 90% of nets longer than 10 um) have not been made.
+- The margin check above has not been made.
+- The top misses setup by 5.4 ps after placement on five endpoints in the pool unit (run 025).
+  The causes are in the RTL (run 025's record).
+- No IR analysis has run at either level.

@@ -1,0 +1,244 @@
+=================
+Integration notes
+=================
+
+The chip instantiates ``aspp`` once. Its outline is 325.944 x 271.62 um, it runs on ``core_clk`` at
+1.1 GHz, and it contains four copies of the hardened partition ``aspp_branch``. Every port is
+registered inside the block, and no input reaches an output without a register. The ports and
+registers are specified in the interface manual, and the behaviour in the specification. These notes
+give what the chip must provide at the boundary.
+
+Clocks and ``ctl_phase``
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+   * - ``core_clk``
+     - port on the west edge, from the chip's clock controller
+     - 909 ps in functional mode, 10 ns in scan shift
+   * - ``ctl_clk``
+     - inside the block, ``core_clk`` through a clock gate enabled in every second cycle
+     - 1,818 ps
+
+There is no other clock and no asynchronous crossing apart from the two resets. ``core_clk`` must
+run during either reset, because both resets are released through synchronisers on it.
+
+The chip drives ``ctl_phase`` from a ``core_clk`` register, high in every cycle that ends with an
+edge of the chip's own 550 MHz clock. The AXI4-Lite ports are timed against ``ctl_clk``, so the
+chip's AXI4-Lite master launches and captures on the ``core_clk`` edges that end the cycles marked
+by ``ctl_phase``. During the control reset the block aligns ``ctl_clk`` to ``ctl_phase``, and after
+the release it runs free. A ``ctl_phase`` that later disagrees with it sets ``ERR_PHASE``. In scan
+mode the gate is held open and ``ctl_clk`` equals ``core_clk``.
+
+Resets
+======
+
+``core_rst_n`` and ``ctl_rst_n`` are active low and may be asserted and released at any time. Each
+passes a two-stage synchroniser in every clock that it reaches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``core_rst_n`` alone
+     - 8 ``core_clk`` cycles
+     - aborts the job, clears the core and the partitions with their port queues, sets
+       ``ERR_CORE_RESET``, and withdraws a result beat on ``res_`` that has not been transferred
+   * - ``ctl_rst_n`` alone
+     - 16 ``core_clk`` cycles (8 ``ctl_clk`` cycles)
+     - clears the control registers and the AXI4-Lite slave, abandons a transfer in progress there,
+       and realigns ``ctl_clk`` to ``ctl_phase``. A running job goes on
+   * - both, as at power-on
+     - 16 ``core_clk`` cycles
+     - both of the above
+
+The chip must do the following.
+
+- Reset the results sink with ``core_rst_n``. A core reset lowers ``res_tvalid`` at its edge 5
+  (interface manual, Ports in reset), even if the beat on ``res_`` was not taken, and AXI4-Stream
+  allows a withdrawn beat only across a reset of the interface.
+- Reset its side of the AXI4-Lite port with ``ctl_rst_n``. A control reset abandons a transfer in
+  progress without a response, so a master that is not reset with it can wait for ever.
+- After a core reset alone, set ``FLUSH``, stop the tile and weight sources, clear ``FLUSH`` and only
+  then write ``START``. The rest of the packet that was under way at the reset is still at the
+  sources, and without the flush it would enter the next job and misalign every tile.
+- Keep each reset asserted for at least the length above, measured while ``core_clk`` runs.
+
+While the core is in reset, ``tile_tready`` and ``wgt_tready`` are low, and so are ``csr_awready``
+and ``csr_wready``. AXI4-Lite reads go on during a core reset. The interface manual gives the edge
+at which each handshake falls and rises.
+
+Port timing
+===========
+
+The budgets are the time outside the block, counted from the mean clock arrival at the block's
+registers. Every input is driven by BUFx4_ASAP7_75t_R, ``core_clk`` by BUFx8_ASAP7_75t_R, and every
+output is loaded with 10 fF. Setup is timed at the slow corner (SS, 0.63 V, 100 C) and hold also at
+the fast corner, with 5% OCV, 30 ps of setup and 8 ps of hold uncertainty. Minimum delays are 0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input (ps)
+     - output (ps)
+   * - ``tile_``, ``wgt_``
+     - ``core_clk``
+     - 410
+     - 410
+   * - ``res_``
+     - ``core_clk``
+     - 365
+     - 365
+   * - ``csr_``
+     - ``ctl_clk``
+     - 900
+     - 900
+   * - ``ctl_phase``, ``core_rst_n``, ``ctl_rst_n``, ``scan_en``, ``scan_in``
+     - ``core_clk``
+     - 410
+     -
+   * - ``scan_out``
+     - ``core_clk``
+     -
+     - 365
+
+In scan shift, at 100 MHz, every port takes 40% of the 10 ns period in both directions. In
+functional mode ``scan_mode`` and ``scan_en`` must be held low.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - span (um)
+     - layer
+   * - ``tile_``
+     - north
+     - 1 to 163
+     - M5
+   * - ``wgt_``
+     - north
+     - 163 to 325
+     - M5
+   * - ``res_``
+     - east
+     - 208 to 271
+     - M4
+   * - ``csr_``, ``core_clk``, ``core_rst_n``, ``ctl_rst_n``, ``ctl_phase``
+     - west
+     - 208 to 271
+     - M4
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
+     - south
+     - bits 0 to 19 at 142 to 147, bits 40 to 55 and ``scan_en`` at 147.2 to 152.6, bits 20 to
+       39 and ``scan_mode`` along the edge
+     - M5
+
+The block routes its signals on M1 to M7 and carries its supply mesh on M8 and M9. The area from x = 294.918 to 324.918 um and y = 10 to 40 um, at the
+south-east corner, is kept free for the chip's process monitor and thermal sensor. It holds no cell
+and no signal wire of the block on M1 to M7. Only the block's M8 and M9 supply straps cross it.
+
+Power
+=====
+
+The block has one supply, VDD and VSS. Its top grid is a mesh of 1.6 um straps at a 21.6 um pitch on
+M8 and M9, which the chip feeds from above. Static IR drop is limited to 2% per rail, shared as 1.5%
+at the top level and 0.5% in each partition, because the drops of the two levels add. The chip's
+feed points over the block are not known yet, so no IR analysis has run. For IR analysis only, the SRAMs are counted at 2 mW
+(fakeram7_256x32) and 5 mW (fakeram_256x128 and fakeram7_64x256).
+
+Scan
+====
+
+Scan is full, and every flop except the six reset synchroniser stages is on a chain. The block has
+56 chains, each with one ``scan_in`` and one ``scan_out`` bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - chains
+     - flops a chain
+   * - ``10b`` to ``10b+9``
+     - the ten chains of ``u_branch`` ``b``
+     - 400 or 401
+   * - 40 to 55
+     - the top's own chains
+     - 444 or 445
+
+``scan_mode`` high holds every clock gate open, makes ``ctl_clk`` equal ``core_clk``, and passes
+both reset pins straight past their synchronisers, so the tester controls the resets in shift and
+capture. ``scan_en`` high selects the scan inputs. Shift runs at 100 MHz. The chain lengths are
+those of the placed layouts in runs 024 and 025 and can change by a few flops until the final run.
+
+Views
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - level
+     - make target
+     - file
+   * - synthesized netlist
+     - both
+     - ``aspp_branch-synth``, ``aspp-synth``
+     - ``build/LEVEL/synth.v``
+   * - placed layout and netlist, chains stitched
+     - both
+     - ``aspp_branch-place``, ``aspp-place``
+     - ``build/LEVEL/placed.def``, ``placed.v``, ``legal.def``
+   * - routed layout and GDS
+     - ``aspp_branch``
+     - ``aspp_branch-final``
+     - ``build/aspp_branch/final.def``, ``final.gds``
+   * - routed netlist and SPEF
+     - ``aspp_branch``
+     - ``aspp_branch-final``
+     - ``build/aspp_branch/work/results/6_final.v``, ``6_final.spef``
+   * - LEF abstract and Liberty (slow, typical, fast)
+     - ``aspp_branch``
+     - ``aspp_branch-views``
+     - ``build/aspp_branch/views/``
+   * - constraints
+     - both
+     - none, kept in the repository
+     - ``constraints/func.sdc``, ``shift.sdc`` (top), ``aspp_branch.sdc``,
+       ``aspp_branch_shift.sdc``
+
+``make abstract`` writes estimated LEF and Liberty views of the placed partition into the same
+folder, so that the top can be floorplanned before the partition is routed. ``aspp_branch-views``
+replaces them with views of the routed partition. The kit ships no layout of its SRAMs, so the SRAMs
+are empty cells in the GDS. The top level has no routed
+layout, GDS, SPEF or views yet.
+
+Status
+======
+
+The block is not signed off. The partition has been placed, and its clock tree, routing and sign-off
+runs are in progress. The top has been placed only, and misses setup there by 5.4 ps on five
+endpoints of the pool unit (run 025). The following are not yet measured or not yet passed:
+
+- setup and hold on extracted parasitics at the slow and fast corners, in both modes, at both
+  levels and flat across the hierarchy,
+- static IR drop, because the chip's feed points are not known,
+- DRC, LVS and antennas of the top, and of the partition at sign-off,
+- equivalence of the top's netlist (the partition's placed netlist is proven equal to the RTL),
+- the scan shift simulation through every chain,
+- the per-layer RC table and its correlation with extraction,
+- the setup margins against the slack that later stages lose.
+
+``signoff/pending`` lists the open sign-off items with their figures. Views handed over before the
+sign-off run are estimates and will be replaced.

@@ -1,0 +1,28 @@
+run,date,rtl,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,record
+001,2026-12-22,first full-size RTL (before e601c36),aspp_branch,synthesis,,,,,,31130,8427,001-first-synthesis.rst
+002,2026-12-22,as 001 with COLUMNS 7 (trial),aspp_branch,synthesis,,,,,,27436,7931,001-first-synthesis.rst
+003,2026-12-22,as 001 with COLUMNS 6 (trial),aspp_branch,synthesis,,,,,,23722,7441,001-first-synthesis.rst
+004,2026-12-22,RTL of 22:30 (before e601c36),aspp_branch,synthesis,,,,,,26880,7956,001-first-synthesis.rst
+005,2026-12-22,RTL of 22:30 (before e601c36),aspp,synthesis,,,,,,23648,10743,001-first-synthesis.rst
+006,2026-12-22,RTL of 22:30 (before e601c36),aspp_branch,placement without placed repair,-47.6,,,,,,,007-branch-placement.rst
+007,2026-12-22,RTL of 22:30 (before e601c36),aspp_branch,placement,40.9,0,,,,30625,,007-branch-placement.rst
+008,2026-12-22,RTL of 22:30 (before e601c36),aspp,placement,-531.8,-561478,,,,,,008-top-placement.rst
+009,2026-12-22,RTL of 22:48 (before e601c36),block flat,synthesis and partition placement,,,,,,,45391,
+010,2026-12-22,RTL of 22:48 (before e601c36),aspp,placement in the new outline,-498.4,-430878,,,,,,025-top-placement.rst
+011,2026-12-22,RTL of 22:48 (before e601c36),aspp,placement with chains stitched after global placement,-229.0,-855049,,,,,,025-top-placement.rst
+012,2026-12-22,RTL of 22:48 (before e601c36),aspp,placement with 1 um macro halos,-268,-61020,,,,,,025-top-placement.rst
+013,2026-12-22,RTL of 22:48 (before e601c36),aspp,placement with soft blockages,-148.0,-50325,,,,,,025-top-placement.rst
+014,2026-12-22,RTL of 22:48 (before e601c36),aspp,placement with the dont-use list in repair,-256.2,-53989,,,,,,025-top-placement.rst
+015,2026-12-22,e601c36,aspp,placement with a tap fetch region (trial),-687.0,-365111,,,,,,025-top-placement.rst
+016,2026-12-22,RTL of 23:18 (as f5465bb),aspp,placement with stock 10 um macro halos,-133.7,-32184,,,,,,025-top-placement.rst
+017,2026-12-22,RTL of 23:18 (as f5465bb),aspp,placement without soft blockages,-139.5,-15358,,,,,,025-top-placement.rst
+018,2026-12-22,RTL of 23:18 (as f5465bb),aspp,placement (seed 1),-95.2,-12162,,,,,,025-top-placement.rst
+019,2026-12-22,RTL of 23:18 (as f5465bb),aspp,placement (seed 2),-25.0,-150,,,,,,025-top-placement.rst
+020,2026-12-22,RTL of 23:18 (as f5465bb),aspp,placement (seed 3),-17.8,-18,,,,,,025-top-placement.rst
+021,2026-12-22,80a0859,aspp,placement with the pool SRAM at the west end (trial),-43.9,-1495,,,,,,025-top-placement.rst
+022,2026-12-22,80a0859,aspp,placement with the pool SRAM at the west end (trial),-42.5,-331,,,,,,025-top-placement.rst
+023,2026-12-22,80a0859,aspp,placement with the previous flow revision,-10.5,-21.0,,,,,,025-top-placement.rst
+024,2026-12-22,80a0859,aspp_branch,placement,48.1,0,-7.6,,,30933,8846,
+025,2026-12-22,80a0859,aspp,placement,-5.4,-20.4,-5.1,,,45455,14082,025-top-placement.rst
+026,2026-12-22,80a0859,block flat,synthesis and partition placement,,,,,,,45867,
+027,2026-12-22,80a0859 with the bench of d01e4b4,both,CI (bench channel_cycles 144),,,,,,,,
