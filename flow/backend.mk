@@ -1,5 +1,3 @@
-# partition back end: clock tree, routing, GDS and views
-
 include flow/aspp_branch/backend.mk
 
 BACKEND_DIR := $(aspp_branch_DIR)
@@ -20,6 +18,7 @@ $(eval $(call signature,$(BACKEND_DIR)/sig/route,$(BACKEND_RESULTS)/4_cts.odb $(
 
 $(BACKEND_RESULTS)/5_route.odb: $(BACKEND_DIR)/sig/route
 	$(call backend_stages,aspp_branch,do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call backend_script,aspp_branch,flow/scripts/final_summary.tcl,SUMMARY_STAGE=5_1_grt)
 	$(call backend_script,aspp_branch,flow/scripts/final_summary.tcl,SUMMARY_STAGE=5_route)
 
 # final database, extraction, DEF and GDS

@@ -1,6 +1,3 @@
-# back-end settings of the partition, given to the flow's stages from the
-# clock tree on (flow/backend.mk passes the list to each stage)
-
 # clock tree
 # Timing is repaired in the hook, after the constraints are read again on
 # the built tree, so that port budgets count from the mean register.

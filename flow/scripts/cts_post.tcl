@@ -20,7 +20,7 @@ set scene_hold fast
 estimate_parasitics -placement
 
 # mean register arrival at the fast corner
-set srams [lmap entry $::sram_clock_pins {[[lindex $entry 0] getInst] getName}]
+set srams [lmap iterm $::sram_clock_pins {[$iterm getInst] getName}]
 set register_count 0
 set register_sum 0.0
 foreach pin [all_registers -clock_pins -edge_triggered] {
@@ -77,8 +77,7 @@ foreach candidate $candidates {
   lappend arrivals $arrival
 }
 
-foreach entry $::sram_clock_pins {
-  lassign $entry iterm
+foreach iterm $::sram_clock_pins {
   lassign [pin_location $iterm] pin_x pin_y
   set best ""
   set best_distance 0
@@ -98,6 +97,9 @@ foreach entry $::sram_clock_pins {
       set best_distance $distance
       set best_arrival $arrival
     }
+  }
+  if {$best eq ""} {
+    error "clock tree: no tree net reaches the fast corner $lead ps before the mean register"
   }
   $iterm connect $best
   dict lappend sram_loads $best [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -135,9 +137,9 @@ set report $::env(REPORTS_DIR)/4_cts_clock.txt
 report_clock_latency -digits 1 > $report
 report_clock_skew -digits 1 >> $report
 report_clock_skew -hold -digits 1 >> $report
-foreach entry $::sram_clock_pins {
-  set pin [get_pins [[[lindex $entry 0] getInst] getName]/[[[lindex $entry 0] getMTerm] getName]]
-  set handle [open $report a]
+set handle [open $report a]
+foreach iterm $::sram_clock_pins {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   puts $handle [format "%s arrival slow %.1f fast %.1f" [get_full_name $pin] [clock_arrival $pin slow] [clock_arrival $pin fast]]
-  close $handle
 }
+close $handle

@@ -1,6 +1,6 @@
 # clock wires on M5
-# The platform estimates every clock wire at 51 ohm/um, the average of the
-# lower layers. The tree's long wires run on M5, which has 19.
+# The platform estimates clock wires at 51 ohm/um. The tree's long wires
+# run on M5, which has 19.
 set_wire_rc -clock -layer M5
 
 # SRAM clock pins off the tree
@@ -15,7 +15,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock"] {
     set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-    lappend ::sram_clock_pins [list $iterm [[$iterm getNet] getName]]
+    lappend ::sram_clock_pins $iterm
     $iterm disconnect
   }
 }

@@ -5,23 +5,31 @@ load_design $stage.odb $stage.sdc
 set_propagated_clock [all_clocks]
 
 # parasitics
-# Placed and clock-tree stages are estimated from the placement, routed
-# ones extracted, with the final extraction read for each corner.
+# The clock-tree stage is estimated from the placement, the global routes
+# from their guides, and routed stages are extracted. The timer takes an
+# extraction only through SPEF, which is read for each corner.
 set spef $::env(RESULTS_DIR)/$stage.spef
+if {$stage eq "5_1_grt"} {
+  estimate_parasitics -global_routing
+} elseif {[string match 5_* $stage]} {
+  set spef $::env(REPORTS_DIR)/$stage.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+} elseif {![file exists $spef]} {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 if {[file exists $spef]} {
   foreach scene {slow fast} {
     read_spef -corner $scene $spef
   }
-} elseif {[string match 5_* $stage]} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-} else {
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
 }
 
 # setup at the slow corner, hold at the fast one
 report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 > $::env(REPORTS_DIR)/${stage}_setup.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $::env(REPORTS_DIR)/${stage}_hold.txt
+report_checks -path_delay max -scenes slow -group_path_count 500 -endpoint_path_count 1 -format end -digits 1 \
+  > $::env(REPORTS_DIR)/${stage}_endpoints.txt
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]

@@ -1,4 +1,4 @@
-# One corner a session: the flow gives this script CORNERS with one name.
+# CORNERS names exactly one corner in each session of this script.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
