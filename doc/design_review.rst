@@ -27,8 +27,8 @@ First round
      - Order group, pair, tap, pixel. One weight word serves both pixels of a pair, the SRAM is read
        in every second cycle and written in the others. Second accumulator set. ``wgt_`` has a
        ready.
-     - bench ``workload`` (``channel_cycles``) and ``stalls`` (weights arriving during compute,
-       random stream stalls)
+     - bench ``workload`` (``channel_cycles``), ``channels`` (512 channels, two tiles) and ``stalls``
+       (weights arriving during compute, random stream stalls)
    * - R2
      - Weights sent branch after branch with no order rule deadlock a 256-channel job.
      - high
@@ -42,7 +42,7 @@ First round
      - high
      - Equal (bank, word) requests are merged and the crossbar sends the word to every requester.
      - bench ``workload`` at rates 1, 6, 12, 18 (``channel_cycles`` at most 144, conflict share
-       printed) and ``mixed`` (1x1 branch causing real conflicts)
+       printed) and ``modes`` (a 1x1 branch among 3x3 ones, deliberate conflicts)
    * - R4
      - The pooled sums of image N take in image N+1's first tile, which loads during image N's last
        pass.
@@ -89,7 +89,7 @@ First round
      - Core events are levels, control requests are levels held until acknowledged, and the gate
        is enabled by an internal divide-by-two aligned to ``ctl_phase`` in reset, with
        ``ERR_PHASE``.
-     - bench ``resets`` (both phases) and ``phase`` (disturbed ``ctl_phase``)
+     - bench ``resets`` (both phases) and ``errors`` (disturbed and stuck ``ctl_phase``)
    * - R12
      - A reset asserted just before an edge lets a registered ready accept a beat into logic that
        is being reset. The top released before the partitions. Gated registers skipped the reset.
@@ -97,9 +97,9 @@ First round
      - Handshakes lowered from registers one cycle ahead of the logic reset, top and partitions
        released at the same depth, gate enables forced on in reset. The asynchronous ready gating
        of the plan was removed by case S2.
-     - bench ``resets`` (each reset alone in mid-traffic, at minimum length, alone and together,
-       from a random start state, in each cycle of a transfer between the clocks, an access in the
-       first cycle after release)
+     - bench ``resets`` and ``resets_done`` (each reset alone in mid-traffic, at minimum length,
+       alone and together, from a random start state, in each cycle of a transfer between the
+       clocks, an access in the first cycle after release)
 
 Second round
 ============
@@ -121,7 +121,8 @@ Second round
      - Each partition reads results as they are written. In the first group of a pass, a branch's
        address generator issues the last tap of a pair, or a 1x1 pixel's tap, only after the
        partition has read that pixel's previous result (``seq_drain_pass``, ``seq_drain_count``).
-     - bench ``mixed`` (1x1 with 3x3 branches) and ``backpressure`` (long ``res_tready`` stalls)
+     - bench ``modes`` (1x1 with 3x3 branches), ``images`` and ``stalls`` (long ``res_tready``
+       stalls)
    * - S2
      - The asynchronous edge of a reset reaches ``tile_tready`` inside the source's setup window and
        the D pins of running flops.
@@ -148,3 +149,76 @@ Second round
      - medium
      - Chunks of nearly equal size (15 groups as 8 and 7).
      - bench ``workload`` at 60 channels (``channel_cycles`` at most 144)
+
+Third round
+===========
+
+The specification and interface manual, as written for the RTL, were reviewed against the
+requirements alone in the same way. Each fault was shown with a worked case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - A ``START`` queued behind a one-group job lets the top take the next job's tile and weights
+       into the free slot and half, which the new job then does not find.
+     - high
+     - A job takes exactly its own beats and the ports hold ready low until the next job starts.
+     - bench ``modes`` (jobs queued back to back) and ``flush`` (beats taken before a core reset
+       belong to the next job)
+   * - V2
+     - The throughput figure counts the image-boundary hold and all-1x1 jobs, so it can never be
+       144 there.
+     - medium
+     - The figure is defined for one-image jobs with every branch in 3x3 mode. The hold is counted
+       apart.
+     - bench ``workload``
+   * - V3
+     - The rounding constant for a shift of 49 or more overflows a 49-bit sum.
+     - medium
+     - The sum and shift are exact, which the RTL already was.
+     - requantizer corner test against the model (60,571 cases, no mismatch)
+   * - V4
+     - A 16-bit ``POOL_RECIP`` is 4 LSB off at 96 tiles.
+     - medium
+     - ``POOL_RECIP`` has 24 bits and the mean shifts by 24.
+     - bench ``images`` and ``channels``
+   * - V5
+     - A ``ctl_phase`` stuck high during the control reset stops ``ctl_clk``, so the control
+       logic is never reset.
+     - medium
+     - The divider never skips two edges in a row.
+     - bench ``errors`` (``ctl_phase`` stuck high)
+   * - V6
+     - Port behaviour in reset had no cycle numbers, so the first access after a reset could not
+       be tested.
+     - medium
+     - The interface manual tabulates every handshake edge of each reset.
+     - bench ``resets`` and ``resets_done``
+   * - V7
+     - The status reset values contradicted the reset rules.
+     - low
+     - Each status bit has a stated home, setter, clear and value after each reset.
+     - bench ``resets`` and ``flush`` (``STATUS`` after both resets and after a core reset)
+   * - V8
+     - ``FLUSH`` was described both as a request and as a level, and a ``START`` written with
+       ``FLUSH`` set lost its first beats.
+     - low
+     - ``FLUSH`` is a level that drops beats only while ``BUSY`` is low.
+     - bench ``flush``
+   * - V9
+     - The counters' reference points and wrap were unstated.
+     - low
+     - Stated in the interface manual.
+     - bench ``workload`` (window no shorter than the taps it holds, conflicts within the window)
+   * - V10
+     - ``INFO`` had a reset value that ignored its revision field.
+     - low
+     - Stated as the constant read value.
+     - bench, register checks after reset (``INFO`` read and read-only)
