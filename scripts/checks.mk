@@ -8,8 +8,8 @@ PYTHON ?= python3 -B
 
 # sources at both levels
 signoff-sources:
-	$(SIGNOFF) run signoff/aspp_branch.toml --only lock,design,bench --out $(BUILD)/signoff-sources-branch
-	$(SIGNOFF) run signoff/aspp.toml --only lock,design,bench --out $(BUILD)/signoff-sources-top
+	$(SIGNOFF) run signoff/aspp_branch.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-sources-branch
+	$(SIGNOFF) run signoff/aspp.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-sources-top
 
 # constraints and taps before routing
 # The partition is judged on its placed layout and the top on its netlist, which CI does not place.
@@ -58,3 +58,99 @@ check-cases:
 	$(call fails,top_bad,$(PYTHON) scripts/floorplan_check.py top $(CASES)/floorplan/top_bad.def --settings $(CASES)/floorplan/partition.mk $(CASE_LEFS) $(CASE_PARTITION))
 	$(PYTHON) scripts/utilization.py --netlist $(CASES)/utilization/top_synth.v --settings $(CASES)/utilization/top.mk $(CASE_LEFS) $(CASE_PARTITION)
 	$(call fails,utilization_shrunk,$(PYTHON) scripts/utilization.py --netlist $(CASES)/utilization/top_synth.v --settings $(CASES)/utilization/top_shrunk.mk $(CASE_LEFS) $(CASE_PARTITION))
+
+# the project's own sign-off scripts
+# They read what the flow and sign-off have written, build nothing, and fail on a missing input.
+# Sign-off's output folder of each level, as make signoff runs it. The top's levels check finds the
+# partition's run there.
+SIGNOFF_OUT_aspp_branch ?= $(BUILD)/signoff/aspp_branch
+SIGNOFF_OUT_aspp ?= $(BUILD)/signoff/aspp
+FINAL_NETLIST_aspp_branch = $(aspp_branch_RESULTS)/6_final.v
+FINAL_NETLIST_aspp = $(aspp_RESULTS)/6_final.v
+EXTRACTED_SPEF_aspp_branch = $(SIGNOFF_OUT_aspp_branch)/parasitics/SS.spef
+EXTRACTED_SPEF_aspp = $(SIGNOFF_OUT_aspp)/parasitics/SS.spef
+
+include tools/checks.mk
+
+# flat timing of the top with the partitions' own netlists and extraction, functional mode
+# The SPEF of each corner is sign-off's, and the partition's is read under each of its instances.
+FLAT_INSTANCES := u_branch0 u_branch1 u_branch2 u_branch3
+FLAT_MACRO_LIBS := $(KIT_LIB_fakeram7_256x32) $(KIT_LIB_fakeram7_64x256) $(KIT_LIB_fakeram_256x128)
+
+# $(1) corner, $(2) its libraries, $(3) sign-off's name for its extraction
+define flat_timing
+	@mkdir -p $(CHECKS_DIR)/flat
+	@env FLAT_TOP=aspp FLAT_CORNER=$(1) FLAT_LIBERTY="$(2) $(FLAT_MACRO_LIBS)" \
+	  FLAT_NETLISTS="$(SIGNOFF_OUT_aspp)/layout/final.v $(SIGNOFF_OUT_aspp_branch)/layout/final.v" \
+	  FLAT_SPEF=$(SIGNOFF_OUT_aspp)/parasitics/$(3).spef \
+	  FLAT_PARTITIONS="$(foreach instance,$(FLAT_INSTANCES),$(instance)=$(SIGNOFF_OUT_aspp_branch)/parasitics/$(3).spef)" \
+	  FLAT_SDC=constraints/func.sdc FLAT_REPORT=$(CHECKS_DIR)/flat/$(1).rpt \
+	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $(CHECKS_DIR)/flat/$(1).log 2>&1; \
+	  status=$$?; grep -E "^(flat timing|PASS|FAIL)" $(CHECKS_DIR)/flat/$(1).log; exit $$status
+endef
+
+flat-timing:
+	@failed=0; \
+	$(MAKE) --no-print-directory flat-timing-slow || failed=1; \
+	$(MAKE) --no-print-directory flat-timing-fast || failed=1; \
+	exit $$failed
+
+flat-timing-slow:
+	$(call flat_timing,slow,$(KIT_SLOW_LIB_FILES),SS)
+
+flat-timing-fast:
+	$(call flat_timing,fast,$(KIT_FAST_LIB_FILES),FF)
+
+# The partition alone at a clock that it cannot meet must fail. It needs the partition's sign-off run.
+flat-timing-case:
+	$(call fails,flat_timing_tight,env FLAT_TOP=aspp_branch FLAT_CORNER=slow \
+	  FLAT_LIBERTY="$(KIT_SLOW_LIB_FILES) $(FLAT_MACRO_LIBS)" FLAT_NETLISTS=$(SIGNOFF_OUT_aspp_branch)/layout/final.v \
+	  FLAT_SPEF=$(SIGNOFF_OUT_aspp_branch)/parasitics/SS.spef FLAT_SDC=$(CASES)/flat_timing/tight.sdc \
+	  FLAT_REPORT=$(CASE_LOGS)/flat_timing_tight.rpt sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl)
+
+# slack that the later stages take from each stage's 500 worst endpoints, against its margin
+# $(1) level, $(2) level as the document names it
+define setup_margins
+	$(PYTHON) -B scripts/setup_margins.py $($(1)_WORK)/reports $(SIGNOFF_OUT_$(1))/timing/func/SS/sta.tsv --level $(2) \
+	  --settings $(wildcard flow/$(1)/config.mk flow/$(1)/backend.mk) --hooks flow/scripts/place_repair.tcl \
+	  --document doc/implementation.rst
+endef
+
+setup-margins-branch:
+	$(call setup_margins,aspp_branch,partition)
+
+setup-margins-top:
+	$(call setup_margins,aspp,top)
+
+setup-margins: setup-margins-branch setup-margins-top
+
+# the bad inputs of the sign-off scripts, which check-cases runs too
+check-cases: script-cases
+
+script-cases: tools-check-cases
+	$(PYTHON) -B scripts/rc_compare.py $(CASES)/rc/capacitance_good.tsv --def $(CASES)/rc/routed.def
+	$(call fails,rc_estimate_off,$(PYTHON) -B scripts/rc_compare.py $(CASES)/rc/capacitance_bad.tsv --def $(CASES)/rc/routed.def)
+	$(PYTHON) -B scripts/setup_margins.py $(CASES)/margins/reports $(CASES)/margins/signoff.tsv --level partition --settings $(CASES)/margins/margins_good.mk
+	$(call fails,margins_short,$(PYTHON) -B scripts/setup_margins.py $(CASES)/margins/reports $(CASES)/margins/signoff.tsv --level partition --settings $(CASES)/margins/margins_bad.mk)
+
+.PHONY: script-cases flat-timing flat-timing-slow flat-timing-fast flat-timing-case setup-margins setup-margins-branch setup-margins-top
+
+# floorplan, scan and cell-mix targets on the final layouts, and the flat utilization
+FLOORPLAN_LEFS = --lef $(KIT_TECH_LEF) $(addprefix --lef ,$(KIT_CELL_LEFS) $(KIT_LEF_fakeram7_256x32) $(KIT_LEF_fakeram7_64x256) \
+  $(KIT_LEF_fakeram_256x128) $(VIEWS)/aspp_branch.lef)
+
+floorplan-final-branch:
+	KIT_MK=$(BUILD)/kit/kit.mk $(PYTHON) -B scripts/floorplan_check.py partition $(BUILD)/aspp_branch/final.def \
+	  --settings flow/aspp_branch/config.mk $(FLOORPLAN_LEFS)
+
+floorplan-final-top:
+	@[ -f $(BUILD)/aspp/final.def ] || { echo "FAIL floorplan: missing $(BUILD)/aspp/final.def"; exit 1; }
+	KIT_MK=$(BUILD)/kit/kit.mk $(PYTHON) -B scripts/floorplan_check.py top $(BUILD)/aspp/final.def \
+	  --settings flow/aspp/config.mk $(FLOORPLAN_LEFS) --partition aspp_branch=$(BUILD)/aspp_branch/final.def
+
+utilization-final:
+	@[ -f $(BUILD)/aspp/final.def ] || { echo "FAIL utilization: missing $(BUILD)/aspp/final.def"; exit 1; }
+	KIT_MK=$(BUILD)/kit/kit.mk $(PYTHON) -B scripts/utilization.py $(BUILD)/aspp/final.def $(FLOORPLAN_LEFS) \
+	  --partition aspp_branch=$(BUILD)/aspp_branch/final.def
+
+.PHONY: floorplan-final-branch floorplan-final-top utilization-final
