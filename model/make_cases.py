@@ -16,12 +16,14 @@ CASES = {
     "conflict": dict(groups=2, passes=1, rates=(4, 8, 12, 16), seed=0x4004),
     "pointwise": dict(groups=5, passes=2, rates=(5, 9, 13, 1), modes=0b1111, seed=0x5005),
     "channels": dict(groups=128, passes=1, tiles=2, rates=(1, 6, 12, 18), seed=0x6006),
-    "images": dict(groups=2, passes=1, images=2, rates=(2, 6, 10, 14), pool_recip=0x300000,
+    "images": dict(groups=2, passes=1, images=3, rates=(2, 6, 10, 14), pool_recip=0x300000,
                    seed=0x7007),
     "stalls": dict(groups=16, passes=2, rates=(1, 6, 12, 18), seed=0x8008),
     "stalls_mixed": dict(groups=16, passes=2, rates=(3, 7, 13, 17), modes=0b0010, seed=0x9009),
     "small": dict(groups=1, passes=1, rates=(1, 6, 12, 18), seed=0xA00A),
     "defaults": dict(groups=1, passes=1, rates=(1, 6, 12, 18), pool_recip=0, seed=0xD00D),
+    "flushstart": dict(groups=14, passes=1, rates=(1, 6, 12, 18), seed=0xF00F),
+    "passes": dict(groups=1, passes=33, rates=(2, 9, 16, 18), modes=0b1111, seed=0xE00E),
     "medium": dict(groups=15, passes=1, tiles=2, rates=(1, 6, 12, 18), seed=0xB00B),
 }
 

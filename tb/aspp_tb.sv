@@ -32,7 +32,7 @@ module aspp_tb;
   localparam int TILE_BEATS = 242;
   localparam int MAX_JOBS = 4;
   localparam int MAX_HEADERS = 1024;
-  localparam int MAX_EXPECTED = 4096;
+  localparam int MAX_EXPECTED = 8192;
   localparam int SAMPLE_BEATS = 4;
 
   // minimum reset lengths in core cycles
@@ -149,6 +149,11 @@ module aspp_tb;
   int max_errors = 10;
   longint unsigned watchdog_cycles;
   int columns = 8;
+
+  // run-time bounds, so that the loops are not unrolled
+  int clear_offsets = 6;
+  int sweep_offsets = 7;
+  int reset_kinds = 3;
 
   // clocks
   // Every driver and checker of the bench runs on bench_clk, a quarter period after each core_clk
@@ -825,9 +830,13 @@ module aspp_tb;
   event write_accepted;
 
   // monitors sample half a cycle after the drivers, so that they see this cycle's inputs
+  // While ctl_phase is stuck in a control reset the bench cannot know the ctl_clk edges, so these
+  // checks rest until the divider has realigned.
+  bit control_checks_paused = 0;
+
   always @(negedge ctl_bench_clk) begin
     bit closing_write;
-    if (reset_seen) begin
+    if (reset_seen && !control_checks_paused) begin
       if (ctl_low_run > 0) begin
         write_addresses = 0;
         write_data = 0;
@@ -896,50 +905,134 @@ module aspp_tb;
   // body into every place that calls it, and hundreds of register accesses would bloat the build.
   logic [11:0] request_address;
   logic [31:0] request_data;
+  logic [11:0] request_second_address;
+  logic [31:0] request_second_data;
+  bit request_pair = 0;
   bit request_write = 0;
   bit request_pending = 0;
   bit request_accepted = 0;
 
+  // The master offers a write's address and data together or either one up to three cycles
+  // ahead of the other, and may wait up to two cycles before it takes a response.
+  bit master_seeded = 0;
+
   initial begin : csr_master
     bit address_done;
     bit data_done;
+    int address_delay;
+    int data_delay;
+    int response_delay;
+    int order;
     int waited;
     forever begin
       wait (request_pending);
+      if (!master_seeded) begin
+        void'($urandom(seed + 41));
+        master_seeded = 1;
+      end
       request_accepted = 0;
+      order = $urandom_range(9);
+      address_delay = (order >= 8) ? $urandom_range(1, 3) : 0;
+      data_delay = (order == 6 || order == 7) ? $urandom_range(1, 3) : 0;
+      response_delay = ($urandom_range(3) == 0) ? $urandom_range(1, 2) : 0;
       @(posedge ctl_bench_clk);
       if (master_reset()) begin
         request_pending = 0;
         continue;
       end
-      if (request_write) begin
-        csr_awaddr = request_address;
-        csr_awvalid = 1;
+      if (request_write && request_pair) begin
+        // The data of two writes go first, and the first address follows the second data by a
+        // cycle, so that a slave that holds the first data must refuse the second.
+        bit address_fire;
+        bit data_fire;
+        bit response_fire;
+        int data_step;
+        int address_step;
+        bit address_due;
+        int responses;
         csr_wdata = request_data;
         csr_wstrb = 4'hf;
         csr_wvalid = 1;
+        csr_bready = 1;
+        data_step = 0;
+        address_step = 0;
+        address_due = 0;
+        responses = 0;
+        waited = 0;
+        while (responses < 2 && !master_reset() && waited <= CSR_TIMEOUT) begin
+          if (address_due) begin
+            csr_awaddr = request_address;
+            csr_awvalid = 1;
+            address_step = 1;
+            address_due = 0;
+          end
+          data_fire = csr_wvalid && csr_wready;
+          address_fire = csr_awvalid && csr_awready;
+          response_fire = csr_bvalid && csr_bready;
+          @(posedge ctl_bench_clk);
+          waited++;
+          if (response_fire)
+            responses++;
+          if (data_fire && data_step == 0) begin
+            data_step = 1;
+            csr_wdata = request_second_data;
+            address_due = 1;
+          end
+          else if (data_fire) begin
+            data_step = 2;
+            csr_wvalid = 0;
+          end
+          if (address_fire && address_step == 1) begin
+            address_step = 2;
+            csr_awaddr = request_second_address;
+          end
+          else if (address_fire) begin
+            address_step = 3;
+            csr_awvalid = 0;
+          end
+        end
+        csr_awvalid = 0;
+        csr_wvalid = 0;
+        csr_bready = 0;
+        if (waited > CSR_TIMEOUT)
+          fail($sformatf("pair of writes to %h and %h not completed", request_address, request_second_address));
+        request_accepted = (responses == 2);
+      end
+      else if (request_write) begin
+        csr_awaddr = request_address;
+        csr_wdata = request_data;
+        csr_wstrb = 4'hf;
         address_done = 0;
         data_done = 0;
         waited = 0;
         forever begin
+          if (!address_done && address_delay == 0)
+            csr_awvalid = 1;
+          if (!data_done && data_delay == 0)
+            csr_wvalid = 1;
           if (csr_awvalid && csr_awready)
             address_done = 1;
           if (csr_wvalid && csr_wready)
             data_done = 1;
           @(posedge ctl_bench_clk);
           waited++;
-          if (master_reset() || address_done && data_done || waited > CSR_TIMEOUT)
-            break;
+          if (address_delay > 0)
+            address_delay--;
+          if (data_delay > 0)
+            data_delay--;
           if (address_done)
             csr_awvalid = 0;
           if (data_done)
             csr_wvalid = 0;
+          if (master_reset() || address_done && data_done || waited > CSR_TIMEOUT)
+            break;
         end
         csr_awvalid = 0;
         csr_wvalid = 0;
         if (waited > CSR_TIMEOUT)
           fail($sformatf("write of %h to %h not accepted", request_data, request_address));
         if (!master_reset() && address_done && data_done) begin
+          repeat (response_delay) @(posedge ctl_bench_clk);
           csr_bready = 1;
           waited = 0;
           while (!csr_bvalid && !master_reset() && waited <= CSR_TIMEOUT) begin
@@ -969,6 +1062,7 @@ module aspp_tb;
         if (waited > CSR_TIMEOUT)
           fail($sformatf("read of %h not accepted", request_address));
         if (!master_reset() && waited <= CSR_TIMEOUT) begin
+          repeat (response_delay) @(posedge ctl_bench_clk);
           csr_rready = 1;
           waited = 0;
           while (!csr_rvalid && !master_reset() && waited <= CSR_TIMEOUT) begin
@@ -994,15 +1088,32 @@ module aspp_tb;
     request_address = address;
     request_data = data;
     request_write = 1;
+    request_pair = 0;
     request_pending = 1;
     wait (!request_pending);
     accepted = request_accepted;
+  endtask
+
+  task automatic write_pair(input logic [11:0] first_address, input logic [31:0] first_data,
+                            input logic [11:0] second_address, input logic [31:0] second_data);
+    wait (!request_pending);
+    request_address = first_address;
+    request_data = first_data;
+    request_second_address = second_address;
+    request_second_data = second_data;
+    request_write = 1;
+    request_pair = 1;
+    request_pending = 1;
+    wait (!request_pending);
+    if (!request_accepted)
+      fail($sformatf("pair of writes to %h and %h was not completed", first_address, second_address));
   endtask
 
   task automatic csr_read(input logic [11:0] address, output logic [31:0] data, output bit accepted);
     wait (!request_pending);
     request_address = address;
     request_write = 0;
+    request_pair = 0;
     request_pending = 1;
     wait (!request_pending);
     accepted = request_accepted;
@@ -1292,7 +1403,7 @@ module aspp_tb;
     run_queue(name);
   endtask
 
-  task automatic print_performance(input int job, input bit figure);
+  task automatic print_performance(input int job, input bit figure, input bit throughput);
     logic [31:0] window;
     logic [31:0] conflict;
     logic [31:0] hold;
@@ -1314,6 +1425,13 @@ module aspp_tb;
       $display("FIGURE conflict_stall_percent %0.3f", 100.0 * conflict / (window == 0 ? 1 : window));
       $display("FIGURE image_hold_cycles %0d", hold);
     end
+
+    // at rates 1, 6, 12 and 18 in 3x3 mode with the streams keeping up, the branches stay in step
+    // without a conflict and a channel takes 144 cycles
+    if (throughput && per_channel > 144)
+      fail($sformatf("%0d cycles per input channel, the specification gives 144", per_channel));
+    if (throughput && conflict != 0)
+      fail($sformatf("%0d conflict stalls at rates 1, 6, 12 and 18, the specification gives none", conflict));
     if (window < minimum)
       fail($sformatf("PERF_WINDOW %0d is below the %0d cycles that %0d taps a branch take", window, minimum,
                      minimum / 4));
@@ -1391,6 +1509,12 @@ module aspp_tb;
     expect_register(12'hffc, 32'hffffffff, 32'h0, "unlisted address");
     if (csr_irq)
       fail("csr_irq is high with no status bit set");
+    write_pair(GROUPS, 32'h5a, PASSES, 32'ha5);
+    write_pair(TILES, 32'h1234, POOL_RECIP, 32'h123456);
+    expect_register(GROUPS, 32'hffffffff, 32'h5a, "first of two writes with their data ahead");
+    expect_register(PASSES, 32'hffffffff, 32'ha5, "second of two writes with their data ahead");
+    expect_register(TILES, 32'hffffffff, 32'h1234, "first of two writes with their data ahead");
+    expect_register(POOL_RECIP, 32'hffffffff, 32'h123456, "second of two writes with their data ahead");
     write_register(IRQ_ENABLE, 0);
     write_register(GROUPS, 1);
     write_register(PASSES, 1);
@@ -1457,6 +1581,31 @@ module aspp_tb;
     clear_status();
   endtask
 
+  // A STATUS read after the write response of a STATUS_CLEAR returns the cleared bits unless an
+  // event set one again. The last results beat is held and released at each cycle after that
+  // response, so DONE is set again just after the clear and must read 1.
+  task automatic clear_before_done(input int offset);
+    string what;
+    what = $sformatf("DONE set %0d cycles after a STATUS_CLEAR response", offset);
+    queue_clear();
+    queue_add("small");
+    hold_at_index = job_beats[0] - 1;
+    hold_length = 1000000;
+    streams_rewind();
+    configure(0);
+    write_register(CTRL, 1);
+    streams_go();
+    wait (sink_index == sink_total - 1 && hold_left > 0);
+    core_cycles(4);
+    write_register(STATUS_CLEAR, STICKY_BITS);
+    core_cycles(offset);
+    hold_left = 0;
+    wait_results(400);
+    wait_status(BUSY, 0, 400, what);
+    expect_register(STATUS, 32'h7f, 32'h2, what);
+    clear_status();
+  endtask
+
   task automatic interrupt_on_done();
     queue_clear();
     queue_add("small");
@@ -1481,7 +1630,7 @@ module aspp_tb;
   // tests
   task automatic test_workload();
     run_case("workload");
-    print_performance(0, 1);
+    print_performance(0, 1, 1);
   endtask
 
   task automatic test_modes();
@@ -1491,17 +1640,23 @@ module aspp_tb;
     queue_add("mixed");
     queue_add("edge");
     run_queue("mixed then edge, second START pending");
-    print_performance(1, 0);
+    print_performance(1, 0, 0);
     run_case("conflict");
-    print_performance(0, 0);
+    print_performance(0, 0, 0);
     run_case("pointwise");
     refusals();
     interrupt_on_done();
+    for (int offset = 0; offset < clear_offsets; offset++)
+      clear_before_done(offset);
+    queue_clear();
+    queue_add("passes");
+    queue_add("small");
+    run_queue("33 passes then a job from a pending START");
   endtask
 
   task automatic test_channels();
     run_case("channels");
-    print_performance(0, 0);
+    print_performance(0, 0, 1);
   endtask
 
   // res_tready is held low from the last pixels of the first image to past its means, while the
@@ -1511,7 +1666,7 @@ module aspp_tb;
   task automatic test_images();
     queue_clear();
     queue_add("images");
-    hold_at_index = job_beats[0] / 2 - 30;
+    hold_at_index = job_beats[0] / job_images[0] - 30;
     hold_length = 3000;
     tile_pause_at = TILE_BEATS * (job_groups[0] - 1);
     tile_pause_length = 1500;
@@ -1520,12 +1675,12 @@ module aspp_tb;
     write_register(IRQ_ENABLE, 32'h2);
     write_register(CTRL, 1);
     streams_go();
-    wait (sink_index >= job_beats[0] / 2 + 1);
+    wait (sink_index >= job_beats[0] / job_images[0] + 1);
     reset_minimum(0, 1);
     check_reset_values("after a control reset in a job");
     write_register(IRQ_ENABLE, 32'h2);
     finish_jobs("two images");
-    print_performance(0, 0);
+    print_performance(0, 0, 0);
     tile_pause_at = -1;
     clear_status();
   endtask
@@ -1586,6 +1741,40 @@ module aspp_tb;
       fail($sformatf("%s: STATUS %h, expected DONE and ERR_TILE_LAST", what, status));
     tile_bad_last_at = -1;
     clear_status();
+  endtask
+
+  // ctl_phase stuck high through a whole control reset must not stop ctl_clk, so the control
+  // logic is still reset. The divider then runs free in a phase that the bench does not know, which
+  // the register accesses tolerate because the bench changes their inputs in mid-cycle and holds
+  // them for two cycles. A second control reset with a regular ctl_phase realigns it.
+  task automatic phase_stuck_in_control_reset();
+    write_register(GROUPS, 5);
+    write_register(MODES, 3);
+    write_register(IRQ_ENABLE, 32'h2);
+    control_checks_paused = 1;
+    @(posedge bench_clk);
+    phase_disturb = !phase_state;
+    between_edges();
+    ctl_rst_n = 0;
+    repeat (3 * CONTROL_RESET_CYCLES) begin
+      @(posedge bench_clk);
+      phase_disturb = !phase_state;
+    end
+    between_edges();
+    ctl_rst_n = 1;
+    repeat (CONTROL_RESET_CYCLES) begin
+      @(posedge bench_clk);
+      phase_disturb = !phase_state;
+    end
+    @(posedge bench_clk);
+    phase_disturb = 0;
+    core_cycles(8);
+    check_reset_values("control reset with ctl_phase stuck high");
+    expect_register(STATUS, 32'h40, 32'h40, "ERR_PHASE after ctl_phase stuck past a control reset");
+    reset_minimum(0, 1);
+    core_cycles(2 * CONTROL_RESET_CYCLES);
+    control_checks_paused = 0;
+    expect_register(STATUS, 32'h60, 32'h0, "ERR_PHASE cleared by a control reset with a regular ctl_phase");
   endtask
 
   task automatic test_errors();
@@ -1649,10 +1838,12 @@ module aspp_tb;
     wait_status(ERR_PHASE, 1, 200, "ctl_phase stuck high");
     clear_status();
     run_case("small");
+    phase_stuck_in_control_reset();
+    run_case("small");
   endtask
 
   // the source leaves the rest of each packet in place and resumes after the reset, under FLUSH
-  task automatic core_reset_mid_packet(input string name);
+  task automatic core_reset_mid_packet(input string name, input bit start_in_flush);
     logic [31:0] status;
     longint start;
     queue_clear();
@@ -1681,18 +1872,37 @@ module aspp_tb;
       end
     end
     expect_register(CTRL, 32'h3, 32'h2, "FLUSH set");
-    write_register(CTRL, 0);
-    read_register(STATUS, status);
-    if (status[6:0] != 0)
-      fail($sformatf("STATUS %h after FLUSH", status));
     if (sink_index != 0)
       fail("results appeared during FLUSH");
-    run_case("mixed");
+    if (!start_in_flush) begin
+      write_register(CTRL, 0);
+      read_register(STATUS, status);
+      if (status[6:0] != 0)
+        fail($sformatf("STATUS %h after FLUSH", status));
+      run_case("mixed");
+    end
+    else begin
+      // A job started while FLUSH is still 1 loses none of its beats. The streams start once
+      // START reads 0, so after the core took it and within the job's first 3+floor(G/K) cycles.
+      queue_clear();
+      queue_add("flushstart");
+      streams_rewind();
+      configure(0);
+      write_register(CTRL, 3);
+      status = 1;
+      while (status[0] === 1'b1)
+        read_register(CTRL, status);
+      streams_go();
+      core_cycles(300);
+      write_register(CTRL, 0);
+      finish_jobs("START written with FLUSH");
+      clear_status();
+    end
   endtask
 
   task automatic test_flush();
-    core_reset_mid_packet("medium");
-    core_reset_mid_packet("stalls_mixed");
+    core_reset_mid_packet("medium", 0);
+    core_reset_mid_packet("stalls_mixed", 1);
 
     // CORE_IN_RESET reads 1 during a core reset
     fork
@@ -1973,10 +2183,6 @@ module aspp_tb;
       clear_status();
     end
   endtask
-
-  // run-time bounds, so that the loops are not unrolled
-  int sweep_offsets = 7;
-  int reset_kinds = 3;
 
   task automatic test_resets(input int part);
     if (part == 1) begin
