@@ -450,45 +450,55 @@ cells in the GDS.
 Setup margins
 =============
 
+Each stage repairs setup to a margin above zero, which must cover the slack that the later stages
+take from its 500 worst endpoints. A stage's loss is measured on those endpoints at the slow
+corner, as their slack at that stage less their sign-off slack, by ``make setup-margins-branch``.
+The table gives the worst loss and, in parentheses, the 90th percentile.
+
 .. list-table::
    :header-rows: 1
 
    * - stage
      - setup margin
-     - hold margin
-     - set in
-     - reason given
-   * - placement, both levels
-     - 20 ps
-     - none
-     - ``flow/scripts/place_repair.tcl``
-     - keeps placed timing close to what the clock tree and routing can hold
+     - measured loss (ps)
+     - run
+     - reason
+   * - placement, partition
+     - 50 ps
+     - 29.7 (8.3)
+     - 028
+     - In the two builds before, the later stages took up to 35.8 ps and 42.1 ps of the placed
+       slack by the flow's final extraction, which the earlier 20 ps did not cover. The loss moves
+       by about 6 ps from one build to the next, so the margin keeps 8 ps above the larger figure.
    * - clock tree, partition
      - 15 ps
-     - 6 ps
-     - ``SETUP_SLACK_MARGIN``, ``HOLD_SLACK_MARGIN`` in ``flow/aspp_branch/backend.mk``
-     - slack that routing and extraction take on the worst endpoints, and for hold the few
-       picoseconds that flat timing at the top loses
+     - 4.3 (-11.9)
+     - 028
+     - Routing and extraction take slack from the worst endpoints. Most endpoints gain.
    * - global route, partition
      - 15 ps
-     - 6 ps
-     - the same variables, used by the stock repair after global routing
-     - as for the clock tree
+     - -6.0 (-15.4)
+     - 028
+     - Kept as after the clock tree, although detailed routing and extraction gain slack on most
+       endpoints, because the repair on extracted wires aims at only 5 ps.
    * - after detailed routing, partition
      - 5 ps
-     - 6 ps
-     - ``ROUTE_SETUP_MARGIN``, ``ROUTE_HOLD_MARGIN``
-     - repair on extracted wires, where global-route estimates and extraction differ
-   * - clock tree and global route, top
-     - none set
-     - none set
+     - none
+     - 028
+     - The repair runs on extracted wires, so only fillers and the final extraction follow.
+   * - placement, top
+     - 20 ps
+     - not measured
      -
-     - the top's back end has no settings yet
+     - The value that ``place_repair.tcl`` takes where a level sets no ``PLACE_SETUP_MARGIN``.
 
-The requirement is that each margin covers the slack that the later stages lose on the 500 worst
-endpoints. ``report_placed.tcl`` writes those endpoints after placement, but no run has yet compared
-them with the same endpoints after the clock tree, global routing and extraction. The margins are
-therefore unproven at both levels, and the top has none after placement. This is an open item.
+The partition's placement margin is ``PLACE_SETUP_MARGIN`` in ``flow/aspp_branch/config.mk``. The
+clock tree and global-route margins are ``SETUP_SLACK_MARGIN``, and the margin after detailed
+routing is ``ROUTE_SETUP_MARGIN``, both in ``flow/aspp_branch/backend.mk``. Hold is repaired to
+6 ps at the fast corner after the clock tree, after global routing and on extracted wires, which
+leaves room for the few picoseconds that flat timing at the top loses. After global routing and
+on extracted wires, hold repair mends only the endpoints that miss that margin. Without this, it
+padded endpoints that met it, among them about 360 SRAM read nets with over 100 ps of hold slack.
 
 Open items
 ==========

@@ -25,11 +25,13 @@ BACKEND_aspp_branch += SETUP_SLACK_MARGIN=15
 BACKEND_aspp_branch += HOLD_SLACK_MARGIN=6
 
 # routing
-# Signals route on M2 to M6, with M1 only inside the cells. After detailed
+# Signals route on M2 to M6, with M1 only inside the cells. Hold repair on
+# the global routes mends only the ends that miss the margin. After detailed
 # routing, timing is repaired on extracted wires, with a 5 ps setup margin
 # and the hold margin of the earlier stages.
 BACKEND_aspp_branch += ROUTE_SETUP_MARGIN=5
 BACKEND_aspp_branch += ROUTE_HOLD_MARGIN=6
+BACKEND_aspp_branch += PRE_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/route_global_pre.tcl
 BACKEND_aspp_branch += POST_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/route_global_post.tcl
 BACKEND_aspp_branch += POST_DETAIL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/route_detail_post.tcl
 

@@ -50,4 +50,8 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/place_pins_aspp_branch
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/place_global_post.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/place_repair.tcl
 export PLACE_DENSITY = 0.62
+# Setup repair on the legal placement keeps 50 ps in hand. On the 500 worst
+# endpoints the clock tree, routing and extraction took up to 42 ps of the
+# placed slack, and the loss moved by 6 ps from one build to the next.
+export PLACE_SETUP_MARGIN = 50
 export SKIP_REPORT_METRICS = 1

@@ -5,7 +5,12 @@
 # took SLVT past the specification's share of the cells.
 # The stock detailed placement step sets no dont-use list, and without
 # it this repair sized cells down to the barred weak (xp) ones.
+# A level sets its own margin in PLACE_SETUP_MARGIN, and 20 ps serves where
+# none has been measured.
 set placement_margin 20
+if {[info exists ::env(PLACE_SETUP_MARGIN)]} {
+  set placement_margin $::env(PLACE_SETUP_MARGIN)
+}
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 set_opt_config -keep_sizing_vt 1
