@@ -15,6 +15,7 @@ CASES = {
     "edge": dict(groups=2, passes=1, rates=(18, 17, 18, 3), modes=0b1000, seed=0x3003, pattern=1),
     "conflict": dict(groups=2, passes=1, rates=(4, 8, 12, 16), seed=0x4004),
     "pointwise": dict(groups=5, passes=2, rates=(5, 9, 13, 1), modes=0b1111, seed=0x5005),
+    "lagging": dict(groups=2, passes=4, rates=(1, 6, 12, 18), modes=0b0111, seed=0x1A66),
     "channels": dict(groups=128, passes=1, tiles=2, rates=(1, 6, 12, 18), seed=0x6006),
     "images": dict(groups=2, passes=1, images=3, rates=(2, 6, 10, 14), pool_recip=0x300000,
                    seed=0x7007),

@@ -913,8 +913,10 @@ module aspp_tb;
   bit request_accepted = 0;
 
   // The master offers a write's address and data together or either one up to three cycles
-  // ahead of the other, and may wait up to two cycles before it takes a response.
+  // ahead of the other, and may wait up to two cycles before it takes a response, unless
+  // response_prompt asks it to take the response in the first cycle.
   bit master_seeded = 0;
+  bit response_prompt = 0;
 
   initial begin : csr_master
     bit address_done;
@@ -935,6 +937,8 @@ module aspp_tb;
       address_delay = (order >= 8) ? $urandom_range(1, 3) : 0;
       data_delay = (order == 6 || order == 7) ? $urandom_range(1, 3) : 0;
       response_delay = ($urandom_range(3) == 0) ? $urandom_range(1, 2) : 0;
+      if (response_prompt)
+        response_delay = 0;
       @(posedge ctl_bench_clk);
       if (master_reset()) begin
         request_pending = 0;
@@ -1581,12 +1585,25 @@ module aspp_tb;
     clear_status();
   endtask
 
+  // core edges of the last write response and the last results beat
+  longint response_edge = 0;
+  longint last_beat_edge = 0;
+
+  always @(negedge bench_clk) begin
+    if (csr_bvalid && csr_bready && phase_state)
+      response_edge = core_cycle + 1;
+    if (res_tvalid && res_tready)
+      last_beat_edge = core_cycle + 1;
+  end
+
   // A STATUS read after the write response of a STATUS_CLEAR returns the cleared bits unless an
-  // event set one again. The last results beat is held and released at each cycle after that
-  // response, so DONE is set again just after the clear and must read 1.
+  // event set one again. The last results beat is held and transferred at the edge of that
+  // response or up to five edges later, so DONE is set again after the response and must read 1.
+  // The response is taken at once, so that it lands at the edge after which the core can first
+  // act on the clear, and a clear acted on twice loses the DONE of offset 0.
   task automatic clear_before_done(input int offset);
     string what;
-    what = $sformatf("DONE set %0d cycles after a STATUS_CLEAR response", offset);
+    what = $sformatf("last results beat %0d cycles after a STATUS_CLEAR response", offset);
     queue_clear();
     queue_add("small");
     hold_at_index = job_beats[0] - 1;
@@ -1597,10 +1614,27 @@ module aspp_tb;
     streams_go();
     wait (sink_index == sink_total - 1 && hold_left > 0);
     core_cycles(4);
-    write_register(STATUS_CLEAR, STICKY_BITS);
-    core_cycles(offset);
-    hold_left = 0;
+    response_prompt = 1;
+    fork
+      write_register(STATUS_CLEAR, STICKY_BITS);
+      begin
+        // a beat released in a cycle is transferred at the second edge after it
+        do
+          @(negedge bench_clk);
+        while (!(csr_bvalid && csr_bready && !phase_state));
+        repeat (offset)
+          @(negedge bench_clk);
+        hold_left = 0;
+      end
+    join
+    response_prompt = 0;
     wait_results(400);
+
+    // the sink counts a beat in the cycle before the edge that transfers it
+    core_cycles(2);
+    if (last_beat_edge - response_edge != offset)
+      fail($sformatf("%s: the beat was transferred %0d edges after the response", what,
+                     last_beat_edge - response_edge));
     wait_status(BUSY, 0, 400, what);
     expect_register(STATUS, 32'h7f, 32'h2, what);
     clear_status();
@@ -1644,6 +1678,10 @@ module aspp_tb;
     run_case("conflict");
     print_performance(0, 0, 0);
     run_case("pointwise");
+
+    // branch 3 in 3x3 mode ends each pass well after the others, so its header for pass n+2
+    // already waits at the partition when the last requantizations of pass n use that half
+    run_case("lagging");
     refusals();
     interrupt_on_done();
     for (int offset = 0; offset < clear_offsets; offset++)
