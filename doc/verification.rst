@@ -1,0 +1,116 @@
+============
+Verification
+============
+
+The top-level testbench ``tb/aspp_tb.sv`` is written from the specification and the interface
+manual. It drives the AXI4-Lite registers and both input streams, and checks every result beat
+against the expected data that ``model/make_cases.py`` writes into ``tests/cases/`` from the
+bit-accurate reference model ``model/aspp_model.py``. Stimulus data come from a hash that both the
+model and the bench compute, so the case files hold only the settings, the headers, the expected
+beats and a few sample beats by which the bench checks its own generator. The partition is tested
+where it stands, as ``dut.u_branch0`` to ``dut.u_branch3``.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - covers
+   * - ``workload``
+     - rates 1, 6, 12 and 18 in 3x3 mode, 60 channels in chunks of 8 and 7 groups, three passes.
+       Prints ``FIGURE channel_cycles`` and the conflict share, and fails above 144 or on any
+       conflict. Also the power workload
+   * - ``modes``
+     - register reset values, widths and read-only addresses, jobs queued back to back, a 1x1
+       branch among 3x3 branches, rate 18 at the tile edge, conflicting rates 4, 8, 12 and 16,
+       all branches in 1x1 mode, 33 passes, refused settings, the interrupt, a status clear around
+       ``DONE``, and three 1x1 branches with one lagging 3x3 branch
+   * - ``channels``
+     - 512 channels in ten chunks, pooling over two tiles
+   * - ``images``
+     - three images, ``res_tready`` held low across the first boundary, a control reset during
+       the second image
+   * - ``stalls`` (two seeds)
+     - random tile and weight stalls, random ``res_tready`` and holds of 2,500 to 4,000 cycles
+   * - ``errors``
+     - a stray ``wgt_tdest``, swapped segments ended by a core reset, early and missing
+       ``tile_tlast``, ``ctl_phase`` disturbed once, stuck high, and stuck through a control reset
+   * - ``flush``
+     - a core reset in mid-packet with sources that resume, ``FLUSH``, then a correct job,
+       ``START`` with ``FLUSH`` still set, ``START`` during a core reset, a pending ``START``
+       cleared by a core reset
+   * - ``resets`` (two seeds)
+     - each reset alone in traffic with an access in the first cycle after release, and
+       minimum-length core, control and joint resets at every core cycle from 7 before to 6 after
+       a ``START`` write, in both phases of ``ctl_clk``
+   * - ``resets_done`` (two seeds)
+     - realignment of ``ctl_clk`` inside a reset, the same sweep around the last result beat,
+       resets at random points, one seed from a random start state
+
+Every run also checks the port rules: no output unknown after reset, AXI4-Lite and AXI4-Stream
+handshake rules, and each port's handshake edges in reset at the cycles the interface manual
+tabulates. The twelve runs take about 25 s together in Verilator and pass four-state in the
+simulator.
+
+Figures
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top
+     - partition
+     - run that measured it
+   * - lines covered
+     - 99.8%
+     - 100%
+     - sign-off coverage of the top, and of the partition in run 028
+   * - branches covered
+     - 99.4%
+     - 100%
+     - as above
+   * - mutants caught, of 30
+     - 29
+     - 27
+     - ``signoff run --only bench,mutants`` after commit 4337e2a
+   * - control mutants caught, of 20
+     - 18
+     - 19
+     - as above
+   * - ``channel_cycles``
+     - 144
+     -
+     - ``workload``
+
+Surviving mutants
+=================
+
+Each survivor was worked through against the ports. None changes a behaviour at the ports that
+the specification fixes, and each is listed here as a weakness of the bench rather than hidden.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no port changes
+   * - partial-sum SRAM enable stuck at 1 (top and partition)
+     - only reads in idle cycles are added, and their data are used only under a valid flag or
+       during reset, when every reset cycle reloads them
+   * - one tile bank's access stuck at 1
+     - writes are unchanged, and the extra reads reach only crossbar slots that carry no valid tap
+   * - reset of the partial-sum read strobe lost
+     - it adds one SRAM read in the second reset cycle, and the later reset cycles leave the same
+       state. Only ``out_data`` differs, inside reset with ``out_valid`` low
+   * - image count of one address generator read one too high
+     - after a multi-image job that generator waits for a slot that never opens, and the next job
+       start reloads it. ``PERF_WINDOW`` counts only arriving taps, so it is unchanged
+   * - two terms of the partition's weight ready stuck at 0
+     - the partition then takes one weight word in two cycles where none is read, instead of one a
+       cycle. Results and throughput are unchanged, and the specification bounds that rate only
+       from above
+
+The last one would be caught if the specification fixed the partition's loading rate while its
+branch reads no weights. That sentence is not yet in the specification.
