@@ -127,24 +127,18 @@ PICTURE_WIDTH_aspp = 1500
 PICTURE_LEFS_aspp_branch = $(KIT_LEF_fakeram_256x128) $(KIT_LEF_fakeram7_64x256)
 PICTURE_LEFS_aspp = $(KIT_LEF_fakeram7_256x32) $(KIT_LEF_fakeram7_64x256) $(VIEWS)/aspp_branch.lef
 
-# partition abstract
-# Each corner's timing view is written in a session of its own, from the
-# constraints without driving cells, so that no view takes another
-# corner's delays.
+# partition views
+# The top is built on the routed partition's LEF and Liberty views, which
+# aspp_branch-views writes one corner a session.
 ABSTRACT_CORNERS := slow typical fast
 VIEWS := $(BUILD)/aspp_branch/views
 ABSTRACT_FILES_aspp := $(VIEWS)/aspp_branch.lef $(foreach corner,$(ABSTRACT_CORNERS),$(VIEWS)/aspp_branch_$(corner).lib)
 
 $(foreach level,$(LEVELS),$(eval $(call flow_level,$(level))))
 
-$(eval $(call signature,$(BUILD)/aspp_branch/sig/abstract,$(aspp_branch_RESULTS)/3_place.odb flow/scripts/abstract.tcl,$(ABSTRACT_CORNERS)))
+$(ABSTRACT_FILES_aspp): $(BUILD)/aspp_branch/views.done ;
 
-$(ABSTRACT_FILES_aspp) &: $(BUILD)/aspp_branch/sig/abstract
-	@mkdir -p $(VIEWS)
-	$(foreach corner,$(ABSTRACT_CORNERS),$(aspp_branch_FLOW) CORNERS=$(corner) TIMING_MODEL=1 \
-	  --eval 'abstract: ; $$(OPENROAD_CMD) $(PROJECT_DIR)/flow/scripts/abstract.tcl' abstract ABSTRACT_OUTPUT=$(abspath $(VIEWS)) &&) true
-
-abstract: $(ABSTRACT_FILES_aspp)
+abstract: aspp_branch-views
 pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/layout.png)
 
 # stage groups, partition first
@@ -168,3 +162,29 @@ ci: signoff-sources ci-place equivalence-branch aspp-synth early floorplan-check
 
 .PHONY: ci equivalence-branch pictures
 include flow/backend.mk
+
+# sign-off of every level
+# The partition and then the top are built to GDS and signed off, each run
+# in its own folder, and the project's own scripts follow. Every step runs
+# even after another has failed, and the target fails if any did.
+SIGNOFF_BUILD_STEPS := aspp_branch-final aspp_branch-views signoff-run-branch aspp-final signoff-run-top
+SIGNOFF_SCRIPT_STEPS := scan-shift-branch scan-shift-top reset-outputs flat-timing \
+  rc-correlation-branch rc-correlation-top setup-margins-branch setup-margins-top \
+  floorplan-final-branch floorplan-final-top utilization-final
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_BUILD_STEPS) $(SIGNOFF_SCRIPT_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every level and script passed"
+
+signoff-run-branch:
+	$(SIGNOFF) run signoff/aspp_branch.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT_aspp_branch)
+
+signoff-run-top:
+	$(SIGNOFF) run signoff/aspp.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT_aspp)
+
+.PHONY: signoff signoff-run-branch signoff-run-top

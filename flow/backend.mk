@@ -45,3 +45,42 @@ aspp_branch-cts: $(BACKEND_RESULTS)/4_cts.odb
 aspp_branch-route: $(BACKEND_RESULTS)/5_route.odb
 aspp_branch-final: $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.gds
 aspp_branch-views: $(BACKEND_DIR)/views.done
+
+# top level
+# The top's back end follows the partition's stages with its own settings
+# and hooks (flow/aspp), on the routed partition's views and GDS.
+include flow/aspp/backend.mk
+
+TOP_BACKEND_DIR := $(aspp_DIR)
+TOP_BACKEND_RESULTS := $(aspp_RESULTS)
+TOP_BACKEND_SETTINGS := flow/aspp/backend.mk flow/aspp/config.mk $(SDC_aspp) $(ABSTRACT_FILES_aspp)
+
+.PHONY: aspp-cts aspp-route aspp-final
+
+# clock tree and its timing repair
+$(eval $(call signature,$(TOP_BACKEND_DIR)/sig/cts,$(TOP_BACKEND_RESULTS)/3_place.odb $(TOP_BACKEND_SETTINGS) $(wildcard flow/aspp/cts_*.tcl),aspp))
+
+$(TOP_BACKEND_RESULTS)/4_cts.odb: $(TOP_BACKEND_DIR)/sig/cts
+	$(call backend_stages,aspp,do-4_1_cts do-4_cts)
+	$(call backend_script,aspp,flow/scripts/final_summary.tcl,SUMMARY_STAGE=4_cts)
+
+# global and detailed routing, antennas and fillers
+$(eval $(call signature,$(TOP_BACKEND_DIR)/sig/route,$(TOP_BACKEND_RESULTS)/4_cts.odb $(TOP_BACKEND_SETTINGS) flow/scripts/route_global_post.tcl flow/aspp/route_detail_post.tcl,aspp))
+
+$(TOP_BACKEND_RESULTS)/5_route.odb: $(TOP_BACKEND_DIR)/sig/route
+	$(call backend_stages,aspp,do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call backend_script,aspp,flow/scripts/final_summary.tcl,SUMMARY_STAGE=5_1_grt)
+	$(call backend_script,aspp,flow/scripts/final_summary.tcl,SUMMARY_STAGE=5_route)
+
+# final database, extraction, DEF and GDS with the partitions merged in
+$(eval $(call signature,$(TOP_BACKEND_DIR)/sig/final,$(TOP_BACKEND_RESULTS)/5_route.odb $(TOP_BACKEND_SETTINGS) $(BACKEND_DIR)/final.gds flow/scripts/final_summary.tcl,aspp))
+
+$(TOP_BACKEND_DIR)/final.def $(TOP_BACKEND_DIR)/final.gds &: $(TOP_BACKEND_DIR)/sig/final
+	$(call backend_stages,aspp,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	$(call backend_script,aspp,flow/scripts/final_summary.tcl,SUMMARY_STAGE=6_final)
+	cp $(TOP_BACKEND_RESULTS)/6_final.def $(TOP_BACKEND_DIR)/final.def
+	cp $(TOP_BACKEND_RESULTS)/6_final.gds $(TOP_BACKEND_DIR)/final.gds
+
+aspp-cts: $(TOP_BACKEND_RESULTS)/4_cts.odb
+aspp-route: $(TOP_BACKEND_RESULTS)/5_route.odb
+aspp-final: $(TOP_BACKEND_DIR)/final.def $(TOP_BACKEND_DIR)/final.gds

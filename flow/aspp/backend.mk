@@ -1,0 +1,67 @@
+# clock tree
+# One tree from core_clk. The control clock gate hangs on it, so ctl_clk
+# is balanced with the core registers, and each partition's clock pin is
+# balanced against the insertion delay of its timing view (about 220 ps
+# at the slow corner), so that the top's registers that face a partition
+# see about the same arrival as the registers inside it. Timing is
+# repaired in the hook, after the constraints are read again on the built
+# tree. Register clock pins aim at 45 ps of slew at the slow corner, which
+# keeps the typical corner inside the specification's 60 ps.
+# The 17 SRAMs hang on a tree net that the fast corner reaches 70 ps ahead
+# of the mean register, for their 50 ps of hold and the 8 ps of hold
+# uncertainty, behind a buffer of their own.
+BACKEND_aspp := SKIP_CTS_REPAIR_TIMING=1
+BACKEND_aspp += PRE_CTS_TCL=$(PROJECT_DIR)/flow/aspp/cts_pre.tcl
+BACKEND_aspp += POST_CTS_TCL=$(PROJECT_DIR)/flow/aspp/cts_post.tcl
+BACKEND_aspp += CTS_SDC_FILE=$(abspath $(SDC_aspp))
+BACKEND_aspp += CTS_ARGS="-repair_clock_nets -max_slew 45 -max_skew 40"
+BACKEND_aspp += CTS_EARLY_MACROS="fakeram7_256x32 fakeram7_64x256"
+BACKEND_aspp += CTS_EARLY_PIN_COUNT=17
+BACKEND_aspp += CTS_SRAM_LEAD=70
+BACKEND_aspp += CTS_SRAM_BUFFER=BUFx8_ASAP7_75t_L
+BACKEND_aspp += CTS_PARTITION_MASTER=aspp_branch
+BACKEND_aspp += CTS_PARTITION_VIEW=$(abspath $(VIEWS))/aspp_branch_slow.lib
+
+# repair margins
+# As in the partition: setup keeps 15 ps for the slack that routing and
+# extraction take on the worst endpoints, hold keeps 6 ps at the fast
+# corner, and repair on extracted wires keeps 5 ps of setup.
+BACKEND_aspp += SETUP_SLACK_MARGIN=15
+BACKEND_aspp += HOLD_SLACK_MARGIN=6
+BACKEND_aspp += ROUTE_SETUP_MARGIN=5
+BACKEND_aspp += ROUTE_HOLD_MARGIN=6
+
+# routing
+# Signals route on M2 to M7 (config.mk), with M1 only inside the cells.
+# M8 and M9 carry the supply mesh alone.
+# The strip between the banks and the upper partitions is over capacity
+# for east-west wires (about 8% of the die above 100% at global routing),
+# so global routing accepts its overflow and leaves it to the detailed
+# router, with its iterations bounded, until the floorplan gives that
+# strip more room.
+BACKEND_aspp += GLOBAL_ROUTE_ARGS="-congestion_iterations 30 -allow_congestion -verbose"
+
+# The stock repair on global routes reads the overflowing routes' detours
+# as long wires, and once put in 137,000 buffers. It is left out, and
+# timing is repaired on the extracted wires after detailed routing.
+BACKEND_aspp += SKIP_INCREMENTAL_REPAIR=1
+BACKEND_aspp += DETAILED_ROUTE_END_ITERATION=12
+BACKEND_aspp += POST_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/route_global_post.tcl
+BACKEND_aspp += POST_DETAIL_ROUTE_TCL=$(PROJECT_DIR)/flow/aspp/route_detail_post.tcl
+
+# filler
+# Plain fillers only. Decap cells placed after routing can break the
+# spacing to wires.
+BACKEND_aspp += FILL_CELLS="FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL"
+
+# final report
+# The static drop is judged at sign-off from the chip's bumps. The flow's
+# own analysis would feed every top strap and stops on M8 and M9, which
+# the platform gives no resistance.
+BACKEND_aspp += PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
+
+# layout
+# The routed partitions' GDS is merged in. The kit ships no layout of its
+# SRAMs, so they stay empty cells, here and inside each partition.
+BACKEND_aspp += ADDITIONAL_GDS=$(abspath $(BUILD))/aspp_branch/final.gds
+BACKEND_aspp += GDS_ALLOW_EMPTY="fakeram.*"

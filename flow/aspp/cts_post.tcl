@@ -1,0 +1,166 @@
+proc clock_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 2 $pin]
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "clock tree: no rising clock arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc pin_location {iterm} {
+  set found [$iterm getAvgXY]
+  if {[lindex $found 0]} {
+    return [lrange $found 1 2]
+  }
+  set box [[$iterm getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# mean of the top's own registers, without the SRAMs and partitions
+proc register_mean {scene} {
+  set count 0
+  set sum 0.0
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set inst [get_property $pin instance]
+    if {[get_property $inst is_macro] || [get_property $inst is_memory]} {
+      continue
+    }
+    set sum [expr {$sum + [clock_arrival $pin $scene]}]
+    incr count
+  }
+  expr {$sum / $count}
+}
+
+set block [ord::get_db_block]
+estimate_parasitics -placement
+set mean_fast [register_mean fast]
+
+# tree nets of the clock's own polarity
+# The walk goes from the clock port through the tree's buffers and
+# inverters only, so that no candidate lies behind the control clock gate.
+set clock_port [$block findBTerm [get_name [get_property [get_clocks core_clk] sources]]]
+set candidates {}
+set queue [list [list [$clock_port getNet] 0 {}]]
+while {[llength $queue] > 0} {
+  set queue [lassign $queue entry]
+  lassign $entry net inversions driver
+  if {$inversions % 2 == 0} {
+    lappend candidates [list $net $driver]
+  }
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set master [[$load getInst] getMaster]
+    if {![regexp {^(BUF|INV|CKINV|HB)} [$master getName] -> kind]} {
+      continue
+    }
+    foreach output [[$load getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend queue [list [$output getNet] [expr {$inversions + ($kind eq "INV" || $kind eq "CKINV")}] $output]
+      }
+    }
+  }
+}
+
+set arrivals {}
+foreach candidate $candidates {
+  lassign $candidate net driver
+  if {$driver eq ""} {
+    lappend arrivals 0.0
+  } else {
+    lappend arrivals [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] fast]
+  }
+}
+
+# SRAM clock pins onto the tree
+# Each SRAM takes the net nearest its clock pin among those that the fast
+# corner reaches at least CTS_SRAM_LEAD before the mean register, so that
+# hold into the SRAM is met by the earlier clock and not by buffers on its
+# inputs.
+set lead $::env(CTS_SRAM_LEAD)
+set sram_loads [dict create]
+foreach iterm $::sram_clock_pins {
+  lassign [pin_location $iterm] pin_x pin_y
+  set best ""
+  foreach candidate $candidates arrival $arrivals {
+    lassign $candidate net driver
+    if {$arrival > $mean_fast - $lead} {
+      continue
+    }
+    if {$driver eq ""} {
+      set place [list [[$clock_port getBBox] xMin] [[$clock_port getBBox] yMin]]
+    } else {
+      set place [pin_location $driver]
+    }
+    set distance [expr {abs([lindex $place 0] - $pin_x) + abs([lindex $place 1] - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+      set best_arrival $arrival
+    }
+  }
+  if {$best eq ""} {
+    error "clock tree: no tree net reaches the fast corner $lead ps before the mean register"
+  }
+  $iterm connect $best
+  dict lappend sram_loads $best [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  puts [format "clock tree: %s on %s, %.1f ps before the mean register at the fast corner, %.1f um away" \
+    [[$iterm getInst] getName] [$best getName] [expr {$mean_fast - $best_arrival}] [ord::dbu_to_microns $best_distance]]
+}
+
+# The SRAM pins on one tree net get a buffer of their own, so that the
+# tree net sees one small input instead of their pins and wires.
+dict for {net pins} $sram_loads {
+  insert_buffer -buffer_cell $::env(CTS_SRAM_BUFFER) -load_pins $pins -buffer_name sram_clock_buffer -net_name sram_clock
+}
+
+# timing with the built tree
+# The constraints are read again so that the port budgets count from the
+# registers' mean arrival.
+set ::clock_tree_built 1
+source $::env(CTS_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# repair
+# Sizing keeps each cell's threshold voltage, as in placement, to hold the
+# SLVT share.
+set_dont_use $::env(DONT_USE_CELLS)
+set_opt_config -keep_sizing_vt 1
+repair_timing_helper
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# clock tree reports
+# A partition's registers see its clock pin's arrival plus the insertion
+# delay of its slow timing view (max_clock_tree_path at the sharpest
+# edge), which the report sets against the top's own mean register.
+set handle [open $::env(CTS_PARTITION_VIEW)]
+set view [read $handle]
+close $handle
+if {![regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([0-9.]+)} $view -> insertion]} {
+  error "clock tree: no max_clock_tree_path in $::env(CTS_PARTITION_VIEW)"
+}
+set report $::env(REPORTS_DIR)/4_cts_clock.txt
+report_clock_latency -digits 1 > $report
+report_clock_skew -digits 1 >> $report
+report_clock_skew -hold -digits 1 >> $report
+set handle [open $report a]
+foreach scene {slow fast} {
+  puts $handle [format "mean register arrival %s %.1f" $scene [register_mean $scene]]
+}
+foreach iterm $::sram_clock_pins {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  puts $handle [format "%s arrival slow %.1f fast %.1f" [get_full_name $pin] [clock_arrival $pin slow] [clock_arrival $pin fast]]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(CTS_PARTITION_MASTER)} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/core_clk]
+  set slow [clock_arrival $pin slow]
+  puts $handle [format "%s arrival slow %.1f fast %.1f, registers inside about %.1f at slow" \
+    [get_full_name $pin] $slow [clock_arrival $pin fast] [expr {$slow + $insertion}]]
+}
+close $handle
