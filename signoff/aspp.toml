@@ -114,3 +114,14 @@ sources.VSS = [
   ["M9", 307.426, 104.21], ["M9", 307.426, 109.21], ["M9", 307.426, 114.21], ["M9", 307.426, 119.21], ["M9", 307.426, 124.21],
   ["M9", 307.426, 190.61], ["M9", 307.426, 195.61], ["M9", 307.426, 200.61], ["M9", 307.426, 205.61], ["M9", 307.426, 210.61],
 ]
+
+# structure
+[[allow]]
+what = "constant_output"
+names = ["csr_bresp", "csr_rresp"]
+reason = "the control slave answers every access with OKAY, as the interface manual states, so both response buses are tied"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_araddr[0]", "csr_araddr[1]", "csr_awaddr[0]", "csr_awaddr[1]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]", "csr_wstrb"]
+reason = "registers are word aligned and written whole, so the two low address bits and the strobes are ignored, and no register holds write data bits 29 to 31, as the interface manual states"
