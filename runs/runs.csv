@@ -28,3 +28,4 @@ run,date,rtl,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,recor
 027,2026-12-22,80a0859 with the bench of d01e4b4,both,CI (bench channel_cycles 144),,,,,,,,
 028,2026-12-23,8fb7d29,aspp_branch,sign-off (whole run with --record): SIGNOFF PASS,32.1,0,5.9,,0,31852,4497,028-branch-signoff.rst
 029,2026-12-23,8fb7d29,aspp_branch,RC correlation on the routed layout of 028,,,,,,,,029-rc-correlation.rst
+030,2026-12-23,df58eaf (RTL of 8fb7d29),aspp,first full pass to GDS and whole sign-off (ended after gatesim): SIGNOFF FAIL,-399.8,-124900,-23.7,,9130,48854,,030-top-first-pass.rst
