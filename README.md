@@ -8,33 +8,48 @@ Gandia-ASPP is the atrous spatial pyramid pooling engine of an automotive segmen
 
 ## Targets and results
 
-The block is **not signed off**. The partition's clock tree, routing and sign-off runs are in progress, and the top has been placed only. Run numbers refer to `runs/runs.csv`, which also gives the commit or RTL state of each run.
+The block is **not signed off**. The partition `aspp_branch` gives SIGNOFF PASS (run 028). The top
+`aspp` has had one full pass to GDS, whose sign-off fails (run 030), so every figure of the top
+below is from a layout whose route has not closed. Run numbers refer to `runs/runs.csv`. The figures
+come from the commits named there, the latest being df58eaf (run 030).
 
-| target | specification | measured | run |
-|---|---|---|---|
-| setup after placement, `aspp_branch`, slow corner | WNS >= 0 | +48.1 ps, TNS 0 | 024 |
-| setup after placement, `aspp`, slow corner | WNS >= 0 | -5.4 ps, TNS -20.4 ps, 5 endpoints in the pool unit | 025 |
-| setup and hold, extracted, every mode and corner | slack >= 0 | not measured yet | |
-| throughput, bench `channel_cycles` | at most 144 | 144 | 027 |
-| utilization, block measured flat | 52% (+-2) | 52.6% | 026 |
-| channels between partitions | at most 12 um | 11.88 um both ways | 025 |
-| scan chains | at most 500 flops | 10 of 400 and 401 in the partition, 16 of 444 and 445 at the top | 024, 025 |
-| SLVT share of cells | at most 32% | 26.0% partition, 6.1% top | 024, 025 |
-| cells | about 26,000 a partition, 14,000 at the top | 26,880 and 23,648 synthesized, 30,933 and 45,455 placed | 004, 005, 024, 025 |
-| hold buffers | at most 10% of cell area | not measured yet | |
-| static IR drop | at most 2% per rail | not measured yet | |
-| DRC, LVS, antennas | no error beyond a stock block's | not measured yet | |
-| global-route against extracted wire capacitance | within 10% on 90% of nets over 10 um | not measured yet | |
-| setup margins cover the slack lost later | on the 500 worst endpoints | not measured yet | |
+| target | specification | `aspp_branch` | `aspp` | runs |
+|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS, 27 checks | FAIL | 028, 030 |
+| setup, extracted, slow corner, 5% OCV | slack >= 0 | +32.1 ps | -399.8 ps | 028, 030 |
+| hold, extracted, every corner and mode | slack >= 0 | +5.9 ps | -23.7 ps | 028, 030 |
+| clock slew at typical | at most 60 ps | 36.6 ps | 39.6 ps | 028, 030 |
+| throughput, bench `channel_cycles` | at most 144 | 144 | | 028 |
+| static IR drop | 0.5% partition, 1.5% top | 0.42% VDD, 0.40% VSS | 6.87% VDD, 5.06% VSS | 028, 030 |
+| DRC, LVS | no class beyond a stock block's | 0, clean | 9,130 router violations, 587 shorts | 028, 030 |
+| SLVT share of cells | at most 32% | 21.5% | 6.1% placed | 028, 025 |
+| hold buffers | at most 10% of cell area | 2.6% | 2.7% after the clock tree | 028, 030 |
+| utilization, block measured flat | 52% | 52.2% from the netlists | | CI of b7937c4 |
+| channels between partitions | at most 12 um | | 11.99 x 11.88 um | 025 |
+| scan chains | at most 500 flops, within 10% | 10 of 400 and 401 | 16 of 444 and 445 | 028, 025 |
+| setup margins cover later losses | on the 500 worst endpoints | covered: 50, 15, 15 ps against 29.7, 4.3, -6.0 ps | not measured | 028, 030 |
+| global-route and extracted capacitance | within 10% on 90% of nets over 10 um | 58.0% at best, open | not measured | 029 |
+| cells | about 26,000 a partition, 14,000 at the top | 26,750 synthesized, 31,852 placed | 26,098 synthesized, 48,854 routed | 028, synthesis after f5465bb, 030 |
+| mutants caught | 26 of 30, 14 of 20 in control | 27, 19 | 29, 18 | after 4337e2a |
+| coverage of lines and branches | 90% | 100%, 100% | 99.8%, 99.4% | 028 and the top's CI run |
 
-Placed timing uses ideal clocks. The SRAMs have typical views only, so every figure that involves them is an estimate.
+The SRAMs have typical timing views only, and their power for IR analysis is the specification's
+estimate, so every figure that involves them is an estimate.
 
 ## Status
 
-Closed: the RTL of both levels at full size, the specification and the interface manual, the reference model and the self-checking testbench, which passes in CI (run 027), the floorplan, power grid, pins and scan of both levels, placement of both levels, the floorplan and utilization checks, and equivalence of the partition's placed netlist with the RTL.
+Closed: the RTL of both levels at full size, the specification, interface manual and three rounds
+of design review, the reference model and the self-checking testbench, coverage and mutants at both
+levels, the floorplan, power grid, pins and scan of both levels, and the partition from RTL to GDS,
+views and SIGNOFF PASS.
 
-Open: the partition's clock tree, routing and sign-off, which are in progress, the top's clock tree, routing and views, the five failing endpoints of the top's pool unit, IR analysis, which waits for the chip's feed points, the per-layer RC table and its correlation, and the check of the setup margins. `signoff/pending` lists the open sign-off items with their figures. `doc/integration.rst` says what the chip team receives and what is still an estimate.
-
+Open, each in `signoff/pending` with its figure: the top's route, which overflows in the strip
+between the tile banks and the upper partitions and so leaves setup, hold, routing, LVS and DRC
+open; the top's IR drop; the `scan_mode` slew; the RC correlation, which three attempts left at
+58.0% of nets within 10% against 90% (run 029); and the project's own checks of the top (flat
+timing, scan shift, margins, final floorplan and utilization), which wait for a routed top. The RTL
+is not frozen, because the top's first pass calls for RTL changes (run 030). `doc/integration.rst`
+says what the chip team receives and what is still an estimate.
 ## Tools
 
 - The `signoff` command, which is the project's sign-off and is required for it.
@@ -47,16 +62,17 @@ Open: the partition's clock tree, routing and sign-off, which are in progress, t
 ```
 make                 # synthesis, floorplan and placement of both levels (target place)
 make ci              # the test command, as CI runs it with NUM_CORES=4
+make signoff         # both levels to GDS, sign-off and the project's own checks
 ```
 
-`make ci` runs the sign-off command's lock, design and bench checks at both levels, takes the partition through global placement, proves its netlist equal to the RTL, synthesizes the top, runs the early sign-off checks at both levels, and runs the floorplan, utilization and test-case checks. The Makefile has no `signoff` target yet. The other targets are:
+`make ci` runs the sign-off command's lock, design and bench checks at both levels, takes the partition through global placement, proves its netlist equal to the RTL, synthesizes the top, runs the early sign-off checks at both levels, and runs the floorplan, utilization and test-case checks. `make signoff` builds both levels to GDS, runs the sign-off command on each and then every one of the project's own checks, and fails if any fails. The other targets are:
 
 | target | does |
 |---|---|
 | `kit` | writes the kit set-up into `build/kit/kit.mk` |
 | `synth`, `floorplan`, `place` | a stage at both levels, or `LEVEL-synth`, `LEVEL-floorplan`, `LEVEL-global-place`, `LEVEL-place` for one |
-| `abstract` | estimated LEF and Liberty views of the placed partition |
-| `aspp_branch-cts`, `aspp_branch-route`, `aspp_branch-final`, `aspp_branch-views` | the partition's clock tree, routing, GDS and routed views |
+| `aspp_branch-cts`, `aspp_branch-route`, `aspp_branch-final`, `aspp_branch-views` (or `abstract`) | the partition's clock tree, routing, GDS and routed LEF and Liberty views |
+| `aspp-cts`, `aspp-route`, `aspp-final` | the top's clock tree, routing and GDS (the final stage does not yet complete on its own, run 030) |
 | `pictures` | `build/LEVEL/layout.png` |
 | `signoff-sources`, `early`, `floorplan-check`, `floorplan-check-top`, `utilization`, `check-cases` | sign-off runs and the project's own checks |
 
