@@ -263,8 +263,16 @@ break the kit's cut spacing.
 
 Static IR drop is limited to 2% per rail. Because the drops of the two levels add, the limit is
 shared out as 1.5% at the top and 0.5% in a partition. For IR analysis only, the SRAMs are counted at
-2 mW (256x32) and 5 mW (256x128 and 64x256). No IR analysis has run yet, because the supply feed
-points of neither level are placed.
+2 mW (256x32) and 5 mW (256x128 and 64x256).
+
+The rows between the partition's weight SRAMs end short of the nearest M5 strap pair, which left
+their ends on one strap over M1 and M2 rails. The grid script finds every row end beside an SRAM
+and adds a VDD and VSS pair of M5 straps just inside it. The partition is fed where the top's M7
+straps cross its M6 pins, and its drop is 0.42% on VDD and 0.40% on VSS (run 028). The top is fed
+from a flip-chip bump array at 43.2 um, twice the M9 strap-pair pitch, with VDD and VSS bumps in a
+checkerboard. Its drop is 6.87% on VDD and 5.06% on VSS (run 030), above its 1.5% share, because
+the keep-out's obstructions cut the rows south of it off the straps and the M8 and M9 straps are
+too sparse elsewhere.
 
 Scan
 ====
@@ -503,10 +511,17 @@ padded endpoints that met it, among them about 360 SRAM read nets with over 100 
 Open items
 ==========
 
-- The top's clock tree, routing, final stage and views are not yet part of the flow.
-- The flow uses the platform's wire estimates. The per-layer RC table for M1 to M7 and its
-  correlation with extraction (10% on 90% of nets longer than 10 um) have not been made.
-- The margin check above has not been made.
-- The top misses setup by 5.4 ps after placement on five endpoints in the pool unit (run 025).
-  The causes are in the RTL (run 025's record).
-- No IR analysis has run at either level.
+- The top's route does not close. Global routing overflows east to west in the strip between the
+  tile banks and the upper partitions, which leaves 9,130 router violations and 587 shorts, and
+  repair after global routing was turned off (run 030). The final stage of the top is finished by
+  hand and ``make aspp-final`` does not yet complete on its own.
+- The top's setup (-399.8 ps) and hold (-23.7 ps) follow from that route, from clock gates that sit
+  about 240 ps ahead of their registers, and from RTL paths (the weight bus from one register to
+  all four partitions, logic in front of the pool SRAM, settings crossing the band in one cycle).
+- The ``scan_mode`` net is held constant by case analysis, so repair never buffered it (0.786 ns of
+  slew against 0.32 ns).
+- The top's IR drop is above its share (see Power grid).
+- The per-layer RC table (``make rc-table``) is fitted and generated but not loaded by the flow. No
+  per-layer table reaches the 10% on 90% of nets correlation (58.0% at best, run 029).
+- The top has no margin table yet, since its losses after placement are not meaningful while its
+  route does not close.

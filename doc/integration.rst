@@ -218,27 +218,24 @@ Views
      - ``constraints/func.sdc``, ``shift.sdc`` (top), ``aspp_branch.sdc``,
        ``aspp_branch_shift.sdc``
 
-``make abstract`` writes estimated LEF and Liberty views of the placed partition into the same
-folder, so that the top can be floorplanned before the partition is routed. ``aspp_branch-views``
-replaces them with views of the routed partition. The kit ships no layout of its SRAMs, so the SRAMs
-are empty cells in the GDS. The top level has no routed
-layout, GDS, SPEF or views yet.
+The top is built on the routed partition's views, which ``aspp_branch-views`` writes one corner a
+session without driving cells (``make abstract`` is another name for it). The kit ships no layout
+of its SRAMs, so the SRAMs are empty cells in both GDS files. The top's routed layout and GDS
+(``aspp-final``, ``build/aspp/final.def`` and ``final.gds``) exist from run 030 but are not clean,
+and the top has no SPEF of its own yet.
 
 Status
 ======
 
-The block is not signed off. The partition has been placed, and its clock tree, routing and sign-off
-runs are in progress. The top has been placed only, and misses setup there by 5.4 ps on five
-endpoints of the pool unit (run 025). The following are not yet measured or not yet passed:
+The block is not signed off. The partition gives SIGNOFF PASS (run 028), so its GDS, LEF and
+Liberty views can be used. The top's first full pass (run 030) fails setup, hold, routing and LVS,
+because its route does not close, and its IR drop is above its share. Until the top signs off, the
+following are not passed at the top:
 
-- setup and hold on extracted parasitics at the slow and fast corners, in both modes, at both
-  levels and flat across the hierarchy,
-- static IR drop, because the chip's feed points are not known,
-- DRC, LVS and antennas of the top, and of the partition at sign-off,
-- equivalence of the top's netlist (the partition's placed netlist is proven equal to the RTL),
-- the scan shift simulation through every chain,
-- the per-layer RC table and its correlation with extraction,
-- the setup margins against the slack that later stages lose.
+- setup and hold on extracted parasitics, and flat timing across the hierarchy,
+- routing, DRC and LVS,
+- static IR drop within 1.5%,
+- the scan shift simulation through the top's chains on its routed netlist.
 
-``signoff/pending`` lists the open sign-off items with their figures. Views handed over before the
-sign-off run are estimates and will be replaced.
+The correlation of the global-route estimate with extraction misses its 90% goal at the
+partition (58.0% at best, run 029). ``signoff/pending`` lists every open item with its figure.
