@@ -21,7 +21,7 @@ come from the commits named there, the latest being df58eaf (run 030).
 | clock slew at typical | at most 60 ps | 36.6 ps | 39.6 ps | 028, 030 |
 | throughput, bench `channel_cycles` | at most 144 | 144 | | 028 |
 | static IR drop | 0.5% partition, 1.5% top | 0.42% VDD, 0.40% VSS | 6.87% VDD, 5.06% VSS | 028, 030 |
-| DRC, LVS | no class beyond a stock block's | 0, clean | 9,130 router violations, 587 shorts | 028, 030 |
+| DRC, LVS | no class beyond a stock block's | 0, clean | 9,130 router violations, 1,208 DRC markers, 587 shorts | 028, 030 |
 | SLVT share of cells | at most 32% | 21.5% | 6.1% placed | 028, 025 |
 | hold buffers | at most 10% of cell area | 2.6% | 2.7% after the clock tree | 028, 030 |
 | utilization, block measured flat | 52% | 52.2% from the netlists | | CI of b7937c4 |
