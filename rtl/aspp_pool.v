@@ -45,6 +45,9 @@ module aspp_pool (
   reg          update_read;
   reg          update_data;
   reg          update_write;
+  reg          settings_load;
+  reg  [7:0]   groups;
+  reg  [23:0]  pool_recip;
 
   reg          sram_enable;
   reg          sram_write;
@@ -100,6 +103,7 @@ module aspp_pool (
   reg          assembly_last;
   wire         assembly_move;
 
+  wire         settings_clk;
   wire         lane_clk;
   wire         group_sum_clk;
   wire         group_tag_clk;
@@ -117,6 +121,36 @@ module aspp_pool (
   integer      lane;
   integer      slot;
   genvar       position;
+
+  // job settings
+  // The job control holds its settings for the whole job, so they are copied
+  // once, in the cycle after job_start, to keep its long wires out of the
+  // pool's paths. The pool first reads them for the first group's last
+  // interior beat, at least 140 cycles after job_start.
+  always @(posedge core_clk) begin
+    if (!rst_n)
+      settings_load <= 1'b0;
+    else
+      settings_load <= job_start;
+  end
+
+  aspp_clock_gate u_settings_gate (
+    .clk         (core_clk),
+    .enable      (settings_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always @(posedge settings_clk) begin
+    if (!rst_n) begin
+      groups <= 8'd0;
+      pool_recip <= 24'd0;
+    end
+    else begin
+      groups <= cfg_groups;
+      pool_recip <= cfg_pool_recip;
+    end
+  end
 
   // interior pixels of a beat
   // Rows 18 to 25 of the haloed tile, columns 18 to 25. Even rows start
@@ -198,7 +232,7 @@ module aspp_pool (
     else begin
       group_index <= lane_group;
       group_first_tile <= lane_first_tile;
-      group_image_end <= lane_last_tile & ({1'b0, lane_group} == cfg_groups - 8'd1);
+      group_image_end <= lane_last_tile & ({1'b0, lane_group} == groups - 8'd1);
     end
   end
 
@@ -285,10 +319,10 @@ module aspp_pool (
   // Sixteen channels form a beat, two channels a cycle. A beat is started
   // only while fewer than two beats wait for the packer, so the pipeline
   // below never stalls.
-  assign readout_last = (readout_pair[2:0] == 3'd7) & (({1'b0, readout_pair[7:3], 2'd0} + 8'd4) >= cfg_groups);
+  assign readout_last = (readout_pair[2:0] == 3'd7) & (({1'b0, readout_pair[7:3], 2'd0} + 8'd4) >= groups);
   assign readout_issue = readout_active & ((readout_pair[2:0] != 3'd0) | ~beats_outstanding[1]);
-  assign readout_read = readout_issue & (readout_pair[1:0] == 2'd0) & ({1'b0, readout_pair[7:2], 1'b0} < cfg_groups);
-  assign pair_in_range = {1'b0, readout_pair[7:1]} < cfg_groups;
+  assign readout_read = readout_issue & (readout_pair[1:0] == 2'd0) & ({1'b0, readout_pair[7:2], 1'b0} < groups);
+  assign pair_in_range = {1'b0, readout_pair[7:1]} < groups;
   assign means_take = means_valid & means_ready;
 
   always @(posedge core_clk) begin
@@ -392,18 +426,18 @@ module aspp_pool (
   );
 
   always @(posedge product_clk) begin
-    low0_byte0 <= pair_sums[15:0] * cfg_pool_recip[7:0];
-    low0_byte1 <= pair_sums[15:0] * cfg_pool_recip[15:8];
-    low0_byte2 <= pair_sums[15:0] * cfg_pool_recip[23:16];
-    low1_byte0 <= pair_sums[47:32] * cfg_pool_recip[7:0];
-    low1_byte1 <= pair_sums[47:32] * cfg_pool_recip[15:8];
-    low1_byte2 <= pair_sums[47:32] * cfg_pool_recip[23:16];
-    high0_byte0 <= $signed(pair_sums[31:16]) * $signed({1'b0, cfg_pool_recip[7:0]});
-    high0_byte1 <= $signed(pair_sums[31:16]) * $signed({1'b0, cfg_pool_recip[15:8]});
-    high0_byte2 <= $signed(pair_sums[31:16]) * $signed({1'b0, cfg_pool_recip[23:16]});
-    high1_byte0 <= $signed(pair_sums[63:48]) * $signed({1'b0, cfg_pool_recip[7:0]});
-    high1_byte1 <= $signed(pair_sums[63:48]) * $signed({1'b0, cfg_pool_recip[15:8]});
-    high1_byte2 <= $signed(pair_sums[63:48]) * $signed({1'b0, cfg_pool_recip[23:16]});
+    low0_byte0 <= pair_sums[15:0] * pool_recip[7:0];
+    low0_byte1 <= pair_sums[15:0] * pool_recip[15:8];
+    low0_byte2 <= pair_sums[15:0] * pool_recip[23:16];
+    low1_byte0 <= pair_sums[47:32] * pool_recip[7:0];
+    low1_byte1 <= pair_sums[47:32] * pool_recip[15:8];
+    low1_byte2 <= pair_sums[47:32] * pool_recip[23:16];
+    high0_byte0 <= $signed(pair_sums[31:16]) * $signed({1'b0, pool_recip[7:0]});
+    high0_byte1 <= $signed(pair_sums[31:16]) * $signed({1'b0, pool_recip[15:8]});
+    high0_byte2 <= $signed(pair_sums[31:16]) * $signed({1'b0, pool_recip[23:16]});
+    high1_byte0 <= $signed(pair_sums[63:48]) * $signed({1'b0, pool_recip[7:0]});
+    high1_byte1 <= $signed(pair_sums[63:48]) * $signed({1'b0, pool_recip[15:8]});
+    high1_byte2 <= $signed(pair_sums[63:48]) * $signed({1'b0, pool_recip[23:16]});
   end
 
   // partial sums of bytes 2 and 1, and of byte 0 with the rounding constant 2**23

@@ -34,6 +34,11 @@ module aspp_wgt_dist (
   reg  [15:0]  tile;
   reg  [7:0]   image;
   reg          weights_done;
+  reg          settings_load;
+  reg  [3:0]   chunks;
+  reg  [7:0]   passes;
+  reg  [15:0]  tiles;
+  reg  [7:0]   images;
 
   wire         head_valid;
   wire [255:0] head_data;
@@ -50,6 +55,7 @@ module aspp_wgt_dist (
   wire         pass_end;
   wire         tile_end;
   wire         image_end;
+  wire         settings_clk;
   wire         position_clk;
   wire         forward_clk;
 
@@ -114,12 +120,47 @@ module aspp_wgt_dist (
     end
   end
 
+  // job settings
+  // The job control holds its settings for the whole job, so they are copied
+  // once, in the cycle after job_start, to keep its long wires out of the
+  // position logic. They are first read at the end of the first chunk, whose
+  // four segments are forwarded from the cycle after job_start on, so no
+  // earlier than the fourth cycle after job_start.
+  always @(posedge core_clk) begin
+    if (!rst_n)
+      settings_load <= 1'b0;
+    else
+      settings_load <= job_start;
+  end
+
+  aspp_clock_gate u_settings_gate (
+    .clk         (core_clk),
+    .enable      (settings_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always @(posedge settings_clk) begin
+    if (!rst_n) begin
+      chunks <= 4'd0;
+      passes <= 8'd0;
+      tiles <= 16'd0;
+      images <= 8'd0;
+    end
+    else begin
+      chunks <= cfg_chunks;
+      passes <= cfg_passes;
+      tiles <= cfg_tiles;
+      images <= cfg_images;
+    end
+  end
+
   // position in the weight stream
   assign segment_end = forward & head_last;
   assign chunk_end = segment_end & (expected == 2'd3);
-  assign pass_end = chunk_end & (chunk == cfg_chunks - 4'd1);
-  assign tile_end = pass_end & (pass == cfg_passes - 8'd1);
-  assign image_end = tile_end & (tile == cfg_tiles - 16'd1);
+  assign pass_end = chunk_end & (chunk == chunks - 4'd1);
+  assign tile_end = pass_end & (pass == passes - 8'd1);
+  assign image_end = tile_end & (tile == tiles - 16'd1);
 
   aspp_clock_gate u_position_gate (
     .clk         (core_clk),
@@ -146,7 +187,7 @@ module aspp_wgt_dist (
             pass <= 8'd0;
             if (image_end) begin
               tile <= 16'd0;
-              if (image == cfg_images - 8'd1)
+              if (image == images - 8'd1)
                 weights_done <= 1'b1;
               else
                 image <= image + 8'd1;
