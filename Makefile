@@ -44,7 +44,9 @@ OTHER_LEVEL_aspp_branch := aspp
 OTHER_LEVEL_aspp := aspp_branch
 RTL := $(sort $(wildcard rtl/*.v))
 
-SYNTH_RTL_aspp_branch := $(RTL)
+# The partition synthesizes from the files of its design file alone, so
+# that a change to the top's units leaves its netlist and layout alone.
+SYNTH_RTL_aspp_branch := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/aspp_branch.json"))["files"]))')
 SYNTH_RTL_aspp := $(RTL)
 SYNTH_BLACKBOXES_aspp := aspp_branch
 SYNTH_MACRO_LIBS_aspp_branch := $(KIT_LIB_fakeram_256x128) $(KIT_LIB_fakeram7_64x256)
