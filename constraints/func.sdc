@@ -45,18 +45,19 @@ set_timing_derate -early -cell_delay 0.90 $typical_only
 set_timing_derate -late -cell_delay 1.10 $typical_only
 
 # test mode
-# Functional timing holds scan_mode low. Raised, it opens the control clock gate and bypasses the
+# Sign-off holds scan_mode and scan_en low in this mode, through SCAN_EN_VALUE. The flow leaves both
+# free, so that the shift paths through the scan muxes and past the reset synchronisers are timed and
+# repaired for hold at the functional clock, and so that repair buffers the scan_mode net, which under
+# case analysis it would leave alone. Raised, scan_mode opens the control clock gate and bypasses the
 # reset synchronisers.
-set_case_analysis 0 [get_ports scan_mode]
-
-# Sign-off holds scan_en low in this mode through SCAN_EN_VALUE. The flow leaves it free, so that the
-# shift paths through the scan muxes are timed and repaired for hold at the functional clock.
 if {[info exists ::env(SCAN_EN_VALUE)]} {
+    set_case_analysis 0 [get_ports scan_mode]
     set_case_analysis $::env(SCAN_EN_VALUE) [get_ports scan_en]
 } else {
     # scan_en itself switches only between shift and capture at the shift rate, and the shift mode
-    # times it against 10 ns. The flow keeps its hold check and leaves its setup to that mode.
-    set_false_path -setup -from [get_ports scan_en]
+    # times it against 10 ns. scan_mode is set before a test starts and held through it, and every
+    # mode holds it constant. The flow keeps their hold checks and leaves their setup to sign-off.
+    set_false_path -setup -from [get_ports {scan_en scan_mode}]
 }
 
 # drivers and loads
@@ -93,7 +94,7 @@ set_output_delay {*}$ctl_outside -max 900 $control_outputs
 set_output_delay {*}$ctl_outside -min 0 $control_outputs
 
 # clock phase and scan ports
-set other_inputs [get_ports {ctl_phase scan_en scan_in*}]
+set other_inputs [get_ports {ctl_phase scan_mode scan_en scan_in*}]
 set_input_delay {*}$core_outside -max 410 $other_inputs
 set_input_delay {*}$core_outside -min 0 $other_inputs
 set_output_delay {*}$core_outside -max 365 [get_ports scan_out*]
