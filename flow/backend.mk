@@ -55,7 +55,7 @@ TOP_BACKEND_DIR := $(aspp_DIR)
 TOP_BACKEND_RESULTS := $(aspp_RESULTS)
 TOP_BACKEND_SETTINGS := flow/aspp/backend.mk flow/aspp/config.mk $(SDC_aspp) $(ABSTRACT_FILES_aspp)
 
-.PHONY: aspp-cts aspp-route aspp-final
+.PHONY: aspp-cts aspp-grt aspp-route aspp-final
 
 # clock tree and its timing repair
 $(eval $(call signature,$(TOP_BACKEND_DIR)/sig/cts,$(TOP_BACKEND_RESULTS)/3_place.odb $(TOP_BACKEND_SETTINGS) $(wildcard flow/aspp/cts_*.tcl),aspp))
@@ -64,12 +64,18 @@ $(TOP_BACKEND_RESULTS)/4_cts.odb: $(TOP_BACKEND_DIR)/sig/cts
 	$(call backend_stages,aspp,do-4_1_cts do-4_cts)
 	$(call backend_script,aspp,flow/scripts/final_summary.tcl,SUMMARY_STAGE=4_cts)
 
-# global and detailed routing, antennas and fillers
-$(eval $(call signature,$(TOP_BACKEND_DIR)/sig/route,$(TOP_BACKEND_RESULTS)/4_cts.odb $(TOP_BACKEND_SETTINGS) flow/scripts/route_global_post.tcl flow/aspp/route_detail_post.tcl,aspp))
+# global routing and its repair
+$(eval $(call signature,$(TOP_BACKEND_DIR)/sig/grt,$(TOP_BACKEND_RESULTS)/4_cts.odb $(TOP_BACKEND_SETTINGS) flow/scripts/route_global_post.tcl,aspp))
+
+$(TOP_BACKEND_RESULTS)/5_1_grt.odb: $(TOP_BACKEND_DIR)/sig/grt
+	$(call backend_stages,aspp,do-5_1_grt)
+	$(call backend_script,aspp,flow/scripts/final_summary.tcl,SUMMARY_STAGE=5_1_grt)
+
+# detailed routing, antennas and fillers
+$(eval $(call signature,$(TOP_BACKEND_DIR)/sig/route,$(TOP_BACKEND_RESULTS)/5_1_grt.odb $(TOP_BACKEND_SETTINGS) flow/aspp/route_detail_post.tcl,aspp))
 
 $(TOP_BACKEND_RESULTS)/5_route.odb: $(TOP_BACKEND_DIR)/sig/route
-	$(call backend_stages,aspp,do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
-	$(call backend_script,aspp,flow/scripts/final_summary.tcl,SUMMARY_STAGE=5_1_grt)
+	$(call backend_stages,aspp,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	$(call backend_script,aspp,flow/scripts/final_summary.tcl,SUMMARY_STAGE=5_route)
 
 # final database, extraction, DEF and GDS with the partitions merged in
@@ -82,5 +88,6 @@ $(TOP_BACKEND_DIR)/final.def $(TOP_BACKEND_DIR)/final.gds &: $(TOP_BACKEND_DIR)/
 	cp $(TOP_BACKEND_RESULTS)/6_final.gds $(TOP_BACKEND_DIR)/final.gds
 
 aspp-cts: $(TOP_BACKEND_RESULTS)/4_cts.odb
+aspp-grt: $(TOP_BACKEND_RESULTS)/5_1_grt.odb
 aspp-route: $(TOP_BACKEND_RESULTS)/5_route.odb
 aspp-final: $(TOP_BACKEND_DIR)/final.def $(TOP_BACKEND_DIR)/final.gds

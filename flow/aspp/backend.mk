@@ -33,19 +33,17 @@ BACKEND_aspp += ROUTE_HOLD_MARGIN=6
 
 # routing
 # Signals route on M2 to M7 (config.mk), with M1 only inside the cells.
-# M8 and M9 carry the supply mesh alone.
-# The strip between the banks and the upper partitions is over capacity
-# for east-west wires (about 8% of the die above 100% at global routing),
-# so global routing accepts its overflow and leaves it to the detailed
-# router, with its iterations bounded, until the floorplan gives that
-# strip more room.
+# M8 and M9 carry the supply mesh alone. Global routing may end with
+# overflow so that its map can be read, and the stage summary reports it.
+# Detailed routing runs at most 20 iterations, since a route that has not
+# closed by then does not close.
 BACKEND_aspp += GLOBAL_ROUTE_ARGS="-congestion_iterations 30 -allow_congestion -verbose"
 
-# The stock repair on global routes reads the overflowing routes' detours
-# as long wires, and once put in 137,000 buffers. It is left out, and
-# timing is repaired on the extracted wires after detailed routing.
+# The stock repair on global routes is left out while the band overflows.
+# Its design repair read the detours as long wires and once put in 137,000
+# buffers, and in later runs made no progress in ten minutes.
 BACKEND_aspp += SKIP_INCREMENTAL_REPAIR=1
-BACKEND_aspp += DETAILED_ROUTE_END_ITERATION=12
+BACKEND_aspp += DETAILED_ROUTE_END_ITERATION=20
 BACKEND_aspp += POST_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/route_global_post.tcl
 BACKEND_aspp += POST_DETAIL_ROUTE_TCL=$(PROJECT_DIR)/flow/aspp/route_detail_post.tcl
 
