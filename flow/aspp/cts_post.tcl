@@ -73,11 +73,16 @@ foreach candidate $candidates {
 }
 
 # SRAM clock pins onto the tree
-# Each SRAM takes the net nearest its clock pin among those that the fast
-# corner reaches at least CTS_SRAM_LEAD before the mean register, so that
-# hold into the SRAM is met by the earlier clock and not by buffers on its
-# inputs.
+# Each SRAM takes a tree net that the fast corner reaches at least
+# CTS_SRAM_LEAD before the mean register, so that hold into the SRAM is
+# met by the earlier clock and not by buffers on its inputs. Among those
+# nets it takes the one whose arrival is nearest a target 45 ps earlier
+# still, for its own buffer and wire, at a cost of 0.5 ps a micron of
+# distance. The nearest net alone put four banks on a leaf net 71 ps
+# early, which the buffer and 60 um of wire used up, and two on the root,
+# 238 ps early, which cost their inputs that much setup.
 set lead $::env(CTS_SRAM_LEAD)
+set target [expr {$mean_fast - $lead - 45.0}]
 set sram_loads [dict create]
 foreach iterm $::sram_clock_pins {
   lassign [pin_location $iterm] pin_x pin_y
@@ -93,8 +98,10 @@ foreach iterm $::sram_clock_pins {
       set place [pin_location $driver]
     }
     set distance [expr {abs([lindex $place 0] - $pin_x) + abs([lindex $place 1] - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
+    set cost [expr {abs($arrival - $target) + 0.5 * [ord::dbu_to_microns $distance]}]
+    if {$best eq "" || $cost < $best_cost} {
       set best $net
+      set best_cost $cost
       set best_distance $distance
       set best_arrival $arrival
     }
@@ -108,10 +115,14 @@ foreach iterm $::sram_clock_pins {
     [[$iterm getInst] getName] [$best getName] [expr {$mean_fast - $best_arrival}] [ord::dbu_to_microns $best_distance]]
 }
 
-# The SRAM pins on one tree net get a buffer of their own, so that the
-# tree net sees one small input instead of their pins and wires.
+# Each SRAM clock pin gets a buffer of its own, so that the tree net sees
+# one small input instead of the pin and its wire. One buffer for all the
+# SRAMs on a tree net drove seven banks over 67 um in one placement, and
+# reached them 200 ps late.
 dict for {net pins} $sram_loads {
-  insert_buffer -buffer_cell $::env(CTS_SRAM_BUFFER) -load_pins $pins -buffer_name sram_clock_buffer -net_name sram_clock
+  foreach pin $pins {
+    insert_buffer -buffer_cell $::env(CTS_SRAM_BUFFER) -load_pins $pin -buffer_name sram_clock_buffer -net_name sram_clock
+  }
 }
 
 # timing with the built tree
@@ -150,9 +161,17 @@ set handle [open $report a]
 foreach scene {slow fast} {
   puts $handle [format "mean register arrival %s %.1f" $scene [register_mean $scene]]
 }
+# An SRAM whose clock comes less than half the intended lead before the
+# mean register at the fast corner stops the stage.
+set mean_fast_built [register_mean fast]
+set late_srams {}
 foreach iterm $::sram_clock_pins {
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  puts $handle [format "%s arrival slow %.1f fast %.1f" [get_full_name $pin] [clock_arrival $pin slow] [clock_arrival $pin fast]]
+  set fast [clock_arrival $pin fast]
+  puts $handle [format "%s arrival slow %.1f fast %.1f" [get_full_name $pin] [clock_arrival $pin slow] $fast]
+  if {$fast > $mean_fast_built - 0.5 * $lead} {
+    lappend late_srams [get_full_name $pin]
+  }
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(CTS_PARTITION_MASTER)} {
@@ -164,3 +183,6 @@ foreach inst [$block getInsts] {
     [get_full_name $pin] $slow [clock_arrival $pin fast] [expr {$slow + $insertion}]]
 }
 close $handle
+if {[llength $late_srams] > 0} {
+  error "clock tree: [llength $late_srams] SRAM clock pins arrive less than [expr {0.5 * $lead}] ps before the mean register at the fast corner: $late_srams"
+}
