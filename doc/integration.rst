@@ -125,15 +125,15 @@ Pins
      - layer
    * - ``tile_``
      - north
-     - 1 to 163
+     - 103 to 163
      - M5
    * - ``wgt_``
      - north
-     - 163 to 325
+     - 163 to 223
      - M5
    * - ``res_``
      - east
-     - 208 to 271
+     - 190 to 222
      - M4
    * - ``csr_``, ``core_clk``, ``core_rst_n``, ``ctl_rst_n``, ``ctl_phase``
      - west
@@ -152,10 +152,13 @@ and no signal wire of the block on M1 to M7. Only the block's M8 and M9 supply s
 Power
 =====
 
-The block has one supply, VDD and VSS. Its top grid is a mesh of 1.6 um straps at a 21.6 um pitch on
-M8 and M9, which the chip feeds from above. Static IR drop is limited to 2% per rail, shared as 1.5%
-at the top level and 0.5% in each partition, because the drops of the two levels add. The chip's
-feed points over the block are not known yet, so no IR analysis has run. For IR analysis only, the SRAMs are counted at 2 mW
+The block has one supply, VDD and VSS. Its top grid is a mesh on M8 and M9 of 1.6 um straps, VDD and
+VSS alternating at 2.7 um, so that each rail repeats every 5.4 um, which the chip feeds from above.
+Static IR drop is limited to 2% per rail, shared as 1.5% at the top level and 0.5% in each partition,
+because the drops of the two levels add. Sign-off assumes the chip's core bump array over the block
+at a 43.2 um pitch both ways, VDD and VSS in a checkerboard, with 20 um pads on the M9 straps. No
+cell stands in the rows south of the keep-out, which its obstructions cut off from the straps. For IR
+analysis only, the SRAMs are counted at 2 mW
 (fakeram7_256x32) and 5 mW (fakeram_256x128 and fakeram7_64x256).
 
 Scan

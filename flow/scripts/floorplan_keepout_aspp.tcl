@@ -11,14 +11,17 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 }
 puts "keep-out at $left $bottom $right $top, M1 to M7"
 
-# Rows are cut at the keep-out, so that no tap cell lands inside it.
+# Rows are cut at the keep-out, so that no tap cell lands inside it, and
+# below it down to the core's edge. The keep-out's obstructions on M5 to
+# M7 cut the straps that would feed rows there, and in the first routed
+# top those rows, fed along their rails alone, dropped 6.9% of VDD.
 set keep_left [lindex $box 0]
 set keep_bottom [lindex $box 1]
 set keep_right [lindex $box 2]
 set keep_top [lindex $box 3]
 foreach row [$block getRows] {
   set row_box [$row getBBox]
-  if {[$row_box yMax] <= $keep_bottom || [$row_box yMin] >= $keep_top} {
+  if {[$row_box yMin] >= $keep_top} {
     continue
   }
   if {[$row_box xMax] <= $keep_left || [$row_box xMin] >= $keep_right} {

@@ -110,13 +110,17 @@ for {set pair 0} {$pair < 8} {incr pair} {
   place [lindex $banks [expr {2 * $pair + 1}]] $right_x $bank_y R0
 }
 
-# pool SRAM east of the banks, pins facing them
+# pool SRAM
+# It stands flush with the core's east edge, pins facing west. The pool
+# and the packer then sit between it and the last bank pair, where the
+# SRAM's 520 signal pins reach them without passing round its south side,
+# which in the first routed top was the most crowded area of the die.
 set pool [instances_of fakeram7_64x256]
 if {[llength $pool] != 1} {
   error "top macros: expected one fakeram7_64x256"
 }
 lassign [size_of [lindex $pool 0]] pool_width pool_height
-set pool_x [snap [expr {$first_pair_x + 8 * $pair_pitch + 4.0}] $core_left $site_width]
+set pool_x [snap [expr {$core_right - $pool_width}] $core_left $site_width]
 set pool_y [snap [expr {$core_top - $pool_height}] $core_bottom $row_height]
 place [lindex $pool 0] $pool_x $pool_y R0
 

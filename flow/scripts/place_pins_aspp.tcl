@@ -1,6 +1,10 @@
-# Tile pins take the west half of the north edge and weight pins the east
-# half, above the banks. The band holds the logic behind the other
-# interfaces too, so results leave on the band's east edge, and the
+# Tile and weight pins share the middle of the north edge, tile pins west
+# of the centre and weight pins east of it, above the bank pairs nearest
+# the partitions' pins. The tile data reaches every bank and the weight
+# data only the partitions, whose pins stand at the vertical channel. In
+# the first routed top the weight pins spread over the whole east half,
+# and the weight bus then ran back west along the strip under the banks.
+# Results leave on the band's east edge, under the pool SRAM, and the
 # control interface, clock and resets enter on its west edge. Scan takes
 # the south edge, where the chain stitching after global placement fixes
 # the top's own chain ports and scan_en under the vertical channel.
@@ -23,6 +27,17 @@ if {$band_bottom == 0} {
 }
 set band_bottom [expr {round($band_bottom) + 1}]
 
+# pool SRAM, at the band's east end
+set pool_bottom 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+    set pool_bottom [expr {int(floor([ord::dbu_to_microns [[$inst getBBox] yMin]]))}]
+  }
+}
+if {$pool_bottom == 0} {
+  error "top pins: no pool SRAM placed"
+}
+
 proc ports_like {patterns} {
   set found {}
   foreach port [[ord::get_db_block] getBTerms] {
@@ -36,9 +51,10 @@ proc ports_like {patterns} {
   return $found
 }
 
-set_io_pin_constraint -pin_names [ports_like tile_*] -region top:1-$middle
-set_io_pin_constraint -pin_names [ports_like wgt_*] -region top:$middle-$east_end
-set_io_pin_constraint -pin_names [ports_like res_*] -region right:$band_bottom-$north_end
+set stream_span 60
+set_io_pin_constraint -pin_names [ports_like tile_*] -region top:[expr {$middle - $stream_span}]-$middle
+set_io_pin_constraint -pin_names [ports_like wgt_*] -region top:$middle-[expr {$middle + $stream_span}]
+set_io_pin_constraint -pin_names [ports_like res_*] -region right:[expr {$band_bottom - 18}]-[expr {$pool_bottom - 1}]
 set_io_pin_constraint -pin_names [ports_like {csr_* core_clk core_rst_n ctl_rst_n ctl_phase}] -region left:$band_bottom-$north_end
 
 # The upper partitions' chains come down the vertical channel, which is
