@@ -51,11 +51,26 @@ define fails
 	  else echo "$(1): $$(grep -c '^FAIL' $(CASE_LOGS)/$(1).log) checks fail, as they should"; fi
 endef
 
+# A routed top's final DEF carries no routing blockage, since the stock final report deletes them.
+# These cases take the good top without its blockages and with one routed M4 wire, outside the
+# keep-out and across it.
+# $(1) name, $(2) and $(3) the wire's ends in DEF units
+define routed_case
+sed -e '/- LAYER M[1-7] RECT/d' -e 's/^BLOCKAGES 8 ;/BLOCKAGES 1 ;/' \
+  -e 's/^\(    - scan_in_0 .*\) + USE SIGNAL ;/\1 + ROUTED M4 ( $(2) ) ( $(3) ) + USE SIGNAL ;/' \
+  $(CASES)/floorplan/top_good.def > $(CASE_LOGS)/$(1).def
+endef
+
 check-cases:
 	$(PYTHON) scripts/floorplan_check.py partition $(CASES)/floorplan/partition_good.def --settings $(CASES)/floorplan/partition.mk $(CASE_LEFS)
 	$(call fails,partition_bad,$(PYTHON) scripts/floorplan_check.py partition $(CASES)/floorplan/partition_bad.def --settings $(CASES)/floorplan/top.mk $(CASE_LEFS))
 	$(PYTHON) scripts/floorplan_check.py top $(CASES)/floorplan/top_good.def --settings $(CASES)/floorplan/top.mk $(CASE_LEFS) $(CASE_PARTITION)
 	$(call fails,top_bad,$(PYTHON) scripts/floorplan_check.py top $(CASES)/floorplan/top_bad.def --settings $(CASES)/floorplan/partition.mk $(CASE_LEFS) $(CASE_PARTITION))
+	@mkdir -p $(CASE_LOGS)
+	$(call routed_case,top_routed_good,20000 40000,60000 *)
+	$(PYTHON) scripts/floorplan_check.py top $(CASE_LOGS)/top_routed_good.def --settings $(CASES)/floorplan/top.mk $(CASE_LEFS) $(CASE_PARTITION)
+	$(call routed_case,top_routed_bad,100000 20000,150000 *)
+	$(call fails,top_routed_bad,$(PYTHON) scripts/floorplan_check.py top $(CASE_LOGS)/top_routed_bad.def --settings $(CASES)/floorplan/top.mk $(CASE_LEFS) $(CASE_PARTITION))
 	$(PYTHON) scripts/utilization.py --netlist $(CASES)/utilization/top_synth.v --settings $(CASES)/utilization/top.mk $(CASE_LEFS) $(CASE_PARTITION)
 	$(call fails,utilization_shrunk,$(PYTHON) scripts/utilization.py --netlist $(CASES)/utilization/top_synth.v --settings $(CASES)/utilization/top_shrunk.mk $(CASE_LEFS) $(CASE_PARTITION))
 

@@ -264,6 +264,15 @@ def check_keepout(layout, masters, rules):
     report("keepout/cells", not inside, f"{len(inside)} cells inside: {' '.join(inside[:4])}" if inside else "no cell inside")
     blocked = {layer for kind, layer, shape in layout.blockages if kind == "ROUTING" and covers(shape, box)}
     missing = [layer for layer in rules["keepout_layers"] if layer not in blocked]
+    if missing and layout.wires:
+        # The stock final report deletes the routing blockages before it writes the final DEF, so on a
+        # routed layout the signal wires themselves are checked.
+        inner = (box[0] + 0.001, box[1] + 0.001, box[2] - 0.001, box[3] - 0.001)
+        crossing = [(layer, shape) for layer, shape in layout.wires if layer in rules["keepout_layers"] and overlaps(shape, inner)]
+        report("keepout/routing", not crossing,
+               f"{len(crossing)} signal wire segments inside, first on {crossing[0][0]} at {crossing[0][1]}" if crossing
+               else f"no signal wire inside on {rules['keepout_layers'][0]} to {rules['keepout_layers'][-1]} ({len(layout.wires)} segments read)")
+        return
     report("keepout/routing", not missing, f"no routing blockage on {' '.join(missing)}" if missing
            else f"routing blocked on {rules['keepout_layers'][0]} to {rules['keepout_layers'][-1]}")
 

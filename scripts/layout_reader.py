@@ -53,6 +53,7 @@ class Layout:
     blockages: list = field(default_factory=list)
     nets: dict = field(default_factory=dict)
     wire_layers: set = field(default_factory=set)
+    wires: list = field(default_factory=list)
 
     def core(self, masters):
         boxes = []
@@ -139,6 +140,27 @@ def _point(tokens, at, units):
     return float(tokens[at + 1]) / units, float(tokens[at + 2]) / units
 
 
+def _segments(tokens, at, units):
+    """Boxes spanned by one routed path: its layer, then points and vias."""
+    layer = tokens[at]
+    points = []
+    at += 1
+    while at < len(tokens) and tokens[at] not in ("NEW", "+", ";"):
+        if tokens[at] == "(":
+            x = points[-1][0] if tokens[at + 1] == "*" and points else float(tokens[at + 1]) / units
+            y = points[-1][1] if tokens[at + 2] == "*" and points else float(tokens[at + 2]) / units
+            points.append((x, y))
+            at += 3
+            while tokens[at] != ")":
+                at += 1
+        elif tokens[at] == "RECT":
+            break
+        at += 1
+    if len(points) == 1:
+        points.append(points[0])
+    return [(layer, (min(a[0], b[0]), min(a[1], b[1]), max(a[0], b[0]), max(a[1], b[1]))) for a, b in zip(points, points[1:])]
+
+
 def read_def(path):
     layout = Layout()
     text = Path(path).read_text(errors="replace")
@@ -199,6 +221,7 @@ def read_def(path):
             for at, token in enumerate(tokens[:-1]):
                 if token in ("ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW") and not tokens[at + 1].startswith("("):
                     layout.wire_layers.add(tokens[at + 1])
+                    layout.wires.extend(_segments(tokens, at + 1, layout.units))
             layout.nets[name] = connections
     return layout
 
