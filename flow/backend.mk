@@ -74,15 +74,21 @@ $(TOP_BACKEND_RESULTS)/5_1_grt.odb: $(TOP_BACKEND_DIR)/sig/grt
 # detailed routing, antennas and fillers
 $(eval $(call signature,$(TOP_BACKEND_DIR)/sig/route,$(TOP_BACKEND_RESULTS)/5_1_grt.odb $(TOP_BACKEND_SETTINGS) flow/aspp/route_detail_post.tcl,aspp))
 
+# Extraction refuses a route with shorts, and then the stage's summary
+# says so in place of its figures, so that the layout still reaches GDS
+# and sign-off, which extracts it again and fails it.
 $(TOP_BACKEND_RESULTS)/5_route.odb: $(TOP_BACKEND_DIR)/sig/route
 	$(call backend_stages,aspp,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
-	$(call backend_script,aspp,flow/scripts/final_summary.tcl,SUMMARY_STAGE=5_route)
+	$(call backend_script,aspp,flow/scripts/final_summary.tcl,SUMMARY_STAGE=5_route) \
+	  || echo "stage 5_route: extraction refused the route, so no figures" | tee $(aspp_WORK)/reports/5_route_summary.txt
 
 # final database, extraction, DEF and GDS with the partitions merged in
 $(eval $(call signature,$(TOP_BACKEND_DIR)/sig/final,$(TOP_BACKEND_RESULTS)/5_route.odb $(TOP_BACKEND_SETTINGS) $(BACKEND_DIR)/final.gds flow/scripts/final_summary.tcl,aspp))
 
+# The stock final report of the top estimates its wires. Sign-off
+# extracts the layout, and extraction stops on a route with shorts.
 $(TOP_BACKEND_DIR)/final.def $(TOP_BACKEND_DIR)/final.gds &: $(TOP_BACKEND_DIR)/sig/final
-	$(call backend_stages,aspp,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	$(call backend_stages,aspp,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds RCX_RULES=)
 	$(call backend_script,aspp,flow/scripts/final_summary.tcl,SUMMARY_STAGE=6_final)
 	cp $(TOP_BACKEND_RESULTS)/6_final.def $(TOP_BACKEND_DIR)/final.def
 	cp $(TOP_BACKEND_RESULTS)/6_final.gds $(TOP_BACKEND_DIR)/final.gds
