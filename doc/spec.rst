@@ -51,9 +51,9 @@ runs. A job covers ``IMAGES`` images. Each image is ``TILES`` tiles, and each ti
 ``PASSES`` passes. A pass produces ``COLUMNS`` output channels in each branch for the 64 pixels of
 the tile, and reads the ``G`` groups of the tile one after another.
 
-The pool unit and the weight distributor copy the settings that they use once more, in the cycle
-after the job start, so that the wires from the job control have a cycle of their own. Neither unit
-reads a setting before the fourth cycle after the job start.
+The tile input unit, the pool unit, the weight distributor and the packer copy the settings that
+they use once more, in the cycle after the job start, so that the wires from the job control have a
+cycle of their own. None of these units reads a setting before the fourth cycle after the job start.
 
 A job takes exactly its own beats from the streams, which are ``242*G*PASSES*TILES*IMAGES`` tile
 beats and ``4*K*PASSES*TILES*IMAGES`` weight segments. Beats that follow them wait at the ports for

@@ -15,13 +15,21 @@ module aspp_bank_queue (
   output wire [1:0]  slots
 );
 
-  reg [1:0]  entry_valid;
-  reg        write_pointer;
-  reg        read_pointer;
-  reg [7:0]  entry0_word;
-  reg [31:0] entry0_data;
-  reg [7:0]  entry1_word;
-  reg [31:0] entry1_data;
+  localparam WIDTH = 40;
+  localparam SLICES = (WIDTH + 31) / 32;
+
+  reg  [1:0]       entry_valid;
+  reg              write_pointer;
+  reg              read_pointer;
+  wire [WIDTH-1:0] push_entry;
+  wire [WIDTH-1:0] entry0;
+  wire [WIDTH-1:0] entry1;
+  wire [7:0]       entry0_word;
+  wire [31:0]      entry0_data;
+  wire [7:0]       entry1_word;
+  wire [31:0]      entry1_data;
+
+  genvar slice;
 
   wire entry0_load = push & ~write_pointer;
   wire entry1_load = push & write_pointer;
@@ -50,32 +58,51 @@ module aspp_bank_queue (
   end
 
   // entry storage
-  wire entry0_clk;
-  wire entry1_clk;
+  // Each gate clocks at most 32 bits of an entry, so it drives a shallow
+  // subtree and sits close to its registers in the clock tree.
+  assign push_entry = {push_word, push_data};
 
-  aspp_clock_gate u_entry0_gate (
-    .clk         (clk),
-    .enable      (entry0_load | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (entry0_clk)
-  );
+  generate
+    for (slice = 0; slice < SLICES; slice = slice + 1) begin : entry_slice
+      localparam LOW = 32 * slice;
+      localparam SIZE = (WIDTH - LOW < 32) ? WIDTH - LOW : 32;
 
-  aspp_clock_gate u_entry1_gate (
-    .clk         (clk),
-    .enable      (entry1_load | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (entry1_clk)
-  );
+      reg  [SIZE-1:0] stored0;
+      reg  [SIZE-1:0] stored1;
+      wire            entry0_clk;
+      wire            entry1_clk;
 
-  always @(posedge entry0_clk) begin
-    entry0_word <= push_word;
-    entry0_data <= push_data;
-  end
+      aspp_clock_gate u_entry0_gate (
+        .clk         (clk),
+        .enable      (entry0_load | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (entry0_clk)
+      );
 
-  always @(posedge entry1_clk) begin
-    entry1_word <= push_word;
-    entry1_data <= push_data;
-  end
+      aspp_clock_gate u_entry1_gate (
+        .clk         (clk),
+        .enable      (entry1_load | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (entry1_clk)
+      );
+
+      always @(posedge entry0_clk) begin
+        stored0 <= push_entry[LOW +: SIZE];
+      end
+
+      always @(posedge entry1_clk) begin
+        stored1 <= push_entry[LOW +: SIZE];
+      end
+
+      assign entry0[LOW +: SIZE] = stored0;
+      assign entry1[LOW +: SIZE] = stored1;
+    end
+  endgenerate
+
+  assign entry0_word = entry0[39:32];
+  assign entry0_data = entry0[31:0];
+  assign entry1_word = entry1[39:32];
+  assign entry1_data = entry1[31:0];
 
   // head and status
   assign head_valid = read_pointer ? entry_valid[1] : entry_valid[0];

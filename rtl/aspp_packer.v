@@ -43,6 +43,10 @@ module aspp_packer #(
   reg  [7:0]        image;
   reg               means_phase;
   reg               final_loaded;
+  reg               settings_load;
+  reg  [7:0]        passes;
+  reg  [15:0]       tiles;
+  reg  [7:0]        images;
 
   wire              output_free;
   wire              hold_free;
@@ -62,6 +66,7 @@ module aspp_packer #(
   wire              tile_end;
   wire              image_end;
   wire [127:0]      results_beat;
+  wire              settings_clk;
   wire              position_clk;
   wire              output_clk;
   wire              hold_clk;
@@ -121,9 +126,42 @@ module aspp_packer #(
     end
   endgenerate
 
+  // job settings
+  // The job control holds its settings for the whole job, so they are copied
+  // once, in the cycle after job_start, to keep its long wires out of the
+  // position logic. They are first read with the 128th result beat of a
+  // pass, and the beat count restarts at job_start, so no earlier than 128
+  // cycles after job_start.
+  always @(posedge core_clk) begin
+    if (!rst_n)
+      settings_load <= 1'b0;
+    else
+      settings_load <= job_start;
+  end
+
+  aspp_clock_gate u_settings_gate (
+    .clk         (core_clk),
+    .enable      (settings_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always @(posedge settings_clk) begin
+    if (!rst_n) begin
+      passes <= 8'd0;
+      tiles <= 16'd0;
+      images <= 8'd0;
+    end
+    else begin
+      passes <= cfg_passes;
+      tiles <= cfg_tiles;
+      images <= cfg_images;
+    end
+  end
+
   // position in the results stream
-  assign pass_end = load_results & (beat == 7'd127) & (pass == cfg_passes - 8'd1);
-  assign tile_end = pass_end & (tile == cfg_tiles - 16'd1);
+  assign pass_end = load_results & (beat == 7'd127) & (pass == passes - 8'd1);
+  assign tile_end = pass_end & (tile == tiles - 16'd1);
   assign image_end = load_means & means_last;
 
   aspp_clock_gate u_position_gate (
@@ -162,7 +200,7 @@ module aspp_packer #(
     end
     else if (image_end) begin
       means_phase <= 1'b0;
-      if (image == cfg_images - 8'd1)
+      if (image == images - 8'd1)
         final_loaded <= 1'b1;
       else
         image <= image + 8'd1;

@@ -15,17 +15,19 @@ module aspp_port_queue #(
   input  wire             out_pop
 );
 
-  reg [WIDTH-1:0] entry0;
-  reg [WIDTH-1:0] entry1;
-  reg             write_pointer;
-  reg             read_pointer;
-  reg [1:0]       count;
+  localparam SLICES = (WIDTH + 31) / 32;
+
+  wire [WIDTH-1:0] entry0;
+  wire [WIDTH-1:0] entry1;
+  reg              write_pointer;
+  reg              read_pointer;
+  reg  [1:0]       count;
 
   wire push;
   wire pop;
-  wire entry0_clk;
-  wire entry1_clk;
   reg  [1:0] count_next;
+
+  genvar slice;
 
   assign push = in_valid & in_ready;
   assign pop = out_pop & out_valid;
@@ -39,27 +41,44 @@ module aspp_port_queue #(
   end
 
   // entries load straight from the inputs, the gates act as write enables
-  aspp_clock_gate u_entry0_gate (
-    .clk         (clk),
-    .enable      (push & ~write_pointer),
-    .test_enable (scan_en),
-    .gated_clk   (entry0_clk)
-  );
+  // Each gate clocks at most 32 bits of an entry, so it drives a shallow
+  // subtree and sits close to its registers in the clock tree.
+  generate
+    for (slice = 0; slice < SLICES; slice = slice + 1) begin : entry_slice
+      localparam LOW = 32 * slice;
+      localparam SIZE = (WIDTH - LOW < 32) ? WIDTH - LOW : 32;
 
-  aspp_clock_gate u_entry1_gate (
-    .clk         (clk),
-    .enable      (push & write_pointer),
-    .test_enable (scan_en),
-    .gated_clk   (entry1_clk)
-  );
+      reg  [SIZE-1:0] stored0;
+      reg  [SIZE-1:0] stored1;
+      wire            entry0_clk;
+      wire            entry1_clk;
 
-  always @(posedge entry0_clk) begin
-    entry0 <= in_data;
-  end
+      aspp_clock_gate u_entry0_gate (
+        .clk         (clk),
+        .enable      (push & ~write_pointer),
+        .test_enable (scan_en),
+        .gated_clk   (entry0_clk)
+      );
 
-  always @(posedge entry1_clk) begin
-    entry1 <= in_data;
-  end
+      aspp_clock_gate u_entry1_gate (
+        .clk         (clk),
+        .enable      (push & write_pointer),
+        .test_enable (scan_en),
+        .gated_clk   (entry1_clk)
+      );
+
+      always @(posedge entry0_clk) begin
+        stored0 <= in_data[LOW +: SIZE];
+      end
+
+      always @(posedge entry1_clk) begin
+        stored1 <= in_data[LOW +: SIZE];
+      end
+
+      assign entry0[LOW +: SIZE] = stored0;
+      assign entry1[LOW +: SIZE] = stored1;
+    end
+  endgenerate
 
   // pointers and registered ready
   // The ready is registered, so it is raised only while one more beat fits

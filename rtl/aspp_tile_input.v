@@ -42,6 +42,11 @@ module aspp_tile_input (
   reg  [7:0]  image;
   reg         image_start;
   reg         tiles_done;
+  reg         settings_load;
+  reg  [7:0]  groups;
+  reg  [7:0]  passes;
+  reg  [15:0] tiles;
+  reg  [7:0]  images;
 
   wire        head_valid;
   wire        head_pop;
@@ -52,6 +57,7 @@ module aspp_tile_input (
   wire        pass_end;
   wire        tile_end;
   wire        image_end;
+  wire        settings_clk;
   wire        position_clk;
   wire        hold_count_clk;
 
@@ -82,15 +88,51 @@ module aspp_tile_input (
   assign flush_drop = head_valid & flush & ~job_active;
   assign head_pop = beat_accept | flush_drop;
 
+  // job settings
+  // The job control holds its settings for the whole job, so they are copied
+  // once, in the cycle after job_start, to keep its long wires out of the
+  // position logic and beat_last_tile. The beat count restarts at job_start,
+  // the pool first samples beat_last_tile with beat 101 and the position
+  // logic reads them only with beat 241, so no earlier than 102 cycles after
+  // job_start.
+  always @(posedge core_clk) begin
+    if (!rst_n)
+      settings_load <= 1'b0;
+    else
+      settings_load <= job_start;
+  end
+
+  aspp_clock_gate u_settings_gate (
+    .clk         (core_clk),
+    .enable      (settings_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always @(posedge settings_clk) begin
+    if (!rst_n) begin
+      groups <= 8'd0;
+      passes <= 8'd0;
+      tiles <= 16'd0;
+      images <= 8'd0;
+    end
+    else begin
+      groups <= cfg_groups;
+      passes <= cfg_passes;
+      tiles <= cfg_tiles;
+      images <= cfg_images;
+    end
+  end
+
   // position in the job
-  assign group_end = (beat_index == LAST_BEAT) & ({1'b0, beat_group} == cfg_groups - 8'd1);
-  assign pass_end = group_end & (pass == cfg_passes - 8'd1);
-  assign tile_end = pass_end & (tile == cfg_tiles - 16'd1);
-  assign image_end = tile_end & (image == cfg_images - 8'd1);
+  assign group_end = (beat_index == LAST_BEAT) & ({1'b0, beat_group} == groups - 8'd1);
+  assign pass_end = group_end & (pass == passes - 8'd1);
+  assign tile_end = pass_end & (tile == tiles - 16'd1);
+  assign image_end = tile_end & (image == images - 8'd1);
 
   assign beat_first_pass = (pass == 8'd0);
   assign beat_first_tile = (tile == 16'd0);
-  assign beat_last_tile = (tile == cfg_tiles - 16'd1);
+  assign beat_last_tile = (tile == tiles - 16'd1);
 
   aspp_clock_gate u_position_gate (
     .clk         (core_clk),
