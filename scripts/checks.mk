@@ -69,6 +69,8 @@ check-cases:
 	@mkdir -p $(CASE_LOGS)
 	$(call routed_case,top_routed_good,20000 40000,60000 *)
 	$(PYTHON) scripts/floorplan_check.py top $(CASE_LOGS)/top_routed_good.def --settings $(CASES)/floorplan/top.mk $(CASE_LEFS) $(CASE_PARTITION)
+	printf 'include $(CASES)/floorplan/top.mk\nexport BANK_MASTER = fakeram7_256x32\nexport BANK_ORIENTATIONS = R90 R270\n' > $(CASE_LOGS)/top_turned.mk
+	$(call fails,top_banks_upright,$(PYTHON) scripts/floorplan_check.py top $(CASES)/floorplan/top_good.def --settings $(CASE_LOGS)/top_turned.mk $(CASE_LEFS) $(CASE_PARTITION))
 	$(call routed_case,top_routed_bad,100000 20000,150000 *)
 	$(call fails,top_routed_bad,$(PYTHON) scripts/floorplan_check.py top $(CASE_LOGS)/top_routed_bad.def --settings $(CASES)/floorplan/top.mk $(CASE_LEFS) $(CASE_PARTITION))
 	$(PYTHON) scripts/utilization.py --netlist $(CASES)/utilization/top_synth.v --settings $(CASES)/utilization/top.mk $(CASE_LEFS) $(CASE_PARTITION)

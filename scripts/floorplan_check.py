@@ -36,6 +36,7 @@ HOLD_BUFFERS = ["hold*"]
 BALANCE = 0.10
 EDGE_UM = 1.0
 UPRIGHT = {"N", "S", "FN", "FS"}
+DEF_ORIENTATION = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MX": "FS", "MY": "FN", "MXR90": "FW", "MYR90": "FE"}
 PLAIN_FLOPS = ["*_sync*stage*"]
 
 results = []
@@ -74,9 +75,13 @@ def check_pins(layout, rules):
            else "every pin lies on its edge")
 
 
-def check_macros(layout, masters, rules):
+def check_macros(layout, masters, rules, settings):
     core = layout.core(masters)
     faults = []
+    # Masters that the settings place turned (BANK_MASTER in BANK_ORIENTATIONS) must be so placed.
+    turned = {}
+    if settings.get("BANK_MASTER") and settings.get("BANK_ORIENTATIONS"):
+        turned[settings["BANK_MASTER"]] = {DEF_ORIENTATION.get(name, name) for name in settings["BANK_ORIENTATIONS"].split()}
     for component in layout.components.values():
         master = masters.get(component.master)
         if not master or not master.kind.startswith("BLOCK"):
@@ -87,6 +92,11 @@ def check_macros(layout, masters, rules):
             faults.append(f"{component.name} is not placed")
         elif wanted and component.orient != wanted:
             faults.append(f"{component.name} is {component.orient}, not {wanted}")
+        elif component.master in turned:
+            if component.orient not in turned[component.master]:
+                faults.append(f"{component.name} is {component.orient}, not {' or '.join(sorted(turned[component.master]))}")
+            elif not covers(core, layout.box(component, masters)):
+                faults.append(f"{component.name} leaves the core")
         elif component.orient not in UPRIGHT:
             faults.append(f"{component.name} is turned ({component.orient})")
         elif not covers(core, layout.box(component, masters)):
@@ -295,7 +305,7 @@ def main():
         print("0 passed, 1 failed")
         return 1
     check_pins(layout, rules)
-    check_macros(layout, masters, rules)
+    check_macros(layout, masters, rules, settings)
     check_layers(layout, settings, rules)
     check_scan(layout, masters, rules)
     check_cells(layout, masters)
