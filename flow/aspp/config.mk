@@ -39,6 +39,7 @@ export DIE_AREA = 0 0 325.944 271.62
 export CORE_AREA = 1.026 1.08 324.918 270.54
 export KEEP_OUT = 294.918 10.0 324.918 40.0
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/floorplan_macros_aspp.tcl
+export BANK_MASTER = fakeram7_256x32
 export PDN_TCL = $(PROJECT_DIR)/flow/scripts/floorplan_pdn_aspp.tcl
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/floorplan_vt.tcl
 export SKIP_VT_SWAP = 1

@@ -1,9 +1,9 @@
 # The four partitions form a 2x2 block in the south-west corner of the
 # core, with channels under 12 um both ways. The west pair is mirrored
-# (MY), so that every partition's pins sit at its north edge beside the
-# vertical channel. The tile banks stand in facing pairs along the north
-# edge, pins toward the channel of their pair, with the pool SRAM east of
-# them.
+# (MY), so that every partition's pins sit at its north edge, mirrored
+# about the vertical channel. Half the tile banks stand along the north
+# edge and half in the east column, with the pool SRAM at the band's
+# east end.
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -74,40 +74,61 @@ foreach box $boxes {
   }
 }
 
-# Only the band takes logic. The channels and the east column below the
-# band are soft placement blockages, which global placement keeps clear
-# and in which repair may still put repeaters. Logic that the placer had
-# put there, midway between the band and the partitions' pins, turned
-# paths of the band into two long wires.
+# Only the band and the east column take logic, and the channels are soft
+# placement blockages, which global placement keeps clear and in which
+# repair may still put repeaters. Logic that the placer had put there,
+# midway between the band and the partitions' pins, turned paths of the
+# band into two long wires.
 set block [ord::get_db_block]
 set channel_bottom [expr {$south_y + $partition_height}]
 set partition_right [expr {$east_x + $partition_width}]
 set band_bottom [expr {$north_y + $partition_height}]
-set east_bottom [expr {[lindex $::env(KEEP_OUT) 3] + 1.0}]
 foreach box [list \
   [list $core_left $channel_bottom $partition_right $north_y] \
-  [list [expr {$west_x + $partition_width}] $core_bottom $east_x $band_bottom] \
-  [list $partition_right $east_bottom $core_right $band_bottom]] {
+  [list [expr {$west_x + $partition_width}] $core_bottom $east_x $band_bottom]] {
   set blockage [odb::dbBlockage_create $block {*}[lmap value $box {ord::microns_to_dbu $value}]]
   $blockage setSoft
   puts "soft placement blockage at $box"
 }
 
-# tile banks in facing pairs
-set banks [instances_of fakeram7_256x32]
+# tile banks
+# Half the banks stand in four facing pairs at the band's west end, and
+# the other half in four facing pairs stacked in the east column, above
+# the keep-out. With all sixteen along the band, the band's east-west
+# wires had a 21 um strip of full routing layers under the banks and only
+# M6 over them, and global routing ran 42 to 45% over capacity in the
+# band's middle (runs 030 to 035). The middle and east of the band now
+# keep every layer. In each pair the west bank is mirrored (MY) and the
+# east one is R0, so that their pins face a 6 um channel that holds the
+# banks' address and data registers. A bank turned on its side would
+# leave its pins on a horizontal M4 edge, where the router finds no
+# access point (run 036).
+set banks [instances_of $::env(BANK_MASTER)]
 if {[llength $banks] != 16} {
-  error "top macros: expected sixteen fakeram7_256x32"
+  error "top macros: expected sixteen $::env(BANK_MASTER)"
 }
 lassign [size_of [lindex $banks 0]] bank_width bank_height
 set pair_channel 6.0
-set first_pair_x [expr {$core_left + 20.0}]
-set pair_pitch 28.5
-set bank_y [snap [expr {$core_top - $bank_height}] $core_bottom $row_height]
-for {set pair 0} {$pair < 8} {incr pair} {
-  set left_x [snap [expr {$first_pair_x + $pair * $pair_pitch}] $core_left $site_width]
+set pair_width [expr {2 * $bank_width + $pair_channel}]
+set band_pair_pitch 28.5
+set band_first_x [expr {$core_left + 20.0}]
+set band_bank_y [snap [expr {$core_top - $bank_height}] $core_bottom $row_height]
+set column_x [expr {$partition_right + ($core_right - $partition_right - $pair_width) / 2}]
+set column_first_y [snap [expr {[lindex $::env(KEEP_OUT) 3] + 1.5}] $core_bottom $row_height]
+set slots {}
+for {set pair 0} {$pair < 4} {incr pair} {
+  lappend slots [list [expr {$band_first_x + $pair * $band_pair_pitch}] $band_bank_y]
+}
+for {set pair 0} {$pair < 4} {incr pair} {
+  lappend slots [list $column_x [expr {$column_first_y + $pair * ($bank_height + 0.27)}]]
+}
+foreach slot $slots pair {0 1 2 3 4 5 6 7} {
+  lassign $slot x y
+  set left_x [snap $x $core_left $site_width]
   set right_x [snap [expr {$left_x + $bank_width + $pair_channel}] $core_left $site_width]
-  place [lindex $banks [expr {2 * $pair}]] $left_x $bank_y MY
-  place [lindex $banks [expr {2 * $pair + 1}]] $right_x $bank_y R0
+  set y [snap $y $core_bottom $row_height]
+  place [lindex $banks [expr {2 * $pair}]] $left_x $y MY
+  place [lindex $banks [expr {2 * $pair + 1}]] $right_x $y R0
 }
 
 # pool SRAM
