@@ -18,6 +18,11 @@ BACKEND_aspp += CTS_ARGS="-repair_clock_nets -max_slew 45 -max_skew 40"
 BACKEND_aspp += CTS_EARLY_MACROS="fakeram7_256x32 fakeram7_64x256"
 BACKEND_aspp += CTS_EARLY_PIN_COUNT=17
 BACKEND_aspp += CTS_SRAM_LEAD=70
+# The pool SRAM's lead is smaller. Its clock reached it about twice as
+# early at the slow corner as at the fast one, and its address and write
+# data paths missed setup by up to 57 ps after the tree (run 034). Hold
+# repair pads its 264 inputs for the rest of their hold.
+BACKEND_aspp += CTS_SRAM_LEAD_fakeram7_64x256=35
 BACKEND_aspp += CTS_SRAM_BUFFER=BUFx8_ASAP7_75t_L
 BACKEND_aspp += CTS_PARTITION_MASTER=aspp_branch
 BACKEND_aspp += CTS_PARTITION_VIEW=$(abspath $(VIEWS))/aspp_branch_slow.lib
@@ -35,14 +40,14 @@ BACKEND_aspp += ROUTE_HOLD_MARGIN=6
 # Signals route on M2 to M7 (config.mk), with M1 only inside the cells.
 # M8 and M9 carry the supply mesh alone. Global routing may end with
 # overflow so that its map can be read, and the stage summary reports it.
-# Detailed routing runs at most 20 iterations, since a route that has not
-# closed by then does not close.
+# Timing is repaired on the global routes. While the band overflowed (runs
+# 030 to 035), that repair read the detours as long wires, once put in
+# 137,000 buffers, and later made no progress in ten minutes, so it was
+# left out until the floorplan gave the band room. Detailed routing runs
+# at most 20 iterations, since a route that has not closed by then does
+# not close.
 BACKEND_aspp += GLOBAL_ROUTE_ARGS="-congestion_iterations 30 -allow_congestion -verbose"
 
-# The stock repair on global routes is left out while the band overflows.
-# Its design repair read the detours as long wires and once put in 137,000
-# buffers, and in later runs made no progress in ten minutes.
-BACKEND_aspp += SKIP_INCREMENTAL_REPAIR=1
 BACKEND_aspp += DETAILED_ROUTE_END_ITERATION=20
 BACKEND_aspp += POST_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/route_global_post.tcl
 BACKEND_aspp += POST_DETAIL_ROUTE_TCL=$(PROJECT_DIR)/flow/aspp/route_detail_post.tcl

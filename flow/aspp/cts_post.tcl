@@ -81,11 +81,20 @@ foreach candidate $candidates {
 # distance. The nearest net alone put four banks on a leaf net 71 ps
 # early, which the buffer and 60 um of wire used up, and two on the root,
 # 238 ps early, which cost their inputs that much setup.
-set lead $::env(CTS_SRAM_LEAD)
-set target [expr {$mean_fast - $lead - 45.0}]
+# A master may take a lead of its own from CTS_SRAM_LEAD_master.
+proc sram_lead {iterm} {
+  set master [[[$iterm getInst] getMaster] getName]
+  if {[info exists ::env(CTS_SRAM_LEAD_$master)]} {
+    return $::env(CTS_SRAM_LEAD_$master)
+  }
+  return $::env(CTS_SRAM_LEAD)
+}
+
 set sram_loads [dict create]
 foreach iterm $::sram_clock_pins {
   lassign [pin_location $iterm] pin_x pin_y
+  set lead [sram_lead $iterm]
+  set target [expr {$mean_fast - $lead - 45.0}]
   set best ""
   foreach candidate $candidates arrival $arrivals {
     lassign $candidate net driver
@@ -123,6 +132,61 @@ dict for {net pins} $sram_loads {
   foreach pin $pins {
     insert_buffer -buffer_cell $::env(CTS_SRAM_BUFFER) -load_pins $pin -buffer_name sram_clock_buffer -net_name sram_clock
   }
+}
+
+# An SRAM far from the early tree nets, such as the lowest bank pair of
+# the east column, can still arrive late through its buffer's wire. Its
+# buffer then moves to a net that arrives earlier by what it lacks, up to
+# three times.
+estimate_parasitics -placement
+for {set round 0} {$round < 3} {incr round} {
+  set moved 0
+  foreach iterm $::sram_clock_pins {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set lead [sram_lead $iterm]
+    set lack [expr {[clock_arrival $pin fast] - ($mean_fast - $lead)}]
+    if {$lack <= 0} {
+      continue
+    }
+    set buffer_input ""
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isOutputSignal]} {
+        foreach input [[$load getInst] getITerms] {
+          if {[$input isInputSignal]} {
+            set buffer_input $input
+          }
+        }
+      }
+    }
+    if {$buffer_input eq ""} {
+      continue
+    }
+    set present_arrival [clock_arrival [get_pins [[$buffer_input getInst] getName]/[[$buffer_input getMTerm] getName]] fast]
+    set wanted [expr {$present_arrival - $lack - 5.0}]
+    lassign [pin_location $buffer_input] pin_x pin_y
+    set best ""
+    foreach candidate $candidates arrival $arrivals {
+      lassign $candidate net driver
+      if {$arrival > $wanted || $driver eq ""} {
+        continue
+      }
+      lassign [pin_location $driver] driver_x driver_y
+      set cost [expr {abs($arrival - $wanted) + 0.5 * [ord::dbu_to_microns [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]]}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+      }
+    }
+    if {$best ne ""} {
+      $buffer_input connect $best
+      incr moved
+      puts [format "clock tree: %s %.1f ps late, its buffer moved to %s" [get_full_name $pin] $lack [$best getName]]
+    }
+  }
+  if {$moved == 0} {
+    break
+  }
+  estimate_parasitics -placement
 }
 
 # timing with the built tree
@@ -169,7 +233,7 @@ foreach iterm $::sram_clock_pins {
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   set fast [clock_arrival $pin fast]
   puts $handle [format "%s arrival slow %.1f fast %.1f" [get_full_name $pin] [clock_arrival $pin slow] $fast]
-  if {$fast > $mean_fast_built - 0.5 * $lead} {
+  if {$fast > $mean_fast_built - 0.5 * [sram_lead $iterm]} {
     lappend late_srams [get_full_name $pin]
   }
 }
@@ -184,5 +248,5 @@ foreach inst [$block getInsts] {
 }
 close $handle
 if {[llength $late_srams] > 0} {
-  error "clock tree: [llength $late_srams] SRAM clock pins arrive less than [expr {0.5 * $lead}] ps before the mean register at the fast corner: $late_srams"
+  error "clock tree: [llength $late_srams] SRAM clock pins arrive less than half their lead before the mean register at the fast corner: $late_srams"
 }
