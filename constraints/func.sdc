@@ -56,8 +56,12 @@ if {[info exists ::env(SCAN_EN_VALUE)]} {
 } else {
     # scan_en itself switches only between shift and capture at the shift rate, and the shift mode
     # times it against 10 ns. scan_mode is set before a test starts and held through it, and every
-    # mode holds it constant. The flow keeps their hold checks and leaves their setup to sign-off.
-    set_false_path -setup -from [get_ports {scan_en scan_mode}]
+    # mode holds it constant. The scan ports carry data only in shift: with scan_en low, as sign-off
+    # holds it in this mode, every scan flop takes its data input, so no scan input reaches a
+    # register and no scan output changes. The flow keeps their hold checks and leaves their setup
+    # to the shift mode.
+    set_false_path -setup -from [get_ports {scan_en scan_mode scan_in*}]
+    set_false_path -setup -to [get_ports scan_out*]
 }
 
 # drivers and loads
