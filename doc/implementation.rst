@@ -158,19 +158,24 @@ south end of the east column, flush with the core's east edge, in the south half
 die centre. It is a hard placement blockage with routing obstructions on M1 to M7, and the rows are
 cut at its edges so that no tap cell lands in it. Only the M8 and M9 supply straps cross it.
 
-The band holds all the top's logic. The 16 tile banks (fakeram7_256x32, 8.36 x 42 um) stand along
-the north edge at y = 228.432 um in eight facing pairs at a 28.5 um pitch, the first 20 um from
-the core's west edge. In each pair the west bank is mirrored (MY) and the east one is R0, so their
-pin edges face a 6 um channel that holds the bank's address and data registers. The pool SRAM
-(fakeram7_64x256, R0) stands east of the banks at x = 252.99 um, its pins facing them. Between the
-banks and the upper partitions a 21 um strip of rows carries the address generators, the arbiter
-and the crossbar under the band's centre. The control interface sits at the band's west end, and
-the packer at its east end beside the results pins.
+The band and the east column hold the top's logic and its SRAMs. Eight tile banks
+(fakeram7_256x32, 8.36 x 42 um) stand along the north edge at the band's west end, in four facing
+pairs at a 28.5 um pitch from x = 21.026 um, and the other eight stand in four facing pairs stacked
+in the east column, from y = 41.58 um up to the band. In each pair the west bank is mirrored (MY)
+and the east one is R0, so their pin edges face a 6 um channel that holds the banks' address and
+data registers. The pool SRAM (fakeram7_64x256, R0) stands flush with the core's east edge at the
+band's east end, its pins facing the pool and the packer west of it. With all sixteen banks along
+the band, the band's east-west wires had a 21 um strip of full routing layers under the banks and
+only M6 over them, and global routing overflowed in the band's middle by up to 45% (runs 030 to
+035). With half the banks in the east column, the middle and east of the band keep every layer, and
+global routing overflows on 236 gcell tracks (run 038). Banks turned on their side would take less
+of the band's height, but their M4 pins then lie on a horizontal edge, where the router finds no
+access point (run 036).
 
-The channels and the east column below the band are soft placement blockages. Global placement
-keeps logic out of them, and repair may still put repeaters there. The stock 10 um soft halo around
-each macro is cut to 1 um (``MACRO_PLACE_HALO``), because it closed both channels, the strip under
-the banks and each bank pair's pin channel. Run 025's record gives the effect of both settings.
+The channels are soft placement blockages. Global placement keeps logic out of them, and repair
+may still put repeaters there. The stock 10 um soft halo around each macro is cut to 1 um
+(``MACRO_PLACE_HALO``), because it closed both channels, the strip under the banks and each bank
+pair's pin channel. Run 025's record gives the effect of both settings.
 
 .. list-table::
    :header-rows: 1
@@ -181,15 +186,15 @@ the banks and each bank pair's pin channel. Run 025's record gives the effect of
      - layer
    * - ``tile_``
      - north
-     - 1 to 163
+     - 103 to 163
      - M5
    * - ``wgt_``
      - north
-     - 163 to 325
+     - 163 to 223
      - M5
    * - ``res_``
-     - east, along the band
-     - 208 to 271
+     - east, under the pool SRAM
+     - 190 to 222
      - M4
    * - ``csr_``, ``core_clk``, ``core_rst_n``, ``ctl_rst_n``, ``ctl_phase``
      - west, along the band
@@ -251,10 +256,10 @@ Power grid
      - as the partition, stopping at the partitions
    * - M7
      - none
-     - 0.544 um straps, 10.8 um pitch, over everything, with vias to the partitions' M6 pins
+     - 0.544 um straps, 5.4 um pitch, over everything, with vias to the partitions' M6 pins
    * - M8, M9
      - none
-     - 1.6 um mesh, 21.6 um pitch
+     - 1.6 um mesh, 5.4 um pitch
 
 The partition keeps its grid at or below M6. The top's M7 straps run over the partitions and reach
 their M6 straps through vias, and the M8 and M9 mesh carries the supply across the die. The via

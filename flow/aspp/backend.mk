@@ -32,6 +32,13 @@ BACKEND_aspp += CTS_PARTITION_VIEW=$(abspath $(VIEWS))/aspp_branch_slow.lib
 # extraction take on the worst endpoints, hold keeps 6 ps at the fast
 # corner, and repair on extracted wires keeps 5 ps of setup.
 BACKEND_aspp += SETUP_SLACK_MARGIN=15
+
+# From the clock tree on, repair may swap a cell on a failing path to a
+# faster threshold voltage. The top's cells are about 6% SLVT against the
+# specification's 32%, and with sizing and buffers alone the crossbar's
+# paths from the banks in the east column still missed by 50 to 60 ps
+# after routing (run 040).
+BACKEND_aspp += SKIP_VT_SWAP=0
 BACKEND_aspp += HOLD_SLACK_MARGIN=6
 BACKEND_aspp += ROUTE_SETUP_MARGIN=5
 BACKEND_aspp += ROUTE_HOLD_MARGIN=6

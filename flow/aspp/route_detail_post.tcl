@@ -1,17 +1,16 @@
 # repair on extracted wires
-# As in the partition. The repair stands aside while the route is far
-# from closing.
+# As in the partition, except that a cell on a failing path may take a
+# faster threshold voltage (flow/aspp/backend.mk).
 set_dont_use $::env(DONT_USE_CELLS)
-set_opt_config -keep_sizing_vt 1
 set_propagated_clock [all_clocks]
 repair_routed_timing -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(ROUTE_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -repair_args {-skip_vt_swap} \
+  -hold_args {-hold_missed_only} \
   -route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 
 # wiring
-# The top's route does not close yet in the strip under the banks. Its
-# wiring faults are counted here and the routed database is kept, so that
-# sign-off measures the whole layout.
+# Opens left by the router fail the stage here rather than at sign-off.
 set faults [check_wiring]
-puts "routing: $faults wiring faults"
+if {$faults > 0} {
+  error "routing: $faults wiring faults"
+}
