@@ -194,18 +194,18 @@ A tap is fetched in five clock edges from the bank address issue to the partitio
    * - 2
      - read, inside the SRAM
    * - 3
-     - bank group registers beside each group of four banks, one 32-bit word per branch selected
-       from the four SRAM outputs of the group
+     - half registers beside each half of the banks, one 32-bit word per branch selected from
+       the eight SRAM outputs of the half
    * - 4
-     - crossbar output under the centre of the band, one 32-bit tap and a valid bit per branch
-       selected from the four bank group registers, driven to the partition pins
+     - crossbar output in front of the partitions, one 32-bit tap and a valid bit per branch
+       selected from the two half registers, driven to the partition pins
    * - 5
      - the partition's tap input register
 
-The banks are placed in order along the band, and banks ``4q`` to ``4q+3`` form bank group ``q``.
-The address generators, the arbiter, the issue register and the crossbar output register sit
-together under the centre of the band, so the stall loop from request to grant stays local and no
-stage crosses the whole band. The issue register is not counted in the five edges, which start at
+Banks 0 to 7 stand at the band's west end and banks 8 to 15 in the east column, and each set forms
+one half of the crossbar. The address generators, the arbiter and the issue register sit together
+in the band, so the stall loop from request to grant stays local, and only the crossbar output
+stage crosses between the halves. The issue register is not counted in the five edges, which start at
 the bank address issue. A tap therefore reaches the partition's input register on the sixth edge
 after its grant.
 

@@ -21,7 +21,7 @@ module aspp_tap_crossbar (
   reg [3:0]  read_valid;
   reg [15:0] read_bank;
   reg [3:0]  data_valid;
-  reg [7:0]  data_group;
+  reg [3:0]  data_half;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -44,44 +44,45 @@ module aspp_tap_crossbar (
     issue_bank <= grant_bank;
     pin_bank <= issue_bank;
     read_bank <= pin_bank;
-    data_group <= {read_bank[15:14], read_bank[11:10], read_bank[7:6], read_bank[3:2]};
+    data_half <= {read_bank[15], read_bank[11], read_bank[7], read_bank[3]};
   end
 
-  // The floorplan places the banks in index order along the band, so banks 4q to 4q+3 are
-  // neighbours. Each group selects a word for every branch from its own SRAM outputs into
-  // registers beside it, and the centre picks one of the four groups, so no stage crosses the band.
-  wire [511:0] group_data;
+  // The floorplan places banks 0 to 7 at the band's west end and banks 8 to 15 in the east
+  // column. Each half selects a word for every branch from its own SRAM outputs into registers
+  // beside it, and the register in front of each partition picks one of the two halves, so
+  // only that last stage crosses between them.
+  wire [255:0] half_data;
 
   genvar b;
-  genvar q;
+  genvar h;
 
   generate
-    for (q = 0; q < 4; q = q + 1) begin : g_group
-      localparam [1:0] GROUP = q;
-      wire [127:0] group_banks = bank_data[128*q+127:128*q];
+    for (h = 0; h < 2; h = h + 1) begin : g_half
+      localparam HALF = h;
+      wire [255:0] half_banks = bank_data[256*h+255:256*h];
 
       for (b = 0; b < 4; b = b + 1) begin : g_branch
-        wire       load = read_valid[b] & (read_bank[4*b+3:4*b+2] == GROUP);
+        wire       load = read_valid[b] & (read_bank[4*b+3] == HALF);
         wire       word_clk;
         reg [31:0] word;
 
         aspp_clock_gate u_word_gate (
           .clk         (clk),
-          .enable      (load | ~group_rst_n[q]),
+          .enable      (load | ~(&group_rst_n[2*h+1:2*h])),
           .test_enable (scan_en),
           .gated_clk   (word_clk)
         );
 
         always @(posedge word_clk) begin
-          word <= group_banks[32*read_bank[4*b+1:4*b] +: 32];
+          word <= half_banks[32*read_bank[4*b+2:4*b] +: 32];
         end
 
-        assign group_data[128*q+32*b+31:128*q+32*b] = word;
+        assign half_data[128*h+32*b+31:128*h+32*b] = word;
       end
     end
   endgenerate
 
-  // group select per branch at the centre
+  // half select per branch
   generate
     for (b = 0; b < 4; b = b + 1) begin : g_branch
       wire       tap_clk;
@@ -95,7 +96,7 @@ module aspp_tap_crossbar (
       );
 
       always @(posedge tap_clk) begin
-        tap_word <= group_data[128*data_group[2*b+1:2*b]+32*b +: 32];
+        tap_word <= half_data[128*data_half[b]+32*b +: 32];
       end
 
       assign tap_data[32*b+31:32*b] = tap_word;
