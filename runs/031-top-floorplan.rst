@@ -1,0 +1,131 @@
+====================================================
+031 to 042: the top's floorplan, from overflow to a clean route
+====================================================
+
+Run 030 left the top's route open in the band (52,517 tracks of global-routing overflow, 9,130
+router violations at sign-off). These runs looked for the cause at global placement and global
+routing, one change at a time, and took the layouts that were worth it through detailed routing.
+All are ``make aspp-grt`` or ``make aspp-route`` at 8 threads, on the partition views of run 028.
+The overflow column is the global router's total congestion, and the tightest area is its
+GRT-9011 line. Setup is the slow corner and hold the fast one, from the flow's stage summaries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - placed WNS (ps)
+     - after tree WNS / TNS
+     - overflow, tightest area
+     - detailed route
+   * - 030
+     - first pass
+     - +32.9
+     - -116.9 / -10.7 ns
+     - 52,517, 159% at (251.9, 217.7)
+     - 7,569 violations
+   * - 031
+     - pool SRAM at the east edge, pins west; streams 60 um either side of the centre; M8 and M9 at
+       5.4 um; no rows south of the keep-out; scan_mode free in the flow
+     -
+     - -140.1 / -20.4 ns
+     - 50,429, 145% at (183.5, 226.9)
+     - not run
+   * - 032
+     - 031 with the east column open to logic
+     - -148.3
+     - stopped by the SRAM clock check
+     - 61,954, 207%
+     - not run
+   * - 033
+     - registers of each unit held in an area of the strip during global placement
+     - -190.1
+     - stopped by the SRAM clock check
+     - not routed: placement wire estimate 1.10 m um against 0.75
+     - not run
+   * - 034
+     - 031 with one buffer a SRAM on a target arrival; settings copies in the pool and weight
+       distributor
+     - +33.3
+     - -106.4 / -5.8 ns
+     - 53,081, 142% at (183.5, 226.9)
+     - 2,128 violations, 931 shorts at extraction
+   * - 035
+     - 034 with the streams spread over the north edge
+     - -56.4
+     - -179.7 / -28.4 ns
+     - 51,371, 145%
+     - 28,101 violations
+   * - 036
+     - banks turned on their side in three rows under the north edge
+     - +50.8
+     - +15.6 / 0
+     - stopped: no access point for 1,200 SRAM pins (DRT-0073)
+     - not run
+   * - 037
+     - eight banks at the band's west end, eight in the east column
+     - +37.2
+     - stopped by the SRAM clock check (column banks 8 and 9)
+     - not run
+     - not run
+   * - 038
+     - 037 with late SRAM buffers moved, M7 at 5.4 um, queue gates in 32-bit slices, settings
+       copies in the tile input and packer; no repair on global routes
+     - +42.7
+     - +11.4 / 0
+     - 236, 106% at (127.7, 222.3)
+     - not run
+   * - 039
+     - 038 with repair on global routes
+     - 
+     - 
+     - 
+     - 0 violations, 0 wiring faults; -96.8 ps after the route
+   * - 040
+     - 039 with the scan ports' setup left to the shift mode in the flow, and scan_mode held in
+       synthesis
+     - 
+     - 
+     - 806, 108% at (307.8, 181.3)
+     - 0 violations; -59.2 ps, TNS -0.99 ns, hold +10.6 ps
+
+Diagnosis
+=========
+
+The pool SRAM faced the banks with the pool and packer east of it, so its 520 pins wrapped round
+its south side, the tightest spot of run 030. Turning it round (031) moved the tightest spot to
+the band's middle and changed little else, because the band itself was short of east-west
+tracks. With sixteen banks standing along it, the band had a 21 um strip of full routing layers
+under them, and over them only M6. A vertical cut through the middle of the band met about 1,280
+nets against about 1,440 tracks, since the bank row spans 222 um and every bank's read, write and
+address wires meet at the crossbar, the tile beats fan out to every bank and the pool, and the
+weight bus and the partitions' results cross the vertical channel's mouth.
+
+Changes that moved logic without freeing tracks did not help. Opening the east column (032) drew
+the pool and the address generators away from their SRAMs and partitions, and holding each unit's
+registers in an area (033) lengthened the placement's wires by half. Spreading the stream pins
+(035) made the detailed route ten times worse. Turning the banks on their side (036) freed the
+band at once: the placement's wire estimate fell to 0.56 m um and setup met after the tree, but a
+turned bank's M4 pins lie on a horizontal edge, and the router found no access point for them.
+Standing half the banks upright in the east column (037 onward) keeps their pins on vertical
+edges and leaves the band's middle and east with every layer. Global routing then overflows on
+236 tracks and the detailed route closes with no violation.
+
+The SRAM clock placement needed three fixes on the way: one buffer for each SRAM (one buffer for
+seven banks reached them 200 ps late in 031), a target arrival in place of the nearest net (four
+banks late in 032, and two on the root net 238 ps early), and buffers moved to earlier nets when
+their wires leave them late (the east column's lowest pair in 037). The stage now stops when an
+SRAM is less than half its lead early, which it did in 032, 033 and 037.
+
+Run 034 was signed off whole. It failed crossings, because synthesis with scan_mode free had built
+the core reset's scan bypass with a redundant term that carries core_rst_n past its synchroniser
+(an OA222 at the input of ``u_reset_ctrl.core_in_reset``). Synthesis now holds scan_mode low again,
+and only the layout flow leaves it free. The same run measured the new supply grid: the drop fell
+from 6.87% to 2.13% on VDD and from 5.06% to 2.17% on VSS, worst at the partitions' supply pins,
+which is why M7 was doubled.
+
+What was not checked
+====================
+
+Runs 031 to 033, 035 and 037 stopped before detailed routing and were not signed off. The figures
+after routing come from the flow's own extraction, not from sign-off.
