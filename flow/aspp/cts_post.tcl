@@ -199,13 +199,9 @@ estimate_parasitics -placement
 
 # repair
 # Sizing keeps each cell's threshold voltage, as in placement, to hold the
-# SLVT share. The top's core has room to spare, so repair here and in the
-# later stages may spend ten times the stock area on a percent of period,
-# with more rounds. At the stock price it left the crossbar's paths from
-# the east column 50 to 60 ps short after routing and stopped (run 041).
-# The setting is stored in the database and holds for the later stages.
+# SLVT share.
 set_dont_use $::env(DONT_USE_CELLS)
-set_opt_config -keep_sizing_vt 1 -area_per_period 10 -effort high
+set_opt_config -keep_sizing_vt 1
 repair_timing_helper
 detailed_placement
 check_placement
