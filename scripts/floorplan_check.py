@@ -18,8 +18,8 @@ LEVELS = {
     },
     "top": {
         "top_layer": "M7",
-        "sides": {"north": ["tile_*", "wgt_*"], "east": ["res_*"], "south": ["scan_*"],
-                  "west": ["csr_*", "core_clk", "core_rst_n", "ctl_rst_n", "ctl_phase"]},
+        "sides": {"north": ["tile_*", "wgt_*", "core_clk"], "east": ["res_*"], "south": ["scan_*"],
+                  "west": ["csr_*", "core_rst_n", "ctl_rst_n", "ctl_phase"]},
         "chains": range(40, 56),
         "passed_chains": {f"u_branch{branch}": range(10 * branch, 10 * branch + 10) for branch in range(4)},
         "orientations": {"u_branch0": "FN", "u_branch1": "N", "u_branch2": "FN", "u_branch3": "N"},

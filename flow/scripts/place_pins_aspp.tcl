@@ -5,7 +5,7 @@
 # the first routed top the weight pins spread over the whole east half,
 # and the weight bus then ran back west along the strip under the banks.
 # Results leave on the band's east edge, under the pool SRAM, and the
-# control interface, clock and resets enter on its west edge. Scan takes
+# control interface and resets enter on its west edge. Scan takes
 # the south edge, where the chain stitching after global placement fixes
 # the top's own chain ports and scan_en under the vertical channel.
 set block [ord::get_db_block]
@@ -55,7 +55,13 @@ set stream_span 60
 set_io_pin_constraint -pin_names [ports_like tile_*] -region top:[expr {$middle - $stream_span}]-$middle
 set_io_pin_constraint -pin_names [ports_like wgt_*] -region top:$middle-[expr {$middle + $stream_span}]
 set_io_pin_constraint -pin_names [ports_like res_*] -region right:[expr {$band_bottom - 18}]-[expr {$pool_bottom - 1}]
-set_io_pin_constraint -pin_names [ports_like {csr_* core_clk core_rst_n ctl_rst_n ctl_phase}] -region left:$band_bottom-$north_end
+set_io_pin_constraint -pin_names [ports_like {csr_* core_rst_n ctl_rst_n ctl_phase}] -region left:$band_bottom-$north_end
+
+# The clock enters at the middle of the north edge, between the stream
+# pins, so that the tree reaches the east column and the band's west end
+# alike. Entering on the west edge, it reached the registers in the east
+# column about 110 ps after those under the band's middle (run 044).
+set_io_pin_constraint -pin_names core_clk -region top:[expr {$middle - 1}]-[expr {$middle + 1}]
 
 # The upper partitions' chains come down the vertical channel, which is
 # the only way to the south edge with room for repeaters, so their ports
