@@ -19,7 +19,9 @@ module aspp_tap_crossbar (
   reg [3:0]  pin_valid;
   reg [15:0] pin_bank;
   reg [3:0]  read_valid;
-  reg [15:0] read_bank;
+  reg [3:0]  read_half;
+  reg [15:0] read_bank_west;
+  reg [15:0] read_bank_east;
   reg [3:0]  data_valid;
   reg [3:0]  data_half;
 
@@ -43,15 +45,19 @@ module aspp_tap_crossbar (
   always @(posedge clk) begin
     issue_bank <= grant_bank;
     pin_bank <= issue_bank;
-    read_bank <= pin_bank;
-    data_half <= {read_bank[15], read_bank[11], read_bank[7], read_bank[3]};
+    read_half <= {pin_bank[15], pin_bank[11], pin_bank[7], pin_bank[3]};
+    read_bank_west <= pin_bank;
+    read_bank_east <= pin_bank;
+    data_half <= read_half;
   end
 
   // The floorplan places banks 0 to 7 at the band's west end and banks 8 to 15 in the east
   // column. Each half selects a word for every branch from its own SRAM outputs into registers
   // beside it, and the register in front of each partition picks one of the two halves, so
-  // only that last stage crosses between them.
+  // only that last stage crosses between them. Each half takes its selects from a copy of the
+  // granted banks of its own, which stands beside it.
   wire [255:0] half_data;
+  wire [31:0]  half_bank = {read_bank_east, read_bank_west};
 
   genvar b;
   genvar h;
@@ -62,7 +68,7 @@ module aspp_tap_crossbar (
       wire [255:0] half_banks = bank_data[256*h+255:256*h];
 
       for (b = 0; b < 4; b = b + 1) begin : g_branch
-        wire       load = read_valid[b] & (read_bank[4*b+3] == HALF);
+        wire       load = read_valid[b] & (half_bank[16*h+4*b+3] == HALF);
         wire       word_clk;
         reg [31:0] word;
 
@@ -74,7 +80,7 @@ module aspp_tap_crossbar (
         );
 
         always @(posedge word_clk) begin
-          word <= half_banks[32*read_bank[4*b+2:4*b] +: 32];
+          word <= half_banks[32*half_bank[16*h+4*b+2:16*h+4*b] +: 32];
         end
 
         assign half_data[128*h+32*b+31:128*h+32*b] = word;

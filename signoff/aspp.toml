@@ -38,7 +38,7 @@ name = "aspp_branch"
 lef = "build/aspp_branch/views/aspp_branch.lef"
 gds = "build/aspp_branch/final.gds"
 lib = { slow = "build/aspp_branch/views/aspp_branch_slow.lib", typical = "build/aspp_branch/views/aspp_branch_typical.lib", fast = "build/aspp_branch/views/aspp_branch_fast.lib" }
-report = "build/signoff-branch-full3/report.json"
+report = "build/signoff/aspp_branch/report.json"
 
 # resets
 [[crossing]]

@@ -7,9 +7,12 @@
 # repaired in the hook, after the constraints are read again on the built
 # tree. Register clock pins aim at 45 ps of slew at the slow corner, which
 # keeps the typical corner inside the specification's 60 ps.
-# The 17 SRAMs hang on a tree net that the fast corner reaches 70 ps ahead
-# of the mean register, for their 50 ps of hold and the 8 ps of hold
-# uncertainty, behind a buffer of their own.
+# The 17 SRAMs hang on tree nets that the fast corner reaches 40 ps ahead
+# of the mean register, toward their 50 ps of hold and the 8 ps of hold
+# uncertainty, each behind a buffer of its own, and hold repair pads the
+# rest. The slow corner takes them about twice as early, which the bank
+# inputs from the issue register pay in setup; at a 70 ps lead, 160 of
+# them missed after routing (run 045).
 BACKEND_aspp := SKIP_CTS_REPAIR_TIMING=1
 BACKEND_aspp += PRE_CTS_TCL=$(PROJECT_DIR)/flow/aspp/cts_pre.tcl
 BACKEND_aspp += POST_CTS_TCL=$(PROJECT_DIR)/flow/aspp/cts_post.tcl
@@ -17,7 +20,7 @@ BACKEND_aspp += CTS_SDC_FILE=$(abspath $(SDC_aspp))
 BACKEND_aspp += CTS_ARGS="-repair_clock_nets -max_slew 45 -max_skew 40"
 BACKEND_aspp += CTS_EARLY_MACROS="fakeram7_256x32 fakeram7_64x256"
 BACKEND_aspp += CTS_EARLY_PIN_COUNT=17
-BACKEND_aspp += CTS_SRAM_LEAD=70
+BACKEND_aspp += CTS_SRAM_LEAD=40
 # The pool SRAM's lead is smaller. Its clock reached it about twice as
 # early at the slow corner as at the fast one, and its address and write
 # data paths missed setup by up to 57 ps after the tree (run 034). Hold
