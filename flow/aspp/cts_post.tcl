@@ -134,59 +134,61 @@ dict for {net pins} $sram_loads {
   }
 }
 
-# An SRAM far from the early tree nets, such as the lowest bank pair of
+# An SRAM far from the early tree nets, such as the lowest bank pairs of
 # the east column, can still arrive late through its buffer's wire. Its
-# buffer then moves to a net that arrives earlier by what it lacks, up to
-# three times.
+# buffer then tries the four nets nearest in cost that arrive earlier by
+# what it lacks, and stays on the one that brings the SRAM closest to its
+# lead, or where it was. Chosen by the drivers' arrivals alone, the move
+# made the column's banks later still (run 046).
 estimate_parasitics -placement
-for {set round 0} {$round < 3} {incr round} {
-  set moved 0
-  foreach iterm $::sram_clock_pins {
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set lead [sram_lead $iterm]
-    set lack [expr {[clock_arrival $pin fast] - ($mean_fast - $lead)}]
-    if {$lack <= 0} {
-      continue
-    }
-    set buffer_input ""
-    foreach load [[$iterm getNet] getITerms] {
-      if {[$load isOutputSignal]} {
-        foreach input [[$load getInst] getITerms] {
-          if {[$input isInputSignal]} {
-            set buffer_input $input
-          }
+foreach iterm $::sram_clock_pins {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set lead [sram_lead $iterm]
+  set lack [expr {[clock_arrival $pin fast] - ($mean_fast - $lead)}]
+  if {$lack <= 0} {
+    continue
+  }
+  set buffer_input ""
+  foreach load [[$iterm getNet] getITerms] {
+    if {[$load isOutputSignal]} {
+      foreach input [[$load getInst] getITerms] {
+        if {[$input isInputSignal]} {
+          set buffer_input $input
         }
       }
     }
-    if {$buffer_input eq ""} {
+  }
+  if {$buffer_input eq ""} {
+    continue
+  }
+  set present [$buffer_input getNet]
+  set present_arrival [clock_arrival [get_pins [[$buffer_input getInst] getName]/[[$buffer_input getMTerm] getName]] fast]
+  set wanted [expr {$present_arrival - $lack - 5.0}]
+  lassign [pin_location $buffer_input] pin_x pin_y
+  set ranked {}
+  foreach candidate $candidates arrival $arrivals {
+    lassign $candidate net driver
+    if {$arrival > $wanted || $driver eq "" || $net eq $present} {
       continue
     }
-    set present_arrival [clock_arrival [get_pins [[$buffer_input getInst] getName]/[[$buffer_input getMTerm] getName]] fast]
-    set wanted [expr {$present_arrival - $lack - 5.0}]
-    lassign [pin_location $buffer_input] pin_x pin_y
-    set best ""
-    foreach candidate $candidates arrival $arrivals {
-      lassign $candidate net driver
-      if {$arrival > $wanted || $driver eq ""} {
-        continue
-      }
-      lassign [pin_location $driver] driver_x driver_y
-      set cost [expr {abs($arrival - $wanted) + 0.5 * [ord::dbu_to_microns [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]]}]
-      if {$best eq "" || $cost < $best_cost} {
-        set best $net
-        set best_cost $cost
-      }
-    }
-    if {$best ne ""} {
-      $buffer_input connect $best
-      incr moved
-      puts [format "clock tree: %s %.1f ps late, its buffer moved to %s" [get_full_name $pin] $lack [$best getName]]
+    lassign [pin_location $driver] driver_x driver_y
+    lappend ranked [list [expr {abs($arrival - $wanted) + 0.5 * [ord::dbu_to_microns [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]]}] $net]
+  }
+  set best $present
+  set best_lack $lack
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 3] {
+    set net [lindex $entry 1]
+    $buffer_input connect $net
+    estimate_parasitics -placement
+    set tried [expr {[clock_arrival $pin fast] - ($mean_fast - $lead)}]
+    if {abs($tried) < abs($best_lack)} {
+      set best $net
+      set best_lack $tried
     }
   }
-  if {$moved == 0} {
-    break
-  }
+  $buffer_input connect $best
   estimate_parasitics -placement
+  puts [format "clock tree: %s %.1f ps late, its buffer on %s, now %.1f ps late" [get_full_name $pin] $lack [$best getName] $best_lack]
 }
 
 # timing with the built tree
