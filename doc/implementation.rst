@@ -196,7 +196,11 @@ pair's pin channel. Run 025's record gives the effect of both settings.
      - east, under the pool SRAM
      - 190 to 222
      - M4
-   * - ``csr_``, ``core_clk``, ``core_rst_n``, ``ctl_rst_n``, ``ctl_phase``
+   * - ``core_clk``
+     - north, at the middle
+     - 162 to 164
+     - M5
+   * - ``csr_``, ``core_rst_n``, ``ctl_rst_n``, ``ctl_phase``
      - west, along the band
      - 208 to 271
      - M4
@@ -216,7 +220,7 @@ pair's pin channel. Run 025's record gives the effect of both settings.
 Clock structure
 ===============
 
-``core_clk`` enters on the west edge of the band and drives one tree at each level. ``ctl_clk`` is
+``core_clk`` enters at the middle of the north edge and drives one tree at each level. ``ctl_clk`` is
 ``core_clk`` through the clock gate ``u_ctl_clock.u_ctl_gate`` and is defined as a generated clock
 on the gate's output, so the AXI4-Lite logic hangs on the same tree behind that gate. Paths
 between the two clocks are timed as single-cycle paths. Each partition receives ``core_clk`` at its
@@ -233,8 +237,17 @@ before the mean register, behind one BUFx8 for the SRAM pins of that net. The 70
 8 ps of hold uncertainty. The constraints are then read again on the propagated clocks, so that
 port budgets count from the mean register arrival.
 
-The top's clock tree has no settings yet. It must balance the partitions' clock pins, the bank and
-pool SRAMs, the register groups of the band and the ``ctl_clk`` gate.
+The top's tree follows the same targets. ``core_clk`` enters at the middle of the north edge, so
+that the tree reaches the east column and the band's west end alike; entering on the west edge, it
+reached the east column's registers about 110 ps after those under the band's middle (run 044).
+The 17 SRAM clock pins are taken off before the tree is built. After it, each SRAM gets a BUFx8
+of its own on the tree net whose fast-corner arrival is nearest 45 ps before its lead, less
+0.5 ps a micron of distance. The lead is 40 ps for the tile banks and 35 ps for the pool SRAM, so
+that the slow corner, which takes them about twice as early, does not cost their inputs too much
+setup, and hold repair pads the rest of the 50 ps. An SRAM still late through its buffer's wire
+has the buffer tried on the four nearest earlier nets and left on the best by measured arrival,
+and the stage stops if any SRAM is less than half its lead early. Each partition's clock pin is
+balanced against the insertion delay of its slow timing view.
 
 Power grid
 ==========

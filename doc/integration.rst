@@ -18,7 +18,7 @@ Clocks and ``ctl_phase``
      - source
      - period
    * - ``core_clk``
-     - port on the west edge, from the chip's clock controller
+     - port at the middle of the north edge, from the chip's clock controller
      - 909 ps in functional mode, 10 ns in scan shift
    * - ``ctl_clk``
      - inside the block, ``core_clk`` through a clock gate enabled in every second cycle
@@ -135,7 +135,11 @@ Pins
      - east
      - 190 to 222
      - M4
-   * - ``csr_``, ``core_clk``, ``core_rst_n``, ``ctl_rst_n``, ``ctl_phase``
+   * - ``core_clk``
+     - north, at the middle
+     - 162 to 164
+     - M5
+   * - ``csr_``, ``core_rst_n``, ``ctl_rst_n``, ``ctl_phase``
      - west
      - 208 to 271
      - M4

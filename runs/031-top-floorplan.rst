@@ -1,6 +1,6 @@
-====================================================
-031 to 042: the top's floorplan, from overflow to a clean route
-====================================================
+=====================================================
+031 to 047: the top's floorplan, from overflow to a closed route
+=====================================================
 
 Run 030 left the top's route open in the band (52,517 tracks of global-routing overflow, 9,130
 router violations at sign-off). These runs looked for the cause at global placement and global
@@ -88,6 +88,32 @@ GRT-9011 line. Setup is the slow corner and hold the fast one, from the flow's s
      - 
      - 806, 108% at (307.8, 181.3)
      - 0 violations; -59.2 ps, TNS -0.99 ns, hold +10.6 ps
+   * - 042
+     - 040 with ten times the stock area price in repair
+     - 
+     - +33.4 / 0
+     - global-route repair ended at -202.7 ps
+     - not run
+   * - 044
+     - the tap word taken from two halves of the banks (banks 0 to 7 and 8 to 15)
+     - 
+     - +28.7 / 0
+     - -146.7 ps after repair, worst from the east column's half
+     - stopped
+   * - 045
+     - the clock pin moved from the west edge to the middle of the north edge
+     - 
+     - +25.9 / 0, mean arrival 401 ps against 515 at the slow corner
+     - +5.8 ps after repair
+     - 0 violations; +10.9 ps, hold +9.7 ps; a rerun with a comment changed gave -116.2 ps
+   * - 047
+     - each half with its own copy of the granted banks; bank clock lead 40 ps; late SRAM
+       buffers moved by measured arrival
+     - 
+     - +16.2 / 0
+     - -0.4 ps after repair
+     - 0 violations, 0 wiring faults; +23.5 ps, hold +10.3 ps; +15.0 / +4.4 ps after the final
+       stage
 
 Diagnosis
 =========
@@ -124,8 +150,20 @@ and only the layout flow leaves it free. The same run measured the new supply gr
 from 6.87% to 2.13% on VDD and from 5.06% to 2.17% on VSS, worst at the partitions' supply pins,
 which is why M7 was doubled.
 
+With every stage clean, setup after routing still swung by about 130 ps between two runs of one
+netlist whose flow differed only in a comment of the pin script (045 and its rerun): the repair
+on global routes buffered the crossbar's long wires in one and only resized in the other. The
+paths that it left were the crossbar's paths from the east column's half and the bank inputs fed
+from the issue register. Runs 041 and 042 showed that neither threshold-voltage swaps nor a higher
+area price reached them. The clock pin at the north edge's middle took about 110 ps of skew off
+the paths between the column and the band (044 to 045), and a copy of the granted banks beside
+each half and a 40 ps bank clock lead took away the rest (047), so that the result no longer hangs
+on the repair's choices.
+
 What was not checked
 ====================
 
-Runs 031 to 033, 035 and 037 stopped before detailed routing and were not signed off. The figures
-after routing come from the flow's own extraction, not from sign-off.
+Runs 031 to 033, 035 to 038, 042 and 044 stopped before detailed routing or before the final stage
+and were not signed off. Run 046 (two thread counts) stopped at the SRAM clock check and is not in
+the table. The figures after routing come from the flow's own extraction, not from sign-off, which
+for run 047 is in its own record.

@@ -29,3 +29,17 @@ run,date,rtl,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,recor
 028,2026-12-23,8fb7d29,aspp_branch,sign-off (whole run with --record): SIGNOFF PASS,32.1,0,5.9,,0,31852,4497,028-branch-signoff.rst
 029,2026-12-23,8fb7d29,aspp_branch,RC correlation on the routed layout of 028,,,,,,,,029-rc-correlation.rst
 030,2026-12-23,df58eaf (RTL of 8fb7d29),aspp,first full pass to GDS and whole sign-off (ended after gatesim): SIGNOFF FAIL,-399.8,-124900,-23.7,,9130,48854,,030-top-first-pass.rst
+031,2026-12-23,ec7c7cc (RTL of e11a402 with settings copies in progress),aspp,global route (no detailed route): pool SRAM at the east edge,,-20400,,50429,,53142,7456,031-top-floorplan.rst
+032,2026-12-23,ec7c7cc,aspp,global route: east column open to logic (reverted),-148.3,,,61954,,,,031-top-floorplan.rst
+033,2026-12-23,ec7c7cc,aspp,placement: unit register areas (abandoned),-190.1,-39517,,,,,,031-top-floorplan.rst
+034,2026-12-23,5506fea,aspp,routed to GDS and signed off whole: SIGNOFF FAIL,-225.9,-54920,-30.5,53081,2128,47546,6829,031-top-floorplan.rst
+035,2026-12-23,5506fea with the streams spread,aspp,detailed route,-179.7,-28441,,51371,28101,,,031-top-floorplan.rst
+036,2026-12-23,710de26 with banks turned,aspp,global route stopped (no access point for 1200 SRAM pins),50.8,0,,,,44908,6577,031-top-floorplan.rst
+037,2026-12-23,710de26 with banks split,aspp,clock tree stopped by the SRAM clock check,37.2,0,,,,,,031-top-floorplan.rst
+038,2026-12-23,6ffb946,aspp,global route (no repair),-119.3,-4462,-19.7,236,,48430,,031-top-floorplan.rst
+039,2026-12-23,04db436,aspp,detailed route: 0 violations,-96.8,-1940,7.3,,0,58535,,031-top-floorplan.rst
+040,2026-12-23,3fb07a7,aspp,detailed route: 0 violations,-59.2,-989,10.6,806,0,58602,,031-top-floorplan.rst
+042,2026-12-23,edbc0d6 with ten times the area price,aspp,global route,-202.7,-18824,6.4,,,60516,,031-top-floorplan.rst
+044,2026-12-23,ec80356,aspp,global route (tap word from two halves),-146.7,-16973,8.5,,,61527,,031-top-floorplan.rst
+045,2026-12-23,a5dfe34,aspp,detailed route (clock pin at the north edge; rerun differed),-116.2,-17922,6.5,,0,56309,,031-top-floorplan.rst
+047,2026-12-23,ad7773a,aspp,routed to GDS (flow's extraction),15.0,0,4.4,,0,56527,7755,031-top-floorplan.rst
