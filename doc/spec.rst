@@ -12,6 +12,11 @@ This document is the reference for the RTL, the reference model and the testbenc
 register details are in the interface manual (``doc/interface.rst``), and the floorplan and flow are
 in the implementation notes (``doc/implementation.rst``).
 
+The RTL is frozen as of commit 50a46e6. A later change needs a reason from a report, a review or a
+failing test, and is recorded with it. The block outline is fixed at the freeze: a die of
+325.944 x 271.62 um (88,533 um2) with a core of 323.892 x 269.46 um, 1.2:1, in which the netlists
+of both levels, their taps and the 29 SRAMs take 52.1% of the core, measured flat (run 047).
+
 Sizes
 =====
 
