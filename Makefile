@@ -57,9 +57,8 @@ SDC_aspp ?= constraints/func.sdc
 
 # flow settings shared by the levels
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
-# TEST_PORTS_FREE tells the top's constraints that the layout flow reads them.
 FLOW_SETTINGS = PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) KIT_MK=$(abspath $(KIT)) \
-  DONT_USE_CELLS="$(KIT_DONT_USE_CELLS)" SIGNOFF_HOME=$(SIGNOFF_HOME) TEST_PORTS_FREE=1
+  DONT_USE_CELLS="$(KIT_DONT_USE_CELLS)" SIGNOFF_HOME=$(SIGNOFF_HOME)
 
 # $(1) level
 define flow_level

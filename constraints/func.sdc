@@ -45,28 +45,20 @@ set_timing_derate -early -cell_delay 0.90 $typical_only
 set_timing_derate -late -cell_delay 1.10 $typical_only
 
 # test mode
-# Raised, scan_mode opens the control clock gate and bypasses the reset synchronisers. Sign-off
-# holds scan_mode and scan_en low in this mode, through SCAN_EN_VALUE. Synthesis holds scan_mode
-# low too: with it free, synthesis built one bypass as a glitch-free mux whose redundant term
-# carries the raw reset past the synchroniser (run 034). The layout flow (TEST_PORTS_FREE) leaves
-# both free, so that the shift paths through the scan muxes and past the reset synchronisers are
-# timed and repaired for hold at the functional clock, and so that repair buffers the scan_mode
-# net, which under case analysis it would leave alone.
+# Functional timing holds scan_mode low. Raised, it opens the control clock gate and bypasses the
+# reset synchronisers. An exception on scan_mode, the bypass's select, made synthesis build the
+# bypass glitch-free, with a redundant term that carries the raw reset past the synchroniser
+# (run 047), so scan_mode takes none.
+set_case_analysis 0 [get_ports scan_mode]
+
+# Sign-off holds scan_en low in this mode through SCAN_EN_VALUE. The flow leaves it free, so that the
+# shift paths through the scan muxes are timed and repaired for hold at the functional clock.
 if {[info exists ::env(SCAN_EN_VALUE)]} {
-    set_case_analysis 0 [get_ports scan_mode]
     set_case_analysis $::env(SCAN_EN_VALUE) [get_ports scan_en]
 } else {
-    if {![info exists ::env(TEST_PORTS_FREE)]} {
-        set_case_analysis 0 [get_ports scan_mode]
-    }
     # scan_en itself switches only between shift and capture at the shift rate, and the shift mode
-    # times it against 10 ns. scan_mode is set before a test starts and held through it, and every
-    # mode holds it constant. The scan ports carry data only in shift: with scan_en low, as sign-off
-    # holds it in this mode, every scan flop takes its data input, so no scan input reaches a
-    # register and no scan output changes. The flow keeps their hold checks and leaves their setup
-    # to the shift mode.
-    set_false_path -setup -from [get_ports {scan_en scan_mode scan_in*}]
-    set_false_path -setup -to [get_ports scan_out*]
+    # times it against 10 ns. The flow keeps its hold check and leaves its setup to that mode.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # drivers and loads

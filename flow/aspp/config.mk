@@ -67,6 +67,7 @@ export SCAN_PORT_REGION = 147.2 152.6
 # placement
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/place_pins_aspp.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/place_global_post.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/place_resize_post_aspp.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/place_repair.tcl
 export PLACE_DENSITY = 0.60
 export SKIP_REPORT_METRICS = 1
