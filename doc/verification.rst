@@ -67,17 +67,17 @@ Figures
    * - lines covered
      - 99.8%
      - 100%
-     - sign-off coverage of the top, and of the partition in run 028
+     - whole sign-off runs of run 048
    * - branches covered
      - 99.4%
      - 100%
      - as above
-   * - mutants caught, of 30
-     - 29
+   * - mutants caught or hung, of 30
+     - 28
      - 27
-     - ``signoff run --only bench,mutants`` after commit 4337e2a
-   * - control mutants caught, of 20
-     - 18
+     - whole sign-off runs of run 048
+   * - control mutants caught or hung, of 20
+     - 19
      - 19
      - as above
    * - ``channel_cycles``
@@ -107,6 +107,11 @@ the specification fixes, and each is listed here as a weakness of the bench rath
    * - image count of one address generator read one too high
      - after a multi-image job that generator waits for a slot that never opens, and the next job
        start reloads it. ``PERF_WINDOW`` counts only arriving taps, so it is unchanged
+   * - the tile input's settings load stuck at 1 (top, run 048)
+     - the copies of the job settings then load in every cycle instead of the one after the job
+       start. The job control holds its settings from one job start to the next, so every copy
+       holds the same value in every cycle in which the unit reads it, and no test can tell the two
+       apart
    * - two terms of the partition's weight ready stuck at 0
      - the partition then takes one weight word in two cycles where none is read, instead of one a
        cycle. Results and throughput are unchanged, and the specification bounds that rate only

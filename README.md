@@ -2,54 +2,58 @@
 
 Gandia-ASPP is the atrous spatial pyramid pooling engine of an automotive segmentation NPU, which runs four dilated 3x3 convolution branches and a global average pool over INT8 tiles and streams the concatenated results. It is implemented on ASAP7 for 1.1 GHz as a top level `aspp` with 17 SRAMs and a hardened partition `aspp_branch` with 3 SRAMs, placed four times, 29 SRAMs in all.
 
-![aspp_branch after placement](runs/pictures/aspp_branch_placed.png)
+![aspp after placement](runs/pictures/aspp_placed.png)
 
-*`aspp_branch` after placement and repair, 140.0 x 97.2 um, run 024. The weight SRAMs face the MAC array between them, and the partial-sum SRAM takes the north-east corner.*
+*`aspp` after placement, 325.9 x 271.6 um, run 048: the four partitions in a 2x2 block with 11.88 um
+channels, eight tile banks at the band's west end, eight in the east column above the keep-out, and
+the pool SRAM at the band's east end.*
 
 ## Targets and results
 
-The block is **not signed off**. The partition `aspp_branch` gives SIGNOFF PASS (run 028). The top
-`aspp` has had one full pass to GDS, whose sign-off fails (run 030), so every figure of the top
-below is from a layout whose route has not closed. Run numbers refer to `runs/runs.csv`. The figures
-come from the commits named there, the latest being df58eaf (run 030).
+The block is **not signed off**. The partition `aspp_branch` gives SIGNOFF PASS (its whole run on
+the frozen RTL). The top `aspp` routes clean and meets setup and hold at every corner
+and mode, DRC, LVS, crossings, mutants and levels pass, but its static IR drop is 1.72% on VDD and
+1.61% on VSS against its 1.5% share, so its sign-off verdict is not a pass (run 048). The figures
+below come from the whole sign-off runs of run 048, the top's on commit bb22b8d and the
+partition's on ad7773a, whose RTL and partition layout are the same, with the project's own checks
+run on those layouts. Run numbers refer to
+`runs/runs.csv`.
 
 | target | specification | `aspp_branch` | `aspp` | runs |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 27 checks | FAIL | 028, 030 |
-| setup, extracted, slow corner, 5% OCV | slack >= 0 | +32.1 ps | -399.8 ps | 028, 030 |
-| hold, extracted, every corner and mode | slack >= 0 | +5.9 ps | -23.7 ps | 028, 030 |
-| clock slew at typical | at most 60 ps | 36.6 ps | 39.6 ps | 028, 030 |
-| throughput, bench `channel_cycles` | at most 144 | 144 | | 028 |
-| static IR drop | 0.5% partition, 1.5% top | 0.42% VDD, 0.40% VSS | 6.87% VDD, 5.06% VSS | 028, 030 |
-| DRC, LVS | no class beyond a stock block's | 0, clean | 9,130 router violations, 1,208 DRC markers, 587 shorts | 028, 030 |
-| SLVT share of cells | at most 32% | 21.5% | 6.1% placed | 028, 025 |
-| hold buffers | at most 10% of cell area | 2.6% | 2.7% after the clock tree | 028, 030 |
-| utilization, block measured flat | 52% | 52.2% from the netlists | | CI of b7937c4 |
-| channels between partitions | at most 12 um | | 11.99 x 11.88 um | 025 |
-| scan chains | at most 500 flops, within 10% | 10 of 400 and 401 | 16 of 444 and 445 | 028, 025 |
-| setup margins cover later losses | on the 500 worst endpoints | covered: 50, 15, 15 ps against 29.7, 4.3, -6.0 ps | not measured | 028, 030 |
-| global-route and extracted capacitance | within 10% on 90% of nets over 10 um | 58.0% at best, open | not measured | 029 |
-| cells | about 26,000 a partition, 14,000 at the top | 26,750 synthesized, 31,852 placed | 26,098 synthesized, 48,854 routed | 028, synthesis after f5465bb, 030 |
-| mutants caught | 26 of 30, 14 of 20 in control | 27, 19 | 29, 18 | after 4337e2a |
-| coverage of lines and branches | 90% | 100%, 100% | 99.8%, 99.4% | 028 and the top's CI run |
+| sign-off verdict | SIGNOFF PASS | PASS, 27 checks | not passed: IR drop open | 048 |
+| setup, extracted, slow corner, 5% OCV | slack >= 0 | +32.1 ps | +24.7 ps | 048 |
+| hold, extracted, every corner and mode | slack >= 0 | +5.9 ps | +5.8 ps | 048 |
+| flat timing across the levels | slack >= 0 | | setup +16.6 ps (slow), hold +5.7 ps (fast) | 048 |
+| throughput, bench `channel_cycles` | at most 144 | 144 | 144 | 048 |
+| static IR drop | 0.5% partition, 1.5% top | 0.42% VDD, 0.40% VSS | 1.72% VDD, 1.61% VSS | 048 |
+| DRC, LVS, routing | no class beyond a stock block's | 0, clean, 0 | 0, clean, 0 | 048 |
+| SLVT share of cells | at most 32% | 21.5% | 5.6% | 048 |
+| hold buffers | at most 10% of cell area | 2.6% | 6.8% | 048 |
+| utilization, block measured flat | 52% | 52.1% from the netlists | 57.7% routed | 048 |
+| channels between partitions | at most 12 um | | 11.88 um both ways | 048 |
+| scan chains, shift simulation | at most 500 flops, within 10% | 10 of 400 and 401 | 16 of 438 and 439; all 56 shift | 048 |
+| setup margins cover later losses | on the 500 worst endpoints | covered: 50, 15, 15 ps against 29.7, 4.3, -6.0 ps | placement 20 against 77.0 ps, tree 15 against 47.6 ps: open | 028, 048 |
+| global-route and extracted capacitance | within 10% on 90% of nets over 10 um | 58.0% at best, open | 40.3%, open | 029, 048 |
+| cells | about 26,000 a partition, 14,000 at the top | 26,750 synthesized | 25,691 synthesized, 53,671 routed | 048 |
+| mutants, coverage | 90% coverage | pass, 100% and 100% | pass, 3 survivors analysed | 048 |
 
 The SRAMs have typical timing views only, and their power for IR analysis is the specification's
 estimate, so every figure that involves them is an estimate.
 
 ## Status
 
-Closed: the RTL of both levels at full size, the specification, interface manual and three rounds
-of design review, the reference model and the self-checking testbench, coverage and mutants at both
-levels, the floorplan, power grid, pins and scan of both levels, and the partition from RTL to GDS,
-views and SIGNOFF PASS.
+Closed: the RTL of both levels at full size, frozen as of commit 50a46e6 with the outline
+325.944 x 271.62 um (88,533 um2, 1.2:1, 52.1% flat from the netlists), the specification,
+interface manual and design review, the reference model and testbench, coverage and mutants at
+both levels, the partition from RTL to GDS and views with SIGNOFF PASS, and the top from RTL to a
+clean routed GDS that meets timing, DRC, LVS and crossings at sign-off.
 
-Open, each in `signoff/pending` with its figure: the top's route, which overflows in the strip
-between the tile banks and the upper partitions and so leaves setup, hold, routing, LVS and DRC
-open; the top's IR drop; the `scan_mode` slew; the RC correlation, which three attempts left at
-58.0% of nets within 10% against 90% (run 029); and the project's own checks of the top (flat
-timing, scan shift, margins, final floorplan and utilization), which wait for a routed top. The RTL
-is not frozen, because the top's first pass calls for RTL changes (run 030). `doc/integration.rst`
-says what the chip team receives and what is still an estimate.
+Open, each in `signoff/pending` with its figure: the top's IR drop, the top's setup margins, the
+RC correlation at both levels, and the routed top's flat utilization, which the layout's buffers
+take above the netlists' 52%. `runs/031-top-floorplan.rst` records how the top's route was closed.
+`doc/integration.rst` says what the chip team receives and what is still an estimate.
+
 ## Tools
 
 - The `signoff` command, which is the project's sign-off and is required for it.
@@ -72,7 +76,7 @@ make signoff         # both levels to GDS, sign-off and the project's own checks
 | `kit` | writes the kit set-up into `build/kit/kit.mk` |
 | `synth`, `floorplan`, `place` | a stage at both levels, or `LEVEL-synth`, `LEVEL-floorplan`, `LEVEL-global-place`, `LEVEL-place` for one |
 | `aspp_branch-cts`, `aspp_branch-route`, `aspp_branch-final`, `aspp_branch-views` (or `abstract`) | the partition's clock tree, routing, GDS and routed LEF and Liberty views |
-| `aspp-cts`, `aspp-route`, `aspp-final` | the top's clock tree, routing and GDS (the final stage does not yet complete on its own, run 030) |
+| `aspp-cts`, `aspp-grt`, `aspp-route`, `aspp-final` | the top's clock tree, global routing, routing and GDS |
 | `pictures` | `build/LEVEL/layout.png` |
 | `signoff-sources`, `early`, `floorplan-check`, `floorplan-check-top`, `utilization`, `check-cases` | sign-off runs and the project's own checks |
 
