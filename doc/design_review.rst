@@ -59,24 +59,28 @@ First round
      - A 36 um spine between the partitions breaks the 12 um channel limit.
      - high
      - 2x2 partitions with 12 um channels both ways, keep-out in an east column, south half.
-     - floorplan check in CI (channel widths, keep-out place, blockages M1 to M7)
+     - floorplan check in CI (channel widths, keep-out place, blockages M1 to M7), and on the
+       final layout of run 048 (channels 11.88 um both ways, no cell and no signal wire in the
+       keep-out)
    * - R7
      - 780 ps of logic a stage is not available once scan flops, derate and clock OCV are counted.
      - medium
      - 700 ps a stage. Grant and crossbar are checked against it.
-     - placed timing at the slow corner, WNS within 5% of the period (runs/)
+     - placed timing at the slow corner, WNS within 5% of the period (runs/), and sign-off of
+       run 048 (setup +24.7 ps at the slow corner, every mode)
    * - R8
      - A repeater on the spine made the lower partitions' tap fetch six edges.
      - medium
      - No repeater. The crossbar register drives the lower partitions over about 150 um of
        buffered wire.
-     - five-edge pipeline fixed in the RTL (specification, Tap fetch), placed timing of that path
+     - five-edge pipeline fixed in the RTL (specification, Tap fetch), placed timing of that path,
+       and sign-off of run 048, which meets setup on it
    * - R9
      - The plan did not say which figure carries 52% utilization.
      - medium
      - 52% is the block measured flat, by the project's own script, and fixes the outline at RTL
        freeze.
-     - utilization script in CI, seen to fail on a bad input
+     - utilization script in CI, seen to fail on a bad input; 52.1% from the netlists of run 048
    * - R10
      - A control reset in mid-job returns rates, mode and reciprocal to their defaults.
      - high
