@@ -13,10 +13,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-# M7 repeats every 5.4 um, so that it crosses each of the partitions' M6
-# supply pins twice as often. At 10.8 um the partitions' pins dropped
-# 2.1% (run 034).
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 2.0
+# M7 repeats every 2.7 um, so that it crosses each of the partitions' M6
+# supply pins four times as often as at first. The partitions' pins
+# dropped 2.1% with M7 every 10.8 um (run 034) and 1.7% every 5.4 um
+# (run 048).
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 2.7 -offset 2.0
 # The mesh covers 30% of M8 and M9 for each rail. At 1.6 um straps every
 # 21.6 um, the first routed top dropped 3.7% away from the keep-out with
 # the chip's bumps at 43.2 um, and M9 alone has 0.4 ohm a square. The
