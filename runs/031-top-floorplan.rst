@@ -1,5 +1,5 @@
 =====================================================
-031 to 047: the top's floorplan, from overflow to a closed route
+031 to 051: the top's floorplan, from overflow to sign-off
 =====================================================
 
 Run 030 left the top's route open in the band (52,517 tracks of global-routing overflow, 9,130
@@ -114,6 +114,46 @@ GRT-9011 line. Setup is the slow corner and hold the fast one, from the flow's s
      - -0.4 ps after repair
      - 0 violations, 0 wiring faults; +23.5 ps, hold +10.3 ps; +15.0 / +4.4 ps after the final
        stage
+   * - 048
+     - scan_mode under case analysis in every mode, its net buffered by a design repair; scan
+       ports timed in the flow
+     - 
+     - 
+     - 
+     - 0 violations; +5.1 ps; sign-off +24.7 ps, hold +5.8 ps, IR 1.72% and 1.61%
+   * - 049
+     - M7 straps every 2.7 um
+     - 
+     - +4.9 / 0
+     - -48.4 ps after repair
+     - 0 violations; -18.2 ps; sign-off -13.6 ps on 7 endpoints, shift hold -26.7 ps, IR 1.39%
+       and 1.15%
+   * - 050
+     - 049 with setup margins of 80 and 50 ps and a scan-mode hold repair after the tree
+     - 
+     - -30.6 / -0.2 ns
+     - -99.4 ps after repair
+     - -69.9 ps (not used)
+   * - 051
+     - the routed database of 049 repaired once more for hold with scan_mode raised
+     - 
+     - 
+     - 
+     - 0 violations; -0.5 ps, TNS -1.3 ps, hold +7.6 ps
+
+Sign-off of the closed route
+============================
+
+Run 048 was signed off whole on commit bb22b8d. Every check passed except the IR drop, 1.72% on
+VDD and 1.61% on VSS against the top's 1.5% share, worst at the partitions' supply pins: setup
++24.7 ps, hold +5.8 ps, DRC, LVS, routing, crossings, mutants and levels. M7 straps every 2.7 um
+(run 049) read 1.39% and 1.15% and passed IR, DRC and routing, but left setup 13.6 ps short on
+seven crossbar endpoints and hold in the shift mode 26.7 ps short on ``ctl_rst_n`` to
+``u_reset_ctrl.ctl_logic_rst_n``, a path that only scan mode opens, which the flow, holding
+scan_mode low, had never repaired. Larger setup margins with that hold repair after the tree (run
+050) ended worse (-69.9 ps after routing). Run 051 repairs the routed database of run 049 once
+more with scan_mode raised, for hold alone, and its route stage ends at -0.5 ps by the flow's
+extraction.
 
 Diagnosis
 =========
