@@ -269,7 +269,7 @@ Power grid
      - as the partition, stopping at the partitions
    * - M7
      - none
-     - 0.544 um straps, 5.4 um pitch, over everything, with vias to the partitions' M6 pins
+     - 0.544 um straps, 2.7 um pitch, over everything, with vias to the partitions' M6 pins
    * - M8, M9
      - none
      - 1.6 um mesh, 5.4 um pitch
@@ -287,10 +287,13 @@ The rows between the partition's weight SRAMs end short of the nearest M5 strap 
 their ends on one strap over M1 and M2 rails. The grid script finds every row end beside an SRAM
 and adds a VDD and VSS pair of M5 straps just inside it. The partition is fed where the top's M7
 straps cross its M6 pins, and its drop is 0.42% on VDD and 0.40% on VSS (run 028). The top is fed
-from a flip-chip bump array at 43.2 um, twice the M9 strap-pair pitch, with VDD and VSS bumps in a
-checkerboard. Its drop is 6.87% on VDD and 5.06% on VSS (run 030), above its 1.5% share, because
-the keep-out's obstructions cut the rows south of it off the straps and the M8 and M9 straps are
-too sparse elsewhere.
+from a flip-chip bump array at 43.2 um, eight times the M9 strap pitch, with VDD and VSS bumps in
+a checkerboard and 20 um pads on every own-rail M9 strap under them (``scripts/bump_sources.py``
+writes the feed points). With M8 and M9 straps every 21.6 um the drop was 6.87% on VDD and 5.06% on
+VSS (run 030), because the keep-out's obstructions cut the rows south of it off the straps and the
+mesh was too sparse. With the mesh every 5.4 um and no rows south of the keep-out it was 2.13% and
+2.17% (run 034), worst at the partitions' supply pins, and 1.72% and 1.61% with M7 every 5.4 um
+(run 048). With M7 every 2.7 um it is 1.39% and 1.15% (run 049), within the top's 1.5%.
 
 Scan
 ====
@@ -529,17 +532,12 @@ padded endpoints that met it, among them about 360 SRAM read nets with over 100 
 Open items
 ==========
 
-- The top's route does not close. Global routing overflows east to west in the strip between the
-  tile banks and the upper partitions, which leaves 9,130 router violations and 587 shorts, and
-  repair after global routing was turned off (run 030). The final stage of the top is finished by
-  hand and ``make aspp-final`` does not yet complete on its own.
-- The top's setup (-399.8 ps) and hold (-23.7 ps) follow from that route, from clock gates that sit
-  about 240 ps ahead of their registers, and from RTL paths (the weight bus from one register to
-  all four partitions, logic in front of the pool SRAM, settings crossing the band in one cycle).
-- The ``scan_mode`` net is held constant by case analysis, so repair never buffered it (0.786 ns of
-  slew against 0.32 ns).
-- The top's IR drop is above its share (see Power grid).
+- The top's setup margins for placement (20 ps) and the clock tree (15 ps) are smaller than the
+  slack that the later stages took on the worst endpoints (77.0 and 47.6 ps, run 048). Larger
+  margins made the result worse (run 050), so they stand as they are, and the top meets setup at
+  sign-off with 4 ps in hand.
 - The per-layer RC table (``make rc-table``) is fitted and generated but not loaded by the flow. No
-  per-layer table reaches the 10% on 90% of nets correlation (58.0% at best, run 029).
-- The top has no margin table yet, since its losses after placement are not meaningful while its
-  route does not close.
+  per-layer table reaches the 10% on 90% of nets correlation (58.0% at best on the partition, run
+  029; 40.3% on the top with the platform's table, run 048).
+- The routed top measures 57.7% flat, above the netlists' 52.1%, because the flow adds buffers and
+  hold buffers.

@@ -153,7 +153,18 @@ seven crossbar endpoints and hold in the shift mode 26.7 ps short on ``ctl_rst_n
 scan_mode low, had never repaired. Larger setup margins with that hold repair after the tree (run
 050) ended worse (-69.9 ps after routing). Run 051 repairs the routed database of run 049 once
 more with scan_mode raised, for hold alone, and its route stage ends at -0.5 ps by the flow's
-extraction.
+extraction. Its whole sign-off, with ``--record``, gives SIGNOFF PASS (29 checks)::
+
+    PASS  slack        36 of 36 items passed, 203 s
+    PASS  ir           2 of 2 items passed, 741 s
+    PASS  drc          3 of 3 items passed, 1331 s
+    SIGNOFF PASS aspp: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +4.0 ps at the slow corner and hold +6.9 ps at the fast one, in both modes. The IR drop
+is 1.39% on VDD and 1.15% on VSS. The project's own checks on that layout: flat timing across the
+levels +4.0 ps setup (slow) and +5.9 ps hold (fast), with 777 drivers reported without parasitics
+and not judged; all 56 chains shift; the final floorplan check passes 18 of 18; the setup margins
+stay open (placement 20 ps against 98.1 ps lost, tree 15 ps against 59.7 ps).
 
 Diagnosis
 =========

@@ -2,18 +2,18 @@ name,figure,value
 aspp,bench_channel_cycles,144
 aspp,bench_conflict_stall_percent,0
 aspp,bench_image_hold_cycles,0
-aspp,cell_area_um2,7255.84
+aspp,cell_area_um2,7389.73
 aspp,core_area_um2,87275.9
 aspp,die_area_um2,88532.9
 aspp,excepted_endpoints,0
 aspp,exceptions,4
-aspp,hold_slack_ns,0.005841
+aspp,hold_slack_ns,0.006919
 aspp,period_ns,0.909
-aspp,power_mw,244.911
-aspp,setup_slack_ns,0.024704
+aspp,power_mw,244.932
+aspp,setup_slack_ns,0.003995
 aspp,synth_cells,25691
 aspp,timed_endpoints,33354
-aspp,wire_length_um,627316
+aspp,wire_length_um,622605
 aspp_branch,bench_channel_cycles,144
 aspp_branch,bench_conflict_stall_percent,0
 aspp_branch,bench_image_hold_cycles,0

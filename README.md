@@ -4,39 +4,37 @@ Gandia-ASPP is the atrous spatial pyramid pooling engine of an automotive segmen
 
 ![aspp after placement](runs/pictures/aspp_placed.png)
 
-*`aspp` after placement, 325.9 x 271.6 um, run 048: the four partitions in a 2x2 block with 11.88 um
-channels, eight tile banks at the band's west end, eight in the east column above the keep-out, and
-the pool SRAM at the band's east end.*
+*`aspp` after placement, 325.9 x 271.6 um, run 051: the four partitions
+in a 2x2 block with 11.88 um channels, eight tile banks at the band's west end, eight in the east
+column above the keep-out, and the pool SRAM at the band's east end.*
 
 ## Targets and results
 
-The block is **not signed off**. The partition `aspp_branch` gives SIGNOFF PASS (its whole run on
-the frozen RTL). The top `aspp` routes clean and meets setup and hold at every corner
-and mode, DRC, LVS, crossings, mutants and levels pass, but its static IR drop is 1.72% on VDD and
-1.61% on VSS against its 1.5% share, so its sign-off verdict is not a pass (run 048). The figures
-below come from the whole sign-off runs of run 048, the top's on commit bb22b8d and the
-partition's on ad7773a, whose RTL and partition layout are the same, with the project's own checks
-run on those layouts. Run numbers refer to
-`runs/runs.csv`.
+Both levels give SIGNOFF PASS: the partition `aspp_branch` (run 048) and the top `aspp` with its
+four partitions (run 051, 29 checks). Three of the project's own targets stay open: the top's
+setup margins, the RC correlation and the routed top's flat utilization. The figures below come
+from the whole sign-off runs, the top's of run 051 on commit da2e3b1 and the partition's of run 048
+on ad7773a, whose RTL and partition layout are the same, with the project's own checks run on
+those layouts. Run numbers refer to `runs/runs.csv`.
 
 | target | specification | `aspp_branch` | `aspp` | runs |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 27 checks | not passed: IR drop open | 048 |
-| setup, extracted, slow corner, 5% OCV | slack >= 0 | +32.1 ps | +24.7 ps | 048 |
-| hold, extracted, every corner and mode | slack >= 0 | +5.9 ps | +5.8 ps | 048 |
-| flat timing across the levels | slack >= 0 | | setup +16.6 ps (slow), hold +5.7 ps (fast) | 048 |
-| throughput, bench `channel_cycles` | at most 144 | 144 | 144 | 048 |
-| static IR drop | 0.5% partition, 1.5% top | 0.42% VDD, 0.40% VSS | 1.72% VDD, 1.61% VSS | 048 |
-| DRC, LVS, routing | no class beyond a stock block's | 0, clean, 0 | 0, clean, 0 | 048 |
-| SLVT share of cells | at most 32% | 21.5% | 5.6% | 048 |
-| hold buffers | at most 10% of cell area | 2.6% | 6.8% | 048 |
-| utilization, block measured flat | 52% | 52.1% from the netlists | 57.7% routed | 048 |
-| channels between partitions | at most 12 um | | 11.88 um both ways | 048 |
-| scan chains, shift simulation | at most 500 flops, within 10% | 10 of 400 and 401 | 16 of 438 and 439; all 56 shift | 048 |
-| setup margins cover later losses | on the 500 worst endpoints | covered: 50, 15, 15 ps against 29.7, 4.3, -6.0 ps | placement 20 against 77.0 ps, tree 15 against 47.6 ps: open | 028, 048 |
-| global-route and extracted capacitance | within 10% on 90% of nets over 10 um | 58.0% at best, open | 40.3%, open | 029, 048 |
-| cells | about 26,000 a partition, 14,000 at the top | 26,750 synthesized | 25,691 synthesized, 53,671 routed | 048 |
-| mutants, coverage | 90% coverage | pass, 100% and 100% | pass, 3 survivors analysed | 048 |
+| sign-off verdict | SIGNOFF PASS | PASS, 27 checks | PASS, 29 checks | 048, 051 |
+| setup, extracted, slow corner, 5% OCV | slack >= 0 | +32.1 ps | +4.0 ps | 048, 051 |
+| hold, extracted, every corner and mode | slack >= 0 | +5.9 ps | +6.9 ps | 048, 051 |
+| flat timing across the levels | slack >= 0 | | setup +4.0 ps (slow), hold +5.9 ps (fast) | 051 |
+| throughput, bench `channel_cycles` | at most 144 | 144 | 144 | 048, 051 |
+| static IR drop | 0.5% partition, 1.5% top | 0.42% VDD, 0.40% VSS | 1.39% VDD, 1.15% VSS | 048, 051 |
+| DRC, LVS, routing | no class beyond a stock block's | 0, clean, 0 | 0, clean, 0 | 048, 051 |
+| SLVT share of cells | at most 32% | 21.5% | 5.3% | 048, 051 |
+| hold buffers | at most 10% of cell area | 2.6% | 7.6% | 048, 051 |
+| utilization, block measured flat | 52% | 52.1% from the netlists | 57.9% routed | 048, 051 |
+| channels between partitions | at most 12 um | | 11.88 um both ways | 051 |
+| scan chains, shift simulation | at most 500 flops, within 10% | 10 of 400 and 401 | 16 of 438 and 439; all 56 shift | 048, 051 |
+| setup margins cover later losses | on the 500 worst endpoints | covered: 50, 15, 15 ps against 29.7, 4.3, -6.0 ps | placement 20 against 98.1 ps, tree 15 against 59.7 ps: open | 028, 051 |
+| global-route and extracted capacitance | within 10% on 90% of nets over 10 um | 58.0% at best, open | 40.3%, open | 029, 051 |
+| cells | about 26,000 a partition, 14,000 at the top | 26,750 synthesized | 25,691 synthesized, 54,550 routed | 048, 051 |
+| mutants, coverage | 90% coverage | pass, 100% and 100% | pass, 3 survivors analysed; 99.8% and 99.4% | 048, 051 |
 
 The SRAMs have typical timing views only, and their power for IR analysis is the specification's
 estimate, so every figure that involves them is an estimate.
@@ -46,13 +44,19 @@ estimate, so every figure that involves them is an estimate.
 Closed: the RTL of both levels at full size, frozen as of commit 50a46e6 with the outline
 325.944 x 271.62 um (88,533 um2, 1.2:1, 52.1% flat from the netlists), the specification,
 interface manual and design review, the reference model and testbench, coverage and mutants at
-both levels, the partition from RTL to GDS and views with SIGNOFF PASS, and the top from RTL to a
-clean routed GDS that meets timing, DRC, LVS and crossings at sign-off.
+both levels, and both levels from RTL to GDS with SIGNOFF PASS: the partition with its views, and
+the top with its four partitions merged in. The project's own checks of the routed top pass: flat
+timing across the levels, the scan shift simulation of all 56 chains, the reset outputs, and the
+final floorplan and scan targets.
 
-Open, each in `signoff/pending` with its figure: the top's IR drop, the top's setup margins, the
-RC correlation at both levels, and the routed top's flat utilization, which the layout's buffers
-take above the netlists' 52%. `runs/031-top-floorplan.rst` records how the top's route was closed.
-`doc/integration.rst` says what the chip team receives and what is still an estimate.
+Open, each in `signoff/pending` with its figure: the top's setup margins for placement and the
+clock tree, which are smaller than what the later stages lose on the worst endpoints (larger
+margins made the result worse, run 050); the RC correlation at both levels; and the routed top's
+flat utilization, which the flow's buffers take above the netlists' 52%. The top's setup slack is
+thin (+4.0 ps), and setup after routing swung by about 130 ps between runs of one netlist before
+the last floorplan changes (run 045), so a rebuild is checked by sign-off again.
+`runs/031-top-floorplan.rst` records how the top's route was closed. `doc/integration.rst` says
+what the chip team receives and what is still an estimate.
 
 ## Tools
 
