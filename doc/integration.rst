@@ -227,22 +227,20 @@ Views
 
 The top is built on the routed partition's views, which ``aspp_branch-views`` writes one corner a
 session without driving cells (``make abstract`` is another name for it). The kit ships no layout
-of its SRAMs, so the SRAMs are empty cells in both GDS files. The top's routed layout and GDS
-(``aspp-final``, ``build/aspp/final.def`` and ``final.gds``) exist from run 030 but are not clean,
-and the top has no SPEF of its own yet.
+of its SRAMs, so the SRAMs are empty cells in both GDS files. ``aspp-final`` writes the top's
+routed layout and GDS (``build/aspp/final.def`` and ``final.gds``), with the partitions' GDS merged
+in, and sign-off writes its netlist and SPEF for each corner.
 
 Status
 ======
 
-The block is not signed off. The partition gives SIGNOFF PASS (run 028), so its GDS, LEF and
-Liberty views can be used. The top's first full pass (run 030) fails setup, hold, routing and LVS,
-because its route does not close, and its IR drop is above its share. Until the top signs off, the
-following are not passed at the top:
+Both levels give SIGNOFF PASS: the partition in run 048 and the top, with its four partitions, in
+run 051. The top meets setup with 4.0 ps in hand at the slow corner and hold with 6.9 ps at the
+fast one, and flat timing across the levels gives +4.0 ps and +5.9 ps. Its static IR drop is 1.39%
+on VDD and 1.15% on VSS against its 1.5% share, with the bump array that the Power section assumes;
+another bump array needs the analysis again. Timing that involves the SRAMs rests on their typical
+views, and their power for IR analysis on the specification's estimate, so both are estimates.
 
-- setup and hold on extracted parasitics, and flat timing across the hierarchy,
-- routing, DRC and LVS,
-- static IR drop within 1.5%,
-- the scan shift simulation through the top's chains on its routed netlist.
-
-The correlation of the global-route estimate with extraction misses its 90% goal at the
-partition (58.0% at best, run 029). ``signoff/pending`` lists every open item with its figure.
+The correlation of the global-route estimate with extraction misses its 90% goal (58.0% at best on
+the partition, 40.3% on the top), and the top's setup margins are smaller than what the later
+stages lose. ``signoff/pending`` lists every open item with its figure.
