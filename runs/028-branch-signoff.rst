@@ -1,6 +1,6 @@
-==============================
+====================================
 028: first sign-off of the partition
-==============================
+====================================
 
 The partition was taken from the RTL of commit 8fb7d29 through clock tree, routing, GDS and
 routed views, and signed off with ``signoff run signoff/aspp_branch.toml --record``. The verdict was

@@ -1,6 +1,6 @@
-==============================
+===============================
 030: first full pass of the top
-==============================
+===============================
 
 The top was placed again on the routed partition views of run 028, then taken through clock tree,
 routing and GDS with the four partitions' GDS merged in, and signed off with

@@ -1,6 +1,6 @@
-=====================================================
+==========================================================
 031 to 051: the top's floorplan, from overflow to sign-off
-=====================================================
+==========================================================
 
 Run 030 left the top's route open in the band (52,517 tracks of global-routing overflow, 9,130
 router violations at sign-off). These runs looked for the cause at global placement and global
