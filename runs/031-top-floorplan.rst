@@ -164,7 +164,9 @@ Setup is +4.0 ps at the slow corner and hold +6.9 ps at the fast one, in both mo
 is 1.39% on VDD and 1.15% on VSS. The project's own checks on that layout: flat timing across the
 levels +4.0 ps setup (slow) and +5.9 ps hold (fast), with 777 drivers reported without parasitics
 and not judged; all 56 chains shift; the final floorplan check passes 18 of 18; the setup margins
-stay open (placement 20 ps against 98.1 ps lost, tree 15 ps against 59.7 ps).
+stay open (placement 20 ps against 98.1 ps lost, tree 15 ps against 59.7 ps). The same larger
+margins alone on the flow of run 051 (run 052) ended the route at -24.7 ps by the flow's
+extraction, against -0.5 ps, so they were not kept and run 052 was not signed off.
 
 Diagnosis
 =========

@@ -48,3 +48,4 @@ run,date,rtl,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,recor
 049,2026-12-23,5fcc73b,aspp,routed to GDS and signed off whole: fails slack alone (setup -13.6 ps on 7 endpoints; shift hold -26.7 ps),-13.6,-20,-26.7,,0,54528,,031-top-floorplan.rst
 050,2026-12-23,5fcc73b with margins 80 and 50 ps,aspp,routed to GDS (not used),-69.9,-1311,9.0,,0,55072,,031-top-floorplan.rst
 051,2026-12-23,da2e3b1,aspp,routed to GDS and signed off whole with --record: SIGNOFF PASS,4.0,0,6.9,,0,54550,7390,031-top-floorplan.rst
+052,2026-12-23,54d42ac with margins 80 and 50 ps alone,aspp,routed to GDS (not used; flow's extraction),-24.7,-93,10.6,,0,54666,,031-top-floorplan.rst
