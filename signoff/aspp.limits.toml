@@ -89,3 +89,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_channel_cycles"
 max = 144
+
+# outline, fixed at RTL freeze: 325.944 x 271.62 um (1.2:1), the block at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 88530
+max = 88536
