@@ -234,7 +234,7 @@ in, and sign-off writes its netlist and SPEF for each corner.
 Status
 ======
 
-Both levels give SIGNOFF PASS: the partition in run 048 and the top, with its four partitions, in
+Both levels give SIGNOFF PASS: the partition in run 053 and the top, with its four partitions, in
 run 051. The top meets setup with 4.0 ps in hand at the slow corner and hold with 6.9 ps at the
 fast one, and flat timing across the levels gives +4.0 ps and +5.9 ps. Its static IR drop is 1.39%
 on VDD and 1.15% on VSS against its 1.5% share, with the bump array that the Power section assumes;

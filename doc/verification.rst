@@ -67,7 +67,7 @@ Figures
    * - lines covered
      - 99.8%
      - 100%
-     - whole sign-off runs of runs 048 and 051
+     - whole sign-off runs of runs 051 (top) and 053 (partition)
    * - branches covered
      - 99.4%
      - 100%
@@ -75,7 +75,7 @@ Figures
    * - mutants caught or hung, of 30
      - 28
      - 27
-     - whole sign-off runs of runs 048 and 051
+     - whole sign-off runs of runs 051 (top) and 053 (partition)
    * - control mutants caught or hung, of 20
      - 19
      - 19

@@ -43,9 +43,9 @@ run,date,rtl,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,recor
 044,2026-12-23,ec80356,aspp,global route (tap word from two halves),-146.7,-16973,8.5,,,61527,,031-top-floorplan.rst
 045,2026-12-23,a5dfe34,aspp,detailed route (clock pin at the north edge; rerun differed),-116.2,-17922,6.5,,0,56309,,031-top-floorplan.rst
 047,2026-12-23,ad7773a,aspp,routed to GDS (flow's extraction),15.0,0,4.4,,0,56527,7755,031-top-floorplan.rst
-048,2026-12-23,ad7773a (RTL 50a46e6),aspp_branch,sign-off (whole run with --record): SIGNOFF PASS,32.1,0,5.9,,0,31852,4497,031-top-floorplan.rst
 048,2026-12-23,bb22b8d,aspp,routed to GDS and signed off whole: everything passes but IR (1.72% VDD),24.7,0,5.8,,0,53671,7256,031-top-floorplan.rst
 049,2026-12-23,5fcc73b,aspp,routed to GDS and signed off whole: fails slack alone (setup -13.6 ps on 7 endpoints; shift hold -26.7 ps),-13.6,-20,-26.7,,0,54528,,031-top-floorplan.rst
 050,2026-12-23,5fcc73b with margins 80 and 50 ps,aspp,routed to GDS (not used),-69.9,-1311,9.0,,0,55072,,031-top-floorplan.rst
 051,2026-12-23,da2e3b1,aspp,routed to GDS and signed off whole with --record: SIGNOFF PASS,4.0,0,6.9,,0,54550,7390,031-top-floorplan.rst
 052,2026-12-23,54d42ac with margins 80 and 50 ps alone,aspp,routed to GDS (not used; flow's extraction),-24.7,-93,10.6,,0,54666,,031-top-floorplan.rst
+053,2026-12-23,ad7773a (RTL 50a46e6),aspp_branch,sign-off (whole run with --record; numbered 048 in records before 053): SIGNOFF PASS,32.1,0,5.9,,0,31852,4497,031-top-floorplan.rst

@@ -10,31 +10,31 @@ column above the keep-out, and the pool SRAM at the band's east end.*
 
 ## Targets and results
 
-Both levels give SIGNOFF PASS: the partition `aspp_branch` (run 048) and the top `aspp` with its
+Both levels give SIGNOFF PASS: the partition `aspp_branch` (run 053) and the top `aspp` with its
 four partitions (run 051, 29 checks). Three of the project's own targets stay open: the top's
 setup margins, the RC correlation and the routed top's flat utilization. The figures below come
-from the whole sign-off runs, the top's of run 051 on commit da2e3b1 and the partition's of run 048
+from the whole sign-off runs, the top's of run 051 on commit da2e3b1 and the partition's of run 053
 on ad7773a, whose RTL and partition layout are the same, with the project's own checks run on
 those layouts. Run numbers refer to `runs/runs.csv`.
 
 | target | specification | `aspp_branch` | `aspp` | runs |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 27 checks | PASS, 29 checks | 048, 051 |
-| setup, extracted, slow corner, 5% OCV | slack >= 0 | +32.1 ps | +4.0 ps | 048, 051 |
-| hold, extracted, every corner and mode | slack >= 0 | +5.9 ps | +6.9 ps | 048, 051 |
+| sign-off verdict | SIGNOFF PASS | PASS, 27 checks | PASS, 29 checks | 053, 051 |
+| setup, extracted, slow corner, 5% OCV | slack >= 0 | +32.1 ps | +4.0 ps | 053, 051 |
+| hold, extracted, every corner and mode | slack >= 0 | +5.9 ps | +6.9 ps | 053, 051 |
 | flat timing across the levels | slack >= 0 | | setup +4.0 ps (slow), hold +5.9 ps (fast) | 051 |
-| throughput, bench `channel_cycles` | at most 144 | 144 | 144 | 048, 051 |
-| static IR drop | 0.5% partition, 1.5% top | 0.42% VDD, 0.40% VSS | 1.39% VDD, 1.15% VSS | 048, 051 |
-| DRC, LVS, routing | no class beyond a stock block's | 0, clean, 0 | 0, clean, 0 | 048, 051 |
-| SLVT share of cells | at most 32% | 21.5% | 5.3% | 048, 051 |
-| hold buffers | at most 10% of cell area | 2.6% | 7.6% | 048, 051 |
-| utilization, block measured flat | 52% | 52.1% from the netlists | 57.9% routed | 048, 051 |
+| throughput, bench `channel_cycles` | at most 144 | 144 | 144 | 053, 051 |
+| static IR drop | 0.5% partition, 1.5% top | 0.42% VDD, 0.40% VSS | 1.39% VDD, 1.15% VSS | 053, 051 |
+| DRC, LVS, routing | no class beyond a stock block's | 0, clean, 0 | 0, clean, 0 | 053, 051 |
+| SLVT share of cells | at most 32% | 21.5% | 5.3% | 053, 051 |
+| hold buffers | at most 10% of cell area | 2.6% | 7.6% | 053, 051 |
+| utilization, block measured flat | 52% | 52.1% from the netlists | 57.9% routed | 053, 051 |
 | channels between partitions | at most 12 um | | 11.88 um both ways | 051 |
-| scan chains, shift simulation | at most 500 flops, within 10% | 10 of 400 and 401 | 16 of 438 and 439; all 56 shift | 048, 051 |
+| scan chains, shift simulation | at most 500 flops, within 10% | 10 of 400 and 401 | 16 of 438 and 439; all 56 shift | 053, 051 |
 | setup margins cover later losses | on the 500 worst endpoints | covered: 50, 15, 15 ps against 29.7, 4.3, -6.0 ps | placement 20 against 98.1 ps, tree 15 against 59.7 ps: open | 028, 051 |
 | global-route and extracted capacitance | within 10% on 90% of nets over 10 um | 58.0% at best, open | 40.3%, open | 029, 051 |
-| cells | about 26,000 a partition, 14,000 at the top | 26,750 synthesized | 25,691 synthesized, 54,550 routed | 048, 051 |
-| mutants, coverage | 90% coverage | pass, 100% and 100% | pass, 3 survivors analysed; 99.8% and 99.4% | 048, 051 |
+| cells | about 26,000 a partition, 14,000 at the top | 26,750 synthesized | 25,691 synthesized, 54,550 routed | 053, 051 |
+| mutants, coverage | 90% coverage | pass, 100% and 100% | pass, 3 survivors analysed; 99.8% and 99.4% | 053, 051 |
 
 The SRAMs have typical timing views only, and their power for IR analysis is the specification's
 estimate, so every figure that involves them is an estimate.
