@@ -75,10 +75,15 @@ tools-check-cases:
 scan-shift-case-bad:
 	$(call scan_shift,scan_case,$(CASES)/scan/chains_bad.v,)
 
-# per-layer RC table fitted to the partition's extraction
-# It is fitted to the estimate's own guide lengths, from the platform's table.
+# per-layer RC table fitted to both levels' extraction
+# Each net's guide lengths a layer come from the routed database, and the
+# table is fitted to them, so it is independent of the table in use.
+RC_TABLE_SOURCE ?= the routed aspp_branch and aspp and their extraction
+
 rc-table:
-	$(call rc_correlation,aspp_branch,$(EXTRACTED_SPEF_aspp_branch),$(CHECKS_DIR)/rc-table,)
-	-$(PYTHON) -B scripts/rc_compare.py $(CHECKS_DIR)/rc-table/capacitance.tsv --def $(BUILD)/aspp_branch/final.def \
-	  --spef $(EXTRACTED_SPEF_aspp_branch) --fit flow/kit/layer_rc.tcl --source "the routed aspp_branch and its extraction"
+	$(call rc_correlation,aspp_branch,$(EXTRACTED_SPEF_aspp_branch),$(CHECKS_DIR)/rc-table-aspp_branch,)
+	$(call rc_correlation,aspp,$(EXTRACTED_SPEF_aspp),$(CHECKS_DIR)/rc-table-aspp,)
+	-$(PYTHON) -B scripts/rc_compare.py $(CHECKS_DIR)/rc-table-aspp_branch/capacitance.tsv $(CHECKS_DIR)/rc-table-aspp/capacitance.tsv \
+	  --def $(BUILD)/aspp_branch/final.def $(BUILD)/aspp/final.def \
+	  --spef $(EXTRACTED_SPEF_aspp_branch) $(EXTRACTED_SPEF_aspp) --fit flow/kit/layer_rc.tcl --source "$(RC_TABLE_SOURCE)"
 	@[ -f flow/kit/layer_rc.tcl ]
