@@ -88,7 +88,7 @@ $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_DIR)/sig/floorplan
 	$$($(1)_FLOW) do-1_synth do-floorplan
 
 # global placement: scan stitching and pins
-$$(eval $$(call signature,$$($(1)_DIR)/sig/global_place,$$($(1)_RESULTS)/2_floorplan.odb flow/$(1)/config.mk $$(filter-out %_$$(OTHER_LEVEL_$(1)).tcl,$$(wildcard flow/scripts/place_*.tcl)),$(1)))
+$$(eval $$(call signature,$$($(1)_DIR)/sig/global_place,$$($(1)_RESULTS)/2_floorplan.odb flow/$(1)/config.mk flow/kit/layer_rc.tcl $$(filter-out %_$$(OTHER_LEVEL_$(1)).tcl,$$(wildcard flow/scripts/place_*.tcl)),$(1)))
 
 $$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_DIR)/sig/global_place
 	$$($(1)_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

@@ -29,6 +29,12 @@ export MAX_ROUTING_LAYER = $(KIT_TOP_MAX_ROUTING_LAYER)
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
+# wire estimates
+# Placement, repair, the clock tree and global routing estimate wires from
+# the per-layer table fitted to both levels' extraction. The platform's
+# table read about 15% above it.
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/kit/layer_rc.tcl
+
 # floorplan
 # The die is 325.9 by 271.6 um (1.2:1), with a core of 5,998 sites by 998
 # rows that holds both levels' cells, taps and SRAMs at 52% measured flat.

@@ -27,6 +27,12 @@ export MAX_ROUTING_LAYER = $(KIT_PARTITION_MAX_ROUTING_LAYER)
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
+# wire estimates
+# Placement, repair, the clock tree and global routing estimate wires from
+# the per-layer table fitted to both levels' extraction. The platform's
+# table read about 15% above it.
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/kit/layer_rc.tcl
+
 # floorplan
 # 140 by 97 um, 2,593 sites by 360 rows, with a core four rows in from the
 # edge. The first synthesis gave 8,430 um2 of cells and SRAMs, so the core

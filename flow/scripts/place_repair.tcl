@@ -12,6 +12,11 @@ if {[info exists ::env(PLACE_SETUP_MARGIN)]} {
   set placement_margin $::env(PLACE_SETUP_MARGIN)
 }
 set_dont_use $::env(DONT_USE_CELLS)
+
+# The stock step loads the platform's table over the level's own.
+if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+  source $::env(LAYER_PARASITICS_FILE)
+}
 estimate_parasitics -placement
 set_opt_config -keep_sizing_vt 1
 repair_timing -setup -setup_margin $placement_margin -repair_tns 100 -skip_vt_swap -verbose
