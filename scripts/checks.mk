@@ -171,3 +171,36 @@ utilization-final:
 	  --partition aspp_branch=$(BUILD)/aspp_branch/final.def
 
 .PHONY: floorplan-final-branch floorplan-final-top utilization-final
+
+# cells and cell area by kind on the routed layouts, with every hold buffer's path class
+# $(1) level
+define cell_accounting
+	@mkdir -p $(CHECKS_DIR)/cells
+	@[ -f $(BUILD)/$(1)/final.def ] || { echo "FAIL cell accounting: missing $(BUILD)/$(1)/final.def"; exit 1; }
+	$(PYTHON) -B scripts/cell_accounting.py $(BUILD)/$(1)/final.def --netlist $(FINAL_NETLIST_$(1)) \
+	  --synthesis $(BUILD)/$(1)/synth.v $(FLOORPLAN_LEFS) --partition aspp_branch \
+	  --hold-paths $(CHECKS_DIR)/cells/$(1)_hold.tsv > $(CHECKS_DIR)/cells/$(1).txt; \
+	  status=$$?; cat $(CHECKS_DIR)/cells/$(1).txt; exit $$status
+endef
+
+cell-accounting-branch:
+	$(call cell_accounting,aspp_branch)
+
+cell-accounting-top:
+	$(call cell_accounting,aspp)
+
+cell-accounting: cell-accounting-branch cell-accounting-top
+
+# A cell named by no step of the flow must stop the accounting.
+CELL_CASE = $(PYTHON) -B scripts/cell_accounting.py $(1).def --netlist $(1).v --synthesis $(CASES)/cells/synth.v $(CASE_LEFS)
+
+check-cases: cell-accounting-cases
+
+cell-accounting-cases:
+	$(call CELL_CASE,$(CASES)/cells/tiny)
+	@mkdir -p $(CASE_LOGS)
+	sed 's/rebuffer4/spare4/' $(CASES)/cells/tiny.def > $(CASE_LOGS)/cells_unnamed.def
+	sed 's/rebuffer4/spare4/' $(CASES)/cells/tiny.v > $(CASE_LOGS)/cells_unnamed.v
+	$(call fails,cells_unnamed,$(call CELL_CASE,$(CASE_LOGS)/cells_unnamed))
+
+.PHONY: cell-accounting cell-accounting-branch cell-accounting-top cell-accounting-cases
