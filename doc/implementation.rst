@@ -529,6 +529,194 @@ leaves room for the few picoseconds that flat timing at the top loses. After glo
 on extracted wires, hold repair mends only the endpoints that miss that margin. Without this, it
 padded endpoints that met it, among them about 360 SRAM read nets with over 100 ps of hold slack.
 
+Routed cells
+============
+
+``make cell-accounting`` sorts the cells of each level's final layout by the step that made them. A
+cell whose name is in the synthesized netlist is logic from synthesis. The flow's own cells are known
+by the name prefixes of the steps that add them: ``clkbuf_`` and ``sram_clock_buffer`` for the clock
+tree, ``input`` and ``output`` for the port buffers, ``load_slew``, ``max_length`` and ``wire`` for
+design repair, ``rebuffer`` and ``remap`` for timing repair, and ``hold`` for hold repair. Each hold
+buffer is traced through buffers forward to its endpoints and back to its driver, and takes the
+first class that fits: shift mode when it reaches scan inputs only, resets when its driver or an
+endpoint is a reset port or register, ports when it starts at an input port or reaches an output
+port, SRAM inputs, and functional for the rest. A cell of no known kind stops the accounting. Fillers
+are counted apart. The share is of the cell area with the taps, so the hold buffers' share reads a
+little lower than sign-off's, which leaves the taps out.
+
+The top, run 051:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells
+     - area (um2)
+     - share of cell area
+   * - sequential, from synthesis
+     - 7,015
+     - 2,559.9
+     - 33.4%
+   * - combinational, from synthesis
+     - 17,624
+     - 1,970.7
+     - 25.7%
+   * - clock gates, from synthesis
+     - 226
+     - 62.6
+     - 0.8%
+   * - tie cells
+     - 24
+     - 1.0
+     - 0.0%
+   * - tap cells
+     - 9,673
+     - 282.1
+     - 3.7%
+   * - clock tree
+     - 516
+     - 88.6
+     - 1.2%
+   * - scan-out buffers
+     - 9
+     - 1.1
+     - 0.0%
+   * - port buffers
+     - 716
+     - 55.4
+     - 0.7%
+   * - design repair buffers
+     - 7,252
+     - 697.8
+     - 9.1%
+   * - timing repair buffers
+     - 13,327
+     - 1,242.5
+     - 16.2%
+   * - logic rebuilt by timing repair
+     - 1,368
+     - 151.9
+     - 2.0%
+   * - hold buffers, shift mode
+     - 2,422
+     - 205.4
+     - 2.7%
+   * - hold buffers, resets
+     - 25
+     - 1.9
+     - 0.0%
+   * - hold buffers, ports
+     - 2,348
+     - 204.9
+     - 2.7%
+   * - hold buffers, SRAM inputs
+     - 9
+     - 0.7
+     - 0.0%
+   * - hold buffers, functional
+     - 1,693
+     - 145.3
+     - 1.9%
+   * - all cells
+     - 64,247
+     - 7,671.8
+     - 100.0%
+
+The partition, run 053:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells
+     - area (um2)
+     - share of cell area
+   * - sequential, from synthesis
+     - 4,001
+     - 1,458.6
+     - 32.1%
+   * - combinational, from synthesis
+     - 19,761
+     - 2,233.2
+     - 49.1%
+   * - clock gates, from synthesis
+     - 78
+     - 21.6
+     - 0.5%
+   * - tie cells
+     - 10
+     - 0.4
+     - 0.0%
+   * - tap cells
+     - 1,746
+     - 50.9
+     - 1.1%
+   * - clock tree
+     - 218
+     - 43.2
+     - 0.9%
+   * - scan-out buffers
+     - 10
+     - 1.1
+     - 0.0%
+   * - port buffers
+     - 383
+     - 27.9
+     - 0.6%
+   * - design repair buffers
+     - 4
+     - 0.3
+     - 0.0%
+   * - timing repair buffers
+     - 2,896
+     - 234.4
+     - 5.2%
+   * - logic rebuilt by timing repair
+     - 3,098
+     - 359.7
+     - 7.9%
+   * - hold buffers, shift mode
+     - 507
+     - 38.9
+     - 0.9%
+   * - hold buffers, resets
+     - 4
+     - 0.3
+     - 0.0%
+   * - hold buffers, ports
+     - 873
+     - 76.9
+     - 1.7%
+   * - hold buffers, SRAM inputs
+     - 1
+     - 0.1
+     - 0.0%
+   * - hold buffers, functional
+     - 8
+     - 0.6
+     - 0.0%
+   * - all cells
+     - 33,598
+     - 4,548.3
+     - 100.0%
+
+Synthesis gave the top 25,691 cells and 4,126.8 um2. Routed, it holds 54,574 cells besides 9,673
+taps, and 7,671.8 um2 with the taps, 1.9 times the synthesized area. Nearly all the added cells are
+buffers: 13,327 from timing repair, 7,252 from design repair and 6,497 from hold repair, with 716
+port buffers and 516 in the clock tree. Timing and design repair add 1,940 um2 and hold repair
+558 um2, which is 7.3% of the cell area with taps and 7.6% of sign-off's. The scan flops add
+514 um2, because every SDFH is 0.073 um2 larger than the DFFHQN that synthesis chose, and the taps
+282 um2. Of the top's hold buffers, 2,078 sit on the 512 bits of ``tile_tdata`` and ``wgt_tdata``,
+about four a bit, since each bit loads two queue entries and its minimum input delay is zero from
+the mean register arrival. Another 239 delay the pool SRAM's read data, which its early clock
+launches ahead of the registers.
+
+Synthesis gave the partition 26,750 cells and 3,678.3 um2. Routed, it holds 31,852 cells besides
+1,746 taps, and 4,548.3 um2 with the taps, 1.24 times the synthesized area. Timing repair rebuilt
+logic, so that 2,900 fewer synthesized gates remain and 3,098 of its own (``remap``) take their
+place, and it added 2,896 buffers. Hold repair added 1,393 buffers, 772 of them on the weight
+inputs (``wgt_data``), and the scan flops add 292 um2.
+
 Open items
 ==========
 
