@@ -6,10 +6,12 @@ PYTHON ?= python3 -B
 
 .PHONY: signoff-sources early early-branch early-top floorplan-check floorplan-check-top utilization check-cases
 
-# sources at both levels
+# sources at both levels, with coverage from the RTL freeze on
+SOURCE_CHECKS := lock,design,bench,mutants,coverage
+
 signoff-sources:
-	$(SIGNOFF) run signoff/aspp_branch.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-sources-branch
-	$(SIGNOFF) run signoff/aspp.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-sources-top
+	$(SIGNOFF) run signoff/aspp_branch.toml --only $(SOURCE_CHECKS) --out $(BUILD)/signoff-sources-branch
+	$(SIGNOFF) run signoff/aspp.toml --only $(SOURCE_CHECKS) --out $(BUILD)/signoff-sources-top
 
 # constraints and taps before routing
 # The partition is judged on its placed layout and the top on its netlist, which CI does not place.
