@@ -206,3 +206,22 @@ cell-accounting-cases:
 	$(call fails,cells_unnamed,$(call CELL_CASE,$(CASE_LOGS)/cells_unnamed))
 
 .PHONY: cell-accounting cell-accounting-branch cell-accounting-top cell-accounting-cases
+
+# static drop of the top with a coarser bump array
+# The copy of the top's configuration differs only in its [power] sources and stays in the build
+# folder. Sign-off takes its paths from the repository's root, so it need not sit in signoff/.
+IR_PITCH ?= 86.4
+IR_SENSITIVITY ?= $(BUILD)/ir-sensitivity
+
+ir-sensitivity:
+	@[ -f $(BUILD)/aspp/final.def ] || { echo "FAIL ir-sensitivity: missing $(BUILD)/aspp/final.def"; exit 1; }
+	@mkdir -p $(IR_SENSITIVITY)
+	$(PYTHON) scripts/bump_sources.py --pitch $(IR_PITCH) $(BUILD)/aspp/final.def > $(IR_SENSITIVITY)/sources.toml
+	awk -v sources=$(IR_SENSITIVITY)/sources.toml \
+	  '/^sources\.VDD = \[/ { while ((getline line < sources) > 0) print line; skip = 2 } skip && /^\]$$/ { skip--; next } !skip' \
+	  signoff/aspp.toml > $(IR_SENSITIVITY)/aspp.toml
+	@[ $$(grep -c '"M9"' $(IR_SENSITIVITY)/aspp.toml) -eq $$(grep -c '"M9"' $(IR_SENSITIVITY)/sources.toml) ] || \
+	  { echo "FAIL ir-sensitivity: the copy's sources are not the $(IR_PITCH) um array"; exit 1; }
+	$(SIGNOFF) run $(IR_SENSITIVITY)/aspp.toml --only ir --out $(IR_SENSITIVITY)/signoff
+
+.PHONY: ir-sensitivity
