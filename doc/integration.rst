@@ -158,12 +158,16 @@ Power
 
 The block has one supply, VDD and VSS. Its top grid is a mesh on M8 and M9 of 1.6 um straps, VDD and
 VSS alternating at 2.7 um, so that each rail repeats every 5.4 um, which the chip feeds from above.
+No cell stands in the rows south of the keep-out, which its obstructions cut off from the straps.
 Static IR drop is limited to 2% per rail, shared as 1.5% at the top level and 0.5% in each partition,
-because the drops of the two levels add. Sign-off assumes the chip's core bump array over the block
-at a 43.2 um pitch both ways, VDD and VSS in a checkerboard, with 20 um pads on the M9 straps. No
-cell stands in the rows south of the keep-out, which its obstructions cut off from the straps. For IR
-analysis only, the SRAMs are counted at 2 mW
+because the drops of the two levels add. For IR analysis only, the SRAMs are counted at 2 mW
 (fakeram7_256x32) and 5 mW (fakeram_256x128 and fakeram7_64x256).
+
+The chip must feed the block from its core bump array at a 43.2 um pitch in both directions, 8
+columns by 6 rows from a first bump centred at (6.0, 27.8) um from the die's south-west corner, VDD
+and VSS in a checkerboard with VDD at the first. Each bump's 20 um pad lands on the three or four
+vertical M9 straps of its own rail under it. Sign-off feeds each such strap at five points 4 um
+apart along it, 465 points a rail, as ``scripts/bump_sources.py`` writes them.
 
 Scan
 ====

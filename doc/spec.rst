@@ -488,6 +488,16 @@ margin. ``core_clk`` must run during either reset. A core reset in the middle of
 the rest of the packet at the sources. Software then sets ``FLUSH``, stops the sources, clears
 ``FLUSH`` and starts the next job.
 
+Supply
+======
+
+The block has one supply, VDD and VSS, which the chip's core bump array feeds from above. The
+bumps stand at a 43.2 um pitch in both directions, 8 columns by 6 rows, with the first centred at
+(6.0, 27.8) um from the die's south-west corner. VDD and VSS alternate in a checkerboard, VDD at
+the first bump. Each bump has a 20 um pad, which lands on the three or four vertical M9 straps of
+its own rail under it. Static IR drop is limited to 2% of the supply on each rail, both levels
+together, and is signed off with this array. Another array needs the analysis again.
+
 Scan
 ====
 
