@@ -295,6 +295,37 @@ mesh was too sparse. With the mesh every 5.4 um and no rows south of the keep-ou
 2.17% (run 034), worst at the partitions' supply pins, and 1.72% and 1.61% with M7 every 5.4 um
 (run 048). With M7 every 2.7 um it is 1.39% and 1.15% (run 049), within the top's 1.5%.
 
+The sensitivity run on run 051's layout repeats the top's IR check with the bumps at 86.4 um, twice
+the required pitch, from the same first bump and in the same checkerboard (``make ir-sensitivity``,
+which writes a copy of the top's configuration with these feed points into the build folder). The
+workload gives the same 244.9 mW as in run 051. The drop rises to 4.48% on VDD and 3.70% on VSS,
+well over the top's share and over the 2% that both levels share. The coarser array ends at x =
+265.2 um and y = 200.6 um, so the worst VDD point, the pool SRAM in the north-east corner, lies
+about 138 um from the nearest VDD bump. The top's drop therefore depends strongly on the bump pitch,
+and any other bump plan needs the analysis again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bump pitch
+     - bumps, feed points a rail
+     - VDD worst, average
+     - VSS worst, average
+     - worst VDD point
+     - worst VSS point
+   * - 43.2 um (run 051)
+     - 24, 465
+     - 1.39% (9.71 mV), 1.28 mV
+     - 1.15% (8.06 mV), 1.25 mV
+     - ``sram_clock_buffer31631`` (90.6, 269.7)
+     - ``u_branch2`` (71.0, 48.6)
+   * - 86.4 um
+     - 6, 110 (VDD) and 115 (VSS)
+     - 4.48% (31.4 mV), 16.1 mV
+     - 3.70% (25.9 mV), 12.3 mV
+     - ``u_pool.u_sram.u_macro`` (308.3, 247.1)
+     - ``sram_clock_buffer31618`` (30.8, 270.0)
+
 Scan
 ====
 
@@ -727,5 +758,7 @@ Open items
 - The per-layer RC table (``make rc-table``) is fitted and generated but not loaded by the flow. No
   per-layer table reaches the 10% on 90% of nets correlation (58.0% at best on the partition, run
   029; 40.3% on the top with the platform's table, run 048).
+- The top's IR drop is within its 1.5% share with the chip's bump array at 43.2 um, and three times
+  over it at 86.4 um: 4.48% on VDD and 3.70% on VSS (the sensitivity run on run 051's layout).
 - The routed top measures 57.7% flat, above the netlists' 52.1%, because the flow adds buffers and
   hold buffers.
