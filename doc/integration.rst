@@ -169,6 +169,11 @@ and VSS in a checkerboard with VDD at the first. Each bump's 20 um pad lands on 
 vertical M9 straps of its own rail under it. Sign-off feeds each such strap at five points 4 um
 apart along it, 465 points a rail, as ``scripts/bump_sources.py`` writes them.
 
+The top's drop depends strongly on the bump pitch. With the bumps at 86.4 um, from the same first
+bump, it is 4.48% on VDD and 3.70% on VSS, worst at the pool SRAM in the north-east corner and at
+the north edge in the west (the sensitivity run on run 051's layout). That is a weakness of the
+block against a coarser bump plan, not a failure of its sign-off, which uses the array above.
+
 Scan
 ====
 
@@ -239,10 +244,10 @@ Status
 ======
 
 Both levels give SIGNOFF PASS: the partition in run 053 and the top, with its four partitions, in
-run 051. The top meets setup with 4.0 ps in hand at the slow corner and hold with 6.9 ps at the
-fast one, and flat timing across the levels gives +4.0 ps and +5.9 ps. Its static IR drop is 1.39%
-on VDD and 1.15% on VSS against its 1.5% share, with the bump array that the Power section assumes;
-another bump array needs the analysis again. Timing that involves the SRAMs rests on their typical
+run 051. The top meets setup with 4.0 ps in hand at the slow corner and hold with 6.9 ps at the fast
+one, and flat timing across the levels gives +4.0 ps and +5.9 ps. Its static IR drop is 1.39% on VDD
+and 1.15% on VSS against its 1.5% share, with the bump array that the Power section requires, and
+far over it with bumps at twice that pitch. Timing that involves the SRAMs rests on their typical
 views, and their power for IR analysis on the specification's estimate, so both are estimates.
 
 The correlation of the global-route estimate with extraction misses its 90% goal (58.0% at best on
