@@ -758,7 +758,7 @@ Open items
 - The per-layer RC table (``make rc-table``) is fitted and generated but not loaded by the flow. No
   per-layer table reaches the 10% on 90% of nets correlation (58.0% at best on the partition, run
   029; 40.3% on the top with the platform's table, run 048).
-- The top's IR drop is within its 1.5% share with the chip's bump array at 43.2 um, and three times
-  over it at 86.4 um: 4.48% on VDD and 3.70% on VSS (the sensitivity run on run 051's layout).
+- The top's IR drop is within its 1.5% share with the chip's bump array at 43.2 um, and far over it
+  at 86.4 um: 4.48% on VDD and 3.70% on VSS (the sensitivity run on run 051's layout).
 - The routed top measures 57.7% flat, above the netlists' 52.1%, because the flow adds buffers and
   hold buffers.
