@@ -49,15 +49,14 @@ the top with its four partitions merged in. The project's own checks of the rout
 timing across the levels, the scan shift simulation of all 56 chains, the reset outputs, and the
 final floorplan and scan targets.
 
-Open, each in `signoff/pending` with its figure: the top's setup margins for placement and the clock
-tree, which are smaller than what the later stages lose on the worst endpoints (larger margins made
-the result worse, run 050); the RC correlation at both levels; the routed top's flat utilization,
-which the flow's buffers take above the netlists' 52%; and the top's IR drop with supply bumps at
-twice the required pitch, 4.48% on VDD and 3.70% on VSS against its 1.5% share. The top's setup
-slack is thin (+4.0 ps), and setup after routing swung by about 130 ps between runs of one netlist
-before the last floorplan changes (run 045), so a rebuild is checked by sign-off again.
-`runs/031-top-floorplan.rst` records how the top's route was closed. `doc/integration.rst` says what
-the chip team receives and what is still an estimate.
+Open, each in `signoff/pending` with its figure: the top's setup margins for placement and the
+clock tree, which are smaller than what the later stages lose on the worst endpoints (larger
+margins made the result worse, run 050); the RC correlation at both levels; and the routed top's
+flat utilization, which the flow's buffers take above the netlists' 52%. The top's setup slack is
+thin (+4.0 ps), and setup after routing swung by about 130 ps between runs of one netlist before
+the last floorplan changes (run 045), so a rebuild is checked by sign-off again.
+`runs/031-top-floorplan.rst` records how the top's route was closed. `doc/integration.rst` says
+what the chip team receives and what is still an estimate.
 
 ## Tools
 
