@@ -103,7 +103,7 @@ define flat_timing
 	  FLAT_PARTITIONS="$(foreach instance,$(FLAT_INSTANCES),$(instance)=$(SIGNOFF_OUT_aspp_branch)/parasitics/$(3).spef)" \
 	  FLAT_SDC=constraints/func.sdc FLAT_REPORT=$(CHECKS_DIR)/flat/$(1).rpt \
 	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $(CHECKS_DIR)/flat/$(1).log 2>&1; \
-	  status=$$?; grep -E "^(flat timing|PASS|FAIL)" $(CHECKS_DIR)/flat/$(1).log; exit $$status
+	  status=$$?; grep -E "^(unannotated|flat timing|PASS|FAIL)" $(CHECKS_DIR)/flat/$(1).log; exit $$status
 endef
 
 flat-timing:

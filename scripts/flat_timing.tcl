@@ -31,10 +31,12 @@ foreach netlist $::env(FLAT_NETLISTS) {
 link_design $::env(FLAT_TOP)
 
 # extracted wires, each partition's under its instance
+# A net that crosses into a partition is read from both files, and the two halves join at the
+# instance's pin, so the top's driver sees the loads inside the partition through both.
 read_spef $::env(FLAT_SPEF)
 foreach partition $partitions {
     lassign [split $partition =] instance spef
-    if {[llength [get_cells $instance]] != 1} {
+    if {[llength [get_cells -quiet $instance]] != 1} {
         stop "no instance $instance in $::env(FLAT_TOP)"
     }
     read_spef -path $instance $spef
@@ -55,27 +57,107 @@ if {[llength $typical_only]} {
     set_timing_derate -late -cell_delay 1.10 $typical_only
 }
 
-# unannotated nets
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    stop "cannot read the parasitic annotation report"
+# annotation report
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set unannotated {}
+set partial {}
+set section ""
+foreach line [split [string trimright $annotation \n] \n] {
+    if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> unannotated_count]} {
+        set section unannotated
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> partial_count]} {
+        set section partial
+    } elseif {$section eq "unannotated" && [regexp {^ (\S+)$} $line -> name]} {
+        lappend unannotated $name
+    } elseif {$section eq "partial" && [regexp {^ (\S+)$} $line -> name]} {
+        lappend partial $name
+    } elseif {$section eq "partial" && [regexp {^  \S+$} $line]} {
+        continue
+    } else {
+        stop "unparsed annotation line: $line"
+    }
+}
+if {![info exists unannotated_count] || ![info exists partial_count]
+    || [llength $unannotated] != $unannotated_count || [llength $partial] != $partial_count} {
+    stop "the parasitic annotation report is incomplete"
+}
+
+# unannotated drivers by kind
+# A driver without a load has no wire to annotate: a cell output that the netlist leaves open (the
+# full adders' unused CON and SN), a tie cell with nothing on it and a top input that nothing reads.
+# These pass, and so does a tie cell with loads, which is held constant. Every other driver must
+# reach each of its loads through its parasitics.
+set allowed_kinds {"tie cell" "open output" "unread input"}
+set kinds [dict create]
+foreach kind $allowed_kinds {
+    dict set kinds $kind {}
+}
+dict set kinds "loaded without parasitics" {}
+foreach name $unannotated {
+    set port [get_ports -quiet $name]
+    set pin [get_pins -quiet $name]
+    if {[llength $port] == 1} {
+        set net [get_nets -quiet $name]
+        if {[get_property $port direction] eq "input" && [llength $net] == 1
+            && [llength [sta::net_load_pins $net]] == 0} {
+            dict lappend kinds "unread input" $name
+        } else {
+            dict lappend kinds "loaded without parasitics" $name
+        }
+    } elseif {[llength $pin] == 1} {
+        set library_port [sta::Pin_liberty_port $pin]
+        set function [expr {$library_port eq "NULL" ? "" : [sta::LibertyPort_function $library_port]}]
+        set net [sta::Pin_net $pin]
+        if {$function in {0 1}} {
+            dict lappend kinds "tie cell" $name
+        } elseif {$net eq "NULL" || [llength [sta::net_load_pins $net]] == 0} {
+            dict lappend kinds "open output" $name
+        } else {
+            dict lappend kinds "loaded without parasitics" $name
+        }
+    } else {
+        stop "unannotated driver $name is neither a port nor a pin"
+    }
+}
+dict set kinds "partly annotated" $partial
+
+foreach kind $allowed_kinds {
+    puts "unannotated $kind: [llength [dict get $kinds $kind]]"
+}
+set failed 0
+foreach kind {"loaded without parasitics" "partly annotated"} {
+    set names [dict get $kinds $kind]
+    if {[llength $names]} {
+        puts "FAIL flat timing: [llength $names] drivers $kind, among them [join [lrange [lsort $names] 0 4] {, }]"
+        set failed 1
+    }
 }
 
 # slack
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 set report [open $::env(FLAT_REPORT) w]
-puts $report "corner $::env(FLAT_CORNER), unannotated drivers $unannotated"
+puts $report "corner $::env(FLAT_CORNER)"
+puts $report $annotation
 close $report
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 >> $::env(FLAT_REPORT)
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $::env(FLAT_REPORT)
 report_tns -digits 1 >> $::env(FLAT_REPORT)
 
+# summary
 set setup_ps [format %.1f [sta::time_sta_ui $setup]]
 set hold_ps [format %.1f [sta::time_sta_ui $hold]]
-puts "flat timing $::env(FLAT_TOP), $::env(FLAT_CORNER) corner: setup WNS $setup_ps ps, hold WNS $hold_ps ps, $unannotated unannotated drivers"
+set counts {}
+foreach kind [dict keys $kinds] {
+    lappend counts "$kind [llength [dict get $kinds $kind]]"
+}
+puts "flat timing $::env(FLAT_TOP), $::env(FLAT_CORNER) corner: setup WNS $setup_ps ps, hold WNS $hold_ps ps,\
+ unannotated drivers: [join $counts {, }]"
 if {$setup < 0 || $hold < 0} {
     puts "FAIL flat timing: negative slack at the $::env(FLAT_CORNER) corner"
+    set failed 1
+}
+if {$failed} {
     exit 1
 }
 puts "PASS flat timing: $::env(FLAT_CORNER) corner"
