@@ -89,38 +89,63 @@ EXTRACTED_SPEF_aspp = $(SIGNOFF_OUT_aspp)/parasitics/SS.spef
 
 include tools/checks.mk
 
-# flat timing of the top with the partitions' own netlists and extraction, functional mode
+# flat timing of the top with the partitions' own netlists and extraction
 # The SPEF of each corner is sign-off's, and the partition's is read under each of its instances.
+# Setup is judged at the slow corner and hold at the fast one, each in both modes, with the
+# constraints and case values that sign-off gives the mode.
 FLAT_INSTANCES := u_branch0 u_branch1 u_branch2 u_branch3
 FLAT_MACRO_LIBS := $(KIT_LIB_fakeram7_256x32) $(KIT_LIB_fakeram7_64x256) $(KIT_LIB_fakeram_256x128)
+FLAT_LIBS_slow = $(KIT_SLOW_LIB_FILES)
+FLAT_LIBS_fast = $(KIT_FAST_LIB_FILES)
+FLAT_SPEF_slow := SS
+FLAT_SPEF_fast := FF
+FLAT_CHECK_slow := setup
+FLAT_CHECK_fast := hold
+FLAT_MODE_func := FLAT_SDC=constraints/func.sdc SCAN_EN_VALUE=0
+FLAT_MODE_shift := FLAT_SDC=constraints/shift.sdc
 
-# $(1) corner, $(2) its libraries, $(3) sign-off's name for its extraction
-define flat_timing
-	@mkdir -p $(CHECKS_DIR)/flat
-	@env FLAT_TOP=aspp FLAT_CORNER=$(1) FLAT_LIBERTY="$(2) $(FLAT_MACRO_LIBS)" \
-	  FLAT_NETLISTS="$(SIGNOFF_OUT_aspp)/layout/final.v $(SIGNOFF_OUT_aspp_branch)/layout/final.v" \
-	  FLAT_SPEF=$(SIGNOFF_OUT_aspp)/parasitics/$(3).spef \
-	  FLAT_PARTITIONS="$(foreach instance,$(FLAT_INSTANCES),$(instance)=$(SIGNOFF_OUT_aspp_branch)/parasitics/$(3).spef)" \
-	  FLAT_SDC=constraints/func.sdc FLAT_REPORT=$(CHECKS_DIR)/flat/$(1).rpt \
-	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $(CHECKS_DIR)/flat/$(1).log 2>&1; \
-	  status=$$?; grep -E "^(unannotated|flat timing|PASS|FAIL)" $(CHECKS_DIR)/flat/$(1).log; exit $$status
+# $(1) corner, $(2) mode, $(3) instances whose extraction is read, $(4) report
+define flat_timing_command
+env -u SCAN_EN_VALUE FLAT_TOP=aspp FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_CHECK=$(FLAT_CHECK_$(1)) \
+  FLAT_LIBERTY="$(FLAT_LIBS_$(1)) $(FLAT_MACRO_LIBS)" \
+  FLAT_NETLISTS="$(SIGNOFF_OUT_aspp)/layout/final.v $(SIGNOFF_OUT_aspp_branch)/layout/final.v" \
+  FLAT_SPEF=$(SIGNOFF_OUT_aspp)/parasitics/$(FLAT_SPEF_$(1)).spef \
+  FLAT_PARTITIONS="$(foreach instance,$(3),$(instance)=$(SIGNOFF_OUT_aspp_branch)/parasitics/$(FLAT_SPEF_$(1)).spef)" \
+  $(FLAT_MODE_$(2)) FLAT_REPORT=$(4) sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl
 endef
 
+# $(1) corner, $(2) mode
+define flat_timing
+	@mkdir -p $(CHECKS_DIR)/flat
+	@$(call flat_timing_command,$(1),$(2),$(FLAT_INSTANCES),$(CHECKS_DIR)/flat/$(1)-$(2).rpt) \
+	  > $(CHECKS_DIR)/flat/$(1)-$(2).log 2>&1; \
+	  status=$$?; grep -E "^(unannotated|flat timing|PASS|FAIL)" $(CHECKS_DIR)/flat/$(1)-$(2).log; exit $$status
+endef
+
+FLAT_RUNS := flat-timing-slow-func flat-timing-slow-shift flat-timing-fast-func flat-timing-fast-shift
+
 flat-timing:
-	@failed=0; \
-	$(MAKE) --no-print-directory flat-timing-slow || failed=1; \
-	$(MAKE) --no-print-directory flat-timing-fast || failed=1; \
-	exit $$failed
+	@failed=""; \
+	for run in $(FLAT_RUNS); do \
+	  $(MAKE) --no-print-directory $$run || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "flat timing failed:$$failed"; exit 1; fi
 
-flat-timing-slow:
-	$(call flat_timing,slow,$(KIT_SLOW_LIB_FILES),SS)
+flat-timing-slow-func:
+	$(call flat_timing,slow,func)
 
-flat-timing-fast:
-	$(call flat_timing,fast,$(KIT_FAST_LIB_FILES),FF)
+flat-timing-slow-shift:
+	$(call flat_timing,slow,shift)
+
+flat-timing-fast-func:
+	$(call flat_timing,fast,func)
+
+flat-timing-fast-shift:
+	$(call flat_timing,fast,shift)
 
 # The partition alone at a clock that it cannot meet must fail. It needs the partition's sign-off run.
 flat-timing-case:
-	$(call fails,flat_timing_tight,env FLAT_TOP=aspp_branch FLAT_CORNER=slow \
+	$(call fails,flat_timing_tight,env FLAT_TOP=aspp_branch FLAT_CORNER=slow FLAT_MODE=func FLAT_CHECK=setup \
 	  FLAT_LIBERTY="$(KIT_SLOW_LIB_FILES) $(FLAT_MACRO_LIBS)" FLAT_NETLISTS=$(SIGNOFF_OUT_aspp_branch)/layout/final.v \
 	  FLAT_SPEF=$(SIGNOFF_OUT_aspp_branch)/parasitics/SS.spef FLAT_SDC=$(CASES)/flat_timing/tight.sdc \
 	  FLAT_REPORT=$(CASE_LOGS)/flat_timing_tight.rpt sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl)
@@ -150,7 +175,7 @@ script-cases: tools-check-cases
 	$(PYTHON) -B scripts/setup_margins.py $(CASES)/margins/reports $(CASES)/margins/signoff.tsv --level partition --settings $(CASES)/margins/margins_good.mk
 	$(call fails,margins_short,$(PYTHON) -B scripts/setup_margins.py $(CASES)/margins/reports $(CASES)/margins/signoff.tsv --level partition --settings $(CASES)/margins/margins_bad.mk)
 
-.PHONY: script-cases flat-timing flat-timing-slow flat-timing-fast flat-timing-case setup-margins setup-margins-branch setup-margins-top
+.PHONY: script-cases flat-timing $(FLAT_RUNS) flat-timing-case setup-margins setup-margins-branch setup-margins-top
 
 # floorplan, scan and cell-mix targets on the final layouts, and the flat utilization
 FLOORPLAN_LEFS = --lef $(KIT_TECH_LEF) $(addprefix --lef ,$(KIT_CELL_LEFS) $(KIT_LEF_fakeram7_256x32) $(KIT_LEF_fakeram7_64x256) \

@@ -5,10 +5,14 @@ proc stop {message} {
     exit 1
 }
 
-foreach name {FLAT_TOP FLAT_CORNER FLAT_LIBERTY FLAT_NETLISTS FLAT_SPEF FLAT_SDC FLAT_REPORT} {
+foreach name {FLAT_TOP FLAT_CORNER FLAT_MODE FLAT_CHECK FLAT_LIBERTY FLAT_NETLISTS FLAT_SPEF FLAT_SDC FLAT_REPORT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         stop "$name is not set"
     }
+}
+set check $::env(FLAT_CHECK)
+if {$check ni {setup hold}} {
+    stop "FLAT_CHECK is $check, not setup or hold"
 }
 set partitions [expr {[info exists ::env(FLAT_PARTITIONS)] ? $::env(FLAT_PARTITIONS) : {}}]
 set inputs [concat $::env(FLAT_LIBERTY) $::env(FLAT_NETLISTS) $::env(FLAT_SPEF) $::env(FLAT_SDC)]
@@ -42,9 +46,9 @@ foreach partition $partitions {
     read_spef -path $instance $spef
 }
 
-# functional mode on the built clock tree
+# mode, on the built clock tree
+# The mode's case values come from its constraints and, in the functional mode, SCAN_EN_VALUE.
 set ::clock_tree_built 1
-set ::env(SCAN_EN_VALUE) 0
 foreach sdc $::env(FLAT_SDC) {
     read_sdc $sdc
 }
@@ -134,30 +138,32 @@ foreach kind {"loaded without parasitics" "partly annotated"} {
 }
 
 # slack
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
+set min_max [expr {$check eq "setup" ? "max" : "min"}]
+set worst [sta::worst_slack_cmd $min_max]
+if {$worst > 1e20} {
+    stop "no path is timed for $check"
+}
+set violations [sta::endpoint_violation_count $min_max]
 set report [open $::env(FLAT_REPORT) w]
-puts $report "corner $::env(FLAT_CORNER)"
+puts $report "$::env(FLAT_CORNER) corner, $::env(FLAT_MODE) mode, $check"
 puts $report $annotation
 close $report
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 >> $::env(FLAT_REPORT)
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $::env(FLAT_REPORT)
-report_tns -digits 1 >> $::env(FLAT_REPORT)
+report_checks -path_delay $min_max -group_path_count 10 -format full_clock_expanded -digits 1 >> $::env(FLAT_REPORT)
+report_tns -$min_max -digits 1 >> $::env(FLAT_REPORT)
 
 # summary
-set setup_ps [format %.1f [sta::time_sta_ui $setup]]
-set hold_ps [format %.1f [sta::time_sta_ui $hold]]
+set worst_ps [format %.1f [sta::time_sta_ui $worst]]
 set counts {}
 foreach kind [dict keys $kinds] {
     lappend counts "$kind [llength [dict get $kinds $kind]]"
 }
-puts "flat timing $::env(FLAT_TOP), $::env(FLAT_CORNER) corner: setup WNS $setup_ps ps, hold WNS $hold_ps ps,\
- unannotated drivers: [join $counts {, }]"
-if {$setup < 0 || $hold < 0} {
-    puts "FAIL flat timing: negative slack at the $::env(FLAT_CORNER) corner"
+puts "flat timing $::env(FLAT_TOP), $::env(FLAT_CORNER) corner, $::env(FLAT_MODE) mode: $check WNS $worst_ps ps,\
+ [sta::endpoint_count] endpoints, $violations violating, unannotated drivers: [join $counts {, }]"
+if {$worst < 0} {
+    puts "FAIL flat timing: negative $check slack at the $::env(FLAT_CORNER) corner in $::env(FLAT_MODE) mode"
     set failed 1
 }
 if {$failed} {
     exit 1
 }
-puts "PASS flat timing: $::env(FLAT_CORNER) corner"
+puts "PASS flat timing: $::env(FLAT_CORNER) corner, $::env(FLAT_MODE) mode"
