@@ -143,12 +143,14 @@ flat-timing-fast-func:
 flat-timing-fast-shift:
 	$(call flat_timing,fast,shift)
 
-# The partition alone at a clock that it cannot meet must fail. It needs the partition's sign-off run.
+# The partition alone at a clock that it cannot meet must fail, and so must the top with one
+# partition's extraction left out. Both need the sign-off runs.
 flat-timing-case:
 	$(call fails,flat_timing_tight,env FLAT_TOP=aspp_branch FLAT_CORNER=slow FLAT_MODE=func FLAT_CHECK=setup \
 	  FLAT_LIBERTY="$(KIT_SLOW_LIB_FILES) $(FLAT_MACRO_LIBS)" FLAT_NETLISTS=$(SIGNOFF_OUT_aspp_branch)/layout/final.v \
 	  FLAT_SPEF=$(SIGNOFF_OUT_aspp_branch)/parasitics/SS.spef FLAT_SDC=$(CASES)/flat_timing/tight.sdc \
 	  FLAT_REPORT=$(CASE_LOGS)/flat_timing_tight.rpt sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl)
+	$(call fails,flat_timing_partition_missing,$(call flat_timing_command,slow,func,$(filter-out u_branch3,$(FLAT_INSTANCES)),$(CASE_LOGS)/flat_timing_partition_missing.rpt))
 
 # slack that the later stages take from each stage's 500 worst endpoints, against its margin
 # $(1) level, $(2) level as the document names it
