@@ -119,3 +119,63 @@ the specification fixes, and each is listed here as a weakness of the bench rath
 
 The last one would be caught if the specification fixed the partition's loading rate while its
 branch reads no weights. That sentence is not yet in the specification.
+
+Flat timing
+===========
+
+``make flat-timing`` times the routed top with its four partitions read flat in OpenSTA, from
+sign-off's outputs at both levels. It reads the top's and the partition's final netlists, the
+top's SPEF, and the partition's SPEF once under each instance (``u_branch0`` to ``u_branch3``). A
+net that crosses a partition's boundary is written in both files, and the two halves join at the
+instance's pin, so a driver on one side reaches its loads on the other. Setup is checked at the
+slow corner and hold at the fast corner, each in the functional mode (``constraints/func.sdc``
+with ``scan_en`` held low) and in scan shift (``constraints/shift.sdc``, with ``scan_mode`` and
+``scan_en`` high), as sign-off sets its two modes. The partition's own constraints add nothing at
+this level, apart from the typical-only derate of its weight SRAMs, which the check applies.
+
+Every driver must reach each of its loads through extracted parasitics. A driver without a load
+has no wire and passes, counted by kind: a cell output that the netlist leaves open (the full
+adders' unused ``CON`` and ``SN``), a tie cell and a top input that nothing reads. A tie cell
+passes with loads too, since it is constant. Any other driver without parasitics, a driver whose
+parasitics reach only some of its loads, and negative slack fail the check. ``make flat-timing-case`` leaves out the SPEF of ``u_branch3`` and sees the
+check fail on 34,735 drivers without parasitics and 404 partly annotated ones, although the slack
+alone (+0.7 ps) would have passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner and mode
+     - check
+     - worst slack
+     - endpoints violating
+     - run
+   * - slow, functional
+     - setup
+     - +4.0 ps
+     - 0 of 50,147
+     - 051
+   * - slow, scan shift
+     - setup
+     - +5480.7 ps
+     - 0 of 50,147
+     - 051
+   * - fast, functional
+     - hold
+     - +5.9 ps
+     - 0 of 50,147
+     - 051
+   * - fast, scan shift
+     - hold
+     - +3.0 ps
+     - 0 of 50,147
+     - 051
+
+On the layouts of run 051, each of the four runs finds the same 777 drivers without parasitics,
+none of them at a partition boundary: 710 open outputs (178 at the top and 133 in each partition),
+56 tie cells (16 at the top and 10 in each partition) and 11 unread inputs, which are the control
+slave's ignored address, write data and strobe bits. The worst functional hold (+5.9 ps) is inside
+``u_branch1``, the same as at the partition's own sign-off. The worst shift hold (+3.0 ps) is from
+``ctl_rst_n`` into the control clock's ``skipped`` register. Its input budget counts from the mean
+clock arrival of every register. Read flat, that mean takes in the partitions' registers and falls
+6 ps earlier than at the top's sign-off, which times each partition from its views and finds +8.9
+ps on that path.
