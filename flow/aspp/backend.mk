@@ -18,7 +18,6 @@ BACKEND_aspp += PRE_CTS_TCL=$(PROJECT_DIR)/flow/aspp/cts_pre.tcl
 BACKEND_aspp += POST_CTS_TCL=$(PROJECT_DIR)/flow/aspp/cts_post.tcl
 BACKEND_aspp += CTS_SDC_FILE=$(abspath $(SDC_aspp))
 BACKEND_aspp += CTS_ARGS="-repair_clock_nets -max_slew 45 -max_skew 40"
-BACKEND_aspp += CTS_EARLY_MACROS="fakeram7_256x32 fakeram7_64x256"
 BACKEND_aspp += CTS_EARLY_PIN_COUNT=17
 BACKEND_aspp += CTS_SRAM_LEAD=40
 # The pool SRAM's lead is smaller. Its clock reached it about twice as
@@ -27,14 +26,16 @@ BACKEND_aspp += CTS_SRAM_LEAD=40
 # repair pads its 264 inputs for the rest of their hold.
 BACKEND_aspp += CTS_SRAM_LEAD_fakeram7_64x256=35
 BACKEND_aspp += CTS_SRAM_BUFFER=BUFx8_ASAP7_75t_L
-BACKEND_aspp += CTS_PARTITION_MASTER=aspp_branch
 BACKEND_aspp += CTS_PARTITION_VIEW=$(abspath $(VIEWS))/aspp_branch_slow.lib
 
 # repair margins
-# As in the partition: setup keeps 15 ps for the slack that routing and
-# extraction take on the worst endpoints, hold keeps 6 ps at the fast
+# Setup keeps 80 ps after the clock tree and on the global routes. The tree
+# stage estimates wires as placement does, and the same bank write data
+# lost up to 116 ps after it (run 062). With 120 ps the loss grew with the
+# margin (123 ps) and sign-off's setup slack fell from +17.4 to +11.3 ps
+# (run 065), so the margin stays at 80 ps. Hold keeps 6 ps at the fast
 # corner, and repair on extracted wires keeps 5 ps of setup.
-BACKEND_aspp += SETUP_SLACK_MARGIN=15
+BACKEND_aspp += SETUP_SLACK_MARGIN=80
 
 # From the clock tree on, repair may swap a cell on a failing path to a
 # faster threshold voltage. The top's cells are about 6% SLVT against the

@@ -72,8 +72,28 @@ export SCAN_PORT_REGION = 147.2 152.6
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/place_pins_aspp.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/place_global_post.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/aspp/place_global_post.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/place_resize_post_aspp.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/place_repair.tcl
 export PLACE_DENSITY = 0.60
+
+# Setup repair on the legal placement keeps 100 ps in hand. The later
+# stages took up to 117 ps from its 500 worst endpoints (run 062), most of
+# it on the write data of the east column's banks, which reaches the pins
+# along the channel inside each facing pair, and which the placement
+# estimate draws straight across the SRAM.
+export PLACE_SETUP_MARGIN = 100
+
+# Placement sees the clock that the tree will build: the SRAMs ahead of
+# the registers by twice their tree leads (the slow corner's share), and
+# each partition's clock pin ahead by its view's insertion delay.
+export PLACE_CLOCK_PLAN = $(PROJECT_DIR)/flow/aspp/place_clock_plan.tcl
+export PRE_GLOBAL_PLACE_TCL = $(PLACE_CLOCK_PLAN)
+export PRE_RESIZE_TCL = $(PLACE_CLOCK_PLAN)
+export PRE_DETAIL_PLACE_TCL = $(PLACE_CLOCK_PLAN)
+export CTS_EARLY_MACROS = fakeram7_256x32 fakeram7_64x256
+export CTS_PARTITION_MASTER = aspp_branch
+export PLACE_SRAM_LEAD = 80
+export PLACE_SRAM_LEAD_fakeram7_64x256 = 70
+export PLACE_PARTITION_VIEW = $(PARTITION_VIEWS)/aspp_branch_slow.lib
 export SKIP_REPORT_METRICS = 1

@@ -1,5 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
+if {[info exists ::env(PLACE_CLOCK_PLAN)] && $::env(PLACE_CLOCK_PLAN) ne ""} {
+  source $::env(PLACE_CLOCK_PLAN)
+}
 estimate_parasitics -placement
 
 # setup at the slow corner
