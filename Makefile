@@ -172,7 +172,7 @@ include flow/backend.mk
 SIGNOFF_BUILD_STEPS := aspp_branch-final aspp_branch-views signoff-run-branch aspp-final signoff-run-top
 SIGNOFF_SCRIPT_STEPS := scan-shift-branch scan-shift-top reset-outputs flat-timing \
   rc-correlation-branch rc-correlation-top setup-margins-branch setup-margins-top \
-  floorplan-final-branch floorplan-final-top utilization-final
+  floorplan-final-branch floorplan-final-top utilization-final cell-accounting
 
 signoff:
 	@failed=""; \
@@ -183,10 +183,13 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and script passed"
 
+# SIGNOFF_RUN_ARGS=--record writes a run's figures to runs/signoff.csv.
+SIGNOFF_RUN_ARGS ?=
+
 signoff-run-branch:
-	$(SIGNOFF) run signoff/aspp_branch.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT_aspp_branch)
+	$(SIGNOFF) run signoff/aspp_branch.toml -j $(NUM_CORES) $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_OUT_aspp_branch)
 
 signoff-run-top:
-	$(SIGNOFF) run signoff/aspp.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT_aspp)
+	$(SIGNOFF) run signoff/aspp.toml -j $(NUM_CORES) $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_OUT_aspp)
 
 .PHONY: signoff signoff-run-branch signoff-run-top

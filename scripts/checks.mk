@@ -194,10 +194,12 @@ floorplan-final-top:
 	KIT_MK=$(BUILD)/kit/kit.mk $(PYTHON) -B scripts/floorplan_check.py top $(BUILD)/aspp/final.def \
 	  --settings flow/aspp/config.mk $(FLOORPLAN_LEFS) --partition aspp_branch=$(BUILD)/aspp_branch/final.def
 
+# The routed flat utilization is a recorded figure. The specification sets utilization only where
+# the outline is fixed, from the netlists (make utilization).
 utilization-final:
 	@[ -f $(BUILD)/aspp/final.def ] || { echo "FAIL utilization: missing $(BUILD)/aspp/final.def"; exit 1; }
 	KIT_MK=$(BUILD)/kit/kit.mk $(PYTHON) -B scripts/utilization.py $(BUILD)/aspp/final.def $(FLOORPLAN_LEFS) \
-	  --partition aspp_branch=$(BUILD)/aspp_branch/final.def
+	  --partition aspp_branch=$(BUILD)/aspp_branch/final.def --record
 
 .PHONY: floorplan-final-branch floorplan-final-top utilization-final
 

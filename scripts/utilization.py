@@ -74,10 +74,14 @@ def main():
     parser.add_argument("--lef", action="append", help="LEF files (default: the kit's and its SRAMs')")
     parser.add_argument("--target", type=float, default=TARGET)
     parser.add_argument("--tolerance", type=float, default=TOLERANCE, help="percentage points either side of the target")
+    parser.add_argument("--record", action="store_true", help="report the figure without a target")
     arguments = parser.parse_args()
     if not arguments.layout and not arguments.netlist:
         parser.error("give the top's DEF or its netlist")
     percent, used, core = flat_utilization(arguments)
+    if arguments.record:
+        print(f"utilization: {percent:.1f}% flat ({used:.0f} of {core:.0f} um2), recorded without a target")
+        return 0
     words = f"{percent:.1f}% flat ({used:.0f} of {core:.0f} um2), target {arguments.target:g} +- {arguments.tolerance:g}"
     passed = abs(percent - arguments.target) <= arguments.tolerance
     print(f"{'PASS' if passed else 'FAIL'} utilization: {words}")
