@@ -295,7 +295,7 @@ mesh was too sparse. With the mesh every 5.4 um and no rows south of the keep-ou
 2.17% (run 034), worst at the partitions' supply pins, and 1.72% and 1.61% with M7 every 5.4 um
 (run 048). With M7 every 2.7 um it is 1.39% and 1.15% (run 049), within the top's 1.5%.
 
-The sensitivity run on run 051's layout repeats the top's IR check with the bumps at 86.4 um, twice
+Run 067, on run 051's layout, repeats the top's IR check with the bumps at 86.4 um, twice
 the required pitch, from the same first bump and in the same checkerboard (``make ir-sensitivity``,
 which writes a copy of the top's configuration with these feed points into the build folder). The
 workload gives the same 244.9 mW as in run 051. The drop rises to 4.48% on VDD and 3.70% on VSS,
@@ -759,6 +759,6 @@ Open items
   per-layer table reaches the 10% on 90% of nets correlation (58.0% at best on the partition, run
   029; 40.3% on the top with the platform's table, run 048).
 - The top's IR drop is within its 1.5% share with the chip's bump array at 43.2 um, and far over it
-  at 86.4 um: 4.48% on VDD and 3.70% on VSS (the sensitivity run on run 051's layout).
+  at 86.4 um: 4.48% on VDD and 3.70% on VSS (run 067, on run 051's layout).
 - The routed top measures 57.7% flat, above the netlists' 52.1%, because the flow adds buffers and
   hold buffers.

@@ -171,7 +171,7 @@ apart along it, 465 points a rail, as ``scripts/bump_sources.py`` writes them.
 
 The top's drop depends strongly on the bump pitch. With the bumps at 86.4 um, from the same first
 bump, it is 4.48% on VDD and 3.70% on VSS, worst at the pool SRAM in the north-east corner and at
-the north edge in the west (the sensitivity run on run 051's layout). That is a weakness of the
+the north edge in the west (run 067, on run 051's layout). That is a weakness of the
 block against a coarser bump plan, not a failure of its sign-off, which uses the array above.
 
 Scan

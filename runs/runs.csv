@@ -49,3 +49,17 @@ run,date,rtl,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,recor
 051,2026-12-23,da2e3b1,aspp,routed to GDS and signed off whole with --record: SIGNOFF PASS,4.0,0,6.9,,0,54550,7390,031-top-floorplan.rst
 052,2026-12-23,54d42ac with margins 80 and 50 ps alone,aspp,routed to GDS (not used; flow's extraction),-24.7,-93,10.6,,0,54666,,031-top-floorplan.rst
 053,2026-12-23,ad7773a (RTL 50a46e6),aspp_branch,sign-off (whole run with --record; numbered 048 in records before 053): SIGNOFF PASS,32.1,0,5.9,,0,31852,4497,031-top-floorplan.rst
+054,2026-12-23,7ef537f,aspp_branch,rebuilt on the fitted RC table and signed off whole: SIGNOFF PASS (clock-tree margin 15 ps lost 20.8),29.7,0,5.0,,0,32330,4543,054-rc-table-and-margins.rst
+055,2026-12-23,7ef537f with a clock-tree margin of 25 ps,aspp_branch,routed to GDS; sign-off slack check alone,34.2,0,6.1,,,32670,,054-rc-table-and-margins.rst
+056,2026-12-23,7ef537f,aspp,routed to GDS on the partition of 054 (fitted table alone); sign-off slack check alone,-49.4,,2.9,,,53473,,054-rc-table-and-margins.rst
+057,2026-12-23,7ef537f with the planned clock at placement,aspp,as 056; sign-off slack check alone,-97.6,,8.3,,,54336,,054-rc-table-and-margins.rst
+058,2026-12-23,7ef537f with the planned clock and the crossbar copies moved,aspp,as 056; sign-off slack check alone,20.6,0,9.5,,,55199,,054-rc-table-and-margins.rst
+059,2026-12-23,7ef537f with the crossbar copies moved alone,aspp,as 056; sign-off slack check alone,-82.0,,7.4,,,52801,,054-rc-table-and-margins.rst
+060,2026-12-23,as 058 with margins 100 and 80 ps,aspp,as 056; sign-off slack check alone,17.2,0,8.7,,,53175,,054-rc-table-and-margins.rst
+061,2026-12-23,as 058,aspp,routed to GDS on the partition of 055; sign-off slack check alone,-8.4,,6.2,,,53333,,054-rc-table-and-margins.rst
+062,2026-12-23,as 060 (37908eb),aspp,as 061; sign-off slack check alone,17.4,0,5.8,,,51848,7162,054-rc-table-and-margins.rst
+063,2026-12-23,as 058 with global-route estimates at placement and tree,aspp,as 061; sign-off slack check alone,-16.7,,9.8,,,56518,,054-rc-table-and-margins.rst
+064,2026-12-23,as 063 with margins 100 and 80 ps,aspp,as 061; sign-off slack check alone (hold buffers 10.9% of cell area),-11.1,,9.7,,,59005,,054-rc-table-and-margins.rst
+065,2026-12-23,as 062 with margins 120 and 120 ps,aspp,as 061; sign-off slack check alone,11.3,0,8.0,,,51162,,054-rc-table-and-margins.rst
+066,2026-12-23,as 064 with hold repaired on the placement estimate after the tree,aspp,as 061; sign-off slack check alone,-27.4,,9.1,,,55988,7552,054-rc-table-and-margins.rst
+067,2026-12-23,2171914 (layout of 051),aspp,IR check alone with bumps at 86.4 um (sensitivity): 4.48% VDD and 3.70% VSS,,,,,,,,

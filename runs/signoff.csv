@@ -2,30 +2,30 @@ name,figure,value
 aspp,bench_channel_cycles,144
 aspp,bench_conflict_stall_percent,0
 aspp,bench_image_hold_cycles,0
-aspp,cell_area_um2,7389.73
+aspp,cell_area_um2,7162.6
 aspp,core_area_um2,87275.9
 aspp,die_area_um2,88532.9
 aspp,excepted_endpoints,0
 aspp,exceptions,4
-aspp,hold_slack_ns,0.006919
+aspp,hold_slack_ns,0.005772
 aspp,period_ns,0.909
-aspp,power_mw,244.932
-aspp,setup_slack_ns,0.003995
+aspp,power_mw,245.822
+aspp,setup_slack_ns,0.017434
 aspp,synth_cells,25691
 aspp,timed_endpoints,33354
-aspp,wire_length_um,622605
+aspp,wire_length_um,619057
 aspp_branch,bench_channel_cycles,144
 aspp_branch,bench_conflict_stall_percent,0
 aspp_branch,bench_image_hold_cycles,0
-aspp_branch,cell_area_um2,4497.38
+aspp_branch,cell_area_um2,4576.01
 aspp_branch,core_area_um2,13164
 aspp_branch,die_area_um2,13610.1
 aspp_branch,excepted_endpoints,0
 aspp_branch,exceptions,4
-aspp_branch,hold_slack_ns,0.005904
+aspp_branch,hold_slack_ns,0.00606
 aspp_branch,period_ns,0.909
-aspp_branch,power_mw,35.6083
-aspp_branch,setup_slack_ns,0.032088
+aspp_branch,power_mw,35.8703
+aspp_branch,setup_slack_ns,0.034209
 aspp_branch,synth_cells,26750
 aspp_branch,timed_endpoints,17410
-aspp_branch,wire_length_um,199335
+aspp_branch,wire_length_um,202982
