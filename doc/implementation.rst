@@ -293,7 +293,8 @@ writes the feed points). With M8 and M9 straps every 21.6 um the drop was 6.87% 
 VSS (run 030), because the keep-out's obstructions cut the rows south of it off the straps and the
 mesh was too sparse. With the mesh every 5.4 um and no rows south of the keep-out it was 2.13% and
 2.17% (run 034), worst at the partitions' supply pins, and 1.72% and 1.61% with M7 every 5.4 um
-(run 048). With M7 every 2.7 um it is 1.39% and 1.15% (run 049), within the top's 1.5%.
+(run 048). With M7 every 2.7 um it is 1.39% and 1.15% (run 049), within the top's 1.5%, and 1.39% and 1.16% on
+the clean rebuild (run 068), where the partition reads 0.34% and 0.38% against its 0.5%.
 
 Run 067, on run 051's layout, repeats the top's IR check with the bumps at 86.4 um, twice
 the required pitch, from the same first bump and in the same checkerboard (``make ir-sensitivity``,
@@ -507,13 +508,65 @@ its floorplan waits for them. Only plain fillers are used, because decap cells p
 routing can break the spacing to wires. The kit ships no layout of its SRAMs, so they are empty
 cells in the GDS.
 
+Wire estimates
+==============
+
+Placement, its repairs, the clock tree stage and global routing estimate wires from a per-layer
+resistance and capacitance table for M2 to M7 (``flow/kit/layer_rc.tcl``, loaded through
+``LAYER_PARASITICS_FILE``). ``make rc-table`` fits it by least squares to the extraction of both
+levels' routed databases, against each net's global-route guide length on each layer, so that the
+estimate on the global routes matches extraction on the average. M1 carries no signal wire, so the
+platform's value stands there, as it does for the vias. The committed table comes from the
+partition of run 053 and the top of run 051.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - share of guide length
+     - capacitance (fF/um)
+     - resistance (ohm/um)
+   * - M2
+     - 11.9%
+     - 0.158
+     - 35.6
+   * - M3
+     - 19.8%
+     - 0.142
+     - 36.7
+   * - M4
+     - 20.4%
+     - 0.160
+     - 27.5
+   * - M5
+     - 18.2%
+     - 0.150
+     - 23.5
+   * - M6
+     - 21.6%
+     - 0.152
+     - 20.3
+   * - M7
+     - 8.1%
+     - 0.136
+     - 13.3
+
+The platform's table read 15% above the top's extraction (median estimate over extraction 1.148,
+run 051) and 18% above the partition's (run 029). On the clean rebuild of run 068 the medians are
+1.037 on the partition and 0.976 on the top, and 53.0% and 53.8% of the nets over 10 um lie within
+10%, against the 90% that the specification asks. The rest is the spread of each net's coupling
+share, which no per-layer table sees (record of run 029). The estimate at placement follows Steiner
+trees, which are shorter than the routes, so with the fitted table the placed slack reads higher
+than before, and the margins of the next section allow for it.
+
 Setup margins
 =============
 
 Each stage repairs setup to a margin above zero, which must cover the slack that the later stages
-take from its 500 worst endpoints. A stage's loss is measured on those endpoints at the slow
-corner, as their slack at that stage less their sign-off slack, by ``make setup-margins-branch``.
-The table gives the worst loss and, in parentheses, the 90th percentile.
+take from its 500 worst endpoints. A stage's loss on one endpoint is its slack at that stage, on
+that stage's wire estimate at the slow corner, less its slack at sign-off. The table gives the
+worst loss over the 500 endpoints and, in parentheses, the 90th percentile, from the clean rebuild
+of run 068 (``make setup-margins-branch`` and ``make setup-margins-top``).
 
 .. list-table::
    :header-rows: 1
@@ -525,40 +578,67 @@ The table gives the worst loss and, in parentheses, the 90th percentile.
      - reason
    * - placement, partition
      - 50 ps
-     - 29.7 (8.3)
-     - 028
-     - In the two builds before, the later stages took up to 35.8 ps and 42.1 ps of the placed
-       slack by the flow's final extraction, which the earlier 20 ps did not cover. The loss moves
-       by about 6 ps from one build to the next, so the margin keeps 8 ps above the larger figure.
+     - 40.3 (28.6)
+     - 068
+     - Routing and extraction take slack from the worst placed endpoints, most of it on the long
+       weight nets. The loss moves by about 6 ps from one build to the next.
    * - clock tree, partition
-     - 15 ps
-     - 4.3 (-11.9)
-     - 028
-     - Routing and extraction take slack from the worst endpoints. Most endpoints gain.
+     - 25 ps
+     - 12.4 (-5.1)
+     - 068
+     - The fitted RC table reads placed wires lower than the platform's did, and with 15 ps the
+       stage lost up to 20.8 ps (run 054).
    * - global route, partition
-     - 15 ps
-     - -6.0 (-15.4)
-     - 028
-     - Kept as after the clock tree, although detailed routing and extraction gain slack on most
-       endpoints, because the repair on extracted wires aims at only 5 ps.
+     - 25 ps
+     - -0.5 (-7.7)
+     - 068
+     - The same setting as after the clock tree. Detailed routing and extraction gain slack on
+       most endpoints.
    * - after detailed routing, partition
      - 5 ps
      - none
-     - 028
+     - 068
      - The repair runs on extracted wires, so only fillers and the final extraction follow.
    * - placement, top
-     - 20 ps
-     - not measured
-     -
-     - The value that ``place_repair.tcl`` takes where a level sets no ``PLACE_SETUP_MARGIN``.
+     - 100 ps
+     - 117.1 (79.7)
+     - 068
+     - Placement sees the planned clock, and the worst losses are the write data of the east
+       column's banks 8 to 11, whose wires reach the pins along the channel inside each facing
+       pair, which the placement estimate draws straight across the SRAM.
+   * - clock tree, top
+     - 80 ps
+     - 115.8 (65.0)
+     - 068
+     - The tree stage estimates wires as placement does, and loses on the same bank write data. A
+       margin of 120 ps raised the loss with it (123.0 ps) and cost setup at sign-off (run 065).
+   * - global route, top
+     - 80 ps
+     - 26.9 (4.9)
+     - 068
+     - The same setting as after the clock tree.
+   * - after detailed routing, top
+     - 5 ps
+     - none
+     - 068
+     - As in the partition.
 
-The partition's placement margin is ``PLACE_SETUP_MARGIN`` in ``flow/aspp_branch/config.mk``. The
-clock tree and global-route margins are ``SETUP_SLACK_MARGIN``, and the margin after detailed
-routing is ``ROUTE_SETUP_MARGIN``, both in ``flow/aspp_branch/backend.mk``. Hold is repaired to
-6 ps at the fast corner after the clock tree, after global routing and on extracted wires, which
-leaves room for the few picoseconds that flat timing at the top loses. After global routing and
-on extracted wires, hold repair mends only the endpoints that miss that margin. Without this, it
-padded endpoints that met it, among them about 360 SRAM read nets with over 100 ps of hold slack.
+The placement margin is ``PLACE_SETUP_MARGIN`` in each level's ``config.mk``. The clock tree and
+global-route margins are ``SETUP_SLACK_MARGIN``, and the margin after detailed routing is
+``ROUTE_SETUP_MARGIN``, in each level's ``backend.mk``. Hold is repaired to 6 ps at the fast corner
+after the clock tree, after global routing and on extracted wires, which leaves room for the few
+picoseconds that flat timing at the top loses. After global routing and on extracted wires, hold
+repair mends only the endpoints that miss that margin. Without this, it padded endpoints that met
+it, among them about 360 SRAM read nets with over 100 ps of hold slack.
+
+The partition's margins cover its losses. The top's placement and clock-tree margins do not: the
+worst endpoint loses 17 ps more than the placement margin and 36 ps more than the clock-tree
+margin. Four changes were tried against this on the fitted RC table (record of runs 054 to 066):
+placement that sees the planned clock, the table itself, the crossbar's select copies placed by
+their loads, and repair on global-route estimates from placement on. The last is the only one with
+which every margin covered its loss (run 064), but the routed top then missed setup by 11.1 ps and
+its hold buffers took 10.9% of the cell area, so the flow keeps the placement estimate and the item
+stays open.
 
 Routed cells
 ============
@@ -575,7 +655,7 @@ port, SRAM inputs, and functional for the rest. A cell of no known kind stops th
 are counted apart. The share is of the cell area with the taps, so the hold buffers' share reads a
 little lower than sign-off's, which leaves the taps out.
 
-The top, run 051:
+The top, run 068:
 
 .. list-table::
    :header-rows: 1
@@ -587,11 +667,11 @@ The top, run 051:
    * - sequential, from synthesis
      - 7,015
      - 2,559.9
-     - 33.4%
+     - 34.4%
    * - combinational, from synthesis
-     - 17,624
-     - 1,970.7
-     - 25.7%
+     - 17,000
+     - 1,904.7
+     - 25.6%
    * - clock gates, from synthesis
      - 226
      - 62.6
@@ -603,57 +683,57 @@ The top, run 051:
    * - tap cells
      - 9,673
      - 282.1
-     - 3.7%
+     - 3.8%
    * - clock tree
-     - 516
-     - 88.6
+     - 576
+     - 87.6
      - 1.2%
    * - scan-out buffers
-     - 9
-     - 1.1
+     - 4
+     - 0.6
      - 0.0%
    * - port buffers
-     - 716
-     - 55.4
+     - 718
+     - 55.6
      - 0.7%
    * - design repair buffers
-     - 7,252
-     - 697.8
-     - 9.1%
+     - 5,918
+     - 566.1
+     - 7.6%
    * - timing repair buffers
-     - 13,327
-     - 1,242.5
-     - 16.2%
+     - 11,746
+     - 1,125.3
+     - 15.1%
    * - logic rebuilt by timing repair
-     - 1,368
-     - 151.9
-     - 2.0%
+     - 2,768
+     - 309.0
+     - 4.2%
    * - hold buffers, shift mode
-     - 2,422
-     - 205.4
-     - 2.7%
+     - 2,538
+     - 212.8
+     - 2.9%
    * - hold buffers, resets
-     - 25
-     - 1.9
+     - 12
+     - 0.9
      - 0.0%
    * - hold buffers, ports
-     - 2,348
-     - 204.9
-     - 2.7%
+     - 2,487
+     - 206.9
+     - 2.8%
    * - hold buffers, SRAM inputs
-     - 9
-     - 0.7
+     - 19
+     - 1.4
      - 0.0%
    * - hold buffers, functional
-     - 1,693
-     - 145.3
-     - 1.9%
+     - 821
+     - 68.1
+     - 0.9%
    * - all cells
-     - 64,247
-     - 7,671.8
+     - 61,545
+     - 7,444.7
      - 100.0%
 
-The partition, run 053:
+The partition, run 068:
 
 .. list-table::
    :header-rows: 1
@@ -665,11 +745,11 @@ The partition, run 053:
    * - sequential, from synthesis
      - 4,001
      - 1,458.6
-     - 32.1%
+     - 31.5%
    * - combinational, from synthesis
-     - 19,761
-     - 2,233.2
-     - 49.1%
+     - 19,269
+     - 2,182.5
+     - 47.2%
    * - clock gates, from synthesis
      - 78
      - 21.6
@@ -683,9 +763,9 @@ The partition, run 053:
      - 50.9
      - 1.1%
    * - clock tree
-     - 218
-     - 43.2
-     - 0.9%
+     - 187
+     - 38.4
+     - 0.8%
    * - scan-out buffers
      - 10
      - 1.1
@@ -695,70 +775,78 @@ The partition, run 053:
      - 27.9
      - 0.6%
    * - design repair buffers
-     - 4
-     - 0.3
+     - 2
+     - 0.2
      - 0.0%
    * - timing repair buffers
-     - 2,896
-     - 234.4
-     - 5.2%
+     - 3,093
+     - 247.7
+     - 5.4%
    * - logic rebuilt by timing repair
-     - 3,098
-     - 359.7
-     - 7.9%
+     - 4,003
+     - 463.1
+     - 10.0%
    * - hold buffers, shift mode
-     - 507
-     - 38.9
-     - 0.9%
+     - 452
+     - 34.7
+     - 0.7%
    * - hold buffers, resets
-     - 4
-     - 0.3
+     - 3
+     - 0.2
      - 0.0%
    * - hold buffers, ports
-     - 873
-     - 76.9
-     - 1.7%
+     - 1,001
+     - 85.5
+     - 1.8%
    * - hold buffers, SRAM inputs
-     - 1
-     - 0.1
+     - 8
+     - 0.7
      - 0.0%
    * - hold buffers, functional
-     - 8
-     - 0.6
-     - 0.0%
+     - 180
+     - 13.2
+     - 0.3%
    * - all cells
-     - 33,598
-     - 4,548.3
+     - 34,426
+     - 4,626.9
      - 100.0%
 
-Synthesis gave the top 25,691 cells and 4,126.8 um2. Routed, it holds 54,574 cells besides 9,673
-taps, and 7,671.8 um2 with the taps, 1.9 times the synthesized area. Nearly all the added cells are
-buffers: 13,327 from timing repair, 7,252 from design repair and 6,497 from hold repair, with 716
-port buffers and 516 in the clock tree. Timing and design repair add 1,940 um2 and hold repair
-558 um2, which is 7.3% of the cell area with taps and 7.6% of sign-off's. The scan flops add
-514 um2, because every SDFH is 0.073 um2 larger than the DFFHQN that synthesis chose, and the taps
-282 um2. Of the top's hold buffers, 2,078 sit on the 512 bits of ``tile_tdata`` and ``wgt_tdata``,
-about four a bit, since each bit loads two queue entries and its minimum input delay is zero from
-the mean register arrival. Another 239 delay the pool SRAM's read data, which its early clock
-launches ahead of the registers.
+Synthesis gave the top 25,691 cells and 4,126.8 um2. Routed, it holds 51,872 cells besides 9,673
+taps, and 7,444.7 um2 with the taps, 1.8 times the synthesized area. Nearly all the added cells are
+buffers: 11,746 from timing repair, 5,918 from design repair and 5,877 from hold repair, with 718
+port buffers and 576 in the clock tree. Timing and design repair add about 2,000 um2 with the logic
+they rebuild, and hold repair 490 um2, which is 6.6% of the cell area with taps and 6.8% of
+sign-off's. The scan flops add 514 um2, because every SDFH is 0.073 um2 larger than the DFFHQN
+that synthesis chose, and the taps 282 um2. Of the top's 2,487 hold buffers on port paths, most sit
+on the 512 bits of ``tile_tdata`` and ``wgt_tdata``, since each bit loads two queue entries and the
+specification's minimum input delay is zero from the mean register arrival. The shift-mode class
+(2,538) pads scan paths between registers on different clock leaves, which the scan stitching by
+location does not avoid.
 
-Synthesis gave the partition 26,750 cells and 3,678.3 um2. Routed, it holds 31,852 cells besides
-1,746 taps, and 4,548.3 um2 with the taps, 1.24 times the synthesized area. Timing repair rebuilt
-logic, so that 2,900 fewer synthesized gates remain and 3,098 of its own (``remap``) take their
-place, and it added 2,896 buffers. Hold repair added 1,393 buffers, 772 of them on the weight
-inputs (``wgt_data``), and the scan flops add 292 um2.
+Synthesis gave the partition 26,750 cells and 3,678.3 um2. Routed, it holds 32,680 cells besides
+1,746 taps, and 4,626.9 um2 with the taps, 1.26 times the synthesized area. Timing repair rebuilt
+logic, so that about 3,400 fewer synthesized gates remain and 4,003 of its own (``remap``) take
+their place, and it added 3,093 buffers. Hold repair added 1,644 buffers, 1,001 of them on port
+paths, mostly the weight inputs (``wgt_data``), and the scan flops add 292 um2.
+
+Compared with run 051, on the platform's RC table and with margins of 20 and 15 ps, the top has
+2,700 fewer cells: 1,330 fewer design repair buffers, 1,580 fewer timing repair buffers and 620
+fewer hold buffers (872 fewer functional ones). No class shows an excess that the flow can remove
+without the specification's port budgets or the scan order changing.
 
 Open items
 ==========
 
-- The top's setup margins for placement (20 ps) and the clock tree (15 ps) are smaller than the
-  slack that the later stages took on the worst endpoints (77.0 and 47.6 ps, run 048). Larger
-  margins made the result worse (run 050), so they stand as they are, and the top meets setup at
-  sign-off with 4 ps in hand.
-- The per-layer RC table (``make rc-table``) is fitted and generated but not loaded by the flow. No
-  per-layer table reaches the 10% on 90% of nets correlation (58.0% at best on the partition, run
-  029; 40.3% on the top with the platform's table, run 048).
+- The top's setup margins for placement (100 ps) and the clock tree (80 ps) are smaller than the
+  slack that the later stages take on the worst endpoints (117.1 and 115.8 ps, run 068), which are
+  the write data of the east column's lower banks. Four changes were tried (Setup margins), and
+  the one that covered every loss cost setup and hold buffers beyond the specification's limits.
+  The top meets setup at sign-off with 17.4 ps in hand.
+- The per-layer RC table is fitted to both levels and loaded at every stage, but its global-route
+  estimate agrees with extraction within 10% on 53.0% of the partition's and 53.8% of the top's
+  nets over 10 um (run 068), against 90% (Wire estimates).
 - The top's IR drop is within its 1.5% share with the chip's bump array at 43.2 um, and far over it
   at 86.4 um: 4.48% on VDD and 3.70% on VSS (run 067, on run 051's layout).
-- The routed top measures 57.7% flat, above the netlists' 52.1%, because the flow adds buffers and
-  hold buffers.
+- The routed top measures 58.0% flat (run 068), above the netlists' 52.1%, because the flow adds
+  buffers and hold buffers. The specification sets no routed figure, and the outline is fixed from
+  the netlists.

@@ -41,11 +41,11 @@ Sizes
      - 16 x fakeram7_256x32 and 1 x fakeram7_64x256 at the top, 2 x fakeram_256x128 and
        1 x fakeram7_64x256 in each partition, 29 in all
    * - standard cells at the top, partitions as blocks
-     - 25,691 synthesized, 54,574 routed besides 9,673 taps (run 051)
+     - 25,691 synthesized, 51,872 routed besides 9,673 taps (run 068)
 
 The top was planned at about 14,000 cells and synthesizes to 25,691, mainly because of two units
-and the logic around their registers. The 16 bank write queues hold 1,408 registers and clock gates, 88 a bank for two
-40-bit entries with their pointers, and the pool unit holds 1,351 registers for its 256-bit read
+and the logic around their registers. The 16 bank write queues hold 1,408 registers and clock
+gates, 88 a bank for two 40-bit entries with their pointers, and the pool unit holds 1,351 registers for its 256-bit read
 word, the assembly slot, the means and its adder pipeline. Together they hold 2,759 of the top's
 7,241 registers and clock gates. The routed count is about twice the synthesized one because of
 the buffers that repair adds, which the implementation notes break down (Implementation, Routed

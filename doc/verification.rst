@@ -67,7 +67,7 @@ Figures
    * - lines covered
      - 99.8%
      - 100%
-     - whole sign-off runs of runs 051 (top) and 053 (partition)
+     - whole sign-off runs of the clean rebuild, run 068
    * - branches covered
      - 99.4%
      - 100%
@@ -75,7 +75,7 @@ Figures
    * - mutants caught or hung, of 30
      - 28
      - 27
-     - whole sign-off runs of runs 051 (top) and 053 (partition)
+     - whole sign-off runs of the clean rebuild, run 068
    * - control mutants caught or hung, of 20
      - 19
      - 19
@@ -107,7 +107,7 @@ the specification fixes, and each is listed here as a weakness of the bench rath
    * - image count of one address generator read one too high
      - after a multi-image job that generator waits for a slot that never opens, and the next job
        start reloads it. ``PERF_WINDOW`` counts only arriving taps, so it is unchanged
-   * - the tile input's settings load stuck at 1 (top, run 048)
+   * - the tile input's settings load stuck at 1 (top, runs 048 and 068)
      - the copies of the job settings then load in every cycle instead of the one after the job
        start. The job control holds its settings from one job start to the next, so every copy
        holds the same value in every cycle in which the unit reads it, and no test can tell the two
@@ -137,7 +137,7 @@ Every driver must reach each of its loads through extracted parasitics. A driver
 has no wire and passes, counted by kind: a cell output that the netlist leaves open (the full
 adders' unused ``CON`` and ``SN``), a tie cell and a top input that nothing reads. A tie cell
 passes with loads too, since it is constant. Any other driver without parasitics, a driver whose
-parasitics reach only some of its loads, and negative slack fail the check. ``make flat-timing-case`` leaves out the SPEF of ``u_branch3`` and sees the
+parasitics reach only some of its loads, and negative slack fail the check. ``make flat-timing-case`` leaves out the SPEF of ``u_branch3`` and, on run 051's outputs, sees the
 check fail on 34,735 drivers without parasitics and 404 partly annotated ones, although the slack
 alone (+0.7 ps) would have passed.
 
@@ -151,31 +151,30 @@ alone (+0.7 ps) would have passed.
      - run
    * - slow, functional
      - setup
-     - +4.0 ps
-     - 0 of 50,147
-     - 051
+     - +16.2 ps
+     - 0 of 50,128
+     - 068
    * - slow, scan shift
      - setup
-     - +5480.7 ps
-     - 0 of 50,147
-     - 051
+     - +5519.8 ps
+     - 0 of 50,128
+     - 068
    * - fast, functional
      - hold
-     - +5.9 ps
-     - 0 of 50,147
-     - 051
+     - +5.8 ps
+     - 0 of 50,128
+     - 068
    * - fast, scan shift
      - hold
-     - +3.0 ps
-     - 0 of 50,147
-     - 051
+     - +8.4 ps
+     - 0 of 50,128
+     - 068
 
-On the layouts of run 051, each of the four runs finds the same 777 drivers without parasitics,
-none of them at a partition boundary: 710 open outputs (178 at the top and 133 in each partition),
-56 tie cells (16 at the top and 10 in each partition) and 11 unread inputs, which are the control
-slave's ignored address, write data and strobe bits. The worst functional hold (+5.9 ps) is inside
-``u_branch1``, the same as at the partition's own sign-off. The worst shift hold (+3.0 ps) is from
-``ctl_rst_n`` into the control clock's ``skipped`` register. Its input budget counts from the mean
-clock arrival of every register. Read flat, that mean takes in the partitions' registers and falls
-6 ps earlier than at the top's sign-off, which times each partition from its views and finds +8.9
-ps on that path.
+On the layouts of run 068, each of the four runs finds the same 892 drivers without parasitics,
+none of them at a partition boundary: 825 open outputs, 56 tie cells and 11 unread inputs, which
+are the control slave's ignored address, write data and strobe bits. The worst functional setup
+(+16.2 ps) is bank 9's write data from its queue, 1.2 ps below the top's sign-off, which times
+each partition from its views. The worst functional hold (+5.8 ps) is from the pool's image count
+into the tile input. On run 051 the worst shift hold was +3.0 ps, from ``ctl_rst_n`` into the
+control clock's ``skipped`` register, because the input budget counts from the mean clock arrival
+of every register, which read flat takes in the partitions' registers. On run 068 it is +8.4 ps.

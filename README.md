@@ -4,59 +4,60 @@ Gandia-ASPP is the atrous spatial pyramid pooling engine of an automotive segmen
 
 ![aspp after placement](runs/pictures/aspp_placed.png)
 
-*`aspp` after placement, 325.9 x 271.6 um, run 051: the four partitions
+*`aspp` after placement, 325.9 x 271.6 um, run 068: the four partitions
 in a 2x2 block with 11.88 um channels, eight tile banks at the band's west end, eight in the east
 column above the keep-out, and the pool SRAM at the band's east end.*
 
 ## Targets and results
 
-Both levels give SIGNOFF PASS: the partition `aspp_branch` (run 053) and the top `aspp` with its
-four partitions (run 051, 29 checks). Three of the project's own targets stay open: the top's
-setup margins, the RC correlation and the routed top's flat utilization. The figures below come
-from the whole sign-off runs, the top's of run 051 on commit da2e3b1 and the partition's of run 053
-on ad7773a, whose RTL and partition layout are the same, with the project's own checks run on
-those layouts. Run numbers refer to `runs/runs.csv`.
+The design is not signed off by the specification's definition. `make signoff` rebuilt both levels
+from a clean checkout of commit f5aa187 (run 068, recorded with `--record`), and both give SIGNOFF
+PASS, but two of the project's own checks fail on that run: the RC correlation at both levels and
+the top's setup margins for placement and the clock tree. The figures below come from that run.
+Run numbers refer to `runs/runs.csv`.
 
-| target | specification | `aspp_branch` | `aspp` | runs |
-|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 27 checks | PASS, 29 checks | 053, 051 |
-| setup, extracted, slow corner, 5% OCV | slack >= 0 | +32.1 ps | +4.0 ps | 053, 051 |
-| hold, extracted, every corner and mode | slack >= 0 | +5.9 ps | +6.9 ps | 053, 051 |
-| flat timing across the levels | slack >= 0 | | setup +4.0 ps (slow), hold +5.9 ps (fast) | 051 |
-| throughput, bench `channel_cycles` | at most 144 | 144 | 144 | 053, 051 |
-| static IR drop | 0.5% partition, 1.5% top | 0.42% VDD, 0.40% VSS | 1.39% VDD, 1.15% VSS | 053, 051 |
-| DRC, LVS, routing | no class beyond a stock block's | 0, clean, 0 | 0, clean, 0 | 053, 051 |
-| SLVT share of cells | at most 32% | 21.5% | 5.3% | 053, 051 |
-| hold buffers | at most 10% of cell area | 2.6% | 7.6% | 053, 051 |
-| utilization, block measured flat | 52% | 52.1% from the netlists | 57.9% routed | 053, 051 |
-| channels between partitions | at most 12 um | | 11.88 um both ways | 051 |
-| scan chains, shift simulation | at most 500 flops, within 10% | 10 of 400 and 401 | 16 of 438 and 439; all 56 shift | 053, 051 |
-| setup margins cover later losses | on the 500 worst endpoints | covered: 50, 15, 15 ps against 29.7, 4.3, -6.0 ps | placement 20 against 98.1 ps, tree 15 against 59.7 ps: open | 028, 051 |
-| global-route and extracted capacitance | within 10% on 90% of nets over 10 um | 58.0% at best, open | 40.3%, open | 029, 051 |
-| cells | about 26,000 a partition, 14,000 at the top | 26,750 synthesized | 25,691 synthesized, 54,550 routed | 053, 051 |
-| mutants, coverage | 90% coverage | pass, 100% and 100% | pass, 3 survivors analysed; 99.8% and 99.4% | 053, 051 |
+| target | specification | `aspp_branch` | `aspp` |
+|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS, 27 checks | PASS, 29 checks |
+| setup, extracted, slow corner, 5% OCV | slack >= 0 | +34.2 ps | +17.4 ps |
+| hold, extracted, every corner and mode | slack >= 0 | +6.1 ps | +5.8 ps |
+| flat timing across the levels, both modes | slack >= 0 | | setup +16.2 ps (slow), hold +5.8 ps (fast) |
+| throughput, bench `channel_cycles` | at most 144 | 144 | 144 |
+| static IR drop | 0.5% partition, 1.5% top | 0.34% VDD, 0.38% VSS | 1.39% VDD, 1.16% VSS |
+| DRC, LVS, routing | no class beyond a stock block's | 0, clean, 0 | 0, clean, 0 |
+| SLVT share of cells | at most 32% | 21.7% | 6.2% |
+| hold buffers | at most 10% of cell area | 2.9% | 6.8% |
+| utilization, block measured flat | 52% at RTL freeze | 52.1% from the netlists | 58.0% routed (recorded) |
+| channels between partitions | at most 12 um | | 11.88 um both ways |
+| scan chains, shift simulation | at most 500 flops, within 10% | 10 of 400 and 401 | 16 of 438 and 439; all 56 shift |
+| setup margins cover later losses | on the 500 worst endpoints | covered: 50, 25, 25 ps against 40.3, 12.4, -0.5 ps | placement 100 against 117.1 ps, tree 80 against 115.8 ps: open |
+| global-route and extracted capacitance | within 10% on 90% of nets over 10 um | 53.0%, open | 53.8%, open |
+| cells | about 26,000 a partition, 14,000 at the top | 26,750 synthesized, 32,680 routed | 25,691 synthesized, 51,872 routed |
+| mutants, coverage | 90% coverage | pass, 3 survivors analysed; 100% and 100% | pass, 3 survivors analysed; 99.8% and 99.4% |
 
 The SRAMs have typical timing views only, and their power for IR analysis is the specification's
-estimate, so every figure that involves them is an estimate.
+estimate, so every figure that involves them is an estimate. The top's IR drop assumes the chip's
+supply bumps at 43.2 um, which the specification states as the block's supply requirement. At
+twice that pitch it reads 4.48% on VDD and 3.70% on VSS (run 067), a weakness against a coarser
+bump plan.
 
 ## Status
 
 Closed: the RTL of both levels at full size, frozen as of commit 50a46e6 with the outline
 325.944 x 271.62 um (88,533 um2, 1.2:1, 52.1% flat from the netlists), the specification,
 interface manual and design review, the reference model and testbench, coverage and mutants at
-both levels, and both levels from RTL to GDS with SIGNOFF PASS: the partition with its views, and
-the top with its four partitions merged in. The project's own checks of the routed top pass: flat
-timing across the levels, the scan shift simulation of all 56 chains, the reset outputs, and the
-final floorplan and scan targets.
+both levels, and both levels from RTL to GDS with SIGNOFF PASS from a clean checkout: the partition
+with its views, and the top with its four partitions merged in. The per-layer RC table is fitted to
+both levels and loaded at every stage. The project's own checks of the routed layouts pass, apart
+from the two below: flat timing across the levels in both modes, every driver annotated, the scan
+shift simulation of all 56 chains, the reset outputs, the final floorplan and scan targets, the
+partition's setup margins, and the cell accounting.
 
-Open, each in `signoff/pending` with its figure: the top's setup margins for placement and the
-clock tree, which are smaller than what the later stages lose on the worst endpoints (larger
-margins made the result worse, run 050); the RC correlation at both levels; and the routed top's
-flat utilization, which the flow's buffers take above the netlists' 52%. The top's setup slack is
-thin (+4.0 ps), and setup after routing swung by about 130 ps between runs of one netlist before
-the last floorplan changes (run 045), so a rebuild is checked by sign-off again.
-`runs/031-top-floorplan.rst` records how the top's route was closed. `doc/integration.rst` says
-what the chip team receives and what is still an estimate.
+Open, each in `signoff/pending` with its figure: the RC correlation at both levels, and the top's
+setup margins for placement and the clock tree, which four different changes did not bring over
+the losses on the east column's bank write data without missing setup or the hold-buffer limit
+(`runs/054-rc-table-and-margins.rst`). `runs/031-top-floorplan.rst` records how the top's route
+was closed. `doc/integration.rst` says what the chip team receives and what is still an estimate.
 
 ## Tools
 
@@ -71,9 +72,10 @@ what the chip team receives and what is still an estimate.
 make                 # synthesis, floorplan and placement of both levels (target place)
 make ci              # the test command, as CI runs it with NUM_CORES=4
 make signoff         # both levels to GDS, sign-off and the project's own checks
+                     # (SIGNOFF_RUN_ARGS=--record writes the figures to runs/signoff.csv)
 ```
 
-`make ci` runs the sign-off command's lock, design and bench checks at both levels, takes the partition through global placement, proves its netlist equal to the RTL, synthesizes the top, runs the early sign-off checks at both levels, and runs the floorplan, utilization and test-case checks. `make signoff` builds both levels to GDS, runs the sign-off command on each and then every one of the project's own checks, and fails if any fails. The other targets are:
+`make ci` runs the sign-off command's lock, design, bench, mutant and coverage checks at both levels, takes the partition through global placement, proves its netlist equal to the RTL, synthesizes the top, runs the early sign-off checks at both levels, and runs the floorplan, utilization and test-case checks. `make signoff` builds both levels to GDS, runs the sign-off command on each and then every one of the project's own checks, and fails if any fails. The other targets are:
 
 | target | does |
 |---|---|
@@ -83,6 +85,9 @@ make signoff         # both levels to GDS, sign-off and the project's own checks
 | `aspp-cts`, `aspp-grt`, `aspp-route`, `aspp-final` | the top's clock tree, global routing, routing and GDS |
 | `pictures` | `build/LEVEL/layout.png` |
 | `signoff-sources`, `early`, `floorplan-check`, `floorplan-check-top`, `utilization`, `check-cases` | sign-off runs and the project's own checks |
+| `flat-timing`, `setup-margins-top`, `rc-correlation-top`, `cell-accounting-top` and their partition forms (`-branch`) where there are any | the project's own checks on the routed layouts, which `make signoff` runs |
+| `rc-table` | fits `flow/kit/layer_rc.tcl` to both levels' routed databases and extraction |
+| `ir-sensitivity` | the top's IR check with the supply bumps at `IR_PITCH` (86.4 um), a sensitivity outside sign-off |
 
 `make -f tools/sim.mk bench-verilator` runs the testbench. Build outputs go to `build/`.
 
