@@ -115,6 +115,12 @@ SIGNOFF PASS:
   clock tree          500    115.8 ps  65.0 ps  80 ps
   global route        500     26.9 ps   4.9 ps  80 ps
 
+The 20 worst setup endpoints of run 068 were read. Fifteen are write data and one an address of
+banks 8 to 11 (+17.4 to +34.2 ps), three are the pool's lane sums (+25.7 to +31.6 ps) and one a
+result queue's scan input. The crossbar halves, the worst class of run 051, now start at +39.7 ps.
+The bank paths follow the channel of each facing pair and would need a floorplan change, and the
+lane sums are adder paths whose slack moves from build to build, so no further change was made.
+
 Not checked in these runs: the top runs other than 068 had no whole sign-off, only its slack
 check, so their hold, IR and DRC figures are the flow's. The runs' margin losses are measured
 against sign-off's slack of each run. The top's placement and tree margins stay open in
