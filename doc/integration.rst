@@ -249,8 +249,8 @@ losses they were set against (Implementation, Setup margins).
 Status
 ======
 
-The block was rebuilt from a clean checkout by ``make signoff`` (run 068, commit f5aa187), and both
-levels give SIGNOFF PASS on that run. The top meets setup with 17.4 ps in hand at the slow corner
+The block was rebuilt from a clean checkout by ``make signoff`` (run 069, commit a929f08, which
+repeated run 068 on f5aa187 figure for figure), and both levels give SIGNOFF PASS on that run. The top meets setup with 17.4 ps in hand at the slow corner
 and hold with 5.8 ps at the fast one, and the partition with 34.2 ps and 6.1 ps. Flat timing across
 the levels gives +16.2 ps setup and +5.8 ps hold. The top's static IR drop is 1.39% on VDD and
 1.16% on VSS against its 1.5% share, with the bump array that the Power section requires, and far

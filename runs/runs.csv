@@ -64,3 +64,4 @@ run,date,rtl,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,recor
 066,2026-12-23,as 064 with hold repaired on the placement estimate after the tree,aspp,as 061; sign-off slack check alone,-27.4,,9.1,,,55988,7552,054-rc-table-and-margins.rst
 067,2026-12-23,2171914 (layout of 051),aspp,IR check alone with bumps at 86.4 um (sensitivity): 4.48% VDD and 3.70% VSS,,,,,,,,
 068,2026-12-23,f5aa187,both,make signoff from a clean clone with --record: SIGNOFF PASS at both levels; scripts fail rc-correlation (both) and setup-margins (top; partition's by a stale document),17.4,0,5.8,,0,51848,7163,054-rc-table-and-margins.rst
+069,2026-12-23,a929f08,both,make signoff from a clean clone with --record: SIGNOFF PASS at both levels; scripts fail only rc-correlation (both) and setup-margins-top; figures equal to 068,17.4,0,5.8,,0,51848,7163,054-rc-table-and-margins.rst

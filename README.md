@@ -4,17 +4,19 @@ Gandia-ASPP is the atrous spatial pyramid pooling engine of an automotive segmen
 
 ![aspp after placement](runs/pictures/aspp_placed.png)
 
-*`aspp` after placement, 325.9 x 271.6 um, run 068: the four partitions
+*`aspp` after placement, 325.9 x 271.6 um, run 068 (run 069 is identical): the four partitions
 in a 2x2 block with 11.88 um channels, eight tile banks at the band's west end, eight in the east
 column above the keep-out, and the pool SRAM at the band's east end.*
 
 ## Targets and results
 
 The design is not signed off by the specification's definition. `make signoff` rebuilt both levels
-from a clean checkout of commit f5aa187 (run 068, recorded with `--record`), and both give SIGNOFF
-PASS, but two of the project's own checks fail on that run: the RC correlation at both levels and
-the top's setup margins for placement and the clock tree. The figures below come from that run.
-Run numbers refer to `runs/runs.csv`.
+from a clean checkout of commit a929f08 at 8 threads (run 069, recorded with `--record`), and both
+give SIGNOFF PASS, but two of the project's own checks fail on that run: the RC correlation at both
+levels and the top's setup margins for placement and the clock tree. The figures below come from
+that run, and the first clean rebuild (run 068, f5aa187, the same flow) gave the same ones. Run
+numbers refer to `runs/runs.csv`. `runs/signoff-aspp.txt`, `runs/signoff-aspp_branch.txt` and
+`runs/signoff-scripts.txt` hold excerpts of its reports.
 
 | target | specification | `aspp_branch` | `aspp` |
 |---|---|---|---|
