@@ -250,14 +250,16 @@ Status
 ======
 
 The block was rebuilt from a clean checkout by ``make signoff`` (run 069, commit a929f08, which
-repeated run 068 on f5aa187 figure for figure), and both levels give SIGNOFF PASS on that run. The top meets setup with 17.4 ps in hand at the slow corner
-and hold with 5.8 ps at the fast one, and the partition with 34.2 ps and 6.1 ps. Flat timing across
-the levels gives +16.2 ps setup and +5.8 ps hold. The top's static IR drop is 1.39% on VDD and
-1.16% on VSS against its 1.5% share, with the bump array that the Power section requires, and far
-over it with bumps at twice that pitch. Timing that involves the SRAMs rests on their typical
-views, and their power for IR analysis on the specification's estimate, so both are estimates.
+repeated run 068 on f5aa187 figure for figure), and both levels give SIGNOFF PASS on that run. The
+top meets setup with 17.4 ps in hand at the slow corner and hold with 5.8 ps at the fast one, and
+the partition with 34.2 ps and 6.1 ps. Flat timing across the levels gives +16.2 ps setup and +5.8
+ps hold. The top's static IR drop is 1.39% on VDD and 1.16% on VSS against its 1.5% share, with the
+bump array that the Power section requires, and far over it with bumps at twice that pitch. Timing
+that involves the SRAMs rests on their typical views, and their power for IR analysis on the
+specification's estimate, so both are estimates.
 
 The block is not signed off by the specification's definition, because two of the project's own
 checks fail on that run: the correlation of the global-route estimate with extraction (53.0% and
 53.8% of nets within 10%, against 90%), and the top's setup margins for placement and the clock
-tree, which are smaller than what the later stages lose. ``signoff/pending`` lists every open item with its figure.
+tree, which are smaller than what the later stages lose. ``signoff/pending`` lists every open item
+with its figure.
