@@ -77,6 +77,8 @@ check-cases:
 	$(call fails,top_routed_bad,$(PYTHON) scripts/floorplan_check.py top $(CASE_LOGS)/top_routed_bad.def --settings $(CASES)/floorplan/top.mk $(CASE_LEFS) $(CASE_PARTITION))
 	$(PYTHON) scripts/utilization.py --netlist $(CASES)/utilization/top_synth.v --settings $(CASES)/utilization/top.mk $(CASE_LEFS) $(CASE_PARTITION)
 	$(call fails,utilization_shrunk,$(PYTHON) scripts/utilization.py --netlist $(CASES)/utilization/top_synth.v --settings $(CASES)/utilization/top_shrunk.mk $(CASE_LEFS) $(CASE_PARTITION))
+	$(call fails,cell_lists_positional,$(PYTHON) scripts/cell_lists.py $(CASES)/cell_lists/positional.v --run 000 --vt $(KIT_VT_LIST) \
+	  --liberty $(CELL_LISTS_LIBERTY) --lef $(CELL_LISTS_LEFS) --output $(CASE_LOGS)/cell_lists.rst)
 
 # the project's own sign-off scripts
 # They read what the flow and sign-off have written, build nothing, and fail on a missing input.
@@ -235,6 +237,18 @@ cell-accounting-cases:
 	$(call fails,cells_unnamed,$(call CELL_CASE,$(CASE_LOGS)/cells_unnamed))
 
 .PHONY: cell-accounting cell-accounting-branch cell-accounting-top cell-accounting-cases
+
+# cell masters of each level's final netlist by family and threshold voltage, written into the document
+# CELL_LISTS_RUN names the run that made the netlists, for the file's first line.
+CELL_LISTS_LIBERTY = $(KIT_SLOW_LIB_FILES) $(KIT_LIB_fakeram7_256x32) $(KIT_LIB_fakeram7_64x256) $(KIT_LIB_fakeram_256x128)
+CELL_LISTS_LEFS = $(KIT_CELL_LEFS) $(KIT_LEF_fakeram7_256x32) $(KIT_LEF_fakeram7_64x256) $(KIT_LEF_fakeram_256x128)
+
+cell-lists:
+	@[ -n "$(CELL_LISTS_RUN)" ] || { echo "FAIL cell lists: CELL_LISTS_RUN must give the run of the final netlists"; exit 1; }
+	$(PYTHON) -B scripts/cell_lists.py $(FINAL_NETLIST_aspp_branch) $(FINAL_NETLIST_aspp) --run $(CELL_LISTS_RUN) \
+	  --vt $(KIT_VT_LIST) --liberty $(CELL_LISTS_LIBERTY) --lef $(CELL_LISTS_LEFS) --output doc/cell_lists.rst
+
+.PHONY: cell-lists
 
 # static drop of the top with a coarser bump array
 # The copy of the top's configuration differs only in its [power] sources and stays in the build
