@@ -834,6 +834,17 @@ Compared with run 051, on the platform's RC table and with margins of 20 and 15 
 fewer hold buffers (872 fewer functional ones). No class shows an excess that the flow can remove
 without the specification's port budgets or the scan order changing.
 
+Cells as used
+=============
+
+``make cell-lists`` writes the tables below from each level's final netlist of run 069, with every
+cell master counted under its Liberty family and threshold voltage in the kit's slow libraries and
+the SRAMs and partitions apart (tap and filler cells are in the layout only). The top uses 979 cells
+of barred masters (INVxp33, INVxp67, NAND2xp67 and NOR2xp67), all on synthesized instances and
+already in its placed timing report, and the partition none (Open items).
+
+.. include:: cell_lists.rst
+
 Open items
 ==========
 
@@ -850,3 +861,6 @@ Open items
 - The routed top measures 58.0% flat (run 068), above the netlists' 52.1%, because the flow adds
   buffers and hold buffers. The specification sets no routed figure, and the outline is fixed from
   the netlists.
+- The top's final netlist (run 069) holds 979 cells of masters that the dont-use list bars (Cells
+  as used). They replace synthesized cells during the top's placement, and the step that chooses
+  them has not been found. The partition holds none.
