@@ -385,9 +385,8 @@ Timing budget
 
 Every stage is designed for about 700 ps of logic and wire at the slow corner. An SRAM output takes
 218 ps from the clock, and 240 ps with the 10% derate that a typical-only view carries, so SRAM
-outputs are registered with no logic in front of them. SLVT is limited to 32% of the cells.
-Synthesis chooses among LVT, RVT and SLVT, and every later sizing step keeps the threshold voltage
-that synthesis chose, because free swaps took SLVT past the limit (run 007's record).
+outputs are registered with no logic in front of them. The threshold voltages and the SLVT limit are
+given under Kit set-up.
 
 The partition's port budgets are the time outside the partition. Each port is registered on both
 sides, and each budget holds about 60 ps of clock to output or setup at the top's register, the
@@ -426,19 +425,160 @@ doubled for detours and repeaters.
 
 The top's own port budgets are those of the specification and are listed in the integration notes.
 
+Kit set-up
+==========
+
+``make kit`` runs ``flow/kit/kit.tcl`` on the installed platform (``$FLOW_HOME/platforms/asap7``)
+and writes ``build/kit/kit.mk``, which each level's ``config.mk`` includes. The script reads the
+library templates and the dont-use list from the platform's ``config.mk`` and only tightens them. It stops on a missing Liberty, LEF or GDS file, on a template or list that the platform does
+not give, and on a bar that names no cell of the kit. The tables give the set-up that run 069 was
+built with.
+
+.. list-table:: Libraries and corners
+   :header-rows: 1
+
+   * - corner
+     - platform corner
+     - conditions
+     - Liberty files
+     - role
+   * - slow
+     - SS (``WC``)
+     - 0.63 V, 100 C
+     - AO, INVBUF, OA, SEQ and SIMPLE for each of LVT, RVT and SLVT, 15 files
+     - setup, synthesis, and the flow's main corner (``CORNER = WC``)
+   * - typical
+     - TT (``TC``)
+     - 0.70 V, 25 C
+     - the same five for each threshold voltage
+     - the partition's typical timing view
+   * - fast
+     - FF (``BC``)
+     - 0.77 V, 0 C
+     - the same five for each threshold voltage
+     - hold
+   * - SRAMs
+     - typical only
+     - 0.70 V, 25 C
+     - one view each of fakeram7_256x32, fakeram_256x128 and fakeram7_64x256
+     - every corner
+
+Each threshold voltage has its own cell LEF and GDS beside the technology LEF. The SRAM views are
+typical only, so the constraints derate their delays by 10% early and late, twice the on-chip
+variation of the cells, and figures that rest on them are estimates. The partition reads the
+256x128 and 64x256 views, and the top reads the 256x32 and 64x256 views with the partition's own
+slow, typical and fast views.
+
+.. list-table:: Routing layers
+   :header-rows: 1
+
+   * - level
+     - signal layers
+     - clock layers
+     - pins
+     - supply
+     - reason
+   * - ``aspp_branch``
+     - M2 to M6
+     - M4 to M6
+     - M4 east and west, M5 north and south
+     - supply pins on M6, grid on M1, M2, M5 and M6
+     - the specification gives a partition M1 to M6, one below the platform's M7, so that the
+       top's M7 straps cross every copy and reach its M6 supply pins through vias
+   * - ``aspp``
+     - M2 to M7
+     - M4 to M7
+     - M4 east and west, M5 north and south
+     - M8 and M9 alone, grid also on M1, M2 and M5 to M7
+     - the specification gives the top M1 to M7 and keeps M8 and M9 for the supply mesh
+
+M1 carries no signal wire outside the cells at either level. The lowest signal and clock layers and
+the pin layers are the platform's. ``kit.mk`` gives the layers as ``KIT_MIN_ROUTING_LAYER``,
+``KIT_MIN_CLK_ROUTING_LAYER``, ``KIT_PARTITION_MAX_ROUTING_LAYER``, ``KIT_TOP_MAX_ROUTING_LAYER``,
+``KIT_PARTITION_SUPPLY_LAYER`` and ``KIT_TOP_SUPPLY_LAYERS``, and each level's ``config.mk`` sets
+the flow's routing layers from them.
+
+.. list-table:: Dont-use list
+   :header-rows: 1
+
+   * - bar
+     - cells
+     - from
+     - reason
+   * - ``*x1p*_ASAP7*``
+     - drive strengths between x1 and x2 (NAND2x1p5, NOR2x1p5)
+     - platform
+     - kept as read
+   * - ``*xp*_ASAP7*``
+     - drive strengths below x1 (INVxp33, NAND2xp5)
+     - platform
+     - kept as read
+   * - ``SDF*``
+     - scan flops
+     - platform
+     - kept as read. The scan swap places SDFH by name, so synthesis and repair need not choose it
+   * - ``ICG*``
+     - clock gates
+     - platform
+     - kept as read. The clock-gate wrapper instantiates ICGx2 (RVT) by name
+   * - ``DFFHQx4_ASAP7_75t_*``
+     - the rising-edge flop with a Q output
+     - project
+     - no scan twin, and every flop must be swapped for SDFH
+   * - ``DFFLQx4_ASAP7_75t_*``, ``DFFLQNx*_ASAP7_75t_*``
+     - falling-edge flops
+     - project
+     - no scan twin
+   * - ``DFFASRHQNx1_ASAP7_75t_*``
+     - the flop with asynchronous set and reset
+     - project
+     - no scan twin
+   * - ``SDFL*_ASAP7_75t_*``
+     - falling-edge scan flops
+     - project
+     - every scan flop must be SDFH. The platform's ``SDF*`` covers it as well
+   * - ``DHLx*_ASAP7_75t_*``, ``DLLx*_ASAP7_75t_*``
+     - latches
+     - project
+     - no scan twin, and the design is full scan
+
+The platform's ``config.mk`` overwrites ``DONT_USE_CELLS``, so the Makefile passes the list on the
+flow's command line. The repair hooks of placement, the clock tree and detailed routing set it
+again, because the stock detailed placement step sets none and the placement repair then sized
+cells down to barred xp cells.
+
+.. list-table:: Threshold voltages
+   :header-rows: 1
+
+   * - threshold voltage
+     - cell suffix
+     - used for
+     - restriction
+   * - LVT
+     - ``_L``
+     - logic and flops that synthesis maps to it, the SRAM clock buffers (BUFx8)
+     - sizing keeps it
+   * - RVT
+     - ``_R``
+     - most logic and flops, the clock tree, the clock gates, the scan-out buffers (BUFx4f) and the
+       driving cells of the constraints
+     - sizing keeps it
+   * - SLVT
+     - ``_SL``
+     - logic and flops that synthesis maps to it, and at the top the cells that repair swaps on
+       failing paths from the clock tree on
+     - at most 32% of the cells, and sizing keeps it except in those swaps
+
+These are the three libraries that the platform ships. Synthesis chooses among them, and every
+later sizing step keeps the threshold voltage that synthesis chose (``set_opt_config
+-keep_sizing_vt``), because free swaps took SLVT past the limit (run 007's record). From the clock
+tree on, the top's repair may swap a cell on a failing path to a faster threshold voltage
+(``SKIP_VT_SWAP=0``), because with sizing and buffers alone the crossbar's paths from the banks in
+the east column still missed by 50 to 60 ps after routing (run 040), and the top's cells are about
+6% SLVT. Cells as used gives the share of each threshold voltage on run 069.
+
 Flow
 ====
-
-The kit set-up is written at build time by ``flow/kit/kit.tcl`` from the installed platform
-(``$FLOW_HOME/platforms/asap7``) into ``build/kit/kit.mk``. It only tightens the platform. It
-selects LVT, RVT and SLVT libraries for the slow (SS), typical (TT) and fast (FF) corners, with
-their cell LEF and GDS files, and the LEF and Liberty view of each of the three SRAMs, which have
-one typical view that serves every corner. The dont-use list keeps the platform's bars and adds
-the flops without a scan twin (DFFHQx4, DFFLQx4, DFFLQN, DFFASRHQNx1), the falling-edge scan flops
-and the latches, so that every flop can be swapped for SDFH. The script fails if a bar names no
-cell of the kit or if a file is missing. The routing layers are M2 to M6 in a partition, with
-supply pins on M6, and M2 to M7 at the top, with M8 and M9 for the supply mesh. Clocks route from
-M4 up.
 
 Each stage reruns when the content of its inputs or settings changes, not their dates.
 
