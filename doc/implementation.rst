@@ -655,9 +655,9 @@ Placement, its repairs, the clock tree stage and global routing estimate wires f
 resistance and capacitance table for M2 to M7 (``flow/kit/layer_rc.tcl``, loaded through
 ``LAYER_PARASITICS_FILE``). ``make rc-table`` fits it by least squares to the extraction of both
 levels' routed databases, against each net's global-route guide length on each layer, so that the
-estimate on the global routes matches extraction on the average. M1 carries no signal wire, so the
-platform's value stands there, as it does for the vias. The committed table comes from the
-partition of run 053 and the top of run 051.
+estimate on the global routes matches extraction on the average. M1 carries no signal wire, so it
+has no fitted figure and the platform's value stands there, as it does for the vias. The committed
+table comes from the partition of run 053 and the top of run 051.
 
 .. list-table::
    :header-rows: 1
@@ -666,6 +666,10 @@ partition of run 053 and the top of run 051.
      - share of guide length
      - capacitance (fF/um)
      - resistance (ohm/um)
+   * - M1
+     - none
+     - 0.000 (platform's)
+     - 70.4 (platform's)
    * - M2
      - 11.9%
      - 0.158
@@ -692,9 +696,9 @@ partition of run 053 and the top of run 051.
      - 13.3
 
 The platform's table read 15% above the top's extraction (median estimate over extraction 1.148,
-run 051) and 18% above the partition's (run 029). On the clean rebuild of run 068 the medians are
-1.037 on the partition and 0.976 on the top, and 53.0% and 53.8% of the nets over 10 um lie within
-10%, against the 90% that the specification asks. The rest is the spread of each net's coupling
+run 051) and 18% above the partition's (run 029). On the final run, 069, the medians are 1.037 on
+the partition and 0.976 on the top, and 53.0% of the partition's 4,817 nets over 10 um and 53.8% of
+the top's 18,589 lie within 10%, against the 90% that the specification asks. The rest is the spread of each net's coupling
 share, which no per-layer table sees (record of run 029). The estimate at placement follows Steiner
 trees, which are shorter than the routes, so with the fitted table the placed slack reads higher
 than before, and the margins of the next section allow for it.
@@ -705,8 +709,9 @@ Setup margins
 Each stage repairs setup to a margin above zero, which must cover the slack that the later stages
 take from its 500 worst endpoints. A stage's loss on one endpoint is its slack at that stage, on
 that stage's wire estimate at the slow corner, less its slack at sign-off. The table gives the
-worst loss over the 500 endpoints and, in parentheses, the 90th percentile, from the clean rebuild
-of run 068 (``make setup-margins-branch`` and ``make setup-margins-top``).
+worst loss over the 500 endpoints and, in parentheses, the 90th percentile, from the final run,
+069 (``make setup-margins-branch`` and ``make setup-margins-top``), whose figures equal those of
+run 068.
 
 .. list-table::
    :header-rows: 1
@@ -719,48 +724,48 @@ of run 068 (``make setup-margins-branch`` and ``make setup-margins-top``).
    * - placement, partition
      - 50 ps
      - 40.3 (28.6)
-     - 068
+     - 069
      - Routing and extraction take slack from the worst placed endpoints, most of it on the long
        weight nets. The loss moves by about 6 ps from one build to the next.
    * - clock tree, partition
      - 25 ps
      - 12.4 (-5.1)
-     - 068
+     - 069
      - The fitted RC table reads placed wires lower than the platform's did, and with 15 ps the
        stage lost up to 20.8 ps (run 054).
    * - global route, partition
      - 25 ps
      - -0.5 (-7.7)
-     - 068
+     - 069
      - The same setting as after the clock tree. Detailed routing and extraction gain slack on
        most endpoints.
    * - after detailed routing, partition
      - 5 ps
      - none
-     - 068
+     - 069
      - The repair runs on extracted wires, so only fillers and the final extraction follow.
    * - placement, top
      - 100 ps
      - 117.1 (79.7)
-     - 068
+     - 069
      - Placement sees the planned clock, and the worst losses are the write data of the east
        column's banks 8 to 11, whose wires reach the pins along the channel inside each facing
        pair, which the placement estimate draws straight across the SRAM.
    * - clock tree, top
      - 80 ps
      - 115.8 (65.0)
-     - 068
+     - 069
      - The tree stage estimates wires as placement does, and loses on the same bank write data. A
        margin of 120 ps raised the loss with it (123.0 ps) and cost setup at sign-off (run 065).
    * - global route, top
      - 80 ps
      - 26.9 (4.9)
-     - 068
+     - 069
      - The same setting as after the clock tree.
    * - after detailed routing, top
      - 5 ps
      - none
-     - 068
+     - 069
      - As in the partition.
 
 The placement margin is ``PLACE_SETUP_MARGIN`` in each level's ``config.mk``. The clock tree and
@@ -989,13 +994,13 @@ Open items
 ==========
 
 - The top's setup margins for placement (100 ps) and the clock tree (80 ps) are smaller than the
-  slack that the later stages take on the worst endpoints (117.1 and 115.8 ps, run 068), which are
+  slack that the later stages take on the worst endpoints (117.1 and 115.8 ps, run 069), which are
   the write data of the east column's lower banks. Four changes were tried (Setup margins), and
   the one that covered every loss cost setup and hold buffers beyond the specification's limits.
   The top meets setup at sign-off with 17.4 ps in hand.
 - The per-layer RC table is fitted to both levels and loaded at every stage, but its global-route
   estimate agrees with extraction within 10% on 53.0% of the partition's and 53.8% of the top's
-  nets over 10 um (run 068), against 90% (Wire estimates).
+  nets over 10 um (run 069), against 90% (Wire estimates).
 - The top's IR drop is within its 1.5% share with the chip's bump array at 43.2 um, and far over it
   at 86.4 um: 4.48% on VDD and 3.70% on VSS (run 067, on run 051's layout).
 - The routed top measures 58.0% flat (run 068), above the netlists' 52.1%, because the flow adds
