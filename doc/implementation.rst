@@ -430,9 +430,9 @@ Kit set-up
 
 ``make kit`` runs ``flow/kit/kit.tcl`` on the installed platform (``$FLOW_HOME/platforms/asap7``)
 and writes ``build/kit/kit.mk``, which each level's ``config.mk`` includes. The script reads the
-library templates and the dont-use list from the platform's ``config.mk`` and only tightens them. It stops on a missing Liberty, LEF or GDS file, on a template or list that the platform does
-not give, and on a bar that names no cell of the kit. The tables give the set-up that run 069 was
-built with.
+library templates and the dont-use list from the platform's ``config.mk`` and only tightens them. It
+stops on a missing Liberty, LEF or GDS file, on a template or list that the platform does not give,
+and on a bar that names no cell of the kit. The tables give the set-up that run 069 was built with.
 
 .. list-table:: Libraries and corners
    :header-rows: 1
@@ -695,13 +695,13 @@ table comes from the partition of run 053 and the top of run 051.
      - 0.136
      - 13.3
 
-The platform's table read 15% above the top's extraction (median estimate over extraction 1.148,
-run 051) and 18% above the partition's (run 029). On the final run, 069, the medians are 1.037 on
-the partition and 0.976 on the top, and 53.0% of the partition's 4,817 nets over 10 um and 53.8% of
-the top's 18,589 lie within 10%, against the 90% that the specification asks. The rest is the spread of each net's coupling
-share, which no per-layer table sees (record of run 029). The estimate at placement follows Steiner
-trees, which are shorter than the routes, so with the fitted table the placed slack reads higher
-than before, and the margins of the next section allow for it.
+The platform's table read 15% above the top's extraction (median estimate over extraction 1.148, run
+051) and 18% above the partition's (run 029). On the final run, 069, the medians are 1.037 on the
+partition and 0.976 on the top, and 53.0% of the partition's 4,817 nets over 10 um and 53.8% of the
+top's 18,589 lie within 10%, against the 90% that the specification asks. The rest is the spread of
+each net's coupling share, which no per-layer table sees (record of run 029). The estimate at
+placement follows Steiner trees, which are shorter than the routes, so with the fitted table the
+placed slack reads higher than before, and the margins of the next section allow for it.
 
 Setup margins
 =============
