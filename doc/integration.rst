@@ -6,7 +6,110 @@ The chip instantiates ``aspp`` once. Its outline is 325.944 x 271.62 um, it runs
 1.1 GHz, and it contains four copies of the hardened partition ``aspp_branch``. Every port is
 registered inside the block, and no input reaches an output without a register. The ports and
 registers are specified in the interface manual, and the behaviour in the specification. These notes
-give what the chip must provide at the boundary.
+give what the chip receives and what it must provide at the boundary. Figures name the run in
+``runs/runs.csv`` that made them. Run 069 is the final build, a ``make signoff`` from a clean
+checkout of commit a929f08.
+
+Views
+=====
+
+``make handoff`` writes the views of both levels into ``build/handoff/``. The timing models and
+SPEF files come from sign-off's extraction, so the target runs after ``make signoff``.
+
+.. list-table:: ``build/handoff/aspp/``
+   :header-rows: 1
+
+   * - file
+     - contents
+     - use
+   * - ``aspp.gds``
+     - merged layout of the top with its four partitions. The SRAMs are empty cells, because the
+       kit ships no SRAM layout
+     - chip GDS merge. The chip's DRC and LVS must take the SRAMs as black boxes, as sign-off did
+   * - ``aspp.lef``
+     - abstract with the outline, every signal pin on its edge and layer, obstructions on M1 to M7
+       over the whole block including the keep-out, and the supply pins VDD and VSS on M8 and M9
+     - chip floorplan, placement and routing
+   * - ``aspp_slow.lib``, ``aspp_typical.lib``, ``aspp_fast.lib``
+     - timing models in functional mode, written from the routed top on sign-off's extraction of
+       each corner with propagated clocks and no driving cells. The partitions are timed by their
+       own models inside them
+     - chip timing at SS (0.63 V, 100 C), TT and FF, with the chip's drivers and loads on the pins.
+       They do not model scan shift
+   * - ``aspp.v``
+     - final netlist, the top with ``aspp_branch`` as a module
+     - chip netlist, gate-level simulation, and timing of the block in full with the SPEF files
+   * - ``aspp_slow.spef``, ``aspp_typical.spef``, ``aspp_fast.spef``
+     - sign-off's extraction of the top
+     - read with the partition's SPEF of the same corner under each of ``u_branch0`` to
+       ``u_branch3``, as the flat timing check does (Verification, Flat timing)
+   * - ``aspp_func.sdc``, ``aspp_shift.sdc``
+     - the block's port constraints as the chip sees them: ``core_clk`` on its port, ``ctl_clk``
+       as a virtual clock for the control interface, the port budgets converted to the clock at
+       the block's pin, the case values of the mode, and the driving cells and loads
+     - budgets of the chip's paths to and from the block, in each mode
+
+The budgets in the SDC files are those of Port timing, moved from the block's registers to its
+clock pin with the block's insertion delay, at the slow corner for maximum delays and at the fast
+corner for minimum delays.
+
+``build/handoff/aspp_branch/`` holds ``aspp_branch.lef``, ``aspp_branch_slow.lib``,
+``aspp_branch_typical.lib``, ``aspp_branch_fast.lib``, ``aspp_branch.v``, ``aspp_branch_slow.spef``,
+``aspp_branch_typical.spef`` and ``aspp_branch_fast.spef``. These are the views that the top is
+built on, and the chip needs them to time the block in full, with the partition's SPEF under each
+instance.
+
+The SRAM views are not copied. They are the kit's own LEF and Liberty files of fakeram7_256x32 and
+fakeram7_64x256 (top) and fakeram_256x128 (partition), as the chip reads them from its installation
+of the ASAP7 platform. Each has one typical view, which serves every corner.
+
+View check
+----------
+
+``make handoff-check`` reads each Liberty model in the timer and compares its boundary timing,
+port by port, with flat timing of the routed block. It also reads each LEF into a fresh database and
+checks the pin sides, the supply pins and the obstructions. The tolerance and figures of the view
+check are those of the release run.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - span (um)
+     - layer
+   * - ``tile_``
+     - north
+     - 103 to 163
+     - M5
+   * - ``wgt_``
+     - north
+     - 163 to 223
+     - M5
+   * - ``res_``
+     - east
+     - 190 to 222
+     - M4
+   * - ``core_clk``
+     - north, at the middle
+     - 162 to 164
+     - M5
+   * - ``csr_``, ``core_rst_n``, ``ctl_rst_n``, ``ctl_phase``
+     - west
+     - 208 to 271
+     - M4
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
+     - south
+     - bits 0 to 19 at 142 to 147, bits 40 to 55 and ``scan_en`` at 147.2 to 152.6, bits 20 to
+       39 and ``scan_mode`` along the edge
+     - M5
+
+The block routes its signals on M1 to M7 and carries its supply mesh on M8 and M9. The area from x = 294.918 to 324.918 um and y = 10 to 40 um, at the
+south-east corner, is kept free for the chip's process monitor and thermal sensor. It holds no cell
+and no signal wire of the block on M1 to M7. Only the block's M8 and M9 supply straps cross it.
 
 Clocks and ``ctl_phase``
 ========================
@@ -113,67 +216,6 @@ the fast corner, with 5% OCV, 30 ps of setup and 8 ps of hold uncertainty. Minim
 In scan shift, at 100 MHz, every port takes 40% of the 10 ns period in both directions. In
 functional mode ``scan_mode`` and ``scan_en`` must be held low.
 
-Pins
-====
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - edge
-     - span (um)
-     - layer
-   * - ``tile_``
-     - north
-     - 103 to 163
-     - M5
-   * - ``wgt_``
-     - north
-     - 163 to 223
-     - M5
-   * - ``res_``
-     - east
-     - 190 to 222
-     - M4
-   * - ``core_clk``
-     - north, at the middle
-     - 162 to 164
-     - M5
-   * - ``csr_``, ``core_rst_n``, ``ctl_rst_n``, ``ctl_phase``
-     - west
-     - 208 to 271
-     - M4
-   * - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
-     - south
-     - bits 0 to 19 at 142 to 147, bits 40 to 55 and ``scan_en`` at 147.2 to 152.6, bits 20 to
-       39 and ``scan_mode`` along the edge
-     - M5
-
-The block routes its signals on M1 to M7 and carries its supply mesh on M8 and M9. The area from x = 294.918 to 324.918 um and y = 10 to 40 um, at the
-south-east corner, is kept free for the chip's process monitor and thermal sensor. It holds no cell
-and no signal wire of the block on M1 to M7. Only the block's M8 and M9 supply straps cross it.
-
-Power
-=====
-
-The block has one supply, VDD and VSS. Its top grid is a mesh on M8 and M9 of 1.6 um straps, VDD and
-VSS alternating at 2.7 um, so that each rail repeats every 5.4 um, which the chip feeds from above.
-No cell stands in the rows south of the keep-out, which its obstructions cut off from the straps.
-Static IR drop is limited to 2% per rail, shared as 1.5% at the top level and 0.5% in each partition,
-because the drops of the two levels add. For IR analysis only, the SRAMs are counted at 2 mW
-(fakeram7_256x32) and 5 mW (fakeram_256x128 and fakeram7_64x256).
-
-The chip must feed the block from its core bump array at a 43.2 um pitch in both directions, 8
-columns by 6 rows from a first bump centred at (6.0, 27.8) um from the die's south-west corner, VDD
-and VSS in a checkerboard with VDD at the first. Each bump's 20 um pad lands on the three or four
-vertical M9 straps of its own rail under it. Sign-off feeds each such strap at five points 4 um
-apart along it, 465 points a rail, as ``scripts/bump_sources.py`` writes them.
-
-The top's drop depends strongly on the bump pitch. With the bumps at 86.4 um, from the same first
-bump, it is 4.48% on VDD and 3.70% on VSS, worst at the pool SRAM in the north-east corner and at
-the north edge in the west (run 067, on run 051's layout). That is a weakness of the
-block against a coarser bump plan, not a failure of its sign-off, which uses the array above.
-
 Scan
 ====
 
@@ -198,53 +240,26 @@ both reset pins straight past their synchronisers, so the tester controls the re
 capture. ``scan_en`` high selects the scan inputs. Shift runs at 100 MHz. The chain lengths are
 those of the placed layouts in runs 024 and 025 and can change by a few flops until the final run.
 
-Views
+Power
 =====
 
-.. list-table::
-   :header-rows: 1
+The block has one supply, VDD and VSS. Its top grid is a mesh on M8 and M9 of 1.6 um straps, VDD and
+VSS alternating at 2.7 um, so that each rail repeats every 5.4 um, which the chip feeds from above.
+No cell stands in the rows south of the keep-out, which its obstructions cut off from the straps.
+Static IR drop is limited to 2% per rail, shared as 1.5% at the top level and 0.5% in each partition,
+because the drops of the two levels add. For IR analysis only, the SRAMs are counted at 2 mW
+(fakeram7_256x32) and 5 mW (fakeram_256x128 and fakeram7_64x256).
 
-   * - view
-     - level
-     - make target
-     - file
-   * - synthesized netlist
-     - both
-     - ``aspp_branch-synth``, ``aspp-synth``
-     - ``build/LEVEL/synth.v``
-   * - placed layout and netlist, chains stitched
-     - both
-     - ``aspp_branch-place``, ``aspp-place``
-     - ``build/LEVEL/placed.def``, ``placed.v``, ``legal.def``
-   * - routed layout and GDS
-     - ``aspp_branch``
-     - ``aspp_branch-final``
-     - ``build/aspp_branch/final.def``, ``final.gds``
-   * - routed netlist and SPEF
-     - ``aspp_branch``
-     - ``aspp_branch-final``
-     - ``build/aspp_branch/work/results/6_final.v``, ``6_final.spef``
-   * - LEF abstract and Liberty (slow, typical, fast)
-     - ``aspp_branch``
-     - ``aspp_branch-views``
-     - ``build/aspp_branch/views/``
-   * - constraints
-     - both
-     - none, kept in the repository
-     - ``constraints/func.sdc``, ``shift.sdc`` (top), ``aspp_branch.sdc``,
-       ``aspp_branch_shift.sdc``
+The chip must feed the block from its core bump array at a 43.2 um pitch in both directions, 8
+columns by 6 rows from a first bump centred at (6.0, 27.8) um from the die's south-west corner, VDD
+and VSS in a checkerboard with VDD at the first. Each bump's 20 um pad lands on the three or four
+vertical M9 straps of its own rail under it. Sign-off feeds each such strap at five points 4 um
+apart along it, 465 points a rail, as ``scripts/bump_sources.py`` writes them.
 
-The top is built on the routed partition's views, which ``aspp_branch-views`` writes one corner a
-session without driving cells (``make abstract`` is another name for it). The kit ships no layout
-of its SRAMs, so the SRAMs are empty cells in both GDS files. ``aspp-final`` writes the top's
-routed layout and GDS (``build/aspp/final.def`` and ``final.gds``), with the partitions' GDS merged
-in, and sign-off writes its netlist and SPEF for each corner.
-
-The flow goes with the views. The kit set-up is written from the installed platform by
-``flow/kit/kit.tcl``, with the dont-use and threshold-voltage lists. The per-layer RC table is
-``flow/kit/layer_rc.tcl``, generated by ``make rc-table`` (Implementation, Wire estimates), and the
-setup margins of each stage are set in each level's ``config.mk`` and ``backend.mk`` with the
-losses they were set against (Implementation, Setup margins).
+The top's drop depends strongly on the bump pitch. With the bumps at 86.4 um, from the same first
+bump, it is 4.48% on VDD and 3.70% on VSS, worst at the pool SRAM in the north-east corner and at
+the north edge in the west (run 067, on run 051's layout). That is a weakness of the
+block against a coarser bump plan, not a failure of its sign-off, which uses the array above.
 
 Status
 ======
