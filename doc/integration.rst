@@ -74,42 +74,57 @@ check are those of the release run.
 Pins
 ====
 
+The flow holds each group to a stretch of its edge (Implementation, Top floorplan), and the LEF
+gives the exact place of every pin. The spans below are those of run 069.
+
 .. list-table::
    :header-rows: 1
 
    * - ports
+     - pins
      - edge
      - span (um)
      - layer
    * - ``tile_``
+     - 259
      - north
-     - 103 to 163
+     - x = 138.1 to 162.9
+     - M5
+   * - ``core_clk``
+     - 1
+     - north
+     - x = 162.1
      - M5
    * - ``wgt_``
+     - 261
      - north
-     - 163 to 223
+     - x = 163.0 to 188.0
      - M5
    * - ``res_``
+     - 132
      - east
-     - 190 to 222
+     - y = 209.4 to 222.0
      - M4
-   * - ``core_clk``
-     - north, at the middle
-     - 162 to 164
-     - M5
    * - ``csr_``, ``core_rst_n``, ``ctl_rst_n``, ``ctl_phase``
+     - 110
      - west
-     - 208 to 271
+     - y = 208.0 to 270.8
      - M4
-   * - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
+   * - ``scan_in``, ``scan_out`` bits 0 to 19
+     - 40
      - south
-     - bits 0 to 19 at 142 to 147, bits 40 to 55 and ``scan_en`` at 147.2 to 152.6, bits 20 to
-       39 and ``scan_mode`` along the edge
+     - x = 142.1 to 147.0
      - M5
-
-The block routes its signals on M1 to M7 and carries its supply mesh on M8 and M9. The area from x = 294.918 to 324.918 um and y = 10 to 40 um, at the
-south-east corner, is kept free for the chip's process monitor and thermal sensor. It holds no cell
-and no signal wire of the block on M1 to M7. Only the block's M8 and M9 supply straps cross it.
+   * - ``scan_in``, ``scan_out`` bits 40 to 55, ``scan_en``
+     - 33
+     - south
+     - x = 147.3 to 152.5, ``scan_en`` at 149.9
+     - M5
+   * - ``scan_in``, ``scan_out`` bits 20 to 39, ``scan_mode``
+     - 41
+     - south
+     - x = 111.8 to 182.2, ``scan_mode`` at 174.4
+     - M5
 
 Clocks and ``ctl_phase``
 ========================
@@ -260,6 +275,19 @@ The top's drop depends strongly on the bump pitch. With the bumps at 86.4 um, fr
 bump, it is 4.48% on VDD and 3.70% on VSS, worst at the pool SRAM in the north-east corner and at
 the north edge in the west (run 067, on run 051's layout). That is a weakness of the
 block against a coarser bump plan, not a failure of its sign-off, which uses the array above.
+
+Keep-out
+========
+
+The area from x = 294.918 to 324.918 um and y = 10 to 40 um is kept free for the chip's process
+monitor and thermal sensor. It lies at the south end of the east column, flush with the core's east
+edge, in the south half and away from the die centre. It is a hard placement blockage with routing
+obstructions on M1 to M7, so it holds no cell and no signal wire of the block. Only the block's M8
+and M9 supply straps cross it. No cell stands in the rows south of it, because its obstructions cut
+those rows off from the straps.
+
+Note that the LEF obstructs M1 to M7 over the whole outline, the keep-out included. The chip must
+open that window in its own floorplan before it places and wires the monitor and sensor there.
 
 Status
 ======
