@@ -145,6 +145,27 @@ Clocks and ``ctl_phase``
 There is no other clock and no asynchronous crossing apart from the two resets. ``core_clk`` must
 run during either reset, because both resets are released through synchronisers on it.
 
+The block's tree carries ``core_clk`` from its pin to the registers of both levels. The chip
+balances the pin against its own registers with the insertion delay below, which is the mean
+arrival at the port registers (run 069). The spread of the port registers about that mean is at
+most 19.1 ps at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow (ps)
+     - typical (ps)
+     - fast (ps)
+   * - ``core_clk``
+     - 401
+     - 285
+     - 219
+   * - ``ctl_clk``
+     - 413
+     - 293
+     - 226
+
 The chip drives ``ctl_phase`` from a ``core_clk`` register, high in every cycle that ends with an
 edge of the chip's own 550 MHz clock. The AXI4-Lite ports are timed against ``ctl_clk``, so the
 chip's AXI4-Lite master launches and captures on the ``core_clk`` edges that end the cycles marked
@@ -179,7 +200,7 @@ passes a two-stage synchroniser in every clock that it reaches.
 The chip must do the following.
 
 - Reset the results sink with ``core_rst_n``. A core reset lowers ``res_tvalid`` at its edge 5
-  (interface manual, Ports in reset), even if the beat on ``res_`` was not taken, and AXI4-Stream
+  (Interface manual, Ports in reset), even if the beat on ``res_`` was not taken, and AXI4-Stream
   allows a withdrawn beat only across a reset of the interface.
 - Reset its side of the AXI4-Lite port with ``ctl_rst_n``. A control reset abandons a transfer in
   progress without a response, so a master that is not reset with it can wait for ever.
@@ -196,9 +217,9 @@ Port timing
 ===========
 
 The budgets are the time outside the block, counted from the mean clock arrival at the block's
-registers. Every input is driven by BUFx4_ASAP7_75t_R, ``core_clk`` by BUFx8_ASAP7_75t_R, and every
-output is loaded with 10 fF. Setup is timed at the slow corner (SS, 0.63 V, 100 C) and hold also at
-the fast corner, with 5% OCV, 30 ps of setup and 8 ps of hold uncertainty. Minimum delays are 0 ps.
+port registers. Every input is driven by BUFx4_ASAP7_75t_R, ``core_clk`` by BUFx8_ASAP7_75t_R, and
+every output is loaded with 10 fF. Setup is timed at the slow corner (SS, 0.63 V, 100 C) and hold at
+every corner, with 5% OCV, 30 ps of setup and 8 ps of hold uncertainty. Minimum delays are 0 ps.
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +240,7 @@ the fast corner, with 5% OCV, 30 ps of setup and 8 ps of hold uncertainty. Minim
      - ``ctl_clk``
      - 900
      - 900
-   * - ``ctl_phase``, ``core_rst_n``, ``ctl_rst_n``, ``scan_en``, ``scan_in``
+   * - ``ctl_phase``, ``core_rst_n``, ``ctl_rst_n``, ``scan_mode``, ``scan_en``, ``scan_in``
      - ``core_clk``
      - 410
      -
