@@ -256,7 +256,9 @@ Scan
 ====
 
 Scan is full, and every flop except the six reset synchroniser stages is on a chain. The block has
-56 chains, each with one ``scan_in`` and one ``scan_out`` bit.
+56 chains, each with one ``scan_in`` and one ``scan_out`` bit, which start and end at the flops
+nearest their ports. The lengths are those of run 069, which the scan shift simulation of the
+routed netlists passed on every chain.
 
 .. list-table::
    :header-rows: 1
@@ -264,17 +266,19 @@ Scan is full, and every flop except the six reset synchroniser stages is on a ch
    * - bits
      - chains
      - flops a chain
+     - flops
    * - ``10b`` to ``10b+9``
      - the ten chains of ``u_branch`` ``b``
-     - 400 or 401
+     - 401 on bit ``10b``, 400 on the others
+     - 4,001 a partition
    * - 40 to 55
      - the top's own chains
-     - 444 or 445
+     - 439 on bit 40, 438 on the others
+     - 7,009
 
-``scan_mode`` high holds every clock gate open, makes ``ctl_clk`` equal ``core_clk``, and passes
-both reset pins straight past their synchronisers, so the tester controls the resets in shift and
-capture. ``scan_en`` high selects the scan inputs. Shift runs at 100 MHz. The chain lengths are
-those of the placed layouts in runs 024 and 025 and can change by a few flops until the final run.
+A load of every chain takes 439 shift cycles. ``scan_mode`` high holds every clock gate open,
+makes ``ctl_clk`` equal ``core_clk``, and passes both reset pins straight past their synchronisers,
+so the tester controls the resets in shift and capture. ``scan_en`` high selects the scan inputs.
 
 Power
 =====
