@@ -280,26 +280,57 @@ A load of every chain takes 439 shift cycles. ``scan_mode`` high holds every clo
 makes ``ctl_clk`` equal ``core_clk``, and passes both reset pins straight past their synchronisers,
 so the tester controls the resets in shift and capture. ``scan_en`` high selects the scan inputs.
 
-Power
-=====
+Supply and IR drop
+==================
 
 The block has one supply, VDD and VSS. Its top grid is a mesh on M8 and M9 of 1.6 um straps, VDD and
-VSS alternating at 2.7 um, so that each rail repeats every 5.4 um, which the chip feeds from above.
-No cell stands in the rows south of the keep-out, which its obstructions cut off from the straps.
-Static IR drop is limited to 2% per rail, shared as 1.5% at the top level and 0.5% in each partition,
-because the drops of the two levels add. For IR analysis only, the SRAMs are counted at 2 mW
-(fakeram7_256x32) and 5 mW (fakeram_256x128 and fakeram7_64x256).
+VSS alternating at 2.7 um, so that each rail repeats every 5.4 um. These straps are the supply pins
+of the LEF, and the chip feeds them from above.
 
 The chip must feed the block from its core bump array at a 43.2 um pitch in both directions, 8
-columns by 6 rows from a first bump centred at (6.0, 27.8) um from the die's south-west corner, VDD
-and VSS in a checkerboard with VDD at the first. Each bump's 20 um pad lands on the three or four
+columns by 6 rows from a first bump centred at (6.0, 27.8) um from the block's south-west corner,
+VDD and VSS in a checkerboard with VDD at the first. Each bump's 20 um pad lands on the three or four
 vertical M9 straps of its own rail under it. Sign-off feeds each such strap at five points 4 um
-apart along it, 465 points a rail, as ``scripts/bump_sources.py`` writes them.
+apart along it, 465 points a rail, as ``scripts/bump_sources.py`` writes them. Another bump plan
+needs the analysis again.
 
-The top's drop depends strongly on the bump pitch. With the bumps at 86.4 um, from the same first
-bump, it is 4.48% on VDD and 3.70% on VSS, worst at the pool SRAM in the north-east corner and at
-the north edge in the west (run 067, on run 051's layout). That is a weakness of the
-block against a coarser bump plan, not a failure of its sign-off, which uses the array above.
+Static IR drop is limited to 2% of VDD per rail, shared as 1.5% at the top level and 0.5% in each
+partition, because the drops of the two levels add. The percentages are of the 0.7 V typical
+supply, with the power of the Power section and ideal supplies at the feed points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and bumps
+     - share
+     - VDD
+     - VSS
+     - worst points
+     - run
+   * - top, 43.2 um
+     - 1.5%
+     - 1.39% (9.75 mV)
+     - 1.16% (8.11 mV)
+     - VDD at an SRAM clock buffer at the north edge (90.8, 269.7), VSS in ``u_branch2`` (71.0,
+       48.6)
+     - 069
+   * - partition
+     - 0.5%
+     - 0.34% (2.39 mV)
+     - 0.38% (2.64 mV)
+     - the partial-sum SRAM
+     - 069
+   * - top, 86.4 um
+     - 1.5%
+     - 4.48% (31.4 mV)
+     - 3.70% (25.9 mV)
+     - VDD at the pool SRAM in the north-east corner, VSS at the north edge in the west
+     - 067, on run 051's layout
+
+With the required array the two levels add to 1.73% on VDD and 1.54% on VSS. The top's drop depends
+strongly on the bump pitch. At twice the pitch it is far over its share and over the 2% of both
+levels, which is a weakness of the block against a coarser bump plan, not a failure of its
+sign-off.
 
 Keep-out
 ========
@@ -313,6 +344,35 @@ those rows off from the straps.
 
 Note that the LEF obstructs M1 to M7 over the whole outline, the keep-out included. The chip must
 open that window in its own floorplan before it places and wires the monitor and sensor there.
+
+Power
+=====
+
+Sign-off gives 245.8 mW at the typical corner (run 069). The activity comes from the testbench's
+``workload`` run, simulated without cell delays, so glitch power is left out. That run
+drives rates 1, 6, 12 and 18 in 3x3 mode over one tile of 60 input channels (15 groups, in weight
+chunks of 8 and 7 groups) for three passes, at 909 ps. It lasts 24.29 us (26,722 ``core_clk``
+cycles) and measures 144 cycles per input channel with no bank conflict. Each partition counts with
+the power of its own sign-off, from the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - mW
+   * - top's cells (clock tree 2.68, registers 2.65, logic 7.03)
+     - 12.4
+   * - top's 17 SRAMs, from their Liberty views
+     - 53.0
+   * - top's 17 SRAMs, the specification's estimate (2 mW a tile bank, 5 mW the pool SRAM)
+     - 37.0
+   * - four partitions at 35.87 mW (cells 11.43, SRAMs 9.44 from Liberty and 15.0 estimated)
+     - 143.5
+   * - total
+     - 245.8
+
+Sign-off counts each SRAM with both its Liberty figure and the specification's estimate, which the
+specification gives for IR analysis, so the SRAM part (187.7 mW of the total) is an estimate.
 
 Status
 ======
