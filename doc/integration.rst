@@ -374,20 +374,61 @@ the power of its own sign-off, from the same run.
 Sign-off counts each SRAM with both its Liberty figure and the specification's estimate, which the
 specification gives for IR analysis, so the SRAM part (187.7 mW of the total) is an estimate.
 
-Status
-======
+Estimates and open items
+========================
 
-The block was rebuilt from a clean checkout by ``make signoff`` (run 069, commit a929f08, which
-repeated run 068 on f5aa187 figure for figure), and both levels give SIGNOFF PASS on that run. The
-top meets setup with 17.4 ps in hand at the slow corner and hold with 5.8 ps at the fast one, and
-the partition with 34.2 ps and 6.1 ps. Flat timing across the levels gives +16.2 ps setup and +5.8
-ps hold. The top's static IR drop is 1.39% on VDD and 1.16% on VSS against its 1.5% share, with the
-bump array that the Power section requires, and far over it with bumps at twice that pitch. Timing
-that involves the SRAMs rests on their typical views, and their power for IR analysis on the
-specification's estimate, so both are estimates.
+Both levels give SIGNOFF PASS on run 069. The top meets setup with 17.4 ps in hand at the slow
+corner and hold with 5.8 ps at the fast one, and the partition with 34.2 ps and 6.1 ps. Flat timing
+across the levels gives +16.2 ps setup and +5.8 ps hold. The block is still not signed off by the
+specification's definition, because two of the project's own checks fail on that run.
+``signoff/pending`` lists both with their figures.
 
-The block is not signed off by the specification's definition, because two of the project's own
-checks fail on that run: the correlation of the global-route estimate with extraction (53.0% and
-53.8% of nets within 10%, against 90%), and the top's setup margins for placement and the clock
-tree, which are smaller than what the later stages lose. ``signoff/pending`` lists every open item
-with its figure.
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - run
+   * - correlation of the global-route estimate with extraction (open)
+     - 53.0% of the partition's and 53.8% of the top's nets over 10 um within 10%, against 90%
+     - 069
+   * - the top's setup margins for placement and the clock tree (open)
+     - 100 ps against 117.1 ps lost and 80 ps against 115.8 ps, on the write data of bank 9
+     - 069
+   * - the top's IR drop with bumps at 86.4 um (weakness)
+     - 4.48% VDD and 3.70% VSS, against 1.5%
+     - 067
+   * - timing through the SRAMs
+     - typical views at every corner, derated by 10% instead of 5%. The worst setup path ends at
+       the write data of tile bank 9, so the top's setup slack is an estimate
+     - 069
+   * - SRAM power, and the IR drop that rests on it
+     - Liberty figures and the specification's estimate together, 187.7 mW of 245.8 mW
+     - 069
+   * - parasitics by corner
+     - one set of extraction rules serves every corner, so the three SPEF files hold the same
+       parasitics (109 pF of wire capacitance at each)
+     - 069
+   * - DRC
+     - the deck ran on 185 of the top's 924 windows and 36 of the partition's 150. Markers in rules
+       that stock blocks also break are not judged, and the SRAMs are black boxes
+     - 069
+   * - LVS
+     - the kit has no LVS deck. The metal and vias were traced to the cells' pins and no device
+       was extracted, and the SRAMs are black boxes
+     - 069
+   * - equivalence with the RTL
+     - with ``scan_en`` low only. 201 of the top's 23,453 and 1,176 of the partition's 12,621
+       compare points rest on 20,000 random cycles instead of a proof
+     - 069
+   * - mutants that survive the testbench
+     - 2 of 30 at the top and 3 of 30 in the partition, and 1 of 20 control mutants at each level,
+       none of them changing a behaviour at the ports that the specification fixes
+       (Verification, Surviving mutants)
+     - 069
+   * - routed utilization of the top
+     - 58.0% flat, above the 52.1% of the netlists, with no routed target
+     - 069
+
+The specification does not yet fix the partition's weight loading rate while its branch reads no
+weights. One surviving mutant would be caught if it did.
