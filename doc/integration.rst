@@ -147,8 +147,8 @@ run during either reset, because both resets are released through synchronisers 
 
 The block's tree carries ``core_clk`` from its pin to the registers of both levels. The chip
 balances the pin against its own registers with the insertion delay below, which is the mean
-arrival at the port registers (run 069). The spread of the port registers about that mean is at
-most 19.1 ps at the slow corner.
+clock arrival at the registers as sign-off reports it (run 069). Every port register lies within
+19.1 ps of it at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +217,7 @@ Port timing
 ===========
 
 The budgets are the time outside the block, counted from the mean clock arrival at the block's
-port registers. Every input is driven by BUFx4_ASAP7_75t_R, ``core_clk`` by BUFx8_ASAP7_75t_R, and
+registers. Every input is driven by BUFx4_ASAP7_75t_R, ``core_clk`` by BUFx8_ASAP7_75t_R, and
 every output is loaded with 10 fF. Setup is timed at the slow corner (SS, 0.63 V, 100 C) and hold at
 every corner, with 5% OCV, 30 ps of setup and 8 ps of hold uncertainty. Minimum delays are 0 ps.
 
