@@ -276,7 +276,7 @@ routed netlists passed on every chain.
      - 439 on bit 40, 438 on the others
      - 7,009
 
-A load of every chain takes 439 shift cycles. ``scan_mode`` high holds every clock gate open,
+Loading all chains takes 439 shift cycles. ``scan_mode`` high holds every clock gate open,
 makes ``ctl_clk`` equal ``core_clk``, and passes both reset pins straight past their synchronisers,
 so the tester controls the resets in shift and capture. ``scan_en`` high selects the scan inputs.
 
@@ -353,7 +353,7 @@ Sign-off gives 245.8 mW at the typical corner (run 069). The activity comes from
 drives rates 1, 6, 12 and 18 in 3x3 mode over one tile of 60 input channels (15 groups, in weight
 chunks of 8 and 7 groups) for three passes, at 909 ps. It lasts 24.29 us (26,722 ``core_clk``
 cycles) and measures 144 cycles per input channel with no bank conflict. Each partition counts with
-the power of its own sign-off, from the same run.
+the power of its own sign-off, which takes its activity from the same workload.
 
 .. list-table::
    :header-rows: 1
