@@ -6,7 +6,125 @@ The chip instantiates ``aspp`` once. Its outline is 325.944 x 271.62 um, it runs
 1.1 GHz, and it contains four copies of the hardened partition ``aspp_branch``. Every port is
 registered inside the block, and no input reaches an output without a register. The ports and
 registers are specified in the interface manual, and the behaviour in the specification. These notes
-give what the chip must provide at the boundary.
+give what the chip receives and what it must provide at the boundary. Figures name the run in
+``runs/runs.csv`` that made them. Run 069 is the final build, a ``make signoff`` from a clean
+checkout of commit a929f08.
+
+Views
+=====
+
+``make handoff`` writes the views of both levels into ``build/handoff/``. The timing models and
+SPEF files come from sign-off's extraction, so the target runs after ``make signoff``.
+
+.. list-table:: ``build/handoff/aspp/``
+   :header-rows: 1
+
+   * - file
+     - contents
+     - use
+   * - ``aspp.gds``
+     - merged layout of the top with its four partitions. The SRAMs are empty cells, because the
+       kit ships no SRAM layout
+     - chip GDS merge. The chip's DRC and LVS must take the SRAMs as black boxes, as sign-off did
+   * - ``aspp.lef``
+     - abstract with the outline, every signal pin on its edge and layer, obstructions on M1 to M7
+       over the whole block including the keep-out, and the supply pins VDD and VSS on M8 and M9
+     - chip floorplan, placement and routing
+   * - ``aspp_slow.lib``, ``aspp_typical.lib``, ``aspp_fast.lib``
+     - timing models in functional mode, written from the routed top on sign-off's extraction of
+       each corner with propagated clocks and no driving cells. The partitions are timed by their
+       own models inside them
+     - chip timing at SS (0.63 V, 100 C), TT and FF, with the chip's drivers and loads on the pins.
+       They do not model scan shift
+   * - ``aspp.v``
+     - final netlist, the top with ``aspp_branch`` as a module
+     - chip netlist, gate-level simulation, and timing of the block in full with the SPEF files
+   * - ``aspp_slow.spef``, ``aspp_typical.spef``, ``aspp_fast.spef``
+     - sign-off's extraction of the top
+     - read with the partition's SPEF of the same corner under each of ``u_branch0`` to
+       ``u_branch3``, as the flat timing check does (Verification, Flat timing)
+   * - ``aspp_func.sdc``, ``aspp_shift.sdc``
+     - the block's port constraints as the chip sees them: ``core_clk`` on its port, ``ctl_clk``
+       as a virtual clock for the control interface, the port budgets converted to the clock at
+       the block's pin, the case values of the mode, and the driving cells and loads
+     - budgets of the chip's paths to and from the block, in each mode
+
+The budgets in the SDC files are those of Port timing, moved from the block's registers to its
+clock pin with the block's insertion delay, at the slow corner for maximum delays and at the fast
+corner for minimum delays.
+
+``build/handoff/aspp_branch/`` holds ``aspp_branch.lef``, ``aspp_branch_slow.lib``,
+``aspp_branch_typical.lib``, ``aspp_branch_fast.lib``, ``aspp_branch.v``, ``aspp_branch_slow.spef``,
+``aspp_branch_typical.spef`` and ``aspp_branch_fast.spef``. These are the views that the top is
+built on, and the chip needs them to time the block in full, with the partition's SPEF under each
+instance.
+
+The SRAM views are not copied. They are the kit's own LEF and Liberty files of fakeram7_256x32 and
+fakeram7_64x256 (top) and fakeram_256x128 (partition), as the chip reads them from its installation
+of the ASAP7 platform. Each has one typical view, which serves every corner.
+
+View check
+----------
+
+``make handoff-check`` reads each Liberty model in the timer and compares its boundary timing,
+port by port, with flat timing of the routed block. It also reads each LEF into a fresh database and
+checks the pin sides, the supply pins and the obstructions. The tolerance and figures of the view
+check are those of the release run.
+
+Pins
+====
+
+The flow holds each group to a stretch of its edge (Implementation, Top floorplan), and the LEF
+gives the exact place of every pin. The spans below are those of run 069.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - pins
+     - edge
+     - span (um)
+     - layer
+   * - ``tile_``
+     - 259
+     - north
+     - x = 138.1 to 162.9
+     - M5
+   * - ``core_clk``
+     - 1
+     - north
+     - x = 162.1
+     - M5
+   * - ``wgt_``
+     - 261
+     - north
+     - x = 163.0 to 188.0
+     - M5
+   * - ``res_``
+     - 132
+     - east
+     - y = 209.4 to 222.0
+     - M4
+   * - ``csr_``, ``core_rst_n``, ``ctl_rst_n``, ``ctl_phase``
+     - 110
+     - west
+     - y = 208.0 to 270.8
+     - M4
+   * - ``scan_in``, ``scan_out`` bits 0 to 19
+     - 40
+     - south
+     - x = 142.1 to 147.0
+     - M5
+   * - ``scan_in``, ``scan_out`` bits 40 to 55, ``scan_en``
+     - 33
+     - south
+     - x = 147.3 to 152.5, ``scan_en`` at 149.9
+     - M5
+   * - ``scan_in``, ``scan_out`` bits 20 to 39, ``scan_mode``
+     - 41
+     - south
+     - x = 111.8 to 182.2, ``scan_mode`` at 174.4
+     - M5
 
 Clocks and ``ctl_phase``
 ========================
@@ -26,6 +144,27 @@ Clocks and ``ctl_phase``
 
 There is no other clock and no asynchronous crossing apart from the two resets. ``core_clk`` must
 run during either reset, because both resets are released through synchronisers on it.
+
+The block's tree carries ``core_clk`` from its pin to the registers of both levels. The chip
+balances the pin against its own registers with the insertion delay below, which is the mean
+clock arrival at the registers as sign-off reports it (run 069). Every port register lies within
+19.1 ps of it at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow (ps)
+     - typical (ps)
+     - fast (ps)
+   * - ``core_clk``
+     - 401
+     - 285
+     - 219
+   * - ``ctl_clk``
+     - 413
+     - 293
+     - 226
 
 The chip drives ``ctl_phase`` from a ``core_clk`` register, high in every cycle that ends with an
 edge of the chip's own 550 MHz clock. The AXI4-Lite ports are timed against ``ctl_clk``, so the
@@ -61,7 +200,7 @@ passes a two-stage synchroniser in every clock that it reaches.
 The chip must do the following.
 
 - Reset the results sink with ``core_rst_n``. A core reset lowers ``res_tvalid`` at its edge 5
-  (interface manual, Ports in reset), even if the beat on ``res_`` was not taken, and AXI4-Stream
+  (Interface manual, Ports in reset), even if the beat on ``res_`` was not taken, and AXI4-Stream
   allows a withdrawn beat only across a reset of the interface.
 - Reset its side of the AXI4-Lite port with ``ctl_rst_n``. A control reset abandons a transfer in
   progress without a response, so a master that is not reset with it can wait for ever.
@@ -78,9 +217,9 @@ Port timing
 ===========
 
 The budgets are the time outside the block, counted from the mean clock arrival at the block's
-registers. Every input is driven by BUFx4_ASAP7_75t_R, ``core_clk`` by BUFx8_ASAP7_75t_R, and every
-output is loaded with 10 fF. Setup is timed at the slow corner (SS, 0.63 V, 100 C) and hold also at
-the fast corner, with 5% OCV, 30 ps of setup and 8 ps of hold uncertainty. Minimum delays are 0 ps.
+registers. Every input is driven by BUFx4_ASAP7_75t_R, ``core_clk`` by BUFx8_ASAP7_75t_R, and
+every output is loaded with 10 fF. Setup is timed at the slow corner (SS, 0.63 V, 100 C) and hold at
+every corner, with 5% OCV, 30 ps of setup and 8 ps of hold uncertainty. Minimum delays are 0 ps.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +240,7 @@ the fast corner, with 5% OCV, 30 ps of setup and 8 ps of hold uncertainty. Minim
      - ``ctl_clk``
      - 900
      - 900
-   * - ``ctl_phase``, ``core_rst_n``, ``ctl_rst_n``, ``scan_en``, ``scan_in``
+   * - ``ctl_phase``, ``core_rst_n``, ``ctl_rst_n``, ``scan_mode``, ``scan_en``, ``scan_in``
      - ``core_clk``
      - 410
      -
@@ -113,72 +252,13 @@ the fast corner, with 5% OCV, 30 ps of setup and 8 ps of hold uncertainty. Minim
 In scan shift, at 100 MHz, every port takes 40% of the 10 ns period in both directions. In
 functional mode ``scan_mode`` and ``scan_en`` must be held low.
 
-Pins
-====
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - edge
-     - span (um)
-     - layer
-   * - ``tile_``
-     - north
-     - 103 to 163
-     - M5
-   * - ``wgt_``
-     - north
-     - 163 to 223
-     - M5
-   * - ``res_``
-     - east
-     - 190 to 222
-     - M4
-   * - ``core_clk``
-     - north, at the middle
-     - 162 to 164
-     - M5
-   * - ``csr_``, ``core_rst_n``, ``ctl_rst_n``, ``ctl_phase``
-     - west
-     - 208 to 271
-     - M4
-   * - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
-     - south
-     - bits 0 to 19 at 142 to 147, bits 40 to 55 and ``scan_en`` at 147.2 to 152.6, bits 20 to
-       39 and ``scan_mode`` along the edge
-     - M5
-
-The block routes its signals on M1 to M7 and carries its supply mesh on M8 and M9. The area from x = 294.918 to 324.918 um and y = 10 to 40 um, at the
-south-east corner, is kept free for the chip's process monitor and thermal sensor. It holds no cell
-and no signal wire of the block on M1 to M7. Only the block's M8 and M9 supply straps cross it.
-
-Power
-=====
-
-The block has one supply, VDD and VSS. Its top grid is a mesh on M8 and M9 of 1.6 um straps, VDD and
-VSS alternating at 2.7 um, so that each rail repeats every 5.4 um, which the chip feeds from above.
-No cell stands in the rows south of the keep-out, which its obstructions cut off from the straps.
-Static IR drop is limited to 2% per rail, shared as 1.5% at the top level and 0.5% in each partition,
-because the drops of the two levels add. For IR analysis only, the SRAMs are counted at 2 mW
-(fakeram7_256x32) and 5 mW (fakeram_256x128 and fakeram7_64x256).
-
-The chip must feed the block from its core bump array at a 43.2 um pitch in both directions, 8
-columns by 6 rows from a first bump centred at (6.0, 27.8) um from the die's south-west corner, VDD
-and VSS in a checkerboard with VDD at the first. Each bump's 20 um pad lands on the three or four
-vertical M9 straps of its own rail under it. Sign-off feeds each such strap at five points 4 um
-apart along it, 465 points a rail, as ``scripts/bump_sources.py`` writes them.
-
-The top's drop depends strongly on the bump pitch. With the bumps at 86.4 um, from the same first
-bump, it is 4.48% on VDD and 3.70% on VSS, worst at the pool SRAM in the north-east corner and at
-the north edge in the west (run 067, on run 051's layout). That is a weakness of the
-block against a coarser bump plan, not a failure of its sign-off, which uses the array above.
-
 Scan
 ====
 
 Scan is full, and every flop except the six reset synchroniser stages is on a chain. The block has
-56 chains, each with one ``scan_in`` and one ``scan_out`` bit.
+56 chains, each with one ``scan_in`` and one ``scan_out`` bit, which start and end at the flops
+nearest their ports. The lengths are those of run 069, which the scan shift simulation of the
+routed netlists passed on every chain.
 
 .. list-table::
    :header-rows: 1
@@ -186,80 +266,169 @@ Scan is full, and every flop except the six reset synchroniser stages is on a ch
    * - bits
      - chains
      - flops a chain
+     - flops
    * - ``10b`` to ``10b+9``
      - the ten chains of ``u_branch`` ``b``
-     - 400 or 401
+     - 401 on bit ``10b``, 400 on the others
+     - 4,001 a partition
    * - 40 to 55
      - the top's own chains
-     - 444 or 445
+     - 439 on bit 40, 438 on the others
+     - 7,009
 
-``scan_mode`` high holds every clock gate open, makes ``ctl_clk`` equal ``core_clk``, and passes
-both reset pins straight past their synchronisers, so the tester controls the resets in shift and
-capture. ``scan_en`` high selects the scan inputs. Shift runs at 100 MHz. The chain lengths are
-those of the placed layouts in runs 024 and 025 and can change by a few flops until the final run.
+Loading all chains takes 439 shift cycles. ``scan_mode`` high holds every clock gate open,
+makes ``ctl_clk`` equal ``core_clk``, and passes both reset pins straight past their synchronisers,
+so the tester controls the resets in shift and capture. ``scan_en`` high selects the scan inputs.
 
-Views
-=====
+Supply and IR drop
+==================
+
+The block has one supply, VDD and VSS. Its top grid is a mesh on M8 and M9 of 1.6 um straps, VDD and
+VSS alternating at 2.7 um, so that each rail repeats every 5.4 um. These straps are the supply pins
+of the LEF, and the chip feeds them from above.
+
+The chip must feed the block from its core bump array at a 43.2 um pitch in both directions, 8
+columns by 6 rows from a first bump centred at (6.0, 27.8) um from the block's south-west corner,
+VDD and VSS in a checkerboard with VDD at the first. Each bump's 20 um pad lands on the three or four
+vertical M9 straps of its own rail under it. Sign-off feeds each such strap at five points 4 um
+apart along it, 465 points a rail, as ``scripts/bump_sources.py`` writes them. Another bump plan
+needs the analysis again.
+
+Static IR drop is limited to 2% of VDD per rail, shared as 1.5% at the top level and 0.5% in each
+partition, because the drops of the two levels add. The percentages are of the 0.7 V typical
+supply, with the power of the Power section and ideal supplies at the feed points.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - level
-     - make target
-     - file
-   * - synthesized netlist
-     - both
-     - ``aspp_branch-synth``, ``aspp-synth``
-     - ``build/LEVEL/synth.v``
-   * - placed layout and netlist, chains stitched
-     - both
-     - ``aspp_branch-place``, ``aspp-place``
-     - ``build/LEVEL/placed.def``, ``placed.v``, ``legal.def``
-   * - routed layout and GDS
-     - ``aspp_branch``
-     - ``aspp_branch-final``
-     - ``build/aspp_branch/final.def``, ``final.gds``
-   * - routed netlist and SPEF
-     - ``aspp_branch``
-     - ``aspp_branch-final``
-     - ``build/aspp_branch/work/results/6_final.v``, ``6_final.spef``
-   * - LEF abstract and Liberty (slow, typical, fast)
-     - ``aspp_branch``
-     - ``aspp_branch-views``
-     - ``build/aspp_branch/views/``
-   * - constraints
-     - both
-     - none, kept in the repository
-     - ``constraints/func.sdc``, ``shift.sdc`` (top), ``aspp_branch.sdc``,
-       ``aspp_branch_shift.sdc``
+   * - level and bumps
+     - share
+     - VDD
+     - VSS
+     - worst points
+     - run
+   * - top, 43.2 um
+     - 1.5%
+     - 1.39% (9.75 mV)
+     - 1.16% (8.11 mV)
+     - VDD at an SRAM clock buffer at the north edge (90.8, 269.7), VSS in ``u_branch2`` (71.0,
+       48.6)
+     - 069
+   * - partition
+     - 0.5%
+     - 0.34% (2.39 mV)
+     - 0.38% (2.64 mV)
+     - the partial-sum SRAM
+     - 069
+   * - top, 86.4 um
+     - 1.5%
+     - 4.48% (31.4 mV)
+     - 3.70% (25.9 mV)
+     - VDD at the pool SRAM in the north-east corner, VSS at the north edge in the west
+     - 067, on run 051's layout
 
-The top is built on the routed partition's views, which ``aspp_branch-views`` writes one corner a
-session without driving cells (``make abstract`` is another name for it). The kit ships no layout
-of its SRAMs, so the SRAMs are empty cells in both GDS files. ``aspp-final`` writes the top's
-routed layout and GDS (``build/aspp/final.def`` and ``final.gds``), with the partitions' GDS merged
-in, and sign-off writes its netlist and SPEF for each corner.
+With the required array the two levels add to 1.73% on VDD and 1.54% on VSS. The top's drop depends
+strongly on the bump pitch. At twice the pitch it is far over its share and over the 2% of both
+levels, which is a weakness of the block against a coarser bump plan, not a failure of its
+sign-off.
 
-The flow goes with the views. The kit set-up is written from the installed platform by
-``flow/kit/kit.tcl``, with the dont-use and threshold-voltage lists. The per-layer RC table is
-``flow/kit/layer_rc.tcl``, generated by ``make rc-table`` (Implementation, Wire estimates), and the
-setup margins of each stage are set in each level's ``config.mk`` and ``backend.mk`` with the
-losses they were set against (Implementation, Setup margins).
+Keep-out
+========
 
-Status
-======
+The area from x = 294.918 to 324.918 um and y = 10 to 40 um is kept free for the chip's process
+monitor and thermal sensor. It lies at the south end of the east column, flush with the core's east
+edge, in the south half and away from the die centre. It is a hard placement blockage with routing
+obstructions on M1 to M7, so it holds no cell and no signal wire of the block. Only the block's M8
+and M9 supply straps cross it. No cell stands in the rows south of it, because its obstructions cut
+those rows off from the straps.
 
-The block was rebuilt from a clean checkout by ``make signoff`` (run 069, commit a929f08, which
-repeated run 068 on f5aa187 figure for figure), and both levels give SIGNOFF PASS on that run. The
-top meets setup with 17.4 ps in hand at the slow corner and hold with 5.8 ps at the fast one, and
-the partition with 34.2 ps and 6.1 ps. Flat timing across the levels gives +16.2 ps setup and +5.8
-ps hold. The top's static IR drop is 1.39% on VDD and 1.16% on VSS against its 1.5% share, with the
-bump array that the Power section requires, and far over it with bumps at twice that pitch. Timing
-that involves the SRAMs rests on their typical views, and their power for IR analysis on the
-specification's estimate, so both are estimates.
+Note that the LEF obstructs M1 to M7 over the whole outline, the keep-out included. The chip must
+open that window in its own floorplan before it places and wires the monitor and sensor there.
 
-The block is not signed off by the specification's definition, because two of the project's own
-checks fail on that run: the correlation of the global-route estimate with extraction (53.0% and
-53.8% of nets within 10%, against 90%), and the top's setup margins for placement and the clock
-tree, which are smaller than what the later stages lose. ``signoff/pending`` lists every open item
-with its figure.
+Power
+=====
+
+Sign-off gives 245.8 mW at the typical corner (run 069). The activity comes from the testbench's
+``workload`` run, simulated without cell delays, so glitch power is left out. That run
+drives rates 1, 6, 12 and 18 in 3x3 mode over one tile of 60 input channels (15 groups, in weight
+chunks of 8 and 7 groups) for three passes, at 909 ps. It lasts 24.29 us (26,722 ``core_clk``
+cycles) and measures 144 cycles per input channel with no bank conflict. Each partition counts with
+the power of its own sign-off, which takes its activity from the same workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - mW
+   * - top's cells (clock tree 2.68, registers 2.65, logic 7.03)
+     - 12.4
+   * - top's 17 SRAMs, from their Liberty views
+     - 53.0
+   * - top's 17 SRAMs, the specification's estimate (2 mW a tile bank, 5 mW the pool SRAM)
+     - 37.0
+   * - four partitions at 35.87 mW (cells 11.43, SRAMs 9.44 from Liberty and 15.0 estimated)
+     - 143.5
+   * - total
+     - 245.8
+
+Sign-off counts each SRAM with both its Liberty figure and the specification's estimate, which the
+specification gives for IR analysis, so the SRAM part (187.7 mW of the total) is an estimate.
+
+Estimates and open items
+========================
+
+Both levels give SIGNOFF PASS on run 069. The top meets setup with 17.4 ps in hand at the slow
+corner and hold with 5.8 ps at the fast one, and the partition with 34.2 ps and 6.1 ps. Flat timing
+across the levels gives +16.2 ps setup and +5.8 ps hold. The block is still not signed off by the
+specification's definition, because two of the project's own checks fail on that run.
+``signoff/pending`` lists both with their figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - run
+   * - correlation of the global-route estimate with extraction (open)
+     - 53.0% of the partition's and 53.8% of the top's nets over 10 um within 10%, against 90%
+     - 069
+   * - the top's setup margins for placement and the clock tree (open)
+     - 100 ps against 117.1 ps lost and 80 ps against 115.8 ps, on the write data of bank 9
+     - 069
+   * - the top's IR drop with bumps at 86.4 um (weakness)
+     - 4.48% VDD and 3.70% VSS, against 1.5%
+     - 067
+   * - timing through the SRAMs
+     - typical views at every corner, derated by 10% instead of 5%. The worst setup path ends at
+       the write data of tile bank 9, so the top's setup slack is an estimate
+     - 069
+   * - SRAM power, and the IR drop that rests on it
+     - Liberty figures and the specification's estimate together, 187.7 mW of 245.8 mW
+     - 069
+   * - parasitics by corner
+     - one set of extraction rules serves every corner, so the three SPEF files hold the same
+       parasitics (109 pF of wire capacitance at each)
+     - 069
+   * - DRC
+     - the deck ran on 185 of the top's 924 windows and 36 of the partition's 150. Markers in rules
+       that stock blocks also break are not judged, and the SRAMs are black boxes
+     - 069
+   * - LVS
+     - the kit has no LVS deck. The metal and vias were traced to the cells' pins and no device
+       was extracted, and the SRAMs are black boxes
+     - 069
+   * - equivalence with the RTL
+     - with ``scan_en`` low only. 201 of the top's 23,453 and 1,176 of the partition's 12,621
+       compare points rest on 20,000 random cycles instead of a proof
+     - 069
+   * - mutants that survive the testbench
+     - 2 of 30 at the top and 3 of 30 in the partition, and 1 of 20 control mutants at each level,
+       none of them changing a behaviour at the ports that the specification fixes
+       (Verification, Surviving mutants)
+     - 069
+   * - routed utilization of the top
+     - 58.0% flat, above the 52.1% of the netlists, with no routed target
+     - 069
+
+The specification does not yet fix the partition's weight loading rate while its branch reads no
+weights. One surviving mutant would be caught if it did.
