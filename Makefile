@@ -164,15 +164,17 @@ ci: signoff-sources ci-place equivalence-branch aspp-synth early floorplan-check
 
 .PHONY: ci equivalence-branch pictures
 include flow/backend.mk
+include flow/handoff.mk
+include scripts/handoff_check.mk
 
 # sign-off of every level
 # The partition and then the top are built to GDS and signed off, each run
-# in its own folder, and the project's own scripts follow. Every step runs
+# in its own folder, and the project's own scripts and the hand-off views follow. Every step runs
 # even after another has failed, and the target fails if any did.
 SIGNOFF_BUILD_STEPS := aspp_branch-final aspp_branch-views signoff-run-branch aspp-final signoff-run-top
 SIGNOFF_SCRIPT_STEPS := scan-shift-branch scan-shift-top reset-outputs flat-timing \
   rc-correlation-branch rc-correlation-top setup-margins-branch setup-margins-top \
-  floorplan-final-branch floorplan-final-top utilization-final cell-accounting
+  floorplan-final-branch floorplan-final-top utilization-final cell-accounting handoff handoff-check
 
 signoff:
 	@failed=""; \

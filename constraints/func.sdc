@@ -55,15 +55,20 @@ set_case_analysis 0 [get_ports scan_mode]
 # shift paths through the scan muxes are timed and repaired for hold at the functional clock.
 if {[info exists ::env(SCAN_EN_VALUE)]} {
     set_case_analysis $::env(SCAN_EN_VALUE) [get_ports scan_en]
-} else {
+} elseif {![info exists ::env(TIMING_MODEL)]} {
     # scan_en itself switches only between shift and capture at the shift rate, and the shift mode
-    # times it against 10 ns. The flow keeps its hold check and leaves its setup to that mode.
+    # times it against 10 ns. The flow keeps its hold check and leaves its setup to that mode. The
+    # timing views keep its setup arcs.
     set_false_path -setup -from [get_ports scan_en]
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports core_clk]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# Timing views are written without driving cells, which the model would otherwise count into every
+# arc.
+if {![info exists ::env(TIMING_MODEL)]} {
+    set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports core_clk]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+}
 set_load 10 [all_outputs]
 
 # port budgets count from the registers' mean clock arrival

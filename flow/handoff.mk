@@ -1,0 +1,97 @@
+# hand-off views
+# The chip team's views of both levels, from the routed databases and sign-off's extraction of each
+# corner, go to one folder. The top's Liberty and LEF are written one corner a session, as the
+# partition's are, and its port constraints come from sessions of their own in each mode.
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_CORNERS := slow typical fast
+SPEF_CORNER_slow := SS
+SPEF_CORNER_typical := TT
+SPEF_CORNER_fast := FF
+SIGNOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_OUT_$(1))/parasitics/$(SPEF_CORNER_$(corner)).spef)
+
+HANDOFF_TOP := $(HANDOFF)/aspp
+HANDOFF_BRANCH := $(HANDOFF)/aspp_branch
+HANDOFF_FILES := $(HANDOFF_TOP)/aspp.gds $(HANDOFF_TOP)/aspp.lef $(HANDOFF_TOP)/aspp.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/aspp_$(corner).lib $(HANDOFF_TOP)/aspp_$(corner).spef) \
+  $(HANDOFF_TOP)/aspp_func.sdc $(HANDOFF_TOP)/aspp_shift.sdc \
+  $(HANDOFF_BRANCH)/aspp_branch.lef $(HANDOFF_BRANCH)/aspp_branch.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BRANCH)/aspp_branch_$(corner).lib $(HANDOFF_BRANCH)/aspp_branch_$(corner).spef)
+
+.PHONY: handoff handoff-check
+handoff: $(HANDOFF_FILES)
+
+# top timing models and abstract
+$(eval $(call signature,$(HANDOFF_WORK)/sig/views,$(aspp_DIR)/final.def $(call SIGNOFF_SPEF,aspp) $(SDC_aspp) flow/scripts/handoff_views.tcl,$(HANDOFF_CORNERS)))
+
+$(HANDOFF_WORK)/views.done: $(HANDOFF_WORK)/sig/views
+	@mkdir -p $(HANDOFF_WORK)/views
+	$(foreach corner,$(HANDOFF_CORNERS),$(call backend_script,aspp,flow/scripts/handoff_views.tcl,CORNERS=$(corner) TIMING_MODEL=1 \
+	  HANDOFF_DIR=$(abspath $(HANDOFF_WORK)/views) HANDOFF_SPEF=$(abspath $(SIGNOFF_OUT_aspp)/parasitics/$(SPEF_CORNER_$(corner)).spef)) &&) true
+	touch $@
+
+$(HANDOFF_TOP)/aspp_%.lib: $(HANDOFF_WORK)/views.done
+	@mkdir -p $(@D)
+	cp $(HANDOFF_WORK)/views/aspp_$*.lib $@
+
+# The supply pins keep their M8 and M9 straps, and M1 to M7 are obstructed over the whole block.
+HANDOFF_SUPPLY_LAYERS := M8 M9
+HANDOFF_OBSTRUCTED := M1 M2 M3 M4 M5 M6 M7
+
+$(HANDOFF_TOP)/aspp.lef: $(HANDOFF_WORK)/views.done scripts/handoff_lef.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/handoff_lef.py $(HANDOFF_WORK)/views/aspp.lef $@ --supply-layers $(HANDOFF_SUPPLY_LAYERS) --obstruct $(HANDOFF_OBSTRUCTED)
+
+# constraints as each corner's timing writes them, with the clock arrival at every reference pin
+# $(1) level, $(2) mode, $(3) corner, $(4) constraints, $(5) settings
+HANDOFF_SDC_func := constraints/func.sdc
+HANDOFF_SDC_shift := constraints/shift.sdc
+HANDOFF_MODE_func := SCAN_EN_VALUE=0
+HANDOFF_SDC_branch := constraints/aspp_branch.sdc
+
+define handoff_written
+$$(eval $$(call signature,$(HANDOFF_WORK)/sig/$(1)_$(2)_$(3),$$($(1)_DIR)/final.def $(SIGNOFF_OUT_$(1))/parasitics/$(SPEF_CORNER_$(3)).spef $(4) flow/scripts/handoff_sdc.tcl,$(1) $(2) $(3) $(5)))
+
+$(HANDOFF_WORK)/$(1)_$(2)_$(3).sdc $(HANDOFF_WORK)/$(1)_$(2)_$(3).arrivals &: $(HANDOFF_WORK)/sig/$(1)_$(2)_$(3)
+	$$(call backend_script,$(1),flow/scripts/handoff_sdc.tcl,CORNERS=$(3) $(5) SDC_FILE=$(abspath $(4)) HANDOFF_CLOCK_PORT=core_clk \
+	  HANDOFF_SPEF=$(abspath $(SIGNOFF_OUT_$(1))/parasitics/$(SPEF_CORNER_$(3)).spef) \
+	  HANDOFF_SDC=$(abspath $(HANDOFF_WORK)/$(1)_$(2)_$(3).sdc) HANDOFF_ARRIVALS=$(abspath $(HANDOFF_WORK)/$(1)_$(2)_$(3).arrivals))
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_written,aspp,func,$(corner),$(HANDOFF_SDC_func),$(HANDOFF_MODE_func))))
+$(foreach corner,slow fast,$(eval $(call handoff_written,aspp,shift,$(corner),$(HANDOFF_SDC_shift),)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_written,aspp_branch,func,$(corner),$(HANDOFF_SDC_branch),)))
+
+# The chip's constraints take each maximum budget at the slow corner and each minimum at the fast one.
+$(HANDOFF_TOP)/aspp_%.sdc: $(HANDOFF_WORK)/aspp_%_slow.sdc $(HANDOFF_WORK)/aspp_%_fast.sdc scripts/handoff_sdc.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/handoff_sdc.py --max $(HANDOFF_WORK)/aspp_$*_slow.sdc $(HANDOFF_WORK)/aspp_$*_slow.arrivals \
+	  --min $(HANDOFF_WORK)/aspp_$*_fast.sdc $(HANDOFF_WORK)/aspp_$*_fast.arrivals \
+	  --title "$* mode of aspp at its pins, maximum budgets at the slow corner and minimum at the fast one" --output $@
+
+# netlist, layout and extraction
+$(HANDOFF_TOP)/aspp.v: $(aspp_DIR)/final.def $(aspp_branch_DIR)/final.def
+	@mkdir -p $(@D)
+	cat $(FINAL_NETLIST_aspp_branch) $(FINAL_NETLIST_aspp) > $@
+
+$(HANDOFF_TOP)/aspp.gds: $(aspp_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_TOP)/aspp_%.spef: $(SIGNOFF_OUT_aspp)/report.json
+	@mkdir -p $(@D)
+	cp $(SIGNOFF_OUT_aspp)/parasitics/$(SPEF_CORNER_$*).spef $@
+
+$(HANDOFF_BRANCH)/aspp_branch_%.spef: $(SIGNOFF_OUT_aspp_branch)/report.json
+	@mkdir -p $(@D)
+	cp $(SIGNOFF_OUT_aspp_branch)/parasitics/$(SPEF_CORNER_$*).spef $@
+
+# the partition's views, as the top is built on them
+$(HANDOFF_BRANCH)/aspp_branch.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BRANCH)/aspp_branch_$(corner).lib) &: $(aspp_branch_DIR)/views.done
+	@mkdir -p $(HANDOFF_BRANCH)
+	cp $(VIEWS)/aspp_branch.lef $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS)/aspp_branch_$(corner).lib) $(HANDOFF_BRANCH)
+
+$(HANDOFF_BRANCH)/aspp_branch.v: $(aspp_branch_DIR)/final.def
+	@mkdir -p $(@D)
+	cp $(FINAL_NETLIST_aspp_branch) $@

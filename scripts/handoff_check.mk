@@ -1,0 +1,98 @@
+# own check of the hand-off views
+# Each level's timing model is timed at its ports under the chip's constraints of the corner, and the
+# routed block flat under its own, and the slacks of every port are compared. Each LEF is read into a
+# fresh database and judged for its size, pin sides, supply pins and obstructions.
+
+VIEW_CHECK := $(BUILD)/checks/handoff
+VIEW_CHECK_THREADS ?= 4
+VIEW_OPTIMISM_PS := 10
+VIEW_PESSIMISM_PS := 50
+VIEW_LIBS_slow = $(KIT_SLOW_LIB_FILES)
+VIEW_LIBS_typical = $(KIT_TYPICAL_LIB_FILES)
+VIEW_LIBS_fast = $(KIT_FAST_LIB_FILES)
+VIEW_MACRO_LIBS = $(KIT_LIB_fakeram7_256x32) $(KIT_LIB_fakeram7_64x256) $(KIT_LIB_fakeram_256x128)
+VIEW_DIR_aspp := $(HANDOFF_TOP)
+VIEW_DIR_aspp_branch := $(HANDOFF_BRANCH)
+VIEW_PARTITIONS_aspp = $(foreach instance,$(FLAT_INSTANCES),$(instance)=$(HANDOFF_BRANCH)/aspp_branch_$(1).spef)
+VIEW_PARTITIONS_aspp_branch =
+VIEW_SIZE_aspp = $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA = //p' flow/aspp/config.mk))
+VIEW_SIZE_aspp_branch = $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA = //p' flow/aspp_branch/config.mk))
+VIEW_LEF_aspp := --supply-layers $(HANDOFF_SUPPLY_LAYERS) --obstruct $(HANDOFF_OBSTRUCTED) --open-supply
+VIEW_LEF_aspp_branch := --supply-layers $(KIT_PARTITION_SUPPLY_LAYER) --obstruct M1 M2 M3 M4 M5
+
+# $(1) level, $(2) corner
+define view_timing
+$(VIEW_CHECK)/$(1)_$(2).sdc: $(HANDOFF_WORK)/$(1)_func_$(2).sdc scripts/handoff_sdc.py
+	@mkdir -p $$(@D)
+	$$(PYTHON) scripts/handoff_sdc.py --max $(HANDOFF_WORK)/$(1)_func_$(2).sdc $(HANDOFF_WORK)/$(1)_func_$(2).arrivals \
+	  --min $(HANDOFF_WORK)/$(1)_func_$(2).sdc $(HANDOFF_WORK)/$(1)_func_$(2).arrivals --title "$(1) at its pins, $(2) corner" --output $$@
+
+$(VIEW_CHECK)/$(1)_$(2)_model.txt: $(VIEW_CHECK)/$(1)_$(2).sdc $(VIEW_CHECK)/$(1)_view.v $(VIEW_DIR_$(1))/$(1)_$(2).lib scripts/view_timing.tcl
+	env VIEW_LIBERTY="$$(VIEW_LIBS_$(2)) $(VIEW_DIR_$(1))/$(1)_$(2).lib" VIEW_NETLISTS=$(VIEW_CHECK)/$(1)_view.v VIEW_TOP=$(1)_view \
+	  VIEW_SDC=$$< VIEW_PROPAGATE=1 VIEW_CLOCK_PORT=core_clk VIEW_REPORT=$$@ \
+	  sta -no_init -no_splash -threads $(VIEW_CHECK_THREADS) -exit scripts/view_timing.tcl > $$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
+
+$(VIEW_CHECK)/$(1)_$(2)_flat.txt: $(HANDOFF_WORK)/$(1)_func_$(2).sdc $(VIEW_DIR_$(1))/$(1).v $(VIEW_DIR_$(1))/$(1)_$(2).spef $(HANDOFF_BRANCH)/aspp_branch_$(2).spef scripts/view_timing.tcl
+	@mkdir -p $$(@D)
+	env VIEW_LIBERTY="$$(VIEW_LIBS_$(2)) $$(VIEW_MACRO_LIBS)" VIEW_NETLISTS=$(VIEW_DIR_$(1))/$(1).v VIEW_TOP=$(1) \
+	  VIEW_SPEF=$(VIEW_DIR_$(1))/$(1)_$(2).spef VIEW_PARTITIONS="$$(call VIEW_PARTITIONS_$(1),$(2))" \
+	  VIEW_SDC=$$< VIEW_PROPAGATE=1 VIEW_CLOCK_PORT=core_clk VIEW_REPORT=$$@ \
+	  sta -no_init -no_splash -threads $(VIEW_CHECK_THREADS) -exit scripts/view_timing.tcl > $$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
+endef
+
+# $(1) level
+define view_abstract
+$(VIEW_CHECK)/$(1)_view.v: $(VIEW_DIR_$(1))/$(1).v scripts/view_check.py
+	@mkdir -p $$(@D)
+	$$(PYTHON) scripts/view_check.py wrapper --netlist $$< --design $(1) --output $$@
+
+$(VIEW_CHECK)/$(1)_lef.txt: $(VIEW_DIR_$(1))/$(1).lef scripts/view_lef.tcl
+	@mkdir -p $$(@D)
+	env VIEW_TECH_LEF=$$(KIT_TECH_LEF) VIEW_LEF=$$< VIEW_DESIGN=$(1) VIEW_DUMP=$$@ \
+	  $$(LAYOUT_SHELL) scripts/view_lef.tcl > $$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
+endef
+
+$(foreach level,aspp aspp_branch,$(eval $(call view_abstract,$(level))) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call view_timing,$(level),$(corner)))))
+
+VIEW_REPORTS := $(foreach level,aspp aspp_branch,$(VIEW_CHECK)/$(level)_lef.txt \
+  $(foreach corner,$(HANDOFF_CORNERS),$(VIEW_CHECK)/$(level)_$(corner)_model.txt $(VIEW_CHECK)/$(level)_$(corner)_flat.txt))
+
+# $(1) level, $(2) corner, $(3) model report
+view_compare = $(PYTHON) scripts/view_check.py compare --name $(1)/$(2) --model $(3) --flat $(VIEW_CHECK)/$(1)_$(2)_flat.txt \
+  --optimism $(VIEW_OPTIMISM_PS) --pessimism $(VIEW_PESSIMISM_PS)
+# $(1) level, $(2) dump
+view_lef = $(PYTHON) scripts/view_check.py lef --design $(1) --dump $(2) --width $(word 1,$(VIEW_SIZE_$(1))) \
+  --height $(word 2,$(VIEW_SIZE_$(1))) $(VIEW_LEF_$(1))
+
+handoff-check: $(VIEW_REPORTS) handoff-check-cases
+	@failed=""; \
+	$(foreach level,aspp aspp_branch,$(call view_lef,$(level),$(VIEW_CHECK)/$(level)_lef.txt) || failed="$$failed $(level)/lef"; \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(call view_compare,$(level),$(corner),$(VIEW_CHECK)/$(level)_$(corner)_model.txt) \
+	    || failed="$$failed $(level)/$(corner)";)) \
+	if [ -n "$$failed" ]; then echo "handoff-check: failed:$$failed"; exit 1; fi; \
+	echo "handoff-check: every view agrees with its block"
+
+# bad views: the fast model against the slow corner, a pin moved to another side, and the
+# abstract as the writer gives it, whose supply pins hold every layer
+$(VIEW_CHECK)/aspp_wrong_corner_model.txt: $(VIEW_CHECK)/aspp_slow.sdc $(VIEW_CHECK)/aspp_view.v $(HANDOFF_TOP)/aspp_fast.lib scripts/view_timing.tcl
+	env VIEW_LIBERTY="$(VIEW_LIBS_slow) $(HANDOFF_TOP)/aspp_fast.lib" VIEW_NETLISTS=$(VIEW_CHECK)/aspp_view.v VIEW_TOP=aspp_view \
+	  VIEW_SDC=$< VIEW_PROPAGATE=1 VIEW_CLOCK_PORT=core_clk VIEW_REPORT=$@ \
+	  sta -no_init -no_splash -threads $(VIEW_CHECK_THREADS) -exit scripts/view_timing.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
+$(VIEW_CHECK)/aspp_moved_pin_lef.txt: $(HANDOFF_TOP)/aspp.lef scripts/view_lef.tcl
+	sed '/^  PIN core_clk$$/,/^  END core_clk$$/s/RECT .*/RECT  162.048 0 162.072 0.084 ;/' $< > $(VIEW_CHECK)/aspp_moved_pin.lef
+	env VIEW_TECH_LEF=$(KIT_TECH_LEF) VIEW_LEF=$(VIEW_CHECK)/aspp_moved_pin.lef VIEW_DESIGN=aspp VIEW_DUMP=$@ \
+	  $(LAYOUT_SHELL) scripts/view_lef.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
+$(VIEW_CHECK)/aspp_written_lef.txt: $(HANDOFF_WORK)/views.done scripts/view_lef.tcl
+	env VIEW_TECH_LEF=$(KIT_TECH_LEF) VIEW_LEF=$(HANDOFF_WORK)/views/aspp.lef VIEW_DESIGN=aspp VIEW_DUMP=$@ \
+	  $(LAYOUT_SHELL) scripts/view_lef.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
+handoff-check-cases: $(VIEW_CHECK)/aspp_wrong_corner_model.txt $(VIEW_CHECK)/aspp_slow_flat.txt \
+  $(VIEW_CHECK)/aspp_moved_pin_lef.txt $(VIEW_CHECK)/aspp_written_lef.txt
+	$(call fails,view_wrong_corner,$(call view_compare,aspp,slow,$(VIEW_CHECK)/aspp_wrong_corner_model.txt))
+	$(call fails,view_moved_pin,$(call view_lef,aspp,$(VIEW_CHECK)/aspp_moved_pin_lef.txt))
+	$(call fails,view_written_abstract,$(call view_lef,aspp,$(VIEW_CHECK)/aspp_written_lef.txt))
+
+.PHONY: handoff-check-cases
