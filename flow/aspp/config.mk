@@ -48,6 +48,10 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/floorplan_macros_aspp.t
 export BANK_MASTER = fakeram7_256x32
 export PDN_TCL = $(PROJECT_DIR)/flow/scripts/floorplan_pdn_aspp.tcl
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/floorplan_vt.tcl
+# The stock floorplan's setup repair sizes an unplaced netlist on wire-load models. At the top it
+# resized 2,897 cells, so the top drops the synthesis buffers there instead and leaves sizing to
+# placement.
+export REMOVE_ABC_BUFFERS = 1
 export SKIP_VT_SWAP = 1
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/floorplan_post_aspp.tcl
 export MACRO_ROWS_HALO_X = 1
