@@ -543,9 +543,10 @@ the flow's routing layers from them.
      - no scan twin, and the design is full scan
 
 The platform's ``config.mk`` overwrites ``DONT_USE_CELLS``, so the Makefile passes the list on the
-flow's command line. The repair hooks of placement, the clock tree and detailed routing set it
-again, because the stock detailed placement step sets none and the placement repair then sized
-cells down to barred xp cells.
+flow's command line. The floorplan's first hook and the repair hooks of placement, the clock tree
+and detailed routing set it again, because the stock floorplan and detailed placement steps set
+none, and their repairs then sized cells into barred xp cells (runs 070 and 071). The top drops the
+synthesis buffers at its floorplan instead of repairing the unplaced netlist there.
 
 .. list-table:: Threshold voltages
    :header-rows: 1
@@ -638,6 +639,16 @@ Each stage reruns when the content of its inputs or settings changes, not their 
      - ``aspp_branch-views``
      - ``final_views.tcl``, one corner a session
      - ``build/aspp_branch/views/``
+   * - hand-off views, after sign-off
+     - ``handoff``
+     - ``handoff_views.tcl``, one corner a session, and ``handoff_sdc.tcl``, one corner and mode a
+       session, with ``scripts/handoff_lef.py`` and ``scripts/handoff_sdc.py``
+     - ``build/handoff/``
+   * - view check
+     - ``handoff-check``
+     - ``scripts/view_timing.tcl`` in OpenSTA, ``scripts/view_lef.tcl`` and
+       ``scripts/view_check.py``
+     - ``build/checks/handoff/``
    * - pictures
      - ``pictures``
      - ``picture.tcl``
@@ -1006,6 +1017,3 @@ Open items
 - The routed top measures 58.0% flat (run 068), above the netlists' 52.1%, because the flow adds
   buffers and hold buffers. The specification sets no routed figure, and the outline is fixed from
   the netlists.
-- The top's final netlist (run 069) holds 979 cells of masters that the dont-use list bars (Cells
-  as used). They replace synthesized cells during the top's placement, and the step that chooses
-  them has not been found. The partition holds none.

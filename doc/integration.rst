@@ -32,10 +32,12 @@ SPEF files come from sign-off's extraction, so the target runs after ``make sign
      - chip floorplan, placement and routing
    * - ``aspp_slow.lib``, ``aspp_typical.lib``, ``aspp_fast.lib``
      - timing models in functional mode, written from the routed top on sign-off's extraction of
-       each corner with propagated clocks and no driving cells. The partitions are timed by their
-       own models inside them
-     - chip timing at SS (0.63 V, 100 C), TT and FF, with the chip's drivers and loads on the pins.
-       They do not model scan shift
+       each corner with propagated clocks, no driving cells and no on-chip variation. The
+       partitions are timed by their own models inside them, and the block's insertion delay is in
+       every arc
+     - chip timing at SS (0.63 V, 100 C), TT and FF, with the chip's drivers and loads on the pins
+       and the block's 5% derate applied to the model. They keep the setup arcs of ``scan_en`` but
+       do not model scan shift
    * - ``aspp.v``
      - final netlist, the top with ``aspp_branch`` as a module
      - chip netlist, gate-level simulation, and timing of the block in full with the SPEF files
@@ -45,13 +47,19 @@ SPEF files come from sign-off's extraction, so the target runs after ``make sign
        ``u_branch3``, as the flat timing check does (Verification, Flat timing)
    * - ``aspp_func.sdc``, ``aspp_shift.sdc``
      - the block's port constraints as the chip sees them: ``core_clk`` on its port, ``ctl_clk``
-       as a virtual clock for the control interface, the port budgets converted to the clock at
-       the block's pin, the case values of the mode, and the driving cells and loads
-     - budgets of the chip's paths to and from the block, in each mode
+       generated from it on the same port with the paths between the two clocks cut, the port
+       budgets counted from the clock edge at the block's pin, the case values of the mode, the
+       driving cells and loads, and the block's 5% derate
+     - budgets of the chip's paths to and from the block, in each mode, and the conditions under
+       which the models reproduce the block
 
 The budgets in the SDC files are those of Port timing, moved from the block's registers to its
-clock pin with the block's insertion delay, at the slow corner for maximum delays and at the fast
-corner for minimum delays.
+clock pin by the clock arrival at the reference register that sign-off's constraints choose, at the
+slow corner for maximum delays and at the fast corner for minimum delays. ``ctl_clk`` exists only
+inside the block, so the files give it on the clock port, and each control port is timed only
+against it and every other port only against ``core_clk``. ``scripts/handoff_sdc.py`` writes both
+files from the constraints as the timer writes them for the routed top, and stops on any line it
+does not know.
 
 ``build/handoff/aspp_branch/`` holds ``aspp_branch.lef``, ``aspp_branch_slow.lib``,
 ``aspp_branch_typical.lib``, ``aspp_branch_fast.lib``, ``aspp_branch.v``, ``aspp_branch_slow.spef``,
@@ -68,8 +76,9 @@ View check
 
 ``make handoff-check`` reads each Liberty model in the timer and compares its boundary timing,
 port by port, with flat timing of the routed block. It also reads each LEF into a fresh database and
-checks the pin sides, the supply pins and the obstructions. The tolerance and figures of the view
-check are those of the release run.
+checks the pin sides, the supply pins and the obstructions. The Verification manual (View check)
+gives the tolerance and the figures of the release run, and the ports where the models stray
+outside it.
 
 Pins
 ====

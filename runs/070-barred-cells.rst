@@ -1,6 +1,6 @@
-========================================
+=========================================
 Runs 070 and 071: barred cells at the top
-========================================
+=========================================
 
 The cell lists of run 069 showed 979 cells of barred masters in the top's final netlist (INVxp33,
 INVxp67, NAND2xp67 and NOR2xp67), and none in the partition. None were in the synthesized netlist.
@@ -28,13 +28,13 @@ every check but the record of run 069's figures.
      - setup at sign-off (ps)
      - hold at sign-off (ps)
      - hold buffers
-     - cells besides taps
+     - cells, flow's count
    * - 069
      - 979
      - +17.4
      - +5.8
      - 6.8%
-     - 51,872
+     - 51,848
    * - 071
      - 0
      - +13.9
