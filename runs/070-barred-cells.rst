@@ -1,6 +1,6 @@
-=========================================
-Runs 070 and 071: barred cells at the top
-=========================================
+=======================================
+Runs 070 to 072: barred cells at the top
+=======================================
 
 The cell lists of run 069 showed 979 cells of barred masters in the top's final netlist (INVxp33,
 INVxp67, NAND2xp67 and NOR2xp67), and none in the partition. None were in the synthesized netlist.
@@ -42,6 +42,14 @@ every check but the record of run 069's figures.
      - 7.0%
      - 53,094
 
-The top's hold slack falls to 1.6 ps at the fast corner, and its cell area grows by 2.0%. Run 071's
-configuration is kept, because the kit set-up bars those cells and the block meets every sign-off
-check without them. The release run records the new figures.
+The top's hold slack fell to 1.6 ps at the fast corner, and its cell area grew by 2.0%. Flat timing
+of run 071 then missed hold in scan shift by 1.0 ps, from ``ctl_rst_n`` to the control clock's
+``phase_alarm`` register, which the top's own timing passed with about 9 ps. Read flat, the input
+budgets count from the mean clock arrival of the partitions' registers too, which at the fast
+corner lies about 10 ps before the top's own. Run 072 keeps 10 ps of hold in the repair on
+extracted wires, in place of 6. It added four hold buffers, and flat timing at the fast corner
+passed with +6.9 ps in functional mode and +3.7 ps in scan shift, while sign-off gave setup +13.9 ps
+and hold +6.3 ps.
+
+Run 072's configuration is kept, because the kit set-up bars those cells and the block meets its
+checks without them. The release run records the new figures.

@@ -45,7 +45,13 @@ BACKEND_aspp += SETUP_SLACK_MARGIN=80
 BACKEND_aspp += SKIP_VT_SWAP=0
 BACKEND_aspp += HOLD_SLACK_MARGIN=6
 BACKEND_aspp += ROUTE_SETUP_MARGIN=5
-BACKEND_aspp += ROUTE_HOLD_MARGIN=6
+
+# Flat timing counts the input budgets from the mean clock arrival of
+# the partitions' registers too, which at the fast corner lies about
+# 10 ps before the top's own mean, so a reset input that the top timed
+# at +9 ps missed hold by 1.0 ps flat in scan shift (run 071). Repair on
+# extracted wires keeps 10 ps of hold.
+BACKEND_aspp += ROUTE_HOLD_MARGIN=10
 
 # routing
 # Signals route on M2 to M7 (config.mk), with M1 only inside the cells.
