@@ -1,6 +1,6 @@
-=======================================
+========================================
 Runs 070 to 072: barred cells at the top
-=======================================
+========================================
 
 The cell lists of run 069 showed 979 cells of barred masters in the top's final netlist (INVxp33,
 INVxp67, NAND2xp67 and NOR2xp67), and none in the partition. None were in the synthesized netlist.
