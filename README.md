@@ -66,15 +66,16 @@ was closed. `doc/integration.rst` says what the chip team receives and what is s
 - The `signoff` command, which is the project's sign-off and is required for it.
 - The team's synthesis, layout, simulation and equivalence tools, described with their versions and roles in `tools/README.rst`. Only `tools/` names them.
 - OpenROAD-flow-scripts, found through `$FLOW_HOME`, and the ASAP7 platform, found through `$FLOW_HOME/platforms/asap7` and `$PDK_ROOT`.
-- Verilator for the fast bench build, OpenROAD for the pictures, and make, Tcl and Python 3.
+- Verilator for the fast bench build, OpenROAD for the pictures, OpenSTA for flat timing and the view check, and make, Tcl and Python 3.
 
 ## Building
 
 ```
 make                 # synthesis, floorplan and placement of both levels (target place)
 make ci              # the test command, as CI runs it with NUM_CORES=4
-make signoff         # both levels to GDS, sign-off and the project's own checks
+make signoff         # both levels to GDS, sign-off, the project's own checks and the hand-off views
                      # (SIGNOFF_RUN_ARGS=--record writes the figures to runs/signoff.csv)
+make handoff         # the chip team's views in build/handoff/, after make signoff
 ```
 
 `make ci` runs the sign-off command's lock, design, bench, mutant and coverage checks at both levels, takes the partition through global placement, proves its netlist equal to the RTL, synthesizes the top, runs the early sign-off checks at both levels, and runs the floorplan, utilization and test-case checks. `make signoff` builds both levels to GDS, runs the sign-off command on each and then every one of the project's own checks, and fails if any fails. The other targets are:
@@ -88,6 +89,8 @@ make signoff         # both levels to GDS, sign-off and the project's own checks
 | `pictures` | `build/LEVEL/layout.png` |
 | `signoff-sources`, `early`, `floorplan-check`, `floorplan-check-top`, `utilization`, `check-cases` | sign-off runs and the project's own checks |
 | `flat-timing`, `setup-margins-top`, `rc-correlation-top`, `cell-accounting-top` and their partition forms (`-branch`) where there are any | the project's own checks on the routed layouts, which `make signoff` runs |
+| `handoff`, `handoff-check` | the hand-off views of both levels (`doc/integration.rst`, Views) and their check against flat timing and a fresh database, which `make signoff` runs last |
+| `cell-lists` | writes `doc/cell_lists.rst` from the final netlists (`CELL_LISTS_RUN` names their run) |
 | `rc-table` | fits `flow/kit/layer_rc.tcl` to both levels' routed databases and extraction |
 | `ir-sensitivity` | the top's IR check with the supply bumps at `IR_PITCH` (86.4 um), a sensitivity outside sign-off |
 
@@ -101,7 +104,7 @@ make signoff         # both levels to GDS, sign-off and the project's own checks
 | `tb/`, `model/`, `tests/cases/`, `sim/` | testbench, reference model, generated cases and check inputs, SRAM and clock gate models |
 | `constraints/` | functional and shift constraints of each level |
 | `flow/` | kit set-up, each level's flow settings and the hook scripts |
-| `scripts/` | floorplan, scan and utilization checks and their make include |
+| `scripts/` | the project's own checks, the hand-off writers and their make includes |
 | `signoff/` | sign-off configurations, locked limits and the open items |
 | `tools/` | the team's tools, their make include and notes |
 | `doc/` | specification, interface manual, implementation, integration notes, design review |
