@@ -2,18 +2,18 @@ name,figure,value
 aspp,bench_channel_cycles,144
 aspp,bench_conflict_stall_percent,0
 aspp,bench_image_hold_cycles,0
-aspp,cell_area_um2,7162.6
+aspp,cell_area_um2,7308.18
 aspp,core_area_um2,87275.9
 aspp,die_area_um2,88532.9
 aspp,excepted_endpoints,0
 aspp,exceptions,4
-aspp,hold_slack_ns,0.005772
+aspp,hold_slack_ns,0.006296
 aspp,period_ns,0.909
-aspp,power_mw,245.822
-aspp,setup_slack_ns,0.017434
+aspp,power_mw,246.167
+aspp,setup_slack_ns,0.013946
 aspp,synth_cells,25691
 aspp,timed_endpoints,33354
-aspp,wire_length_um,619057
+aspp,wire_length_um,636167
 aspp_branch,bench_channel_cycles,144
 aspp_branch,bench_conflict_stall_percent,0
 aspp_branch,bench_image_hold_cycles,0
