@@ -178,3 +178,79 @@ each partition from its views. The worst functional hold (+5.8 ps) is from the p
 into the tile input. On run 051 the worst shift hold was +3.0 ps, from ``ctl_rst_n`` into the
 control clock's ``skipped`` register, because the input budget counts from the mean clock arrival
 of every register, which read flat takes in the partitions' registers. On run 068 it is +8.4 ps.
+
+View check
+==========
+
+``make handoff-check`` judges the hand-off views that ``make handoff`` writes into
+``build/handoff/`` (Integration notes, Views). ``make signoff`` runs both last.
+
+Each timing model is read in OpenSTA inside a wrapper netlist that carries the block's ports, under
+the chip's constraints of the corner, which ``scripts/handoff_sdc.py`` writes from the constraints
+of that corner alone. The routed block is timed flat at the same corner from its final netlists and
+sign-off's SPEF, the partition's under each instance, under the functional constraints as the timer
+wrote them for the routed top, so that both sides count the budgets from the same reference
+register. For every port the worst setup and hold slack of the two are compared. A model may be
+10 ps better than the block and 50 ps worse. The pessimism bound is the wider because a model has
+no reconvergence credit for the clock paths that the block shares inside. A port held by a case
+value, an input that reaches no register, and the clock port are left out. A port timed on one
+side only fails.
+
+Each LEF abstract is read into a fresh database with the kit's technology LEF. Its size must equal
+the level's outline, every signal pin must lie on the edge that the floorplan check gives its
+group, the supply pins must lie on the level's supply layers alone (M8 and M9 at the top, M6 in the
+partition), and every layer below them must be obstructed over the whole block. At the top the
+supply layers must carry no obstruction.
+
+Three bad views must fail, and do: the fast model timed at the slow corner, the top's LEF with
+``core_clk`` moved to the south edge, and the top's abstract as the layout tool writes it, whose
+supply pins hold every layer of the grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and corner
+     - ports
+     - setup, model minus flat
+     - hold, model minus flat
+     - result
+   * - top, slow
+     - 859
+     - -39.0 to +6.9 ps
+     - -52.8 to +8.7 ps
+     - fails hold at ``csr_rready``
+   * - top, typical
+     - 859
+     - -26.5 to +5.5 ps
+     - -38.4 to +6.8 ps
+     - passes
+   * - top, fast
+     - 859
+     - -19.9 to +3.5 ps
+     - -29.4 to +5.4 ps
+     - passes
+   * - partition, slow
+     - 402 and 403
+     - -12.1 to +5.5 ps
+     - -6.2 to +10.4 ps
+     - fails hold at ``out_data[38]`` and ``out_data[11]``
+   * - partition, typical
+     - 402 and 403
+     - -9.1 to +4.2 ps
+     - -5.0 to +7.7 ps
+     - passes
+   * - partition, fast
+     - 402 and 403
+     - -7.1 to +3.4 ps
+     - -4.2 to +5.9 ps
+     - passes
+
+These are the figures of run 073. Every LEF check passes at both levels (877 and 405 signal pins).
+The check fails on two ports of the partition and one of the top, all in hold at the slow corner,
+where their flat slack is 113 to 118 ps. The control interface's ports are the most pessimistic at
+every corner, because their registers sit behind the control clock's gate and flat timing removes
+the reconvergence pessimism of the path through it. The outputs of both levels come out later
+through the model than flat by a few picoseconds in setup and hold alike, up to 10.4 ps in the
+partition's hold. That points to the model's clock pin, whose arcs were written without a driving
+cell and are read with one, rather than to the data paths, but it was not traced further. Both
+misses remain open in ``signoff/pending``.
