@@ -707,9 +707,9 @@ table comes from the partition of run 053 and the top of run 051.
      - 13.3
 
 The platform's table read 15% above the top's extraction (median estimate over extraction 1.148, run
-051) and 18% above the partition's (run 029). On the final run, 069, the medians are 1.037 on the
-partition and 0.976 on the top, and 53.0% of the partition's 4,817 nets over 10 um and 53.8% of the
-top's 18,589 lie within 10%, against the 90% that the specification asks. The rest is the spread of
+051) and 18% above the partition's (run 029). On the release run, 073, the medians are 1.037 on the
+partition and 0.972 on the top, and 53.0% of the partition's 4,817 nets over 10 um and 53.5% of the
+top's 18,856 lie within 10%, against the 90% that the specification asks. The rest is the spread of
 each net's coupling share, which no per-layer table sees (record of run 029). The estimate at
 placement follows Steiner trees, which are shorter than the routes, so with the fitted table the
 placed slack reads higher than before, and the margins of the next section allow for it.
@@ -1010,8 +1010,8 @@ Open items
   the one that covered every loss cost setup and hold buffers beyond the specification's limits.
   The top meets setup at sign-off with 17.4 ps in hand.
 - The per-layer RC table is fitted to both levels and loaded at every stage, but its global-route
-  estimate agrees with extraction within 10% on 53.0% of the partition's and 53.8% of the top's
-  nets over 10 um (run 069), against 90% (Wire estimates).
+  estimate agrees with extraction within 10% on 53.0% of the partition's and 53.5% of the top's
+  nets over 10 um (run 073), against 90% (Wire estimates).
 - The top's IR drop is within its 1.5% share with the chip's bump array at 43.2 um, and far over it
   at 86.4 um: 4.48% on VDD and 3.70% on VSS (run 067, on run 051's layout).
 - The routed top measures 58.0% flat (run 068), above the netlists' 52.1%, because the flow adds
