@@ -720,9 +720,9 @@ Setup margins
 Each stage repairs setup to a margin above zero, which must cover the slack that the later stages
 take from its 500 worst endpoints. A stage's loss on one endpoint is its slack at that stage, on
 that stage's wire estimate at the slow corner, less its slack at sign-off. The table gives the
-worst loss over the 500 endpoints and, in parentheses, the 90th percentile, from the final run,
-069 (``make setup-margins-branch`` and ``make setup-margins-top``), whose figures equal those of
-run 068.
+worst loss over the 500 endpoints and, in parentheses, the 90th percentile, from the release run,
+073 (``make setup-margins-branch`` and ``make setup-margins-top``). The partition's figures equal
+those of runs 068 and 069.
 
 .. list-table::
    :header-rows: 1
@@ -735,66 +735,73 @@ run 068.
    * - placement, partition
      - 50 ps
      - 40.3 (28.6)
-     - 069
+     - 073
      - Routing and extraction take slack from the worst placed endpoints, most of it on the long
        weight nets. The loss moves by about 6 ps from one build to the next.
    * - clock tree, partition
      - 25 ps
      - 12.4 (-5.1)
-     - 069
+     - 073
      - The fitted RC table reads placed wires lower than the platform's did, and with 15 ps the
        stage lost up to 20.8 ps (run 054).
    * - global route, partition
      - 25 ps
      - -0.5 (-7.7)
-     - 069
+     - 073
      - The same setting as after the clock tree. Detailed routing and extraction gain slack on
        most endpoints.
    * - after detailed routing, partition
      - 5 ps
      - none
-     - 069
+     - 073
      - The repair runs on extracted wires, so only fillers and the final extraction follow.
    * - placement, top
      - 100 ps
-     - 117.1 (79.7)
-     - 069
-     - Placement sees the planned clock, and the worst losses are the write data of the east
-       column's banks 8 to 11, whose wires reach the pins along the channel inside each facing
-       pair, which the placement estimate draws straight across the SRAM.
+     - 143.0 (88.0)
+     - 073
+     - Placement sees the planned clock. The worst losses are the crossbar words of the upper half
+       (``g_half[1]``), followed by the write data of the east column's banks 8 to 10, whose wires
+       reach the pins along the channel inside each facing pair, which the placement estimate
+       draws straight across the SRAM.
    * - clock tree, top
      - 80 ps
-     - 115.8 (65.0)
-     - 069
-     - The tree stage estimates wires as placement does, and loses on the same bank write data. A
-       margin of 120 ps raised the loss with it (123.0 ps) and cost setup at sign-off (run 065).
+     - 108.3 (52.1)
+     - 073
+     - The tree stage estimates wires as placement does, and loses on the same crossbar words and
+       bank write data. A margin of 120 ps raised the loss with it (123.0 ps) and cost setup at
+       sign-off (run 065).
    * - global route, top
      - 80 ps
-     - 26.9 (4.9)
-     - 069
+     - 60.7 (10.8)
+     - 073
      - The same setting as after the clock tree.
    * - after detailed routing, top
      - 5 ps
      - none
-     - 069
+     - 073
      - As in the partition.
 
 The placement margin is ``PLACE_SETUP_MARGIN`` in each level's ``config.mk``. The clock tree and
 global-route margins are ``SETUP_SLACK_MARGIN``, and the margin after detailed routing is
-``ROUTE_SETUP_MARGIN``, in each level's ``backend.mk``. Hold is repaired to 6 ps at the fast corner
-after the clock tree, after global routing and on extracted wires, which leaves room for the few
-picoseconds that flat timing at the top loses. After global routing and on extracted wires, hold
-repair mends only the endpoints that miss that margin. Without this, it padded endpoints that met
-it, among them about 360 SRAM read nets with over 100 ps of hold slack.
+``ROUTE_SETUP_MARGIN``, in each level's ``backend.mk``. Hold is repaired at the fast corner to 6 ps
+after the clock tree and after global routing (``HOLD_SLACK_MARGIN``). On extracted wires the
+partition repairs to 6 ps and the top to 10 ps (``ROUTE_HOLD_MARGIN``), because flat timing counts
+the top's input budgets from a mean clock arrival that includes the partitions' registers and lies
+about 10 ps earlier at the fast corner. With 6 ps, flat timing missed hold in scan shift by 1.0 ps
+(run 071). After global routing and on extracted wires, hold repair mends only the endpoints that
+miss that margin. Without this, it padded endpoints that met it, among them about 360 SRAM read
+nets with over 100 ps of hold slack.
 
-The partition's margins cover its losses. The top's placement and clock-tree margins do not: the
-worst endpoint loses 17 ps more than the placement margin and 36 ps more than the clock-tree
-margin. Four changes were tried against this on the fitted RC table (record of runs 054 to 066):
-placement that sees the planned clock, the table itself, the crossbar's select copies placed by
-their loads, and repair on global-route estimates from placement on. The last is the only one with
-which every margin covered its loss (run 064), but the routed top then missed setup by 11.1 ps and
-its hold buffers took 10.9% of the cell area, so the flow keeps the placement estimate and the item
-stays open.
+The partition's margins cover its losses. The top's placement and clock-tree margins do not. On
+run 073 the worst endpoint loses 43 ps more than the placement margin and 28 ps more than the
+clock-tree margin. These endpoints are now crossbar words, whose worst paths at sign-off start at
+the crossbar's ``read_bank_east`` registers, and on runs 068 and 069 they were the write data of
+the east column's banks. Four changes were tried against this on the fitted RC table (record of
+runs 054 to 066): placement that sees the planned clock, the table itself, the crossbar's select
+copies placed by their loads, and repair on global-route estimates from placement on. The last is
+the only one with which every margin covered its loss (run 064), but the routed top then missed
+setup by 11.1 ps and its hold buffers took 10.9% of the cell area, so the flow keeps the placement
+estimate and the item stays open.
 
 Routed cells
 ============
@@ -1005,10 +1012,10 @@ Open items
 ==========
 
 - The top's setup margins for placement (100 ps) and the clock tree (80 ps) are smaller than the
-  slack that the later stages take on the worst endpoints (117.1 and 115.8 ps, run 069), which are
-  the write data of the east column's lower banks. Four changes were tried (Setup margins), and
+  slack that the later stages take on the worst endpoints (143.0 and 108.3 ps, run 073), which are
+  the crossbar words of the upper half (``g_half[1]``). Four changes were tried (Setup margins), and
   the one that covered every loss cost setup and hold buffers beyond the specification's limits.
-  The top meets setup at sign-off with 17.4 ps in hand.
+  The top meets setup at sign-off with 13.9 ps in hand (run 073).
 - The per-layer RC table is fitted to both levels and loaded at every stage, but its global-route
   estimate agrees with extraction within 10% on 53.0% of the partition's and 53.5% of the top's
   nets over 10 um (run 073), against 90% (Wire estimates).
