@@ -432,7 +432,7 @@ Kit set-up
 and writes ``build/kit/kit.mk``, which each level's ``config.mk`` includes. The script reads the
 library templates and the dont-use list from the platform's ``config.mk`` and only tightens them. It
 stops on a missing Liberty, LEF or GDS file, on a template or list that the platform does not give,
-and on a bar that names no cell of the kit. The tables give the set-up that run 069 was built with.
+and on a bar that names no cell of the kit. The tables give the set-up that run 073 was built with.
 
 .. list-table:: Libraries and corners
    :header-rows: 1
@@ -576,7 +576,7 @@ later sizing step keeps the threshold voltage that synthesis chose (``set_opt_co
 tree on, the top's repair may swap a cell on a failing path to a faster threshold voltage
 (``SKIP_VT_SWAP=0``), because with sizing and buffers alone the crossbar's paths from the banks in
 the east column still missed by 50 to 60 ps after routing (run 040), and the top's cells are about
-6% SLVT. Cells as used gives the share of each threshold voltage on run 069.
+6% SLVT. Cells as used gives the share of each threshold voltage on run 073.
 
 Flow
 ====
@@ -816,9 +816,9 @@ first class that fits: shift mode when it reaches scan inputs only, resets when 
 endpoint is a reset port or register, ports when it starts at an input port or reaches an output
 port, SRAM inputs, and functional for the rest. A cell of no known kind stops the accounting. Fillers
 are counted apart. The share is of the cell area with the taps, so the hold buffers' share reads a
-little lower than sign-off's, which leaves the taps out.
+little lower than in the floorplan check, which leaves the taps out as sign-off does.
 
-The top, run 068:
+The top, run 073:
 
 .. list-table::
    :header-rows: 1
@@ -829,12 +829,12 @@ The top, run 068:
      - share of cell area
    * - sequential, from synthesis
      - 7,015
-     - 2,559.9
-     - 34.4%
+     - 2,557.0
+     - 33.7%
    * - combinational, from synthesis
-     - 17,000
-     - 1,904.7
-     - 25.6%
+     - 16,880
+     - 1,887.5
+     - 24.9%
    * - clock gates, from synthesis
      - 226
      - 62.6
@@ -846,57 +846,57 @@ The top, run 068:
    * - tap cells
      - 9,673
      - 282.1
-     - 3.8%
+     - 3.7%
    * - clock tree
-     - 576
-     - 87.6
+     - 572
+     - 87.9
      - 1.2%
    * - scan-out buffers
-     - 4
-     - 0.6
+     - 5
+     - 0.8
      - 0.0%
    * - port buffers
-     - 718
-     - 55.6
+     - 721
+     - 56.0
      - 0.7%
    * - design repair buffers
-     - 5,918
-     - 566.1
-     - 7.6%
+     - 6,868
+     - 672.2
+     - 8.9%
    * - timing repair buffers
-     - 11,746
-     - 1,125.3
-     - 15.1%
+     - 11,776
+     - 1,137.1
+     - 15.0%
    * - logic rebuilt by timing repair
-     - 2,768
-     - 309.0
-     - 4.2%
+     - 2,931
+     - 334.3
+     - 4.4%
    * - hold buffers, shift mode
-     - 2,538
-     - 212.8
-     - 2.9%
+     - 2,539
+     - 210.8
+     - 2.8%
    * - hold buffers, resets
-     - 12
-     - 0.9
+     - 20
+     - 1.6
      - 0.0%
    * - hold buffers, ports
-     - 2,487
-     - 206.9
+     - 2,516
+     - 213.6
      - 2.8%
    * - hold buffers, SRAM inputs
-     - 19
-     - 1.4
+     - 0
+     - 0.0
      - 0.0%
    * - hold buffers, functional
-     - 821
-     - 68.1
-     - 0.9%
+     - 1,029
+     - 85.8
+     - 1.1%
    * - all cells
-     - 61,545
-     - 7,444.7
+     - 62,795
+     - 7,590.2
      - 100.0%
 
-The partition, run 068:
+The partition, run 073, the same as on runs 068 and 069:
 
 .. list-table::
    :header-rows: 1
@@ -974,17 +974,18 @@ The partition, run 068:
      - 4,626.9
      - 100.0%
 
-Synthesis gave the top 25,691 cells and 4,126.8 um2. Routed, it holds 51,872 cells besides 9,673
-taps, and 7,444.7 um2 with the taps, 1.8 times the synthesized area. Nearly all the added cells are
-buffers: 11,746 from timing repair, 5,918 from design repair and 5,877 from hold repair, with 718
-port buffers and 576 in the clock tree. Timing and design repair add about 2,000 um2 with the logic
-they rebuild, and hold repair 490 um2, which is 6.6% of the cell area with taps and 6.8% of
-sign-off's. The scan flops add 514 um2, because every SDFH is 0.073 um2 larger than the DFFHQN
-that synthesis chose, and the taps 282 um2. Of the top's 2,487 hold buffers on port paths, most sit
-on the 512 bits of ``tile_tdata`` and ``wgt_tdata``, since each bit loads two queue entries and the
-specification's minimum input delay is zero from the mean register arrival. The shift-mode class
-(2,538) pads scan paths between registers on different clock leaves, which the scan stitching by
-location does not avoid.
+Synthesis gave the top 25,691 cells and 4,126.8 um2. Routed, it holds 53,122 cells besides 9,673
+taps, and 7,590.2 um2 with the taps, 1.8 times the synthesized area. Nearly all the added cells are
+buffers: 11,776 from timing repair, 6,868 from design repair and 6,104 from hold repair, with 721
+port buffers and 572 in the clock tree. Timing and design repair add about 2,140 um2 with the logic
+they rebuild, and hold repair 512 um2. That is 6.7% of the cell area with taps, and 7.0% in the
+floorplan check, which counts 511.8 of 7,307.1 um2 without them (run 073). The scan flops add
+514 um2, because every SDFH is 0.073 um2 larger than the DFFHQN that synthesis chose, and the taps
+282 um2. Of the top's 2,516 hold buffers on port paths, 2,061 sit on the 512 bits of
+``tile_tdata`` and ``wgt_tdata``, since each bit loads two queue entries and the specification's
+minimum input delay is zero from the mean register arrival. The shift-mode class (2,539) pads scan
+paths between registers on different clock leaves, which the scan stitching by location does not
+avoid.
 
 Synthesis gave the partition 26,750 cells and 3,678.3 um2. Routed, it holds 32,680 cells besides
 1,746 taps, and 4,626.9 um2 with the taps, 1.26 times the synthesized area. Timing repair rebuilt
@@ -992,19 +993,24 @@ logic, so that about 3,400 fewer synthesized gates remain and 4,003 of its own (
 their place, and it added 3,093 buffers. Hold repair added 1,644 buffers, 1,001 of them on port
 paths, mostly the weight inputs (``wgt_data``), and the scan flops add 292 um2.
 
-Compared with run 051, on the platform's RC table and with margins of 20 and 15 ps, the top has
-2,700 fewer cells: 1,330 fewer design repair buffers, 1,580 fewer timing repair buffers and 620
-fewer hold buffers (872 fewer functional ones). No class shows an excess that the flow can remove
-without the specification's port budgets or the scan order changing.
+Compared with runs 068 and 069, the top has 1,250 more cells, 950 of them design repair buffers,
+and 145.5 um2 more cell area with the taps. On those runs the floorplan repaired setup on the
+unplaced netlist and sized cells up, many of them into barred masters, and since run 071 placement
+sizes the synthesized cells on real wires instead (record of runs 070 to 072). Compared with run
+051, on the platform's RC table and with margins of 20 and 15 ps, the top has 1,452 fewer cells:
+384 fewer design repair buffers, 1,551 fewer timing repair buffers and 393 fewer hold buffers (664
+fewer functional ones), while timing repair rebuilds 1,563 more gates. No class shows an excess
+that the flow can remove without the specification's port budgets or the scan order changing.
 
 Cells as used
 =============
 
-``make cell-lists`` writes the tables below from each level's final netlist of run 069, with every
+``make cell-lists`` writes the tables below from each level's final netlist of run 073, with every
 cell master counted under its Liberty family and threshold voltage in the kit's slow libraries and
-the SRAMs and partitions apart (tap and filler cells are in the layout only). The top uses 979 cells
-of barred masters (INVxp33, INVxp67, NAND2xp67 and NOR2xp67), all on synthesized instances and
-already in its placed timing report, and the partition none (Open items).
+the SRAMs and partitions apart (tap and filler cells are in the layout only). Neither level has
+used a cell of a barred master since run 071. The 979 that the top held on run 069 (INVxp33,
+INVxp67, NAND2xp67 and NOR2xp67) came from the floorplan's repair, which ran before any stage set
+the dont-use list (record of runs 070 to 072).
 
 .. include:: cell_lists.rst
 
