@@ -293,8 +293,8 @@ writes the feed points). With M8 and M9 straps every 21.6 um the drop was 6.87% 
 VSS (run 030), because the keep-out's obstructions cut the rows south of it off the straps and the
 mesh was too sparse. With the mesh every 5.4 um and no rows south of the keep-out it was 2.13% and
 2.17% (run 034), worst at the partitions' supply pins, and 1.72% and 1.61% with M7 every 5.4 um
-(run 048). With M7 every 2.7 um it is 1.39% and 1.15% (run 049), within the top's 1.5%, and 1.39% and 1.16% on
-the clean rebuild (run 068), where the partition reads 0.34% and 0.38% against its 0.5%.
+(run 048). With M7 every 2.7 um it is 1.39% and 1.15% (run 049), within the top's 1.5%, and 1.37%
+and 1.16% on the release run (run 073), where the partition reads 0.34% and 0.38% against its 0.5%.
 
 Run 067, on run 051's layout, repeats the top's IR check with the bumps at 86.4 um, twice
 the required pitch, from the same first bump and in the same checkerboard (``make ir-sensitivity``,
@@ -1027,6 +1027,11 @@ Open items
   nets over 10 um (run 073), against 90% (Wire estimates).
 - The top's IR drop is within its 1.5% share with the chip's bump array at 43.2 um, and far over it
   at 86.4 um: 4.48% on VDD and 3.70% on VSS (run 067, on run 051's layout).
-- The routed top measures 58.0% flat (run 068), above the netlists' 52.1%, because the flow adds
-  buffers and hold buffers. The specification sets no routed figure, and the outline is fixed from
-  the netlists.
+- The routed top measures 58.1% flat (run 073), above the netlists' 52.1% (run 047), because the
+  flow adds buffers and hold buffers. The specification sets no routed figure, and the outline is
+  fixed from the netlists.
+- The view check finds the hand-off timing models outside its tolerance (10 ps optimistic, 50 ps
+  pessimistic) only in hold at the slow corner (run 073). The top's model of ``csr_rready`` reads
+  52.8 ps pessimistic, against 117.5 ps of flat slack. The partition's models of ``out_data[38]``
+  and ``out_data[11]`` read up to 10.4 ps optimistic, against at least 113.4 ps of flat slack. Every
+  other port, corner and check lies within the tolerance, and the LEF checks pass at both levels.
