@@ -7,8 +7,8 @@ The chip instantiates ``aspp`` once. Its outline is 325.944 x 271.62 um, it runs
 registered inside the block, and no input reaches an output without a register. The ports and
 registers are specified in the interface manual, and the behaviour in the specification. These notes
 give what the chip receives and what it must provide at the boundary. Figures name the run in
-``runs/runs.csv`` that made them. Run 069 is the final build, a ``make signoff`` from a clean
-checkout of commit a929f08.
+``runs/runs.csv`` that made them. Run 073 is the final build and release 1.0, a ``make signoff``
+from a clean checkout of commit b82dd80.
 
 Views
 =====
@@ -84,7 +84,7 @@ Pins
 ====
 
 The flow holds each group to a stretch of its edge (Implementation, Top floorplan), and the LEF
-gives the exact place of every pin. The spans below are those of run 069.
+gives the exact place of every pin. The spans below are those of run 073, the same as on run 069.
 
 .. list-table::
    :header-rows: 1
@@ -156,8 +156,8 @@ run during either reset, because both resets are released through synchronisers 
 
 The block's tree carries ``core_clk`` from its pin to the registers of both levels. The chip
 balances the pin against its own registers with the insertion delay below, which is the mean
-clock arrival at the registers as sign-off reports it (run 069). Every port register lies within
-19.1 ps of it at the slow corner.
+clock arrival at the registers as sign-off reports it (run 073). Every port register lies within
+23.9 ps of it at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -167,13 +167,13 @@ clock arrival at the registers as sign-off reports it (run 069). Every port regi
      - typical (ps)
      - fast (ps)
    * - ``core_clk``
-     - 401
-     - 285
-     - 219
+     - 390
+     - 275
+     - 211
    * - ``ctl_clk``
      - 413
-     - 293
-     - 226
+     - 290
+     - 221
 
 The chip drives ``ctl_phase`` from a ``core_clk`` register, high in every cycle that ends with an
 edge of the chip's own 550 MHz clock. The AXI4-Lite ports are timed against ``ctl_clk``, so the
@@ -266,8 +266,8 @@ Scan
 
 Scan is full, and every flop except the six reset synchroniser stages is on a chain. The block has
 56 chains, each with one ``scan_in`` and one ``scan_out`` bit, which start and end at the flops
-nearest their ports. The lengths are those of run 069, which the scan shift simulation of the
-routed netlists passed on every chain.
+nearest their ports. The lengths are those of run 073, the same as on run 069, and the scan shift
+simulation of the routed netlists passed on every chain.
 
 .. list-table::
    :header-rows: 1
