@@ -318,17 +318,17 @@ supply, with the power of the Power section and ideal supplies at the feed point
      - run
    * - top, 43.2 um
      - 1.5%
-     - 1.39% (9.75 mV)
+     - 1.37% (9.59 mV)
      - 1.16% (8.11 mV)
-     - VDD at an SRAM clock buffer at the north edge (90.8, 269.7), VSS in ``u_branch2`` (71.0,
+     - VDD at an SRAM clock buffer at the north edge (90.8, 270.3), VSS in ``u_branch2`` (71.0,
        48.6)
-     - 069
+     - 073
    * - partition
      - 0.5%
      - 0.34% (2.39 mV)
      - 0.38% (2.64 mV)
      - the partial-sum SRAM
-     - 069
+     - 073
    * - top, 86.4 um
      - 1.5%
      - 4.48% (31.4 mV)
@@ -336,9 +336,9 @@ supply, with the power of the Power section and ideal supplies at the feed point
      - VDD at the pool SRAM in the north-east corner, VSS at the north edge in the west
      - 067, on run 051's layout
 
-With the required array the two levels add to 1.73% on VDD and 1.54% on VSS. The top's drop depends
-strongly on the bump pitch. At twice the pitch it is far over its share and over the 2% of both
-levels, which is a weakness of the block against a coarser bump plan, not a failure of its
+With the required array the two levels add to 1.71% on VDD and 1.54% on VSS (run 073). The top's
+drop depends strongly on the bump pitch. At twice the pitch it is far over its share and over the 2%
+of both levels, which is a weakness of the block against a coarser bump plan, not a failure of its
 sign-off.
 
 Keep-out
@@ -357,7 +357,7 @@ open that window in its own floorplan before it places and wires the monitor and
 Power
 =====
 
-Sign-off gives 245.8 mW at the typical corner (run 069). The activity comes from the testbench's
+Sign-off gives 246.2 mW at the typical corner (run 073). The activity comes from the testbench's
 ``workload`` run, simulated without cell delays, so glitch power is left out. That run
 drives rates 1, 6, 12 and 18 in 3x3 mode over one tile of 60 input channels (15 groups, in weight
 chunks of 8 and 7 groups) for three passes, at 909 ps. It lasts 24.29 us (26,722 ``core_clk``
@@ -369,8 +369,8 @@ the power of its own sign-off, which takes its activity from the same workload.
 
    * - part
      - mW
-   * - top's cells (clock tree 2.68, registers 2.65, logic 7.03)
-     - 12.4
+   * - top's cells (clock tree 2.64, registers 2.65, logic 7.43)
+     - 12.7
    * - top's 17 SRAMs, from their Liberty views
      - 53.0
    * - top's 17 SRAMs, the specification's estimate (2 mW a tile bank, 5 mW the pool SRAM)
@@ -378,7 +378,7 @@ the power of its own sign-off, which takes its activity from the same workload.
    * - four partitions at 35.87 mW (cells 11.43, SRAMs 9.44 from Liberty and 15.0 estimated)
      - 143.5
    * - total
-     - 245.8
+     - 246.2
 
 Sign-off counts each SRAM with both its Liberty figure and the specification's estimate, which the
 specification gives for IR analysis, so the SRAM part (187.7 mW of the total) is an estimate.
