@@ -386,11 +386,12 @@ specification gives for IR analysis, so the SRAM part (187.7 mW of the total) is
 Estimates and open items
 ========================
 
-Both levels give SIGNOFF PASS on run 069. The top meets setup with 17.4 ps in hand at the slow
-corner and hold with 5.8 ps at the fast one, and the partition with 34.2 ps and 6.1 ps. Flat timing
-across the levels gives +16.2 ps setup and +5.8 ps hold. The block is still not signed off by the
-specification's definition, because two of the project's own checks fail on that run.
-``signoff/pending`` lists both with their figures.
+Both levels give SIGNOFF PASS on run 073. The top meets setup with 13.9 ps in hand at the slow
+corner and hold with 6.3 ps at the fast corner in scan shift, and the partition with 34.2 ps and
+6.1 ps. Flat timing across the levels gives +9.6 ps setup at the slow corner in functional mode, and +6.9 ps hold at the
+fast corner in functional mode and +3.7 ps in scan shift. The block is still not signed off by the
+specification's definition, because three of the project's own checks fail on that run.
+``signoff/pending`` lists them with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -399,45 +400,53 @@ specification's definition, because two of the project's own checks fail on that
      - figure
      - run
    * - correlation of the global-route estimate with extraction (open)
-     - 53.0% of the partition's and 53.8% of the top's nets over 10 um within 10%, against 90%
-     - 069
+     - 53.0% of the partition's and 53.5% of the top's nets over 10 um within 10%, against 90%
+     - 073
    * - the top's setup margins for placement and the clock tree (open)
-     - 100 ps against 117.1 ps lost and 80 ps against 115.8 ps, on the write data of bank 9
-     - 069
+     - 100 ps against 143.0 ps lost and 80 ps against 108.3 ps, on the crossbar words of the upper
+       half (``g_half[1]``)
+     - 073
+   * - the timing models against flat timing of the block (open)
+     - outside the view check's tolerance (10 ps optimistic, 50 ps pessimistic) only in hold at the
+       slow corner. The top's ``csr_rready`` reads 52.8 ps pessimistic, and the partition's
+       ``out_data[38]`` and ``out_data[11]`` up to 10.4 ps optimistic, with at least 113.4 ps of
+       flat hold slack
+     - 073
    * - the top's IR drop with bumps at 86.4 um (weakness)
      - 4.48% VDD and 3.70% VSS, against 1.5%
      - 067
    * - timing through the SRAMs
-     - typical views at every corner, derated by 10% instead of 5%. The worst setup path ends at
-       the write data of tile bank 9, so the top's setup slack is an estimate
-     - 069
+     - typical views at every corner, derated by 10% instead of 5%. The worst path into an SRAM
+       ends at the write data of tile bank 9 with 17.0 ps of setup slack, 3.1 ps above the top's
+       worst, so setup near the top's limit rests on an estimate
+     - 073
    * - SRAM power, and the IR drop that rests on it
-     - Liberty figures and the specification's estimate together, 187.7 mW of 245.8 mW
-     - 069
+     - Liberty figures and the specification's estimate together, 187.7 mW of 246.2 mW
+     - 073
    * - parasitics by corner
      - one set of extraction rules serves every corner, so the three SPEF files hold the same
-       parasitics (109 pF of wire capacitance at each)
-     - 069
+       parasitics (112.6 pF of the top's wire capacitance at each)
+     - 073
    * - DRC
      - the deck ran on 185 of the top's 924 windows and 36 of the partition's 150. Markers in rules
        that stock blocks also break are not judged, and the SRAMs are black boxes
-     - 069
+     - 073
    * - LVS
      - the kit has no LVS deck. The metal and vias were traced to the cells' pins and no device
        was extracted, and the SRAMs are black boxes
-     - 069
+     - 073
    * - equivalence with the RTL
-     - with ``scan_en`` low only. 201 of the top's 23,453 and 1,176 of the partition's 12,621
+     - with ``scan_en`` low only. 202 of the top's 23,453 and 1,176 of the partition's 12,621
        compare points rest on 20,000 random cycles instead of a proof
-     - 069
+     - 073
    * - mutants that survive the testbench
      - 2 of 30 at the top and 3 of 30 in the partition, and 1 of 20 control mutants at each level,
        none of them changing a behaviour at the ports that the specification fixes
        (Verification, Surviving mutants)
-     - 069
+     - 073
    * - routed utilization of the top
-     - 58.0% flat, above the 52.1% of the netlists, with no routed target
-     - 069
+     - 58.1% flat, above the 52.1% of the netlists (run 047), with no routed target
+     - 073
 
 The specification does not yet fix the partition's weight loading rate while its branch reads no
 weights. One surviving mutant would be caught if it did.
