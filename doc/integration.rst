@@ -388,10 +388,10 @@ Estimates and open items
 
 Both levels give SIGNOFF PASS on run 073. The top meets setup with 13.9 ps in hand at the slow
 corner and hold with 6.3 ps at the fast corner in scan shift, and the partition with 34.2 ps and
-6.1 ps. Flat timing across the levels gives +9.6 ps setup at the slow corner in functional mode, and +6.9 ps hold at the
-fast corner in functional mode and +3.7 ps in scan shift. The block is still not signed off by the
-specification's definition, because three of the project's own checks fail on that run.
-``signoff/pending`` lists them with their figures.
+6.1 ps. Flat timing across the levels gives +9.6 ps setup at the slow corner in functional mode,
+and +6.9 ps hold at the fast corner in functional mode and +3.7 ps in scan shift. The block is
+still not signed off by the specification's definition, because three of the project's own checks
+fail on that run. ``signoff/pending`` lists them with their figures.
 
 .. list-table::
    :header-rows: 1
