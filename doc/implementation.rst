@@ -293,8 +293,8 @@ writes the feed points). With M8 and M9 straps every 21.6 um the drop was 6.87% 
 VSS (run 030), because the keep-out's obstructions cut the rows south of it off the straps and the
 mesh was too sparse. With the mesh every 5.4 um and no rows south of the keep-out it was 2.13% and
 2.17% (run 034), worst at the partitions' supply pins, and 1.72% and 1.61% with M7 every 5.4 um
-(run 048). With M7 every 2.7 um it is 1.39% and 1.15% (run 049), within the top's 1.5%, and 1.39% and 1.16% on
-the clean rebuild (run 068), where the partition reads 0.34% and 0.38% against its 0.5%.
+(run 048). With M7 every 2.7 um it is 1.39% and 1.15% (run 049), within the top's 1.5%, and 1.37%
+and 1.16% on the release run (run 073), where the partition reads 0.34% and 0.38% against its 0.5%.
 
 Run 067, on run 051's layout, repeats the top's IR check with the bumps at 86.4 um, twice
 the required pitch, from the same first bump and in the same checkerboard (``make ir-sensitivity``,
@@ -432,7 +432,7 @@ Kit set-up
 and writes ``build/kit/kit.mk``, which each level's ``config.mk`` includes. The script reads the
 library templates and the dont-use list from the platform's ``config.mk`` and only tightens them. It
 stops on a missing Liberty, LEF or GDS file, on a template or list that the platform does not give,
-and on a bar that names no cell of the kit. The tables give the set-up that run 069 was built with.
+and on a bar that names no cell of the kit. The tables give the set-up that run 073 was built with.
 
 .. list-table:: Libraries and corners
    :header-rows: 1
@@ -576,7 +576,7 @@ later sizing step keeps the threshold voltage that synthesis chose (``set_opt_co
 tree on, the top's repair may swap a cell on a failing path to a faster threshold voltage
 (``SKIP_VT_SWAP=0``), because with sizing and buffers alone the crossbar's paths from the banks in
 the east column still missed by 50 to 60 ps after routing (run 040), and the top's cells are about
-6% SLVT. Cells as used gives the share of each threshold voltage on run 069.
+6% SLVT. Cells as used gives the share of each threshold voltage on run 073.
 
 Flow
 ====
@@ -707,9 +707,9 @@ table comes from the partition of run 053 and the top of run 051.
      - 13.3
 
 The platform's table read 15% above the top's extraction (median estimate over extraction 1.148, run
-051) and 18% above the partition's (run 029). On the final run, 069, the medians are 1.037 on the
-partition and 0.976 on the top, and 53.0% of the partition's 4,817 nets over 10 um and 53.8% of the
-top's 18,589 lie within 10%, against the 90% that the specification asks. The rest is the spread of
+051) and 18% above the partition's (run 029). On the release run, 073, the medians are 1.037 on the
+partition and 0.972 on the top, and 53.0% of the partition's 4,817 nets over 10 um and 53.5% of the
+top's 18,856 lie within 10%, against the 90% that the specification asks. The rest is the spread of
 each net's coupling share, which no per-layer table sees (record of run 029). The estimate at
 placement follows Steiner trees, which are shorter than the routes, so with the fitted table the
 placed slack reads higher than before, and the margins of the next section allow for it.
@@ -720,9 +720,9 @@ Setup margins
 Each stage repairs setup to a margin above zero, which must cover the slack that the later stages
 take from its 500 worst endpoints. A stage's loss on one endpoint is its slack at that stage, on
 that stage's wire estimate at the slow corner, less its slack at sign-off. The table gives the
-worst loss over the 500 endpoints and, in parentheses, the 90th percentile, from the final run,
-069 (``make setup-margins-branch`` and ``make setup-margins-top``), whose figures equal those of
-run 068.
+worst loss over the 500 endpoints and, in parentheses, the 90th percentile, from the release run,
+073 (``make setup-margins-branch`` and ``make setup-margins-top``). The partition's figures equal
+those of runs 068 and 069.
 
 .. list-table::
    :header-rows: 1
@@ -735,66 +735,73 @@ run 068.
    * - placement, partition
      - 50 ps
      - 40.3 (28.6)
-     - 069
+     - 073
      - Routing and extraction take slack from the worst placed endpoints, most of it on the long
        weight nets. The loss moves by about 6 ps from one build to the next.
    * - clock tree, partition
      - 25 ps
      - 12.4 (-5.1)
-     - 069
+     - 073
      - The fitted RC table reads placed wires lower than the platform's did, and with 15 ps the
        stage lost up to 20.8 ps (run 054).
    * - global route, partition
      - 25 ps
      - -0.5 (-7.7)
-     - 069
+     - 073
      - The same setting as after the clock tree. Detailed routing and extraction gain slack on
        most endpoints.
    * - after detailed routing, partition
      - 5 ps
      - none
-     - 069
+     - 073
      - The repair runs on extracted wires, so only fillers and the final extraction follow.
    * - placement, top
      - 100 ps
-     - 117.1 (79.7)
-     - 069
-     - Placement sees the planned clock, and the worst losses are the write data of the east
-       column's banks 8 to 11, whose wires reach the pins along the channel inside each facing
-       pair, which the placement estimate draws straight across the SRAM.
+     - 143.0 (88.0)
+     - 073
+     - Placement sees the planned clock. The worst losses are the crossbar words of the upper half
+       (``g_half[1]``), followed by the write data of the east column's banks 8 to 10, whose wires
+       reach the pins along the channel inside each facing pair, which the placement estimate
+       draws straight across the SRAM.
    * - clock tree, top
      - 80 ps
-     - 115.8 (65.0)
-     - 069
-     - The tree stage estimates wires as placement does, and loses on the same bank write data. A
-       margin of 120 ps raised the loss with it (123.0 ps) and cost setup at sign-off (run 065).
+     - 108.3 (52.1)
+     - 073
+     - The tree stage estimates wires as placement does, and loses on the same crossbar words and
+       bank write data. A margin of 120 ps raised the loss with it (123.0 ps) and cost setup at
+       sign-off (run 065).
    * - global route, top
      - 80 ps
-     - 26.9 (4.9)
-     - 069
+     - 60.7 (10.8)
+     - 073
      - The same setting as after the clock tree.
    * - after detailed routing, top
      - 5 ps
      - none
-     - 069
+     - 073
      - As in the partition.
 
 The placement margin is ``PLACE_SETUP_MARGIN`` in each level's ``config.mk``. The clock tree and
 global-route margins are ``SETUP_SLACK_MARGIN``, and the margin after detailed routing is
-``ROUTE_SETUP_MARGIN``, in each level's ``backend.mk``. Hold is repaired to 6 ps at the fast corner
-after the clock tree, after global routing and on extracted wires, which leaves room for the few
-picoseconds that flat timing at the top loses. After global routing and on extracted wires, hold
-repair mends only the endpoints that miss that margin. Without this, it padded endpoints that met
-it, among them about 360 SRAM read nets with over 100 ps of hold slack.
+``ROUTE_SETUP_MARGIN``, in each level's ``backend.mk``. Hold is repaired at the fast corner to 6 ps
+after the clock tree and after global routing (``HOLD_SLACK_MARGIN``). On extracted wires the
+partition repairs to 6 ps and the top to 10 ps (``ROUTE_HOLD_MARGIN``), because flat timing counts
+the top's input budgets from a mean clock arrival that includes the partitions' registers and lies
+about 10 ps earlier at the fast corner. With 6 ps, flat timing missed hold in scan shift by 1.0 ps
+(run 071). After global routing and on extracted wires, hold repair mends only the endpoints that
+miss that margin. Without this, it padded endpoints that met it, among them about 360 SRAM read
+nets with over 100 ps of hold slack.
 
-The partition's margins cover its losses. The top's placement and clock-tree margins do not: the
-worst endpoint loses 17 ps more than the placement margin and 36 ps more than the clock-tree
-margin. Four changes were tried against this on the fitted RC table (record of runs 054 to 066):
-placement that sees the planned clock, the table itself, the crossbar's select copies placed by
-their loads, and repair on global-route estimates from placement on. The last is the only one with
-which every margin covered its loss (run 064), but the routed top then missed setup by 11.1 ps and
-its hold buffers took 10.9% of the cell area, so the flow keeps the placement estimate and the item
-stays open.
+The partition's margins cover its losses. The top's placement and clock-tree margins do not. On
+run 073 the worst endpoint loses 43 ps more than the placement margin and 28 ps more than the
+clock-tree margin. These endpoints are now crossbar words, whose worst paths at sign-off start at
+the crossbar's ``read_bank_east`` registers, and on runs 068 and 069 they were the write data of
+the east column's banks. Four changes were tried against this on the fitted RC table (record of
+runs 054 to 066): placement that sees the planned clock, the table itself, the crossbar's select
+copies placed by their loads, and repair on global-route estimates from placement on. The last is
+the only one with which every margin covered its loss (run 064), but the routed top then missed
+setup by 11.1 ps and its hold buffers took 10.9% of the cell area, so the flow keeps the placement
+estimate and the item stays open.
 
 Routed cells
 ============
@@ -809,9 +816,9 @@ first class that fits: shift mode when it reaches scan inputs only, resets when 
 endpoint is a reset port or register, ports when it starts at an input port or reaches an output
 port, SRAM inputs, and functional for the rest. A cell of no known kind stops the accounting. Fillers
 are counted apart. The share is of the cell area with the taps, so the hold buffers' share reads a
-little lower than sign-off's, which leaves the taps out.
+little lower than in the floorplan check, which leaves the taps out as sign-off does.
 
-The top, run 068:
+The top, run 073:
 
 .. list-table::
    :header-rows: 1
@@ -822,12 +829,12 @@ The top, run 068:
      - share of cell area
    * - sequential, from synthesis
      - 7,015
-     - 2,559.9
-     - 34.4%
+     - 2,557.0
+     - 33.7%
    * - combinational, from synthesis
-     - 17,000
-     - 1,904.7
-     - 25.6%
+     - 16,880
+     - 1,887.5
+     - 24.9%
    * - clock gates, from synthesis
      - 226
      - 62.6
@@ -839,57 +846,57 @@ The top, run 068:
    * - tap cells
      - 9,673
      - 282.1
-     - 3.8%
+     - 3.7%
    * - clock tree
-     - 576
-     - 87.6
+     - 572
+     - 87.9
      - 1.2%
    * - scan-out buffers
-     - 4
-     - 0.6
+     - 5
+     - 0.8
      - 0.0%
    * - port buffers
-     - 718
-     - 55.6
+     - 721
+     - 56.0
      - 0.7%
    * - design repair buffers
-     - 5,918
-     - 566.1
-     - 7.6%
+     - 6,868
+     - 672.2
+     - 8.9%
    * - timing repair buffers
-     - 11,746
-     - 1,125.3
-     - 15.1%
+     - 11,776
+     - 1,137.1
+     - 15.0%
    * - logic rebuilt by timing repair
-     - 2,768
-     - 309.0
-     - 4.2%
+     - 2,931
+     - 334.3
+     - 4.4%
    * - hold buffers, shift mode
-     - 2,538
-     - 212.8
-     - 2.9%
+     - 2,539
+     - 210.8
+     - 2.8%
    * - hold buffers, resets
-     - 12
-     - 0.9
+     - 20
+     - 1.6
      - 0.0%
    * - hold buffers, ports
-     - 2,487
-     - 206.9
+     - 2,516
+     - 213.6
      - 2.8%
    * - hold buffers, SRAM inputs
-     - 19
-     - 1.4
+     - 0
+     - 0.0
      - 0.0%
    * - hold buffers, functional
-     - 821
-     - 68.1
-     - 0.9%
+     - 1,029
+     - 85.8
+     - 1.1%
    * - all cells
-     - 61,545
-     - 7,444.7
+     - 62,795
+     - 7,590.2
      - 100.0%
 
-The partition, run 068:
+The partition, run 073, the same as on runs 068 and 069:
 
 .. list-table::
    :header-rows: 1
@@ -967,17 +974,18 @@ The partition, run 068:
      - 4,626.9
      - 100.0%
 
-Synthesis gave the top 25,691 cells and 4,126.8 um2. Routed, it holds 51,872 cells besides 9,673
-taps, and 7,444.7 um2 with the taps, 1.8 times the synthesized area. Nearly all the added cells are
-buffers: 11,746 from timing repair, 5,918 from design repair and 5,877 from hold repair, with 718
-port buffers and 576 in the clock tree. Timing and design repair add about 2,000 um2 with the logic
-they rebuild, and hold repair 490 um2, which is 6.6% of the cell area with taps and 6.8% of
-sign-off's. The scan flops add 514 um2, because every SDFH is 0.073 um2 larger than the DFFHQN
-that synthesis chose, and the taps 282 um2. Of the top's 2,487 hold buffers on port paths, most sit
-on the 512 bits of ``tile_tdata`` and ``wgt_tdata``, since each bit loads two queue entries and the
-specification's minimum input delay is zero from the mean register arrival. The shift-mode class
-(2,538) pads scan paths between registers on different clock leaves, which the scan stitching by
-location does not avoid.
+Synthesis gave the top 25,691 cells and 4,126.8 um2. Routed, it holds 53,122 cells besides 9,673
+taps, and 7,590.2 um2 with the taps, 1.8 times the synthesized area. Nearly all the added cells are
+buffers: 11,776 from timing repair, 6,868 from design repair and 6,104 from hold repair, with 721
+port buffers and 572 in the clock tree. Timing and design repair add about 2,140 um2 with the logic
+they rebuild, and hold repair 512 um2. That is 6.7% of the cell area with taps, and 7.0% in the
+floorplan check, which counts 511.8 of 7,307.1 um2 without them (run 073). The scan flops add
+514 um2, because every SDFH is 0.073 um2 larger than the DFFHQN that synthesis chose, and the taps
+282 um2. Of the top's 2,516 hold buffers on port paths, 2,061 sit on the 512 bits of
+``tile_tdata`` and ``wgt_tdata``, since each bit loads two queue entries and the specification's
+minimum input delay is zero from the mean register arrival. The shift-mode class (2,539) pads scan
+paths between registers on different clock leaves, which the scan stitching by location does not
+avoid.
 
 Synthesis gave the partition 26,750 cells and 3,678.3 um2. Routed, it holds 32,680 cells besides
 1,746 taps, and 4,626.9 um2 with the taps, 1.26 times the synthesized area. Timing repair rebuilt
@@ -985,19 +993,24 @@ logic, so that about 3,400 fewer synthesized gates remain and 4,003 of its own (
 their place, and it added 3,093 buffers. Hold repair added 1,644 buffers, 1,001 of them on port
 paths, mostly the weight inputs (``wgt_data``), and the scan flops add 292 um2.
 
-Compared with run 051, on the platform's RC table and with margins of 20 and 15 ps, the top has
-2,700 fewer cells: 1,330 fewer design repair buffers, 1,580 fewer timing repair buffers and 620
-fewer hold buffers (872 fewer functional ones). No class shows an excess that the flow can remove
-without the specification's port budgets or the scan order changing.
+Compared with runs 068 and 069, the top has 1,250 more cells, 950 of them design repair buffers,
+and 145.5 um2 more cell area with the taps. On those runs the floorplan repaired setup on the
+unplaced netlist and sized cells up, many of them into barred masters, and since run 071 placement
+sizes the synthesized cells on real wires instead (record of runs 070 to 072). Compared with run
+051, on the platform's RC table and with margins of 20 and 15 ps, the top has 1,452 fewer cells:
+384 fewer design repair buffers, 1,551 fewer timing repair buffers and 393 fewer hold buffers (664
+fewer functional ones), while timing repair rebuilds 1,563 more gates. No class shows an excess
+that the flow can remove without the specification's port budgets or the scan order changing.
 
 Cells as used
 =============
 
-``make cell-lists`` writes the tables below from each level's final netlist of run 069, with every
+``make cell-lists`` writes the tables below from each level's final netlist of run 073, with every
 cell master counted under its Liberty family and threshold voltage in the kit's slow libraries and
-the SRAMs and partitions apart (tap and filler cells are in the layout only). The top uses 979 cells
-of barred masters (INVxp33, INVxp67, NAND2xp67 and NOR2xp67), all on synthesized instances and
-already in its placed timing report, and the partition none (Open items).
+the SRAMs and partitions apart (tap and filler cells are in the layout only). Neither level has
+used a cell of a barred master since run 071. The 979 that the top held on run 069 (INVxp33,
+INVxp67, NAND2xp67 and NOR2xp67) came from the floorplan's repair, which ran before any stage set
+the dont-use list (record of runs 070 to 072).
 
 .. include:: cell_lists.rst
 
@@ -1005,15 +1018,20 @@ Open items
 ==========
 
 - The top's setup margins for placement (100 ps) and the clock tree (80 ps) are smaller than the
-  slack that the later stages take on the worst endpoints (117.1 and 115.8 ps, run 069), which are
-  the write data of the east column's lower banks. Four changes were tried (Setup margins), and
+  slack that the later stages take on the worst endpoints (143.0 and 108.3 ps, run 073), which are
+  the crossbar words of the upper half (``g_half[1]``). Four changes were tried (Setup margins), and
   the one that covered every loss cost setup and hold buffers beyond the specification's limits.
-  The top meets setup at sign-off with 17.4 ps in hand.
+  The top meets setup at sign-off with 13.9 ps in hand (run 073).
 - The per-layer RC table is fitted to both levels and loaded at every stage, but its global-route
-  estimate agrees with extraction within 10% on 53.0% of the partition's and 53.8% of the top's
-  nets over 10 um (run 069), against 90% (Wire estimates).
+  estimate agrees with extraction within 10% on 53.0% of the partition's and 53.5% of the top's
+  nets over 10 um (run 073), against 90% (Wire estimates).
 - The top's IR drop is within its 1.5% share with the chip's bump array at 43.2 um, and far over it
   at 86.4 um: 4.48% on VDD and 3.70% on VSS (run 067, on run 051's layout).
-- The routed top measures 58.0% flat (run 068), above the netlists' 52.1%, because the flow adds
-  buffers and hold buffers. The specification sets no routed figure, and the outline is fixed from
-  the netlists.
+- The routed top measures 58.1% flat (run 073), above the netlists' 52.1% (run 047), because the
+  flow adds buffers and hold buffers. The specification sets no routed figure, and the outline is
+  fixed from the netlists.
+- The view check finds the hand-off timing models outside its tolerance (10 ps optimistic, 50 ps
+  pessimistic) only in hold at the slow corner (run 073). The top's model of ``csr_rready`` reads
+  52.8 ps pessimistic, against 117.5 ps of flat slack. The partition's models of ``out_data[38]``
+  and ``out_data[11]`` read up to 10.4 ps optimistic, against at least 113.4 ps of flat slack. Every
+  other port, corner and check lies within the tolerance, and the LEF checks pass at both levels.

@@ -7,8 +7,8 @@ The chip instantiates ``aspp`` once. Its outline is 325.944 x 271.62 um, it runs
 registered inside the block, and no input reaches an output without a register. The ports and
 registers are specified in the interface manual, and the behaviour in the specification. These notes
 give what the chip receives and what it must provide at the boundary. Figures name the run in
-``runs/runs.csv`` that made them. Run 069 is the final build, a ``make signoff`` from a clean
-checkout of commit a929f08.
+``runs/runs.csv`` that made them. Run 073 is the final build and release 1.0, a ``make signoff``
+from a clean checkout of commit b82dd80.
 
 Views
 =====
@@ -84,7 +84,7 @@ Pins
 ====
 
 The flow holds each group to a stretch of its edge (Implementation, Top floorplan), and the LEF
-gives the exact place of every pin. The spans below are those of run 069.
+gives the exact place of every pin. The spans below are those of run 073, the same as on run 069.
 
 .. list-table::
    :header-rows: 1
@@ -156,8 +156,8 @@ run during either reset, because both resets are released through synchronisers 
 
 The block's tree carries ``core_clk`` from its pin to the registers of both levels. The chip
 balances the pin against its own registers with the insertion delay below, which is the mean
-clock arrival at the registers as sign-off reports it (run 069). Every port register lies within
-19.1 ps of it at the slow corner.
+clock arrival at the registers as sign-off reports it (run 073). Every port register lies within
+23.9 ps of it at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -167,13 +167,13 @@ clock arrival at the registers as sign-off reports it (run 069). Every port regi
      - typical (ps)
      - fast (ps)
    * - ``core_clk``
-     - 401
-     - 285
-     - 219
+     - 390
+     - 275
+     - 211
    * - ``ctl_clk``
      - 413
-     - 293
-     - 226
+     - 290
+     - 221
 
 The chip drives ``ctl_phase`` from a ``core_clk`` register, high in every cycle that ends with an
 edge of the chip's own 550 MHz clock. The AXI4-Lite ports are timed against ``ctl_clk``, so the
@@ -266,8 +266,8 @@ Scan
 
 Scan is full, and every flop except the six reset synchroniser stages is on a chain. The block has
 56 chains, each with one ``scan_in`` and one ``scan_out`` bit, which start and end at the flops
-nearest their ports. The lengths are those of run 069, which the scan shift simulation of the
-routed netlists passed on every chain.
+nearest their ports. The lengths are those of run 073, the same as on run 069, and the scan shift
+simulation of the routed netlists passed on every chain.
 
 .. list-table::
    :header-rows: 1
@@ -318,17 +318,17 @@ supply, with the power of the Power section and ideal supplies at the feed point
      - run
    * - top, 43.2 um
      - 1.5%
-     - 1.39% (9.75 mV)
+     - 1.37% (9.59 mV)
      - 1.16% (8.11 mV)
-     - VDD at an SRAM clock buffer at the north edge (90.8, 269.7), VSS in ``u_branch2`` (71.0,
+     - VDD at an SRAM clock buffer at the north edge (90.8, 270.3), VSS in ``u_branch2`` (71.0,
        48.6)
-     - 069
+     - 073
    * - partition
      - 0.5%
      - 0.34% (2.39 mV)
      - 0.38% (2.64 mV)
      - the partial-sum SRAM
-     - 069
+     - 073
    * - top, 86.4 um
      - 1.5%
      - 4.48% (31.4 mV)
@@ -336,9 +336,9 @@ supply, with the power of the Power section and ideal supplies at the feed point
      - VDD at the pool SRAM in the north-east corner, VSS at the north edge in the west
      - 067, on run 051's layout
 
-With the required array the two levels add to 1.73% on VDD and 1.54% on VSS. The top's drop depends
-strongly on the bump pitch. At twice the pitch it is far over its share and over the 2% of both
-levels, which is a weakness of the block against a coarser bump plan, not a failure of its
+With the required array the two levels add to 1.71% on VDD and 1.54% on VSS (run 073). The top's
+drop depends strongly on the bump pitch. At twice the pitch it is far over its share and over the 2%
+of both levels, which is a weakness of the block against a coarser bump plan, not a failure of its
 sign-off.
 
 Keep-out
@@ -357,7 +357,7 @@ open that window in its own floorplan before it places and wires the monitor and
 Power
 =====
 
-Sign-off gives 245.8 mW at the typical corner (run 069). The activity comes from the testbench's
+Sign-off gives 246.2 mW at the typical corner (run 073). The activity comes from the testbench's
 ``workload`` run, simulated without cell delays, so glitch power is left out. That run
 drives rates 1, 6, 12 and 18 in 3x3 mode over one tile of 60 input channels (15 groups, in weight
 chunks of 8 and 7 groups) for three passes, at 909 ps. It lasts 24.29 us (26,722 ``core_clk``
@@ -369,8 +369,8 @@ the power of its own sign-off, which takes its activity from the same workload.
 
    * - part
      - mW
-   * - top's cells (clock tree 2.68, registers 2.65, logic 7.03)
-     - 12.4
+   * - top's cells (clock tree 2.64, registers 2.65, logic 7.43)
+     - 12.7
    * - top's 17 SRAMs, from their Liberty views
      - 53.0
    * - top's 17 SRAMs, the specification's estimate (2 mW a tile bank, 5 mW the pool SRAM)
@@ -378,7 +378,7 @@ the power of its own sign-off, which takes its activity from the same workload.
    * - four partitions at 35.87 mW (cells 11.43, SRAMs 9.44 from Liberty and 15.0 estimated)
      - 143.5
    * - total
-     - 245.8
+     - 246.2
 
 Sign-off counts each SRAM with both its Liberty figure and the specification's estimate, which the
 specification gives for IR analysis, so the SRAM part (187.7 mW of the total) is an estimate.
@@ -386,11 +386,12 @@ specification gives for IR analysis, so the SRAM part (187.7 mW of the total) is
 Estimates and open items
 ========================
 
-Both levels give SIGNOFF PASS on run 069. The top meets setup with 17.4 ps in hand at the slow
-corner and hold with 5.8 ps at the fast one, and the partition with 34.2 ps and 6.1 ps. Flat timing
-across the levels gives +16.2 ps setup and +5.8 ps hold. The block is still not signed off by the
-specification's definition, because two of the project's own checks fail on that run.
-``signoff/pending`` lists both with their figures.
+Both levels give SIGNOFF PASS on run 073. The top meets setup with 13.9 ps in hand at the slow
+corner and hold with 6.3 ps at the fast corner in scan shift, and the partition with 34.2 ps and
+6.1 ps. Flat timing across the levels gives +9.6 ps setup at the slow corner in functional mode,
+and +6.9 ps hold at the fast corner in functional mode and +3.7 ps in scan shift. The block is
+still not signed off by the specification's definition, because three of the project's own checks
+fail on that run. ``signoff/pending`` lists them with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -399,45 +400,53 @@ specification's definition, because two of the project's own checks fail on that
      - figure
      - run
    * - correlation of the global-route estimate with extraction (open)
-     - 53.0% of the partition's and 53.8% of the top's nets over 10 um within 10%, against 90%
-     - 069
+     - 53.0% of the partition's and 53.5% of the top's nets over 10 um within 10%, against 90%
+     - 073
    * - the top's setup margins for placement and the clock tree (open)
-     - 100 ps against 117.1 ps lost and 80 ps against 115.8 ps, on the write data of bank 9
-     - 069
+     - 100 ps against 143.0 ps lost and 80 ps against 108.3 ps, on the crossbar words of the upper
+       half (``g_half[1]``)
+     - 073
+   * - the timing models against flat timing of the block (open)
+     - outside the view check's tolerance (10 ps optimistic, 50 ps pessimistic) only in hold at the
+       slow corner. The top's ``csr_rready`` reads 52.8 ps pessimistic, and the partition's
+       ``out_data[38]`` and ``out_data[11]`` up to 10.4 ps optimistic, with at least 113.4 ps of
+       flat hold slack
+     - 073
    * - the top's IR drop with bumps at 86.4 um (weakness)
      - 4.48% VDD and 3.70% VSS, against 1.5%
      - 067
    * - timing through the SRAMs
-     - typical views at every corner, derated by 10% instead of 5%. The worst setup path ends at
-       the write data of tile bank 9, so the top's setup slack is an estimate
-     - 069
+     - typical views at every corner, derated by 10% instead of 5%. The worst path into an SRAM
+       ends at the write data of tile bank 9 with 17.0 ps of setup slack, 3.1 ps above the top's
+       worst, so setup near the top's limit rests on an estimate
+     - 073
    * - SRAM power, and the IR drop that rests on it
-     - Liberty figures and the specification's estimate together, 187.7 mW of 245.8 mW
-     - 069
+     - Liberty figures and the specification's estimate together, 187.7 mW of 246.2 mW
+     - 073
    * - parasitics by corner
      - one set of extraction rules serves every corner, so the three SPEF files hold the same
-       parasitics (109 pF of wire capacitance at each)
-     - 069
+       parasitics (112.6 pF of the top's wire capacitance at each)
+     - 073
    * - DRC
      - the deck ran on 185 of the top's 924 windows and 36 of the partition's 150. Markers in rules
        that stock blocks also break are not judged, and the SRAMs are black boxes
-     - 069
+     - 073
    * - LVS
      - the kit has no LVS deck. The metal and vias were traced to the cells' pins and no device
        was extracted, and the SRAMs are black boxes
-     - 069
+     - 073
    * - equivalence with the RTL
-     - with ``scan_en`` low only. 201 of the top's 23,453 and 1,176 of the partition's 12,621
+     - with ``scan_en`` low only. 202 of the top's 23,453 and 1,176 of the partition's 12,621
        compare points rest on 20,000 random cycles instead of a proof
-     - 069
+     - 073
    * - mutants that survive the testbench
      - 2 of 30 at the top and 3 of 30 in the partition, and 1 of 20 control mutants at each level,
        none of them changing a behaviour at the ports that the specification fixes
        (Verification, Surviving mutants)
-     - 069
+     - 073
    * - routed utilization of the top
-     - 58.0% flat, above the 52.1% of the netlists, with no routed target
-     - 069
+     - 58.1% flat, above the 52.1% of the netlists (run 047), with no routed target
+     - 073
 
 The specification does not yet fix the partition's weight loading rate while its branch reads no
 weights. One surviving mutant would be caught if it did.
