@@ -69,3 +69,4 @@ run,date,rtl,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,recor
 071,2026-12-23,070 + the top drops synthesis buffers at the floorplan instead of repairing there,aspp,sign-off without --record: every check passes but record (cell area +2.0% and wire +2.8% over run 069),13.9,0,1.6,,0,53094,7308,070-barred-cells.rst
 072,2026-12-23,071 + detailed-route repair keeps 10 ps of hold at the top,aspp,sign-off slack alone and flat timing at the fast corner: setup +13.9 ps; hold +6.3 ps; flat hold +6.9 (func) and +3.7 ps (shift; -1.0 on run 071),13.9,0,6.3,,,53098,7307,070-barred-cells.rst
 073,2026-12-23,b82dd80 (release 1.0),both,make signoff from a clean clone with --record: SIGNOFF PASS at both levels; scripts fail rc-correlation (both) and setup-margins-top and the view check (hold at the slow corner),13.9,0,6.3,,0,53098,7308,070-barred-cells.rst
+074,2026-12-23,b82dd80 (release 1.0),both,signoff run --release at each level on run 073's build: SIGNOFF PASS aspp_branch (28 checks) and aspp (30 checks),13.9,0,6.3,,0,53098,7308,

@@ -4,44 +4,58 @@ Gandia-ASPP is the atrous spatial pyramid pooling engine of an automotive segmen
 
 ![aspp after placement](runs/pictures/aspp_placed.png)
 
-*`aspp` after placement, 325.9 x 271.6 um, run 068 (run 069 is identical): the four partitions
-in a 2x2 block with 11.88 um channels, eight tile banks at the band's west end, eight in the east
-column above the keep-out, and the pool SRAM at the band's east end.*
+*`aspp` after placement, 325.9 x 271.6 um, run 073 (release 1.0): the four partitions in a 2x2
+block with 11.88 um channels, eight tile banks at the band's west end, eight in the east column
+above the keep-out, and the pool SRAM at the band's east end.*
 
 ## Targets and results
 
-The design is not signed off by the specification's definition. `make signoff` rebuilt both levels
-from a clean checkout of commit a929f08 at 8 threads (run 069, recorded with `--record`), and both
-give SIGNOFF PASS, but two of the project's own checks fail on that run: the RC correlation at both
-levels and the top's setup margins for placement and the clock tree. The figures below come from
-that run, and the first clean rebuild (run 068, f5aa187, the same flow) gave the same ones. Run
-numbers refer to `runs/runs.csv`. `runs/signoff-aspp.txt`, `runs/signoff-aspp_branch.txt` and
-`runs/signoff-scripts.txt` hold excerpts of its reports.
+The design is not signed off by the specification's definition. Release 1.0 is commit b82dd80.
+`make signoff` rebuilt both levels from a clean clone of it at 8 threads (run 073, recorded with
+`--record`), and both levels give SIGNOFF PASS, but three of the project's own checks fail on that
+run: the RC correlation at both levels, the top's setup margins for placement and the clock tree,
+and the view check of the hand-off models in hold at the slow corner. The figures below come from
+that run. Run numbers refer to `runs/runs.csv`. `runs/signoff-aspp.txt`,
+`runs/signoff-aspp_branch.txt` and `runs/signoff-scripts.txt` hold excerpts of its reports.
 
 | target | specification | `aspp_branch` | `aspp` |
 |---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS, 27 checks | PASS, 29 checks |
-| setup, extracted, slow corner, 5% OCV | slack >= 0 | +34.2 ps | +17.4 ps |
-| hold, extracted, every corner and mode | slack >= 0 | +6.1 ps | +5.8 ps |
-| flat timing across the levels, both modes | slack >= 0 | | setup +16.2 ps (slow), hold +5.8 ps (fast) |
+| setup, extracted, slow corner, 5% OCV | slack >= 0 | +34.2 ps | +13.9 ps |
+| hold, extracted, every corner and mode | slack >= 0 | +6.1 ps | +6.3 ps |
+| flat timing across the levels, both modes | slack >= 0 | | setup +9.6 ps (slow), hold +6.9 ps (fast), +3.7 ps in shift |
 | throughput, bench `channel_cycles` | at most 144 | 144 | 144 |
-| static IR drop | 0.5% partition, 1.5% top | 0.34% VDD, 0.38% VSS | 1.39% VDD, 1.16% VSS |
+| static IR drop | 0.5% partition, 1.5% top | 0.34% VDD, 0.38% VSS | 1.37% VDD, 1.16% VSS |
 | DRC, LVS, routing | no class beyond a stock block's | 0, clean, 0 | 0, clean, 0 |
-| SLVT share of cells | at most 32% | 21.7% | 6.2% |
-| hold buffers | at most 10% of cell area | 2.9% | 6.8% |
-| utilization, block measured flat | 52% at RTL freeze | 52.1% from the netlists | 58.0% routed (recorded) |
+| SLVT share of cells | at most 32% | 21.7% | 6.1% |
+| hold buffers | at most 10% of cell area | 2.9% | 7.0% |
+| utilization, block measured flat | 52% at RTL freeze | 52.1% from the netlists | 58.1% routed (recorded) |
 | channels between partitions | at most 12 um | | 11.88 um both ways |
 | scan chains, shift simulation | at most 500 flops, within 10% | 10 of 400 and 401 | 16 of 438 and 439; all 56 shift |
-| setup margins cover later losses | on the 500 worst endpoints | covered: 50, 25, 25 ps against 40.3, 12.4, -0.5 ps | placement 100 against 117.1 ps, tree 80 against 115.8 ps: open |
-| global-route and extracted capacitance | within 10% on 90% of nets over 10 um | 53.0%, open | 53.8%, open |
-| cells | about 26,000 a partition, 14,000 at the top | 26,750 synthesized, 32,680 routed | 25,691 synthesized, 51,872 routed |
+| setup margins cover later losses | on the 500 worst endpoints | covered: 50, 25, 25 ps against 40.3, 12.4, -0.5 ps | placement 100 against 143.0 ps, tree 80 against 108.3 ps: open; route 80 against 60.7 ps |
+| global-route and extracted capacitance | within 10% on 90% of nets over 10 um | 53.0%, open | 53.5%, open |
+| cells | about 26,000 a partition, 14,000 at the top | 26,750 synthesized, 32,680 routed | 25,691 synthesized, 53,122 routed besides taps |
+| dont-use list of the kit set-up | no barred cell | none | none (979 up to run 069) |
+| hand-off views against flat timing | own tolerance, +10/-50 ps | hold at the slow corner +10.4 ps on two ports: open | hold at the slow corner -52.8 ps on one port: open |
 | mutants, coverage | 90% coverage | pass, 3 survivors analysed; 100% and 100% | pass, 3 survivors analysed; 99.8% and 99.4% |
 
 The SRAMs have typical timing views only, and their power for IR analysis is the specification's
 estimate, so every figure that involves them is an estimate. The top's IR drop assumes the chip's
 supply bumps at 43.2 um, which the specification states as the block's supply requirement. At
-twice that pitch it reads 4.48% on VDD and 3.70% on VSS (run 067), a weakness against a coarser
-bump plan.
+twice that pitch it read 4.48% on VDD and 3.70% on VSS (run 067, on an earlier layout), a weakness
+against a coarser bump plan.
+
+## Release 1.0
+
+Release 1.0 is commit b82dd80, built and judged by run 073. It hands the chip team the views that
+`make handoff` writes into `build/handoff/`: the merged GDS, LEF abstract, Liberty models at three
+corners, netlist, SPEF and the port constraints of both modes of `aspp`, and the views of
+`aspp_branch` that the top is built on. `doc/integration.rst` says how to use each of them and
+lists every open item with its figure. On run 073's build, `signoff run signoff/NAME.toml --release`
+gives SIGNOFF PASS at both levels: `aspp_branch` with 28 checks and `aspp` with 30, the record of
+`runs/signoff.csv` included (run 074). Only SIGNOFF PASS is signed off by the sign-off command, and
+both levels have it, but the specification also asks the project's own checks to pass, and three
+of them fail, so the block is released with those items open.
 
 ## Status
 
@@ -50,16 +64,18 @@ Closed: the RTL of both levels at full size, frozen as of commit 50a46e6 with th
 interface manual and design review, the reference model and testbench, coverage and mutants at
 both levels, and both levels from RTL to GDS with SIGNOFF PASS from a clean checkout: the partition
 with its views, and the top with its four partitions merged in. The per-layer RC table is fitted to
-both levels and loaded at every stage. The project's own checks of the routed layouts pass, apart
-from the two below: flat timing across the levels in both modes, every driver annotated, the scan
-shift simulation of all 56 chains, the reset outputs, the final floorplan and scan targets, the
-partition's setup margins, and the cell accounting.
+both levels and loaded at every stage, and no level uses a cell that the kit set-up bars. The
+project's own checks of the routed layouts pass, apart from the three below: flat timing across the
+levels in both modes, every driver annotated, the scan shift simulation of all 56 chains, the reset
+outputs, the final floorplan and scan targets, the partition's setup margins, the cell accounting,
+and the LEF checks of the hand-off views.
 
-Open, each in `signoff/pending` with its figure: the RC correlation at both levels, and the top's
-setup margins for placement and the clock tree, which four different changes did not bring over
-the losses on the east column's bank write data without missing setup or the hold-buffer limit
-(`runs/054-rc-table-and-margins.rst`). `runs/031-top-floorplan.rst` records how the top's route
-was closed. `doc/integration.rst` says what the chip team receives and what is still an estimate.
+Open, each in `signoff/pending` with its figure: the RC correlation at both levels; the top's setup
+margins for placement and the clock tree, which four different changes did not bring over the
+losses without missing setup or the hold-buffer limit (`runs/054-rc-table-and-margins.rst`); and
+the view check, whose models stray outside its tolerance in hold at the slow corner on three ports
+(Verification manual, View check). `runs/070-barred-cells.rst` records the removal of the barred
+cells. `doc/integration.rst` says what the chip team receives and what is still an estimate.
 
 ## Tools
 
