@@ -37,7 +37,8 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYOUT_SHELL = $(LAYPNR_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit
 
 # equivalence
-# $(1) level, $(2) netlist, $(3) folder, $(4) clocks, $(5) scan outputs
+# $(1) level, $(2) netlist, $(3) folder, $(4) clocks, $(5) scan outputs,
+# $(6) synthesis folder whose stages give the hints (default the level's)
 # The reference is the RTL with the scan outputs taken off, which the RTL
 # ties low and the stitched chains drive, and the netlist copy loses them
 # too. scan_en is held low so that every scan flop takes its data input.
@@ -48,11 +49,11 @@ EQCHECK_LIBS = $(realpath $(KIT_SLOW_LIB_FILES) $(SYNTH_MACRO_LIBS_$(1)))
 
 define equivalence
 rm -rf $(3) && mkdir -p $(3)/inputs
-$(GATESYN) ref --top $(1) $(addprefix --lib ,$(EQCHECK_LIBS)) $(addprefix --remove-port ,$(5)) \
+$(GATESYN) ref --top $(1) $(addprefix --lib ,$(EQCHECK_LIBS)) $(addprefix --blackbox ,$(SYNTH_BLACKBOXES_$(1))) $(addprefix --remove-port ,$(5)) \
   --findings $(3)/reference.findings -o $(3)/inputs/reference.v $(SYNTH_RTL_$(1)) > $(3)/reference.log 2>&1 \
   || { tail -20 $(3)/reference.log; exit 1; }
 python3 tools/remove_outputs.py $(2) $(3)/inputs/netlist.v $(5)
-cp -r $(BUILD)/$(1)/synth/stages $(3)/inputs/stages
+cp -r $(if $(6),$(6),$(BUILD)/$(1)/synth)/stages $(3)/inputs/stages
 { echo "input_paths:"; \
   echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
   echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
