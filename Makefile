@@ -152,6 +152,24 @@ place: aspp_branch-place aspp-place
 # The partition goes through global placement and its netlist is proved
 # against the RTL. The top is synthesized and judged with the sign-off's
 # early checks.
+# released layouts
+# The hand-off views and the project's own sign-off scripts read the
+# layouts of one release: 1.1 (the default), the ECO on release 1.0's
+# routed databases, or 1.0 itself with RELEASE=1.0.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+RELEASE_SUFFIX :=
+RELEASE_ROOT := $(BUILD)
+else
+RELEASE_SUFFIX := _eco
+RELEASE_ROOT := $(BUILD)/eco
+endif
+$(foreach level,$(LEVELS),$(eval RELEASE_DIR_$(level) := $(RELEASE_ROOT)/$(level)))
+$(foreach level,$(LEVELS),$(eval RELEASE_RESULTS_$(level) := $(RELEASE_ROOT)/$(level)/work/results))
+$(foreach level,$(LEVELS),$(eval SIGNOFF_CONFIG_$(level) := signoff/$(level)$(RELEASE_SUFFIX).toml))
+$(foreach level,$(LEVELS),$(eval SIGNOFF_OUT_$(level) := $(BUILD)/signoff/$(level)$(RELEASE_SUFFIX)))
+RELEASE_VIEWS := $(RELEASE_DIR_aspp_branch)/views
+
 include scripts/checks.mk
 
 ci-place: aspp_branch-global-place
@@ -164,17 +182,26 @@ ci: signoff-sources ci-place equivalence-branch aspp-synth early floorplan-check
 
 .PHONY: ci equivalence-branch pictures
 include flow/backend.mk
+include eco/sources.mk
+include flow/eco.mk
 include flow/handoff.mk
 include scripts/handoff_check.mk
 
 # sign-off of every level
 # The partition and then the top are built to GDS and signed off, each run
 # in its own folder, and the project's own scripts and the hand-off views follow. Every step runs
-# even after another has failed, and the target fails if any did.
-SIGNOFF_BUILD_STEPS := aspp_branch-final aspp_branch-views signoff-run-branch aspp-final signoff-run-top
+# even after another has failed, and the target fails if any did. For release 1.1, both levels of
+# 1.0 are built first, and the ECO stages, their sign-off and the scripts follow on the ECO layouts.
 SIGNOFF_SCRIPT_STEPS := scan-shift-branch scan-shift-top reset-outputs flat-timing \
   rc-correlation-branch rc-correlation-top setup-margins-branch setup-margins-top \
   floorplan-final-branch floorplan-final-top utilization-final cell-accounting handoff handoff-check
+ifeq ($(RELEASE),1.0)
+SIGNOFF_BUILD_STEPS := aspp_branch-final aspp_branch-views signoff-run-branch aspp-final signoff-run-top
+else
+SIGNOFF_BUILD_STEPS := aspp_branch-final aspp_branch-views aspp-final \
+  eco-aspp_branch eco-views signoff-run-branch eco-aspp signoff-run-top
+SIGNOFF_SCRIPT_STEPS += eco-equivalence-branch eco-equivalence-top
+endif
 
 signoff:
 	@failed=""; \
@@ -189,9 +216,9 @@ signoff:
 SIGNOFF_RUN_ARGS ?=
 
 signoff-run-branch:
-	$(SIGNOFF) run signoff/aspp_branch.toml -j $(NUM_CORES) $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_OUT_aspp_branch)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_aspp_branch) -j $(NUM_CORES) $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_OUT_aspp_branch)
 
 signoff-run-top:
-	$(SIGNOFF) run signoff/aspp.toml -j $(NUM_CORES) $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_OUT_aspp)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_aspp) -j $(NUM_CORES) $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_OUT_aspp)
 
 .PHONY: signoff signoff-run-branch signoff-run-top

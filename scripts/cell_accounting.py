@@ -21,6 +21,7 @@ KINDS = [
     "design repair buffers",
     "timing repair buffers",
     "logic rebuilt by timing repair",
+    "ECO patch",
     "hold, shift mode",
     "hold, resets",
     "hold, ports",
@@ -33,7 +34,7 @@ KINDS = [
 # clock tree hooks. Port buffers come from the placement stage, scan-out
 # buffers from the chain stitcher. Design repair names its buffers after the
 # limit that it mends, and timing repair rebuffers, rebuilds logic and pads
-# hold.
+# hold. The gates of a functional ECO carry its prefix.
 FLOW_NAMES = [
     (r"clkbuf_\w+|clkload\d+|sram_clock_buffer\w*", "clock tree", "buffer"),
     (r"scan_out_buffer_\d+", "scan-out buffers", "buffer"),
@@ -42,6 +43,7 @@ FLOW_NAMES = [
     (r"rebuffer\d+", "timing repair buffers", "buffer"),
     (r"remap\d+", "logic rebuilt by timing repair", "logic"),
     (r"hold\d+", "hold", "buffer"),
+    (r"eco_\w+", "ECO patch", "logic"),
 ]
 
 BUFFER = re.compile(r"(BUF|INV|CKINV|HB)")

@@ -82,14 +82,18 @@ check-cases:
 
 # the project's own sign-off scripts
 # They read what the flow and sign-off have written, build nothing, and fail on a missing input.
-# Sign-off's output folder of each level, as make signoff runs it. The top's levels check finds the
-# partition's run there.
-SIGNOFF_OUT_aspp_branch ?= $(BUILD)/signoff/aspp_branch
-SIGNOFF_OUT_aspp ?= $(BUILD)/signoff/aspp
-FINAL_NETLIST_aspp_branch = $(aspp_branch_RESULTS)/6_final.v
-FINAL_NETLIST_aspp = $(aspp_RESULTS)/6_final.v
+# Each reads the final layouts, netlists and sign-off runs of RELEASE.
+FINAL_NETLIST_aspp_branch = $(RELEASE_RESULTS_aspp_branch)/6_final.v
+FINAL_NETLIST_aspp = $(RELEASE_RESULTS_aspp)/6_final.v
 EXTRACTED_SPEF_aspp_branch = $(SIGNOFF_OUT_aspp_branch)/parasitics/SS.spef
 EXTRACTED_SPEF_aspp = $(SIGNOFF_OUT_aspp)/parasitics/SS.spef
+
+# The RTL of 1.1 is the copy that the ECO's patches are applied to.
+ifeq ($(RELEASE),1.0)
+RELEASE_RTL = $(RTL_FILES)
+else
+RELEASE_RTL = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+endif
 
 include tools/checks.mk
 
@@ -157,6 +161,8 @@ flat-timing-case:
 	$(call fails,flat_timing_partition_missing,$(call flat_timing_command,slow,func,$(filter-out u_branch3,$(FLAT_INSTANCES)),$(CASE_LOGS)/flat_timing_partition_missing.rpt))
 
 # slack that the later stages take from each stage's 500 worst endpoints, against its margin
+# The stage reports are 1.0's at both releases, since the ECO adds its gates to 1.0's routed
+# database, and the final slack is that of the release's sign-off.
 # $(1) level, $(2) level as the document names it
 define setup_margins
 	$(PYTHON) -B scripts/setup_margins.py $($(1)_WORK)/reports $(SIGNOFF_OUT_$(1))/timing/func/SS/sta.tsv --level $(2) \
@@ -185,32 +191,34 @@ script-cases: tools-check-cases
 
 # floorplan, scan and cell-mix targets on the final layouts, and the flat utilization
 FLOORPLAN_LEFS = --lef $(KIT_TECH_LEF) $(addprefix --lef ,$(KIT_CELL_LEFS) $(KIT_LEF_fakeram7_256x32) $(KIT_LEF_fakeram7_64x256) \
-  $(KIT_LEF_fakeram_256x128) $(VIEWS)/aspp_branch.lef)
+  $(KIT_LEF_fakeram_256x128) $(RELEASE_VIEWS)/aspp_branch.lef)
 
 floorplan-final-branch:
-	KIT_MK=$(BUILD)/kit/kit.mk $(PYTHON) -B scripts/floorplan_check.py partition $(BUILD)/aspp_branch/final.def \
+	KIT_MK=$(BUILD)/kit/kit.mk $(PYTHON) -B scripts/floorplan_check.py partition $(RELEASE_DIR_aspp_branch)/final.def \
 	  --settings flow/aspp_branch/config.mk $(FLOORPLAN_LEFS)
 
 floorplan-final-top:
-	@[ -f $(BUILD)/aspp/final.def ] || { echo "FAIL floorplan: missing $(BUILD)/aspp/final.def"; exit 1; }
-	KIT_MK=$(BUILD)/kit/kit.mk $(PYTHON) -B scripts/floorplan_check.py top $(BUILD)/aspp/final.def \
-	  --settings flow/aspp/config.mk $(FLOORPLAN_LEFS) --partition aspp_branch=$(BUILD)/aspp_branch/final.def
+	@[ -f $(RELEASE_DIR_aspp)/final.def ] || { echo "FAIL floorplan: missing $(RELEASE_DIR_aspp)/final.def"; exit 1; }
+	KIT_MK=$(BUILD)/kit/kit.mk $(PYTHON) -B scripts/floorplan_check.py top $(RELEASE_DIR_aspp)/final.def \
+	  --settings flow/aspp/config.mk $(FLOORPLAN_LEFS) --partition aspp_branch=$(RELEASE_DIR_aspp_branch)/final.def
 
 # The routed flat utilization is a recorded figure. The specification sets utilization only where
 # the outline is fixed, from the netlists (make utilization).
 utilization-final:
-	@[ -f $(BUILD)/aspp/final.def ] || { echo "FAIL utilization: missing $(BUILD)/aspp/final.def"; exit 1; }
-	KIT_MK=$(BUILD)/kit/kit.mk $(PYTHON) -B scripts/utilization.py $(BUILD)/aspp/final.def $(FLOORPLAN_LEFS) \
-	  --partition aspp_branch=$(BUILD)/aspp_branch/final.def --record
+	@[ -f $(RELEASE_DIR_aspp)/final.def ] || { echo "FAIL utilization: missing $(RELEASE_DIR_aspp)/final.def"; exit 1; }
+	KIT_MK=$(BUILD)/kit/kit.mk $(PYTHON) -B scripts/utilization.py $(RELEASE_DIR_aspp)/final.def $(FLOORPLAN_LEFS) \
+	  --partition aspp_branch=$(RELEASE_DIR_aspp_branch)/final.def --record
 
 .PHONY: floorplan-final-branch floorplan-final-top utilization-final
 
 # cells and cell area by kind on the routed layouts, with every hold buffer's path class
+# The synthesized cells are told by 1.0's synthesis at both releases, because the ECO keeps
+# them under the names that they have in 1.0's database.
 # $(1) level
 define cell_accounting
 	@mkdir -p $(CHECKS_DIR)/cells
-	@[ -f $(BUILD)/$(1)/final.def ] || { echo "FAIL cell accounting: missing $(BUILD)/$(1)/final.def"; exit 1; }
-	$(PYTHON) -B scripts/cell_accounting.py $(BUILD)/$(1)/final.def --netlist $(FINAL_NETLIST_$(1)) \
+	@[ -f $(RELEASE_DIR_$(1))/final.def ] || { echo "FAIL cell accounting: missing $(RELEASE_DIR_$(1))/final.def"; exit 1; }
+	$(PYTHON) -B scripts/cell_accounting.py $(RELEASE_DIR_$(1))/final.def --netlist $(FINAL_NETLIST_$(1)) \
 	  --synthesis $(BUILD)/$(1)/synth.v $(FLOORPLAN_LEFS) --partition aspp_branch \
 	  --hold-paths $(CHECKS_DIR)/cells/$(1)_hold.tsv > $(CHECKS_DIR)/cells/$(1).txt; \
 	  status=$$?; cat $(CHECKS_DIR)/cells/$(1).txt; exit $$status
@@ -251,7 +259,7 @@ cell-lists:
 .PHONY: cell-lists
 
 # static drop of the top with a coarser bump array
-# The copy of the top's configuration differs only in its [power] sources and stays in the build
+# The copy of the top's settings differs only in its [power] sources and stays in the build
 # folder. Sign-off takes its paths from the repository's root, so it need not sit in signoff/.
 IR_PITCH ?= 86.4
 IR_SENSITIVITY ?= $(BUILD)/ir-sensitivity
@@ -262,8 +270,11 @@ ir-sensitivity:
 	$(PYTHON) scripts/bump_sources.py --pitch $(IR_PITCH) $(BUILD)/aspp/final.def > $(IR_SENSITIVITY)/sources.toml
 	awk -v sources=$(IR_SENSITIVITY)/sources.toml \
 	  '/^sources\.VDD = \[/ { while ((getline line < sources) > 0) print line; skip = 2 } skip && /^\]$$/ { skip--; next } !skip' \
-	  signoff/aspp.toml > $(IR_SENSITIVITY)/aspp.toml
-	@[ $$(grep -c '"M9"' $(IR_SENSITIVITY)/aspp.toml) -eq $$(grep -c '"M9"' $(IR_SENSITIVITY)/sources.toml) ] || \
+	  signoff/aspp.settings.toml > $(IR_SENSITIVITY)/aspp.settings.toml
+	sed 's|"signoff/aspp.settings.toml"|"$(IR_SENSITIVITY)/aspp.settings.toml"|' signoff/aspp.toml > $(IR_SENSITIVITY)/aspp.toml
+	@grep -q '"$(IR_SENSITIVITY)/aspp.settings.toml"' $(IR_SENSITIVITY)/aspp.toml || \
+	  { echo "FAIL ir-sensitivity: the copy does not include the changed settings"; exit 1; }
+	@[ $$(grep -c '"M9"' $(IR_SENSITIVITY)/aspp.settings.toml) -eq $$(grep -c '"M9"' $(IR_SENSITIVITY)/sources.toml) ] || \
 	  { echo "FAIL ir-sensitivity: the copy's sources are not the $(IR_PITCH) um array"; exit 1; }
 	$(SIGNOFF) run $(IR_SENSITIVITY)/aspp.toml --only ir --out $(IR_SENSITIVITY)/signoff
 
