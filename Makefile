@@ -178,7 +178,7 @@ place-branch: ci-place
 equivalence-branch: $(BUILD)/aspp_branch/placed.v $(BUILD)/aspp_branch/synth.v
 	$(call equivalence,aspp_branch,$(BUILD)/aspp_branch/placed.v,$(BUILD)/aspp_branch/equivalence,core_clk,scan_out)
 
-ci: signoff-sources ci-place equivalence-branch aspp-synth early floorplan-check check-cases utilization
+ci: signoff-sources signoff-sources-eco ci-place equivalence-branch aspp-synth early floorplan-check check-cases utilization
 
 .PHONY: ci equivalence-branch pictures
 include flow/backend.mk

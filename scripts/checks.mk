@@ -13,6 +13,15 @@ signoff-sources:
 	$(SIGNOFF) run signoff/aspp_branch.toml --only $(SOURCE_CHECKS) --out $(BUILD)/signoff-sources-branch
 	$(SIGNOFF) run signoff/aspp.toml --only $(SOURCE_CHECKS) --out $(BUILD)/signoff-sources-top
 
+# sources of release 1.1, patched in the build folder
+ECO_SOURCE_CHECKS := lock,design,bench
+
+signoff-sources-eco: eco-sources
+	$(SIGNOFF) run signoff/aspp_branch_eco.toml --only $(ECO_SOURCE_CHECKS) --out $(BUILD)/signoff-sources-branch-eco
+	$(SIGNOFF) run signoff/aspp_eco.toml --only $(ECO_SOURCE_CHECKS) --out $(BUILD)/signoff-sources-top-eco
+
+.PHONY: signoff-sources-eco
+
 # constraints and taps before routing
 # The partition is judged on its placed layout and the top on its netlist, which CI does not place.
 early: early-branch early-top

@@ -30,3 +30,30 @@ start = "build/aspp/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 except = ["u_pool.assembly_slot[*].value[0]", "u_pool.assembly_slot[*].value[8]"]
 reason = "the low bit of each mean byte in the eight assembly slots takes the symmetric INT8 bound through the patch's gates, the only functional change of release 1.1 at the top"
+
+# size of the ECO
+# The patch is three gates for each of the two mean bytes. Repair may add as
+# many buffers again, and may give the cells on the patched paths, which run
+# from the pool's scaled sums through about fifteen shared cells, a faster
+# threshold voltage in place, at most forty. No cell of the release is removed
+# or moved. The router takes the patch's 10 changed nets, whose new bit 0
+# nets each reach eight slots, and may move about four neighbours of each.
+[[goal]]
+figure = "cells_added"
+max = 12
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 40
+
+[[goal]]
+figure = "nets_rerouted"
+max = 60
