@@ -183,6 +183,7 @@ ci: signoff-sources signoff-sources-eco ci-place equivalence-branch aspp-synth e
 .PHONY: ci equivalence-branch pictures
 include flow/backend.mk
 include eco/sources.mk
+include eco/bench.mk
 include flow/eco.mk
 include flow/handoff.mk
 include scripts/handoff_check.mk
@@ -200,7 +201,7 @@ SIGNOFF_BUILD_STEPS := aspp_branch-final aspp_branch-views signoff-run-branch as
 else
 SIGNOFF_BUILD_STEPS := aspp_branch-final aspp_branch-views aspp-final \
   eco-aspp_branch eco-views signoff-run-branch eco-aspp signoff-run-top
-SIGNOFF_SCRIPT_STEPS += eco-equivalence-branch eco-equivalence-top
+SIGNOFF_SCRIPT_STEPS += eco-equivalence-branch eco-equivalence-top eco-bench-on-1.0
 endif
 
 signoff:

@@ -70,7 +70,8 @@ output.
      - 128
      - out
      - ``core_clk``
-     - results of two branches, or 16 means
+     - results of two branches, or 16 means, each an INT8 byte from -127 to 127 (-128 to 127 in
+       release 1.0)
    * - ``csr_awvalid``, ``csr_awready``, ``csr_awaddr``
      - 1, 1, 12
      - in, out, in
@@ -201,7 +202,8 @@ follows the usual valid and ready handshake. Outputs are driven from registers.
    * - ``out_data``
      - ``8*COLUMNS``
      - out
-     - INT8 results, column ``c`` in bits ``8c+7 : 8c``
+     - INT8 results from -127 to 127 (-128 to 127 in release 1.0), column ``c`` in bits
+       ``8c+7 : 8c``
 
 Timing at the partition boundary
 --------------------------------

@@ -17,6 +17,9 @@ failing test, and is recorded with it. The block outline is fixed at the freeze:
 325.944 x 271.62 um (88,533 um2) with a core of 323.892 x 269.46 um, 1.2:1, in which the netlists
 of both levels, their taps and the 29 SRAMs take 52.1% of the core, measured flat (run 047).
 
+Release 1.1 is a functional ECO on the frozen design. It raises the lower saturation bound of the
+results and the pooled means from -128 to -127 (Numbers) and changes nothing else.
+
 Sizes
 =====
 
@@ -56,6 +59,11 @@ Numbers
 
 A pixel holds the four INT8 channels of one group, channel ``l`` in bits ``8l+7:8l``. Weights
 and data are signed two's complement. Accumulation is signed 32-bit and wraps.
+
+Results and pooled means are symmetric INT8, from -127 to 127, the range that the segmentation
+decoder takes. Both saturate at -127 and 127, so no result or mean byte on ``res_`` reads 0x80.
+Release 1.0 saturates them at -128 instead, and a value that it gives as -128 is -127 in release
+1.1. Input data and weights keep the full range of -128 to 127.
 
 Job structure
 =============
@@ -325,7 +333,7 @@ requantized::
     product = acc * scale                       signed 49-bit
     rounded = (product + (shift > 0 ? 2**(shift-1) : 0)) >>> shift
     if relu and rounded < 0: rounded = 0
-    result  = min(max(rounded, -128), 127)
+    result  = min(max(rounded, -127), 127)
 
 The addition and the shift are exact, without truncation to any width. Because the product stays
 between ``-2**47`` and ``2**47``, every shift of 48 or more gives 0.
@@ -378,7 +386,7 @@ pixels (rows and columns 18 to 25) of every group to 32-bit sums per channel in 
 fakeram7_64x256, channel ``8w+k`` in bits ``32k+31 : 32k`` of word ``w``. The first tile of an image
 writes the sums instead of adding. After the image's last pass each mean is::
 
-    mean = min(max((sum * POOL_RECIP + 2**23) >>> 24, -128), 127)
+    mean = min(max((sum * POOL_RECIP + 2**23) >>> 24, -127), 127)
 
 with ``POOL_RECIP`` unsigned 24-bit, normally ``round(2**24 / (64 * TILES))``. The sums of one image
 fill the memory, so the first beat of the next image is held (``tile_tready`` low) until the last

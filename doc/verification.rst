@@ -120,6 +120,129 @@ the specification fixes, and each is listed here as a weakness of the bench rath
 The last one would be caught if the specification fixed the partition's loading rate while its
 branch reads no weights. That sentence is not yet in the specification.
 
+Release 1.1
+===========
+
+Release 1.1 raises the lower bound of the results and the pooled means to -127 (Specification,
+Numbers). Its bench, model and cases are patches in ``eco/`` on those of release 1.0, which stay as
+they are. ``make eco-sources`` applies them with the RTL patch to a copy in ``build/eco/src``, where
+the patched model writes the cases that the patched bench reads. The twelve runs are those of
+release 1.0. They take about 27 s together in Verilator, of which the directed case takes 0.3 s,
+and pass four-state in the simulator.
+
+Directed cases
+--------------
+
+The case ``bound`` (12 groups, one pass, rates 1, 6, 12 and 18) runs at the end of ``modes``, and
+alone as ``+test=bound``. Columns 0 to 4 of every branch take the model's header with the scale and
+shift replaced and ReLU off. In each of them the pixel whose sum is largest on the side of the
+column's value (-129, -128, -127, 127 and 128 in turn) rounds to exactly that value before
+saturation. ``POOL_RECIP`` is the smallest value at which each of the five values is the mean of a
+channel before saturation (0x258661 with the case's seed). The case generator fails when a value
+is missed, and every beat is checked against the patched model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - value before saturation
+     - release 1.0
+     - release 1.1
+     - results
+     - means
+   * - -129
+     - -128
+     - -127
+     - 4
+     - 1
+   * - -128
+     - -128
+     - -127
+     - 4
+     - 1
+   * - -127
+     - -127
+     - -127
+     - 4
+     - 1
+   * - 127
+     - 127
+     - 127
+     - 4
+     - 1
+   * - 128
+     - 127
+     - 127
+     - 4
+     - 1
+
+Check against -128
+------------------
+
+In every run each beat that ``res_`` transfers is judged separately from its comparison with the
+model. A byte that carries a result (a column below ``COLUMNS`` in either half of a results beat)
+or a mean (a channel below ``4G`` in a means beat) must not read 0x80. Unused bytes are left to the
+comparison, which expects zero. The check does not read the expected data, so a wrong case cannot
+hide a -128. Each run prints the number of bytes judged and fails if there were none.
+
+Release 1.0's RTL
+-----------------
+
+``make eco-bench-on-1.0`` builds the patched bench on release 1.0's RTL and runs ``bound``, in about
+a minute, most of it the build. It passes only when the run fails in both places, with results
+beats and means beats that differ from the patched model and -128 seen in both kinds, and with no
+failure of another kind. On release 1.0's RTL 30 results beats and 3 means beats differ, and the
+same 33 beats carry -128. With the patched RTL in its place (``ECO_BENCH_RTL_ROOT=build/eco/src/``)
+the bench passes and the target fails.
+
+Every one of the twelve runs also fails on release 1.0's RTL. With release 1.0's own cases, which
+match that RTL, the check against -128 fails alone: 65 results beats in ``workload``, 24 results
+beats and 3 means beats in ``images``.
+
+Figures of release 1.1
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top
+     - partition
+     - release 1.0, top and partition
+   * - lines covered
+     - 99.8% (1,227 of 1,229)
+     - 100% (259 of 259)
+     - 99.8% and 100%
+   * - branches covered
+     - 99.4% (509 of 512)
+     - 100% (100 of 100)
+     - 99.4% and 100%
+   * - mutants caught or hung, of 30
+     - 28
+     - 27
+     - 28 and 27
+   * - control mutants caught or hung, of 20
+     - 19
+     - 19
+     - 19 and 19
+
+The figures of release 1.1 are from ``signoff run`` with
+``--only lock,design,bench,coverage,mutants`` on both ECO configurations, run on the uncommitted
+tree on de2344c. The lines and branches that the top does not reach are those of release 1.0.
+Apart from one, the survivors are release 1.0's (Surviving mutants). At the top they are the tile
+input's settings load stuck at 1, one tile bank's access stuck at 1 and the partial-sum SRAM enable
+stuck at 1. In the partition they are the partial-sum SRAM enable, the lost reset of the partial-sum
+read strobe and, among the control mutants, a term of the weight ready stuck at 0. The partition's
+third survivor is the partial-sum read's valid flag stuck at 1. Release 1.0's sign-off set it aside
+as a read that no output uses, after a proof of 7.7 s, but on the patched partition the same proof
+ran out of its 10 s limit, so it stands. One mutant of the patch's own logic is drawn, in the
+partition (``fits & ~lowest`` stuck at 1), and it is caught.
+
+No other mutant of the draw lies at the new bound, so four faults were put by hand into copies of
+the patched RTL and run through the twelve runs. A requantizer that lets a rounded -128 through
+fails 10 of them. A saturation value of 0x80 fails all twelve in the requantizer, and ``modes`` and
+``images`` in the pool. A pool that compares its means with -128 instead of -127, so that a mean of
+exactly -128 leaves as 0x80, fails ``modes`` alone, in ``bound``.
+
 Flat timing
 ===========
 
