@@ -13,8 +13,10 @@ from a clean checkout of commit b82dd80.
 Views
 =====
 
-``make handoff`` writes the views of both levels into ``build/handoff/``. The timing models and
-SPEF files come from sign-off's extraction, so the target runs after ``make signoff``.
+``make handoff`` writes the views of both levels into ``build/handoff/`` from the layouts of one
+release, 1.1 (the ECO on release 1.0's routed databases) by default and 1.0 with ``RELEASE=1.0``.
+The timing models and SPEF files come from sign-off's extraction of that release, so the target
+runs after its sign-off.
 
 .. list-table:: ``build/handoff/aspp/``
    :header-rows: 1
@@ -28,8 +30,11 @@ SPEF files come from sign-off's extraction, so the target runs after ``make sign
      - chip GDS merge. The chip's DRC and LVS must take the SRAMs as black boxes, as sign-off did
    * - ``aspp.lef``
      - abstract with the outline, every signal pin on its edge and layer, obstructions on M1 to M7
-       over the whole block including the keep-out, and the supply pins VDD and VSS on M8 and M9
-     - chip floorplan, placement and routing
+       over the whole block except the keep-out, the outline for placement without the keep-out on
+       the ``OVERLAP`` layer, and the supply pins VDD and VSS on M8 and M9. Release 1.0's LEF
+       obstructed M1 to M7 over the keep-out too and had no ``OVERLAP`` shapes
+     - chip floorplan, placement and routing. The chip's technology LEF must define the
+       ``OVERLAP`` layer (Keep-out)
    * - ``aspp_slow.lib``, ``aspp_typical.lib``, ``aspp_fast.lib``
      - timing models in functional mode, written from the routed top on sign-off's extraction of
        each corner with propagated clocks, no driving cells and no on-chip variation. The
@@ -76,7 +81,12 @@ View check
 
 ``make handoff-check`` reads each Liberty model in the timer and compares its boundary timing,
 port by port, with flat timing of the routed block. It also reads each LEF into a fresh database and
-checks the pin sides, the supply pins and the obstructions. The Verification manual (View check)
+checks the pin sides, the supply pins and the obstructions. In the top's LEF no obstruction on M1 to
+M7 and no ``OVERLAP`` shape may cover any part of the window (the keep-out and the gap east of it),
+whose corners the check takes from the flow's settings, and the ``OVERLAP`` shapes must cover the
+rest of the outline. The LEFs are
+read with the kit's technology LEF and an ``OVERLAP`` layer added to it. A top LEF written as
+release 1.0 wrote it, with the keep-out obstructed, must fail. The Verification manual (View check)
 gives the tolerance and the figures of the release run, and the ports where the models stray
 outside it.
 
@@ -346,13 +356,101 @@ Keep-out
 
 The area from x = 294.918 to 324.918 um and y = 10 to 40 um is kept free for the chip's process
 monitor and thermal sensor. It lies at the south end of the east column, flush with the core's east
-edge, in the south half and away from the die centre. It is a hard placement blockage with routing
-obstructions on M1 to M7, so it holds no cell and no signal wire of the block. Only the block's M8
-and M9 supply straps cross it. No cell stands in the rows south of it, because its obstructions cut
-those rows off from the straps.
+edge, in the south half and away from the die centre. In the layout it is a hard placement blockage
+with routing obstructions on M1 to M7, so it holds no cell, rail or signal wire of the block. Only
+the block's supply mesh crosses it: six VDD and six VSS straps on M8 and six VDD and five VSS straps
+on M9, each 1.6 um wide, with the vias between them. The floorplan removes the rows across the
+keep-out's width from its north edge down to the core's edge, because the keep-out's obstructions
+cut the straps that would feed rows south of it.
 
-Note that the LEF obstructs M1 to M7 over the whole outline, the keep-out included. The chip must
-open that window in its own floorplan before it places and wires the monitor and sensor there.
+The top's LEF leaves a window open over the keep-out and the 1.026 um east of it, up to the die's
+east edge, where the layout holds nothing of the block. Its obstructions on M1 to M7 stop at the
+window's edges, and its outline for placement, rectangles on the ``OVERLAP`` layer, leaves the
+window out. The M8 and M9 straps over the window are supply pins in the LEF, with exactly the
+shapes of the layout. ``make handoff`` stops if the release's layout holds a cell or any shape of
+the block on M1 to M7 inside the window. Release 1.0's LEF obstructed M1 to M7 over the whole outline, the keep-out
+included, and gave no outline for placement, so the chip could neither place nor route there.
+
+Reaching the window
+-------------------
+
+The window is 1.026 um from the block's east edge and 10 um from its south edge. The routed top
+(run 073) holds the following between the window and those edges, and next to its other sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - area (um)
+     - contents of the layout
+     - free in the layout
+   * - east
+     - x = 324.918 to 325.944, y = 10 to 40
+     - nothing on any layer: no row, cell, fill, rail, strap or wire
+     - M1 to M9
+   * - south
+     - x = 294.918 to 324.918, y = 0 to 10
+     - no row, so no cell, tap cell, fill or M1 and M2 rail, and no signal wire. The grid's straps
+       remain: M5 pairs every 5.4 um (y = 1.45 to 7.52), two M6 pairs across the strip (y = 1.45 to
+       2.12 and 6.85 to 7.52), M7 pairs every 2.7 um with 1.48 um between pairs (y = 1.28 to 9.93),
+       two M8 pairs and the M9 straps
+     - M1 to M4, and M5 and M7 between the pairs
+   * - west
+     - x below 294.918
+     - rows ending at x = 294.894 with tap and filler cells, and the block's signal wires on M4
+       and M5
+     - none
+   * - north
+     - y above 40
+     - rows from y = 40.23 with tap and filler cells, and the SRAM column from y = 41.5
+     - none
+
+The LEF leaves the east gap open with the keep-out, so a router that reads it reaches the window on
+M1 to M7 from the block's east edge, and from above between the block's M8 straps (1.1 um apart)
+down through V7. The strip south of the window stays obstructed in the LEF, as the rest of the
+block is, because the grid's straps there are the block's. The layout would take wires from the
+south on M1 to M4 too, but the chip's router does not see that.
+
+Placing the monitor and sensor
+------------------------------
+
+The chip places the monitor and sensor as fixed instances inside the window and wires them there
+on M1 to M7. It must read a technology LEF that defines a layer of type ``OVERLAP``. The kit's
+technology LEF has that layer commented out, and a reader without it drops the block's
+``OVERLAP`` shapes with a warning (ODB-0176) and takes the whole bounding box as the block's
+footprint. OpenROAD's row cutting at macros (``cut_rows``) also takes the bounding box and removes
+every row in the window, so the chip makes the window's rows again after it. On the block's site
+grid these are 110 rows (y = 10.26 to 39.96 um, the first in orientation N) of 555 sites
+(x = 294.948 to 324.918 um). The window holds no rail of the block, so the chip adds the rails of
+its own cells there. The straps over the window are the block's VDD and VSS pins and may be joined
+from M7.
+
+A LEF written from run 073's database with the window over the keep-out alone was tried on a small
+test chip that holds the top as a
+fixed macro and standard cells in the window, with OpenROAD and with the router that built this
+block. Both read the LEF alike except where the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - result
+   * - cells in the window, technology LEF without ``OVERLAP``
+     - detailed placement moved them to the block's east edge, up to 20.3 um, and the placement
+       check reported them overlapping the block
+   * - the same with ``OVERLAP`` defined
+     - OpenROAD's detailed placement kept them in place and its placement check passed. The
+       router that built this block passed the check too, but its detailed placement still moved
+       them out, so with it the monitor and sensor must be placed fixed
+   * - a net between two cells in the window, on M2 to M7
+     - routed without violation. With release 1.0's LEF it made 7 shorts with the block's
+       obstructions in OpenROAD and found no pin access in this block's router
+   * - a net from the window to a cell east of the block, on M2 to M7
+     - one short with the obstruction of the east gap
+   * - the same on M2 to M9
+     - routed without violation, on M8 across the east gap and down through V7 inside the window
+   * - the same with the east gap left open in the LEF, as released
+     - routed without violation on M2 across the gap
 
 Power
 =====

@@ -319,15 +319,20 @@ no reconvergence credit for the clock paths that the block shares inside. A port
 value, an input that reaches no register, and the clock port are left out. A port timed on one
 side only fails.
 
-Each LEF abstract is read into a fresh database with the kit's technology LEF. Its size must equal
-the level's outline, every signal pin must lie on the edge that the floorplan check gives its
-group, the supply pins must lie on the level's supply layers alone (M8 and M9 at the top, M6 in the
-partition), and every layer below them must be obstructed over the whole block. At the top the
-supply layers must carry no obstruction.
+Each LEF abstract is read into a fresh database with the kit's technology LEF and an ``OVERLAP``
+layer added to it. Its size must equal the level's outline, every signal pin must lie on the edge
+that the floorplan check gives its group, and the supply pins must lie on the level's supply layers
+alone (M8 and M9 at the top, M6 in the partition). In the partition every layer below them must be
+obstructed over the whole block. At the top they must be obstructed over the outline without the
+window for the chip's monitor and sensor (the keep-out and the 1.026 um east of it, from the flow's
+settings), no obstruction on M1 to M7 may cover any part of the window, the ``OVERLAP`` shapes must
+cover the outline without the window and nothing inside it, and the supply layers must carry no
+obstruction.
 
-Three bad views must fail, and do: the fast model timed at the slow corner, the top's LEF with
-``core_clk`` moved to the south edge, and the top's abstract as the layout tool writes it, whose
-supply pins hold every layer of the grid.
+Four bad views must fail, and do: the fast model timed at the slow corner, the top's LEF with
+``core_clk`` moved to the south edge, the top's abstract as the layout tool writes it, whose
+supply pins hold every layer of the grid, and the top's LEF written as release 1.0 wrote it, with
+M1 to M7 obstructed over the window and no ``OVERLAP`` shapes.
 
 .. list-table::
    :header-rows: 1

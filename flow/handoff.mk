@@ -1,7 +1,8 @@
 # hand-off views
-# The chip team's views of both levels, from the routed databases and sign-off's extraction of each
-# corner, go to one folder. The top's Liberty and LEF are written one corner a session, as the
-# partition's are, and its port constraints come from sessions of their own in each mode.
+# The chip team's views of both levels, from the routed databases of the release (RELEASE) and
+# sign-off's extraction of each corner, go to one folder. The top's Liberty and LEF are written one
+# corner a session, as the partition's are, and its port constraints come from sessions of their
+# own in each mode.
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
@@ -10,6 +11,16 @@ SPEF_CORNER_slow := SS
 SPEF_CORNER_typical := TT
 SPEF_CORNER_fast := FF
 SIGNOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_OUT_$(1))/parasitics/$(SPEF_CORNER_$(corner)).spef)
+
+# Each session reads the release's database of its level, and the top's sessions read the
+# partition's views that the release's top was built on.
+# $(1) level
+HANDOFF_LAYOUT = RESULTS_DIR=$(abspath $(RELEASE_RESULTS_$(1))) $(if $(filter aspp,$(1)),PARTITION_VIEWS=$(abspath $(RELEASE_VIEWS)))
+
+# Both releases write into the same folder, and a copy taken from the other release can be newer
+# than this release's layout. The copies are taken again whenever RELEASE changes.
+HANDOFF_RELEASE := $(HANDOFF_WORK)/sig/release
+$(eval $(call signature,$(HANDOFF_RELEASE),flow/handoff.mk,$(RELEASE)))
 
 HANDOFF_TOP := $(HANDOFF)/aspp
 HANDOFF_BRANCH := $(HANDOFF)/aspp_branch
@@ -23,11 +34,24 @@ HANDOFF_FILES := $(HANDOFF_TOP)/aspp.gds $(HANDOFF_TOP)/aspp.lef $(HANDOFF_TOP)/
 handoff: $(HANDOFF_FILES)
 
 # top timing models and abstract
-$(eval $(call signature,$(HANDOFF_WORK)/sig/views,$(aspp_DIR)/final.def $(call SIGNOFF_SPEF,aspp) $(SDC_aspp) flow/scripts/handoff_views.tcl,$(HANDOFF_CORNERS)))
+# The supply pins keep their M8 and M9 straps, and M1 to M7 are obstructed over the whole block
+# except a window over the keep-out, where the chip places its process monitor and thermal sensor.
+# The keep-out lies against the core's east edge, and the 1.026 um from there to the die edge
+# holds nothing of the block, so the window runs on to the die edge and the chip can wire into it
+# from the east on M1 to M7. The window is also left out of the outline for placement, and the
+# layout must hold nothing of the block there on M1 to M7.
+HANDOFF_SUPPLY_LAYERS := M8 M9
+HANDOFF_OBSTRUCTED := M1 M2 M3 M4 M5 M6 M7
+HANDOFF_KEEP_OUT := $(shell sed -n 's/^export KEEP_OUT = //p' flow/aspp/config.mk)
+HANDOFF_DIE := $(shell sed -n 's/^export DIE_AREA = //p' flow/aspp/config.mk)
+HANDOFF_WINDOW := $(wordlist 1,2,$(HANDOFF_KEEP_OUT)) $(word 3,$(HANDOFF_DIE)) $(word 4,$(HANDOFF_KEEP_OUT))
+
+$(eval $(call signature,$(HANDOFF_WORK)/sig/views,$(RELEASE_DIR_aspp)/final.def $(call SIGNOFF_SPEF,aspp) $(SDC_aspp) flow/scripts/handoff_views.tcl,$(RELEASE) $(HANDOFF_CORNERS) $(HANDOFF_WINDOW)))
 
 $(HANDOFF_WORK)/views.done: $(HANDOFF_WORK)/sig/views
 	@mkdir -p $(HANDOFF_WORK)/views
-	$(foreach corner,$(HANDOFF_CORNERS),$(call backend_script,aspp,flow/scripts/handoff_views.tcl,CORNERS=$(corner) TIMING_MODEL=1 \
+	$(foreach corner,$(HANDOFF_CORNERS),$(call backend_script,aspp,flow/scripts/handoff_views.tcl,$(call HANDOFF_LAYOUT,aspp) CORNERS=$(corner) TIMING_MODEL=1 \
+	  HANDOFF_WINDOW="$(HANDOFF_WINDOW)" HANDOFF_OPEN_LAYERS="$(HANDOFF_OBSTRUCTED)" \
 	  HANDOFF_DIR=$(abspath $(HANDOFF_WORK)/views) HANDOFF_SPEF=$(abspath $(SIGNOFF_OUT_aspp)/parasitics/$(SPEF_CORNER_$(corner)).spef)) &&) true
 	touch $@
 
@@ -35,13 +59,10 @@ $(HANDOFF_TOP)/aspp_%.lib: $(HANDOFF_WORK)/views.done
 	@mkdir -p $(@D)
 	cp $(HANDOFF_WORK)/views/aspp_$*.lib $@
 
-# The supply pins keep their M8 and M9 straps, and M1 to M7 are obstructed over the whole block.
-HANDOFF_SUPPLY_LAYERS := M8 M9
-HANDOFF_OBSTRUCTED := M1 M2 M3 M4 M5 M6 M7
-
-$(HANDOFF_TOP)/aspp.lef: $(HANDOFF_WORK)/views.done scripts/handoff_lef.py
+$(HANDOFF_TOP)/aspp.lef: $(HANDOFF_WORK)/views.done scripts/handoff_lef.py flow/aspp/config.mk
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/handoff_lef.py $(HANDOFF_WORK)/views/aspp.lef $@ --supply-layers $(HANDOFF_SUPPLY_LAYERS) --obstruct $(HANDOFF_OBSTRUCTED)
+	$(PYTHON) scripts/handoff_lef.py $(HANDOFF_WORK)/views/aspp.lef $@ --supply-layers $(HANDOFF_SUPPLY_LAYERS) --obstruct $(HANDOFF_OBSTRUCTED) \
+	  --window $(HANDOFF_WINDOW)
 
 # constraints as each corner's timing writes them, with the clock arrival at every reference pin
 # $(1) level, $(2) mode, $(3) corner, $(4) constraints, $(5) settings
@@ -51,10 +72,10 @@ HANDOFF_MODE_func := SCAN_EN_VALUE=0
 HANDOFF_SDC_branch := constraints/aspp_branch.sdc
 
 define handoff_written
-$$(eval $$(call signature,$(HANDOFF_WORK)/sig/$(1)_$(2)_$(3),$$($(1)_DIR)/final.def $(SIGNOFF_OUT_$(1))/parasitics/$(SPEF_CORNER_$(3)).spef $(4) flow/scripts/handoff_sdc.tcl,$(1) $(2) $(3) $(5)))
+$$(eval $$(call signature,$(HANDOFF_WORK)/sig/$(1)_$(2)_$(3),$(RELEASE_DIR_$(1))/final.def $(SIGNOFF_OUT_$(1))/parasitics/$(SPEF_CORNER_$(3)).spef $(4) flow/scripts/handoff_sdc.tcl,$(RELEASE) $(1) $(2) $(3) $(5)))
 
 $(HANDOFF_WORK)/$(1)_$(2)_$(3).sdc $(HANDOFF_WORK)/$(1)_$(2)_$(3).arrivals &: $(HANDOFF_WORK)/sig/$(1)_$(2)_$(3)
-	$$(call backend_script,$(1),flow/scripts/handoff_sdc.tcl,CORNERS=$(3) $(5) SDC_FILE=$(abspath $(4)) HANDOFF_CLOCK_PORT=core_clk \
+	$$(call backend_script,$(1),flow/scripts/handoff_sdc.tcl,$$(call HANDOFF_LAYOUT,$(1)) CORNERS=$(3) $(5) SDC_FILE=$(abspath $(4)) HANDOFF_CLOCK_PORT=core_clk \
 	  HANDOFF_SPEF=$(abspath $(SIGNOFF_OUT_$(1))/parasitics/$(SPEF_CORNER_$(3)).spef) \
 	  HANDOFF_SDC=$(abspath $(HANDOFF_WORK)/$(1)_$(2)_$(3).sdc) HANDOFF_ARRIVALS=$(abspath $(HANDOFF_WORK)/$(1)_$(2)_$(3).arrivals))
 endef
@@ -71,27 +92,27 @@ $(HANDOFF_TOP)/aspp_%.sdc: $(HANDOFF_WORK)/aspp_%_slow.sdc $(HANDOFF_WORK)/aspp_
 	  --title "$* mode of aspp at its pins, maximum budgets at the slow corner and minimum at the fast one" --output $@
 
 # netlist, layout and extraction
-$(HANDOFF_TOP)/aspp.v: $(aspp_DIR)/final.def $(aspp_branch_DIR)/final.def
+$(HANDOFF_TOP)/aspp.v: $(RELEASE_DIR_aspp)/final.def $(RELEASE_DIR_aspp_branch)/final.def $(HANDOFF_RELEASE)
 	@mkdir -p $(@D)
 	cat $(FINAL_NETLIST_aspp_branch) $(FINAL_NETLIST_aspp) > $@
 
-$(HANDOFF_TOP)/aspp.gds: $(aspp_DIR)/final.gds
+$(HANDOFF_TOP)/aspp.gds: $(RELEASE_DIR_aspp)/final.gds $(HANDOFF_RELEASE)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_TOP)/aspp_%.spef: $(SIGNOFF_OUT_aspp)/report.json
+$(HANDOFF_TOP)/aspp_%.spef: $(SIGNOFF_OUT_aspp)/report.json $(HANDOFF_RELEASE)
 	@mkdir -p $(@D)
 	cp $(SIGNOFF_OUT_aspp)/parasitics/$(SPEF_CORNER_$*).spef $@
 
-$(HANDOFF_BRANCH)/aspp_branch_%.spef: $(SIGNOFF_OUT_aspp_branch)/report.json
+$(HANDOFF_BRANCH)/aspp_branch_%.spef: $(SIGNOFF_OUT_aspp_branch)/report.json $(HANDOFF_RELEASE)
 	@mkdir -p $(@D)
 	cp $(SIGNOFF_OUT_aspp_branch)/parasitics/$(SPEF_CORNER_$*).spef $@
 
 # the partition's views, as the top is built on them
-$(HANDOFF_BRANCH)/aspp_branch.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BRANCH)/aspp_branch_$(corner).lib) &: $(aspp_branch_DIR)/views.done
+$(HANDOFF_BRANCH)/aspp_branch.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BRANCH)/aspp_branch_$(corner).lib) &: $(RELEASE_DIR_aspp_branch)/views.done $(HANDOFF_RELEASE)
 	@mkdir -p $(HANDOFF_BRANCH)
-	cp $(VIEWS)/aspp_branch.lef $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS)/aspp_branch_$(corner).lib) $(HANDOFF_BRANCH)
+	cp $(RELEASE_VIEWS)/aspp_branch.lef $(foreach corner,$(HANDOFF_CORNERS),$(RELEASE_VIEWS)/aspp_branch_$(corner).lib) $(HANDOFF_BRANCH)
 
-$(HANDOFF_BRANCH)/aspp_branch.v: $(aspp_branch_DIR)/final.def
+$(HANDOFF_BRANCH)/aspp_branch.v: $(RELEASE_DIR_aspp_branch)/final.def $(HANDOFF_RELEASE)
 	@mkdir -p $(@D)
 	cp $(FINAL_NETLIST_aspp_branch) $@

@@ -1,7 +1,8 @@
 # own check of the hand-off views
 # Each level's timing model is timed at its ports under the chip's constraints of the corner, and the
 # routed block flat under its own, and the slacks of every port are compared. Each LEF is read into a
-# fresh database and judged for its size, pin sides, supply pins and obstructions.
+# fresh database and judged for its size, pin sides, supply pins and obstructions, and the top's for
+# the keep-out left open.
 
 VIEW_CHECK := $(BUILD)/checks/handoff
 VIEW_CHECK_THREADS ?= 4
@@ -17,8 +18,17 @@ VIEW_PARTITIONS_aspp = $(foreach instance,$(FLAT_INSTANCES),$(instance)=$(HANDOF
 VIEW_PARTITIONS_aspp_branch =
 VIEW_SIZE_aspp = $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA = //p' flow/aspp/config.mk))
 VIEW_SIZE_aspp_branch = $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA = //p' flow/aspp_branch/config.mk))
-VIEW_LEF_aspp := --supply-layers $(HANDOFF_SUPPLY_LAYERS) --obstruct $(HANDOFF_OBSTRUCTED) --open-supply
+VIEW_LEF_aspp := --supply-layers $(HANDOFF_SUPPLY_LAYERS) --obstruct $(HANDOFF_OBSTRUCTED) --open-supply --window $(HANDOFF_WINDOW)
 VIEW_LEF_aspp_branch := --supply-layers $(KIT_PARTITION_SUPPLY_LAYER) --obstruct M1 M2 M3 M4 M5
+
+# The kit's technology LEF has its overlap layer commented out, and a reader without that layer
+# drops the top's outline for placement. The LEFs are read with the layer added, as the chip must.
+VIEW_TECH_LEF := $(VIEW_CHECK)/technology.lef
+
+$(VIEW_TECH_LEF): $(KIT_TECH_LEF)
+	@mkdir -p $(@D)
+	if grep -q '^ *TYPE OVERLAP' $<; then cp $< $@; \
+	else awk '!added && /^LAYER /{print "LAYER OVERLAP\n  TYPE OVERLAP ;\nEND OVERLAP\n"; added = 1} {print}' $< > $@; fi
 
 # $(1) level, $(2) corner
 define view_timing
@@ -46,9 +56,9 @@ $(VIEW_CHECK)/$(1)_view.v: $(VIEW_DIR_$(1))/$(1).v scripts/view_check.py
 	@mkdir -p $$(@D)
 	$$(PYTHON) scripts/view_check.py wrapper --netlist $$< --design $(1) --output $$@
 
-$(VIEW_CHECK)/$(1)_lef.txt: $(VIEW_DIR_$(1))/$(1).lef scripts/view_lef.tcl
+$(VIEW_CHECK)/$(1)_lef.txt: $(VIEW_DIR_$(1))/$(1).lef $(VIEW_TECH_LEF) scripts/view_lef.tcl
 	@mkdir -p $$(@D)
-	env VIEW_TECH_LEF=$$(KIT_TECH_LEF) VIEW_LEF=$$< VIEW_DESIGN=$(1) VIEW_DUMP=$$@ \
+	env VIEW_TECH_LEF=$(VIEW_TECH_LEF) VIEW_LEF=$$< VIEW_DESIGN=$(1) VIEW_DUMP=$$@ \
 	  $$(LAYOUT_SHELL) scripts/view_lef.tcl > $$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
 endef
 
@@ -73,26 +83,34 @@ handoff-check: $(VIEW_REPORTS) handoff-check-cases
 	if [ -n "$$failed" ]; then echo "handoff-check: failed:$$failed"; exit 1; fi; \
 	echo "handoff-check: every view agrees with its block"
 
-# bad views: the fast model against the slow corner, a pin moved to another side, and the
-# abstract as the writer gives it, whose supply pins hold every layer
+# bad views: the fast model against the slow corner, a pin moved to another side, the abstract as
+# the writer gives it, whose supply pins hold every layer, and the abstract as release 1.0 wrote it,
+# with the keep-out obstructed
 $(VIEW_CHECK)/aspp_wrong_corner_model.txt: $(VIEW_CHECK)/aspp_slow.sdc $(VIEW_CHECK)/aspp_view.v $(HANDOFF_TOP)/aspp_fast.lib scripts/view_timing.tcl
 	env VIEW_LIBERTY="$(VIEW_LIBS_slow) $(HANDOFF_TOP)/aspp_fast.lib" VIEW_NETLISTS=$(VIEW_CHECK)/aspp_view.v VIEW_TOP=aspp_view \
 	  VIEW_SDC=$< VIEW_PROPAGATE=1 VIEW_CLOCK_PORT=core_clk VIEW_REPORT=$@ \
 	  sta -no_init -no_splash -threads $(VIEW_CHECK_THREADS) -exit scripts/view_timing.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 
-$(VIEW_CHECK)/aspp_moved_pin_lef.txt: $(HANDOFF_TOP)/aspp.lef scripts/view_lef.tcl
+$(VIEW_CHECK)/aspp_moved_pin_lef.txt: $(HANDOFF_TOP)/aspp.lef $(VIEW_TECH_LEF) scripts/view_lef.tcl
 	sed '/^  PIN core_clk$$/,/^  END core_clk$$/s/RECT .*/RECT  162.048 0 162.072 0.084 ;/' $< > $(VIEW_CHECK)/aspp_moved_pin.lef
-	env VIEW_TECH_LEF=$(KIT_TECH_LEF) VIEW_LEF=$(VIEW_CHECK)/aspp_moved_pin.lef VIEW_DESIGN=aspp VIEW_DUMP=$@ \
+	env VIEW_TECH_LEF=$(VIEW_TECH_LEF) VIEW_LEF=$(VIEW_CHECK)/aspp_moved_pin.lef VIEW_DESIGN=aspp VIEW_DUMP=$@ \
 	  $(LAYOUT_SHELL) scripts/view_lef.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 
-$(VIEW_CHECK)/aspp_written_lef.txt: $(HANDOFF_WORK)/views.done scripts/view_lef.tcl
-	env VIEW_TECH_LEF=$(KIT_TECH_LEF) VIEW_LEF=$(HANDOFF_WORK)/views/aspp.lef VIEW_DESIGN=aspp VIEW_DUMP=$@ \
+$(VIEW_CHECK)/aspp_written_lef.txt: $(HANDOFF_WORK)/views.done $(VIEW_TECH_LEF) scripts/view_lef.tcl
+	env VIEW_TECH_LEF=$(VIEW_TECH_LEF) VIEW_LEF=$(HANDOFF_WORK)/views/aspp.lef VIEW_DESIGN=aspp VIEW_DUMP=$@ \
+	  $(LAYOUT_SHELL) scripts/view_lef.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
+$(VIEW_CHECK)/aspp_window_obstructed_lef.txt: $(HANDOFF_WORK)/views.done $(VIEW_TECH_LEF) scripts/handoff_lef.py scripts/view_lef.tcl
+	$(PYTHON) scripts/handoff_lef.py $(HANDOFF_WORK)/views/aspp.lef $(VIEW_CHECK)/aspp_window_obstructed.lef \
+	  --supply-layers $(HANDOFF_SUPPLY_LAYERS) --obstruct $(HANDOFF_OBSTRUCTED)
+	env VIEW_TECH_LEF=$(VIEW_TECH_LEF) VIEW_LEF=$(VIEW_CHECK)/aspp_window_obstructed.lef VIEW_DESIGN=aspp VIEW_DUMP=$@ \
 	  $(LAYOUT_SHELL) scripts/view_lef.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 
 handoff-check-cases: $(VIEW_CHECK)/aspp_wrong_corner_model.txt $(VIEW_CHECK)/aspp_slow_flat.txt \
-  $(VIEW_CHECK)/aspp_moved_pin_lef.txt $(VIEW_CHECK)/aspp_written_lef.txt
+  $(VIEW_CHECK)/aspp_moved_pin_lef.txt $(VIEW_CHECK)/aspp_written_lef.txt $(VIEW_CHECK)/aspp_window_obstructed_lef.txt
 	$(call fails,view_wrong_corner,$(call view_compare,aspp,slow,$(VIEW_CHECK)/aspp_wrong_corner_model.txt))
 	$(call fails,view_moved_pin,$(call view_lef,aspp,$(VIEW_CHECK)/aspp_moved_pin_lef.txt))
 	$(call fails,view_written_abstract,$(call view_lef,aspp,$(VIEW_CHECK)/aspp_written_lef.txt))
+	$(call fails,view_window_obstructed,$(call view_lef,aspp,$(VIEW_CHECK)/aspp_window_obstructed_lef.txt))
 
 .PHONY: handoff-check-cases

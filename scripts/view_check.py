@@ -132,15 +132,71 @@ def lef(options):
     report(f"{options.design}/supply", set(supplies) == {"VDD", "VSS"} and all(value == wanted_layers for value in layers.values()),
            "; ".join(f"{name} on {' '.join(value)}" for name, value in sorted(layers.items())) or "no supply pin")
 
-    whole = []
-    for layer in options.obstruct:
-        boxes = obstructions.get(layer, [])
-        whole.append(layer if any(x0 <= 0 and y0 <= 0 and x1 >= size[0] and y1 >= size[1] for x0, y0, x1, y1 in boxes) else None)
-    missing = [layer for layer, found in zip(options.obstruct, whole) if not found]
+    window = tuple(options.window) if options.window else None
+    outline = (0.0, 0.0, size[0], size[1])
+    kept = pieces_outside(outline, window) if window else [outline]
+    kept_name = "outline without the window" if window else "whole block"
+    missing = [layer for layer in options.obstruct if not covers(obstructions.get(layer, []), kept)]
     extra = sorted(set(obstructions) & set(options.supply_layers)) if options.open_supply else []
-    report(f"{options.design}/obstructions", not missing and not extra,
-           f"whole block on {options.obstruct[0]} to {options.obstruct[-1]}" if not missing and not extra
-           else f"not over the whole block on {' '.join(missing) or 'none'}, obstructed supply layers {' '.join(extra) or 'none'}")
+    words = f"{kept_name} on {options.obstruct[0]} to {options.obstruct[-1]}"
+    if missing or extra:
+        words = f"not over the {kept_name} on {' '.join(missing) or 'none'}, obstructed supply layers {' '.join(extra) or 'none'}"
+    report(f"{options.design}/obstructions", not missing and not extra, words)
+    if not window:
+        return
+
+    # the window: open below the supply layers and outside the outline for placement
+    area = "x = {0:.3f} to {2:.3f}, y = {1:.3f} to {3:.3f} um".format(*window)
+    closed = {layer: sum(overlap_area(box, window) for box in obstructions.get(layer, [])) for layer in options.obstruct}
+    closed = {layer: value for layer, value in closed.items() if value > 0}
+    crossing = [shape for shapes in supplies.values() for shape in shapes if overlap_area(shape[2:], window) > 0]
+    words = (f"{options.obstruct[0]} to {options.obstruct[-1]} open at {area}, {len(crossing)} supply shapes on "
+             f"{' '.join(sorted({shape[1] for shape in crossing})) or 'no layer'} cross it")
+    if closed:
+        words = f"obstructed at {area} on " + ", ".join(f"{layer} ({value:.1f} um2)" for layer, value in closed.items())
+    report(f"{options.design}/window", not closed, words)
+
+    footprint = obstructions.get("OVERLAP", [])
+    inside = sum(overlap_area(box, window) for box in footprint)
+    whole = covers(footprint, kept)
+    words = f"{len(footprint)} boxes on the overlap layer, {'covering' if whole else 'not covering'} the outline without the window"
+    if inside:
+        words += f", {inside:.1f} um2 inside the window"
+    report(f"{options.design}/overlap", bool(footprint) and whole and not inside, words)
+
+
+def overlap_area(box, other):
+    width = min(box[2], other[2]) - max(box[0], other[0])
+    height = min(box[3], other[3]) - max(box[1], other[1])
+    return width * height if width > 0 and height > 0 else 0.0
+
+
+# pieces of a box outside a window
+def pieces_outside(box, window):
+    x0, y0, x1, y1 = box
+    wx0, wy0, wx1, wy1 = window
+    pieces = [(x0, y0, x1, wy0), (x0, wy1, x1, y1), (x0, wy0, wx0, wy1), (wx1, wy0, x1, wy1)]
+    return [piece for piece in pieces if piece[2] > piece[0] and piece[3] > piece[1]]
+
+
+# whether the union of boxes covers every target box, on the grid of all their edges
+def covers(boxes, targets):
+    boxes = [box for box in boxes if any(overlap_area(box, target) > 0 for target in targets)]
+    if not boxes:
+        return False
+    xs = sorted({value for box in boxes + targets for value in (box[0], box[2])})
+    ys = sorted({value for box in boxes + targets for value in (box[1], box[3])})
+    for x0, y0, x1, y1 in targets:
+        for left, right in zip(xs, xs[1:]):
+            if left < x0 or right > x1:
+                continue
+            for bottom, top in zip(ys, ys[1:]):
+                if bottom < y0 or top > y1:
+                    continue
+                middle = ((left + right) / 2, (bottom + top) / 2)
+                if not any(box[0] <= middle[0] <= box[2] and box[1] <= middle[1] <= box[3] for box in boxes):
+                    return False
+    return True
 
 
 def main():
@@ -164,6 +220,8 @@ def main():
     command.add_argument("--supply-layers", nargs="+", required=True)
     command.add_argument("--obstruct", nargs="+", required=True)
     command.add_argument("--open-supply", action="store_true", help="the supply layers carry pins only")
+    command.add_argument("--window", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
+                         help="area left open below the supply layers and outside the overlap outline")
     options = parser.parse_args()
     {"wrapper": wrapper, "compare": compare, "lef": lef}[options.command](options)
     if failures:
