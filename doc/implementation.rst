@@ -1014,6 +1014,75 @@ the dont-use list (record of runs 070 to 072).
 
 .. include:: cell_lists.rst
 
+Release 1.1 ECO
+===============
+
+Release 1.1 gives the results and the pooled means the symmetric INT8 bound of -127 (Specification,
+Numbers) as a functional ECO on the routed databases of release 1.0. The RTL, model, bench,
+constraints and flow scripts of 1.0 stay as they are, and make still builds 1.0's databases from
+them. The RTL, model and bench changes are patches in ``eco/``, which ``make eco-sources`` applies
+to a copy in ``build/eco/src``. The patched RTL is synthesized at each level as the reference for
+equivalence.
+
+The change sets bit 0 of a byte that 1.0 gives as 8'h80, so only the registers of bit 0 take new
+logic: ``result[0]`` of the requantizer in each of the eight columns of the partition, and bit 0 and
+bit 8 of the eight assembly slots of the pool at the top. A patch from the synthesis of the patched
+RTL would copy the fan-in cones of those registers, 3,228 cells in the partition and 41 at the top
+(``scripts/eco_cone.py`` on the patched netlists). The gate patch touches fewer: two NOR3 gates and
+an AO31 gate for each byte set bit 0 when bit 7 is set and bits 1 to 6 are clear, from the byte's
+register inputs, and the new net feeds the bit 0 registers. That is 24 cells and 32 nets in the
+partition, and 6 cells and 10 nets at the top, where one patch for each mean byte feeds all eight
+slots. The equivalence check proves each level's ECO netlist equal to the patched RTL with scan held
+off.
+
+``flow/scripts/eco_stage.tcl`` runs on a copy of 1.0's final database in the stock flow's set-up of
+its level. Every placed cell of 1.0 but the fillers is locked, the patch (``flow/scripts/eco_patch.tcl``
+with ``flow/LEVEL/eco_patch.tcl``) adds its gates next to the registers, and the router places them
+and routes only the changed nets in an incremental session, with fillers giving way. The patch's
+gates are SLVT, because they lengthen paths that end with little slack: with LVT gates the
+partition's requantizer paths missed setup by 22.7 ps in the stage's own timing, and with SLVT
+gates by 9.0 ps (run 076). Cells on the paths through the patch that then miss 5 ps of
+setup take SLVT in place, since an SLVT cell has the same outline and pins, so that no place or
+wire changes. The clock tree's cells and sinks are held. Hold is repaired last with each level's
+routed-stage margin, and no setup slack is given away elsewhere, since paths that do not pass the
+patch keep 1.0's cells. The stock final stages then write the database, DEF and GDS under
+``build/eco/LEVEL``. The partition's views are written from its ECO database one corner a session,
+and the top's ECO reads them and merges the partition's ECO GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - make target
+     - scripts
+     - output
+   * - patched sources
+     - ``eco-sources``
+     - ``eco/*.patch``, ``scripts/eco_design.py``
+     - ``build/eco/src/``
+   * - synthesis of the patched RTL
+     - ``eco-synth-LEVEL``
+     - (``tools/``)
+     - ``build/eco/LEVEL/synth.v``
+   * - ECO stage and final
+     - ``eco-LEVEL``
+     - ``eco_stage.tcl``, ``eco_patch.tcl``, ``final_summary.tcl``
+     - ``build/eco/LEVEL/final.def``, ``final.gds``
+   * - partition views
+     - ``eco-views``
+     - ``final_views.tcl``, one corner a session
+     - ``build/eco/aspp_branch/views/``
+   * - equivalence
+     - ``eco-equivalence``
+     - (``tools/``)
+     - ``build/eco/LEVEL/equivalence/``
+
+The sign-off configurations ``signoff/aspp_branch_eco.toml`` and ``signoff/aspp_eco.toml`` include
+the same locked limits and settings as 1.0's, with a ``[frozen]`` table against 1.0's final layout
+(ports, pins, pin order, outline, placement, clock tree and logic kept, the patched registers
+excepted) and bounds on the ECO's size as their own targets. ``RELEASE`` (1.1 by default, or 1.0)
+selects the layouts that the hand-off views and the project's own sign-off scripts read.
+
 Open items
 ==========
 
