@@ -192,7 +192,8 @@ include scripts/handoff_check.mk
 # The partition and then the top are built to GDS and signed off, each run
 # in its own folder, and the project's own scripts and the hand-off views follow. Every step runs
 # even after another has failed, and the target fails if any did. For release 1.1, both levels of
-# 1.0 are built first, and the ECO stages, their sign-off and the scripts follow on the ECO layouts.
+# 1.0 are built first, then the patched sources and their synthesis, which sign-off reads, and the
+# ECO stages, their sign-off and the scripts follow on the ECO layouts.
 SIGNOFF_SCRIPT_STEPS := scan-shift-branch scan-shift-top reset-outputs flat-timing \
   rc-correlation-branch rc-correlation-top setup-margins-branch setup-margins-top \
   floorplan-final-branch floorplan-final-top utilization-final cell-accounting handoff handoff-check
@@ -200,6 +201,7 @@ ifeq ($(RELEASE),1.0)
 SIGNOFF_BUILD_STEPS := aspp_branch-final aspp_branch-views signoff-run-branch aspp-final signoff-run-top
 else
 SIGNOFF_BUILD_STEPS := aspp_branch-final aspp_branch-views aspp-final \
+  eco-sources eco-synth-aspp_branch eco-synth-aspp \
   eco-aspp_branch eco-views signoff-run-branch eco-aspp signoff-run-top
 SIGNOFF_SCRIPT_STEPS += eco-equivalence-branch eco-equivalence-top eco-bench-on-1.0
 endif
