@@ -38,7 +38,7 @@ $(1)_ECO_FLOW = $$(FLOW_MAKE) DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk $
   OBJECTS_DIR=$(BUILD_DIR)/eco/$(1)/work/objects SDC_FILE=$(abspath $(SDC_$(1))) \
   $$(BACKEND_$(1)) $$(ECO_$(1))
 
-$$(eval $$(call signature,$(ECO_ROOT)/$(1)/sig/eco,$$($(1)_DIR)/final.def $$(BACKEND_SETTINGS_$(1)) flow/eco.mk flow/scripts/eco_stage.tcl flow/scripts/eco_patch.tcl flow/$(1)/eco_patch.tcl $(2),$(1) $$(ECO_$(1))))
+$$(eval $$(call signature,$(ECO_ROOT)/$(1)/sig/eco,$$($(1)_DIR)/final.def $$(BACKEND_SETTINGS_$(1)) flow/eco.mk flow/scripts/eco_stage.tcl flow/scripts/eco_patch.tcl flow/$(1)/eco_patch.tcl tools/eco_hooks.tcl $(2),$(1) $$(ECO_$(1))))
 
 $$($(1)_ECO_RESULTS)/6_1_fill.odb: $(ECO_ROOT)/$(1)/sig/eco
 	rm -rf $$($(1)_ECO_WORK)
@@ -64,7 +64,8 @@ endef
 # little slack. Paths through the patch aim at 5 ps of setup, and hold
 # repair keeps each level's hold margin of its routed stage. Supply nets
 # are named as the grid names them.
-ECO_SETTINGS := ECO_NOR3=NOR3x1_ASAP7_75t_SL ECO_AO31=AO31x2_ASAP7_75t_SL ECO_POWER_NET=VDD ECO_GROUND_NET=VSS
+ECO_SETTINGS := ECO_NOR3=NOR3x1_ASAP7_75t_SL ECO_AO31=AO31x2_ASAP7_75t_SL ECO_POWER_NET=VDD ECO_GROUND_NET=VSS \
+  ECO_HOOKS=$(ECO_HOOKS)
 BACKEND_SETTINGS_aspp_branch = $(BACKEND_SETTINGS)
 BACKEND_SETTINGS_aspp = $(TOP_BACKEND_SETTINGS)
 ECO_aspp_branch = $(ECO_SETTINGS) ECO_PATCH_TCL=$(PROJECT_DIR)/flow/aspp_branch/eco_patch.tcl \

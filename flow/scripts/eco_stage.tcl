@@ -1,5 +1,6 @@
 # functional ECO on a routed database
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(ECO_HOOKS)
 load_design 6_0_release.odb 5_route.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
@@ -21,13 +22,13 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $held] cells of the release locked"
 
 # patch
-follow_edits
+eco_session_open
 set ::eco_cells {}
 set ::eco_nets {}
 source $::env(PROJECT_DIR)/flow/scripts/eco_patch.tcl
 source $::env(ECO_PATCH_TCL)
 puts "eco: [llength $::eco_cells] cells added, [llength [lsort -unique $::eco_nets]] nets changed"
-set routed [follow_edits -detailed -route_args $route_args -extract_args $extract_args]
+set routed [eco_session_route $route_args $extract_args]
 puts "eco: patch placed and routed: $routed"
 
 # threshold voltages on the patched paths
@@ -98,12 +99,10 @@ report_checks -through $patch_outputs -path_delay min -group_path_count 4 -digit
 # hold
 # Repair after the patch mends hold and gives no setup slack away. Paths
 # that do not pass the patch keep 1.0's cells, which sign-off passed.
-repair_routed_timing -setup_margin -1 -hold_margin $::env(ECO_HOLD_MARGIN) -skip_design \
-  -extract_args $extract_args -hold_args {-hold_missed_only} -route_args $route_args
+eco_repair_hold $::env(ECO_HOLD_MARGIN) $route_args $extract_args
 if {[info exists ::env(ECO_SCAN_MODE_HOLD)] && $::env(ECO_SCAN_MODE_HOLD)} {
   set_case_analysis 1 [get_ports scan_mode]
-  repair_routed_timing -setup_margin -1 -hold_margin $::env(ECO_HOLD_MARGIN) -skip_design \
-    -extract_args $extract_args -hold_args {-hold_missed_only} -route_args $route_args
+  eco_repair_hold $::env(ECO_HOLD_MARGIN) $route_args $extract_args
   set_case_analysis 0 [get_ports scan_mode]
 }
 report_worst_slack -max -digits 1
