@@ -1083,6 +1083,10 @@ the same locked limits and settings as 1.0's, with a ``[frozen]`` table against 
 excepted) and bounds on the ECO's size as their own targets. ``RELEASE`` (1.1 by default, or 1.0)
 selects the layouts that the hand-off views and the project's own sign-off scripts read.
 
+The figures of the other sections are those of release 1.0, whose stages up to routing the ECO
+keeps. ``runs/075-eco-1.1.rst`` gives the ECO's figures and those of the release run 078 beside
+1.0's.
+
 Open items
 ==========
 

@@ -7,8 +7,10 @@ The chip instantiates ``aspp`` once. Its outline is 325.944 x 271.62 um, it runs
 registered inside the block, and no input reaches an output without a register. The ports and
 registers are specified in the interface manual, and the behaviour in the specification. These notes
 give what the chip receives and what it must provide at the boundary. Figures name the run in
-``runs/runs.csv`` that made them. Run 073 is the final build and release 1.0, a ``make signoff``
-from a clean checkout of commit b82dd80.
+``runs/runs.csv`` that made them. Release 1.1 is commit 4150e54, built and judged by run 078, a
+``make signoff`` from a clean checkout that rebuilds release 1.0 and applies the ECO of 1.1 to it.
+Release 1.0 is commit b82dd80, run 073. Figures of the routed layouts that the ECO leaves as they
+were are given from run 073.
 
 Views
 =====
@@ -75,6 +77,39 @@ instance.
 The SRAM views are not copied. They are the kit's own LEF and Liberty files of fakeram7_256x32 and
 fakeram7_64x256 (top) and fakeram_256x128 (partition), as the chip reads them from its installation
 of the ASAP7 platform. Each has one typical view, which serves every corner.
+
+Release 1.1 against 1.0
+-----------------------
+
+Release 1.1 changes the function only in the lowest result and mean value (Specification,
+Numbers), and its views come from 1.0's layouts with the ECO's few cells added. The table compares
+the views of both releases as ``make handoff`` writes them from the same build (run 078 for 1.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.1 against 1.0
+   * - ``aspp_branch.lef``
+     - unchanged, every pin and obstruction the same
+   * - ``aspp_branch_*.lib``
+     - rewritten from the ECO layout. The ports, pins and arcs are the same, and the delays move
+       with the 53 cells that the ECO gave SLVT
+   * - ``aspp_branch.v``, ``aspp_branch_*.spef``
+     - the 24 gates of the patch and the rerouted nets added
+   * - ``aspp.lef``
+     - the window over the keep-out is open (Keep-out), which 1.0's LEF obstructed. The outline,
+       every pin and the supply pins are unchanged
+   * - ``aspp_*.lib``
+     - rewritten from the ECO layout, with the same ports and arcs
+   * - ``aspp.v``, ``aspp_*.spef``, ``aspp.gds``
+     - the 6 gates of the top's patch, the rerouted nets and the partitions' ECO layouts
+   * - ``aspp_func.sdc``, ``aspp_shift.sdc``
+     - the same constraints, with the clock arrivals moved by at most 0.2 ps in functional mode and
+       2.4 ps in scan shift
+
+No port, pin position, pin order or outline differs between the releases at either level, which the
+ECO's sign-off checks against 1.0's layouts (Verification, Release 1.1).
 
 View check
 ----------
@@ -484,12 +519,14 @@ specification gives for IR analysis, so the SRAM part (187.7 mW of the total) is
 Estimates and open items
 ========================
 
-Both levels give SIGNOFF PASS on run 073. The top meets setup with 13.9 ps in hand at the slow
-corner and hold with 6.3 ps at the fast corner in scan shift, and the partition with 34.2 ps and
-6.1 ps. Flat timing across the levels gives +9.6 ps setup at the slow corner in functional mode,
-and +6.9 ps hold at the fast corner in functional mode and +3.7 ps in scan shift. The block is
-still not signed off by the specification's definition, because three of the project's own checks
-fail on that run. ``signoff/pending`` lists them with their figures.
+Both ECO configurations of release 1.1 give SIGNOFF PASS on run 078. The top meets setup with
+13.7 ps in hand at the slow corner and hold with 7.0 ps at the fast corner in scan shift, and the
+partition with 27.0 ps and 6.1 ps. Flat timing across the levels gives +9.5 ps setup at the slow
+corner in functional mode, and +6.9 ps hold at the fast corner in functional mode and +3.7 ps in
+scan shift. Release 1.0 gave 13.9 and 6.3 ps at the top, 34.2 and 6.1 ps in the partition and
++9.6 ps flat setup (run 073). The block is still not signed off by the specification's definition,
+because three of the project's own checks fail on both releases. ``signoff/pending`` lists them
+with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -498,18 +535,18 @@ fail on that run. ``signoff/pending`` lists them with their figures.
      - figure
      - run
    * - correlation of the global-route estimate with extraction (open)
-     - 53.0% of the partition's and 53.5% of the top's nets over 10 um within 10%, against 90%
-     - 073
+     - 53.1% of the partition's and 53.5% of the top's nets over 10 um within 10%, against 90%
+     - 078
    * - the top's setup margins for placement and the clock tree (open)
-     - 100 ps against 143.0 ps lost and 80 ps against 108.3 ps, on the crossbar words of the upper
-       half (``g_half[1]``)
-     - 073
+     - 100 ps against 143.0 ps lost and 80 ps against 108.5 ps, on the crossbar words of the upper
+       half (``g_half[1]``). The stages before routing are those of release 1.0
+     - 078
    * - the timing models against flat timing of the block (open)
      - outside the view check's tolerance (10 ps optimistic, 50 ps pessimistic) only in hold at the
        slow corner. The top's ``csr_rready`` reads 52.8 ps pessimistic, and the partition's
        ``out_data[38]`` and ``out_data[11]`` up to 10.4 ps optimistic, with at least 113.4 ps of
        flat hold slack
-     - 073
+     - 078
    * - the top's IR drop with bumps at 86.4 um (weakness)
      - 4.48% VDD and 3.70% VSS, against 1.5%
      - 067
@@ -543,8 +580,17 @@ fail on that run. ``signoff/pending`` lists them with their figures.
        (Verification, Surviving mutants)
      - 073
    * - routed utilization of the top
-     - 58.1% flat, above the 52.1% of the netlists (run 047), with no routed target
-     - 073
+     - 58.2% flat, above the 52.1% of the netlists (run 047), with no routed target
+     - 078
+   * - telling the releases apart
+     - ``INFO`` reads revision 1 in release 1.0 and 1.1 alike, because 1.1 keeps
+       every register format, so software cannot tell from the block which bound it applies
+     - 078
+   * - ECO timing
+     - the ECO stage gave SLVT in place to 53 partition cells and 23 top cells on the patched paths.
+       Setup of the partition fell from 34.2 to 27.0 ps on the requantizer paths that the patch
+       lengthens
+     - 078
 
 The specification does not yet fix the partition's weight loading rate while its branch reads no
 weights. One surviving mutant would be caught if it did.

@@ -225,9 +225,8 @@ Figures of release 1.1
      - 19
      - 19 and 19
 
-The figures of release 1.1 are from ``signoff run`` with
-``--only lock,design,bench,coverage,mutants`` on both ECO configurations, run on the uncommitted
-tree on de2344c. The lines and branches that the top does not reach are those of release 1.0.
+The figures of release 1.1 are those of the release run 078, in the sign-off of both ECO
+configurations, and equal those of the development runs 076 and 077. The lines and branches that the top does not reach are those of release 1.0.
 Apart from one, the survivors are release 1.0's (Surviving mutants). At the top they are the tile
 input's settings load stuck at 1, one tile bank's access stuck at 1 and the partial-sum SRAM enable
 stuck at 1. In the partition they are the partial-sum SRAM enable, the lost reset of the partial-sum
@@ -373,7 +372,7 @@ M1 to M7 obstructed over the window and no ``OVERLAP`` shapes.
      - -4.2 to +5.9 ps
      - passes
 
-These are the figures of run 073. Every LEF check passes at both levels (877 and 405 signal pins).
+These are the figures of run 073. On release 1.1 (run 078) every range is the same within 0.2 ps, with the same three misses. Every LEF check passes at both levels (877 and 405 signal pins), the top's window checks included on release 1.1.
 The check fails on two ports of the partition and one of the top, all in hold at the slow corner,
 where their flat slack is 113 to 118 ps. The control interface's ports are the most pessimistic at
 every corner, because their registers sit behind the control clock's gate and flat timing removes

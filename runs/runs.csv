@@ -70,3 +70,7 @@ run,date,rtl,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,recor
 072,2026-12-23,071 + detailed-route repair keeps 10 ps of hold at the top,aspp,sign-off slack alone and flat timing at the fast corner: setup +13.9 ps; hold +6.3 ps; flat hold +6.9 (func) and +3.7 ps (shift; -1.0 on run 071),13.9,0,6.3,,,53098,7307,070-barred-cells.rst
 073,2026-12-23,b82dd80 (release 1.0),both,make signoff from a clean clone with --record: SIGNOFF PASS at both levels; scripts fail rc-correlation (both) and setup-margins-top and the view check (hold at the slow corner),13.9,0,6.3,,0,53098,7308,070-barred-cells.rst
 074,2026-12-23,b82dd80 (release 1.0),both,signoff run --release at each level on run 073's build: SIGNOFF PASS aspp_branch (28 checks) and aspp (30 checks),13.9,0,6.3,,0,53098,7308,
+075,2026-12-23,489976c (release 1.0 sources),both,release 1.0 rebuilt on this machine and signed off at both levels: SIGNOFF PASS (28 and 30 checks with the record of run 073 within 2%),13.9,0,6.3,,0,53098,7308,075-eco-1.1.rst
+076,2026-12-23,f63bc3d + ECO stage trials,both,release 1.1 ECO stage: partition patch with LVT gates -22.7 ps (repair to -11.7); SLVT gates -9.0 ps; with SLVT in place on the patched paths (53 cells) +10.9 ps in the stage's timing; top patch -70.3 ps on the pool paths and +16.5 ps after 23 cells in SLVT,10.9,0,7.0,0,0,32694,4580,075-eco-1.1.rst
+077,2026-12-23,ea0640f (release 1.1 development),both,sign-off of both ECO configurations: every check passes but record (no row yet) and at the top levels (the partition's report says FAIL for its record); frozen 24/0/53/0/91 and 6/0/23/0/40; equivalence of both ECO netlists with the patched RTL,13.7,0,7.0,,0,53104,7309,075-eco-1.1.rst
+078,2026-12-24,4150e54 (release 1.1),both,make signoff from a clean clone with --record: release 1.0 rebuilt then the ECO; SIGNOFF PASS aspp_branch_eco (29 checks) and aspp_eco (30 checks); equivalence of both ECO netlists; scripts fail rc-correlation (both) and setup-margins-top and the view check (hold at the slow corner) as on release 1.0,13.7,0,7.0,,0,53104,7309,075-eco-1.1.rst
