@@ -242,6 +242,16 @@ fails 10 of them. A saturation value of 0x80 fails all twelve in the requantizer
 ``images`` in the pool. A pool that compares its means with -128 instead of -127, so that a mean of
 exactly -128 leaves as 0x80, fails ``modes`` alone, in ``bound``.
 
+Equivalence of the ECO
+----------------------
+
+``make eco-equivalence`` proves each level's ECO netlist equal to the patched RTL, with ``scan_en``
+held low and the scan outputs taken off both sides, as release 1.0's netlist is proved against its
+RTL. At the top the partition is a black box on both sides, compared at its pins. Both levels are
+proved equivalent on run 078's layouts. The sign-off command's own equivalence compares each ECO
+netlist with the synthesis of the patched RTL, and its frozen check holds every cell but the
+patched registers to 1.0's logic and place (``runs/075-eco-1.1.rst``).
+
 Flat timing
 ===========
 
