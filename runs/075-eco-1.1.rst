@@ -131,8 +131,10 @@ reports are in ``runs/signoff-aspp_branch_eco.txt``, ``runs/signoff-aspp_eco.txt
 ``runs/signoff-scripts-1.1.txt``::
 
    SIGNOFF PASS aspp_branch_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-   PASS  frozen       8 of 8 items passed
-   PASS  goals        5 of 5 items passed
+   SIGNOFF PASS aspp_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   run 079, --release:
+   SIGNOFF PASS aspp_branch_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS aspp_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 .. list-table::
    :header-rows: 1

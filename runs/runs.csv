@@ -74,3 +74,4 @@ run,date,rtl,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,recor
 076,2026-12-23,f63bc3d + ECO stage trials,both,release 1.1 ECO stage: partition patch with LVT gates -22.7 ps (repair to -11.7); SLVT gates -9.0 ps; with SLVT in place on the patched paths (53 cells) +10.9 ps in the stage's timing; top patch -70.3 ps on the pool paths and +16.5 ps after 23 cells in SLVT,10.9,0,7.0,0,0,32694,4580,075-eco-1.1.rst
 077,2026-12-23,ea0640f (release 1.1 development),both,sign-off of both ECO configurations: every check passes but record (no row yet) and at the top levels (the partition's report says FAIL for its record); frozen 24/0/53/0/91 and 6/0/23/0/40; equivalence of both ECO netlists with the patched RTL,13.7,0,7.0,,0,53104,7309,075-eco-1.1.rst
 078,2026-12-24,4150e54 (release 1.1),both,make signoff from a clean clone with --record: release 1.0 rebuilt then the ECO; SIGNOFF PASS aspp_branch_eco (29 checks) and aspp_eco (30 checks); equivalence of both ECO netlists; scripts fail rc-correlation (both) and setup-margins-top and the view check (hold at the slow corner) as on release 1.0,13.7,0,7.0,,0,53104,7309,075-eco-1.1.rst
+079,2026-12-24,4150e54 (release 1.1),both,signoff run --release on each ECO configuration on run 078's build: SIGNOFF PASS aspp_branch_eco (30 checks) and aspp_eco (31 checks),13.7,0,7.0,,0,53104,7309,075-eco-1.1.rst

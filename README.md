@@ -73,7 +73,8 @@ empty 1.026 um east of it, so that the chip can place and wire its process monit
 sensor there (`doc/integration.rst`, Keep-out). `runs/075-eco-1.1.rst` records the ECO.
 
 On run 078's build, `signoff run signoff/NAME_eco.toml --release` gives SIGNOFF PASS at both
-levels: `aspp_branch_eco` with 30 checks and `aspp_eco` with 32 (run 079). `make handoff` writes
+levels: `aspp_branch_eco` with 30 checks and `aspp_eco` with 31, the record of `runs/signoff.csv`
+included (run 079). `make handoff` writes
 1.1's views. The partition's LEF and every pin of both levels are unchanged from 1.0
 (`doc/integration.rst`, Release 1.1 against 1.0). The block is released with the three own checks
 above open, as 1.0 was.
