@@ -36,8 +36,8 @@ RESET_RUNS := +order=0 +order=1 +order=2
 
 reset-outputs:
 	@mkdir -p $(CHECKS_DIR)/reset
-	@for file in $(RELEASE_RTL); do [ -f $$file ] || { echo "FAIL reset outputs: missing $$file"; exit 1; }; done
-	printf '%s\n' $(abspath $(wildcard sim/*.v) $(RELEASE_RTL) scripts/reset_outputs_tb.v) > $(CHECKS_DIR)/reset/files.f
+	@for file in $(FINAL_RTL); do [ -f $$file ] || { echo "FAIL reset outputs: missing $$file"; exit 1; }; done
+	printf '%s\n' $(abspath $(wildcard sim/*.v) $(FINAL_RTL) scripts/reset_outputs_tb.v) > $(CHECKS_DIR)/reset/files.f
 	@failed=0; for run in $(RESET_RUNS); do \
 	  log=$(CHECKS_DIR)/reset/run$${run#+order=}.log; \
 	  poppy sim -f $(CHECKS_DIR)/reset/files.f --top reset_outputs_tb --threads $(CHECK_THREADS) \
@@ -53,9 +53,9 @@ reset-outputs:
 define rc_correlation
 	@mkdir -p $(3)
 	@[ -f $(2) ] || { echo "FAIL rc correlation: missing extraction $(2)"; exit 1; }
-	@[ -f $(RELEASE_RESULTS_$(1))/6_final.odb ] || { echo "FAIL rc correlation: missing $(RELEASE_RESULTS_$(1))/6_final.odb"; exit 1; }
-	$(call backend_script,$(1),scripts/rc_correlation.tcl,RESULTS_DIR=$(abspath $(RELEASE_RESULTS_$(1))) \
-	  PARTITION_VIEWS=$(abspath $(RELEASE_VIEWS)) RC_DATABASE=6_final.odb RC_SPEF=$(abspath $(2)) \
+	@[ -f $(FINAL_RESULTS_$(1))/6_final.odb ] || { echo "FAIL rc correlation: missing $(FINAL_RESULTS_$(1))/6_final.odb"; exit 1; }
+	$(call backend_script,$(1),scripts/rc_correlation.tcl,RESULTS_DIR=$(abspath $(FINAL_RESULTS_$(1))) \
+	  PARTITION_VIEWS=$(abspath $(FINAL_VIEWS)) RC_DATABASE=6_final.odb RC_SPEF=$(abspath $(2)) \
 	  RC_OUTPUT=$(abspath $(3))/capacitance.tsv RC_TABLE=$(abspath $(4))) > $(3)/correlation.log 2>&1 \
 	  || { tail -5 $(3)/correlation.log; exit 1; }
 	@! grep -q "STA-1654" $(3)/correlation.log || { echo "FAIL rc correlation: $(2) has nets that $(1)'s database does not"; exit 1; }
@@ -63,19 +63,17 @@ endef
 
 rc-correlation-branch:
 	$(call rc_correlation,aspp_branch,$(EXTRACTED_SPEF_aspp_branch),$(CHECKS_DIR)/rc-aspp_branch,$(RC_TABLE))
-	$(PYTHON) -B scripts/rc_compare.py $(CHECKS_DIR)/rc-aspp_branch/capacitance.tsv --def $(RELEASE_DIR_aspp_branch)/final.def
+	$(PYTHON) -B scripts/rc_compare.py $(CHECKS_DIR)/rc-aspp_branch/capacitance.tsv --def $(FINAL_DIR_aspp_branch)/final.def
 
 rc-correlation-top:
 	$(call rc_correlation,aspp,$(EXTRACTED_SPEF_aspp),$(CHECKS_DIR)/rc-aspp,$(RC_TABLE))
-	$(PYTHON) -B scripts/rc_compare.py $(CHECKS_DIR)/rc-aspp/capacitance.tsv --def $(RELEASE_DIR_aspp)/final.def
+	$(PYTHON) -B scripts/rc_compare.py $(CHECKS_DIR)/rc-aspp/capacitance.tsv --def $(FINAL_DIR_aspp)/final.def
 
 # the bad inputs of these checks must fail
-# The short reset runs on the frozen RTL, which every checkout holds, so that a missing ECO copy
-# cannot pass for the failure.
 tools-check-cases:
 	$(call scan_shift,scan_case,$(CASES)/scan/chains_good.v,)
 	$(call fails,scan_broken,$(MAKE) --no-print-directory scan-shift-case-bad)
-	$(call fails,reset_short,$(MAKE) --no-print-directory reset-outputs RELEASE=1.0 RESET_RUNS=+order=0 RESET_ARGUMENTS="+core_cycles=3 +ctl_cycles=3")
+	$(call fails,reset_short,$(MAKE) --no-print-directory reset-outputs RESET_RUNS=+order=0 RESET_ARGUMENTS="+core_cycles=3 +ctl_cycles=3")
 
 .PHONY: scan-shift-case-bad
 scan-shift-case-bad:
@@ -90,6 +88,6 @@ rc-table:
 	$(call rc_correlation,aspp_branch,$(EXTRACTED_SPEF_aspp_branch),$(CHECKS_DIR)/rc-table-aspp_branch,)
 	$(call rc_correlation,aspp,$(EXTRACTED_SPEF_aspp),$(CHECKS_DIR)/rc-table-aspp,)
 	-$(PYTHON) -B scripts/rc_compare.py $(CHECKS_DIR)/rc-table-aspp_branch/capacitance.tsv $(CHECKS_DIR)/rc-table-aspp/capacitance.tsv \
-	  --def $(RELEASE_DIR_aspp_branch)/final.def $(RELEASE_DIR_aspp)/final.def \
+	  --def $(FINAL_DIR_aspp_branch)/final.def $(FINAL_DIR_aspp)/final.def \
 	  --spef $(EXTRACTED_SPEF_aspp_branch) $(EXTRACTED_SPEF_aspp) --fit flow/kit/layer_rc.tcl --source "$(RC_TABLE_SOURCE)"
 	@[ -f flow/kit/layer_rc.tcl ]

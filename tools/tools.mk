@@ -36,10 +36,6 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR_EXE) NUM_CORES=$(NUM_CORES)
 LAYOUT_SHELL = $(LAYPNR_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit
 
-# The ECO stage reaches the layout tool's incremental session and routed
-# repair through these procedures.
-ECO_HOOKS := $(abspath tools/eco_hooks.tcl)
-
 # equivalence
 # $(1) level, $(2) netlist, $(3) folder, $(4) clocks, $(5) scan outputs,
 # $(6) synthesis folder whose stages give the hints (default the level's)
