@@ -152,23 +152,15 @@ place: aspp_branch-place aspp-place
 # The partition goes through global placement and its netlist is proved
 # against the RTL. The top is synthesized and judged with the sign-off's
 # early checks.
-# released layouts
-# The hand-off views and the project's own sign-off scripts read the
-# layouts of one release: 1.1 (the default), the ECO on release 1.0's
-# routed databases, or 1.0 itself with RELEASE=1.0.
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.0)
-RELEASE_SUFFIX :=
-RELEASE_ROOT := $(BUILD)
-else
-RELEASE_SUFFIX := _eco
-RELEASE_ROOT := $(BUILD)/eco
-endif
-$(foreach level,$(LEVELS),$(eval RELEASE_DIR_$(level) := $(RELEASE_ROOT)/$(level)))
-$(foreach level,$(LEVELS),$(eval RELEASE_RESULTS_$(level) := $(RELEASE_ROOT)/$(level)/work/results))
-$(foreach level,$(LEVELS),$(eval SIGNOFF_CONFIG_$(level) := signoff/$(level)$(RELEASE_SUFFIX).toml))
-$(foreach level,$(LEVELS),$(eval SIGNOFF_OUT_$(level) := $(BUILD)/signoff/$(level)$(RELEASE_SUFFIX)))
-RELEASE_VIEWS := $(RELEASE_DIR_aspp_branch)/views
+
+# final layouts
+# The hand-off views and the project's own sign-off scripts read each
+# level's routed database and its sign-off run.
+$(foreach level,$(LEVELS),$(eval FINAL_DIR_$(level) := $(BUILD)/$(level)))
+$(foreach level,$(LEVELS),$(eval FINAL_RESULTS_$(level) := $(BUILD)/$(level)/work/results))
+$(foreach level,$(LEVELS),$(eval SIGNOFF_CONFIG_$(level) := signoff/$(level).toml))
+$(foreach level,$(LEVELS),$(eval SIGNOFF_OUT_$(level) := $(BUILD)/signoff/$(level)))
+FINAL_VIEWS := $(VIEWS)
 
 include scripts/checks.mk
 
@@ -178,33 +170,22 @@ place-branch: ci-place
 equivalence-branch: $(BUILD)/aspp_branch/placed.v $(BUILD)/aspp_branch/synth.v
 	$(call equivalence,aspp_branch,$(BUILD)/aspp_branch/placed.v,$(BUILD)/aspp_branch/equivalence,core_clk,scan_out)
 
-ci: signoff-sources signoff-sources-eco ci-place equivalence-branch aspp-synth early floorplan-check check-cases utilization
+ci: signoff-sources ci-place equivalence-branch aspp-synth early floorplan-check check-cases utilization
 
 .PHONY: ci equivalence-branch pictures
 include flow/backend.mk
-include eco/sources.mk
-include eco/bench.mk
-include flow/eco.mk
 include flow/handoff.mk
 include scripts/handoff_check.mk
 
 # sign-off of every level
 # The partition and then the top are built to GDS and signed off, each run
-# in its own folder, and the project's own scripts and the hand-off views follow. Every step runs
-# even after another has failed, and the target fails if any did. For release 1.1, both levels of
-# 1.0 are built first, then the patched sources and their synthesis, which sign-off reads, and the
-# ECO stages, their sign-off and the scripts follow on the ECO layouts.
+# in its own folder, and the project's own scripts and the hand-off views
+# follow. Every step runs even after another has failed, and the target
+# fails if any did.
 SIGNOFF_SCRIPT_STEPS := scan-shift-branch scan-shift-top reset-outputs flat-timing \
   rc-correlation-branch rc-correlation-top setup-margins-branch setup-margins-top \
   floorplan-final-branch floorplan-final-top utilization-final cell-accounting handoff handoff-check
-ifeq ($(RELEASE),1.0)
 SIGNOFF_BUILD_STEPS := aspp_branch-final aspp_branch-views signoff-run-branch aspp-final signoff-run-top
-else
-SIGNOFF_BUILD_STEPS := aspp_branch-final aspp_branch-views aspp-final \
-  eco-sources eco-synth-aspp_branch eco-synth-aspp \
-  eco-aspp_branch eco-views signoff-run-branch eco-aspp signoff-run-top
-SIGNOFF_SCRIPT_STEPS += eco-equivalence-branch eco-equivalence-top eco-bench-on-1.0
-endif
 
 signoff:
 	@failed=""; \

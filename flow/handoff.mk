@@ -1,5 +1,5 @@
 # hand-off views
-# The chip team's views of both levels, from the routed databases of the release (RELEASE) and
+# The chip team's views of both levels, from the routed databases and
 # sign-off's extraction of each corner, go to one folder. The top's Liberty and LEF are written one
 # corner a session, as the partition's are, and its port constraints come from sessions of their
 # own in each mode.
@@ -15,12 +15,7 @@ SIGNOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_OUT_$(1))/parasitic
 # Each session reads the release's database of its level, and the top's sessions read the
 # partition's views that the release's top was built on.
 # $(1) level
-HANDOFF_LAYOUT = RESULTS_DIR=$(abspath $(RELEASE_RESULTS_$(1))) $(if $(filter aspp,$(1)),PARTITION_VIEWS=$(abspath $(RELEASE_VIEWS)))
-
-# Both releases write into the same folder, and a copy taken from the other release can be newer
-# than this release's layout. The copies are taken again whenever RELEASE changes.
-HANDOFF_RELEASE := $(HANDOFF_WORK)/sig/release
-$(eval $(call signature,$(HANDOFF_RELEASE),flow/handoff.mk,$(RELEASE)))
+HANDOFF_LAYOUT = RESULTS_DIR=$(abspath $(FINAL_RESULTS_$(1))) $(if $(filter aspp,$(1)),PARTITION_VIEWS=$(abspath $(FINAL_VIEWS)))
 
 HANDOFF_TOP := $(HANDOFF)/aspp
 HANDOFF_BRANCH := $(HANDOFF)/aspp_branch
@@ -46,7 +41,7 @@ HANDOFF_KEEP_OUT := $(shell sed -n 's/^export KEEP_OUT = //p' flow/aspp/config.m
 HANDOFF_DIE := $(shell sed -n 's/^export DIE_AREA = //p' flow/aspp/config.mk)
 HANDOFF_WINDOW := $(wordlist 1,2,$(HANDOFF_KEEP_OUT)) $(word 3,$(HANDOFF_DIE)) $(word 4,$(HANDOFF_KEEP_OUT))
 
-$(eval $(call signature,$(HANDOFF_WORK)/sig/views,$(RELEASE_DIR_aspp)/final.def $(call SIGNOFF_SPEF,aspp) $(SDC_aspp) flow/scripts/handoff_views.tcl,$(RELEASE) $(HANDOFF_CORNERS) $(HANDOFF_WINDOW)))
+$(eval $(call signature,$(HANDOFF_WORK)/sig/views,$(FINAL_DIR_aspp)/final.def $(call SIGNOFF_SPEF,aspp) $(SDC_aspp) flow/scripts/handoff_views.tcl,$(HANDOFF_CORNERS) $(HANDOFF_WINDOW)))
 
 $(HANDOFF_WORK)/views.done: $(HANDOFF_WORK)/sig/views
 	@mkdir -p $(HANDOFF_WORK)/views
@@ -72,7 +67,7 @@ HANDOFF_MODE_func := SCAN_EN_VALUE=0
 HANDOFF_SDC_branch := constraints/aspp_branch.sdc
 
 define handoff_written
-$$(eval $$(call signature,$(HANDOFF_WORK)/sig/$(1)_$(2)_$(3),$(RELEASE_DIR_$(1))/final.def $(SIGNOFF_OUT_$(1))/parasitics/$(SPEF_CORNER_$(3)).spef $(4) flow/scripts/handoff_sdc.tcl,$(RELEASE) $(1) $(2) $(3) $(5)))
+$$(eval $$(call signature,$(HANDOFF_WORK)/sig/$(1)_$(2)_$(3),$(FINAL_DIR_$(1))/final.def $(SIGNOFF_OUT_$(1))/parasitics/$(SPEF_CORNER_$(3)).spef $(4) flow/scripts/handoff_sdc.tcl,$(1) $(2) $(3) $(5)))
 
 $(HANDOFF_WORK)/$(1)_$(2)_$(3).sdc $(HANDOFF_WORK)/$(1)_$(2)_$(3).arrivals &: $(HANDOFF_WORK)/sig/$(1)_$(2)_$(3)
 	$$(call backend_script,$(1),flow/scripts/handoff_sdc.tcl,$$(call HANDOFF_LAYOUT,$(1)) CORNERS=$(3) $(5) SDC_FILE=$(abspath $(4)) HANDOFF_CLOCK_PORT=core_clk \
@@ -92,27 +87,27 @@ $(HANDOFF_TOP)/aspp_%.sdc: $(HANDOFF_WORK)/aspp_%_slow.sdc $(HANDOFF_WORK)/aspp_
 	  --title "$* mode of aspp at its pins, maximum budgets at the slow corner and minimum at the fast one" --output $@
 
 # netlist, layout and extraction
-$(HANDOFF_TOP)/aspp.v: $(RELEASE_DIR_aspp)/final.def $(RELEASE_DIR_aspp_branch)/final.def $(HANDOFF_RELEASE)
+$(HANDOFF_TOP)/aspp.v: $(FINAL_DIR_aspp)/final.def $(FINAL_DIR_aspp_branch)/final.def
 	@mkdir -p $(@D)
 	cat $(FINAL_NETLIST_aspp_branch) $(FINAL_NETLIST_aspp) > $@
 
-$(HANDOFF_TOP)/aspp.gds: $(RELEASE_DIR_aspp)/final.gds $(HANDOFF_RELEASE)
+$(HANDOFF_TOP)/aspp.gds: $(FINAL_DIR_aspp)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_TOP)/aspp_%.spef: $(SIGNOFF_OUT_aspp)/report.json $(HANDOFF_RELEASE)
+$(HANDOFF_TOP)/aspp_%.spef: $(SIGNOFF_OUT_aspp)/report.json
 	@mkdir -p $(@D)
 	cp $(SIGNOFF_OUT_aspp)/parasitics/$(SPEF_CORNER_$*).spef $@
 
-$(HANDOFF_BRANCH)/aspp_branch_%.spef: $(SIGNOFF_OUT_aspp_branch)/report.json $(HANDOFF_RELEASE)
+$(HANDOFF_BRANCH)/aspp_branch_%.spef: $(SIGNOFF_OUT_aspp_branch)/report.json
 	@mkdir -p $(@D)
 	cp $(SIGNOFF_OUT_aspp_branch)/parasitics/$(SPEF_CORNER_$*).spef $@
 
 # the partition's views, as the top is built on them
-$(HANDOFF_BRANCH)/aspp_branch.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BRANCH)/aspp_branch_$(corner).lib) &: $(RELEASE_DIR_aspp_branch)/views.done $(HANDOFF_RELEASE)
+$(HANDOFF_BRANCH)/aspp_branch.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BRANCH)/aspp_branch_$(corner).lib) &: $(FINAL_DIR_aspp_branch)/views.done
 	@mkdir -p $(HANDOFF_BRANCH)
-	cp $(RELEASE_VIEWS)/aspp_branch.lef $(foreach corner,$(HANDOFF_CORNERS),$(RELEASE_VIEWS)/aspp_branch_$(corner).lib) $(HANDOFF_BRANCH)
+	cp $(FINAL_VIEWS)/aspp_branch.lef $(foreach corner,$(HANDOFF_CORNERS),$(FINAL_VIEWS)/aspp_branch_$(corner).lib) $(HANDOFF_BRANCH)
 
-$(HANDOFF_BRANCH)/aspp_branch.v: $(RELEASE_DIR_aspp_branch)/final.def $(HANDOFF_RELEASE)
+$(HANDOFF_BRANCH)/aspp_branch.v: $(FINAL_DIR_aspp_branch)/final.def
 	@mkdir -p $(@D)
 	cp $(FINAL_NETLIST_aspp_branch) $@

@@ -220,7 +220,7 @@ def requantize(acc, scale, shift, relu):
     rounded = (product + rounding) >> shift
     if relu and rounded < 0:
         rounded = 0
-    return min(max(rounded, -128), 127)
+    return min(max(rounded, -127), 127)
 
 
 def choose_header(sums, columns, rng):
@@ -251,7 +251,7 @@ def pool_means(job, sums):
     means = []
     for value in sums:
         value = signed32(value)
-        means.append(min(max((value * job.pool_recip + (1 << 23)) >> 24, -128), 127))
+        means.append(min(max((value * job.pool_recip + (1 << 23)) >> 24, -127), 127))
     return means
 
 
@@ -284,7 +284,7 @@ def pool_beats(job, means):
     return beats
 
 
-def run_job(job, rng):
+def run_job(job, rng, choose=choose_header):
     """Headers in stream order (image, tile, pass, branch) and every results beat of the job."""
     headers = []
     beats = []
@@ -307,7 +307,7 @@ def run_job(job, rng):
                 outputs = []
                 for branch in range(4):
                     sums = accumulate(job, image, tile, pass_index, branch, group_pixels)
-                    fields = choose_header(sums, job.columns, rng)
+                    fields = choose(sums, job.columns, rng)
                     headers.append(header_word(fields))
                     outputs.append([[requantize(sums[pixel][column], *fields[column])
                                      for column in range(job.columns)] for pixel in range(PIXELS)])

@@ -471,18 +471,18 @@ module aspp_pool (
     scaled1 <= total1[57:24];
   end
 
-  // saturation to INT8
+  // saturation to symmetric INT8
   always @(*) begin
     if ($signed(scaled0) > 34'sd127)
       mean_pair[7:0] = 8'h7f;
-    else if ($signed(scaled0) < -34'sd128)
-      mean_pair[7:0] = 8'h80;
+    else if ($signed(scaled0) < -34'sd127)
+      mean_pair[7:0] = 8'h81;
     else
       mean_pair[7:0] = scaled0[7:0];
     if ($signed(scaled1) > 34'sd127)
       mean_pair[15:8] = 8'h7f;
-    else if ($signed(scaled1) < -34'sd128)
-      mean_pair[15:8] = 8'h80;
+    else if ($signed(scaled1) < -34'sd127)
+      mean_pair[15:8] = 8'h81;
     else
       mean_pair[15:8] = scaled1[7:0];
   end

@@ -105,13 +105,14 @@ module aspp_requant_unit (
       rounded <= partial_low;
   end
 
-  // shift, relu and saturation to int8
+  // shift, relu and saturation to symmetric int8
   wire signed [48:0] shifted = $signed(rounded) >>> finish_shift;
   wire               negative = shifted[48];
   wire               fits = (shifted[48:7] == {42{shifted[7]}});
   wire               zero = (finish_shift >= 6'd48) | (finish_relu & negative);
-  wire [7:0]         saturated = negative ? 8'h80 : 8'h7f;
-  wire [7:0]         finished = zero ? 8'h00 : (fits ? shifted[7:0] : saturated);
+  wire               lowest = (shifted[7:0] == 8'h80);
+  wire [7:0]         saturated = negative ? 8'h81 : 8'h7f;
+  wire [7:0]         finished = zero ? 8'h00 : ((fits & ~lowest) ? shifted[7:0] : saturated);
 
   wire finish_clk;
 

@@ -13,15 +13,6 @@ signoff-sources:
 	$(SIGNOFF) run signoff/aspp_branch.toml --only $(SOURCE_CHECKS) --out $(BUILD)/signoff-sources-branch
 	$(SIGNOFF) run signoff/aspp.toml --only $(SOURCE_CHECKS) --out $(BUILD)/signoff-sources-top
 
-# sources of release 1.1, patched in the build folder
-ECO_SOURCE_CHECKS := lock,design,bench
-
-signoff-sources-eco: eco-sources
-	$(SIGNOFF) run signoff/aspp_branch_eco.toml --only $(ECO_SOURCE_CHECKS) --out $(BUILD)/signoff-sources-branch-eco
-	$(SIGNOFF) run signoff/aspp_eco.toml --only $(ECO_SOURCE_CHECKS) --out $(BUILD)/signoff-sources-top-eco
-
-.PHONY: signoff-sources-eco
-
 # constraints and taps before routing
 # The partition is judged on its placed layout and the top on its netlist, which CI does not place.
 early: early-branch early-top
@@ -91,18 +82,12 @@ check-cases:
 
 # the project's own sign-off scripts
 # They read what the flow and sign-off have written, build nothing, and fail on a missing input.
-# Each reads the final layouts, netlists and sign-off runs of RELEASE.
-FINAL_NETLIST_aspp_branch = $(RELEASE_RESULTS_aspp_branch)/6_final.v
-FINAL_NETLIST_aspp = $(RELEASE_RESULTS_aspp)/6_final.v
+FINAL_NETLIST_aspp_branch = $(FINAL_RESULTS_aspp_branch)/6_final.v
+FINAL_NETLIST_aspp = $(FINAL_RESULTS_aspp)/6_final.v
 EXTRACTED_SPEF_aspp_branch = $(SIGNOFF_OUT_aspp_branch)/parasitics/SS.spef
 EXTRACTED_SPEF_aspp = $(SIGNOFF_OUT_aspp)/parasitics/SS.spef
 
-# The RTL of 1.1 is the copy that the ECO's patches are applied to.
-ifeq ($(RELEASE),1.0)
-RELEASE_RTL = $(RTL_FILES)
-else
-RELEASE_RTL = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-endif
+FINAL_RTL = $(RTL_FILES)
 
 include tools/checks.mk
 
@@ -170,8 +155,6 @@ flat-timing-case:
 	$(call fails,flat_timing_partition_missing,$(call flat_timing_command,slow,func,$(filter-out u_branch3,$(FLAT_INSTANCES)),$(CASE_LOGS)/flat_timing_partition_missing.rpt))
 
 # slack that the later stages take from each stage's 500 worst endpoints, against its margin
-# The stage reports are 1.0's at both releases, since the ECO adds its gates to 1.0's routed
-# database, and the final slack is that of the release's sign-off.
 # $(1) level, $(2) level as the document names it
 define setup_margins
 	$(PYTHON) -B scripts/setup_margins.py $($(1)_WORK)/reports $(SIGNOFF_OUT_$(1))/timing/func/SS/sta.tsv --level $(2) \
@@ -200,34 +183,32 @@ script-cases: tools-check-cases
 
 # floorplan, scan and cell-mix targets on the final layouts, and the flat utilization
 FLOORPLAN_LEFS = --lef $(KIT_TECH_LEF) $(addprefix --lef ,$(KIT_CELL_LEFS) $(KIT_LEF_fakeram7_256x32) $(KIT_LEF_fakeram7_64x256) \
-  $(KIT_LEF_fakeram_256x128) $(RELEASE_VIEWS)/aspp_branch.lef)
+  $(KIT_LEF_fakeram_256x128) $(FINAL_VIEWS)/aspp_branch.lef)
 
 floorplan-final-branch:
-	KIT_MK=$(BUILD)/kit/kit.mk $(PYTHON) -B scripts/floorplan_check.py partition $(RELEASE_DIR_aspp_branch)/final.def \
+	KIT_MK=$(BUILD)/kit/kit.mk $(PYTHON) -B scripts/floorplan_check.py partition $(FINAL_DIR_aspp_branch)/final.def \
 	  --settings flow/aspp_branch/config.mk $(FLOORPLAN_LEFS)
 
 floorplan-final-top:
-	@[ -f $(RELEASE_DIR_aspp)/final.def ] || { echo "FAIL floorplan: missing $(RELEASE_DIR_aspp)/final.def"; exit 1; }
-	KIT_MK=$(BUILD)/kit/kit.mk $(PYTHON) -B scripts/floorplan_check.py top $(RELEASE_DIR_aspp)/final.def \
-	  --settings flow/aspp/config.mk $(FLOORPLAN_LEFS) --partition aspp_branch=$(RELEASE_DIR_aspp_branch)/final.def
+	@[ -f $(FINAL_DIR_aspp)/final.def ] || { echo "FAIL floorplan: missing $(FINAL_DIR_aspp)/final.def"; exit 1; }
+	KIT_MK=$(BUILD)/kit/kit.mk $(PYTHON) -B scripts/floorplan_check.py top $(FINAL_DIR_aspp)/final.def \
+	  --settings flow/aspp/config.mk $(FLOORPLAN_LEFS) --partition aspp_branch=$(FINAL_DIR_aspp_branch)/final.def
 
 # The routed flat utilization is a recorded figure. The specification sets utilization only where
 # the outline is fixed, from the netlists (make utilization).
 utilization-final:
-	@[ -f $(RELEASE_DIR_aspp)/final.def ] || { echo "FAIL utilization: missing $(RELEASE_DIR_aspp)/final.def"; exit 1; }
-	KIT_MK=$(BUILD)/kit/kit.mk $(PYTHON) -B scripts/utilization.py $(RELEASE_DIR_aspp)/final.def $(FLOORPLAN_LEFS) \
-	  --partition aspp_branch=$(RELEASE_DIR_aspp_branch)/final.def --record
+	@[ -f $(FINAL_DIR_aspp)/final.def ] || { echo "FAIL utilization: missing $(FINAL_DIR_aspp)/final.def"; exit 1; }
+	KIT_MK=$(BUILD)/kit/kit.mk $(PYTHON) -B scripts/utilization.py $(FINAL_DIR_aspp)/final.def $(FLOORPLAN_LEFS) \
+	  --partition aspp_branch=$(FINAL_DIR_aspp_branch)/final.def --record
 
 .PHONY: floorplan-final-branch floorplan-final-top utilization-final
 
 # cells and cell area by kind on the routed layouts, with every hold buffer's path class
-# The synthesized cells are told by 1.0's synthesis at both releases, because the ECO keeps
-# them under the names that they have in 1.0's database.
 # $(1) level
 define cell_accounting
 	@mkdir -p $(CHECKS_DIR)/cells
-	@[ -f $(RELEASE_DIR_$(1))/final.def ] || { echo "FAIL cell accounting: missing $(RELEASE_DIR_$(1))/final.def"; exit 1; }
-	$(PYTHON) -B scripts/cell_accounting.py $(RELEASE_DIR_$(1))/final.def --netlist $(FINAL_NETLIST_$(1)) \
+	@[ -f $(FINAL_DIR_$(1))/final.def ] || { echo "FAIL cell accounting: missing $(FINAL_DIR_$(1))/final.def"; exit 1; }
+	$(PYTHON) -B scripts/cell_accounting.py $(FINAL_DIR_$(1))/final.def --netlist $(FINAL_NETLIST_$(1)) \
 	  --synthesis $(BUILD)/$(1)/synth.v $(FLOORPLAN_LEFS) --partition aspp_branch \
 	  --hold-paths $(CHECKS_DIR)/cells/$(1)_hold.tsv > $(CHECKS_DIR)/cells/$(1).txt; \
 	  status=$$?; cat $(CHECKS_DIR)/cells/$(1).txt; exit $$status

@@ -84,7 +84,7 @@ handoff-check: $(VIEW_REPORTS) handoff-check-cases
 	echo "handoff-check: every view agrees with its block"
 
 # bad views: the fast model against the slow corner, a pin moved to another side, the abstract as
-# the writer gives it, whose supply pins hold every layer, and the abstract as release 1.0 wrote it,
+# the writer gives it, whose supply pins hold every layer, and an abstract
 # with the keep-out obstructed
 $(VIEW_CHECK)/aspp_wrong_corner_model.txt: $(VIEW_CHECK)/aspp_slow.sdc $(VIEW_CHECK)/aspp_view.v $(HANDOFF_TOP)/aspp_fast.lib scripts/view_timing.tcl
 	env VIEW_LIBERTY="$(VIEW_LIBS_slow) $(HANDOFF_TOP)/aspp_fast.lib" VIEW_NETLISTS=$(VIEW_CHECK)/aspp_view.v VIEW_TOP=aspp_view \
