@@ -10,7 +10,7 @@ module aspp_bank_queue (
   input  wire        pop,
   output wire        head_valid,
   output wire [7:0]  head_word,
-  output wire [31:0] popped_data,
+  output wire [31:0] head_data,
   output wire        full,
   output wire [1:0]  slots
 );
@@ -107,9 +107,7 @@ module aspp_bank_queue (
   // head and status
   assign head_valid = read_pointer ? entry_valid[1] : entry_valid[0];
   assign head_word = read_pointer ? entry1_word : entry0_word;
-  // the entry popped in the previous cycle keeps its data until the bank has written it,
-  // because a push never goes to that entry before the next edge
-  assign popped_data = read_pointer ? entry0_data : entry1_data;
+  assign head_data = read_pointer ? entry1_data : entry0_data;
   assign full = &entry_valid;
   assign slots[0] = (entry_valid[0] & ~entry0_word[7]) | (entry_valid[1] & ~entry1_word[7]);
   assign slots[1] = (entry_valid[0] & entry0_word[7]) | (entry_valid[1] & entry1_word[7]);

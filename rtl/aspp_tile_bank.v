@@ -17,7 +17,7 @@ module aspp_tile_bank (
   // write queue
   wire        head_valid;
   wire [7:0]  head_word;
-  wire [31:0] popped_data;
+  wire [31:0] head_data;
 
   // a queued write takes the bank only in a cycle without an issued read
   wire write_enable = head_valid & ~issue_read;
@@ -33,17 +33,22 @@ module aspp_tile_bank (
     .pop         (write_enable),
     .head_valid  (head_valid),
     .head_word   (head_word),
-    .popped_data (popped_data),
+    .head_data   (head_data),
     .full        (queue_full),
     .slots       (queue_slots)
   );
 
   // registers at the macro pins
-  reg       pin_enable;
-  reg       pin_write;
-  reg [7:0] pin_word;
+  // The write data are registered with the address, so that the wire from
+  // the queue to the bank's pins has a cycle of its own and the bank's
+  // early clock costs only the short hop from these registers.
+  reg        pin_enable;
+  reg        pin_write;
+  reg [7:0]  pin_word;
+  reg [31:0] pin_data;
 
   wire pin_word_clk;
+  wire pin_data_clk;
 
   aspp_clock_gate u_pin_word_gate (
     .clk         (clk),
@@ -67,13 +72,24 @@ module aspp_tile_bank (
     pin_word <= issue_read ? issue_word : head_word;
   end
 
+  aspp_clock_gate u_pin_data_gate (
+    .clk         (clk),
+    .enable      (write_enable | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pin_data_clk)
+  );
+
+  always @(posedge pin_data_clk) begin
+    pin_data <= head_data;
+  end
+
   // bank, read data straight to the group select of the crossbar
   aspp_sram_256x32 u_sram (
     .clk    (clk),
     .enable (pin_enable),
     .write  (pin_write),
     .addr   (pin_word),
-    .wdata  (popped_data),
+    .wdata  (pin_data),
     .rdata  (read_data)
   );
 
