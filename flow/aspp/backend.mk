@@ -66,6 +66,9 @@ BACKEND_aspp += ROUTE_HOLD_MARGIN=10
 BACKEND_aspp += GLOBAL_ROUTE_ARGS="-congestion_iterations 30 -allow_congestion -verbose"
 
 BACKEND_aspp += DETAILED_ROUTE_END_ITERATION=20
+# Before global routing the port budgets are read again on the repaired
+# tree, and its repair pads only the hold ends that miss, as in the partition.
+BACKEND_aspp += PRE_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/route_global_pre.tcl
 BACKEND_aspp += POST_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/route_global_post.tcl
 BACKEND_aspp += POST_DETAIL_ROUTE_TCL=$(PROJECT_DIR)/flow/aspp/route_detail_post.tcl
 

@@ -5,17 +5,15 @@
 # nets routed again. Sizing keeps each cell's threshold voltage. Hold
 # repair mends only the ends that miss the margin, because it otherwise
 # padded hundreds of ends that met it.
+source $::env(ROUTE_HOOKS)
+source $::env(PROJECT_DIR)/flow/scripts/port_budgets.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_opt_config -keep_sizing_vt 1
-set_propagated_clock [all_clocks]
-repair_routed_timing -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(ROUTE_HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -repair_args {-skip_vt_swap} -hold_args {-hold_missed_only} \
-  -route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+repair_on_extraction $::env(ROUTE_SETUP_MARGIN) $::env(ROUTE_HOLD_MARGIN) -repair_args {-skip_vt_swap}
 
 # wiring
 # Opens left by the router fail the stage here rather than at sign-off.
-set faults [check_wiring]
+set faults [wiring_faults]
 if {$faults > 0} {
   error "routing: $faults wiring faults"
 }
