@@ -184,7 +184,8 @@ include scripts/handoff_check.mk
 # fails if any did.
 SIGNOFF_SCRIPT_STEPS := scan-shift-branch scan-shift-top reset-outputs flat-timing \
   rc-correlation-branch rc-correlation-top setup-margins-branch setup-margins-top \
-  floorplan-final-branch floorplan-final-top utilization-final cell-accounting handoff handoff-check
+  floorplan-final-branch floorplan-final-top utilization-final cell-accounting handoff handoff-check \
+  views-against-1.1
 SIGNOFF_BUILD_STEPS := aspp_branch-final aspp_branch-views signoff-run-branch aspp-final signoff-run-top
 
 signoff:

@@ -114,3 +114,32 @@ handoff-check-cases: $(VIEW_CHECK)/aspp_wrong_corner_model.txt $(VIEW_CHECK)/asp
 	$(call fails,view_window_obstructed,$(call view_lef,aspp,$(VIEW_CHECK)/aspp_window_obstructed_lef.txt))
 
 .PHONY: handoff-check-cases
+
+# views against release 1.1
+# Release 2.0 must keep every pin, both outlines and the top's keep-out window exactly as release 1.1
+# handed them off. The table is written from 1.1's views, whose folder is given on the command line
+# (make release-views-table RELEASE_VIEWS_1_1=DIR), and is committed, so that the comparison does not
+# depend on the old views being at hand.
+RELEASE_VIEWS_TABLE := doc/views_release_1.1.tsv
+RELEASE_VIEWS_1_1 ?=
+
+release-views-table:
+	@if [ -z "$(RELEASE_VIEWS_1_1)" ]; then echo "release-views-table: set RELEASE_VIEWS_1_1 to release 1.1's hand-off folder"; exit 1; fi
+	$(PYTHON) scripts/view_table.py write --release 1.1 --table $(RELEASE_VIEWS_TABLE) \
+	  $(RELEASE_VIEWS_1_1)/aspp/aspp.lef $(RELEASE_VIEWS_1_1)/aspp_branch/aspp_branch.lef
+
+# $(1) top LEF
+views_against_release = $(PYTHON) scripts/view_table.py compare --table $(RELEASE_VIEWS_TABLE) $(1) $(HANDOFF_BRANCH)/aspp_branch.lef
+
+views-against-1.1: $(HANDOFF_TOP)/aspp.lef $(HANDOFF_BRANCH)/aspp_branch.lef scripts/view_table.py $(RELEASE_VIEWS_TABLE)
+	$(call views_against_release,$(HANDOFF_TOP)/aspp.lef)
+
+# bad view: the top's clock pin moved from the north edge to the south edge
+views-against-1.1-case: $(HANDOFF_TOP)/aspp.lef $(HANDOFF_BRANCH)/aspp_branch.lef scripts/view_table.py $(RELEASE_VIEWS_TABLE)
+	@mkdir -p $(VIEW_CHECK)
+	sed '/^  PIN core_clk$$/,/^  END core_clk$$/s/RECT .*/RECT  162.048 0 162.072 0.084 ;/' $< > $(VIEW_CHECK)/aspp_moved_pin_release.lef
+	$(call fails,views_against_1.1_moved_pin,$(call views_against_release,$(VIEW_CHECK)/aspp_moved_pin_release.lef))
+
+handoff-check-cases: views-against-1.1-case
+
+.PHONY: release-views-table views-against-1.1 views-against-1.1-case
