@@ -14,6 +14,7 @@ KINDS = [
     "combinational",
     "clock gates",
     "tie cells",
+    "spare cells",
     "tap cells",
     "clock tree",
     "scan-out buffers",
@@ -46,6 +47,7 @@ FLOW_NAMES = [
     (r"eco_\w+", "ECO patch", "logic"),
 ]
 
+SPARE = re.compile(r"spare_g\d+_\w+")
 BUFFER = re.compile(r"(BUF|INV|CKINV|HB)")
 SEQUENTIAL = re.compile(r"(DFF|SDF|DHL|DLL|ASYNC)")
 CLOCK_GATE = re.compile(r"ICG")
@@ -239,6 +241,10 @@ def classify(layout, module, synthesized, masters, arguments):
             fail(f"{name} is {component.master} in the layout and {netlist_masters[names[name]]} in the netlist")
         if name in synthesized:
             kinds[name] = logic_kind(component.master)
+            continue
+        # Spare groups carry their own tie cells, which count with the spares.
+        if SPARE.fullmatch(name):
+            kinds[name] = "spare cells"
             continue
         if master.kind in ("CORE TIELOW", "CORE TIEHIGH"):
             kinds[name] = "tie cells"

@@ -236,6 +236,50 @@ cell-accounting-cases:
 
 .PHONY: cell-accounting cell-accounting-branch cell-accounting-top cell-accounting-cases
 
+# spare cells of the routed layouts, against the level's settings
+# $(1) level
+define spare_check
+	@[ -f $(FINAL_DIR_$(1))/final.def ] || { echo "FAIL spare cells: missing $(FINAL_DIR_$(1))/final.def"; exit 1; }
+	KIT_MK=$(BUILD)/kit/kit.mk $(PYTHON) -B scripts/spare_check.py $(FINAL_DIR_$(1))/final.def $(FLOORPLAN_LEFS) \
+	  --settings flow/$(1)/config.mk
+endef
+
+spare-check-branch:
+	$(call spare_check,aspp_branch)
+
+spare-check-top:
+	$(call spare_check,aspp)
+
+spare-check: spare-check-branch spare-check-top
+
+# groups and their places at both levels, written into the document
+spare-table:
+	$(PYTHON) -B scripts/spare_table.py --level Partition $(FINAL_DIR_aspp_branch)/final.def \
+	  --level Top $(FINAL_DIR_aspp)/final.def $(FLOORPLAN_LEFS) --output doc/spare_cells.rst
+
+# A spare with a loaded output or an open or driven input must fail, and so must a spare flop
+# in a scan chain, while one outside the chains passes.
+check-cases: spare-cases
+
+spare-cases:
+	$(PYTHON) -B scripts/spare_check.py $(CASES)/spares/good.def $(CASE_LEFS) --settings $(CASES)/spares/spares.mk
+	$(call fails,spares_bad,$(PYTHON) -B scripts/spare_check.py $(CASES)/spares/bad.def $(CASE_LEFS) --settings $(CASES)/spares/spares.mk)
+	@mkdir -p $(CASE_LOGS)
+	sed '/^COMPONENTS/a\    - spare_g0_sdfh_0 SDFHx1_ASAP7_75t_R + PLACED ( 5000 2160 ) N ;' \
+	  $(CASES)/floorplan/partition_good.def > $(CASE_LOGS)/spare_apart.def
+	$(PYTHON) scripts/floorplan_check.py partition $(CASE_LOGS)/spare_apart.def --settings $(CASES)/floorplan/partition.mk $(CASE_LEFS)
+	sed 's/u_mac0\.accumulator_reg\[1\]/spare_g0_sdfh_0/' $(CASES)/floorplan/partition_good.def > $(CASE_LOGS)/spare_chained.def
+	$(call fails,spare_chained,$(PYTHON) scripts/floorplan_check.py partition $(CASE_LOGS)/spare_chained.def \
+	  --settings $(CASES)/floorplan/partition.mk $(CASE_LEFS))
+	sed 's/\bflop1\b/spare_g0_sdfh_0/g' $(CASES)/scan/chains_good.v > $(CASE_LOGS)/spare_chained.v
+	$(call fails,spare_chained_netlist,$(PYTHON) -B scripts/scan_chains.py $(CASE_LOGS)/spare_chained.v --top scan_case \
+	  --bench $(CASE_LOGS)/spare_chained_tb.v)
+	sed 's/rebuffer4/spare_g0_buf_0/' $(CASES)/cells/tiny.def > $(CASE_LOGS)/cells_spare.def
+	sed 's/rebuffer4/spare_g0_buf_0/' $(CASES)/cells/tiny.v > $(CASE_LOGS)/cells_spare.v
+	$(call CELL_CASE,$(CASE_LOGS)/cells_spare) | grep '^spare cells *1 '
+
+.PHONY: spare-check spare-check-branch spare-check-top spare-table spare-cases
+
 # cell masters of each level's final netlist by family and threshold voltage, written into the document
 # CELL_LISTS_RUN names the run that made the netlists, for the file's first line.
 CELL_LISTS_LIBERTY = $(KIT_SLOW_LIB_FILES) $(KIT_LIB_fakeram7_256x32) $(KIT_LIB_fakeram7_64x256) $(KIT_LIB_fakeram_256x128)

@@ -38,6 +38,7 @@ EDGE_UM = 1.0
 UPRIGHT = {"N", "S", "FN", "FS"}
 DEF_ORIENTATION = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MX": "FS", "MY": "FN", "MXR90": "FW", "MYR90": "FE"}
 PLAIN_FLOPS = ["*_sync*stage*"]
+SPARE_CELLS = "spare_*"
 
 results = []
 
@@ -206,8 +207,16 @@ def check_scan(layout, masters, rules):
         report("scan/length", longest <= MAX_CHAIN, f"longest own chain {longest} flops (at most {MAX_CHAIN})")
         report("scan/balance", longest - shortest <= BALANCE * longest,
                f"own chains {shortest} to {longest} flops (within {BALANCE:.0%} of the longest)")
-    left = sorted(name for name, component in layout.components.items() if component.master in scan and name not in chained)
-    report("scan/coverage", not left, f"{len(left)} scan flops in no chain: {' '.join(left[:4])}" if left else "every scan flop is in a chain")
+    # Spare flops stay out of every chain, so that an ECO can take them.
+    spares = sorted(name for name, component in layout.components.items()
+                    if component.master in scan and fnmatch.fnmatchcase(name, SPARE_CELLS))
+    left = sorted(name for name, component in layout.components.items()
+                  if component.master in scan and name not in chained and name not in spares)
+    report("scan/coverage", not left, f"{len(left)} scan flops in no chain: {' '.join(left[:4])}" if left
+           else f"every scan flop is in a chain, {len(spares)} spare flops apart")
+    joined = sorted(name for name in chained if fnmatch.fnmatchcase(name, SPARE_CELLS))
+    report("scan/spares", not joined, f"{len(joined)} spare cells in a chain: {' '.join(joined[:4])}" if joined
+           else "no spare cell in a chain")
     unscanned = sorted(name for name, component in layout.components.items()
                        if component.master in plain and not any(fnmatch.fnmatchcase(name, pattern) for pattern in PLAIN_FLOPS))
     report("scan/full", not unscanned, f"{len(unscanned)} flops without scan: {' '.join(unscanned[:4])}" if unscanned

@@ -121,6 +121,9 @@ class Level:
         result = {}
         for port in ins:
             flops, inversions, end, path = self.trace(port, outs, blocks)
+            spares = [element for element in path if element.lstrip("\\").startswith("spare_")]
+            if spares:
+                fail(f"{self.module.name}: the chain from {port} runs through spare cells {' '.join(spares[:4])}")
             result[port] = (flops, inversions % 2, end)
         ends = [chain[2] for chain in result.values()]
         if len(set(ends)) != len(ends):

@@ -61,3 +61,12 @@ export PLACE_DENSITY = 0.62
 # placed slack, and the loss moved by 6 ps from one build to the next.
 export PLACE_SETUP_MARGIN = 50
 export SKIP_REPORT_METRICS = 1
+
+# spare cells
+# Groups of one tie cell and seven spares go where global placement put
+# the logic, 42 of them, about 1% of the placed cells.
+export SPARE_GROUPS = 42
+export SPARE_GROUP_CELLS = TIELOx1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R \
+  OAI22x1_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+export SPARE_CLOCK = core_clk
+export SPARE_BIN = 8

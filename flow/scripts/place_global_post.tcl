@@ -1,4 +1,5 @@
 source $::env(PROJECT_DIR)/flow/scripts/place_scan_stitch.tcl
+if {[info exists ::env(SPARE_GROUP_CELLS)]} { source $::env(PROJECT_DIR)/flow/scripts/place_spares.tcl }
 
 # Timing-driven global placement adds its buffers after the last spreading,
 # and some land inside a hard placement blockage such as the keep-out.
