@@ -4,8 +4,9 @@
 # SCAN_PORT_REGION, as is scan_en at the middle of that stretch. The
 # flops are cut into SCAN_CHAINS sectors of equal count around that
 # middle, west to east like the ports. A chain runs outward through the
-# west half of its sector and back through the east half, and starts and
-# ends on the flops nearest its two ports.
+# west half of its sector and back through the east half, one clock net's
+# registers after another, and starts and ends on the flops nearest its
+# two ports.
 
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
@@ -85,6 +86,33 @@ proc ring_order {members ring_width outward} {
   lmap item $keyed {lindex $item 2}
 }
 
+# $members in groups of one clock net, each group in ring order, and the
+# groups in the ring order of their centres
+# Neighbours in a chain then mostly share a clock gate, and the shift
+# path between them sees little skew. Ordered by place alone, the top's
+# chains crossed between gated and free registers at about every third
+# link, and hold repair put 2,539 buffers on the shift paths (run 078).
+proc clock_group_order {members ring_width outward} {
+  set groups [dict create]
+  foreach member $members {
+    set net [[[lindex $member 4] findITerm CLK] getNet]
+    set key [expr {$net eq "NULL" ? "" : [$net getName]}]
+    dict lappend groups $key $member
+  }
+  set centres {}
+  dict for {key group} $groups {
+    set count [llength $group]
+    set angle [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 0}]] / $count}]
+    set radius [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / $count}]
+    lappend centres [list $angle $radius 0 0 $key]
+  }
+  set order {}
+  foreach centre [ring_order $centres $ring_width $outward] {
+    lappend order {*}[ring_order [dict get $groups [lindex $centre 4]] $ring_width $outward]
+  }
+  return $order
+}
+
 # chains
 set start 0
 set lengths {}
@@ -97,8 +125,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lassign [lindex $port_positions $chain] in_point out_point
 
   set half [expr {$length / 2}]
-  set order [concat [ring_order [lrange $members 0 [expr {$half - 1}]] $ring_width 1] \
-    [ring_order [lrange $members $half end] $ring_width 0]]
+  set order [concat [clock_group_order [lrange $members 0 [expr {$half - 1}]] $ring_width 1] \
+    [clock_group_order [lrange $members $half end] $ring_width 0]]
 
   set first [lindex [lsort -real -index 0 [lmap member $order {list [distance [lindex $member 2] [lindex $member 3] $in_point] $member}]] 0 1]
   set order [lsearch -all -inline -not -exact $order $first]
