@@ -46,6 +46,15 @@ export CORE_AREA = 1.026 1.08 324.918 270.54
 export KEEP_OUT = 294.918 10.0 324.918 40.0
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/floorplan_macros_aspp.tcl
 export BANK_MASTER = fakeram7_256x32
+# Bank places (flow/scripts/floorplan_macros_aspp.tcl): four facing pairs
+# in the column and four in the band at a 28.5 um pitch from 20 um east of
+# the core's west edge, as in release 1.1. The floorplans that release 2.0
+# tried set these otherwise (runs 081 to 090).
+export COLUMN_BANK_PAIRS ?= 4
+export COLUMN_PAIR_FILL ?= 0
+export COLUMN_WEST_GAP ?= 1.0
+export BAND_PAIR_PITCH ?= 28.5
+export BAND_FIRST_GAP ?= 20.0
 export PDN_TCL = $(PROJECT_DIR)/flow/scripts/floorplan_pdn_aspp.tcl
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/floorplan_vt.tcl
 # The stock floorplan's setup repair sizes an unplaced netlist on wire-load models. At the top it
@@ -81,6 +90,11 @@ export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/place_resize_post_aspp.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/place_repair.tcl
 export PLACE_DENSITY = 0.60
 
+# Moving the bank pin registers beside their SRAM pins after global
+# placement (flow/scripts/place_pin_registers_aspp.tcl) overflowed global
+# routing in the pair channels (runs 084 and 090), so it stays off.
+export PLACE_PIN_REGISTERS ?= 0
+
 # Setup repair on the legal placement keeps 100 ps in hand. The later
 # stages took up to 117 ps from its 500 worst endpoints (run 062), most of
 # it on the write data of the east column's banks, which reaches the pins
@@ -101,3 +115,13 @@ export PLACE_SRAM_LEAD = 80
 export PLACE_SRAM_LEAD_fakeram7_64x256 = 70
 export PLACE_PARTITION_VIEW = $(PARTITION_VIEWS)/aspp_branch_slow.lib
 export SKIP_REPORT_METRICS = 1
+
+# spare cells
+# Fifty groups, about 1% of the top's cells, are spread by cell density
+# over its own logic, which lies in the band above the partitions, between
+# the banks, and in the east column.
+export SPARE_GROUPS = 50
+export SPARE_GROUP_CELLS = TIELOx1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R \
+  OAI22x1_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+export SPARE_CLOCK = core_clk
+export SPARE_BIN = 8

@@ -1,5 +1,3 @@
-source $::env(PROJECT_DIR)/flow/scripts/place_global_post.tcl
-
 # crossbar select copies
 # Each half of the crossbar has its own copy of the granted banks, to sit
 # beside that half's select logic. Global placement leaves the copies next
@@ -40,3 +38,9 @@ if {$moved != 32} {
   error "crossbar copies: expected 32 registers, found $moved"
 }
 puts "crossbar copies: $moved registers moved to their loads"
+
+source $::env(PROJECT_DIR)/flow/scripts/place_pin_registers_aspp.tcl
+
+# Scan chains are stitched once the registers above have moved, so that
+# no chain runs from a pin register back to its old place.
+source $::env(PROJECT_DIR)/flow/scripts/place_global_post.tcl

@@ -99,10 +99,16 @@ foreach box [list \
 # M6 over them, and global routing ran 42 to 45% over capacity in the
 # band's middle (runs 030 to 035). The middle and east of the band now
 # keep every layer. In each pair the west bank is mirrored (MY) and the
-# east one is R0, so that their pins face a 6 um channel that holds the
+# east one is R0, so that their pins face the channel that holds the
 # banks' address and data registers. A bank turned on its side would
 # leave its pins on a horizontal M4 edge, where the router finds no
 # access point (run 036).
+# How many pairs stand in the column, and whether they fill its width,
+# are settings. Release 2.0 tried a 14.2 um channel (run 082), a 10.65 um
+# one (run 088), and three column pairs with five in the band (runs 083
+# and 087). Each moved the congestion into the band or to the column's
+# mouth and lost more setup at global routing than release 1.1's places
+# (run 089), which stay: four pairs at a 6 um channel, centred.
 set banks [instances_of $::env(BANK_MASTER)]
 if {[llength $banks] != 16} {
   error "top macros: expected sixteen $::env(BANK_MASTER)"
@@ -110,22 +116,34 @@ if {[llength $banks] != 16} {
 lassign [size_of [lindex $banks 0]] bank_width bank_height
 set pair_channel 6.0
 set pair_width [expr {2 * $bank_width + $pair_channel}]
-set band_pair_pitch 28.5
-set band_first_x [expr {$core_left + 20.0}]
+set band_pair_pitch $::env(BAND_PAIR_PITCH)
+set band_first_x [expr {$core_left + $::env(BAND_FIRST_GAP)}]
 set band_bank_y [snap [expr {$core_top - $bank_height}] $core_bottom $row_height]
-set column_x [expr {$partition_right + ($core_right - $partition_right - $pair_width) / 2}]
+set column_pairs $::env(COLUMN_BANK_PAIRS)
+set band_pairs [expr {8 - $column_pairs}]
+if {$::env(COLUMN_PAIR_FILL)} {
+  set column_west_x [expr {$partition_right + $::env(COLUMN_WEST_GAP)}]
+  set column_east_x [expr {$core_right - $bank_width}]
+} else {
+  set column_west_x [expr {$partition_right + ($core_right - $partition_right - $pair_width) / 2}]
+  set column_east_x ""
+}
 set column_first_y [snap [expr {[lindex $::env(KEEP_OUT) 3] + 1.5}] $core_bottom $row_height]
 set slots {}
-for {set pair 0} {$pair < 4} {incr pair} {
+for {set pair 0} {$pair < $band_pairs} {incr pair} {
   lappend slots [list [expr {$band_first_x + $pair * $band_pair_pitch}] $band_bank_y]
 }
-for {set pair 0} {$pair < 4} {incr pair} {
-  lappend slots [list $column_x [expr {$column_first_y + $pair * ($bank_height + 0.27)}]]
+for {set pair 0} {$pair < $column_pairs} {incr pair} {
+  lappend slots [list $column_west_x [expr {$column_first_y + $pair * ($bank_height + 0.27)}] $column_east_x]
 }
 foreach slot $slots pair {0 1 2 3 4 5 6 7} {
-  lassign $slot x y
+  lassign $slot x y east_x
   set left_x [snap $x $core_left $site_width]
-  set right_x [snap [expr {$left_x + $bank_width + $pair_channel}] $core_left $site_width]
+  if {$east_x eq ""} {
+    set right_x [snap [expr {$left_x + $bank_width + $pair_channel}] $core_left $site_width]
+  } else {
+    set right_x [snap $east_x $core_left $site_width]
+  }
   set y [snap $y $core_bottom $row_height]
   place [lindex $banks [expr {2 * $pair}]] $left_x $y MY
   place [lindex $banks [expr {2 * $pair + 1}]] $right_x $y R0
