@@ -29,12 +29,14 @@ BACKEND_aspp += CTS_SRAM_BUFFER=BUFx8_ASAP7_75t_L
 BACKEND_aspp += CTS_PARTITION_VIEW=$(abspath $(VIEWS))/aspp_branch_slow.lib
 
 # repair margins
-# Setup keeps 80 ps after the clock tree and on the global routes. The tree
-# stage estimates wires as placement does, and the same bank write data
-# lost up to 116 ps after it (run 062). With 120 ps the loss grew with the
-# margin (123 ps) and sign-off's setup slack fell from +17.4 to +11.3 ps
-# (run 065), so the margin stays at 80 ps. Hold keeps 6 ps at the fast
-# corner, and repair on extracted wires keeps 5 ps of setup.
+# Setup keeps 80 ps after the clock tree. The stages after it took up to
+# 85.7 ps from its 500 worst endpoints (run 097), on the result ports, whose
+# budgets count from a register that sign-off picks again on the routed
+# layout. With 100 ps the loss grew with the margin, to 113.4 ps on the
+# crossbar's east half, and sign-off's setup slack fell from +37.8 to
+# +17.3 ps (run 098), so the margin stays at 80 ps, short of the loss. Hold
+# keeps 6 ps at the fast corner, and repair on extracted wires keeps 5 ps
+# of setup.
 BACKEND_aspp += SETUP_SLACK_MARGIN=80
 
 # From the clock tree on, repair may swap a cell on a failing path to a
@@ -66,8 +68,13 @@ BACKEND_aspp += ROUTE_HOLD_MARGIN=10
 BACKEND_aspp += GLOBAL_ROUTE_ARGS="-congestion_iterations 30 -allow_congestion -verbose"
 
 BACKEND_aspp += DETAILED_ROUTE_END_ITERATION=20
-# Before global routing the port budgets are read again on the repaired
-# tree, and its repair pads only the hold ends that miss, as in the partition.
+# Global routing does not repair. Its estimates read up to 70 ps worse than
+# extraction on the top's long wires, and its repair put in about 6,500
+# cells that the repair on extracted wires after detailed routing does not
+# need: 47,140 cells against 53,635 with it, and setup +6.9 against -2.1 ps
+# at sign-off (runs 091 and 093). The port budgets are still read again
+# before it, for its reports.
+BACKEND_aspp += SKIP_INCREMENTAL_REPAIR=1
 BACKEND_aspp += PRE_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/route_global_pre.tcl
 BACKEND_aspp += POST_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/scripts/route_global_post.tcl
 BACKEND_aspp += POST_DETAIL_ROUTE_TCL=$(PROJECT_DIR)/flow/aspp/route_detail_post.tcl

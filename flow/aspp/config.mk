@@ -95,12 +95,13 @@ export PLACE_DENSITY = 0.60
 # routing in the pair channels (runs 084 and 090), so it stays off.
 export PLACE_PIN_REGISTERS ?= 0
 
-# Setup repair on the legal placement keeps 100 ps in hand. The later
-# stages took up to 117 ps from its 500 worst endpoints (run 062), most of
-# it on the write data of the east column's banks, which reaches the pins
-# along the channel inside each facing pair, and which the placement
-# estimate draws straight across the SRAM.
-export PLACE_SETUP_MARGIN = 100
+# Setup repair on the legal placement keeps 150 ps in hand. The later
+# stages took up to 139.1 ps from its 500 worst endpoints (run 097), on the
+# packer's result registers and the crossbar's east half, whose clock the
+# tree delivers up to 130 ps after the mean while placement sees it at the
+# mean. Repair reaches about 90 ps and stops there, so the higher margin
+# costs few cells: 47,190 against 47,140 with 100 ps (runs 093 and 097).
+export PLACE_SETUP_MARGIN = 150
 
 # Placement sees the clock that the tree will build: the SRAMs ahead of
 # the registers by twice their tree leads (the slow corner's share), and
