@@ -226,3 +226,96 @@ requirements alone in the same way. Each fault was shown with a worked case.
      - low
      - Stated as the constant read value.
      - bench, register checks after reset (``INFO`` read and read-only)
+
+Release 2.0 top floorplan
+=========================
+
+The plan of the top floorplan for release 2.0 (Top floorplan in the specification, then with a
+14.2 um channel for the east column's pairs and the pin registers guided to their pins) was
+reviewed against the requirements alone, with the SRAMs' LEF views and the kit's track pitches to
+check its figures. Each fault below was shown with a worked case. The layout runs are those of the
+floorplan record (``runs/080-floorplan-2.0.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The vertical channel carries every band-to-pin wire of ``u_branch2`` and ``u_branch3``:
+       about 756 wires (taps, weights, results, control) against 762 vertical tracks on M3, M5
+       and M7, before supply straps. The plan did not count them.
+     - high
+     - Counted in the plan. The top also routes over the upper partitions on M7, which the
+       partitions leave free, and the lower pair's weight pins take the worst paths at global
+       routing (run 091). No RTL change was made to share the weight bus, because it would
+       serialize the branches' weight loads.
+     - global-route congestion of runs 089 and 091 (132 gcell tracks over, none in the channel)
+   * - T2
+     - With the column's pairs filling its width, the top east bank stands against the east edge
+       at y = 166 to 208 um and blocks M4 for about 73 of the ``res_`` pins, whose 1 um margin to
+       the die edge has 65 tracks.
+     - medium
+     - The column's pairs keep release 1.1's places with 4.6 um east of them. The filled column
+       was tried and made global routing worse.
+     - runs 082 and 088 (filled column, rejected), 089 (release 1.1's places)
+   * - T3
+     - Bank 0 at the core's west edge would face about 80 ``csr_`` pins on M4, and the west pairs
+       cover part of the ``tile_`` span.
+     - medium
+     - The plan states x = 21 um for bank 0, which leaves 20 um of escape, as in release 1.1. The
+       pins stay where release 1.1 put them, as the chip has them. Over the last west pair the
+       ``tile_`` pins reach the logic on M5 to M7.
+     - routing and DRC of the release run
+   * - T4
+     - Release 1.1's own repair counts leave about 2,000 cells for timing repair under the
+       40,000-cell goal, which took 11,776 in release 1.1.
+     - medium
+     - None in the plan. The goal stands, and the runs measure each class of cells.
+     - cell accounting of runs 095 and the release run; ``signoff/pending`` if missed
+   * - T5
+     - The longest top path, ``out_data`` of ``u_branch2`` to the packer, about 345 um, was
+       missing from the table.
+     - medium
+     - Added to the table.
+     - sign-off slack of the release run
+   * - T6
+     - The crossbar output length was given for ``u_branch1`` only (120 um), and the lower
+       partitions' taps as 110 um, where they run up to 250 um and 200 um.
+     - low
+     - Corrected in the table.
+     - sign-off slack of the release run
+   * - T7
+     - The SRAMs obstruct M1 to M4, not M5, and their supply pins are M4 stripes.
+     - low
+     - Corrected.
+     - grid and IR checks of the release run
+   * - T8
+     - Spare flops outside the chains conflict with full scan, and spares with every cell serving
+       the function.
+     - low
+     - The plan states the spare cells as the resource of metal-only changes, outside every
+       chain by design. The scan checks count them apart and fail if one is in a chain.
+     - ``make check-cases`` (``spare_chained``), scan shift of the release run
+   * - T9
+     - In a filled column the channel's mouth has about 470 um2 for the east half registers and
+       the queues, about 88% full before repeaters.
+     - low
+     - Follows T2: the column keeps release 1.1's places.
+     - run 089
+   * - T10
+     - Counted from the grant, the tap reaches the partition on the sixth edge, one more than
+       the five the requirements allow from the bank address issue.
+     - low
+     - None: the specification counts the five edges from the bank address issue, which is the
+       requirement's reference, and states the sixth edge after the grant.
+     - bench ``workload`` and ``conflict`` (tap pipeline unchanged from release 1.1)
+   * - T11
+     - The plan gave no split of the 2% IR drop between the levels.
+     - low
+     - Stated: 0.5% in the partition and 1.5% at the top, as the limits give.
+     - IR checks of the release run

@@ -756,25 +756,28 @@ those of runs 068 and 069.
      - 073
      - The repair runs on extracted wires, so only fillers and the final extraction follow.
    * - placement, top
-     - 100 ps
-     - 143.0 (88.0)
-     - 073
-     - Placement sees the planned clock. The worst losses are the crossbar words of the upper half
-       (``g_half[1]``), followed by the write data of the east column's banks 8 to 10, whose wires
-       reach the pins along the channel inside each facing pair, which the placement estimate
-       draws straight across the SRAM.
+     - 150 ps
+     - 139.1 (69.7)
+     - 097
+     - Placement sees the planned clock. The worst losses are the packer's result registers and
+       the crossbar words of the upper half (``g_half[1]``), whose clock the tree delivers up to
+       130 ps after the mean register. Repair reaches about 90 ps and stops, so the margin costs
+       few cells (47,190 against 47,140 with 100 ps, runs 093 and 097).
    * - clock tree, top
      - 80 ps
-     - 108.3 (52.1)
-     - 073
-     - The tree stage estimates wires as placement does, and loses on the same crossbar words and
-       bank write data. A margin of 120 ps raised the loss with it (123.0 ps) and cost setup at
-       sign-off (run 065).
+     - 85.7 (40.5)
+     - 097
+     - The tree stage estimates wires as placement does. The worst loss is on the result ports,
+       whose budgets count from a register that sign-off picks again on the routed layout. A
+       margin of 100 ps raised the loss with it (113.4 ps on ``g_half[1]``) and cost setup at
+       sign-off (run 098), so the margin stays short of the loss.
    * - global route, top
      - 80 ps
-     - 60.7 (10.8)
-     - 073
-     - The same setting as after the clock tree.
+     - 48.2 (2.3)
+     - 097
+     - Global routing does not repair at the top. Its estimates read worse than extraction, and
+       its repair put in about 6,500 cells that the repair on extracted wires does not need
+       (runs 091 and 093). The margin is the clock tree's setting.
    * - after detailed routing, top
      - 5 ps
      - none

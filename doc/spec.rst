@@ -20,6 +20,11 @@ of both levels, their taps and the 29 SRAMs take 52.1% of the core, measured fla
 Release 1.1 is a functional ECO on the frozen design. It raises the lower saturation bound of the
 results and the pooled means from -128 to -127 (Numbers) and changes nothing else.
 
+Release 2.0 is a new base-layer spin. Its RTL holds release 1.1's function as source, and adds one
+register stage: each bank's write data are registered at the bank's pins with its address (Tile
+banks). Every port, pin, outline and the keep-out window stay as in release 1.1, and the top's
+floorplan is redesigned (Top floorplan).
+
 Sizes
 =====
 
@@ -134,7 +139,11 @@ which fall in banks ``14r+8`` to ``14r+11`` and ``14r+14`` to ``14r+17`` (mod 16
 Group ``n`` of a job, counted over all its images, tiles and passes, is loaded into slot ``n mod 2``.
 Each bank has a write queue of two entries. A beat is accepted when its slot is free and the queues
 of its eight banks have room, and a queued write takes its bank in a cycle in which no read is
-issued to it. A slot becomes free when every address generator has been granted the last tap of
+issued to it. The write's word, enable and data are registered at the bank's pins in the cycle in
+which the write leaves the queue, and the bank writes on the next edge, as it reads an issued
+address. The data register is new in release 2.0. In release 1.1 the data went from the queue
+entry to the pins through a multiplexer in the same cycle as the bank's early clock, and those
+paths were the top's worst after placement. A slot becomes free when every address generator has been granted the last tap of
 the group in it. The last read of that group reaches the bank pins at least two cycles before the
 first write into the slot. A slot is ready for reading once every write of its tile has left the
 queues, so a write never meets a read of the same word.
@@ -401,6 +410,109 @@ whose ``wgt_tdest`` is not the expected branch sets ``ERR_WGT_ORDER``. It is acc
 and the expected branch does not change, so the stream can never block. Beats are checked and
 forwarded only while a job runs and still expects segments. Other beats wait at the port and are
 not checked.
+
+Top floorplan
+=============
+
+The outline, the partitions' places and the keep-out are fixed, so the top's logic and SRAMs have
+two areas: the band above the partitions (323.9 x 63.2 um) and the east column beside them
+(32.0 x 206.3 um, with the 30 x 30 um keep-out at its south end). Both must hold 16 tile banks of
+8.36 x 42 um, the pool SRAM of 33.25 x 46.8 um and about 27,000 synthesized cells. The partitions'
+pins stand on their north edges, at x = 57 to 127 um for the west pair and 167 to 237 um for the
+east pair; the upper pair's face the band and the lower pair's face the horizontal channel.
+
+.. list-table:: Data flow of the top
+   :header-rows: 1
+
+   * - flow
+     - width
+     - from
+     - to
+   * - tile writes
+     - 256 bits a beat, 40 bits a bank queue
+     - ``tile_`` pins, north edge at x = 103 to 163 um
+     - the 16 bank write queues, then the pin registers of each bank
+   * - tap reads
+     - 8-bit word and enable a bank, 32-bit read data a bank
+     - issue register under the band's centre
+     - bank pins, half registers beside each half's banks, crossbar output in front of the
+       partitions, ``tap_data`` pins (32 bits a partition)
+   * - weights
+     - 256 bits a partition
+     - ``wgt_`` pins, north edge at x = 163 to 223 um
+     - the weight distributor's branch registers, ``wgt_data`` pins
+   * - results
+     - 64 bits a partition, 128 bits out
+     - ``out_data`` pins
+     - packer, ``res_`` pins on the east edge at y = 190 to 222 um
+   * - pooled sums
+     - 256 bits
+     - tile input queue
+     - pool unit and pool SRAM, then the packer
+
+The banks are placed by the tap reads, which are the widest flow and the only one bound by the tap
+fetch of five edges. All sixteen banks along the band left a strip of 21 um under them for every
+east-west wire and overflowed global routing by 42 to 45%, so the banks split into the crossbar's
+halves: banks 0 to 7 as four facing pairs along the north edge at the band's west end, above the
+west partitions' pins, and banks 8 to 15 as four facing pairs stacked in the east column from the
+keep-out up to the band. A bank stands upright in every place, because on its side its M4 pins lie
+on a horizontal edge without access points. In a pair the west bank is mirrored (MY) and the east
+bank is R0, so both pin edges face the channel between them, which holds the pair's pin registers.
+
+In release 2.0 the banks keep release 1.1's places: the west pairs at a 28.5 um pitch from
+x = 21 um, which leaves 20 um between the first bank and the ``csr_`` pins on the west edge, and
+the column's pairs centred in the column with a 6 um pin channel and 4.6 um on each side. The
+strip east of the column carries the ``res_`` pins' wires, and the strip west of it reaches the
+east end of the horizontal channel. The SRAMs obstruct M1 to M4, so M5 to M7 pass over them. The
+keep-out closes the column's channel at its south end, so every wire of the column's eight banks
+leaves it northward, up to 600 of them. Wider channels, three column pairs with five in the band,
+and pin registers moved to their pins were tried and each made global routing worse (Top floorplan
+in the implementation notes).
+The longest top paths set these places:
+
+.. list-table:: Wire lengths of the top's long paths
+   :header-rows: 1
+
+   * - path
+     - from, to
+     - length
+     - cycle
+   * - bank word (east column)
+     - issue register under the band's centre, pin register of bank 8 at y = 78 um
+     - about 270 um
+     - full cycle, then 1 um to the SRAM pin
+   * - bank write data (east column)
+     - queue entry, pin register of the same bank
+     - up to about 170 um in the channel
+     - full cycle, then 1 um to the SRAM pin
+   * - east half read
+     - SRAM output of bank 8, east half register at the channel's mouth
+     - about 150 um
+     - full cycle from the SRAM's early clock
+   * - crossbar output
+     - east half register, crossbar output register in front of ``u_branch0`` to ``u_branch3``
+     - about 120 um (``u_branch1``) to 250 um (``u_branch0``)
+     - full cycle
+   * - lower partitions' taps and weights
+     - crossbar output and weight registers, ``u_branch2`` and ``u_branch3`` pins
+     - up to 200 um, down the vertical channel and along the horizontal one
+     - full cycle into the partition's input register
+   * - lower partitions' results
+     - ``out_data`` of ``u_branch2`` at x = 57 um, packer at the east edge
+     - about 345 um
+     - full cycle from the partition's output register
+
+The placer puts the registers by their connections. The channels between partitions are soft
+placement blockages that hold repeaters only. The lower partitions' buses take the vertical
+channel (330 M3, 247 M5 and 185 M7 tracks for about 756 wires) and the top's M7 over the upper
+partitions, which route on M1 to M6 only.
+
+Spare cells take about 1% of each level's cells, in groups of gates, inverters, buffers and scan
+flops spread over the band, the column's channel and each partition's columns and control, with
+their inputs tied and their outputs free, outside every scan chain, as the resource of later
+metal-only changes. The top's placed cells besides taps and spare cells are at most 40,000:
+synthesis gives about 27,000, and repair may add about half of that. The static IR drop limit of
+2% a rail is shared out as 0.5% in the partition and 1.5% at the top.
 
 Clocks
 ======

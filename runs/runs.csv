@@ -75,3 +75,22 @@ run,date,rtl,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,recor
 077,2026-12-23,ea0640f (release 1.1 development),both,sign-off of both ECO configurations: every check passes but record (no row yet) and at the top levels (the partition's report says FAIL for its record); frozen 24/0/53/0/91 and 6/0/23/0/40; equivalence of both ECO netlists with the patched RTL,13.7,0,7.0,,0,53104,7309,075-eco-1.1.rst
 078,2026-12-24,4150e54 (release 1.1),both,make signoff from a clean clone with --record: release 1.0 rebuilt then the ECO; SIGNOFF PASS aspp_branch_eco (29 checks) and aspp_eco (30 checks); equivalence of both ECO netlists; scripts fail rc-correlation (both) and setup-margins-top and the view check (hold at the slow corner) as on release 1.0,13.7,0,7.0,,0,53104,7309,075-eco-1.1.rst
 079,2026-12-24,4150e54 (release 1.1),both,signoff run --release on each ECO configuration on run 078's build: SIGNOFF PASS aspp_branch_eco (30 checks) and aspp_eco (31 checks),13.7,0,7.0,,0,53104,7309,075-eco-1.1.rst
+080,2026-12-24,1ed3a1f (2.0 sources),aspp_branch,routed and views (flow's figures at detailed route),27.6,0.0,7.0,,,33290,4682.1,080-floorplan-2.0.rst
+081,2026-12-24,1ed3a1f + c451284,aspp,floorplan F1 (release 1.1's macro places; write-data register; port budgets read again; missed-hold repair at global route) to global route,-61.5,-1166.6,-0.4,126,,55065,,080-floorplan-2.0.rst
+082,2026-12-24,081 + wide column channel,aspp,floorplan F2 (east column pairs fill the column: 14.2 um pin channel) to global route,-79.2,-2577.8,-12.7,468,,56503,,080-floorplan-2.0.rst
+083,2026-12-24,081 + spares,aspp,floorplan F4b (three column pairs filling the column; five band pairs at 28.5 um to x = 158) to global route,-226.8,-26408.2,3.0,6934,,55675,,080-floorplan-2.0.rst
+084,2026-12-24,083 + guided pin registers,aspp,floorplan F3 (081's places; pin registers moved to their SRAM pins after stitching) stopped in global-route repair,,,,50516,,,,080-floorplan-2.0.rst
+085,2026-12-24,083 + guided pin registers,aspp,floorplan F4 (083's places with the pin registers guided) stopped in global routing,,,,,,,,080-floorplan-2.0.rst
+086,2026-12-24,083 + guided pin registers,aspp,floorplan F5 (three column pairs with 4.6 um to the partitions and a 10.65 um channel; five band pairs at 24.5 um from x = 11; pin registers guided) to global route,-505.1,-42483.4,-10.8,,,67547,,080-floorplan-2.0.rst
+087,2026-12-24,086 without guides + clock-group stitching,aspp,floorplan F5b (086's places) to global route,-223.9,-7444.2,-15.5,3684,,56907,,080-floorplan-2.0.rst
+088,2026-12-24,087,aspp,floorplan F6 (release 1.1's band; four column pairs with 4.6 um to the partitions and a 10.65 um channel) to global route,-132.0,-2554.8,2.2,462,,55642,,080-floorplan-2.0.rst
+089,2026-12-24,087,aspp,floorplan F1c (081's places with spare cells and clock-group stitching) to global route,-63.5,-1355.1,1.3,132,,53611,,080-floorplan-2.0.rst
+090,2026-12-24,089 + guided pin registers moved before stitching,aspp,floorplan F3c stopped in global-route repair,,,,27046,,,,080-floorplan-2.0.rst
+091,2026-12-24,f6df1de,aspp,floorplan F1c routed to GDS; sign-off slack check alone: setup -2.1 ps on the crossbar's east half (read_bank_east launched 168 ps after the word register's clock),-2.1,,9.1,132,,53635,7432.2,080-floorplan-2.0.rst
+092,2026-12-24,091 with a 25 ps global-route margin,aspp,routed to GDS (flow's figures): no fewer cells and setup -14.6 ps,-14.6,-14.6,1.6,,,53762,,080-floorplan-2.0.rst
+093,2026-12-24,091 without repair at global routing,aspp,routed to GDS; sign-off slack and electrical checks pass: setup +6.9 ps and hold +5.8 ps,6.9,0,5.8,,,47140,,080-floorplan-2.0.rst
+094,2026-12-24,093 with a 40 ps placement margin,aspp,routed to GDS (flow's figures),8.4,0,7.5,,,46734,,080-floorplan-2.0.rst
+095,2026-12-24,093 with timing-driven placement keeping no buffers,aspp,routed to GDS; sign-off slack fails hold in shift mode on the control inputs (-7.3 ps),38.8,0,-7.3,,,46657,7081.2,080-floorplan-2.0.rst
+096,2026-12-24,095 with a 40 ps placement margin,aspp,routed to GDS (flow's figures),38.1,0,9.1,,,47099,,080-floorplan-2.0.rst
+097,2026-12-24,093 with a 150 ps placement margin,aspp,routed to GDS; sign-off slack and electrical checks pass; losses 139.1 / 85.7 / 48.2 ps against 150 / 80 / 80,37.8,0,9.5,,,47190,,080-floorplan-2.0.rst
+098,2026-12-24,097 with a 100 ps clock-tree margin,aspp,routed to GDS; sign-off slack and electrical checks pass; losses 152.1 / 113.4 / 73.3 ps against 150 / 100 / 100,17.3,0,9.6,,,47119,,080-floorplan-2.0.rst
