@@ -68,6 +68,15 @@ with_output_to_variable annotation { report_parasitic_annotation }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   stop "cannot read the parasitic annotation report"
 }
+# The spare cells' outputs drive nets with no load, which extraction leaves
+# out, so drivers of such nets are not counted.
+set dangling 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+    incr dangling
+  }
+}
+set unannotated [expr {max(0, $unannotated - $dangling)}]
 if {$unannotated > 0.01 * [llength $nets]} {
   stop "$unannotated drivers have no extracted wire: $::env(RC_SPEF) is not of $::env(RC_DATABASE)"
 }
