@@ -1,12 +1,8 @@
 # back end: the stock flow's stages on laypnr from the clock tree on, with
 # a level's own back-end settings (BACKEND_level) on the command line
 
-# The routing hooks reach the layout tool's routed repair through the
-# procedures of route_hooks.tcl.
-ROUTE_HOOKS := $(abspath tools/route_hooks.tcl)
-
 # $(1) level, $(2) stages
-backend_stages = $($(1)_FLOW) $(BACKEND_$(1)) ROUTE_HOOKS=$(ROUTE_HOOKS) $(2)
+backend_stages = $($(1)_FLOW) $(BACKEND_$(1)) $(2)
 
 # $(1) level, $(2) script, $(3) further settings
 # The script runs in the stock flow's set-up of a stage's session.

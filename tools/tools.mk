@@ -32,8 +32,11 @@ endef
 # layout
 # The stock flow runs every stage on laypnr. Its databases are read only by
 # laypnr, so every script of the flow, hooks and reports included, runs there.
+# The hooks reach the layout tool's own repair commands through the
+# procedures of layout_hooks.tcl.
+LAYOUT_HOOKS := $(abspath tools/layout_hooks.tcl)
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  OPENROAD_EXE=$(LAYPNR_EXE) NUM_CORES=$(NUM_CORES)
+  OPENROAD_EXE=$(LAYPNR_EXE) NUM_CORES=$(NUM_CORES) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 LAYOUT_SHELL = $(LAYPNR_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit
 
 # equivalence
