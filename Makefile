@@ -79,7 +79,7 @@ $$($(1)_DIR)/synth.v: $$($(1)_DIR)/sig/synth
 	$$(call synthesize,$(1),$$@,$$($(1)_DIR)/synth,$$(SDC_$(1)))
 
 # floorplan: netlist into the flow, outline, macros, taps, grid and scan flops
-$$(eval $$(call signature,$$($(1)_DIR)/sig/floorplan,$$($(1)_DIR)/synth.v $$(SDC_$(1)) $$(KIT) flow/$(1)/config.mk $$(filter-out %_$$(OTHER_LEVEL_$(1)).tcl,$$(wildcard flow/scripts/floorplan_*.tcl)) $$(ABSTRACT_FILES_$(1)),$(1)))
+$$(eval $$(call signature,$$($(1)_DIR)/sig/floorplan,$$($(1)_DIR)/synth.v $$(SDC_$(1)) $$(KIT) flow/$(1)/config.mk $$(filter-out %_$$(OTHER_LEVEL_$(1)).tcl,$$(wildcard flow/scripts/floorplan_*.tcl)) doc/views_release_1.1.tsv $$(ABSTRACT_FILES_$(1)),$(1)))
 
 $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_DIR)/sig/floorplan
 	@mkdir -p $$($(1)_RESULTS)
@@ -99,7 +99,7 @@ $$($(1)_DIR)/placed.def $$($(1)_DIR)/placed.v &: $$($(1)_RESULTS)/3_3_place_gp.o
 	env DATABASE=$$< DEF=$$($(1)_DIR)/placed.def NETLIST=$$($(1)_DIR)/placed.v $$(LAYOUT_SHELL) flow/scripts/write_def.tcl
 
 # repair and legal placement, then placed timing at the slow corner
-$$(eval $$(call signature,$$($(1)_DIR)/sig/place,$$($(1)_RESULTS)/3_3_place_gp.odb flow/$(1)/config.mk $$(filter-out %_$$(OTHER_LEVEL_$(1)).tcl,$$(wildcard flow/scripts/place_*.tcl)) $$(wildcard flow/$(1)/place_*.tcl) flow/scripts/report_placed.tcl,$(1)))
+$$(eval $$(call signature,$$($(1)_DIR)/sig/place,$$($(1)_RESULTS)/3_3_place_gp.odb flow/$(1)/config.mk $$(filter-out %_$$(OTHER_LEVEL_$(1)).tcl,$$(wildcard flow/scripts/place_*.tcl)) $$(wildcard flow/$(1)/place_*.tcl) flow/scripts/report_placed.tcl tools/layout_hooks.tcl,$(1)))
 
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_DIR)/sig/place
 	$$($(1)_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc

@@ -14,7 +14,7 @@ $(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_DIR)/sig/cts
 	$(call backend_script,aspp_branch,flow/scripts/final_summary.tcl,SUMMARY_STAGE=4_cts)
 
 # global and detailed routing, antennas and fillers
-$(eval $(call signature,$(BACKEND_DIR)/sig/route,$(BACKEND_RESULTS)/4_cts.odb $(BACKEND_SETTINGS) $(wildcard flow/scripts/route_*.tcl) flow/scripts/port_budgets.tcl tools/route_hooks.tcl,aspp_branch))
+$(eval $(call signature,$(BACKEND_DIR)/sig/route,$(BACKEND_RESULTS)/4_cts.odb $(BACKEND_SETTINGS) $(wildcard flow/scripts/route_*.tcl) flow/scripts/port_budgets.tcl tools/layout_hooks.tcl,aspp_branch))
 
 $(BACKEND_RESULTS)/5_route.odb: $(BACKEND_DIR)/sig/route
 	$(call backend_stages,aspp_branch,do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
@@ -65,14 +65,14 @@ $(TOP_BACKEND_RESULTS)/4_cts.odb: $(TOP_BACKEND_DIR)/sig/cts
 	$(call backend_script,aspp,flow/scripts/final_summary.tcl,SUMMARY_STAGE=4_cts)
 
 # global routing and its repair
-$(eval $(call signature,$(TOP_BACKEND_DIR)/sig/grt,$(TOP_BACKEND_RESULTS)/4_cts.odb $(TOP_BACKEND_SETTINGS) flow/scripts/route_global_pre.tcl flow/scripts/route_global_post.tcl flow/scripts/port_budgets.tcl tools/route_hooks.tcl,aspp))
+$(eval $(call signature,$(TOP_BACKEND_DIR)/sig/grt,$(TOP_BACKEND_RESULTS)/4_cts.odb $(TOP_BACKEND_SETTINGS) flow/scripts/route_global_pre.tcl flow/scripts/route_global_post.tcl flow/scripts/port_budgets.tcl tools/layout_hooks.tcl,aspp))
 
 $(TOP_BACKEND_RESULTS)/5_1_grt.odb: $(TOP_BACKEND_DIR)/sig/grt
 	$(call backend_stages,aspp,do-5_1_grt)
 	$(call backend_script,aspp,flow/scripts/final_summary.tcl,SUMMARY_STAGE=5_1_grt)
 
 # detailed routing, antennas and fillers
-$(eval $(call signature,$(TOP_BACKEND_DIR)/sig/route,$(TOP_BACKEND_RESULTS)/5_1_grt.odb $(TOP_BACKEND_SETTINGS) flow/aspp/route_detail_post.tcl flow/scripts/port_budgets.tcl tools/route_hooks.tcl,aspp))
+$(eval $(call signature,$(TOP_BACKEND_DIR)/sig/route,$(TOP_BACKEND_RESULTS)/5_1_grt.odb $(TOP_BACKEND_SETTINGS) flow/aspp/route_detail_post.tcl flow/scripts/port_budgets.tcl tools/layout_hooks.tcl,aspp))
 
 # Extraction refuses a route with shorts, and then the stage's summary
 # says so in place of its figures, so that the layout still reaches GDS

@@ -1,7 +1,7 @@
 # repair on extracted wires
 # As in the partition, except that a cell on a failing path may take a
 # faster threshold voltage (flow/aspp/backend.mk).
-source $::env(ROUTE_HOOKS)
+source $::env(LAYOUT_HOOKS)
 source $::env(PROJECT_DIR)/flow/scripts/port_budgets.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 repair_on_extraction $::env(ROUTE_SETUP_MARGIN) $::env(ROUTE_HOLD_MARGIN)
@@ -13,7 +13,7 @@ repair_on_extraction $::env(ROUTE_SETUP_MARGIN) $::env(ROUTE_HOLD_MARGIN)
 # At sign-off the shift mode found ctl_rst_n to
 # u_reset_ctrl.ctl_logic_rst_n 26.7 ps short (run 049).
 set_case_analysis 1 [get_ports scan_mode]
-repair_on_extraction -1 $::env(ROUTE_HOLD_MARGIN) -skip_design
+repair_hold_on_extraction $::env(ROUTE_HOLD_MARGIN)
 set_case_analysis 0 [get_ports scan_mode]
 
 # wiring

@@ -27,6 +27,14 @@ export MAX_ROUTING_LAYER = $(KIT_PARTITION_MAX_ROUTING_LAYER)
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
+# pins
+# Every signal pin takes the place, layer and shape that release 1.1's
+# views gave it, from the committed table, as soon as the floorplan has
+# its tracks (flow/scripts/floorplan_pins_release.tcl). The pin placer and
+# the placement without pins are then skipped.
+export PIN_TABLE = $(PROJECT_DIR)/doc/views_release_1.1.tsv
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/scripts/floorplan_pins_release.tcl
+
 # wire estimates
 # Placement, repair, the clock tree and global routing estimate wires from
 # the per-layer table fitted to both levels' extraction. The platform's
@@ -52,7 +60,6 @@ export SCAN_CHAINS = 10
 export SCAN_PORT_REGION = 1 30
 
 # placement
-export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/place_pins_aspp_branch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/place_global_post.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/place_repair.tcl
 export PLACE_DENSITY = 0.62

@@ -3,4 +3,5 @@
 # the stock design repair leaves its net alone, and at 0.786 ns it broke
 # the slew limit in run 030. Here the nets of ports under case analysis
 # are repaired too.
-repair_design -case_ports
+source $::env(LAYOUT_HOOKS)
+repair_case_port_nets

@@ -4,5 +4,5 @@ source $::env(PROJECT_DIR)/flow/scripts/port_budgets.tcl
 # The stock repair after global routing also pads ends that already meet
 # the hold margin. It put about 360 hold buffers on SRAM read nets with
 # over 100 ps of hold slack, so here it repairs only the ends that miss.
-source $::env(ROUTE_HOOKS)
+source $::env(LAYOUT_HOOKS)
 repair_missed_hold_only
