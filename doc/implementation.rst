@@ -172,6 +172,18 @@ global routing overflows on 236 gcell tracks (run 038). Banks turned on their si
 of the band's height, but their M4 pins then lie on a horizontal edge, where the router finds no
 access point (run 036).
 
+Release 2.0 keeps these places. The specification's plan for it, a column whose pairs fill its
+width, and the variants that followed were each taken to global routing and judged there against
+release 1.1's places on the same sources (run 089: setup -63.5 ps on global-route estimates, 132
+gcell tracks over). A 14.2 um column channel (run 082) moved the tightest area to the channel's
+middle and overflowed 468 tracks. Three column pairs with five in the band (runs 083 and 087) put
+a pair under the stream pins and overflowed 3,684 to 6,934 tracks. A 10.65 um channel that keeps
+the strip west of the column (run 088) overflowed 462 tracks at the column's mouth. Moving each
+bank's pin registers beside its SRAM pins (runs 084 and 090) overflowed global routing by tens of
+thousands of tracks, before and after scan stitching was moved behind the move. Which of the
+registers' wires, clock and hold buffers filled the channels was not isolated.
+``runs/080-floorplan-2.0.rst`` has the figures.
+
 The channels are soft placement blockages. Global placement keeps logic out of them, and repair
 may still put repeaters there. The stock 10 um soft halo around each macro is cut to 1 um
 (``MACRO_PLACE_HALO``), because it closed both channels, the strip under the banks and each bank
@@ -335,8 +347,11 @@ name by its scan twin SDFH, with ``SE`` on ``scan_en``, except the reset synchro
 top. The chains are stitched on the final global placement, with the ports already in place. The
 flops are divided into equal sectors around the middle of the scan port stretch, and each chain
 runs out through one half of its sector and back through the other, starting at the flop nearest
-its ``scan_in`` port and ending at the flop nearest its ``scan_out`` port. A BUFx4f beside the last
-flop drives the ``scan_out`` port.
+its ``scan_in`` port and ending at the flop nearest its ``scan_out`` port. Inside each half the
+chain takes one clock net's flops after another, in ring order of the groups' centres, so that
+neighbours mostly share a clock gate. Ordered by place alone, the top's shift paths needed 2,539
+hold buffers (run 078), and 255 with the groups (run 095). A BUFx4f beside the last flop drives the
+``scan_out`` port.
 
 .. list-table::
    :header-rows: 1
@@ -1017,14 +1032,39 @@ the dont-use list (record of runs 070 to 072).
 
 .. include:: cell_lists.rst
 
+Release 2.0
+===========
+
+Release 2.0 is a base-layer spin with release 1.1's function in its sources. The changes from
+release 1.1 are these.
+
+- The bank write data are registered at the bank's pins (Specification, Tile banks), 512
+  registers and 16 clock gates.
+- Both levels get spare cells, 42 groups in the partition and 50 at the top, each a tie cell, a
+  NAND2, NOR2, AOI22, OAI22, inverter, buffer and scan flop (``flow/scripts/place_spares.tcl``).
+  They are added after scan stitching, spread over the cells that global placement put in bins
+  of 8 um, with every input on the group's tie cell and every output free. The gates are
+  dont_touch. The flops keep their clock on ``core_clk`` so that the tree builds to them and
+  timing sees clocked registers, and they stay out of every chain. ``doc/spare_cells.rst`` lists
+  the groups and their places.
+- Scan stitching takes each clock net's registers one after another inside a chain (Scan).
+- The port budgets are read again on the present tree before each later repair, since sign-off
+  picks its mean-arrival register on the routed layout (``flow/scripts/port_budgets.tcl``).
+- The top's global routing does not repair, and its placement margin is 150 ps (Setup margins).
+- The bank places stay release 1.1's. The floorplans tried and their figures are in
+  ``runs/080-floorplan-2.0.rst``.
+- The hand-off LEFs are compared with a table of release 1.1's pins, outlines and keep-out window
+  (``doc/views_release_1.1.tsv``, written by ``scripts/view_table.py`` from release 1.1's views).
+
 Release 1.1 ECO
 ===============
 
 Release 1.1 gives the results and the pooled means the symmetric INT8 bound of -127 (Specification,
-Numbers) as a functional ECO on the routed databases of release 1.0. The RTL, model, bench,
-constraints and flow scripts of 1.0 stay as they are, and make still builds 1.0's databases from
-them. The RTL, model and bench changes are patches in ``eco/``, which ``make eco-sources`` applies
-to a copy in ``build/eco/src``. The patched RTL is synthesized at each level as the reference for
+Numbers) as a functional ECO on the routed databases of release 1.0. Its patches, ECO stage and
+sign-off configurations are at its release commit, 4150e54, from which make builds it, and release
+2.0 holds its function in the sources. At 1.1 the RTL, model, bench, constraints and flow scripts of
+1.0 stayed as they were, and the RTL, model and bench changes were patches in ``eco/``, which
+``make eco-sources`` applied to a copy in ``build/eco/src``. The patched RTL is synthesized at each level as the reference for
 equivalence.
 
 The change sets bit 0 of a byte that 1.0 gives as 8'h80, so only the registers of bit 0 take new
@@ -1092,6 +1132,18 @@ keeps. ``runs/075-eco-1.1.rst`` gives the ECO's figures and those of the release
 
 Open items
 ==========
+
+- Release 2.0 (run 099) misses the top's placed-cell goal (46,864 besides taps and spares against
+  40,000) and its power goal (246.83 against 246.2 mW), and the pin placer moved pins from
+  release 1.1's places. With the pins placed from release 1.1's table (commit ed56421) the top's
+  ``scan_mode`` net stays unbuffered at 610 ps of slew (run 100). ``signoff/pending`` gives each
+  with its reason.
+- The top's clock tree margin (80 ps) is 5.7 ps short of its loss (85.7 ps, run 099). Placement
+  and global routing are covered.
+- The RC correlation check stops on release 2.0's partition (476 drivers without extracted wire),
+  and read 53.1% and 53.5% on release 1.1 against 90% (Wire estimates).
+- The view check finds release 2.0's models outside its tolerance at the slow and typical corners,
+  up to 15.3 ps optimistic in hold (run 099).
 
 - The top's setup margins for placement (100 ps) and the clock tree (80 ps) are smaller than the
   slack that the later stages take on the worst endpoints (143.0 and 108.3 ps, run 073), which are

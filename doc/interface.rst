@@ -8,6 +8,10 @@ Ports of ``aspp``
 Every output is driven from a register. There is no combinational path from an input to an
 output.
 
+Release 2.0 has release 1.1's ports, formats and cycles. Its one RTL change, a register on each
+tile bank's write data at the bank's pins, moves no write: the bank writes on the same edge as in
+release 1.1, so every beat, stall and result at the ports falls in the same cycle.
+
 .. list-table::
    :header-rows: 1
 

@@ -49,7 +49,7 @@ Sizes
      - 16 x fakeram7_256x32 and 1 x fakeram7_64x256 at the top, 2 x fakeram_256x128 and
        1 x fakeram7_64x256 in each partition, 29 in all
    * - standard cells at the top, partitions as blocks
-     - 25,691 synthesized, 51,872 routed besides 9,673 taps (run 068)
+     - 26,928 synthesized, 47,264 routed besides 9,673 taps, 400 of them spare cells (run 099)
 
 The top was planned at about 14,000 cells and synthesizes to 25,691, mainly because of two units
 and the logic around their registers. The 16 bank write queues hold 1,408 registers and clock

@@ -120,6 +120,27 @@ the specification fixes, and each is listed here as a weakness of the bench rath
 The last one would be caught if the specification fixed the partition's loading rate while its
 branch reads no weights. That sentence is not yet in the specification.
 
+Release 2.0
+===========
+
+Release 2.0's bench is the locked copy of release 1.1's patched bench, and its RTL, model and cases
+are those of release 1.1 with each bank's write data registered at its pins. The locked bench reads
+its cases from ``build/eco/src/tests/cases``, the path of release 1.1's patched copy, so
+``make bench-cases`` copies ``tests/cases/`` there before every sign-off run of the bench. A clean
+checkout failed all 12 bench runs before that copy was made.
+
+On run 099 the partition's mutants were caught at 90% (27 of 30, one set aside) and its control
+mutants at 95%, with line and branch coverage of 100%, and the top's at 93.3% and 95%, with 99.8%
+and 99.4%. The partition's survivors are release 1.1's (Surviving mutants).
+
+Two checks are new. ``make spare-check`` fails when a spare cell has a loaded output, an input
+that is open or driven by anything but its tie cell, or a flop clocked from anything but the
+clock, and ``tests/cases/spares/`` holds a bad layout that fails it in four ways, and layouts and a
+netlist with a spare in a chain, which the scan checks fail. ``make views-against-1.1`` compares
+the hand-off LEFs with release 1.1's pins, outlines and window, and a copy with ``core_clk`` moved
+to the south edge fails it (``handoff-check-cases``). On run 099 it failed on the pins that the pin
+placer moved.
+
 Release 1.1
 ===========
 

@@ -2,33 +2,33 @@ name,figure,value
 aspp,bench_channel_cycles,144
 aspp,bench_conflict_stall_percent,0
 aspp,bench_image_hold_cycles,0
-aspp,cell_area_um2,7308.18
+aspp,cell_area_um2,6790.3
 aspp,core_area_um2,87275.9
 aspp,die_area_um2,88532.9
 aspp,excepted_endpoints,0
 aspp,exceptions,4
-aspp,hold_slack_ns,0.006296
+aspp,hold_slack_ns,0.009469
 aspp,period_ns,0.909
-aspp,power_mw,246.167
-aspp,setup_slack_ns,0.013946
-aspp,synth_cells,25691
-aspp,timed_endpoints,33354
-aspp,wire_length_um,636167
+aspp,power_mw,246.829
+aspp,setup_slack_ns,0.037831
+aspp,synth_cells,26928
+aspp,timed_endpoints,35434
+aspp,wire_length_um,633296
 aspp_branch,bench_channel_cycles,144
 aspp_branch,bench_conflict_stall_percent,0
 aspp_branch,bench_image_hold_cycles,0
-aspp_branch,cell_area_um2,4576.01
+aspp_branch,cell_area_um2,4664.78
 aspp_branch,core_area_um2,13164
 aspp_branch,die_area_um2,13610.1
 aspp_branch,excepted_endpoints,0
 aspp_branch,exceptions,4
-aspp_branch,hold_slack_ns,0.00606
+aspp_branch,hold_slack_ns,0.008849
 aspp_branch,period_ns,0.909
-aspp_branch,power_mw,35.8703
-aspp_branch,setup_slack_ns,0.034209
-aspp_branch,synth_cells,26750
+aspp_branch,power_mw,36.1943
+aspp_branch,setup_slack_ns,0.040848
+aspp_branch,synth_cells,26906
 aspp_branch,timed_endpoints,17410
-aspp_branch,wire_length_um,202982
+aspp_branch,wire_length_um,210883
 aspp_branch_eco,bench_channel_cycles,144
 aspp_branch_eco,bench_conflict_stall_percent,0
 aspp_branch_eco,bench_image_hold_cycles,0

@@ -1,0 +1,265 @@
+=================================================
+Runs 080 to 102: the top floorplan of release 2.0
+=================================================
+
+Release 2.0 set out to redesign the top's floorplan for two items that release 1.1 left open: the
+setup margins of placement and the clock tree (143.0 and 108.5 ps lost against 100 and 80 ps, run
+078) and the placed size (53,128 cells besides taps against 25,691 synthesized). Every run below is
+on the 2.0 sources (release 1.1's function, the write-data register at the bank pins) at 8 threads
+unless it says otherwise, with the partition of run 080 or its rebuild with spare cells. Floorplans
+were judged at global routing, on the flow's estimates, before any was routed.
+
+Floorplans
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - floorplan
+     - slack at placement, tree, global route (ps)
+     - overflow (gcell tracks)
+     - tightest area (um)
+     - cells at global route
+   * - 081
+     - F1: release 1.1's places
+     - 88.0, 17.7, -61.5
+     - 126
+     - 306.7, 136.8 (column channel), 110%
+     - 55,065
+   * - 082
+     - F2: column pairs filling the column, 14.2 um channel
+     - 72.5, 56.5, -79.2
+     - 468
+     - 306.7, 148.2 (column channel), 106%
+     - 56,503
+   * - 083
+     - F4b: three column pairs filling the column, five band pairs at 28.5 um to x = 158
+     - 79.0, 35.8, -226.8
+     - 6,934
+     - 155.0, 238.3 (fifth band pair), 143%
+     - 55,675
+   * - 084
+     - F3: F1 with each bank's pin registers moved beside its SRAM pins
+     - stopped in global-route repair
+     - 50,516
+     -
+     -
+   * - 085
+     - F4: F4b with the pin registers moved
+     - stopped in global routing
+     - over 4 million
+     -
+     -
+   * - 086
+     - F5: three column pairs with 4.6 um to the partitions and a 10.65 um channel, five band
+       pairs at 24.5 um from x = 11, pin registers moved
+     - 74.7, 69.8, -505.1
+     - about 33,500
+     - 90.1, 248.5 (band pairs), 145%
+     - 67,547
+   * - 087
+     - F5b: F5's places, pin registers free
+     - 81.0, 42.0, -223.9
+     - 3,684
+     - 123.1, 237.1 (band pairs), 119%
+     - 56,907
+   * - 088
+     - F6: release 1.1's band, four column pairs with 4.6 um to the partitions and a 10.65 um
+       channel
+     - 73.9, 84.4, -132.0
+     - 462
+     - 290.7, 214.3 (column mouth), 106%
+     - 55,642
+   * - 089
+     - F1c: F1 with spare cells and clock-group scan stitching
+     - 91.0, 10.5, -63.5
+     - 132
+     - 306.7, 126.5 (column channel), 109%
+     - 53,611
+   * - 090
+     - F3c: F1c with the pin registers moved before scan stitching
+     - stopped in global-route repair
+     - 27,046
+     -
+     -
+
+Runs 082 to 088 and 090 are the three lines of the specification's plan and the review: wider
+column channels (082, 088), fewer banks in the column (083, 086, 087), and pin registers at their
+pins (084, 085, 086, 090). Each did worse at global routing than release 1.1's places. A wider
+channel moved the tightest area along the channel or to its mouth, the fifth band pair put banks
+under the stream pins and crowded the band, and the moved pin registers overflowed global routing
+whether scan was stitched before or after the move. The specification's plan was changed to keep
+release 1.1's places (Design review, Release 2.0 top floorplan). Runs 084, 085 and 090 were stopped
+in global routing, so their other figures were not taken.
+
+Repair
+======
+
+With release 1.1's places, the runs that followed changed the repair and were routed to GDS and
+judged by sign-off's slack and electrical checks. Losses are the slack that the later stages take
+from each stage's 500 worst endpoints, against sign-off (``scripts/setup_margins.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - setup, hold at sign-off (ps)
+     - losses: placement, tree, global route (ps)
+     - placed cells besides taps
+   * - 091
+     - F1c routed
+     - -2.1, 9.1
+     - 131.5, 103.7, 14.1
+     - 53,635
+   * - 092
+     - 091 with a 25 ps global-route margin
+     - flow's -14.6
+     - not taken
+     - 53,762
+   * - 093
+     - 091 without repair at global routing
+     - +6.9, +5.8
+     - 135.7, 81.2, 81.4
+     - 47,140
+   * - 094
+     - 093 with a 40 ps placement margin
+     - flow's +8.4
+     - not taken
+     - 46,734
+   * - 095
+     - 093 with timing-driven placement keeping none of its buffers
+     - +38.8, -7.3 (shift mode, control inputs)
+     - not taken
+     - 46,657
+   * - 096
+     - 095 with a 40 ps placement margin
+     - flow's +38.1
+     - not taken
+     - 47,099
+   * - 097
+     - 093 with a 150 ps placement margin
+     - +37.8, +9.5
+     - 139.1, 85.7, 48.2 (margins 150, 80, 80)
+     - 47,190
+   * - 098
+     - 097 with a 100 ps tree margin
+     - +17.3, +9.6
+     - 152.1, 113.4, 73.3 (margins 150, 100, 100)
+     - 47,119
+
+The repair on global-route estimates was the largest single cost. Its estimates read up to 70 ps
+worse than extraction, and it added about 7,000 cells that the repair on extracted wires after
+detailed routing did not need: run 093 kept 6,495 fewer cells than run 091 and met setup where 091
+missed by 2.1 ps. The placement margin barely moves the count (runs 094 and 097), because repair
+stops near 90 ps on the long wires whatever the margin. A tree margin of 100 ps raised the tree's
+loss with it, as 120 ps had in release 1.1 (run 065). Run 097's settings were kept: every loss but
+the tree's is covered, and the tree loses 85.7 ps against 80 ps on the result ports.
+
+Run 091's worst path shows why the crossbar's east half loses slack after placement. The copy of
+the granted banks ``read_bank_east[0]`` was clocked through five cascaded tree buffers, 624 ps
+after the clock edge, against 456 ps at the word register it feeds::
+
+    0.6238 ^ u_tap_fetch.u_crossbar.read_bank_east[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+    1.3514 v u_tap_fetch.u_crossbar.g_half[1].g_branch[0].word[26]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+    1.3649 ^ u_tap_fetch.u_crossbar.g_half[1].g_branch[0].word[26]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                                       -0.0021   slack (VIOLATED)
+
+Placement sees an ideal clock on these registers, so the skew that the tree adds is lost after it.
+
+The release run
+===============
+
+Run 099 was ``make signoff NUM_CORES=8 SIGNOFF_RUN_ARGS=--record`` from a clean clone of deafe4f,
+which has run 097's settings. It took 70 minutes. The partition gave SIGNOFF PASS with 27 checks.
+The top passed 28 checks and failed its goals, so it gave SIGNOFF FAIL::
+
+    fail placed_cells: 47264 (at most 40400)
+    fail power_mw: 246.83 (at most 246.2)
+
+Of the project's own checks, flat timing (setup +8.9 ps, hold +5.4 ps and +3.9 ps in shift), the
+scan shift of all 56 chains, the reset outputs, the floorplan checks, the partition's setup
+margins, the cell accounting and the spare-cell check passed. These failed:
+
+- ``views-against-1.1``: the pin placer, which places the pins inside their edge spans, moved 97
+  of the top's pins (``csr_``, ``core_rst_n``) and 377 of the partition's. The outlines and the
+  keep-out window are unchanged. Commit ed56421 places every pin from release 1.1's table at the
+  floorplan, and the partition's LEF then equals release 1.1's (run 100).
+- ``setup-margins-top``: the clock tree lost 85.7 ps against 80 ps.
+- ``handoff-check``: the timing models stray outside the tolerance at the slow and typical
+  corners, up to 15.3 ps optimistic on the partition's ``out_data`` in hold and 14.8 ps on the
+  top's ``scan_out`` in hold. Release 1.1 strayed in hold at the slow corner alone.
+- ``rc-correlation``: the check stopped, first on 521 and, with the nets without a load set apart,
+  on 476 drivers of the partition without extracted wire, so no net was compared.
+
+Run 100 built both levels of ed56421. With the pins in release 1.1's places the top's ``scan_mode``
+net, which the functional constraints hold constant, was left unbuffered, and sign-off's electrical
+check found 610 ps of slew at nine of its loads against 320 ps (setup +20.2 ps, hold +8.9 ps, 46,769
+cells). A repair on extracted wires with ``scan_mode`` free was undone in each round, because the
+scan paths then failed setup, and design repair on the global routes (run 101) left setup at
+-616.3 ps. This stays open. Run 099's pin placer had given the net a buffer.
+
+Run 102 ran ``signoff run signoff/NAME.toml --release`` on run 099's build, one level after the
+other, and the DRC check alone with ``--seed`` 1 to 4 at each level, each with its own ``--out``.
+The partition gave SIGNOFF PASS with 28 checks, the record included. The DRC draws are listed
+below as far as they ran.
+
+Release 1.1 against 2.0
+=======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (078)
+     - release 2.0 (099)
+   * - setup at sign-off, partition and top
+     - +27.0, +13.7 ps
+     - +40.8, +37.8 ps
+   * - hold at sign-off, partition and top
+     - +6.1, +7.0 ps
+     - +8.8, +9.5 ps
+   * - flat timing: setup, hold, hold in shift
+     - +9.5, +6.9, +3.7 ps
+     - +8.9, +5.4, +3.9 ps
+   * - top margin losses: placement, tree, global route (margins)
+     - 143.0, 108.5, 60.7 ps (100, 80, 80)
+     - 139.1, 85.7, 48.2 ps (150, 80, 80)
+   * - placed cells besides taps, partition and top
+     - 32,704, 53,128
+     - 33,020, 47,264 (336 and 400 spare cells)
+   * - top: timing repair and rebuilt logic, design repair, hold buffers
+     - 14,707, 6,868, 6,104
+     - 15,180, 2,012, 2,781
+   * - top hold buffers: shift mode, ports, functional
+     - 2,539, 2,516, 1,029
+     - 228, 2,211, 320
+   * - power on the workload, top with partitions
+     - 246.2 mW
+     - 246.8 mW
+   * - static IR drop at the top, VDD and VSS
+     - 1.37%, 1.16%
+     - 1.39%, 1.17%
+   * - SLVT share, partition and top
+     - 21.9%, 6.1%
+     - 21.5%, 7.4%
+   * - hold buffers, share of cell area, partition and top
+     - 2.9%, 7.0%
+     - 1.8%, 3.3%
+
+The placed-cell goal is missed by 6,864 cells. Timing repair, which timing-driven placement keeps,
+and design repair still take about 17,000 cells on the band's and the column's long wires, which
+no floorplan of runs 082 to 090 shortened, and placement repair stops near 90 ps whatever its
+margin. Power rose by 0.66 mW: the spare cells draw 0.29 mW in both levels together, their flops
+being on the running clock, and the top's sequential power rose by 0.33 mW with the write-data
+registers, against 1.27 mW less in its combinational cells. A clock gate held off for the spare
+flops was not tried.
+
+Not checked
+===========
+
+Runs 081 to 090 were judged on the flow's estimates at global routing only. Runs 091, 093, 095,
+097, 098 and 100 had sign-off's slack and electrical checks alone, not a whole sign-off. Runs 092,
+094, 096 and 101 rest on the flow's own final timing. No whole build of ed56421, whose pins are
+release 1.1's, was signed off.

@@ -4,114 +4,123 @@ Gandia-ASPP is the atrous spatial pyramid pooling engine of an automotive segmen
 
 ![aspp after placement](runs/pictures/aspp_placed.png)
 
-*`aspp` after placement, 325.9 x 271.6 um, run 073 (release 1.0): the four partitions in a 2x2
-block with 11.88 um channels, eight tile banks at the band's west end, eight in the east column
-above the keep-out, and the pool SRAM at the band's east end. Release 1.1's ECO adds 24 gates to the
-partition and 6 to the top and moves no cell.*
+*`aspp` after placement, 325.9 x 271.6 um, run 099 (release 2.0 candidate, commit deafe4f): the
+four partitions in a 2x2 block with 11.88 um channels, eight tile banks at the band's west end,
+eight in the east column above the keep-out, and the pool SRAM at the band's east end, the places
+of release 1.1.*
+
+## Released view
+
+Release 1.1 (commit 4150e54, run 078) stays the chip's view of the block. Release 2.0 was built
+and judged from a clean clone of commit deafe4f (run 099) and is not released, because it falls
+short of release 1.1 at the top: the sign-off command gives SIGNOFF FAIL on two goals (placed cells
+and power), and the pin placer moved pins that the chip has floorplanned round (Release 2.0). The
+block is not signed off by the specification's definition in either release.
 
 ## Targets and results
 
-The design is not signed off by the specification's definition. Release 1.1 is commit 4150e54,
-a functional ECO on the routed databases of release 1.0. `make signoff` rebuilt release 1.0 from a
-clean clone of it at 8 threads, applied the ECO at both levels and judged the ECO layouts (run 078,
-recorded with `--record`). Both ECO configurations give SIGNOFF PASS, but three of the project's
-own checks fail on that run, as on release 1.0: the RC correlation at both levels, the top's setup
-margins for placement and the clock tree, and the view check of the hand-off models in hold at the
-slow corner. The figures below come from that run. Run numbers refer to `runs/runs.csv`.
-`runs/signoff-aspp_eco.txt`, `runs/signoff-aspp_branch_eco.txt` and `runs/signoff-scripts-1.1.txt`
-hold excerpts of its reports.
+Figures of release 2.0 are from run 099 and those of release 1.1 from run 078, each a `make signoff`
+from a clean clone with `--record`. Run numbers refer to `runs/runs.csv`. `runs/signoff-2.0.txt`
+holds excerpts of run 099's reports, and `runs/080-floorplan-2.0.rst` compares the two releases.
 
-| target | specification | `aspp_branch` | `aspp` |
+| target | specification | `aspp_branch` 2.0 (1.1) | `aspp` 2.0 (1.1) |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks |
-| setup, extracted, slow corner, 5% OCV | slack >= 0 | +27.0 ps | +13.7 ps |
-| hold, extracted, every corner and mode | slack >= 0 | +6.1 ps | +7.0 ps |
-| flat timing across the levels, both modes | slack >= 0 | | setup +9.5 ps (slow), hold +6.9 ps (fast), +3.7 ps in shift |
-| ECO against 1.0's layout (frozen) | ports, pins, outline, placement, clock tree and logic kept | kept; 24 cells added, 53 resized, 0 moved or removed, 91 nets rerouted | kept; 6 cells added, 23 resized, 0 moved or removed, 40 nets rerouted |
-| ECO netlist against the patched RTL | equivalent | proved | proved |
+| sign-off verdict | SIGNOFF PASS | PASS, 27 checks (PASS) | FAIL on goals: placed cells and power (PASS) |
+| setup, extracted, slow corner, 5% OCV | slack >= 0 | +40.8 ps (+27.0) | +37.8 ps (+13.7) |
+| hold, extracted, every corner and mode | slack >= 0 | +8.8 ps (+6.1) | +9.5 ps (+7.0) |
+| flat timing across the levels, both modes | slack >= 0 | | setup +8.9 ps, hold +5.4 ps, +3.9 ps in shift (+9.5, +6.9, +3.7) |
+| placed cells besides taps and spare cells | at most 40,000 at the top | 32,684 (32,704) | 46,864 (53,128): open |
+| power on the bench's workload | not above 1.1's 246.2 mW | 36.2 mW (35.9) | 246.8 mW (246.2): open |
 | throughput, bench `channel_cycles` | at most 144 | 144 | 144 |
-| static IR drop | 0.5% partition, 1.5% top | 0.34% VDD, 0.38% VSS | 1.37% VDD, 1.16% VSS |
+| static IR drop | 0.5% partition, 1.5% top | 0.39% (0.34%) | 1.39% VDD, 1.17% VSS (1.37%, 1.16%) |
 | DRC, LVS, routing | no class beyond a stock block's | 0, clean, 0 | 0, clean, 0 |
-| SLVT share of cells | at most 32% | 21.9% | 6.1% |
-| hold buffers | at most 10% of cell area | 2.9% | 7.0% |
-| utilization, block measured flat | 52% at RTL freeze | 52.1% from the netlists | 58.2% routed (recorded) |
+| SLVT share of cells | at most 32% | 21.5% (21.9%) | 7.4% (6.1%) |
+| hold buffers | at most 10% of cell area | 1.8% (2.9%) | 3.3% (7.0%) |
+| setup margins cover later losses | on the 500 worst endpoints | covered: 50, 25, 25 ps against 33.3, 2.5, 4.2 ps | placement 150 against 139.1 ps and route 80 against 48.2 ps covered; tree 80 against 85.7 ps open (1.1: 143.0 and 108.5 ps open) |
+| pins, outlines and keep-out window of release 1.1 | unchanged | 377 of 407 pins moved: open | 97 of 879 pins moved: open; outline and window unchanged |
+| global-route and extracted capacitance | within 10% on 90% of nets over 10 um | the check stops (476 drivers unannotated): open (53.1%) | not reached (53.5%) |
+| hand-off views against flat timing | own tolerance, +10/-50 ps | hold at slow and typical up to 15.3 ps optimistic: open | setup and hold at slow and typical, up to 14.8 ps optimistic: open |
+| spare cells | about 1%, tied, unloaded, out of the chains | 336, checked | 400, checked |
+| scan chains, shift simulation | at most 500 flops, within 10% | 10 of 400 and 401 | 16 of 470 and 471; all 56 shift |
+| mutants, coverage | 90% coverage | 90% and 95% of mutants, 100% and 100% | 93.3% and 95%, 99.8% and 99.4% |
 | channels between partitions | at most 12 um | | 11.88 um both ways |
-| scan chains, shift simulation | at most 500 flops, within 10% | 10 of 400 and 401 | 16 of 438 and 439; all 56 shift |
-| setup margins cover later losses | on the 500 worst endpoints | covered: 50, 25, 25 ps against 46.2, 12.4, 22.8 ps | placement 100 against 143.0 ps, tree 80 against 108.5 ps: open; route 80 against 60.7 ps |
-| global-route and extracted capacitance | within 10% on 90% of nets over 10 um | 53.1%, open | 53.5%, open |
-| cells | about 26,000 a partition, 14,000 at the top | 26,750 synthesized, 32,704 routed | 25,691 synthesized, 53,128 routed besides taps |
-| dont-use list of the kit set-up | no barred cell | none | none |
-| hand-off views against flat timing | own tolerance, +10/-50 ps | hold at the slow corner +10.4 ps on two ports: open | hold at the slow corner -52.8 ps on one port: open |
-| keep-out window in the LEF | open to the chip on M1 to M7 | | open, checked in a fresh database |
-| mutants, coverage | 90% coverage | pass, 3 survivors analysed; 100% and 100% | pass, 3 survivors analysed; 99.8% and 99.4% |
 
 The SRAMs have typical timing views only, and their power for IR analysis is the specification's
 estimate, so every figure that involves them is an estimate. The top's IR drop assumes the chip's
-supply bumps at 43.2 um, which the specification states as the block's supply requirement. At
-twice that pitch it read 4.48% on VDD and 3.70% on VSS (run 067, on an earlier layout), a weakness
-against a coarser bump plan.
+supply bumps at 43.2 um. At twice that pitch it read 4.48% on VDD and 3.70% on VSS (run 067, on an
+earlier layout), a weakness against a coarser bump plan.
+
+## Release 2.0
+
+Release 2.0 is a base-layer spin that keeps release 1.1's function, ports and outline. What it
+changes:
+
+- The sources hold release 1.1's function: the symmetric INT8 bound is in `rtl/`, `model/`, `tb/`
+  and `tests/cases/`, and the bench is the locked copy of 1.1's patched bench. That bench reads its
+  cases from `build/eco/src/tests/cases`, where 1.1's ECO wrote them, so make copies the cases
+  there before every sign-off run of the bench (`make bench-cases`).
+- Each tile bank's write data are registered at the bank's pins with its word (Specification, Tile
+  banks). The bank writes on the same edge as before, and the bench passes unchanged at 144 cycles.
+- Spare cells at both levels, 42 groups in the partition and 50 at the top, listed with their
+  places in `doc/spare_cells.rst` (generated from run 099's layouts by `make spare-table`), and a
+  check that fails on a loaded output or an untied input (`make spare-check`).
+- Scan chains take one clock net's registers after another. The top's shift-mode hold buffers fell
+  from 2,539 to 228.
+- The port budgets are read again on the present clock tree before each later repair, and the top
+  no longer repairs timing on global-route estimates, which took the top from 53,128 to 46,864
+  placed cells besides spares. Placement keeps 150 ps of setup in hand.
+- A table of release 1.1's pins, outlines and window (`doc/views_release_1.1.tsv`, written by
+  `scripts/view_table.py`) against which `make views-against-1.1` checks the hand-off LEFs.
+
+The top floorplan was planned anew in the specification and reviewed (`doc/design_review.rst`,
+Release 2.0 top floorplan), and three floorplans were tried against release 1.1's bank places:
+wider column channels, fewer banks in the column, and the banks' pin registers moved to their pins.
+Each did worse at global routing (`runs/080-floorplan-2.0.rst`), so 2.0 keeps 1.1's places.
+
+Where run 099 falls short of release 1.1: the pin placer moved 97 of the top's pins and 377 of the
+partition's; the top's power is 0.63 mW higher, mostly the spare flops on the running clock and the
+write-data registers; the top's placed cells miss the new 40,000 goal; and the view check and the
+RC check fail where 1.1's failed, on more ports. Commit ed56421 places every pin from 1.1's table
+(the partition's LEF then equals 1.1's, run 100), but with 1.1's pin places the top's `scan_mode`
+net stays unbuffered at 610 ps of slew, and no whole build of that commit was signed off. On run
+099's build, `signoff run --release` and four further DRC draws at each level were run as recorded
+in `runs/080-floorplan-2.0.rst`.
 
 ## Release 1.1
 
-Release 1.1 gives the results and the pooled means on `res_` the symmetric INT8 range of -127 to
-127, which the segmentation decoder takes: a value that release 1.0 gives as -128 is -127. Ports,
-formats, throughput, budgets and resets are those of 1.0. The change is an ECO by the
-specification's rules. The RTL, model, testbench, constraints and flow scripts of 1.0 are
-unchanged and `make` still rebuilds 1.0's databases from them. The RTL, model and bench changes
-are patches in `eco/`, applied to a copy in `build/eco/src`. An ECO stage at each level
-(`flow/scripts/eco_stage.tcl`) adds a gate patch of three cells a byte to 1.0's routed database
-with every other cell locked, routes only the changed nets, gives SLVT in place to the cells of the
-patched paths that miss 5 ps and repairs hold: 24 cells in the partition, where the fan-in cones of
-the changed registers would have taken 3,228, and 6 at the top, against 41. The partition's views
-and GDS then carry into the top's ECO. `signoff/aspp_branch_eco.toml` and `signoff/aspp_eco.toml`
-include the same locked limits and settings as 1.0's, with a `[frozen]` table against 1.0's final
-layout and bounds on the ECO's size. Equivalence proves each level's ECO netlist equal to the
-patched RTL with scan held off. The bench gains a directed case at the bound in both places and a
-check on every run that no result or mean byte leaves as -128, and the patched bench fails on 1.0's
-RTL (`make eco-bench-on-1.0`). The top's LEF now leaves the keep-out open as a window, with the
-empty 1.026 um east of it, so that the chip can place and wire its process monitor and thermal
-sensor there (`doc/integration.rst`, Keep-out). `runs/075-eco-1.1.rst` records the ECO.
+Release 1.1 gives the results and the pooled means the symmetric INT8 range of -127 to 127 as a
+functional ECO on release 1.0's routed databases. It is built and judged from its release commit:
 
-On run 078's build, `signoff run signoff/NAME_eco.toml --release` gives SIGNOFF PASS at both
-levels: `aspp_branch_eco` with 30 checks and `aspp_eco` with 31, the record of `runs/signoff.csv`
-included (run 079). `make handoff` writes
-1.1's views. The partition's LEF and every pin of both levels are unchanged from 1.0
-(`doc/integration.rst`, Release 1.1 against 1.0). The block is released with the three own checks
-above open, as 1.0 was.
+```
+git checkout 4150e54    # release-1.1
+make signoff NUM_CORES=8 SIGNOFF_RUN_ARGS=--record
+```
+
+Run 078 did this from a clean clone: both ECO configurations gave SIGNOFF PASS, and on its build
+`signoff run signoff/NAME_eco.toml --release` gave SIGNOFF PASS at both levels (run 079). Three own
+checks failed (RC correlation, the top's setup margins, the view check in hold at the slow corner).
+`runs/075-eco-1.1.rst` records the ECO.
 
 ## Release 1.0
 
-Release 1.0 is commit b82dd80, built and judged by run 073. It hands the chip team the views that
-`make handoff` writes into `build/handoff/`: the merged GDS, LEF abstract, Liberty models at three
-corners, netlist, SPEF and the port constraints of both modes of `aspp`, and the views of
-`aspp_branch` that the top is built on. `doc/integration.rst` says how to use each of them and
-lists every open item with its figure. On run 073's build, `signoff run signoff/NAME.toml --release`
-gives SIGNOFF PASS at both levels: `aspp_branch` with 28 checks and `aspp` with 30, the record of
-`runs/signoff.csv` included (run 074). Only SIGNOFF PASS is signed off by the sign-off command, and
-both levels have it, but the specification also asks the project's own checks to pass, and three
-of them fail, so the block is released with those items open.
+Release 1.0 is commit b82dd80, built and judged by run 073 (`git checkout b82dd80` and `make
+signoff NUM_CORES=8 SIGNOFF_RUN_ARGS=--record`), with `--release` giving SIGNOFF PASS at both
+levels on that build (run 074). It has the same three own checks open.
 
 ## Status
 
-Closed: the RTL of both levels at full size, frozen as of commit 50a46e6 with the outline
-325.944 x 271.62 um (88,533 um2, 1.2:1, 52.1% flat from the netlists), the specification,
-interface manual and design review, the reference model and testbench, coverage and mutants at
-both levels, and both levels from RTL to GDS with SIGNOFF PASS from a clean checkout: release 1.0,
-and release 1.1 as an ECO on it with the partition's views and GDS carried into the top. The
-per-layer RC table is fitted to both levels and loaded at every stage, and no level uses a cell
-that the kit set-up bars. The project's own checks of the routed layouts of release 1.1 pass, apart
-from the three below: flat timing across the levels in both modes, every driver annotated, the
-scan shift simulation of all 56 chains, the reset outputs, the final floorplan and scan targets,
-the partition's setup margins, the cell accounting, the LEF checks of the hand-off views with the
-keep-out window, the equivalence of both ECO netlists with the patched RTL, and the patched bench's
-failure on release 1.0's RTL.
+Closed: the RTL of both levels at full size, the outline 325.944 x 271.62 um fixed at RTL freeze,
+the specification, interface manual and design reviews, the reference model and testbench,
+coverage and mutants at both levels, releases 1.0 and 1.1 signed off by the sign-off command, and
+in release 2.0's run 099 SIGNOFF PASS of the partition and every check of the top but its goals.
+The project's own checks of run 099 pass but for those listed: flat timing in both modes, the scan
+shift of all 56 chains, the reset outputs, the floorplan and scan targets (spares apart), the
+partition's setup margins, the cell accounting and the spare-cell check.
 
-Open, each in `signoff/pending` with its figures for both releases: the RC correlation at both
-levels; the top's setup margins for placement and the clock tree, which four different changes did
-not bring over the losses without missing setup or the hold-buffer limit
-(`runs/054-rc-table-and-margins.rst`); and the view check, whose models stray outside its tolerance
-in hold at the slow corner on three ports (Verification, View check). `doc/integration.rst` says
-what the chip team receives and what is still an estimate.
+Open, each in `signoff/pending` with its figures: the top's placed-cell and power goals, the top's
+`scan_mode` slew with release 1.1's pin places, the pins against release 1.1 on run 099, the clock
+tree's setup margin at the top, the RC correlation and the view check. CI (`.ci/run`) passed on
+deafe4f in 12.7 minutes.
 
 ## Tools
 
@@ -125,14 +134,13 @@ what the chip team receives and what is still an estimate.
 ```
 make                 # synthesis, floorplan and placement of both levels (target place)
 make ci              # the test command, as CI runs it with NUM_CORES=4
-make signoff         # release 1.0's levels to GDS, the ECO of release 1.1, sign-off of the ECO
-                     # configurations, the project's own checks and the hand-off views
-                     # (SIGNOFF_RUN_ARGS=--record writes the figures to runs/signoff.csv,
-                     # RELEASE=1.0 builds and judges release 1.0 alone)
+make signoff         # both levels to GDS, sign-off of each, the project's own checks and the
+                     # hand-off views (SIGNOFF_RUN_ARGS=--record writes the figures to
+                     # runs/signoff.csv)
 make handoff         # the chip team's views in build/handoff/, after make signoff
 ```
 
-`make ci` runs the sign-off command's lock, design, bench, mutant and coverage checks at both levels, and its lock, design and bench checks on both ECO configurations, takes the partition through global placement, proves its netlist equal to the RTL, synthesizes the top, runs the early sign-off checks at both levels, and runs the floorplan, utilization and test-case checks. `make signoff` builds both levels of release 1.0 to GDS, applies the ECO of release 1.1 to them, runs the sign-off command on each ECO configuration and then every one of the project's own checks on the ECO layouts, and fails if any fails. The other targets are:
+`make ci` runs the sign-off command's lock, design, bench, mutant and coverage checks at both levels, takes the partition through global placement, proves its netlist equal to the RTL, synthesizes the top, runs the early sign-off checks at both levels, and runs the floorplan, utilization and test-case checks. `make signoff` builds both levels to GDS, runs the sign-off command on each and then every one of the project's own checks on the routed layouts, and fails if any fails. The other targets are:
 
 | target | does |
 |---|---|
@@ -140,8 +148,9 @@ make handoff         # the chip team's views in build/handoff/, after make signo
 | `synth`, `floorplan`, `place` | a stage at both levels, or `LEVEL-synth`, `LEVEL-floorplan`, `LEVEL-global-place`, `LEVEL-place` for one |
 | `aspp_branch-cts`, `aspp_branch-route`, `aspp_branch-final`, `aspp_branch-views` (or `abstract`) | the partition's clock tree, routing, GDS and routed LEF and Liberty views |
 | `aspp-cts`, `aspp-grt`, `aspp-route`, `aspp-final` | the top's clock tree, global routing, routing and GDS |
-| `eco-sources`, `eco-synth-LEVEL`, `eco-LEVEL`, `eco-views`, `eco-equivalence` | release 1.1: the patched copy of the sources, their synthesis, the ECO stage and final layout of a level, the partition's ECO views and the equivalence of the ECO netlists (`build/eco/`) |
-| `eco-bench-on-1.0`, `signoff-sources-eco` | the patched bench on release 1.0's RTL, which must fail, and the lock, design and bench checks of both ECO configurations |
+| `bench-cases` | copies `tests/cases/` to where the locked bench reads them, before every sign-off run of the bench |
+| `spare-check`, `spare-table` | the spare-cell check of both final layouts, and `doc/spare_cells.rst` from them |
+| `views-against-1.1`, `release-views-table` | the hand-off LEFs against release 1.1's table, and that table from 1.1's views (`RELEASE_VIEWS_1_1=DIR`) |
 | `pictures` | `build/LEVEL/layout.png` |
 | `signoff-sources`, `early`, `floorplan-check`, `floorplan-check-top`, `utilization`, `check-cases` | sign-off runs and the project's own checks |
 | `flat-timing`, `setup-margins-top`, `rc-correlation-top`, `cell-accounting-top` and their partition forms (`-branch`) where there are any | the project's own checks on the routed layouts, which `make signoff` runs |
@@ -161,8 +170,7 @@ make handoff         # the chip team's views in build/handoff/, after make signo
 | `constraints/` | functional and shift constraints of each level |
 | `flow/` | kit set-up, each level's flow settings and the hook scripts |
 | `scripts/` | the project's own checks, the hand-off writers and their make includes |
-| `signoff/` | sign-off configurations of both releases, their shared settings, locked limits and the open items |
-| `eco/` | release 1.1's patches of the RTL, model, cases and bench, and their make includes |
+| `signoff/` | sign-off configurations of both levels, their shared settings, locked limits and the open items |
 | `tools/` | the team's tools, their make include and notes |
 | `doc/` | specification, interface manual, implementation, integration notes, design review |
 | `runs/` | table of runs, run records and the layout picture |
