@@ -202,8 +202,10 @@ scan paths then failed setup, and design repair on the global routes (run 101) l
 
 Run 102 ran ``signoff run signoff/NAME.toml --release`` on run 099's build, one level after the
 other, and the DRC check alone with ``--seed`` 1 to 4 at each level, each with its own ``--out``.
-The partition gave SIGNOFF PASS with 28 checks, the record included. The DRC draws are listed
-below as far as they ran.
+The partition gave SIGNOFF PASS with 28 checks, the record included, and the top SIGNOFF FAIL
+with 29 checks passed and its goals failed, as in run 099. The DRC check passed at all eight draws
+(partition 562 to 624 s each, top 2,647 to 2,758 s). How many windows the draws covered together
+was not read from their reports.
 
 Release 1.1 against 2.0
 =======================

@@ -97,3 +97,4 @@ run,date,rtl,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,recor
 099,2026-12-24,deafe4f (2.0 candidate),both,make signoff from a clean clone with --record: SIGNOFF PASS aspp_branch (27 checks); SIGNOFF FAIL aspp on goals alone (placed cells 47264 against 40400; power 246.83 against 246.2 mW); scripts fail rc-correlation (stopped on the spare cells' outputs); setup-margins-top (tree 85.7 against 80 ps); handoff-check (hold and setup at the slow and typical corners); views-against-1.1 (97 top and 377 partition pins moved),37.8,0,9.5,,0,47264,6790.3,080-floorplan-2.0.rst
 100,2026-12-24,ed56421 (pins of release 1.1),both,built to GDS; partition LEF equals release 1.1's; top sign-off slack +20.2 / +8.9 ps; electrical fails: the scan_mode net unbuffered at 610 ps of slew,20.2,0,8.9,,,46769,6773.1,080-floorplan-2.0.rst
 101,2026-12-24,100 with limits alone repaired at global routing,aspp,routed to GDS (flow's figures): rejected,-616.3,-42899.5,7.0,,,57606,,080-floorplan-2.0.rst
+102,2026-12-24,deafe4f (run 099's build),both,signoff run --release: SIGNOFF PASS aspp_branch (28 checks); SIGNOFF FAIL aspp (29 passed; goals failed); DRC alone with --seed 1 to 4 at each level: PASS at all eight draws (window counts not read from the reports),37.8,0,9.5,,0,47264,6790.3,080-floorplan-2.0.rst

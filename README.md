@@ -83,8 +83,9 @@ write-data registers; the top's placed cells miss the new 40,000 goal; and the v
 RC check fail where 1.1's failed, on more ports. Commit ed56421 places every pin from 1.1's table
 (the partition's LEF then equals 1.1's, run 100), but with 1.1's pin places the top's `scan_mode`
 net stays unbuffered at 610 ps of slew, and no whole build of that commit was signed off. On run
-099's build, `signoff run --release` and four further DRC draws at each level were run as recorded
-in `runs/080-floorplan-2.0.rst`.
+099's build (run 102), `signoff run --release` gave SIGNOFF PASS for the partition (28 checks) and
+SIGNOFF FAIL for the top on its goals, and the DRC check passed on four further `--seed` draws at
+each level.
 
 ## Release 1.1
 
@@ -120,7 +121,7 @@ partition's setup margins, the cell accounting and the spare-cell check.
 Open, each in `signoff/pending` with its figures: the top's placed-cell and power goals, the top's
 `scan_mode` slew with release 1.1's pin places, the pins against release 1.1 on run 099, the clock
 tree's setup margin at the top, the RC correlation and the view check. CI (`.ci/run`) passed on
-deafe4f in 12.7 minutes.
+deafe4f in 12.7 minutes, and a CI run of cef7a92 was started and not seen to end.
 
 ## Tools
 
