@@ -136,10 +136,12 @@ dict for {net pins} $sram_loads {
 
 # An SRAM far from the early tree nets, such as the lowest bank pairs of
 # the east column, can still arrive late through its buffer's wire. Its
-# buffer then tries the four nets nearest in cost that arrive earlier by
+# buffer then tries the twelve nets nearest in cost that arrive earlier by
 # what it lacks, and stays on the one that brings the SRAM closest to its
 # lead, or where it was. Chosen by the drivers' arrivals alone, the move
-# made the column's banks later still (run 046).
+# made the column's banks later still (run 046). The four nearest alone
+# left the lowest east pair 30 to 36 ps late after 22 scan_mode buffers had
+# moved the placement a little (run 103).
 estimate_parasitics -placement
 foreach iterm $::sram_clock_pins {
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -176,7 +178,7 @@ foreach iterm $::sram_clock_pins {
   }
   set best $present
   set best_lack $lack
-  foreach entry [lrange [lsort -real -index 0 $ranked] 0 3] {
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 11] {
     set net [lindex $entry 1]
     $buffer_input connect $net
     estimate_parasitics -placement

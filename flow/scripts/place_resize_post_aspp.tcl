@@ -1,7 +1,17 @@
 # scan_mode buffers
-# Case analysis holds scan_mode constant in the functional constraints, so
-# the stock design repair leaves its net alone, and at 0.786 ns it broke
-# the slew limit in run 030. Here the nets of ports under case analysis
-# are repaired too.
+# Case analysis holds scan_mode constant in the functional constraints. The
+# stock design repair leaves such a net alone, and the placement estimate
+# gives it no wire at all: with release 1.1's pin place on the south edge,
+# the net's 430 um to the control logic in the north-west read 0 fF and
+# 25 ps of slew here, and 610 ps at sign-off (run 100). Design repair
+# therefore runs once more with the case analysis lifted from scan_mode,
+# which then reads 77 fF and about 1.1 ns, and puts it back afterwards.
+# Repair on the nets of ports under case analysis follows, as before.
 source $::env(LAYOUT_HOOKS)
+set case_ports [get_ports scan_mode]
+unset_case_analysis $case_ports
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 $case_ports
+estimate_parasitics -placement
 repair_case_port_nets
