@@ -64,21 +64,57 @@ foreach layer $layers {
 
 # extraction, which must be of this database
 read_spef $::env(RC_SPEF)
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   stop "cannot read the parasitic annotation report"
 }
-# The spare cells' outputs drive nets with no load, which extraction leaves
-# out, so drivers of such nets are not counted.
-set dangling 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
-    incr dangling
+# the drivers listed under the first count, up to the second
+set listed {}
+set section ""
+foreach line [split $annotation \n] {
+  if {[regexp {^Found \d+ unannotated drivers} $line]} {
+    set section unannotated
+  } elseif {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+    set section partial
+  } elseif {$section eq "unannotated" && [regexp {^\s+(\S+)\s*$} $line -> name]} {
+    lappend listed $name
   }
 }
-set unannotated [expr {max(0, $unannotated - $dangling)}]
-if {$unannotated > 0.01 * [llength $nets]} {
-  stop "$unannotated drivers have no extracted wire: $::env(RC_SPEF) is not of $::env(RC_DATABASE)"
+if {[llength $listed] != $unannotated} {
+  stop "the annotation report lists [llength $listed] drivers where it counts $unannotated"
+}
+# A net that extraction gives only some of its pins is another net's wire.
+if {$partial > 0.01 * [llength $nets]} {
+  stop "$partial drivers are annotated only in part: $::env(RC_SPEF) is not of $::env(RC_DATABASE)"
+}
+# Extraction covers nets with a load. Outputs on no net (the second outputs
+# of adders that the logic leaves unused, 476 on release 2.0's partition)
+# and nets without a load (the spare cells' outputs) are set apart; any
+# other driver without extracted wire counts against the SPEF.
+set block [ord::get_db_block]
+set apart 0
+set missing {}
+foreach name $listed {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set port [get_ports -quiet $name]
+    if {$port eq ""} {
+      stop "the annotation report names $name, which is neither a pin nor a port"
+    }
+    set net [$block findNet [get_full_name $port]]
+  } else {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+  }
+  if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    incr apart
+  } else {
+    lappend missing $name
+  }
+}
+puts "rc correlation: $unannotated drivers without extracted wire, $apart of them on no net or a net without a load"
+if {[llength $missing] > 0.01 * [llength $nets]} {
+  stop "[llength $missing] drivers of loaded nets have no extracted wire, first [lrange $missing 0 4]: $::env(RC_SPEF) is not of $::env(RC_DATABASE)"
 }
 set output [open $::env(RC_OUTPUT) w]
 puts $output [join [concat net estimated_ff extracted_ff [lmap layer $layers { string cat guide_ $layer _um }]] \t]
