@@ -1,5 +1,5 @@
 =================================================
-Runs 080 to 102: the top floorplan of release 2.0
+Runs 080 to 105: the top floorplan of release 2.0
 =================================================
 
 Release 2.0 set out to redesign the top's floorplan for two items that release 1.1 left open: the
@@ -258,10 +258,74 @@ being on the running clock, and the top's sequential power rose by 0.33 mW with 
 registers, against 1.27 mW less in its combinational cells. A clock gate held off for the spare
 flops was not tried.
 
+Pins of release 1.1, scan_mode and power (runs 103 to 105)
+==========================================================
+
+The placement estimate gives a net under case analysis no wire: on run 100's placement the
+``scan_mode`` net, from its pin on the south edge to the control logic in the north-west and the
+four partitions (about 430 um), read 0 fF and 25 ps of slew, so neither the stock design repair
+nor the repair of case-port nets saw it, and sign-off read 610 ps. With the case analysis lifted
+for one more design repair at placement, the same net reads 77 fF and about 1.1 ns, and the repair
+put 22 buffers on five nets (commit f192643). The 22 buffers moved the legal placement enough that
+the clock tree came out otherwise, and the lowest east bank pair's SRAM clocks stayed 30 to 36 ps
+later than half their lead after the late-SRAM move had tried four tree nets, which stopped the
+tree stage; with twelve tried, the worst ends 8.2 ps late of the full lead and the stage passes.
+
+Run 103 built both levels of f192643 (the partition from ed56421's sources, with release 1.1's
+pins). Sign-off's slack and electrical checks passed at the top: setup +17.9 ps, hold +5.6 ps, and
+no slew over its limit. The power check alone gave the partition 36.337 mW (run 099: 36.194; release
+1.1: 35.871) and the top's own share 102.23 mW (run 099: 102.05; 1.1: 102.69), so the block comes to
+about 247.6 mW against 246.2. By the partition's cell table (typical corner, its own workload), the
+rise against release 1.1 lies in its clock tree (266 cells against 185, +0.16 mW, the 42 spare flops
+on the running clock among its leaves), its combinational cells (+0.20 mW, a new synthesis of the
+folded sources) and the spare cells (+0.06 mW); the top's own share fell by 0.46 mW.
+
+Run 104 tried power recovery in the partition's repair on extracted wires (the first round gives
+setup slack over 1% of the period above the margin back for area): 3,037 cells resized, 2,485 of
+them down, area -0.7%. The partition's power fell to 36.089 mW, about 1.0 mW for the block, which
+would still miss 246.2 mW by about 0.4 mW, and sign-off's setup fell from about +35 to +14.8 ps and
+hold to +4.4 ps, below the 4 to 6 ps by which flat timing reads hold inside a block worse than the
+block alone. It was rejected. Tying the spare flops' clock pins to their group's tie cell, which
+would take them off the tree, stopped the tree stage's own check on a register without a clock
+arrival. It was not pursued, and sign-off's clock checks were not run on such a layout.
+
+Run 105 is the whole ``make signoff`` of e2f074f from a clean clone with ``--record``.
+
+Run 105 built both levels of e2f074f from a clean clone at 8 threads (about 70 minutes), with the
+same layouts as run 103. The partition gave SIGNOFF PASS with 27 checks (setup +42.7 ps, hold +5.0
+ps, 33,736 placed cells, power 36.337 mW, IR drop 0.49%). The top gave SIGNOFF FAIL: setup +17.9 ps,
+hold +5.6 ps, IR drop 1.33% and 27 checks passed, but the clocks check failed on port skew at the
+slow corner (29 of 1,211 port registers off the mean, the worst,
+``u_tile_input.u_queue.entry_slice[8].stored1``, 49.7 ps early against 45.45 ps), and the goals,
+listed as open, read 48,357 placed cells and 247.57 mW.
+
+Of the project's own checks, the scan shift, the reset outputs, the partition's setup margins, the
+floorplan checks, the cell accounting and the spare-cell check passed. Flat timing failed: setup
+-1.7 ps at one end, and hold -23.9 ps at 882 ends in functional mode and -21.3 ps at 13 in shift
+mode at the fast corner. The worst hold path starts at ``wgt_tdata[68]``, whose input budget counts
+from a register inside ``u_branch1`` that flat timing clocks at 245.0 ps, where the top's port
+register sees its clock at 292.7 ps: the reference register of the port budgets sits 48 ps before
+the port registers, as the port-skew item says from the other side. The RC correlation ran on both
+levels: 54.0% of the partition's 5,080 nets over 10 um and 53.3% of the top's 16,777 lie within 10%,
+against 90%. The top's setup margins lost 156.6 ps at placement (150 written), 95.8 ps in the clock
+tree (80) and 71.3 ps at global routing (80). The top's placed cells by kind: synthesized logic
+25,126 (sequential 7,527, combinational 17,333, clock gates 242, ties 24), spares 400, clock tree
+600, ports 697, design repair 1,741, timing repair 12,384, rebuilt logic 3,713, hold 3,688 (shift
+417, ports 1,829, functional 1,431, resets 11), scan-out 8.
+
+The hand-off views, their check and the check against release 1.1's views stopped when the disk
+filled during the run, and were run again on the same build after it. The check against release
+1.1's views passed: 1,286 pins, both outlines and the top's window as delivered. The view check
+passed at the partition at every corner (within -8.1 and +6.5 ps) and at the top at the typical and
+fast corners, and failed at the top's slow corner: hold on 70 ports between 54.6 ps pessimistic and
+12.3 ps optimistic (``csr_bready`` the most optimistic), setup on four ``scan_in`` ports up to 11.2
+ps optimistic. ``signoff run --release`` and the further DRC draws were not run on this build.
+
 Not checked
 ===========
 
 Runs 081 to 090 were judged on the flow's estimates at global routing only. Runs 091, 093, 095,
 097, 098 and 100 had sign-off's slack and electrical checks alone, not a whole sign-off. Runs 092,
 094, 096 and 101 rest on the flow's own final timing. No whole build of ed56421, whose pins are
-release 1.1's, was signed off.
+release 1.1's, was signed off before run 105. Run 104's partition had the slack, electrical and
+power checks alone.

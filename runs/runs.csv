@@ -98,3 +98,6 @@ run,date,rtl,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,recor
 100,2026-12-24,ed56421 (pins of release 1.1),both,built to GDS; partition LEF equals release 1.1's; top sign-off slack +20.2 / +8.9 ps; electrical fails: the scan_mode net unbuffered at 610 ps of slew,20.2,0,8.9,,,46769,6773.1,080-floorplan-2.0.rst
 101,2026-12-24,100 with limits alone repaired at global routing,aspp,routed to GDS (flow's figures): rejected,-616.3,-42899.5,7.0,,,57606,,080-floorplan-2.0.rst
 102,2026-12-24,deafe4f (run 099's build),both,signoff run --release: SIGNOFF PASS aspp_branch (28 checks); SIGNOFF FAIL aspp (29 passed; goals failed); DRC alone with --seed 1 to 4 at each level: PASS at all eight draws (window counts not read from the reports),37.8,0,9.5,,0,47264,6790.3,080-floorplan-2.0.rst
+103,2026-12-24,f192643 (pins of release 1.1; scan_mode repaired at placement),both,built to GDS (partition rebuilt from ed56421's sources); top sign-off slack and electrical checks pass: setup +17.9 ps and hold +5.6 ps; the scan_mode net buffered; power alone: partition 36.337 mW and the top's own 102.23 mW,17.9,0,5.6,,,48283,,080-floorplan-2.0.rst
+104,2026-12-24,103 with power recovery on extracted wires in the partition (trial worktree),aspp_branch,routed to GDS; sign-off slack and electrical checks pass: setup +14.8 ps and hold +4.4 ps; power 36.089 mW against 36.337: rejected,14.8,0,4.4,,,33684,,080-floorplan-2.0.rst
+105,2026-12-24,e2f074f (2.0 candidate with release 1.1's pins),both,make signoff from a clean clone with --record: SIGNOFF PASS aspp_branch (27 checks); SIGNOFF FAIL aspp on the clocks check (port skew 49.7 ps against 45.45 on 29 of 1211 port registers) with the goals open (placed cells 48357; power 247.57 mW); own flat timing fails (setup -1.7 ps; hold -23.9 ps in func and -21.3 ps in shift at the fast corner),17.9,0,5.6,,0,48357,,080-floorplan-2.0.rst

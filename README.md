@@ -11,16 +11,18 @@ of release 1.1.*
 
 ## Released view
 
-Release 1.1 (commit 4150e54, run 078) stays the chip's view of the block. Release 2.0 was built
-and judged from a clean clone of commit deafe4f (run 099) and is not released, because it falls
-short of release 1.1 at the top: the sign-off command gives SIGNOFF FAIL on two goals (placed cells
-and power), and the pin placer moved pins that the chip has floorplanned round (Release 2.0). The
-block is not signed off by the specification's definition in either release.
+Release 1.1 (commit 4150e54, run 078) stays the chip's view of the block. Release 2.0 is not
+released: run 099 (commit deafe4f) gave SIGNOFF FAIL at the top on two goals (placed cells and
+power) with pins moved from release 1.1's places, and run 105 (commit e2f074f), which keeps every
+pin where release 1.1 has it, gave SIGNOFF FAIL at the top on the clocks check's port skew with the
+same two goals open, and fails the project's flat timing in hold (Release 2.0). The block is not
+signed off by the specification's definition in either release.
 
 ## Targets and results
 
-Figures of release 2.0 are from run 099 and those of release 1.1 from run 078, each a `make signoff`
-from a clean clone with `--record`. Run numbers refer to `runs/runs.csv`. `runs/signoff-2.0.txt`
+Figures of release 2.0 in this table are from run 099 and those of release 1.1 from run 078, each a
+`make signoff` from a clean clone with `--record`; run 105's figures, with release 1.1's pins, are
+under Release 2.0 and in `runs/runs.csv`. Run numbers refer to `runs/runs.csv`. `runs/signoff-2.0.txt`
 holds excerpts of run 099's reports, and `runs/080-floorplan-2.0.rst` compares the two releases.
 
 | target | specification | `aspp_branch` 2.0 (1.1) | `aspp` 2.0 (1.1) |
@@ -78,14 +80,32 @@ wider column channels, fewer banks in the column, and the banks' pin registers m
 Each did worse at global routing (`runs/080-floorplan-2.0.rst`), so 2.0 keeps 1.1's places.
 
 Where run 099 falls short of release 1.1: the pin placer moved 97 of the top's pins and 377 of the
-partition's; the top's power is 0.63 mW higher, mostly the spare flops on the running clock and the
-write-data registers; the top's placed cells miss the new 40,000 goal; and the view check and the
-RC check fail where 1.1's failed, on more ports. Commit ed56421 places every pin from 1.1's table
-(the partition's LEF then equals 1.1's, run 100), but with 1.1's pin places the top's `scan_mode`
-net stays unbuffered at 610 ps of slew, and no whole build of that commit was signed off. On run
-099's build (run 102), `signoff run --release` gave SIGNOFF PASS for the partition (28 checks) and
-SIGNOFF FAIL for the top on its goals, and the DRC check passed on four further `--seed` draws at
-each level.
+partition's; the top's power is 0.63 mW higher; the top's placed cells miss the new 40,000 goal;
+and the view check and the RC check fail where 1.1's failed. On run 099's build (run 102), `signoff
+run --release` gave SIGNOFF PASS for the partition (28 checks) and SIGNOFF FAIL for the top on its
+goals, and the DRC check passed on four further `--seed` draws at each level.
+
+Commit ed56421 places every pin from release 1.1's table, and commit f192643 buffers the top's
+`scan_mode` net, which the placement estimate had left without wire once its pin stood in 1.1's
+place (610 ps of slew at sign-off, run 100). Run 105 built and judged commit e2f074f from a clean
+clone with `--record`:
+
+| | `aspp_branch` | `aspp` |
+|---|---|---|
+| verdict | SIGNOFF PASS, 27 checks | SIGNOFF FAIL: clocks (port skew 49.7 ps against 45.45 ps on 29 of 1,211 port registers); goals open |
+| setup, hold | +42.7 ps, +5.0 ps | +17.9 ps, +5.6 ps |
+| flat timing (own check) | | setup -1.7 ps, hold -23.9 ps (functional) and -21.3 ps (shift): fails |
+| placed cells, power | 33,736, 36.337 mW | 48,357 against 40,400, 247.57 mW against 246.2 |
+| setup margins lost | 31.2, -0.5, -0.8 ps against 50, 25, 25 | 156.6, 95.8, 71.3 ps against 150, 80, 80 |
+| RC correlation (own check) | 54.0% within 10% (90% needed) | 53.3% |
+
+Run 105's hand-off views, their check and the check against release 1.1's views were run again on
+its build after the disk filled during the run: the check against release 1.1's views passes (1,286 pins, both
+outlines and the window as delivered), and the view check passes at the partition at every corner
+and at the top at the typical and fast corners, and fails at the top's slow corner (hold on 70 ports
+between 54.6 ps pessimistic and 12.3 ps optimistic, setup on 4 `scan_in` ports up to 11.2 ps
+optimistic). `signoff run --release` and the further
+DRC draws were not run on run 105's build. `runs/080-floorplan-2.0.rst` gives the runs in full.
 
 ## Release 1.1
 
@@ -113,15 +133,14 @@ levels on that build (run 074). It has the same three own checks open.
 Closed: the RTL of both levels at full size, the outline 325.944 x 271.62 um fixed at RTL freeze,
 the specification, interface manual and design reviews, the reference model and testbench,
 coverage and mutants at both levels, releases 1.0 and 1.1 signed off by the sign-off command, and
-in release 2.0's run 099 SIGNOFF PASS of the partition and every check of the top but its goals.
-The project's own checks of run 099 pass but for those listed: flat timing in both modes, the scan
-shift of all 56 chains, the reset outputs, the floorplan and scan targets (spares apart), the
-partition's setup margins, the cell accounting and the spare-cell check.
+in release 2.0's runs 099 and 105 SIGNOFF PASS of the partition. Run 105 (commit e2f074f) keeps
+release 1.1's pins and buffers the top's `scan_mode` net; its own checks pass for the scan shift of
+all 56 chains, the reset outputs, the floorplan and scan targets, the partition's setup margins,
+the cell accounting and the spare-cell check, and the RC correlation now runs on both levels.
 
-Open, each in `signoff/pending` with its figures: the top's placed-cell and power goals, the top's
-`scan_mode` slew with release 1.1's pin places, the pins against release 1.1 on run 099, the clock
-tree's setup margin at the top, the RC correlation and the view check. CI (`.ci/run`) passed on
-deafe4f in 12.7 minutes, and a CI run of cef7a92 was started and not seen to end.
+Open, each in `signoff/pending` with its figures: the top's port skew and flat timing on run 105,
+the top's placed-cell and power goals, the top's setup margins, the RC correlation and the view
+check at the top's slow corner. The check against release 1.1's views passes on run 105. CI (`.ci/run`) passed on deafe4f in 12.7 minutes and on cef7a92 in 11.2 minutes.
 
 ## Tools
 
