@@ -138,7 +138,8 @@ ABSTRACT_FILES_aspp := $(VIEWS)/aspp_branch.lef $(foreach corner,$(ABSTRACT_CORN
 
 $(foreach level,$(LEVELS),$(eval $(call flow_level,$(level))))
 
-$(ABSTRACT_FILES_aspp): $(BUILD)/aspp_branch/views.done ;
+PARTITION_CLOCK_FILES := $(foreach corner,$(ABSTRACT_CORNERS),$(VIEWS)/aspp_branch_$(corner)_clock.txt)
+$(ABSTRACT_FILES_aspp) $(PARTITION_CLOCK_FILES): $(BUILD)/aspp_branch/views.done ;
 
 abstract: aspp_branch-views
 pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/layout.png)

@@ -53,7 +53,7 @@ include flow/aspp/backend.mk
 
 TOP_BACKEND_DIR := $(aspp_DIR)
 TOP_BACKEND_RESULTS := $(aspp_RESULTS)
-TOP_BACKEND_SETTINGS := flow/aspp/backend.mk flow/aspp/config.mk $(SDC_aspp) $(ABSTRACT_FILES_aspp)
+TOP_BACKEND_SETTINGS := flow/aspp/backend.mk flow/aspp/config.mk $(SDC_aspp) $(ABSTRACT_FILES_aspp) $(PARTITION_CLOCK_FILES)
 
 .PHONY: aspp-cts aspp-grt aspp-route aspp-final
 

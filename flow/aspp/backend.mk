@@ -1,9 +1,9 @@
 # clock tree
 # One tree from core_clk. The control clock gate hangs on it, so ctl_clk
-# is balanced with the core registers, and each partition's clock pin is
-# balanced against the insertion delay of its timing view (about 220 ps
-# at the slow corner), so that the top's registers that face a partition
-# see about the same arrival as the registers inside it. Timing is
+# is balanced with the core registers. The tree balances each partition's
+# clock pin against the latest register of its timing view, and the hook
+# then delays the pin until the mean of the partition's registers (207 ps
+# behind the pin at the slow corner) meets the top's own. Timing is
 # repaired in the hook, after the constraints are read again on the built
 # tree. Register clock pins aim at 45 ps of slew at the slow corner, which
 # keeps the typical corner inside the specification's 60 ps.
@@ -27,6 +27,10 @@ BACKEND_aspp += CTS_SRAM_LEAD=40
 BACKEND_aspp += CTS_SRAM_LEAD_fakeram7_64x256=35
 BACKEND_aspp += CTS_SRAM_BUFFER=BUFx8_ASAP7_75t_L
 BACKEND_aspp += CTS_PARTITION_VIEW=$(abspath $(VIEWS))/aspp_branch_slow.lib
+BACKEND_aspp += CTS_PARTITION_CLOCK=$(abspath $(VIEWS))/aspp_branch_slow_clock.txt
+BACKEND_aspp += CTS_PARTITION_BUFFER=BUFx12f_ASAP7_75t_R
+BACKEND_aspp += CTS_EARLY_GROUP=35
+BACKEND_aspp += CTS_GROUP_BUFFER=BUFx10_ASAP7_75t_R
 
 # repair margins
 # Setup keeps 80 ps after the clock tree. The stages after it took up to

@@ -193,6 +193,73 @@ foreach iterm $::sram_clock_pins {
   puts [format "clock tree: %s %.1f ps late, its buffer on %s, now %.1f ps late" [get_full_name $pin] $lack [$best getName] $best_lack]
 }
 
+# partitions' registers at the top's mean
+# The tree balances each partition's clock pin against the latest register
+# of its view, so the partitions' registers came 61 ps before the top's at
+# the slow corner (run 105). A flat analysis counts the port budgets from
+# the mean of every register, which then lay 42 ps before the top's port
+# registers, and their inputs missed hold by up to 24 ps. Each partition
+# pin gets buffers ahead of it until the mean of its registers, which the
+# partition's views record, comes within half a buffer of the top's.
+set handle [open $::env(CTS_PARTITION_CLOCK)]
+set record [read $handle]
+close $handle
+if {![regexp {mean_register_arrival ([0-9.]+)} $record -> partition_mean]} {
+  error "clock tree: no mean register arrival in $::env(CTS_PARTITION_CLOCK)"
+}
+set mean_slow [register_mean slow]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(CTS_PARTITION_MASTER)} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/core_clk]
+  set lack [expr {$mean_slow - [clock_arrival $pin slow] - $partition_mean}]
+  set first $lack
+  set step 20.0
+  set added 0
+  while {$lack > $step / 2.0 && $added < 6} {
+    insert_buffer -buffer_cell $::env(CTS_PARTITION_BUFFER) -load_pins $pin -buffer_name partition_clock_delay -net_name partition_clock
+    estimate_parasitics -placement
+    set now [expr {$mean_slow - [clock_arrival $pin slow] - $partition_mean}]
+    set step [expr {max($lack - $now, 5.0)}]
+    set lack $now
+    incr added
+  }
+  puts [format "clock tree: %s registers %.1f ps before the top's mean at the slow corner, %d buffers ahead of its pin, now %.1f" \
+    [$inst getName] $first $added $lack]
+}
+
+# early register groups
+# Registers behind a clock gate with no buffer under it, such as the
+# one-bit last slices of the input queues, came up to 50 ps before the
+# mean (run 105), past the 5% of the period that sign-off allows port
+# registers. A tree net whose registers come more than CTS_EARLY_GROUP
+# before the top's mean at the slow corner gets a buffer in front of them.
+set groups [dict create]
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set inst [get_property $pin instance]
+  if {[get_property $inst is_macro] || [get_property $inst is_memory]} {
+    continue
+  }
+  dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set delayed 0
+dict for {net pins} $groups {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin slow]}]
+  }
+  set early [expr {$mean_slow - $sum / [llength $pins]}]
+  if {$early <= $::env(CTS_EARLY_GROUP)} {
+    continue
+  }
+  insert_buffer -buffer_cell $::env(CTS_GROUP_BUFFER) -load_pins $pins -buffer_name group_clock_delay -net_name group_clock
+  incr delayed
+  puts [format "clock tree: %d registers on %s %.1f ps before the mean at the slow corner, buffered" [llength $pins] $net $early]
+}
+estimate_parasitics -placement
+puts "clock tree: $delayed register groups buffered"
+
 # timing with the built tree
 # The constraints are read again so that the port budgets count from the
 # registers' mean arrival.
@@ -212,9 +279,10 @@ check_placement
 estimate_parasitics -placement
 
 # clock tree reports
-# A partition's registers see its clock pin's arrival plus the insertion
-# delay of its slow timing view (max_clock_tree_path at the sharpest
-# edge), which the report sets against the top's own mean register.
+# A partition's registers see its clock pin's arrival plus their mean
+# arrival behind the pin, and the latest of them the insertion delay of
+# its slow timing view (max_clock_tree_path at the sharpest edge), which
+# the report sets against the top's own mean register.
 set handle [open $::env(CTS_PARTITION_VIEW)]
 set view [read $handle]
 close $handle
@@ -247,8 +315,8 @@ foreach inst [$block getInsts] {
   }
   set pin [get_pins [$inst getName]/core_clk]
   set slow [clock_arrival $pin slow]
-  puts $handle [format "%s arrival slow %.1f fast %.1f, registers inside about %.1f at slow" \
-    [get_full_name $pin] $slow [clock_arrival $pin fast] [expr {$slow + $insertion}]]
+  puts $handle [format "%s arrival slow %.1f fast %.1f, registers inside %.1f on the mean and %.1f at the latest at slow" \
+    [get_full_name $pin] $slow [clock_arrival $pin fast] [expr {$slow + $partition_mean}] [expr {$slow + $insertion}]]
 }
 close $handle
 if {[llength $late_srams] > 0} {

@@ -13,6 +13,30 @@ set_propagated_clock [all_clocks]
 
 set corner [lindex $::env(CORNERS) 0]
 write_timing_model -scene $corner $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+
+# mean register clock arrival behind the clock pin
+# The view gives only the earliest and latest register. The top's tree
+# needs the mean, so that the partition's registers meet its own.
+set count 0
+set sum 0.0
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set inst [get_property $pin instance]
+  if {[get_property $inst is_macro] || [get_property $inst is_memory]} {
+    continue
+  }
+  with_output_to_variable text [list report_arrival -scene $corner -digits 2 $pin]
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "final_views: no rising clock arrival at [get_full_name $pin]"
+  }
+  set sum [expr {$sum + ($early + $late) / 2.0}]
+  incr count
+}
+if {$count == 0} {
+  error "final_views: no registers"
+}
+set handle [open $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_${corner}_clock.txt w]
+puts $handle [format "mean_register_arrival %.2f registers %d" [expr {$sum / $count}] $count]
+close $handle
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
 }
