@@ -257,9 +257,19 @@ of its own on the tree net whose fast-corner arrival is nearest 45 ps before its
 0.5 ps a micron of distance. The lead is 40 ps for the tile banks and 35 ps for the pool SRAM, so
 that the slow corner, which takes them about twice as early, does not cost their inputs too much
 setup, and hold repair pads the rest of the 50 ps. An SRAM still late through its buffer's wire
-has the buffer tried on the four nearest earlier nets and left on the best by measured arrival,
-and the stage stops if any SRAM is less than half its lead early. Each partition's clock pin is
-balanced against the insertion delay of its slow timing view.
+has the buffer tried on the twelve nearest earlier nets and left on the best by measured arrival,
+and the stage stops if any SRAM is less than half its lead early.
+
+The tree balances each partition's clock pin against the latest register of its slow timing view,
+which left the partitions' registers 61 ps before the top's mean at the slow corner (run 105). The
+port budgets of a flat analysis count from the mean of every register of the block, so they then
+stood 42 ps before the top's port registers, and the ports missed hold in flat timing. The
+partition's views therefore record the mean clock arrival of its registers behind the pin (207 ps
+at the slow corner), and after the tree each partition pin gets BUFx12f buffers ahead of it until
+that mean meets the top's within half a buffer (three or four per pin). A tree net whose registers
+come more than 35 ps before the mean gets a BUFx10 in front of them, which takes 51 groups, among
+them the input queues' one-bit last slices that hang on their clock gates without a buffer and
+came 50 ps early. Sign-off's port skew is then 43.0 ps against 45.45 ps (run 106).
 
 Power grid
 ==========

@@ -31,13 +31,13 @@ KINDS = [
 ]
 
 # cells that the flow adds, by the name prefixes of its steps
-# Clock tree: the tree builder's buffers and the SRAM clock buffers of the
-# clock tree hooks. Port buffers come from the placement stage, scan-out
+# Clock tree: the tree builder's buffers and the SRAM, partition and
+# register-group clock buffers of the clock tree hooks. Port buffers come from the placement stage, scan-out
 # buffers from the chain stitcher. Design repair names its buffers after the
 # limit that it mends, and timing repair rebuffers, rebuilds logic and pads
 # hold. The gates of a functional ECO carry its prefix.
 FLOW_NAMES = [
-    (r"clkbuf_\w+|clkload\d+|sram_clock_buffer\w*", "clock tree", "buffer"),
+    (r"clkbuf_\w+|clkload\d+|(sram_clock_buffer|partition_clock_delay|group_clock_delay)\w*", "clock tree", "buffer"),
     (r"scan_out_buffer_\d+", "scan-out buffers", "buffer"),
     (r"(input|output)\d+", "port buffers", "buffer"),
     (r"(load_slew|max_length|max_cap|fanout|wire)\d+", "design repair buffers", "buffer"),
