@@ -10,25 +10,27 @@ give what the chip receives and what it must provide at the boundary. Figures na
 ``runs/runs.csv`` that made them. Release 1.1 is commit 4150e54, built and judged by run 078, a
 ``make signoff`` from a clean checkout that rebuilds release 1.0 and applies the ECO of 1.1 to it,
 and it stays the chip's view of the block. Release 1.0 is commit b82dd80, run 073. Release 2.0 was
-built by run 099 and is not released (Release 2.0 below). Figures of the routed layouts that the
+built by run 107 and is not released (Release 2.0 below). Figures of the routed layouts that the
 ECO leaves as they were are given from run 073.
 
 Release 2.0
 ===========
 
-Release 2.0 is not released. Its candidate, commit deafe4f (run 099), keeps release 1.1's function,
-ports, outlines and keep-out window, but the pin placer moved 97 of the top's pins and 377 of the
-partition's from the places that release 1.1's views give, which ``make views-against-1.1`` reports
-against the committed table of 1.1's views (``doc/views_release_1.1.tsv``). Its top also misses its
-placed-cell and power goals. The chip should keep release 1.1's views. Commit ed56421 places every
-pin from that table, and its partition LEF equals release 1.1's (run 100), but its top's
-``scan_mode`` net is left with too much slew, and no whole build of it was signed off.
+Release 2.0 is not released. Its best commit, 724796e (run 107), keeps release 1.1's function,
+ports, outlines and keep-out window, and every pin in the place and on the layer that release 1.1's
+views give, which ``make views-against-1.1`` checks against the committed table of 1.1's views
+(``doc/views_release_1.1.tsv``). Its top misses its placed-cell and power goals, so the chip should
+keep release 1.1's views. An earlier candidate, commit deafe4f (run 099), had pins moved by the pin
+placer.
 
-Against release 1.1, run 099's views differ as follows. The LEFs keep both outlines, the window
-and the supply pins, and move the pins above. The Liberty models, netlists, SPEF and GDS are
-rewritten from new layouts: each tile bank has 32 more registers at its pins, both levels carry
-spare cells, and the top has about 6,000 fewer buffers. The port constraints are written from the
-new layouts in the same way.
+Against release 1.1, run 107's views differ as follows. The LEFs are unchanged in outline, window,
+supply and pins. The Liberty models, netlists, SPEF and GDS are rewritten from new layouts: each
+tile bank has 32 more registers at its pins, both levels carry spare cells, and the top has about
+6,000 fewer repair and hold buffers. The clock reaches the block's registers later, because each partition's clock
+pin is now delayed until the partition's registers meet the top's: the mean register arrival is
+509 ps at the slow corner, 370 ps at the typical and 291 ps at the fast (release 1.1: 390, 275 and
+211 ps), and every port register lies within 43.8 ps of it at the slow corner. The port
+constraints are written from the new layouts in the same way.
 
 Spare cells
 -----------
@@ -37,7 +39,7 @@ Both levels of release 2.0 carry spare cells for metal-only changes: 42 groups i
 and 50 at the top. Each group holds a tie cell, a NAND2, NOR2, AOI22, OAI22, an inverter, a buffer
 and a scan flop, named ``spare_gN_`` with the group's number. Every input is on the group's tie
 cell, every output is free, the gates are dont_touch, and the flop is clocked by ``core_clk`` in no
-scan chain. ``doc/spare_cells.rst`` lists each group with its place, from run 099's layouts. A
+scan chain. ``doc/spare_cells.rst`` lists each group with its place, from run 107's layouts. A
 change that uses a spare must clear its dont_touch and that of its tie net first.
 
 Views

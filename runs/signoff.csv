@@ -2,18 +2,18 @@ name,figure,value
 aspp,bench_channel_cycles,144
 aspp,bench_conflict_stall_percent,0
 aspp,bench_image_hold_cycles,0
-aspp,cell_area_um2,6964.9
+aspp,cell_area_um2,6973.96
 aspp,core_area_um2,87275.9
 aspp,die_area_um2,88532.9
 aspp,excepted_endpoints,0
 aspp,exceptions,4
-aspp,hold_slack_ns,0.005596
+aspp,hold_slack_ns,0.008885
 aspp,period_ns,0.909
-aspp,power_mw,247.575
-aspp,setup_slack_ns,0.017874
+aspp,power_mw,247.769
+aspp,setup_slack_ns,0.040749
 aspp,synth_cells,26928
 aspp,timed_endpoints,35434
-aspp,wire_length_um,639220
+aspp,wire_length_um,638139
 aspp_branch,bench_channel_cycles,144
 aspp_branch,bench_conflict_stall_percent,0
 aspp_branch,bench_image_hold_cycles,0
