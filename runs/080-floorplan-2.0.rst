@@ -1,5 +1,5 @@
 =================================================
-Runs 080 to 105: the top floorplan of release 2.0
+Runs 080 to 108: the top floorplan of release 2.0
 =================================================
 
 Release 2.0 set out to redesign the top's floorplan for two items that release 1.1 left open: the
@@ -216,39 +216,51 @@ Release 1.1 against 2.0
    * - figure
      - release 1.1 (078)
      - release 2.0 (099)
+     - release 2.0 (107)
    * - setup at sign-off, partition and top
      - +27.0, +13.7 ps
      - +40.8, +37.8 ps
+     - +42.7, +40.7 ps
    * - hold at sign-off, partition and top
      - +6.1, +7.0 ps
      - +8.8, +9.5 ps
+     - +5.0, +8.9 ps
    * - flat timing: setup, hold, hold in shift
      - +9.5, +6.9, +3.7 ps
      - +8.9, +5.4, +3.9 ps
+     - +35.8, +7.5, +9.1 ps
    * - top margin losses: placement, tree, global route (margins)
      - 143.0, 108.5, 60.7 ps (100, 80, 80)
      - 139.1, 85.7, 48.2 ps (150, 80, 80)
+     - 154.0, 40.9, 26.8 ps (150, 80, 80)
    * - placed cells besides taps, partition and top
      - 32,704, 53,128
      - 33,020, 47,264 (336 and 400 spare cells)
+     - 33,736, 48,524 (336 and 400 spare cells)
    * - top: timing repair and rebuilt logic, design repair, hold buffers
      - 14,707, 6,868, 6,104
      - 15,180, 2,012, 2,781
+     - 15,714, 1,301, 4,480
    * - top hold buffers: shift mode, ports, functional
      - 2,539, 2,516, 1,029
      - 228, 2,211, 320
+     - 425, 2,707, 1,322
    * - power on the workload, top with partitions
      - 246.2 mW
      - 246.8 mW
+     - 247.8 mW
    * - static IR drop at the top, VDD and VSS
      - 1.37%, 1.16%
      - 1.39%, 1.17%
+     - 1.33%, 1.18%
    * - SLVT share, partition and top
      - 21.9%, 6.1%
      - 21.5%, 7.4%
+     - 21.2%, 7.4%
    * - hold buffers, share of cell area, partition and top
      - 2.9%, 7.0%
      - 1.8%, 3.3%
+     - 2.2%, 5.2%
 
 The placed-cell goal is missed by 6,864 cells. Timing repair, which timing-driven placement keeps,
 and design repair still take about 17,000 cells on the band's and the column's long wires, which
@@ -257,6 +269,12 @@ margin. Power rose by 0.66 mW: the spare cells draw 0.29 mW in both levels toget
 being on the running clock, and the top's sequential power rose by 0.33 mW with the write-data
 registers, against 1.27 mW less in its combinational cells. A clock gate held off for the spare
 flops was not tried.
+
+Run 107, with release 1.1's pins, misses the placed-cell goal by 8,124 cells and the power goal by
+1.57 mW. Against run 105 the top holds 878 more hold buffers on ports (496 more than run 099),
+since the partitions' registers now meet the top's mean, and its clock tree draws 0.17 mW more with
+the added buffers. Against run 099 the partition draws 0.14 mW more (36.337 mW), four times over in
+the block.
 
 Pins of release 1.1, scan_mode and power (runs 103 to 105)
 ==========================================================
@@ -321,6 +339,90 @@ fast corners, and failed at the top's slow corner: hold on 70 ports between 54.6
 12.3 ps optimistic (``csr_bready`` the most optimistic), setup on four ``scan_in`` ports up to 11.2
 ps optimistic. ``signoff run --release`` and the further DRC draws were not run on this build.
 
+Clock balance of the partitions (runs 106 to 108)
+==================================================
+
+Run 105's flat failure and its port skew had one cause, the arrival of the clock at the registers.
+A session on run 105's routed layout (slow corner, extracted wires, the arrival of each register
+taken midway between early and late as sign-off takes it) read the top's 7,392 registers at a mean
+of 505.6 ps and the partitions' 16,184 at 444.1 ps. The tree balances each partition's clock pin
+against the latest register of its slow view (``max_clock_tree_path``), and the mean of the
+partition's registers lies about 21 ps before that register, so the partitions came 61 ps early.
+Sign-off at the top reads the partitions through their views and takes the mean of the top's own
+registers, while flat timing takes the mean of all of them, 463.4 ps, so flat timing counted the
+input budgets from a register 42 ps before the top's mean. On the top's own tree, the input
+queues' one-bit last slices (``u_tile_input.u_queue.entry_slice[8]``) hang on their clock gates
+without a buffer under them and came 49 ps before the mean, and 47 register groups lay more than
+35 ps before it.
+
+Commit 724796e makes the partition's views record the mean arrival of its registers behind the
+clock pin at each corner (207.2 ps slow, 147.6 typical, 114.2 fast), and after the tree the top's
+clock hook delays each partition pin with BUFx12f buffers until that mean meets the top's within
+half a buffer: three or four buffers a pin, leaving the partitions 6 to 10 ps early at the slow
+corner by the estimate. Each tree net whose registers come more than 35 ps before the mean gets a
+BUFx10 in front of them (51 groups). The clock hook reports::
+
+    clock tree: u_branch0 registers 74.0 ps before the top's mean at the slow corner, 4 buffers ahead of its pin, now -6.3
+    clock tree: u_branch1 registers 62.5 ps before the top's mean at the slow corner, 3 buffers ahead of its pin, now -7.8
+    clock tree: 1 registers on _08836_ 46.9 ps before the mean at the slow corner, buffered
+    clock tree: 51 register groups buffered
+
+Run 106 rebuilt the top from the tree on run 105's partition. Sign-off's clocks check passed (port
+skew 43.0 ps against 45.45 ps at the slow corner, the worst now a late register,
+``u_wgt_dist.branch_data[142]``), setup rose from +17.9 to +40.7 ps and hold from +5.6 to +8.9 ps,
+and flat timing passed (setup +35.8 ps, hold +7.5 ps and +9.1 ps in shift). The paths from the
+partitions into the top lost what the early partition clock had given them (the worst,
+``wgt_ready`` into ``u_wgt_dist.u_queue.count``, had +33.4 ps in run 105), and those from the top
+into the partitions gained it. Sign-off found no setup miss after the tree stage's repair.
+The hold of the top's paths into the partitions now rests on the partition's own input budgets,
+and the top's hold buffers on ports rose from 1,829 to 2,707.
+
+Run 107 is ``make signoff NUM_CORES=8 SIGNOFF_RUN_ARGS=--record`` from a clean clone of 724796e (70
+minutes), with the same layouts as run 106. The partition gave SIGNOFF PASS with 27 checks. The top
+gave SIGNOFF OPEN: 28 checks passed, and the goals, which are on the pending list, read::
+
+    fail placed_cells: 48524 (at most 40400)
+    fail power_mw: 247.77 (at most 246.2)
+
+The added clock buffers raised the top's clock power from 2.96 to 3.13 mW. Of the project's own
+checks, flat timing, the scan shift of all 56 chains, the reset outputs, the partition's setup
+margins, the floorplan checks, the spare-cell check and the check against release 1.1's views
+passed. These failed:
+
+- ``cell-accounting``: 66 cells of no known kind, the new partition and group clock buffers.
+  Commit 16a1826 counts them as clock tree, and the check then passes on run 107's build.
+- ``setup-margins-top``: placement lost 154.0 ps against 150 ps, on the ``SI`` pin of the first
+  register of a result queue's scan chain, whose path from its ``scan_in`` port gains port hold
+  buffers after the tree. The clock tree lost 40.9 ps and global routing 26.8 ps against 80 ps
+  each (run 105: 95.8 and 71.3 ps).
+- ``handoff-check``: the top's view at the slow corner, as in run 105 (hold on 67 ports between
+  53.9 ps pessimistic and 12.7 ps optimistic at ``csr_bready``, setup on 6 ``scan_in`` ports up to
+  11.9 ps optimistic). The partition's views and the top's at the typical and fast corners pass.
+  The optimism at ``csr_bready`` scales with the corner (12.7, 8.1 and 5.4 ps), as 5% of a clock
+  latency would.
+- ``rc-correlation``: 54.0% of the partition's 5,080 nets and 52.6% of the top's 16,377 within 10%.
+
+The top's placed cells by kind in run 107, besides 9,673 taps: synthesized logic 25,265
+(sequential 7,527, combinational 17,472, clock gates 242, ties 24), spares 400, clock tree 666,
+ports 689, design repair 1,301, timing repair 12,361, rebuilt logic 3,353, hold 4,480 (shift 425,
+ports 2,707, functional 1,322, resets 26) and scan-out 9, 48,524 in all.
+
+Run 108 ran ``signoff run signoff/NAME.toml --release`` on run 107's build, one level after the
+other, and the DRC check alone with ``--seed`` 1 to 4 at each level, each with its own ``--out``.
+The partition gave SIGNOFF PASS with 28 checks, the record included, and the top SIGNOFF FAIL with
+29 checks passed and its goals failed::
+
+    fail placed_cells: 48524 (at most 40400)
+    fail power_mw: 247.77 (at most 246.2)
+    SIGNOFF FAIL aspp (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults
+
+The DRC check passed at all four draws of the partition (354 to 404 s each) and at all four of the top
+(3,011 to 3,164 s each, with two draws running side by side at three threads each).
+Each draw checks 36 of the partition's 150 windows and 185 of the top's 924. Together with the
+default draw, which the release run repeated, they covered 87 of the partition's windows and
+at least 355 of the top's. The count merges windows whose cells lie within 3 um of each other's
+centre, which gives 181 for the 185 windows of a single top draw.
+
 Not checked
 ===========
 
@@ -329,3 +431,10 @@ Runs 081 to 090 were judged on the flow's estimates at global routing only. Runs
 094, 096 and 101 rest on the flow's own final timing. No whole build of ed56421, whose pins are
 release 1.1's, was signed off before run 105. Run 104's partition had the slack, electrical and
 power checks alone.
+
+Run 106 had sign-off's slack, electrical and clocks checks and the project's flat timing alone. The
+partition and top clock arrivals that run 105's analysis gives above come from a session outside
+the flow and the checks. How many DRC windows the draws of run 108 covered together was counted
+from the window clips that sign-off leaves, by the extent of their front-end layers, with a script
+that is not in the repository. The placement loss on the scan path was not repaired, and the cause
+of the top view's optimism at the slow corner was not found.

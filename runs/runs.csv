@@ -103,3 +103,4 @@ run,date,rtl,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,recor
 105,2026-12-24,e2f074f (2.0 candidate with release 1.1's pins),both,make signoff from a clean clone with --record: SIGNOFF PASS aspp_branch (27 checks); SIGNOFF FAIL aspp on the clocks check (port skew 49.7 ps against 45.45 on 29 of 1211 port registers) with the goals open (placed cells 48357; power 247.57 mW); own flat timing fails (setup -1.7 ps; hold -23.9 ps in func and -21.3 ps in shift at the fast corner),17.9,0,5.6,,0,48357,,080-floorplan-2.0.rst
 106,2026-12-24,724796e (partition clock pins delayed to the top's mean; early register groups buffered),aspp,built from the clock tree to GDS on run 105's partition; sign-off slack electrical and clocks checks pass (port skew 43.0 ps against 45.45); setup +40.7 ps and hold +8.9 ps; own flat timing passes (setup +35.8 ps; hold +7.5 ps and +9.1 ps in shift),40.7,0,8.9,,,48524,,080-floorplan-2.0.rst
 107,2026-12-24,724796e (2.0 candidate),both,make signoff from a clean clone with --record: SIGNOFF PASS aspp_branch (27 checks); SIGNOFF OPEN aspp (28 checks passed; goals open: placed cells 48524 against 40400 and power 247.77 mW against 246.2); own checks fail for RC correlation (54.0% and 52.6%); top setup margins (placement 154.0 ps against 150); the top's view at the slow corner; and cell accounting (66 new clock buffers of no known kind; passes with 16a1826 on the same build),40.7,0,8.9,,0,48524,,080-floorplan-2.0.rst
+108,2026-12-24,724796e (run 107's build),both,signoff run --release: SIGNOFF PASS aspp_branch (28 checks with the record); SIGNOFF FAIL aspp on its goals alone (29 passed); DRC alone with --seed 1 to 4 at each level passes at all eight draws (87 of 150 partition windows and at least 355 of 924 top windows covered with the default draw),40.7,0,8.9,,0,48524,,080-floorplan-2.0.rst

@@ -4,44 +4,44 @@ Gandia-ASPP is the atrous spatial pyramid pooling engine of an automotive segmen
 
 ![aspp after placement](runs/pictures/aspp_placed.png)
 
-*`aspp` after placement, 325.9 x 271.6 um, run 099 (release 2.0 candidate, commit deafe4f): the
+*`aspp` after placement, 325.9 x 271.6 um, run 107 (release 2.0 candidate, commit 724796e): the
 four partitions in a 2x2 block with 11.88 um channels, eight tile banks at the band's west end,
-eight in the east column above the keep-out, and the pool SRAM at the band's east end, the places
-of release 1.1.*
+eight in the east column above the keep-out, the pool SRAM at the band's east end, and every pin
+in release 1.1's place.*
 
 ## Released view
 
 Release 1.1 (commit 4150e54, run 078) stays the chip's view of the block. Release 2.0 is not
-released: run 099 (commit deafe4f) gave SIGNOFF FAIL at the top on two goals (placed cells and
-power) with pins moved from release 1.1's places, and run 105 (commit e2f074f), which keeps every
-pin where release 1.1 has it, gave SIGNOFF FAIL at the top on the clocks check's port skew with the
-same two goals open, and fails the project's flat timing in hold (Release 2.0). The block is not
-signed off by the specification's definition in either release.
+released. Its best commit, 724796e, keeps every pin where release 1.1 has it. Its release run (run
+107) gave SIGNOFF PASS for the partition and SIGNOFF OPEN for the top, whose placed-cell and power
+goals are missed and listed as open, and `signoff run --release` gave SIGNOFF PASS for the
+partition and SIGNOFF FAIL for the top on its goals alone (run 108). It does not match release 1.1 on every target
+(Release 2.0). The block is not signed off by the specification's definition in this release.
 
 ## Targets and results
 
-Figures of release 2.0 in this table are from run 099 and those of release 1.1 from run 078, each a
-`make signoff` from a clean clone with `--record`; run 105's figures, with release 1.1's pins, are
-under Release 2.0 and in `runs/runs.csv`. Run numbers refer to `runs/runs.csv`. `runs/signoff-2.0.txt`
-holds excerpts of run 099's reports, and `runs/080-floorplan-2.0.rst` compares the two releases.
+Figures of release 2.0 in this table are from run 107 (commit 724796e) and those of release 1.1
+from run 078, each a `make signoff` from a clean clone with `--record`. Run numbers refer to
+`runs/runs.csv`. `runs/signoff-2.0.txt` holds excerpts of the reports of runs 099, 105, 107 and
+108, and `runs/080-floorplan-2.0.rst` compares the releases.
 
 | target | specification | `aspp_branch` 2.0 (1.1) | `aspp` 2.0 (1.1) |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 27 checks (PASS) | FAIL on goals: placed cells and power (PASS) |
-| setup, extracted, slow corner, 5% OCV | slack >= 0 | +40.8 ps (+27.0) | +37.8 ps (+13.7) |
-| hold, extracted, every corner and mode | slack >= 0 | +8.8 ps (+6.1) | +9.5 ps (+7.0) |
-| flat timing across the levels, both modes | slack >= 0 | | setup +8.9 ps, hold +5.4 ps, +3.9 ps in shift (+9.5, +6.9, +3.7) |
-| placed cells besides taps and spare cells | at most 40,000 at the top | 32,684 (32,704) | 46,864 (53,128): open |
-| power on the bench's workload | not above 1.1's 246.2 mW | 36.2 mW (35.9) | 246.8 mW (246.2): open |
+| sign-off verdict | SIGNOFF PASS | PASS, 27 checks (PASS) | OPEN: goals for placed cells and power missed (PASS) |
+| setup, extracted, slow corner, 5% OCV | slack >= 0 | +42.7 ps (+27.0) | +40.7 ps (+13.7) |
+| hold, extracted, every corner and mode | slack >= 0 | +5.0 ps (+6.1) | +8.9 ps (+7.0) |
+| flat timing across the levels, both modes | slack >= 0 | | setup +35.8 ps, hold +7.5 ps, +9.1 ps in shift (+9.5, +6.9, +3.7) |
+| placed cells besides taps and spare cells | at most 40,000 at the top | 33,400 (32,704) | 48,124 (53,128): open |
+| power on the bench's workload | not above 1.1's 246.2 mW | 36.3 mW (35.9) | 247.8 mW (246.2): open |
 | throughput, bench `channel_cycles` | at most 144 | 144 | 144 |
-| static IR drop | 0.5% partition, 1.5% top | 0.39% (0.34%) | 1.39% VDD, 1.17% VSS (1.37%, 1.16%) |
+| static IR drop | 0.5% partition, 1.5% top | 0.49% (0.34%) | 1.33% VDD, 1.18% VSS (1.37%, 1.16%) |
 | DRC, LVS, routing | no class beyond a stock block's | 0, clean, 0 | 0, clean, 0 |
-| SLVT share of cells | at most 32% | 21.5% (21.9%) | 7.4% (6.1%) |
-| hold buffers | at most 10% of cell area | 1.8% (2.9%) | 3.3% (7.0%) |
-| setup margins cover later losses | on the 500 worst endpoints | covered: 50, 25, 25 ps against 33.3, 2.5, 4.2 ps | placement 150 against 139.1 ps and route 80 against 48.2 ps covered; tree 80 against 85.7 ps open (1.1: 143.0 and 108.5 ps open) |
-| pins, outlines and keep-out window of release 1.1 | unchanged | 377 of 407 pins moved: open | 97 of 879 pins moved: open; outline and window unchanged |
-| global-route and extracted capacitance | within 10% on 90% of nets over 10 um | the check stops (476 drivers unannotated): open (53.1%) | not reached (53.5%) |
-| hand-off views against flat timing | own tolerance, +10/-50 ps | hold at slow and typical up to 15.3 ps optimistic: open | setup and hold at slow and typical, up to 14.8 ps optimistic: open |
+| SLVT share of cells | at most 32% | 21.2% (21.9%) | 7.4% (6.1%) |
+| hold buffers | at most 10% of cell area | 2.2% (2.9%) | 5.2% (7.0%) |
+| setup margins cover later losses | on the 500 worst endpoints | covered: 50, 25, 25 ps against 31.2, -0.5, -0.8 ps | tree 80 against 40.9 ps and route 80 against 26.8 ps covered; placement 150 against 154.0 ps open (1.1: 143.0 and 108.5 ps open) |
+| pins, outlines and keep-out window of release 1.1 | unchanged | unchanged, 407 pins | unchanged, 879 pins |
+| global-route and extracted capacitance | within 10% on 90% of nets over 10 um | 54.0%: open (53.1%) | 52.6%: open (53.5%) |
+| hand-off views against flat timing | own tolerance, +10/-50 ps | within it at every corner | slow corner: hold on 67 ports up to 12.7 ps and setup on 6 up to 11.9 ps optimistic: open |
 | spare cells | about 1%, tied, unloaded, out of the chains | 336, checked | 400, checked |
 | scan chains, shift simulation | at most 500 flops, within 10% | 10 of 400 and 401 | 16 of 470 and 471; all 56 shift |
 | mutants, coverage | 90% coverage | 90% and 95% of mutants, 100% and 100% | 93.3% and 95%, 99.8% and 99.4% |
@@ -64,13 +64,15 @@ changes:
 - Each tile bank's write data are registered at the bank's pins with its word (Specification, Tile
   banks). The bank writes on the same edge as before, and the bench passes unchanged at 144 cycles.
 - Spare cells at both levels, 42 groups in the partition and 50 at the top, listed with their
-  places in `doc/spare_cells.rst` (generated from run 099's layouts by `make spare-table`), and a
+  places in `doc/spare_cells.rst` (generated from run 107's layouts by `make spare-table`), and a
   check that fails on a loaded output or an untied input (`make spare-check`).
 - Scan chains take one clock net's registers after another. The top's shift-mode hold buffers fell
   from 2,539 to 228.
 - The port budgets are read again on the present clock tree before each later repair, and the top
   no longer repairs timing on global-route estimates, which took the top from 53,128 to 46,864
-  placed cells besides spares. Placement keeps 150 ps of setup in hand.
+  placed cells besides spares (run 099; 48,124 in run 107). Placement keeps 150 ps of setup in hand.
+- Every pin stays in release 1.1's place, and the partitions' clock pins are delayed until their
+  registers meet the top's mean clock arrival.
 - A table of release 1.1's pins, outlines and window (`doc/views_release_1.1.tsv`, written by
   `scripts/view_table.py`) against which `make views-against-1.1` checks the hand-off LEFs.
 
@@ -79,33 +81,40 @@ Release 2.0 top floorplan), and three floorplans were tried against release 1.1'
 wider column channels, fewer banks in the column, and the banks' pin registers moved to their pins.
 Each did worse at global routing (`runs/080-floorplan-2.0.rst`), so 2.0 keeps 1.1's places.
 
-Where run 099 falls short of release 1.1: the pin placer moved 97 of the top's pins and 377 of the
-partition's; the top's power is 0.63 mW higher; the top's placed cells miss the new 40,000 goal;
-and the view check and the RC check fail where 1.1's failed. On run 099's build (run 102), `signoff
-run --release` gave SIGNOFF PASS for the partition (28 checks) and SIGNOFF FAIL for the top on its
-goals, and the DRC check passed on four further `--seed` draws at each level.
-
 Commit ed56421 places every pin from release 1.1's table, and commit f192643 buffers the top's
 `scan_mode` net, which the placement estimate had left without wire once its pin stood in 1.1's
-place (610 ps of slew at sign-off, run 100). Run 105 built and judged commit e2f074f from a clean
-clone with `--record`:
+place (610 ps of slew at sign-off, run 100). On that build (run 105) the partitions' registers came
+61 ps before the top's at the slow corner, because the tree balanced each partition pin against the
+latest register of its view, so flat timing counted the port budgets from a register 42 ps early
+and failed in hold, and port registers on clock gates without a buffer came 49.7 ps early against
+sign-off's 45.45 ps. Commit 724796e has the partition's views record the mean clock arrival of its
+registers, delays each partition pin to meet the top's mean, and buffers the register groups more
+than 35 ps early (`runs/080-floorplan-2.0.rst`, Clock balance of the partitions).
+
+Run 107 built and judged commit 724796e from a clean clone with `--record`, and run 108 ran
+`signoff run signoff/NAME.toml --release` at each level and the DRC check on four further `--seed`
+draws at each level on its build:
 
 | | `aspp_branch` | `aspp` |
 |---|---|---|
-| verdict | SIGNOFF PASS, 27 checks | SIGNOFF FAIL: clocks (port skew 49.7 ps against 45.45 ps on 29 of 1,211 port registers); goals open |
-| setup, hold | +42.7 ps, +5.0 ps | +17.9 ps, +5.6 ps |
-| flat timing (own check) | | setup -1.7 ps, hold -23.9 ps (functional) and -21.3 ps (shift): fails |
-| placed cells, power | 33,736, 36.337 mW | 48,357 against 40,400, 247.57 mW against 246.2 |
-| setup margins lost | 31.2, -0.5, -0.8 ps against 50, 25, 25 | 156.6, 95.8, 71.3 ps against 150, 80, 80 |
-| RC correlation (own check) | 54.0% within 10% (90% needed) | 53.3% |
+| verdict, run 107 | SIGNOFF PASS, 27 checks | SIGNOFF OPEN: 28 checks passed, goals open |
+| verdict with `--release`, run 108 | SIGNOFF PASS, 28 checks | SIGNOFF FAIL: 29 checks passed, goals failed |
+| DRC on four further draws, run 108 | pass at all four; 87 of 150 windows with the default draw | pass at all four; at least 355 of 924 windows |
+| setup, hold | +42.7 ps, +5.0 ps | +40.7 ps, +8.9 ps |
+| flat timing (own check) | | setup +35.8 ps, hold +7.5 ps and +9.1 ps in shift |
+| placed cells, power | 33,736, 36.337 mW | 48,524 against 40,400, 247.77 mW against 246.2 |
+| setup margins lost | 31.2, -0.5, -0.8 ps against 50, 25, 25 | 154.0, 40.9, 26.8 ps against 150, 80, 80 |
+| RC correlation (own check) | 54.0% within 10% (90% needed) | 52.6% |
+| views against release 1.1 (own check) | 407 pins, outline | 879 pins, outline, window: pass |
+| view check (own check) | passes at every corner | fails at the slow corner |
 
-Run 105's hand-off views, their check and the check against release 1.1's views were run again on
-its build after the disk filled during the run: the check against release 1.1's views passes (1,286 pins, both
-outlines and the window as delivered), and the view check passes at the partition at every corner
-and at the top at the typical and fast corners, and fails at the top's slow corner (hold on 70 ports
-between 54.6 ps pessimistic and 12.3 ps optimistic, setup on 4 `scan_in` ports up to 11.2 ps
-optimistic). `signoff run --release` and the further
-DRC draws were not run on run 105's build. `runs/080-floorplan-2.0.rst` gives the runs in full.
+Where 2.0 falls short of release 1.1: the top's placed cells miss the new 40,000 goal by 8,124, its
+power is 1.57 mW higher (the partition's clock tree with the spare flops among its leaves and its
+new synthesis, and the top's added clock buffers), and the partition's hold slack is 1.1 ps lower.
+The RC check and the view check at the top's slow corner fail as in 1.1, and the placement margin
+misses by 4 ps where 1.1 missed its placement and tree margins. The cell accounting stopped in run
+107 on the 66 new clock buffers, which had no kind, and passes with commit 16a1826 on the same
+build.
 
 ## Release 1.1
 
@@ -133,14 +142,16 @@ levels on that build (run 074). It has the same three own checks open.
 Closed: the RTL of both levels at full size, the outline 325.944 x 271.62 um fixed at RTL freeze,
 the specification, interface manual and design reviews, the reference model and testbench,
 coverage and mutants at both levels, releases 1.0 and 1.1 signed off by the sign-off command, and
-in release 2.0's runs 099 and 105 SIGNOFF PASS of the partition. Run 105 (commit e2f074f) keeps
-release 1.1's pins and buffers the top's `scan_mode` net; its own checks pass for the scan shift of
-all 56 chains, the reset outputs, the floorplan and scan targets, the partition's setup margins,
-the cell accounting and the spare-cell check, and the RC correlation now runs on both levels.
+in release 2.0's release run (run 107, commit 724796e) SIGNOFF PASS of the partition and every
+check of the top but its goals. On that build the project's flat timing, the scan shift of all 56
+chains, the reset outputs, the floorplan and scan targets, the partition's setup margins, the
+spare-cell check and the check against release 1.1's views pass, and the cell accounting passes
+with commit 16a1826.
 
-Open, each in `signoff/pending` with its figures: the top's port skew and flat timing on run 105,
-the top's placed-cell and power goals, the top's setup margins, the RC correlation and the view
-check at the top's slow corner. The check against release 1.1's views passes on run 105. CI (`.ci/run`) passed on deafe4f in 12.7 minutes and on cef7a92 in 11.2 minutes.
+Open, each in `signoff/pending` with its figures from run 107: the top's placed-cell and power
+goals, the top's placement margin, the RC correlation at both levels and the view check at the
+top's slow corner. CI (`.ci/run`) passed on deafe4f in 12.7 minutes and on cef7a92 in 11.2 minutes;
+the figures in this file come from the runs named with them.
 
 ## Tools
 
