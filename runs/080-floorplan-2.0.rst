@@ -335,9 +335,9 @@ The hand-off views, their check and the check against release 1.1's views stoppe
 filled during the run, and were run again on the same build after it. The check against release
 1.1's views passed: 1,286 pins, both outlines and the top's window as delivered. The view check
 passed at the partition at every corner (within -8.1 and +6.5 ps) and at the top at the typical and
-fast corners, and failed at the top's slow corner: hold on 70 ports between 54.6 ps pessimistic and
-12.3 ps optimistic (``csr_bready`` the most optimistic), setup on four ``scan_in`` ports up to 11.2
-ps optimistic. ``signoff run --release`` and the further DRC draws were not run on this build.
+fast corners, and failed at the top's slow corner: hold on 54 ``csr_`` ports up to 54.6 ps
+pessimistic (``csr_bready`` the most) and on 16 ``scan_out`` ports up to 12.3 ps optimistic, setup on
+four ``scan_in`` ports up to 11.2 ps optimistic. ``signoff run --release`` and the further DRC draws were not run on this build.
 
 Clock balance of the partitions (runs 106 to 108)
 ==================================================
@@ -395,11 +395,11 @@ passed. These failed:
   register of a result queue's scan chain, whose path from its ``scan_in`` port gains port hold
   buffers after the tree. The clock tree lost 40.9 ps and global routing 26.8 ps against 80 ps
   each (run 105: 95.8 and 71.3 ps).
-- ``handoff-check``: the top's view at the slow corner, as in run 105 (hold on 67 ports between
-  53.9 ps pessimistic and 12.7 ps optimistic at ``csr_bready``, setup on 6 ``scan_in`` ports up to
-  11.9 ps optimistic). The partition's views and the top's at the typical and fast corners pass.
-  The optimism at ``csr_bready`` scales with the corner (12.7, 8.1 and 5.4 ps), as 5% of a clock
-  latency would.
+- ``handoff-check``: the top's view at the slow corner, as in run 105: hold on 54 ``csr_`` ports up
+  to 53.9 ps pessimistic (``csr_bready`` the most) and on 13 ``scan_out`` ports up to 12.7 ps
+  optimistic, setup on 6 ``scan_in`` ports up to 11.9 ps optimistic. The partition's views and the
+  top's at the typical and fast corners pass. The largest optimism in hold scales with the corner
+  (12.7, 8.1 and 5.4 ps).
 - ``rc-correlation``: 54.0% of the partition's 5,080 nets and 52.6% of the top's 16,377 within 10%.
 
 The top's placed cells by kind in run 107, besides 9,673 taps: synthesized logic 25,265

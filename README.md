@@ -41,7 +41,7 @@ from run 078, each a `make signoff` from a clean clone with `--record`. Run numb
 | setup margins cover later losses | on the 500 worst endpoints | covered: 50, 25, 25 ps against 31.2, -0.5, -0.8 ps | tree 80 against 40.9 ps and route 80 against 26.8 ps covered; placement 150 against 154.0 ps open (1.1: 143.0 and 108.5 ps open) |
 | pins, outlines and keep-out window of release 1.1 | unchanged | unchanged, 407 pins | unchanged, 879 pins |
 | global-route and extracted capacitance | within 10% on 90% of nets over 10 um | 54.0%: open (53.1%) | 52.6%: open (53.5%) |
-| hand-off views against flat timing | own tolerance, +10/-50 ps | within it at every corner | slow corner: hold on 67 ports up to 12.7 ps and setup on 6 up to 11.9 ps optimistic: open |
+| hand-off views against flat timing | own tolerance, +10/-50 ps | within it at every corner | slow corner: hold on 13 `scan_out` ports up to 12.7 ps optimistic and on 54 `csr_` ports up to 53.9 ps pessimistic, setup on 6 `scan_in` ports up to 11.9 ps optimistic: open |
 | spare cells | about 1%, tied, unloaded, out of the chains | 336, checked | 400, checked |
 | scan chains, shift simulation | at most 500 flops, within 10% | 10 of 400 and 401 | 16 of 470 and 471; all 56 shift |
 | mutants, coverage | 90% coverage | 90% and 95% of mutants, 100% and 100% | 93.3% and 95%, 99.8% and 99.4% |
