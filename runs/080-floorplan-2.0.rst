@@ -399,11 +399,11 @@ passed. These failed:
   to 53.9 ps pessimistic (``csr_bready`` the most) and on 13 ``scan_out`` ports up to 12.7 ps
   optimistic, setup on 6 ``scan_in`` ports up to 11.9 ps optimistic. The partition's views and the
   top's at the typical and fast corners pass. The largest optimism in hold scales with the corner
-  (12.7, 8.1 and 5.4 ps). A probable cause, found by reasoning and not tested: the hand-off
-  constraints give each hold budget the reference register's early clock arrival as a number,
-  which credits the whole clock path as common, where flat timing credits only the part that the
-  launching register shares with the reference, so the early and late derates on the rest (about
-  12 ps on the ``scan_out`` paths) are lost in the view.
+  (12.7, 8.1 and 5.4 ps). A flat session on the view's netlist and extraction puts it in the written
+  arc, not in the budget: flat timing counts the hold budget of ``scan_out[23]`` from the reference
+  register's early arrival (475.9 ps), as the hand-off constraints do, while the model's earliest
+  clock-to-output arc reaches the port 11.8 ps after flat timing's early-derated path (703.6
+  against 691.8 ps). Why the model writes the later arc was not found.
 - ``rc-correlation``: 54.0% of the partition's 5,080 nets and 52.6% of the top's 16,377 within 10%.
 
 The top's placed cells by kind in run 107, besides 9,673 taps: synthesized logic 25,265
