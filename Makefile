@@ -201,10 +201,10 @@ signoff:
 # SIGNOFF_RUN_ARGS=--record writes a run's figures to runs/signoff.csv.
 SIGNOFF_RUN_ARGS ?=
 
-signoff-run-branch: bench-cases
+signoff-run-branch:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_aspp_branch) -j $(NUM_CORES) $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_OUT_aspp_branch)
 
-signoff-run-top: bench-cases
+signoff-run-top:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_aspp) -j $(NUM_CORES) $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_OUT_aspp)
 
 .PHONY: signoff signoff-run-branch signoff-run-top

@@ -125,9 +125,9 @@ Release 2.0
 
 Release 2.0's bench is the locked copy of release 1.1's patched bench, and its RTL, model and cases
 are those of release 1.1 with each bank's write data registered at its pins. The locked bench reads
-its cases from ``build/eco/src/tests/cases``, the path of release 1.1's patched copy, so
-``make bench-cases`` copies ``tests/cases/`` there before every sign-off run of the bench. A clean
-checkout failed all 12 bench runs before that copy was made.
+each case from ``tests/cases/NAME/``, as release 1.0's bench did. Up to run 108 the locked bench read
+them from ``build/eco/src/tests/cases``, the path of release 1.1's patched copy, and make copied the
+cases there before every sign-off run of the bench.
 
 On run 099 the partition's mutants were caught at 90% (27 of 30, one set aside) and its control
 mutants at 95%, with line and branch coverage of 100%, and the top's at 93.3% and 95%, with 99.8%

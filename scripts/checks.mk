@@ -6,23 +6,10 @@ PYTHON ?= python3 -B
 
 .PHONY: signoff-sources early early-branch early-top floorplan-check floorplan-check-top utilization check-cases
 
-# bench cases
-# The locked testbench reads its cases from build/eco/src/tests/cases, where release 1.1's ECO wrote
-# its patched copy, so every sign-off run that runs the bench gets the committed cases copied there
-# first. The path counts from the project's root, whatever BUILD names.
-BENCH_CASES := build/eco/src/tests/cases
-
-bench-cases:
-	rm -rf $(BENCH_CASES)
-	mkdir -p $(dir $(BENCH_CASES))
-	cp -r tests/cases $(BENCH_CASES)
-
-.PHONY: bench-cases
-
 # sources at both levels, with coverage from the RTL freeze on
 SOURCE_CHECKS := lock,design,bench,mutants,coverage
 
-signoff-sources: bench-cases
+signoff-sources:
 	$(SIGNOFF) run signoff/aspp_branch.toml --only $(SOURCE_CHECKS) --out $(BUILD)/signoff-sources-branch
 	$(SIGNOFF) run signoff/aspp.toml --only $(SOURCE_CHECKS) --out $(BUILD)/signoff-sources-top
 
@@ -30,10 +17,10 @@ signoff-sources: bench-cases
 # The partition is judged on its placed layout and the top on its netlist, which CI does not place.
 early: early-branch early-top
 
-early-branch: $(BUILD)/aspp_branch/placed.def bench-cases
+early-branch: $(BUILD)/aspp_branch/placed.def
 	$(SIGNOFF) run signoff/aspp_branch.toml --early $< --out $(BUILD)/signoff-early-branch
 
-early-top: $(BUILD)/aspp/synth.v bench-cases
+early-top: $(BUILD)/aspp/synth.v
 	$(SIGNOFF) run signoff/aspp.toml --early $< --out $(BUILD)/signoff-early-top
 
 # floorplan and scan targets

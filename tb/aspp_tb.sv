@@ -506,7 +506,7 @@ module aspp_tb;
     forever begin
       wait (load_pending);
       name = load_name;
-      folder = {"build/eco/src/tests/cases/", name, "/"};
+      folder = {"tests/cases/", name, "/"};
       job = job_count;
       for (int i = 0; i < 16; i++)
         job_file[i] = 32'hdeadbeef;

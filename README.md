@@ -58,9 +58,10 @@ Release 2.0 is a base-layer spin that keeps release 1.1's function, ports and ou
 changes:
 
 - The sources hold release 1.1's function: the symmetric INT8 bound is in `rtl/`, `model/`, `tb/`
-  and `tests/cases/`, and the bench is the locked copy of 1.1's patched bench. That bench reads its
-  cases from `build/eco/src/tests/cases`, where 1.1's ECO wrote them, so make copies the cases
-  there before every sign-off run of the bench (`make bench-cases`).
+  and `tests/cases/`, and the bench is the locked copy of 1.1's patched bench. It reads each case
+  from `tests/cases/NAME/`, as release 1.0's did. The first 2.0 runs (to run 108) had a bench that
+  read them from release 1.1's ECO folder, and `make bench-cases` copied them there; that target
+  is gone.
 - Each tile bank's write data are registered at the bank's pins with its word (Specification, Tile
   banks). The bank writes on the same edge as before, and the bench passes unchanged at 144 cycles.
 - Spare cells at both levels, 42 groups in the partition and 50 at the top, listed with their
@@ -179,7 +180,6 @@ make handoff         # the chip team's views in build/handoff/, after make signo
 | `synth`, `floorplan`, `place` | a stage at both levels, or `LEVEL-synth`, `LEVEL-floorplan`, `LEVEL-global-place`, `LEVEL-place` for one |
 | `aspp_branch-cts`, `aspp_branch-route`, `aspp_branch-final`, `aspp_branch-views` (or `abstract`) | the partition's clock tree, routing, GDS and routed LEF and Liberty views |
 | `aspp-cts`, `aspp-grt`, `aspp-route`, `aspp-final` | the top's clock tree, global routing, routing and GDS |
-| `bench-cases` | copies `tests/cases/` to where the locked bench reads them, before every sign-off run of the bench |
 | `spare-check`, `spare-table` | the spare-cell check of both final layouts, and `doc/spare_cells.rst` from them |
 | `views-against-1.1`, `release-views-table` | the hand-off LEFs against release 1.1's table, and that table from 1.1's views (`RELEASE_VIEWS_1_1=DIR`) |
 | `pictures` | `build/LEVEL/layout.png` |
