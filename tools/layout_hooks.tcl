@@ -26,6 +26,17 @@ proc repair_hold_on_extraction {hold_margin} {
     -route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 }
 
+# hold alone on extracted wires with scan_en raised, whose shift paths take
+# their setup at the shift period, which the session does not time
+proc repair_shift_hold_on_extraction {hold_margin} {
+  set_case_analysis 1 [get_ports scan_en]
+  repair_routed_timing -setup_margin -1 -hold_margin $hold_margin -skip_design \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+    -hold_args {-hold_missed_only -allow_setup_violations} \
+    -route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # the stock repair of the global-route stage, hold only at the ends that miss
 proc repair_missed_hold_only {} {
   rename ::repair_timing_helper ::stock_repair_timing_helper
