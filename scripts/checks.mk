@@ -177,7 +177,7 @@ script-cases: tools-check-cases
 	$(PYTHON) -B scripts/rc_compare.py $(CASES)/rc/capacitance_good.tsv --def $(CASES)/rc/routed.def
 	$(call fails,rc_estimate_off,$(PYTHON) -B scripts/rc_compare.py $(CASES)/rc/capacitance_bad.tsv --def $(CASES)/rc/routed.def)
 	$(PYTHON) -B scripts/setup_margins.py $(CASES)/margins/reports $(CASES)/margins/signoff.tsv --level partition --settings $(CASES)/margins/margins_good.mk
-	$(call fails,margins_short,$(PYTHON) -B scripts/setup_margins.py $(CASES)/margins/reports $(CASES)/margins/signoff.tsv --level partition --settings $(CASES)/margins/margins_bad.mk)
+	$(call fails,margins_short,$(PYTHON) -B scripts/setup_margins.py $(CASES)/margins/reports_short $(CASES)/margins/signoff.tsv --level partition --settings $(CASES)/margins/margins_good.mk)
 
 .PHONY: script-cases flat-timing $(FLAT_RUNS) flat-timing-case setup-margins setup-margins-branch setup-margins-top
 

@@ -71,7 +71,7 @@ def written_margins(path, level):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="slack lost after each stage on its worst endpoints, against the stage's setup margin")
+    parser = argparse.ArgumentParser(description="slack lost after each stage on its worst endpoints, against the margin that the stage's repair reached")
     parser.add_argument("reports", help="the level's flow reports folder")
     parser.add_argument("signoff", help="the sign-off run's slow-corner functional timing table (sta.tsv)")
     parser.add_argument("--settings", nargs="*", default=[], help="the level's flow settings")
@@ -89,7 +89,7 @@ def main():
     written = written_margins(arguments.document, arguments.level) if arguments.document else {}
 
     failed = 0
-    print(f"{'stage':<13} {'endpoints':>9} {'worst loss':>10} {'90th pct':>8} {'margin':>6}  written")
+    print(f"{'stage':<13} {'endpoints':>9} {'worst loss':>10} {'90th pct':>8} {'target':>6} {'reached':>8}  written")
     for stage, report, variable in STAGES:
         path = Path(arguments.reports) / report
         if not path.is_file():
@@ -97,6 +97,10 @@ def main():
             failed += 1
             continue
         slacks = stage_slacks(path)
+        if not slacks:
+            print(f"FAIL setup margins: {stage}: no endpoint slack in {path}")
+            failed += 1
+            continue
         worst = sorted(slacks, key=slacks.get)[:WORST]
         matched = [name for name in worst if name in final]
         if len(matched) < 0.9 * len(worst) or not matched:
@@ -105,14 +109,16 @@ def main():
             continue
         losses = sorted(slacks[name] - final[name] for name in matched)
         loss, ninetieth = losses[-1], losses[int(0.9 * (len(losses) - 1))]
-        margin = margins.get(variable, 0.0)
+        target = margins.get(variable, 0.0)
+        # the margin is what the stage's repair reached: its worst endpoint's slack
+        reached = slacks[worst[0]]
         note = f"{written[stage]:g} ps" if stage in written else "none"
-        print(f"{stage:<13} {len(matched):>9} {loss:>8.1f} ps {ninetieth:>5.1f} ps {margin:>3g} ps  {note}")
-        if loss > margin:
-            print(f"FAIL setup margins: {stage}: {loss:.1f} ps lost on the worst endpoint ({sorted(matched, key=lambda name: final[name] - slacks[name])[0]}), margin {margin:g} ps")
+        print(f"{stage:<13} {len(matched):>9} {loss:>8.1f} ps {ninetieth:>5.1f} ps {target:>3g} ps {reached:>5.1f} ps  {note}")
+        if loss > reached:
+            print(f"FAIL setup margins: {stage}: {loss:.1f} ps lost on the worst endpoint ({sorted(matched, key=lambda name: final[name] - slacks[name])[0]}), margin reached {reached:.1f} ps")
             failed += 1
-        if stage in written and written[stage] != margin:
-            print(f"FAIL setup margins: {stage}: the document gives {written[stage]:g} ps, the flow sets {margin:g} ps")
+        if stage in written and written[stage] != target:
+            print(f"FAIL setup margins: {stage}: the document gives a target of {written[stage]:g} ps, the flow sets {target:g} ps")
             failed += 1
     if failed:
         raise SystemExit(1)

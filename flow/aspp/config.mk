@@ -93,7 +93,7 @@ export SCAN_PORT_REGION = 147.2 152.6
 
 # placement
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/aspp/place_global_post.tcl
-export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/place_resize_post_aspp.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/place_resize_post.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/place_repair.tcl
 export PLACE_DENSITY = 0.60
 

@@ -11,6 +11,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_opt_config -keep_sizing_vt 1
 repair_on_extraction $::env(ROUTE_SETUP_MARGIN) $::env(ROUTE_HOLD_MARGIN) 1
 
+# hold in scan shift
+# The constraints hold scan_en low, so the paths into the scan inputs are
+# repaired for hold once more with it raised, as after the clock tree.
+repair_shift_hold_on_extraction $::env(ROUTE_HOLD_MARGIN)
+
 # wiring
 # Opens left by the router fail the stage here rather than at sign-off.
 set faults [wiring_faults]
