@@ -26,11 +26,12 @@ proc repair_hold_on_extraction {hold_margin} {
     -route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 }
 
-# hold alone on extracted wires with scan_en raised, whose shift paths take
-# their setup at the shift period, which the session does not time
+# hold and limits on extracted wires with scan_en free, so that the shift
+# paths and the scan_en net itself are repaired; setup at the functional
+# clock may be spent on the shift paths, whose period is the shift mode's
 proc repair_shift_hold_on_extraction {hold_margin} {
-  set_case_analysis 1 [get_ports scan_en]
-  repair_routed_timing -setup_margin -1 -hold_margin $hold_margin -skip_design \
+  unset_case_analysis [get_ports scan_en]
+  repair_routed_timing -setup_margin -1 -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] \
     -hold_args {-hold_missed_only -allow_setup_violations} \
     -route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
