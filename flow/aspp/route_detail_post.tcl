@@ -8,7 +8,8 @@ repair_on_extraction $::env(ROUTE_SETUP_MARGIN) $::env(ROUTE_HOLD_MARGIN)
 
 # hold in scan shift
 # The constraints hold scan_en low, so the paths into the scan inputs are
-# repaired for hold once more with it raised, as after the clock tree.
+# repaired for hold once more with it free, as after the clock tree, and
+# the scan_en net for slew and load.
 repair_shift_hold_on_extraction $::env(ROUTE_HOLD_MARGIN)
 
 # hold in scan mode
