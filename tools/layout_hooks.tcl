@@ -26,15 +26,20 @@ proc repair_hold_on_extraction {hold_margin} {
     -route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 }
 
-# hold and limits on extracted wires with scan_en free, so that the shift
-# paths and the scan_en net itself are repaired; setup at the functional
-# clock may be spent on the shift paths, whose period is the shift mode's
-proc repair_shift_hold_on_extraction {hold_margin} {
+# hold on extracted wires with scan_en free, so that the shift paths are
+# repaired; setup at the functional clock may be spent on them, whose
+# period is the shift mode's; with limits, the scan_en net and the others
+# are repaired for slew and load too
+proc repair_shift_hold_on_extraction {hold_margin {limits 0}} {
   unset_case_analysis [get_ports scan_en]
-  repair_routed_timing -setup_margin -1 -hold_margin $hold_margin \
+  set options [list -setup_margin -1 -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] \
     -hold_args {-hold_missed_only -allow_setup_violations} \
-    -route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+    -route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]]
+  if {!$limits} {
+    lappend options -skip_design
+  }
+  repair_routed_timing {*}$options
   set_case_analysis 0 [get_ports scan_en]
 }
 
