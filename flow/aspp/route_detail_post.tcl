@@ -4,12 +4,11 @@
 source $::env(LAYOUT_HOOKS)
 source $::env(PROJECT_DIR)/flow/scripts/port_budgets.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+# scan_en net and shift paths
+# As in the partition, the scan_en net is repaired for slew with scan_en
+# free before the functional repair, and the shift paths for hold after it.
+repair_shift_hold_on_extraction $::env(ROUTE_HOLD_MARGIN) 1
 repair_on_extraction $::env(ROUTE_SETUP_MARGIN) $::env(ROUTE_HOLD_MARGIN)
-
-# hold in scan shift
-# The constraints hold scan_en low, so the paths into the scan inputs are
-# repaired for hold once more with it free, as after the clock tree, and
-# the scan_en net for slew and load.
 repair_shift_hold_on_extraction $::env(ROUTE_HOLD_MARGIN)
 
 # hold in scan mode
