@@ -143,54 +143,68 @@ dict for {net pins} $sram_loads {
 # left the lowest east pair 30 to 36 ps late after 22 scan_mode buffers had
 # moved the placement a little (run 103).
 estimate_parasitics -placement
-foreach iterm $::sram_clock_pins {
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  set lead [sram_lead $iterm]
-  set lack [expr {[clock_arrival $pin fast] - ($mean_fast - $lead)}]
-  if {$lack <= 0} {
-    continue
-  }
-  set buffer_input ""
-  foreach load [[$iterm getNet] getITerms] {
-    if {[$load isOutputSignal]} {
-      foreach input [[$load getInst] getITerms] {
-        if {[$input isInputSignal]} {
-          set buffer_input $input
+# A moved buffer loads the net that it joins and can make an SRAM moved
+# before it late again (the pool SRAM by 21 ps in run 115), so the
+# moves are repeated against the mean of the moment until a round moves
+# nothing, three rounds at most.
+for {set round 1} {$round <= 3} {incr round} {
+  set moved 0
+  set mean_fast [register_mean fast]
+  foreach iterm $::sram_clock_pins {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set lead [sram_lead $iterm]
+    set lack [expr {[clock_arrival $pin fast] - ($mean_fast - $lead)}]
+    if {$lack <= 0} {
+      continue
+    }
+    set buffer_input ""
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isOutputSignal]} {
+        foreach input [[$load getInst] getITerms] {
+          if {[$input isInputSignal]} {
+            set buffer_input $input
+          }
         }
       }
     }
-  }
-  if {$buffer_input eq ""} {
-    continue
-  }
-  set present [$buffer_input getNet]
-  set present_arrival [clock_arrival [get_pins [[$buffer_input getInst] getName]/[[$buffer_input getMTerm] getName]] fast]
-  set wanted [expr {$present_arrival - $lack - 5.0}]
-  lassign [pin_location $buffer_input] pin_x pin_y
-  set ranked {}
-  foreach candidate $candidates arrival $arrivals {
-    lassign $candidate net driver
-    if {$arrival > $wanted || $driver eq "" || $net eq $present} {
+    if {$buffer_input eq ""} {
       continue
     }
-    lassign [pin_location $driver] driver_x driver_y
-    lappend ranked [list [expr {abs($arrival - $wanted) + 0.5 * [ord::dbu_to_microns [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]]}] $net]
-  }
-  set best $present
-  set best_lack $lack
-  foreach entry [lrange [lsort -real -index 0 $ranked] 0 11] {
-    set net [lindex $entry 1]
-    $buffer_input connect $net
-    estimate_parasitics -placement
-    set tried [expr {[clock_arrival $pin fast] - ($mean_fast - $lead)}]
-    if {abs($tried) < abs($best_lack)} {
-      set best $net
-      set best_lack $tried
+    set present [$buffer_input getNet]
+    set present_arrival [clock_arrival [get_pins [[$buffer_input getInst] getName]/[[$buffer_input getMTerm] getName]] fast]
+    set wanted [expr {$present_arrival - $lack - 5.0}]
+    lassign [pin_location $buffer_input] pin_x pin_y
+    set ranked {}
+    foreach candidate $candidates arrival $arrivals {
+      lassign $candidate net driver
+      if {$arrival > $wanted || $driver eq "" || $net eq $present} {
+        continue
+      }
+      lassign [pin_location $driver] driver_x driver_y
+      lappend ranked [list [expr {abs($arrival - $wanted) + 0.5 * [ord::dbu_to_microns [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]]}] $net]
     }
+    set best $present
+    set best_lack $lack
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 11] {
+      set net [lindex $entry 1]
+      $buffer_input connect $net
+      estimate_parasitics -placement
+      set tried [expr {[clock_arrival $pin fast] - ($mean_fast - $lead)}]
+      if {abs($tried) < abs($best_lack)} {
+        set best $net
+        set best_lack $tried
+      }
+    }
+    if {$best ne $present} {
+      incr moved
+    }
+    $buffer_input connect $best
+    estimate_parasitics -placement
+    puts [format "clock tree: round %d, %s %.1f ps late, its buffer on %s, now %.1f ps late" $round [get_full_name $pin] $lack [$best getName] $best_lack]
   }
-  $buffer_input connect $best
-  estimate_parasitics -placement
-  puts [format "clock tree: %s %.1f ps late, its buffer on %s, now %.1f ps late" [get_full_name $pin] $lack [$best getName] $best_lack]
+  if {$moved == 0} {
+    break
+  }
 }
 
 # partitions' registers at the top's mean
