@@ -145,6 +145,56 @@ flat-timing-fast-func:
 flat-timing-fast-shift:
 	$(call flat_timing,fast,shift)
 
+# clock arrival at every register of the block, flat on both levels' netlists and extraction
+# The partition's views record the mean arrival behind its pin at each corner, which the report
+# sets beside the flat figure. CLOCK_VIEW_RECORDS= leaves them out for a build without them.
+CLOCK_CORNERS := slow typical fast
+FLAT_LIBS_typical = $(KIT_TYPICAL_LIB_FILES)
+FLAT_SPEF_typical := TT
+CLOCK_VIEW_RECORDS ?= yes
+
+# $(1) corner, $(2) instances whose extraction is read, $(3) report
+define clock_arrivals_command
+env ARRIVALS_TOP=aspp ARRIVALS_CORNER=$(1) ARRIVALS_LIBERTY="$(FLAT_LIBS_$(1)) $(FLAT_MACRO_LIBS)" \
+  ARRIVALS_NETLISTS="$(SIGNOFF_OUT_aspp)/layout/final.v $(SIGNOFF_OUT_aspp_branch)/layout/final.v" \
+  ARRIVALS_SPEF=$(SIGNOFF_OUT_aspp)/parasitics/$(FLAT_SPEF_$(1)).spef \
+  ARRIVALS_PARTITIONS="$(foreach instance,$(2),$(instance)=$(SIGNOFF_OUT_aspp_branch)/parasitics/$(FLAT_SPEF_$(1)).spef)" \
+  ARRIVALS_SDC=constraints/func.sdc SCAN_EN_VALUE=0 ARRIVALS_DEF=$(SIGNOFF_OUT_aspp)/layout/final.def \
+  ARRIVALS_PARTITION_LEF=$(FINAL_VIEWS)/aspp_branch.lef \
+  ARRIVALS_VIEW_RECORD=$(if $(CLOCK_VIEW_RECORDS),$(FINAL_VIEWS)/aspp_branch_$(1)_clock.txt) \
+  ARRIVALS_REPORT=$(3) sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_arrivals.tcl
+endef
+
+CLOCK_RUNS := $(addprefix clock-arrivals-,$(CLOCK_CORNERS))
+
+clock-arrivals:
+	@failed=""; \
+	for run in $(CLOCK_RUNS); do \
+	  $(MAKE) --no-print-directory $$run || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "clock arrivals failed:$$failed"; exit 1; fi
+
+$(CLOCK_RUNS): clock-arrivals-%:
+	@mkdir -p $(CHECKS_DIR)/clock
+	@$(call clock_arrivals_command,$*,$(FLAT_INSTANCES),$(CHECKS_DIR)/clock/$*.rpt) > $(CHECKS_DIR)/clock/$*.log 2>&1; \
+	  status=$$?; grep -E "^(clock arrivals|PASS|FAIL)" $(CHECKS_DIR)/clock/$*.log; exit $$status
+
+# A register that the layout does not place must stop the report.
+CLOCK_CASE = env ARRIVALS_TOP=clock_case ARRIVALS_CORNER=slow ARRIVALS_LIBERTY="$(KIT_SLOW_LIB_FILES)" \
+  ARRIVALS_NETLISTS=$(CASES)/clock/clock_case.v ARRIVALS_SPEF=$(CASES)/clock/clock_case.spef \
+  ARRIVALS_SDC=$(CASES)/clock/clock_case.sdc ARRIVALS_DEF=$(1) ARRIVALS_REPORT=$(CASE_LOGS)/$(2).rpt \
+  sta -no_init -no_splash -threads 1 -exit scripts/clock_arrivals.tcl
+
+check-cases: clock-arrivals-cases
+
+clock-arrivals-cases:
+	@mkdir -p $(CASE_LOGS)
+	$(call CLOCK_CASE,$(CASES)/clock/clock_case.def,clock_placed) | grep -E "^(clock arrivals|PASS)"
+	sed '/gated_flop/d' $(CASES)/clock/clock_case.def > $(CASE_LOGS)/clock_unplaced.def
+	$(call fails,clock_unplaced,$(call CLOCK_CASE,$(CASE_LOGS)/clock_unplaced.def,clock_unplaced))
+
+.PHONY: clock-arrivals $(CLOCK_RUNS) clock-arrivals-cases
+
 # The partition alone at a clock that it cannot meet must fail, and so must the top with one
 # partition's extraction left out. Both need the sign-off runs.
 flat-timing-case:
