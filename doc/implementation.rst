@@ -271,6 +271,150 @@ come more than 35 ps before the mean gets a BUFx10 in front of them, which takes
 them the input queues' one-bit last slices that hang on their clock gates without a buffer and
 came 50 ps early. Sign-off's port skew is then 43.0 ps against 45.45 ps (run 106).
 
+Depth of the top's tree
+-----------------------
+
+``make clock-arrivals`` reads both levels' final netlists and sign-off extraction flat at the
+slow, typical and fast corners (``scripts/clock_arrivals.tcl``). It takes each register's clock
+arrival midway between early and late, as sign-off does, and reports the mean of every
+``core_clk`` register of the block, the top's registers by region, each partition's clock pin with
+the mean arrival behind it, the top's tree level by level, its latest branches and each clock gate
+against its registers. The band is the area above the partition rows, split at the middle of the
+rows, the east column lies east of them, and the control registers are those on ``ctl_clk``. In
+release 2.0 the flat arrival behind a partition pin (209.5 ps at the slow corner) is within 2.3 ps
+of the 207.2 ps that the partition's views record.
+
+.. list-table:: Mean register clock arrival, flat on sign-off extraction (runs 078 and 107)
+   :header-rows: 1
+
+   * - corner
+     - release 1.1: block, top, partitions
+     - release 2.0: block, top, partitions
+   * - slow
+     - 384.5, 390.5, 381.9 ps
+     - 514.3, 509.0, 516.7 ps
+   * - typical
+     - 273.5, 275.3, 272.7 ps
+     - 372.2, 370.3, 373.1 ps
+   * - fast
+     - 211.2, 210.9, 211.4 ps
+     - 291.0, 290.9, 291.0 ps
+
+The block counts 22,817 registers on ``core_clk`` in release 1.1 and 23,547 in release 2.0, of
+which 16,004 and 16,172 lie in the partitions, so the block's mean follows the partitions'. Because
+the partition pins are delayed until the partitions' registers meet the top's mean, they take the
+whole rise of the top's tree. At the slow corner the pins see the clock at 164 to 195 ps in run 078,
+three cells below the clock port, and at 305 to 310 ps in run 107, six or seven cells below it,
+of which three or four are the BUFx12f delay buffers.
+
+Both trees have at most ten levels above a top register, so the rise is in the delay of each level
+and not in their number. It lies entirely in the trunk above the clock gates. The mean arrival at
+the inputs of the gates rose from 315.3 to 426.2 ps, while the part from a gate's input to its
+registers grew from 75.2 to 82.8 ps.
+
+.. list-table:: Mean arrival at each level of the top's tree, slow corner, over the top's
+   ``core_clk`` registers (runs 078 and 107)
+   :header-rows: 1
+
+   * - level from the clock port
+     - release 1.1
+     - release 2.0
+     - rise
+   * - 1 (root buffer)
+     - 57.9 ps
+     - 91.2 ps
+     - 33.3 ps
+   * - 2
+     - 111.8 ps
+     - 156.4 ps
+     - 44.6 ps
+   * - 3
+     - 159.5 ps
+     - 221.7 ps
+     - 62.2 ps
+   * - 4
+     - 208.0 ps
+     - 292.3 ps
+     - 84.3 ps
+   * - 5
+     - 250.0 ps
+     - 348.5 ps
+     - 98.5 ps
+   * - 6
+     - 283.1 ps
+     - 400.5 ps
+     - 117.4 ps
+   * - 7
+     - 317.1 ps
+     - 434.6 ps
+     - 117.5 ps
+   * - 8
+     - 351.7 ps
+     - 466.3 ps
+     - 114.6 ps
+   * - register
+     - 390.5 ps
+     - 509.0 ps
+     - 118.5 ps
+
+The tree stage balances the tree to its farthest sinks, and it built run 107's tree with 15.3 ps of
+skew against 32.3 ps in run 078, so the delay of every trunk level follows those sinks. In release
+1.1 no register or gate of the top stood more than 249 um from the ``core_clk`` pin, counted along
+both axes, and none stood in the east column below y = 150 um. In run 107, 87 sinks stand beyond
+250 um, up to 304 um, and they are exactly those in the east column below y = 150 um:
+
+- 59 word registers of the crossbar's east half (``u_tap_fetch.u_crossbar.g_half[1]``) and one of
+  its word gates,
+- 22 tap word registers of the crossbar's outputs (``u_tap_fetch.u_crossbar.g_branch[3].tap_word``),
+- three write strobes at the east banks' pins (``pin_write``) and two spare flops (``spare_g0``,
+  ``spare_g1``).
+
+With these sinks the tree stage put the root buffer at (146.2, 148.5), between the partitions,
+where release 1.1's stood at (157.9, 208.4) at the band's south edge. The trunk now runs 60 um
+south and back, and the root's output comes 33 ps later. The tree has 583 buffers and 19,645 um of
+wire for 7,581 sinks, against 555 buffers and 16,061 um for 7,019 sinks in run 078.
+
+The 512 write-data registers at the bank pins do not set the depth. They stand in the band beside
+the bank queues, each bank's 32 centred at x = 107 to 133 um for banks 0 to 7 and at 222 to 233 um
+for banks 8 to 15, and at y = 219 to 265 um, not beside the east column's banks, and none of them is among the farthest sinks. They
+add 512 sinks and 16 gates to the band. Why the placement moved the crossbar's east half and its
+tap words down the column in release 2.0 was not examined.
+
+.. list-table:: Top registers by region, slow corner (runs 078 and 107)
+   :header-rows: 1
+
+   * - region
+     - release 1.1: registers, mean (earliest to latest)
+     - release 2.0: registers, mean (earliest to latest)
+   * - band, west half
+     - 1,942, 396.3 ps (379.5 to 443.6)
+     - 2,105, 481.0 ps (468.3 to 572.6)
+   * - band, east half
+     - 4,766, 388.1 ps (373.9 to 434.7)
+     - 5,112, 520.0 ps (470.3 to 568.1)
+   * - east column
+     - 105, 392.5 ps (381.9 to 399.9)
+     - 158, 526.5 ps (516.2 to 563.5)
+   * - control (``ctl_clk``)
+     - 202, 412.9 ps (403.4 to 431.3)
+     - 202, 479.9 ps (474.3 to 491.3)
+   * - partitions, each
+     - 4,001, 364.2 to 408.1 ps
+     - 4,043, 514.3 to 519.3 ps
+
+The clock gates mostly stand beside their registers, 1.6 um from the centre of their registers on
+the mean in run 078 and 2.3 um in run 107. The exceptions are the crossbar's word and tap gates of
+the east half. The word gate of ``g_half[1].g_branch[0]`` stands 54.4 um from the centre of its 32
+registers, and the farthest of them stands 182 um from that centre, from the band's middle down
+the column (27.6 and 138 um in run 078). Its registers are the latest of the top (558 to 573 ps), among them the word register at
+which run 091's worst path ends. Below the gates the branches grew as well: 75 of run 107's 242
+gates reach their registers through two or more buffers, against 24 of 226 in run 078.
+
+The two halves of the crossbar now see different clocks. In run 078 the words of ``g_half[0]`` came
+at 380.5 to 387.5 ps on the mean of each branch and those of ``g_half[1]`` at 390.2 to 401.6 ps. In
+run 107 they come at 476.4 to 490.5 ps and 519.5 to 562.1 ps. The eight east column banks' SRAM
+clocks come 140.7 ps before the column's registers on the mean (run 078: 112.4 ps).
+
 Power grid
 ==========
 
