@@ -666,8 +666,8 @@ Each stage reruns when the content of its inputs or settings changes, not their 
      - ``build/aspp_branch/views/``
    * - hand-off views, after sign-off
      - ``handoff``
-     - ``handoff_views.tcl``, one corner a session, and ``handoff_sdc.tcl``, one corner and mode a
-       session, with ``scripts/handoff_lef.py`` and ``scripts/handoff_sdc.py``
+     - ``handoff_views.tcl`` for the abstract, ``handoff_model.tcl``, one corner a session, and
+       ``handoff_sdc.tcl``, one corner and mode a session, with ``scripts/handoff_lef.py`` and ``scripts/handoff_sdc.py``
      - ``build/handoff/``
    * - view check
      - ``handoff-check``

@@ -69,10 +69,10 @@ runs after its sign-off.
      - chip floorplan, placement and routing. The chip's technology LEF must define the
        ``OVERLAP`` layer (Keep-out)
    * - ``aspp_slow.lib``, ``aspp_typical.lib``, ``aspp_fast.lib``
-     - timing models in functional mode, written from the routed top on sign-off's extraction of
-       each corner with propagated clocks, no driving cells and no on-chip variation. The
-       partitions are timed by their own models inside them, and the block's insertion delay is in
-       every arc
+     - timing models in functional mode, written from the routed netlists of both levels on
+       sign-off's extraction of each corner with propagated clocks, no driving cells and no on-chip
+       variation. The partitions are timed from their own netlists and extraction inside them, as
+       flat timing does, and the block's insertion delay is in every arc
      - chip timing at SS (0.63 V, 100 C), TT and FF, with the chip's drivers and loads on the pins
        and the block's 5% derate applied to the model. They keep the setup arcs of ``scan_en`` but
        do not model scan shift

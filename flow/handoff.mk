@@ -1,8 +1,8 @@
 # hand-off views
 # The chip team's views of both levels, from the routed databases and
-# sign-off's extraction of each corner, go to one folder. The top's Liberty and LEF are written one
-# corner a session, as the partition's are, and its port constraints come from sessions of their
-# own in each mode.
+# sign-off's extraction of each corner, go to one folder. The top's Liberty is written one corner a
+# session, as the partition's is, and its port constraints come from sessions of their own in each
+# mode.
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
@@ -41,13 +41,28 @@ HANDOFF_KEEP_OUT := $(shell sed -n 's/^export KEEP_OUT = //p' flow/aspp/config.m
 HANDOFF_DIE := $(shell sed -n 's/^export DIE_AREA = //p' flow/aspp/config.mk)
 HANDOFF_WINDOW := $(wordlist 1,2,$(HANDOFF_KEEP_OUT)) $(word 3,$(HANDOFF_DIE)) $(word 4,$(HANDOFF_KEEP_OUT))
 
-$(eval $(call signature,$(HANDOFF_WORK)/sig/views,$(FINAL_DIR_aspp)/final.def $(call SIGNOFF_SPEF,aspp) $(SDC_aspp) flow/scripts/handoff_views.tcl,$(HANDOFF_CORNERS) $(HANDOFF_WINDOW)))
+# The top's timing models are written from both levels' routed netlists and sign-off's extraction
+# of the corner, one corner a session, and the abstract from the top's database.
+HANDOFF_LIBERTY_slow = $(KIT_SLOW_LIB_FILES)
+HANDOFF_LIBERTY_typical = $(KIT_TYPICAL_LIB_FILES)
+HANDOFF_LIBERTY_fast = $(KIT_FAST_LIB_FILES)
+HANDOFF_MACRO_LIBS = $(KIT_LIB_fakeram7_256x32) $(KIT_LIB_fakeram7_64x256) $(KIT_LIB_fakeram_256x128)
+HANDOFF_NETLISTS = $(FINAL_NETLIST_aspp_branch) $(FINAL_NETLIST_aspp)
+
+$(eval $(call signature,$(HANDOFF_WORK)/sig/views,$(FINAL_DIR_aspp)/final.def $(FINAL_DIR_aspp_branch)/final.def $(call SIGNOFF_SPEF,aspp) \
+  $(call SIGNOFF_SPEF,aspp_branch) $(SDC_aspp) flow/scripts/handoff_views.tcl flow/scripts/handoff_model.tcl,$(HANDOFF_CORNERS) $(HANDOFF_WINDOW)))
 
 $(HANDOFF_WORK)/views.done: $(HANDOFF_WORK)/sig/views
 	@mkdir -p $(HANDOFF_WORK)/views
-	$(foreach corner,$(HANDOFF_CORNERS),$(call backend_script,aspp,flow/scripts/handoff_views.tcl,$(call HANDOFF_LAYOUT,aspp) CORNERS=$(corner) TIMING_MODEL=1 \
-	  HANDOFF_WINDOW="$(HANDOFF_WINDOW)" HANDOFF_OPEN_LAYERS="$(HANDOFF_OBSTRUCTED)" \
-	  HANDOFF_DIR=$(abspath $(HANDOFF_WORK)/views) HANDOFF_SPEF=$(abspath $(SIGNOFF_OUT_aspp)/parasitics/$(SPEF_CORNER_$(corner)).spef)) &&) true
+	$(call backend_script,aspp,flow/scripts/handoff_views.tcl,$(call HANDOFF_LAYOUT,aspp) CORNERS=slow \
+	  HANDOFF_WINDOW="$(HANDOFF_WINDOW)" HANDOFF_OPEN_LAYERS="$(HANDOFF_OBSTRUCTED)" HANDOFF_DIR=$(abspath $(HANDOFF_WORK)/views))
+	$(foreach corner,$(HANDOFF_CORNERS),env DESIGN_NAME=aspp HANDOFF_LIBERTY="$(HANDOFF_LIBERTY_$(corner)) $(HANDOFF_MACRO_LIBS)" \
+	  HANDOFF_NETLISTS="$(abspath $(HANDOFF_NETLISTS))" HANDOFF_INSTANCES="$(FLAT_INSTANCES)" \
+	  HANDOFF_SPEF=$(abspath $(SIGNOFF_OUT_aspp)/parasitics/$(SPEF_CORNER_$(corner)).spef) \
+	  HANDOFF_PARTITION_SPEF=$(abspath $(SIGNOFF_OUT_aspp_branch)/parasitics/$(SPEF_CORNER_$(corner)).spef) \
+	  SDC_FILE=$(abspath $(SDC_aspp)) TIMING_MODEL=1 HANDOFF_LIBERTY_OUT=$(abspath $(HANDOFF_WORK)/views/aspp_$(corner).lib) \
+	  $(LAYOUT_SHELL) flow/scripts/handoff_model.tcl > $(HANDOFF_WORK)/views/aspp_$(corner).log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/views/aspp_$(corner).log; exit 1; } &&) true
 	touch $@
 
 $(HANDOFF_TOP)/aspp_%.lib: $(HANDOFF_WORK)/views.done
