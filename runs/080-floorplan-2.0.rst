@@ -427,6 +427,69 @@ default draw, which the release run repeated, they covered 87 of the partition's
 at least 355 of the top's. The count merges windows whose cells lie within 3 um of each other's
 centre, which gives 181 for the 185 windows of a single top draw.
 
+Top timing models through the partitions (run 107's build)
+==========================================================
+
+The view check's optimism at the top's slow corner came from the partitions' own timing models,
+which the session that writes the top's models loaded in place of the partitions. On
+``scan_out[23]``, whose earliest path starts at a register of ``u_branch2`` and leaves through the
+partition's ``scan_out[3]``, the pieces of the early path at the slow corner read as follows (ps,
+derated as the check derates them). The writing sessions are timed with the 45.5 ps edge that the
+chip's driving cell gives the model's clock pin, and the driver's own 18.3 ps is added::
+
+    piece                                  flat   written on the        written on the
+                                                  partition's views     partition's netlists
+    clock edge to clkbuf_0_core_clk/Y      85.6        93.1                  93.1
+    on to partition_clock_delay28894/Y    200.4       201.2                 200.5
+    on to scan_out[23]                    405.8       409.6                 405.7
+    sum                                   691.8       703.9                 699.4
+    model in the view check                           703.6                 698.7
+
+The written delay arcs are the writing session's nominal paths, which the check derates by 0.95 as
+flat timing derates every cell and wire (the setup and hold arcs carry the session's derate, and the
+check applies none to them), so the derate is not the cause. Neither is reconvergence pessimism,
+which flat timing does not remove on these ports. The partition's model
+already reads its own ``scan_out[3]`` 4.9 ps late against the partition timed flat, and the top's
+arcs added that to their own. The top's own lateness, 7.5 ps at its clock root, comes from the
+model's clock pin, which the chip's driving cell sees as one lumped 20.3 fF load while flat timing
+drives the extracted wire, and every model carries it. It is about the same on every port of the top
+and stays inside the check's 10 ps.
+
+The top's models are now written from the routed netlists of both levels and sign-off's extraction
+of each, as flat timing reads them, and the abstract keeps its session on the top's database. The
+view check on run 107's build, with only the writing and the check run again, reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top corner
+     - largest optimism before
+     - after
+     - ports outside the tolerance before
+     - after
+   * - slow
+     - 11.9 ps setup, 12.7 ps hold
+     - 7.5 ps setup, 7.6 ps hold
+     - 6 in setup, 67 in hold
+     - 0 in setup, 54 in hold
+   * - typical
+     - 7.7 ps setup, 8.1 ps hold
+     - 5.1 ps setup, 5.2 ps hold
+     - none
+     - none
+   * - fast
+     - 5.2 ps setup, 5.4 ps hold
+     - 3.4 ps setup, 3.5 ps hold
+     - none
+     - none
+
+The partition's views, their check and every LEF check are unchanged and pass. The 54 ``csr_``
+ports still fail at the slow corner, in hold up to 53.9 ps pessimistic (``csr_bready``). Their
+budgets count from a ``ctl_clk`` register, and flat timing removes the reconvergence pessimism of
+the clock path through the control clock gate that this register shares with the capturing one,
+44.8 ps on ``csr_bready`` at the slow corner. The model has no such path and no such credit, and
+the chip, whose launching register does not sit behind the block's gate, has none either.
+
 Not checked
 ===========
 
@@ -440,5 +503,6 @@ Run 106 had sign-off's slack, electrical and clocks checks and the project's fla
 partition and top clock arrivals that run 105's analysis gives above come from a session outside
 the flow and the checks. How many DRC windows the draws of run 108 covered together was counted
 from the window clips that sign-off leaves, by the extent of their front-end layers, with a script
-that is not in the repository. The placement loss on the scan path was not repaired, and the cause
-of the top view's optimism at the slow corner was not found.
+that is not in the repository. The placement loss on the scan path was not repaired. The top's models
+written from the netlists were judged by the view check alone, on run 107's build, and not in a
+whole ``make signoff``.
