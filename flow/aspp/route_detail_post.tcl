@@ -4,11 +4,10 @@
 source $::env(LAYOUT_HOOKS)
 source $::env(PROJECT_DIR)/flow/scripts/port_budgets.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-# scan_en net and shift paths
-# As in the partition, the scan_en net is repaired for slew with scan_en
-# free before the functional repair, and the shift paths for hold after it.
-repair_shift_hold_on_extraction $::env(ROUTE_HOLD_MARGIN) 1
 repair_on_extraction $::env(ROUTE_SETUP_MARGIN) $::env(ROUTE_HOLD_MARGIN)
+
+# hold in scan shift
+# As in the partition, with scan_en free.
 repair_shift_hold_on_extraction $::env(ROUTE_HOLD_MARGIN)
 
 # hold in scan mode
