@@ -17,7 +17,12 @@ BACKEND_aspp := SKIP_CTS_REPAIR_TIMING=1
 BACKEND_aspp += PRE_CTS_TCL=$(PROJECT_DIR)/flow/aspp/cts_pre.tcl
 BACKEND_aspp += POST_CTS_TCL=$(PROJECT_DIR)/flow/aspp/cts_post.tcl
 BACKEND_aspp += CTS_SDC_FILE=$(abspath $(SDC_aspp))
-BACKEND_aspp += CTS_ARGS="-repair_clock_nets -max_slew 45 -max_skew 40"
+# The project's tree arguments replace the stock ones, which had left out
+# sink clustering. With clusters of at most 50 um, the tree builder takes
+# 570 buffers against 649, and the top's registers come 38.6 ps earlier
+# on the mean at the slow corner (414.4 against 453.0 ps at the tree
+# stage, on run 116's placement).
+BACKEND_aspp += CTS_ARGS="-sink_clustering_enable -sink_clustering_max_diameter 50 -repair_clock_nets -max_slew 45 -max_skew 40"
 BACKEND_aspp += CTS_EARLY_PIN_COUNT=17
 BACKEND_aspp += CTS_SRAM_LEAD=40
 # The pool SRAM's lead is smaller. Its clock reached it about twice as
