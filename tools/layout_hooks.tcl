@@ -27,11 +27,11 @@ proc repair_hold_on_extraction {hold_margin} {
     -route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 }
 
-# hold alone on extracted wires with scan_en free, so that the shift paths
-# are repaired; setup at the functional clock may be spent on them, whose
-# period is the shift mode's
+# hold alone on extracted wires with scan_en raised, so that the shift
+# paths are repaired; setup at the functional clock may be spent on them,
+# whose period is the shift mode's
 proc repair_shift_hold_on_extraction {hold_margin} {
-  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_ports scan_en]
   repair_routed_timing -setup_margin -1 -hold_margin $hold_margin -skip_design \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] \
     -hold_args {-hold_missed_only -allow_setup_violations} \
