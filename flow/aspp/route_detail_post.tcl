@@ -7,7 +7,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 repair_on_extraction $::env(ROUTE_SETUP_MARGIN) $::env(ROUTE_HOLD_MARGIN)
 
 # hold in scan shift
-# As in the partition, with scan_en free.
+# As in the partition, with scan_en raised.
 repair_shift_hold_on_extraction $::env(ROUTE_HOLD_MARGIN)
 
 # hold in scan mode

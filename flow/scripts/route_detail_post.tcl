@@ -14,7 +14,7 @@ repair_on_extraction $::env(ROUTE_SETUP_MARGIN) $::env(ROUTE_HOLD_MARGIN) 1
 
 # hold in scan shift
 # The constraints hold scan_en low, so the paths into the scan inputs are
-# repaired for hold once more with it free, as after the clock tree. The
+# repaired for hold once more with it raised, as after the clock tree. The
 # repair above takes the scan_en net's slew, which design repair otherwise
 # passes by under case analysis. Repairing limits with scan_en free instead
 # put length buffers on functional paths and took the top's setup from
