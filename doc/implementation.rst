@@ -886,71 +886,80 @@ placed slack reads higher than before, and the margins of the next section allow
 Setup margins
 =============
 
-Each stage repairs setup to a margin above zero, which must cover the slack that the later stages
-take from its 500 worst endpoints. A stage's loss on one endpoint is its slack at that stage, on
-that stage's wire estimate at the slow corner, less its slack at sign-off. The table gives the
-worst loss over the 500 endpoints and, in parentheses, the 90th percentile, from the release run,
-073 (``make setup-margins-branch`` and ``make setup-margins-top``). The partition's figures equal
-those of runs 068 and 069.
+Each stage repairs setup toward a target margin, and the margin that it holds is the worst slack
+that its repair reaches on its own wire estimate at the slow corner. That margin must cover the
+slack that the later stages take from the stage's 500 worst endpoints. A stage's loss on one
+endpoint is its slack at that stage less its slack at sign-off, counted on the endpoints that
+sign-off times in the functional mode (``scan_en`` low, so no ``SI`` pin). The table gives the worst
+loss over the 500 endpoints and, in parentheses, the 90th percentile (``make setup-margins-branch``
+and ``make setup-margins-top``, on run 119).
 
 .. list-table::
    :header-rows: 1
 
    * - stage
-     - setup margin
+     - repair target
+     - margin reached
      - measured loss (ps)
      - run
      - reason
    * - placement, partition
      - 50 ps
-     - 40.3 (28.6)
-     - 073
+     - 50.1 ps
+     - 41.3 (27.7)
+     - 119
      - Routing and extraction take slack from the worst placed endpoints, most of it on the long
        weight nets. The loss moves by about 6 ps from one build to the next.
    * - clock tree, partition
      - 25 ps
-     - 12.4 (-5.1)
-     - 073
+     - 24.0 ps
+     - 10.7 (-2.9)
+     - 119
      - The fitted RC table reads placed wires lower than the platform's did, and with 15 ps the
        stage lost up to 20.8 ps (run 054).
    * - global route, partition
      - 25 ps
-     - -0.5 (-7.7)
-     - 073
-     - The same setting as after the clock tree. Detailed routing and extraction gain slack on
+     - 14.4 ps
+     - -2.2 (-8.5)
+     - 119
+     - The same target as after the clock tree. Detailed routing and extraction gain slack on
        most endpoints.
    * - after detailed routing, partition
      - 5 ps
      - none
-     - 073
+     - none
+     - 119
      - The repair runs on extracted wires, so only fillers and the final extraction follow.
    * - placement, top
      - 150 ps
-     - 139.1 (69.7)
-     - 097
-     - Placement sees the planned clock. The worst losses are the packer's result registers and
-       the crossbar words of the upper half (``g_half[1]``), whose clock the tree delivers up to
-       130 ps after the mean register. Repair reaches about 90 ps and stops, so the margin costs
-       few cells (47,190 against 47,140 with 100 ps, runs 093 and 097).
+     - 85.9 ps
+     - 140.8 (70.0)
+     - 119
+     - Placement sees the planned clock. Its repair stops near 90 ps whatever its target (47,190
+       cells against 47,140 with 100 ps, runs 093 and 097), so the target costs few cells. The
+       worst loss is on ``u_wgt_dist.u_queue.count[1]``.
    * - clock tree, top
      - 80 ps
-     - 85.7 (40.5)
-     - 097
-     - The tree stage estimates wires as placement does. The worst loss is on the result ports,
-       whose budgets count from a register that sign-off picks again on the routed layout. A
-       margin of 100 ps raised the loss with it (113.4 ps on ``g_half[1]``) and cost setup at
-       sign-off (run 098), so the margin stays short of the loss.
+     - 63.4 ps
+     - 73.6 (24.9)
+     - 119
+     - The tree stage estimates wires as placement does. The worst loss is on the enable of the
+       weight distributor's forward clock gate. A target of 100 ps raised the loss with it (113.4
+       ps on ``g_half[1]``) and cost setup at sign-off (run 098).
    * - global route, top
      - 80 ps
-     - 48.2 (2.3)
-     - 097
+     - -84.2 ps
+     - 62.5 (-0.9)
+     - 119
      - Global routing does not repair at the top. Its estimates read worse than extraction, and
        its repair put in about 6,500 cells that the repair on extracted wires does not need
-       (runs 091 and 093). The margin is the clock tree's setting.
+       (runs 091 and 093). The target is the clock tree's setting, and the stage's own slack is
+       what its estimate reads.
    * - after detailed routing, top
      - 5 ps
      - none
-     - 073
+     - none
+     - 119
      - As in the partition.
 
 The placement margin is ``PLACE_SETUP_MARGIN`` in each level's ``config.mk``. The clock tree and
@@ -964,16 +973,17 @@ about 10 ps earlier at the fast corner. With 6 ps, flat timing missed hold in sc
 miss that margin. Without this, it padded endpoints that met it, among them about 360 SRAM read
 nets with over 100 ps of hold slack.
 
-The partition's margins cover its losses. The top's placement and clock-tree margins do not. On
-run 073 the worst endpoint loses 43 ps more than the placement margin and 28 ps more than the
-clock-tree margin. These endpoints are now crossbar words, whose worst paths at sign-off start at
-the crossbar's ``read_bank_east`` registers, and on runs 068 and 069 they were the write data of
-the east column's banks. Four changes were tried against this on the fitted RC table (record of
-runs 054 to 066): placement that sees the planned clock, the table itself, the crossbar's select
-copies placed by their loads, and repair on global-route estimates from placement on. The last is
-the only one with which every margin covered its loss (run 064), but the routed top then missed
-setup by 11.1 ps and its hold buffers took 10.9% of the cell area, so the flow keeps the placement
-estimate and the item stays open.
+The partition's margins cover its losses. The top's do not: on run 119 placement reaches 85.9 ps
+and loses 140.8 ps, the clock tree reaches 63.4 ps and loses 73.6 ps, and global routing reads its
+worst endpoint at -84.2 ps on its own estimate. Until run 108 the top's worst placement loss was
+the ``SI`` pin of a result queue's first scan register, which the functional constraints then timed
+(154.0 ps against a target of 150 ps, run 107). On runs 068 to 073 the worst endpoints were crossbar
+words and the east column's bank write data. Four changes were tried against this on the fitted RC
+table (record of runs 054 to 066): placement that sees the planned clock, the table itself, the
+crossbar's select copies placed by their loads, and repair on global-route estimates from placement
+on. The last is the only one with which every margin covered its loss (run 064), but the routed top
+then missed setup by 11.1 ps and its hold buffers took 10.9% of the cell area, so the flow keeps the
+placement estimate and the item stays open.
 
 Routed cells
 ============
