@@ -152,6 +152,7 @@ CLOCK_CORNERS := slow typical fast
 FLAT_LIBS_typical = $(KIT_TYPICAL_LIB_FILES)
 FLAT_SPEF_typical := TT
 CLOCK_VIEW_RECORDS ?= yes
+ARRIVALS_MACRO_LEFS = $(KIT_LEF_fakeram7_256x32) $(KIT_LEF_fakeram7_64x256) $(KIT_LEF_fakeram_256x128)
 
 # $(1) corner, $(2) instances whose extraction is read, $(3) report
 define clock_arrivals_command
@@ -160,7 +161,8 @@ env ARRIVALS_TOP=aspp ARRIVALS_CORNER=$(1) ARRIVALS_LIBERTY="$(FLAT_LIBS_$(1)) $
   ARRIVALS_SPEF=$(SIGNOFF_OUT_aspp)/parasitics/$(FLAT_SPEF_$(1)).spef \
   ARRIVALS_PARTITIONS="$(foreach instance,$(2),$(instance)=$(SIGNOFF_OUT_aspp_branch)/parasitics/$(FLAT_SPEF_$(1)).spef)" \
   ARRIVALS_SDC=constraints/func.sdc SCAN_EN_VALUE=0 ARRIVALS_DEF=$(SIGNOFF_OUT_aspp)/layout/final.def \
-  ARRIVALS_PARTITION_LEF=$(FINAL_VIEWS)/aspp_branch.lef \
+  ARRIVALS_LEFS="$(KIT_CELL_LEFS) $(ARRIVALS_MACRO_LEFS)" ARRIVALS_PARTITION_LEF=$(FINAL_VIEWS)/aspp_branch.lef \
+  ARRIVALS_PARTITION_DEF=$(SIGNOFF_OUT_aspp_branch)/layout/final.def \
   ARRIVALS_VIEW_RECORD=$(if $(CLOCK_VIEW_RECORDS),$(FINAL_VIEWS)/aspp_branch_$(1)_clock.txt) \
   ARRIVALS_REPORT=$(3) sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_arrivals.tcl
 endef
@@ -182,7 +184,7 @@ $(CLOCK_RUNS): clock-arrivals-%:
 # A register that the layout does not place must stop the report.
 CLOCK_CASE = env ARRIVALS_TOP=clock_case ARRIVALS_CORNER=slow ARRIVALS_LIBERTY="$(KIT_SLOW_LIB_FILES)" \
   ARRIVALS_NETLISTS=$(CASES)/clock/clock_case.v ARRIVALS_SPEF=$(CASES)/clock/clock_case.spef \
-  ARRIVALS_SDC=$(CASES)/clock/clock_case.sdc ARRIVALS_DEF=$(1) ARRIVALS_REPORT=$(CASE_LOGS)/$(2).rpt \
+  ARRIVALS_SDC=$(CASES)/clock/clock_case.sdc ARRIVALS_DEF=$(1) ARRIVALS_LEFS="$(KIT_CELL_LEFS)" ARRIVALS_REPORT=$(CASE_LOGS)/$(2).rpt \
   sta -no_init -no_splash -threads 1 -exit scripts/clock_arrivals.tcl
 
 check-cases: clock-arrivals-cases

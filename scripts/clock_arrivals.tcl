@@ -8,9 +8,9 @@ proc stop {message} {
 set partitions [expr {[info exists ::env(ARRIVALS_PARTITIONS)] ? $::env(ARRIVALS_PARTITIONS) : {}}]
 set view_record [expr {[info exists ::env(ARRIVALS_VIEW_RECORD)] ? $::env(ARRIVALS_VIEW_RECORD) : {}}]
 set required {ARRIVALS_TOP ARRIVALS_CORNER ARRIVALS_LIBERTY ARRIVALS_NETLISTS ARRIVALS_SPEF ARRIVALS_SDC ARRIVALS_DEF
-    ARRIVALS_REPORT}
+    ARRIVALS_LEFS ARRIVALS_REPORT}
 if {[llength $partitions]} {
-    lappend required ARRIVALS_PARTITION_LEF
+    lappend required ARRIVALS_PARTITION_LEF ARRIVALS_PARTITION_DEF
 }
 foreach name $required {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -18,9 +18,9 @@ foreach name $required {
     }
 }
 set inputs [concat $::env(ARRIVALS_LIBERTY) $::env(ARRIVALS_NETLISTS) $::env(ARRIVALS_SPEF) $::env(ARRIVALS_SDC) \
-    $::env(ARRIVALS_DEF) $view_record]
+    $::env(ARRIVALS_DEF) $::env(ARRIVALS_LEFS) $view_record]
 if {[llength $partitions]} {
-    lappend inputs $::env(ARRIVALS_PARTITION_LEF)
+    lappend inputs $::env(ARRIVALS_PARTITION_LEF) $::env(ARRIVALS_PARTITION_DEF)
 }
 foreach partition $partitions {
     lappend inputs [lindex [split $partition =] 1]
@@ -66,10 +66,41 @@ if {[llength $partitions]} {
     }
 }
 
+# cell and SRAM sizes
+set sizes [dict create]
+foreach path $::env(ARRIVALS_LEFS) {
+    set handle [open $path]
+    set macro ""
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
+            continue
+        }
+        if {$macro ne "" && [regexp {^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $line -> width height]} {
+            dict set sizes $macro [list $width $height]
+            set macro ""
+        }
+    }
+    close $handle
+}
+if {![dict size $sizes]} {
+    stop "no cell sizes in $::env(ARRIVALS_LEFS)"
+}
+
+# outline of a placed cell
+proc extent {master x y orient} {
+    lassign [dict get $::sizes $master] width height
+    if {$orient in {W E FW FE}} {
+        lassign [list $height $width] width height
+    }
+    list $x $y [expr {$x + $width}] [expr {$y + $height}]
+}
+
 # places of the top's cells
 # The DEF escapes brackets in names, which the netlist reader does not keep.
 set handle [open $::env(ARRIVALS_DEF)]
 set places [dict create]
+set extents [dict create]
+set placements [dict create]
 set boxes [dict create]
 set section ""
 set units ""
@@ -91,12 +122,16 @@ while {[gets $handle line] >= 0} {
     if {[regexp {^\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> name master x y orient]} {
         set name [string map {\\ {}} $name]
         dict set places $name [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+        if {[dict exists $sizes $master]} {
+            dict set extents $name [extent $master {*}[dict get $places $name] $orient]
+        }
         if {$name in $instances} {
             if {$orient ni {N S FN FS}} {
                 stop "$name is turned ($orient), which the regions do not cover"
             }
             dict set boxes $name [list [expr {double($x) / $units}] [expr {double($y) / $units}] \
                 [expr {double($x) / $units + $partition_width}] [expr {double($y) / $units + $partition_height}]]
+            dict set placements $name [concat [dict get $places $name] $orient]
         }
     }
 }
@@ -110,6 +145,80 @@ foreach instance $instances {
     }
 }
 lassign [lmap value $die { expr {double($value) / $units} }] die_x0 die_y0 die_x1 die_y1
+
+# places of the partition's cells, from its own die corner
+if {[llength $partitions]} {
+    set handle [open $::env(ARRIVALS_PARTITION_DEF)]
+    set partition_extents [dict create]
+    set section ""
+    set partition_units ""
+    while {[gets $handle line] >= 0} {
+        if {$section eq ""} {
+            if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> partition_units]} {
+                continue
+            }
+            if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
+                set partition_die [list $x0 $y0 $x1 $y1]
+            } elseif {[regexp {^COMPONENTS \d+} $line]} {
+                set section components
+            }
+            continue
+        }
+        if {[string match "END COMPONENTS*" $line]} {
+            break
+        }
+        if {[regexp {^\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> name master x y orient]
+            && [dict exists $sizes $master]} {
+            dict set partition_extents [string map {\\ {}} $name] [extent $master \
+                [expr {double($x - [lindex $partition_die 0]) / $partition_units}] \
+                [expr {double($y - [lindex $partition_die 1]) / $partition_units}] $orient]
+        }
+    }
+    close $handle
+    if {$partition_units eq "" || ![info exists partition_die] || $section ne "components"} {
+        stop "no units, die area or components in $::env(ARRIVALS_PARTITION_DEF)"
+    }
+    lassign $partition_die x0 y0 x1 y1
+    set width [expr {double($x1 - $x0) / $partition_units}]
+    set height [expr {double($y1 - $y0) / $partition_units}]
+    if {abs($width - $partition_width) > 0.001 || abs($height - $partition_height) > 0.001} {
+        stop "the partition's layout is $width by $height um and its abstract $partition_width by $partition_height"
+    }
+}
+
+# a point of a partition in the top's coordinates
+proc to_top {instance x y} {
+    global partition_width partition_height
+    lassign [dict get $::placements $instance] origin_x origin_y orient
+    switch -- $orient {
+        N { list [expr {$origin_x + $x}] [expr {$origin_y + $y}] }
+        S { list [expr {$origin_x + $partition_width - $x}] [expr {$origin_y + $partition_height - $y}] }
+        FN { list [expr {$origin_x + $partition_width - $x}] [expr {$origin_y + $y}] }
+        FS { list [expr {$origin_x + $x}] [expr {$origin_y + $partition_height - $y}] }
+    }
+}
+
+# outline of a cell of either level in the top's coordinates
+proc box_of {name level} {
+    if {$level eq "top"} {
+        set extents $::extents
+        set key $name
+    } else {
+        set extents $::partition_extents
+        set key [string range $name [string length $level/] end]
+    }
+    if {![dict exists $extents $key]} {
+        stop "$name has no place in the layout or its master no size"
+    }
+    lassign [dict get $extents $key] x0 y0 x1 y1
+    if {$level eq "top"} {
+        return [list $x0 $y0 $x1 $y1]
+    }
+    lassign [to_top $level $x0 $y0] first_x first_y
+    lassign [to_top $level $x1 $y1] second_x second_y
+    list [expr {min($first_x, $second_x)}] [expr {min($first_y, $second_y)}] \
+        [expr {max($first_x, $second_x)}] [expr {max($first_y, $second_y)}]
+}
 
 # regions of the top
 # The band lies above the partition rows and the east column east of them. What lies between and
@@ -363,6 +472,27 @@ set handle [open [file rootname $::env(ARRIVALS_REPORT)].units.tsv w]
 puts $handle "unit\tregisters\tmean\tearliest\tlatest"
 foreach row [lsort -real -decreasing -index 2 $rows] {
     puts $handle [format "%s\t%d\t%.1f\t%.1f\t%.1f" {*}$row]
+}
+close $handle
+
+# every register at its centre, and the outlines around them
+set handle [open [file rootname $::env(ARRIVALS_REPORT)].registers.tsv w]
+puts $handle "register\tclock\tregion\tx\ty\tarrival"
+foreach sink $sinks {
+    lassign [box_of [dict get $sink name] [dict get $sink level]] x0 y0 x1 y1
+    puts $handle [format "%s\t%s\t%s\t%.3f\t%.3f\t%.2f" [dict get $sink name] [dict get $sink clock] [dict get $sink region] \
+        [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] [dict get $sink time]]
+}
+close $handle
+set handle [open [file rootname $::env(ARRIVALS_REPORT)].outlines.tsv w]
+puts $handle "kind\tname\tx0\ty0\tx1\ty1"
+puts $handle [format "die\t%s\t%.3f\t%.3f\t%.3f\t%.3f" $::env(ARRIVALS_TOP) $die_x0 $die_y0 $die_x1 $die_y1]
+foreach instance $instances {
+    puts $handle [format "partition\t%s\t%.3f\t%.3f\t%.3f\t%.3f" $instance {*}[dict get $boxes $instance]]
+}
+foreach sram $srams {
+    lassign $sram name level
+    puts $handle [format "sram\t%s\t%.3f\t%.3f\t%.3f\t%.3f" $name {*}[box_of $name $level]]
 }
 close $handle
 
