@@ -195,7 +195,35 @@ clock-arrivals-cases:
 	sed '/gated_flop/d' $(CASES)/clock/clock_case.def > $(CASE_LOGS)/clock_unplaced.def
 	$(call fails,clock_unplaced,$(call CLOCK_CASE,$(CASE_LOGS)/clock_unplaced.def,clock_unplaced))
 
-.PHONY: clock-arrivals $(CLOCK_RUNS) clock-arrivals-cases
+# register arrivals of the slow corner on the floorplan, from the last clock-arrivals run
+# CLOCK_PICTURE_RUN names the run of the final layouts, for the title. The colour scale is fixed,
+# so that pictures of different runs compare.
+CLOCK_PICTURE ?= runs/pictures/clock_arrival.png
+CLOCK_PICTURE_SCALE ?= 350 600
+
+# $(1) table and report without their endings, $(2) run, $(3) scale, $(4) picture
+define clock_picture_command
+$(PYTHON) -B scripts/clock_picture.py $(1).registers.tsv --outlines $(1).outlines.tsv --report $(1).rpt \
+  --run $(2) --scale $(3) --output $(4)
+endef
+
+clock-picture:
+	@[ -n "$(CLOCK_PICTURE_RUN)" ] || { echo "FAIL clock picture: CLOCK_PICTURE_RUN must give the run of the final layouts"; exit 1; }
+	@mkdir -p $(dir $(CLOCK_PICTURE))
+	$(call clock_picture_command,$(CHECKS_DIR)/clock/slow,$(CLOCK_PICTURE_RUN),$(CLOCK_PICTURE_SCALE),$(CLOCK_PICTURE))
+
+# The picture of the placed case must fail on a missing table and on a line that does not parse.
+check-cases: clock-picture-cases
+
+clock-picture-cases: clock-arrivals-cases
+	$(call clock_picture_command,$(CASE_LOGS)/clock_placed,case,0 100,$(CASE_LOGS)/clock_picture.png)
+	cp $(CASE_LOGS)/clock_placed.outlines.tsv $(CASE_LOGS)/clock_unparsed.outlines.tsv
+	cp $(CASE_LOGS)/clock_placed.rpt $(CASE_LOGS)/clock_unparsed.rpt
+	sed '2s/\t[^\t]*$$/\tlate/' $(CASE_LOGS)/clock_placed.registers.tsv > $(CASE_LOGS)/clock_unparsed.registers.tsv
+	$(call fails,clock_picture_unparsed,$(call clock_picture_command,$(CASE_LOGS)/clock_unparsed,case,0 100,$(CASE_LOGS)/clock_unparsed.png))
+	$(call fails,clock_picture_missing,$(call clock_picture_command,$(CASE_LOGS)/clock_absent,case,0 100,$(CASE_LOGS)/clock_absent.png))
+
+.PHONY: clock-arrivals $(CLOCK_RUNS) clock-arrivals-cases clock-picture clock-picture-cases
 
 # The partition alone at a clock that it cannot meet must fail, and so must the top with one
 # partition's extraction left out. Both need the sign-off runs.
