@@ -284,6 +284,15 @@ rows, the east column lies east of them, and the control registers are those on 
 release 2.0 the flat arrival behind a partition pin (209.5 ps at the slow corner) is within 2.3 ps
 of the 207.2 ps that the partition's views record.
 
+Each corner's report is written with a table of every register's place and arrival, and one of
+the die, partition and SRAM outlines. A partition's register is placed at its cell centre in the
+partition's final layout, moved by the instance's place and orientation in the top.
+``make clock-picture CLOCK_PICTURE_RUN=<run>`` draws the slow corner's table on the floorplan
+(``scripts/clock_picture.py``), each register coloured on a fixed scale of 350 to 600 ps, so that
+the pictures of different runs compare. The picture of release 2.0 is
+``runs/pictures/clock_arrival_run107.png``. Its band is earliest in the west half (481.0 ps on
+the mean) and latest in the east half and the east column (520.0 and 526.5 ps).
+
 .. list-table:: Mean register clock arrival, flat on sign-off extraction (runs 078 and 107)
    :header-rows: 1
 
