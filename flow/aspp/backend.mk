@@ -35,6 +35,9 @@ BACKEND_aspp += CTS_PARTITION_VIEW=$(abspath $(VIEWS))/aspp_branch_slow.lib
 BACKEND_aspp += CTS_PARTITION_CLOCK=$(abspath $(VIEWS))/aspp_branch_slow_clock.txt
 BACKEND_aspp += CTS_PARTITION_BUFFER=BUFx12f_ASAP7_75t_R
 BACKEND_aspp += CTS_EARLY_GROUP=35
+BACKEND_aspp += CTS_LATE_GROUP=30
+BACKEND_aspp += CTS_LATE_BUFFER=BUFx12f_ASAP7_75t_R
+BACKEND_aspp += CTS_LATE_GATES=u_tap_fetch.u_crossbar.g_branch*.u_tap_gate.u_icg
 BACKEND_aspp += CTS_GROUP_BUFFER=BUFx10_ASAP7_75t_R
 
 # repair margins
