@@ -54,6 +54,14 @@ if {[llength $clock_gates] > 0} {
   set_dont_touch $clock_gates
 }
 
+# The revision field's tie cells are instantiated by hand as well. Kept,
+# each bit reads its own tie cell's net, with no constant folded into the
+# read logic, and the open cell of each pair stays for a metal-only change.
+set revision_cells [get_cells -quiet -hierarchical *u_revision.*]
+if {[llength $revision_cells] > 0} {
+  set_dont_touch $revision_cells
+}
+
 synthesize -effort [setting SYNTH_EFFORT medium] -stages $reports/stages
 
 report_results > $reports/results.txt
