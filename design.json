@@ -20,6 +20,7 @@
     "rtl/aspp_requant_unit.v",
     "rtl/aspp_reset_ctrl.v",
     "rtl/aspp_reset_sync.v",
+    "rtl/aspp_revision.v",
     "rtl/aspp_sram_256x128.v",
     "rtl/aspp_sram_256x32.v",
     "rtl/aspp_sram_64x256.v",

@@ -40,6 +40,7 @@
       "rtl/aspp_port_queue.v",
       "rtl/aspp_reset_ctrl.v",
       "rtl/aspp_reset_sync.v",
+      "rtl/aspp_revision.v",
       "rtl/aspp_sram_256x32.v",
       "rtl/aspp_tap_crossbar.v",
       "rtl/aspp_tap_fetch.v",

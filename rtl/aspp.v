@@ -57,6 +57,7 @@ module aspp (
   // must match the default of aspp_branch, which is never overridden
   localparam COLUMNS = 8;
   localparam WORD = 8 * COLUMNS;
+  localparam [7:0] REVISION = 8'd1;
 
   wire         ctl_clk;
   wire         partition_rst_n;
@@ -73,6 +74,7 @@ module aspp (
   wire         ctl_logic_rst_n;
   wire         ctl_ports_enable;
   wire         phase_alarm;
+  wire [7:0]   revision;
 
   wire         start_req;
   wire         start_ack;
@@ -176,6 +178,13 @@ module aspp (
     .phase_alarm (phase_alarm)
   );
 
+  // revision field of the INFO register, from tie cells
+  aspp_revision #(
+    .VALUE (REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
+
   // control registers
   aspp_csr #(
     .COLUMNS (COLUMNS)
@@ -209,6 +218,7 @@ module aspp (
     .perf_window        (perf_window),
     .perf_conflict      (perf_conflict),
     .perf_image_hold    (perf_image_hold),
+    .revision           (revision),
     .start_req          (start_req),
     .start_ack          (start_ack),
     .clear_req          (clear_req),

@@ -39,6 +39,7 @@ module aspp_csr #(
   input  wire [31:0] perf_window,
   input  wire [31:0] perf_conflict,
   input  wire [31:0] perf_image_hold,
+  input  wire [7:0]  revision,
 
   output reg         start_req,
   input  wire        start_ack,
@@ -71,7 +72,6 @@ module aspp_csr #(
   localparam [9:0] ADDR_PERF_CONFLICT = 10'h00D;
   localparam [9:0] ADDR_PERF_IMAGE_HOLD = 10'h00E;
   localparam [9:0] ADDR_INFO = 10'h00F;
-  localparam [7:0] REVISION = 8'd1;
 
   reg        write_address_held;
   reg [9:0]  write_address;
@@ -219,7 +219,7 @@ module aspp_csr #(
       ADDR_PERF_WINDOW:     read_value = perf_window;
       ADDR_PERF_CONFLICT:   read_value = perf_conflict;
       ADDR_PERF_IMAGE_HOLD: read_value = perf_image_hold;
-      ADDR_INFO:            read_value = {16'd0, REVISION, 4'd0, COLUMNS[3:0]};
+      ADDR_INFO:            read_value = {16'd0, revision, 4'd0, COLUMNS[3:0]};
       default:              read_value = 32'd0;
     endcase
   end
