@@ -64,7 +64,8 @@ export COLUMN_WEST_GAP ?= 1.0
 export BAND_PAIR_PITCH ?= 28.5
 export BAND_FIRST_GAP ?= 20.0
 export PDN_TCL = $(PROJECT_DIR)/flow/scripts/floorplan_pdn_aspp.tcl
-export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/floorplan_vt.tcl
+# The top's hook also keeps the revision field's tie cells.
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/floorplan_pre_aspp.tcl
 # The stock floorplan's setup repair sizes an unplaced netlist on wire-load models. At the top it
 # resized 2,897 cells, so the top drops the synthesis buffers there instead and leaves sizing to
 # placement.

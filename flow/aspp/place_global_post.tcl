@@ -44,3 +44,4 @@ source $::env(PROJECT_DIR)/flow/scripts/place_pin_registers_aspp.tcl
 # Scan chains are stitched once the registers above have moved, so that
 # no chain runs from a pin register back to its old place.
 source $::env(PROJECT_DIR)/flow/scripts/place_global_post.tcl
+source $::env(PROJECT_DIR)/flow/aspp/place_revision.tcl
