@@ -186,7 +186,7 @@ include scripts/handoff_check.mk
 SIGNOFF_SCRIPT_STEPS := scan-shift-branch scan-shift-top reset-outputs flat-timing \
   rc-correlation-branch rc-correlation-top setup-margins-branch setup-margins-top \
   floorplan-final-branch floorplan-final-top utilization-final cell-accounting handoff handoff-check \
-  views-against-1.1 spare-check
+  views-against-1.1 spare-check revision-check
 SIGNOFF_BUILD_STEPS := aspp_branch-final aspp_branch-views signoff-run-branch aspp-final signoff-run-top
 
 signoff:

@@ -330,6 +330,30 @@ spare-cases:
 
 .PHONY: spare-check spare-check-branch spare-check-top spare-table spare-cases
 
+# revision field of the top's final layout against the RTL's value
+REVISION_LEFS = --lef $(KIT_TECH_LEF) $(addprefix --lef ,$(KIT_CELL_LEFS))
+
+revision-check:
+	$(PYTHON) -B scripts/revision_check.py $(FINAL_DIR_aspp)/final.def $(REVISION_LEFS) --rtl rtl/aspp.v
+
+# A bit moved to its other cell, as a metal-only change does, passes with the new value and fails
+# with the old one, and so does a cell set apart from its pair or a missing cell.
+check-cases: revision-cases
+
+revision-cases:
+	$(PYTHON) -B scripts/revision_check.py $(CASES)/revision/good.def $(REVISION_LEFS) --revision 1
+	@mkdir -p $(CASE_LOGS)
+	sed -e 's/( u_revision.bit3_low L ) ( read3 B )/( u_revision.bit3_low L )/' \
+	  -e 's/( u_revision.bit3_high H )/( u_revision.bit3_high H ) ( read3 B )/' $(CASES)/revision/good.def > $(CASE_LOGS)/revision_moved.def
+	$(PYTHON) -B scripts/revision_check.py $(CASE_LOGS)/revision_moved.def $(REVISION_LEFS) --revision 9
+	$(call fails,revision_moved,$(PYTHON) -B scripts/revision_check.py $(CASE_LOGS)/revision_moved.def $(REVISION_LEFS) --revision 1)
+	sed 's/\(u_revision.bit5_high .*\)( 2160 270 )/\1( 3240 810 )/' $(CASES)/revision/good.def > $(CASE_LOGS)/revision_apart.def
+	$(call fails,revision_apart,$(PYTHON) -B scripts/revision_check.py $(CASE_LOGS)/revision_apart.def $(REVISION_LEFS) --revision 1)
+	sed '/u_revision.bit6_low /d' $(CASES)/revision/good.def > $(CASE_LOGS)/revision_missing.def
+	$(call fails,revision_missing,$(PYTHON) -B scripts/revision_check.py $(CASE_LOGS)/revision_missing.def $(REVISION_LEFS) --revision 1)
+
+.PHONY: revision-check revision-cases
+
 # cell masters of each level's final netlist by family and threshold voltage, written into the document
 # CELL_LISTS_RUN names the run that made the netlists, for the file's first line.
 CELL_LISTS_LIBERTY = $(KIT_SLOW_LIB_FILES) $(KIT_LIB_fakeram7_256x32) $(KIT_LIB_fakeram7_64x256) $(KIT_LIB_fakeram_256x128)
