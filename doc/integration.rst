@@ -42,6 +42,77 @@ cell, every output is free, the gates are dont_touch, and the flop is clocked by
 scan chain. ``doc/spare_cells.rst`` lists each group with its place, from run 107's layouts. A
 change that uses a spare must clear its dont_touch and that of its tie net first.
 
+Revision field
+--------------
+
+Bits 15:8 of ``INFO`` read the block's revision, which is 1 as in releases 1.0, 1.1 and 2.0. Each
+bit is driven by a tie cell of its own at the top, in ``aspp_revision`` (instance ``u_revision``):
+bit N has ``u_revision.bitN_high`` (TIEHIx1_ASAP7_75t_R) and ``u_revision.bitN_low``
+(TIELOx1_ASAP7_75t_R) side by side. The cell of the bit's value drives the ``INFO`` read logic in
+``u_csr``, and the other cell's output is open. Synthesis keeps the sixteen cells as instantiated,
+so no constant is folded into the read logic, and the layout flow keeps the cells and the nets that
+they drive (dont_touch), so no repair step buffers, resizes or replaces them.
+
+The cells are fixed after global placement in one row of the north-west band, in bit order from
+the west, each ``high`` cell west of its ``low`` cell, at the middle of the read gates that they
+drive. Every cell is 0.162 um wide and stands in orientation N on the row at y = 266.220 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - value
+     - ``high`` cell x (um)
+     - ``low`` cell x (um)
+     - driving cell
+   * - 0
+     - 1
+     - 60.102
+     - 60.264
+     - ``u_revision.bit0_high``
+   * - 1
+     - 0
+     - 60.426
+     - 60.588
+     - ``u_revision.bit1_low``
+   * - 2
+     - 0
+     - 60.750
+     - 60.912
+     - ``u_revision.bit2_low``
+   * - 3
+     - 0
+     - 61.074
+     - 61.236
+     - ``u_revision.bit3_low``
+   * - 4
+     - 0
+     - 61.398
+     - 61.560
+     - ``u_revision.bit4_low``
+   * - 5
+     - 0
+     - 61.722
+     - 61.884
+     - ``u_revision.bit5_low``
+   * - 6
+     - 0
+     - 62.046
+     - 62.208
+     - ``u_revision.bit6_low``
+   * - 7
+     - 0
+     - 62.370
+     - 62.532
+     - ``u_revision.bit7_low``
+
+A metal-only change sets a new revision by moving each bit that changes from the output pin of its
+driving cell to that of the cell beside it, 0.162 um away. Only metal and vias change, and the cells
+stay where they are. The change's RTL patch sets ``REVISION`` in ``aspp`` to the new value, so that
+equivalence and ``make revision-check`` hold the layout to it. That check reads the top's final
+layout and fails unless every bit is driven by its named cell of the RTL's value, with the cell of
+the other value open and beside it.
+
 Views
 =====
 
@@ -615,7 +686,8 @@ with their figures.
      - 078
    * - telling the releases apart
      - ``INFO`` reads revision 1 in release 1.0 and 1.1 alike, because 1.1 keeps
-       every register format, so software cannot tell from the block which bound it applies
+       every register format, so software cannot tell from the block which bound it applies.
+       The field is now built from tie cells that a metal-only change can set (Revision field)
      - 078
    * - ECO timing
      - the ECO stage gave SLVT in place to 53 partition cells and 23 top cells on the patched paths.

@@ -315,7 +315,8 @@ and after the core reset for the performance counters, which are held in the cor
      - ``INFO``
      - R
      - 0x0000_0108
-     - bits 3:0 ``COLUMNS`` (8), bits 15:8 revision (1). A constant that no reset changes
+     - bits 3:0 ``COLUMNS`` (8), bits 15:8 revision (1). A constant that no reset changes. Each
+       revision bit is driven by a tie cell of its own, which a metal-only change can replace
 
 Jobs
 ----

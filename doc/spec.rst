@@ -25,6 +25,10 @@ register stage: each bank's write data are registered at the bank's pins with it
 banks). Every port, pin, outline and the keep-out window stay as in release 1.1, and the top's
 floorplan is redesigned (Top floorplan).
 
+The revision field of ``INFO`` reads 1 and is built from tie cells of its own at the top, one pair
+for each bit, so that a metal-only change can set a new revision (Integration notes, Revision
+field).
+
 Sizes
 =====
 
