@@ -55,7 +55,7 @@ they drive (dont_touch), so no repair step buffers, resizes or replaces them.
 
 The cells are fixed after global placement in one row of the north-west band, in bit order from
 the west, each ``high`` cell west of its ``low`` cell, at the middle of the read gates that they
-drive. Every cell is 0.162 um wide and stands in orientation N on the row at y = 266.220 um.
+drive. Every cell is 0.162 um wide and stands in orientation FS on the row at y = 265.410 um.
 
 .. list-table::
    :header-rows: 1
