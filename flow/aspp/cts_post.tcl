@@ -15,13 +15,14 @@ proc pin_location {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# mean of the top's own registers, without the SRAMs and partitions
+# mean of the top's own registers, without the SRAMs, partitions and spares
+# The spare flops stay off the running clock, so they have no arrival.
 proc register_mean {scene} {
   set count 0
   set sum 0.0
   foreach pin [all_registers -clock_pins -edge_triggered] {
     set inst [get_property $pin instance]
-    if {[get_property $inst is_macro] || [get_property $inst is_memory]} {
+    if {[get_property $inst is_macro] || [get_property $inst is_memory] || [string match spare_* [get_full_name $inst]]} {
       continue
     }
     set sum [expr {$sum + [clock_arrival $pin $scene]}]
@@ -238,7 +239,7 @@ foreach inst [$block getInsts] {
 set groups [dict create]
 foreach pin [all_registers -clock_pins -edge_triggered] {
   set inst [get_property $pin instance]
-  if {[get_property $inst is_macro] || [get_property $inst is_memory]} {
+  if {[get_property $inst is_macro] || [get_property $inst is_memory] || [string match spare_* [get_full_name $inst]]} {
     continue
   }
   dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin

@@ -23,8 +23,10 @@ estimate_parasitics -placement
 set srams [lmap iterm $::sram_clock_pins {[$iterm getInst] getName}]
 set register_count 0
 set register_sum 0.0
+# Spare flops stay off the running clock, so they have no arrival.
 foreach pin [all_registers -clock_pins -edge_triggered] {
-  if {[get_full_name [$pin instance]] in $srams} {
+  set name [get_full_name [$pin instance]]
+  if {$name in $srams || [string match spare_* $name]} {
     continue
   }
   set register_sum [expr {$register_sum + [clock_arrival $pin $scene_hold]}]

@@ -16,12 +16,13 @@ write_timing_model -scene $corner $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.
 
 # mean register clock arrival behind the clock pin
 # The view gives only the earliest and latest register. The top's tree
-# needs the mean, so that the partition's registers meet its own.
+# needs the mean, so that the partition's registers meet its own. The
+# spare flops are off the running clock and are left out.
 set count 0
 set sum 0.0
 foreach pin [all_registers -clock_pins -edge_triggered] {
   set inst [get_property $pin instance]
-  if {[get_property $inst is_macro] || [get_property $inst is_memory]} {
+  if {[get_property $inst is_macro] || [get_property $inst is_memory] || [string match spare_* [get_full_name $inst]]} {
     continue
   }
   with_output_to_variable text [list report_arrival -scene $corner -digits 2 $pin]

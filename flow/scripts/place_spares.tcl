@@ -3,6 +3,8 @@
 # Each group is placed at the centre of the cells in one bin of the
 # global placement, on bins whose cell density shows logic, spread evenly
 # over them. SPARE_AREAS, boxes in um, can limit the bins.
+# Every input, the flops' clock pins included, is on the group's tie cell,
+# so that the spare flops stay off the running clock tree.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -37,12 +39,6 @@ foreach name $::env(SPARE_GROUP_CELLS) {
 if {$tie_master eq ""} {
   error "spare cells: SPARE_GROUP_CELLS has no tie cell"
 }
-
-set clock_port [$block findBTerm $::env(SPARE_CLOCK)]
-if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
-  error "spare cells: no clock port $::env(SPARE_CLOCK)"
-}
-set clock_net [$clock_port getNet]
 
 # cell density by bin
 set core [$block getCoreArea]
@@ -192,14 +188,14 @@ for {set group 0} {$group < $group_count} {incr group} {
     foreach pin [$inst getITerms] {
       set term [$pin getMTerm]
       if {[$term getSigType] eq "CLOCK"} {
-        $pin connect $clock_net
         set flop 1
-      } elseif {[$term getSigType] eq "SIGNAL" && [$term getIoType] eq "INPUT"} {
+      }
+      if {[$term getSigType] in {CLOCK SIGNAL} && [$term getIoType] eq "INPUT"} {
         $pin connect $tie_net
       }
     }
-    # A flop under dont_touch stops the clock tree builder, so only the
-    # gates are kept from the optimizer.
+    # Only the gates are kept from the optimizer. The flops are left as
+    # they were on the clock tree, whose builder stops at a dont_touch flop.
     if {!$flop} {
       $inst setDoNotTouch 1
     }
