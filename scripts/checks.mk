@@ -258,12 +258,13 @@ spare-table:
 	  --level Top $(FINAL_DIR_aspp)/final.def $(FLOORPLAN_LEFS) --output doc/spare_cells.rst
 
 # A spare with a loaded output or an open or driven input must fail, and so must a spare flop
-# in a scan chain, while one outside the chains passes.
+# on the running clock or in a scan chain, while one outside the chains passes.
 check-cases: spare-cases
 
 spare-cases:
 	$(PYTHON) -B scripts/spare_check.py $(CASES)/spares/good.def $(CASE_LEFS) --settings $(CASES)/spares/spares.mk
 	$(call fails,spares_bad,$(PYTHON) -B scripts/spare_check.py $(CASES)/spares/bad.def $(CASE_LEFS) --settings $(CASES)/spares/spares.mk)
+	$(call fails,spares_clocked,$(PYTHON) -B scripts/spare_check.py $(CASES)/spares/clocked.def $(CASE_LEFS) --settings $(CASES)/spares/spares.mk)
 	@mkdir -p $(CASE_LOGS)
 	sed '/^COMPONENTS/a\    - spare_g0_sdfh_0 SDFHx1_ASAP7_75t_R + PLACED ( 5000 2160 ) N ;' \
 	  $(CASES)/floorplan/partition_good.def > $(CASE_LOGS)/spare_apart.def

@@ -44,7 +44,7 @@ def main():
     parser = argparse.ArgumentParser(description="spare cells of a layout: tied inputs, unloaded outputs, group contents")
     parser.add_argument("layout", help="the level's placed or final DEF")
     parser.add_argument("--lef", action="append", required=True, help="LEF files of the cells, SRAMs and partitions")
-    parser.add_argument("--clock", default="core_clk", help="clock port that the spare flops take")
+    parser.add_argument("--clock", default="core_clk", help="running clock port, which no spare flop may take")
     parser.add_argument("--settings", help="the level's flow settings, whose SPARE_GROUPS and SPARE_GROUP_CELLS the groups must match")
     arguments = parser.parse_args()
 
@@ -121,15 +121,13 @@ def main():
                 continue
             if net is None:
                 fault(name, f"input {pin} is not connected")
-            elif pin in CLOCK_PINS:
-                source = clock_source(net)
-                if source != arguments.clock:
-                    fault(name, f"clock {pin} on {net} does not come from {arguments.clock}")
-            else:
-                driver = drivers(net)
-                tied = len(driver) == 1 and driver[0][0] != "PIN" and master_of(driver[0][0]).kind in TIE_KINDS
-                if not tied:
-                    fault(name, f"input {pin} on {net} is not tied")
+                continue
+            driver = drivers(net)
+            tied = len(driver) == 1 and driver[0][0] != "PIN" and master_of(driver[0][0]).kind in TIE_KINDS
+            if pin in CLOCK_PINS and clock_source(net) == arguments.clock:
+                fault(name, f"clock {pin} on {net} is on the running clock {arguments.clock}")
+            elif not tied:
+                fault(name, f"input {pin} on {net} is not tied")
 
     if arguments.settings:
         settings = read_settings(arguments.settings)
@@ -161,7 +159,7 @@ def main():
         print(f"FAIL spare cells: {words}")
     if faults:
         return 1
-    print("PASS spare cells: every input tied or clocked, every output unloaded")
+    print(f"PASS spare cells: every input tied, no clock pin on {arguments.clock}, every output unloaded")
     return 0
 
 

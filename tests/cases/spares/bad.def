@@ -27,15 +27,15 @@ SPECIALNETS 2 ;
     - VSS ( * VSS ) ( spare_g1_nand2_0 B ) + USE GROUND ;
 END SPECIALNETS
 NETS 8 ;
-    - core_clk ( PIN core_clk ) ( clkbuf_0_core_clk A ) ( spare_g0_sdfh_0 CLK ) + USE SIGNAL ;
-    - clknet_0_core_clk ( clkbuf_0_core_clk Y ) + USE CLOCK ;
+    - core_clk ( PIN core_clk ) ( clkbuf_0_core_clk A ) + USE SIGNAL ;
+    - clknet_0_core_clk ( clkbuf_0_core_clk Y ) ( spare_g1_sdfh_0 CLK ) + USE CLOCK ;
     - data_a ( PIN data_a ) ( u_logic A ) ( spare_g1_sdfh_0 SI ) + USE SIGNAL ;
     - data_b ( PIN data_b ) ( u_logic B ) + USE SIGNAL ;
     - data_out ( PIN data_out ) ( spare_g0_nand2_0 Y ) + USE SIGNAL ;
     - unused_logic ( u_logic Y ) + USE SIGNAL ;
     - spare_g0_tie ( spare_g0_tielo_0 L ) ( spare_g0_nand2_0 A ) ( spare_g0_nand2_0 B ) ( spare_g0_inv_0 A )
-      ( spare_g0_sdfh_0 D ) ( spare_g0_sdfh_0 SE ) ( spare_g0_sdfh_0 SI ) + USE SIGNAL ;
+      ( spare_g0_sdfh_0 D ) ( spare_g0_sdfh_0 SE ) ( spare_g0_sdfh_0 SI ) ( spare_g0_sdfh_0 CLK ) + USE SIGNAL ;
     - spare_g1_tie ( spare_g1_tielo_0 L ) ( spare_g1_nand2_0 A ) ( spare_g1_inv_0 A )
-      ( spare_g1_sdfh_0 SE ) ( spare_g1_sdfh_0 CLK ) + USE SIGNAL ;
+      ( spare_g1_sdfh_0 SE ) + USE SIGNAL ;
 END NETS
 END DESIGN
