@@ -1054,9 +1054,10 @@ release 1.1 are these.
   NAND2, NOR2, AOI22, OAI22, inverter, buffer and scan flop (``flow/scripts/place_spares.tcl``).
   They are added after scan stitching, spread over the cells that global placement put in bins
   of 8 um, with every input on the group's tie cell and every output free. The gates are
-  dont_touch. The flops keep their clock on ``core_clk`` so that the tree builds to them and
-  timing sees clocked registers, and they stay out of every chain. ``doc/spare_cells.rst`` lists
-  the groups and their places.
+  dont_touch. The flops' clock pins are on the tie cell too, so that the clock tree does not
+  reach them and they draw no clock power, and they stay out of every chain. The tree stage and
+  the partition's timing views leave them out of the mean register arrival, since they have no
+  clock arrival. ``doc/spare_cells.rst`` lists the groups and their places.
 - Scan stitching takes each clock net's registers one after another inside a chain (Scan).
 - The port budgets are read again on the present tree before each later repair, since sign-off
   picks its mean-arrival register on the routed layout (``flow/scripts/port_budgets.tcl``).

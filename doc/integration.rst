@@ -38,9 +38,19 @@ Spare cells
 Both levels of release 2.0 carry spare cells for metal-only changes: 42 groups in each partition
 and 50 at the top. Each group holds a tie cell, a NAND2, NOR2, AOI22, OAI22, an inverter, a buffer
 and a scan flop, named ``spare_gN_`` with the group's number. Every input is on the group's tie
-cell, every output is free, the gates are dont_touch, and the flop is clocked by ``core_clk`` in no
-scan chain. ``doc/spare_cells.rst`` lists each group with its place, from run 107's layouts. A
-change that uses a spare must clear its dont_touch and that of its tie net first.
+net ``spare_gN_tie``, the flop's clock pin included, every output is free, the gates are
+dont_touch, and the flop is in no scan chain. The spare flops are therefore off the running clock.
+The clock tree does not reach them and they draw no clock power. The Spare cells document lists
+each group with its place. A change that uses a spare must clear its dont_touch and that of its tie
+net first.
+
+A metal-only change gives a used spare flop a running clock by moving its ``CLK`` pin from the
+tie net onto a leaf net of the ``core_clk`` tree near the group. Such a net is driven by one of the
+tree's ``clkbuf_leaf_`` buffers and clocks ordinary registers without a clock gate between, so the
+flop arrives with those registers. A net behind a clock gate (an ``aspp_clock_gate`` output, or
+``ctl_clk`` at the top) clocks the flop only while that gate is enabled. ``D`` is moved onto the
+new logic, and ``SE`` and ``SI`` stay on the tie net, because the flop is in no scan chain. The
+changed layout is then timed with extracted wires, since the leaf buffer takes one more load.
 
 Views
 =====

@@ -133,10 +133,11 @@ On run 099 the partition's mutants were caught at 90% (27 of 30, one set aside) 
 mutants at 95%, with line and branch coverage of 100%, and the top's at 93.3% and 95%, with 99.8%
 and 99.4%. The partition's survivors are release 1.1's (Surviving mutants).
 
-Two checks are new. ``make spare-check`` fails when a spare cell has a loaded output, an input
-that is open or driven by anything but its tie cell, or a flop clocked from anything but the
-clock, and ``tests/cases/spares/`` holds a bad layout that fails it in four ways, and layouts and a
-netlist with a spare in a chain, which the scan checks fail. ``make views-against-1.1`` compares
+Two checks are new. ``make spare-check`` fails when a spare cell has a loaded output, or an input
+that is open or driven by anything but its tie cell, and names a spare flop whose clock pin is on
+the running clock. ``tests/cases/spares/`` holds a bad layout that fails it in four ways, one
+whose spare flop hangs on the clock port, and layouts and a netlist with a spare in a chain, which
+the scan checks fail. ``make views-against-1.1`` compares
 the hand-off LEFs with release 1.1's pins, outlines and window, and a copy with ``core_clk`` moved
 to the south edge fails it (``handoff-check-cases``). On run 099 it failed on the pins that the pin
 placer moved.

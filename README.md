@@ -65,8 +65,9 @@ changes:
 - Each tile bank's write data are registered at the bank's pins with its word (Specification, Tile
   banks). The bank writes on the same edge as before, and the bench passes unchanged at 144 cycles.
 - Spare cells at both levels, 42 groups in the partition and 50 at the top, listed with their
-  places in `doc/spare_cells.rst` (generated from run 107's layouts by `make spare-table`), and a
-  check that fails on a loaded output or an untied input (`make spare-check`).
+  places in `doc/spare_cells.rst` (generated from the final layouts by `make spare-table`), and a
+  check that fails on a loaded output, an untied input or a spare flop on the running clock (`make
+  spare-check`). The spare flops' clock pins are tied, so they are off the clock tree.
 - Scan chains take one clock net's registers after another. The top's shift-mode hold buffers fell
   from 2,539 to 228.
 - The port budgets are read again on the present clock tree before each later repair, and the top
