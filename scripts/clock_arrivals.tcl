@@ -347,6 +347,10 @@ set srams {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
     set cell [get_cells -of_objects $pin]
     set name [get_full_name $cell]
+    # spare flops are off the running clock, their clock pins tied
+    if {[string match spare_* $name] || [string match */spare_* $name]} {
+        continue
+    }
     set found [arrival $pin]
     if {$found eq ""} {
         stop "no rising clock arrival at [get_full_name $pin]"

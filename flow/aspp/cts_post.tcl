@@ -167,7 +167,7 @@ set candidate_nets [lmap candidate $candidates {lindex $candidate 0}]
 set late_groups [dict create]
 foreach pin [all_registers -clock_pins -edge_triggered] {
   set inst [get_property $pin instance]
-  if {[get_property $inst is_macro] || [get_property $inst is_memory]} {
+  if {[get_property $inst is_macro] || [get_property $inst is_memory] || [string match spare_* [get_full_name $inst]]} {
     continue
   }
   dict lappend late_groups [get_full_name [get_nets -of_objects $pin]] $pin
