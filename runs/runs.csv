@@ -104,3 +104,20 @@ run,date,rtl,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,recor
 106,2026-12-24,724796e (partition clock pins delayed to the top's mean; early register groups buffered),aspp,built from the clock tree to GDS on run 105's partition; sign-off slack electrical and clocks checks pass (port skew 43.0 ps against 45.45); setup +40.7 ps and hold +8.9 ps; own flat timing passes (setup +35.8 ps; hold +7.5 ps and +9.1 ps in shift),40.7,0,8.9,,,48524,,080-floorplan-2.0.rst
 107,2026-12-24,724796e (2.0 candidate),both,make signoff from a clean clone with --record: SIGNOFF PASS aspp_branch (27 checks); SIGNOFF OPEN aspp (28 checks passed; goals open: placed cells 48524 against 40400 and power 247.77 mW against 246.2); own checks fail for RC correlation (54.0% and 52.6%); top setup margins (placement 154.0 ps against 150); the top's view at the slow corner; and cell accounting (66 new clock buffers of no known kind; passes with 16a1826 on the same build),40.7,0,8.9,,0,48524,,080-floorplan-2.0.rst
 108,2026-12-24,724796e (run 107's build),both,signoff run --release: SIGNOFF PASS aspp_branch (28 checks with the record); SIGNOFF FAIL aspp on its goals alone (29 passed); DRC alone with --seed 1 to 4 at each level passes at all eight draws (87 of 150 partition windows and at least 355 of 924 top windows covered with the default draw),40.7,0,8.9,,0,48524,,080-floorplan-2.0.rst
+109,2026-12-24,e814006 (scan_en low in the flow's functional mode),both,GDS at both levels; sign-off slack and clocks pass at both levels (top setup +17.1 ps hold +9.2 ps; partition +25.1 and +6.4); top electrical fails on 24 clock gate test-enable pins over the slew limit,17.1,0,9.2,414,,46746,,109-second-pass-2.0.rst
+110,2026-12-24,e814006 with long nets on M6-M7 after global placement (branch build),aspp,global route: 198 nets; 13203 repair buffers after global placement as in run 109,-84.4,-443,-29.8,102,,45844,,109-second-pass-2.0.rst
+111,2026-12-24,e814006 with long nets on M6-M7 before global placement (branch build),aspp,global route: 3098 nets; 13205 repair buffers after global placement,-111.2,-973,-85.5,74,,46480,,109-second-pass-2.0.rst
+112,2026-12-24,the routed shift pass with scan_en free and limits repaired after the functional one,both,GDS; top setup at the flow's end +16.6 ps from length buffers on the crossbar,16.6,0,10.3,,,47218,,109-second-pass-2.0.rst
+113,2026-12-24,ba57d46,aspp,stopped at the tree stage: pool SRAM 17.3 ps ahead of the mean at the fast corner against half its 35 ps lead,,,,,,,,109-second-pass-2.0.rst
+114,2026-12-24,SRAM moves after the partition buffers (not kept),aspp,stopped at the tree stage: banks 10 and 11 17.3 ps ahead against 20,,,,,,,,109-second-pass-2.0.rst
+115,2026-12-24,ba57d46 at 8 threads,aspp,stopped at the tree stage on the pool SRAM; a later SRAM move had loaded its net (203.9 to 224.8 ps),,,,,,,,109-second-pass-2.0.rst
+116,2026-12-24,daf746c (SRAM moves in rounds),aspp,GDS; top setup at the flow's end +11.0 ps with the limits pass before the functional repair,11.0,0,8.1,,,46977,,109-second-pass-2.0.rst
+117,2026-12-24,5ba6c30,both,GDS; sign-off slack passes; top electrical fails on 49 test-enable pins (hold buffers on the scan_en net),56.6,0,8.7,,,46463,,109-second-pass-2.0.rst
+118,2026-12-24,sink clustering of 50 um (branch build; taken back),both,GDS; top tree-stage mean 483.3 ps against 474.3 at the same placement and 1298 more cells,52.8,0,9.1,,,47761,,109-second-pass-2.0.rst
+119,2026-12-24,5be1ef2 (shift passes with scan_en raised),both,GDS; sign-off slack and electrical pass at both levels (top setup +45.3 ps hold +0.2 ps); top clocks fail on port skew 47.3 ps against 45.45; margins: partition covered; top placement 140.8 against 85.9 reached,45.3,0,0.2,,,46910,,109-second-pass-2.0.rst
+120,2026-12-24,every late clock gate moved (not kept),aspp,tree stage stopped on an SRAM; 20 gates moved and the mean 11 ps later,,,,,,,,109-second-pass-2.0.rst
+121,2026-12-24,late tap word gates moved bare (not kept),aspp,tree stage: mean 13 ps later,29.0,0,7.2,,,47141,,109-second-pass-2.0.rst
+122,2026-12-24,late tap word gates behind a buffer of their own,aspp,GDS; branch 3's tap words 54.7 to 3.2 ps after the mean at the tree stage,26.6,0,4.7,,,46116,,109-second-pass-2.0.rst
+124,2026-12-24,partition power recovery on extracted wires (branch build; not kept),aspp_branch,GDS; the repair took its recovery back (slack 3.8 ps area -1.1%),28.9,0,8.1,,,33469,,109-second-pass-2.0.rst
+125,2026-12-24,spare flops' clock pins tied (branch build on 6afba84),both,GDS; sign-off clocks constrained slack electrical structure pass (partition +44.4/+8.0 ps; top +28.0/+6.0 ps); partition power 36.209 mW,44.4,0,8.0,,,,,109-second-pass-2.0.rst
+126,2026-12-24,revision field from tie cells (branch build),aspp,GDS; structure placement equiv rtl pass; bench 15 of 15 at 144 cycles,,,,,,47373,,109-second-pass-2.0.rst
