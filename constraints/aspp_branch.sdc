@@ -36,14 +36,15 @@ set_timing_derate -late -cell_delay 1.10 $typical_only
 # Functional timing holds scan_mode low, as the top does.
 set_case_analysis 0 [get_ports scan_mode]
 
-# Functional timing holds scan_en low, as sign-off's functional mode does, so that the shift paths
-# are timed in scan shift alone, at its 10 ns period. The flow repairs their hold in a pass of its own
-# with scan_en raised. The timing views leave scan_en free and keep its arcs, so that the top's shift
-# mode times them.
+# Sign-off holds scan_en low in this mode through SCAN_EN_VALUE. The flow leaves it free, so that the
+# shift paths through the scan muxes are timed and repaired for hold at the functional clock.
 if {[info exists ::env(SCAN_EN_VALUE)]} {
     set_case_analysis $::env(SCAN_EN_VALUE) [get_ports scan_en]
 } elseif {![info exists ::env(TIMING_MODEL)]} {
-    set_case_analysis 0 [get_ports scan_en]
+    # scan_en itself switches only between shift and capture at the shift rate, and the shift mode
+    # times it against 10 ns. The flow keeps its hold check and leaves its setup to that mode. The
+    # timing views keep its setup arcs, so that the top's shift mode times it.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # drivers and loads

@@ -5,13 +5,12 @@ proc repair_case_port_nets {} {
   repair_design -case_ports
 }
 
-# repair on extracted wires, hold only at the ends that miss its margin,
-# limits on the nets of ports under case analysis too (scan_en, scan_mode);
+# repair on extracted wires, hold only at the ends that miss its margin;
 # with keep_vt, sizing keeps each cell's threshold voltage
 proc repair_on_extraction {setup_margin hold_margin {keep_vt 0}} {
   set options [list -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-    -hold_args {-hold_missed_only} -design_args {-case_ports} \
+    -hold_args {-hold_missed_only} \
     -route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]]
   if {$keep_vt} {
     lappend options -repair_args {-skip_vt_swap}
@@ -25,18 +24,6 @@ proc repair_hold_on_extraction {hold_margin} {
     -extract_args [list -ext_model_file $::env(RCX_RULES)] \
     -hold_args {-hold_missed_only} \
     -route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
-}
-
-# hold alone on extracted wires with scan_en raised, so that the shift
-# paths are repaired; setup at the functional clock may be spent on them,
-# whose period is the shift mode's
-proc repair_shift_hold_on_extraction {hold_margin} {
-  set_case_analysis 1 [get_ports scan_en]
-  repair_routed_timing -setup_margin -1 -hold_margin $hold_margin -skip_design \
-    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-    -hold_args {-hold_missed_only -allow_setup_violations} \
-    -route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
-  set_case_analysis 0 [get_ports scan_en]
 }
 
 # the stock repair of the global-route stage, hold only at the ends that miss

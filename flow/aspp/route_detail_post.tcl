@@ -6,10 +6,6 @@ source $::env(PROJECT_DIR)/flow/scripts/port_budgets.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 repair_on_extraction $::env(ROUTE_SETUP_MARGIN) $::env(ROUTE_HOLD_MARGIN)
 
-# hold in scan shift
-# As in the partition, with scan_en raised.
-repair_shift_hold_on_extraction $::env(ROUTE_HOLD_MARGIN)
-
 # hold in scan mode
 # The constraints hold scan_mode low, so the paths that scan mode opens
 # past the reset synchronisers are repaired for hold once more with it

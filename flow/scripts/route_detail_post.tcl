@@ -9,17 +9,7 @@ source $::env(LAYOUT_HOOKS)
 source $::env(PROJECT_DIR)/flow/scripts/port_budgets.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_opt_config -keep_sizing_vt 1
-
 repair_on_extraction $::env(ROUTE_SETUP_MARGIN) $::env(ROUTE_HOLD_MARGIN) 1
-
-# hold in scan shift
-# The constraints hold scan_en low, so the paths into the scan inputs are
-# repaired for hold once more with it raised, as after the clock tree. The
-# repair above takes the scan_en net's slew, which design repair otherwise
-# passes by under case analysis. Repairing limits with scan_en free instead
-# put length buffers on functional paths and took the top's setup from
-# +66 to +11 ps (runs 112 and 116).
-repair_shift_hold_on_extraction $::env(ROUTE_HOLD_MARGIN)
 
 # wiring
 # Opens left by the router fail the stage here rather than at sign-off.
