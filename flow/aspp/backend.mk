@@ -37,7 +37,6 @@ BACKEND_aspp += CTS_PARTITION_BUFFER=BUFx12f_ASAP7_75t_R
 BACKEND_aspp += CTS_EARLY_GROUP=35
 BACKEND_aspp += CTS_LATE_GROUP=30
 BACKEND_aspp += CTS_LATE_BUFFER=BUFx12f_ASAP7_75t_R
-BACKEND_aspp += CTS_LATE_GATES=u_tap_fetch.u_crossbar.g_branch*.u_tap_gate.u_icg
 BACKEND_aspp += CTS_GROUP_BUFFER=BUFx10_ASAP7_75t_R
 
 # repair margins
@@ -59,6 +58,7 @@ BACKEND_aspp += SETUP_SLACK_MARGIN=80
 BACKEND_aspp += SKIP_VT_SWAP=0
 BACKEND_aspp += HOLD_SLACK_MARGIN=6
 BACKEND_aspp += ROUTE_SETUP_MARGIN=5
+BACKEND_aspp += SLEW_ECO_BUFFER=BUFx4f_ASAP7_75t_R
 
 # Flat timing counts the input budgets from the mean clock arrival of
 # the partitions' registers too, which at the fast corner lies about

@@ -135,150 +135,6 @@ dict for {net pins} $sram_loads {
   }
 }
 
-# late tap words
-# The crossbar's tap word registers, which drive the partitions' tap
-# inputs, stand down the east column up to 300 um from the clock pin, and
-# one came 47 ps after the top's mean at the slow corner, past sign-off's
-# port skew (run 119). The clock gates named in CTS_LATE_GATES whose
-# registers come more than CTS_LATE_GROUP after the mean are moved to an
-# earlier tree net, the one among the twelve nearest in cost that brings
-# their registers' mean closest to the top's, or left where they were.
-# Moving every late gate instead, 20 of them, made the SRAMs late and the
-# top's mean 11 ps later (run 120).
-proc group_late {pins mean} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [clock_arrival $pin slow]}]
-  }
-  expr {$sum / [llength $pins] - $mean}
-}
-
-set mean_slow [register_mean slow]
-set slow_arrivals {}
-foreach candidate $candidates {
-  lassign $candidate net driver
-  if {$driver eq ""} {
-    lappend slow_arrivals 0.0
-  } else {
-    lappend slow_arrivals [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slow]
-  }
-}
-set candidate_nets [lmap candidate $candidates {lindex $candidate 0}]
-set late_groups [dict create]
-foreach pin [all_registers -clock_pins -edge_triggered] {
-  set inst [get_property $pin instance]
-  if {[get_property $inst is_macro] || [get_property $inst is_memory] || [string match spare_* [get_full_name $inst]]} {
-    continue
-  }
-  dict lappend late_groups [get_full_name [get_nets -of_objects $pin]] $pin
-}
-# Each group is traced up through buffers and clock gates to the cell
-# whose clock input lies on a tree net of the clock's own polarity, and
-# the groups behind one such input are judged and moved together.
-set branches [dict create]
-set inputs [dict create]
-dict for {net_name pins} $late_groups {
-  set net [$block findNet $net_name]
-  set clock_input ""
-  for {set step 0} {$step < 12 && $clock_input eq ""} {incr step} {
-    set driver_inst ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver_inst [$iterm getInst]
-      }
-    }
-    if {$driver_inst eq ""} {
-      break
-    }
-    set next ""
-    foreach input [$driver_inst getITerms] {
-      if {![$input isInputSignal] || [$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK"} {
-        continue
-      }
-      if {[$input getNet] in $candidate_nets} {
-        set clock_input $input
-      } else {
-        set next [$input getNet]
-      }
-    }
-    if {$next eq ""} {
-      break
-    }
-    set net $next
-  }
-  if {$clock_input eq ""} {
-    continue
-  }
-  set key [$clock_input getId]
-  dict set inputs $key $clock_input
-  dict lappend branches $key {*}$pins
-}
-set moved_groups 0
-dict for {key pins} $branches {
-  set clock_input [dict get $inputs $key]
-  set named 0
-  foreach pattern $::env(CTS_LATE_GATES) {
-    if {[string match $pattern [[$clock_input getInst] getName]]} {
-      set named 1
-    }
-  }
-  if {!$named} {
-    continue
-  }
-  set late [group_late $pins $mean_slow]
-  if {$late <= $::env(CTS_LATE_GROUP)} {
-    continue
-  }
-  # The gate takes a buffer of its own, so that the tree net it moves to
-  # sees one small input: moved bare onto a trunk net, it made the top's
-  # mean 13 ps later (run 121).
-  set gate_pin [get_pins [[$clock_input getInst] getName]/[[$clock_input getMTerm] getName]]
-  insert_buffer -buffer_cell $::env(CTS_LATE_BUFFER) -load_pins $gate_pin -buffer_name tap_clock_buffer -net_name tap_clock
-  estimate_parasitics -placement
-  set clock_input ""
-  foreach iterm [[[[$block findInst [get_full_name [get_property $gate_pin instance]]] findITerm [get_property $gate_pin lib_pin_name]] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      foreach input [[$iterm getInst] getITerms] {
-        if {[$input isInputSignal]} {
-          set clock_input $input
-        }
-      }
-    }
-  }
-  set late [group_late $pins $mean_slow]
-  set present [$clock_input getNet]
-  set input_pin [get_pins [[$clock_input getInst] getName]/[[$clock_input getMTerm] getName]]
-  set wanted [expr {[clock_arrival $input_pin slow] - $late}]
-  lassign [pin_location $clock_input] pin_x pin_y
-  set ranked {}
-  foreach candidate $candidates arrival $slow_arrivals {
-    lassign $candidate net driver
-    if {$arrival > $wanted + $late / 2.0 || $driver eq "" || $net eq $present} {
-      continue
-    }
-    lassign [pin_location $driver] driver_x driver_y
-    lappend ranked [list [expr {abs($arrival - $wanted) + 0.5 * [ord::dbu_to_microns [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]]}] $net]
-  }
-  set best $present
-  set best_late $late
-  foreach entry [lrange [lsort -real -index 0 $ranked] 0 11] {
-    $clock_input connect [lindex $entry 1]
-    estimate_parasitics -placement
-    set tried [group_late $pins $mean_slow]
-    if {abs($tried) < abs($best_late)} {
-      set best [lindex $entry 1]
-      set best_late $tried
-    }
-  }
-  $clock_input connect $best
-  estimate_parasitics -placement
-  if {$best ne $present} {
-    incr moved_groups
-  }
-  puts [format "clock tree: %d registers behind %s %.1f ps after the mean at the slow corner, its clock on %s, now %.1f" \
-    [llength $pins] [[$clock_input getInst] getName] $late [$best getName] $best_late]
-}
-puts "clock tree: $moved_groups late tap word gates moved"
 
 # An SRAM far from the early tree nets, such as the lowest bank pairs of
 # the east column, can still arrive late through its buffer's wire. Its
@@ -420,6 +276,201 @@ dict for {net pins} $groups {
 estimate_parasitics -placement
 puts "clock tree: $delayed register groups buffered"
 
+# late port registers
+# Sign-off holds each port register within 5% of the period of the mean
+# register. Registers at the foot of the east column stand up to 300 um
+# from the clock pin, and a tap word of the crossbar came 47 ps after the
+# top's mean at the slow corner (run 119), a result queue register 50 ps
+# (run 127's candidate). Port registers are those that a top port or a
+# partition pin reaches through buffers and inverters alone. The buffer
+# or clock gate above a group of them whose mean comes more than
+# CTS_LATE_GROUP after the top's mean takes a buffer of its own, moved to
+# the earlier tree net, among the twelve nearest in cost, that brings
+# them nearest the mean. Moving every late gate instead, 20 of them, made
+# the SRAMs late and the top's mean 11 ps later (run 120), and a gate
+# moved bare onto a trunk net made it 13 ps later (run 121).
+proc is_register {inst} {
+  [$inst getMaster] isSequential
+}
+proc is_repeater {inst} {
+  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+set port_registers [dict create]
+set starts {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getNet] ne "NULL" && [[$bterm getNet] getSigType] eq "SIGNAL"} {
+    lappend starts [$bterm getNet]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(CTS_PARTITION_MASTER)} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend starts [$iterm getNet]
+    }
+  }
+}
+foreach start $starts {
+  set queue [list [list $start 0]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue entry]
+    lassign $entry net depth
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq $::env(CTS_PARTITION_MASTER)} {
+        continue
+      }
+      if {[is_register $inst]} {
+        dict set port_registers [$inst getName] 1
+      } elseif {[is_repeater $inst] && $depth < 8} {
+        foreach other [$inst getITerms] {
+          if {[$other getNet] ne "NULL" && [$other getNet] ne $net && [[$other getNet] getSigType] eq "SIGNAL"} {
+            lappend queue [list [$other getNet] [expr {$depth + 1}]]
+          }
+        }
+      }
+    }
+  }
+}
+puts "clock tree: [dict size $port_registers] port registers"
+proc group_late {pins mean} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin slow]}]
+  }
+  expr {$sum / [llength $pins] - $mean}
+}
+
+set mean_slow [register_mean slow]
+set slow_arrivals {}
+foreach candidate $candidates {
+  lassign $candidate net driver
+  if {$driver eq ""} {
+    lappend slow_arrivals 0.0
+  } else {
+    lappend slow_arrivals [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slow]
+  }
+}
+set candidate_nets [lmap candidate $candidates {lindex $candidate 0}]
+set late_groups [dict create]
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set inst [get_property $pin instance]
+  if {[get_property $inst is_macro] || [get_property $inst is_memory] || [string match spare_* [get_full_name $inst]]} {
+    continue
+  }
+  dict lappend late_groups [get_full_name [get_nets -of_objects $pin]] $pin
+}
+# Each group is traced up through buffers and clock gates to the cell
+# whose clock input lies on a tree net of the clock's own polarity, and
+# the groups behind one such input are judged and moved together.
+set branches [dict create]
+set inputs [dict create]
+dict for {net_name pins} $late_groups {
+  set net [$block findNet $net_name]
+  set clock_input ""
+  for {set step 0} {$step < 12 && $clock_input eq ""} {incr step} {
+    set driver_inst ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver_inst [$iterm getInst]
+      }
+    }
+    if {$driver_inst eq ""} {
+      break
+    }
+    set next ""
+    foreach input [$driver_inst getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK"} {
+        continue
+      }
+      if {[$input getNet] in $candidate_nets} {
+        set clock_input $input
+      } else {
+        set next [$input getNet]
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    set net $next
+  }
+  if {$clock_input eq ""} {
+    continue
+  }
+  set key [$clock_input getId]
+  dict set inputs $key $clock_input
+  dict lappend branches $key {*}$pins
+}
+set moved_groups 0
+dict for {key pins} $branches {
+  set clock_input [dict get $inputs $key]
+  set all_pins $pins
+  set pins {}
+  foreach pin $all_pins {
+    if {[dict exists $port_registers [get_full_name [get_property $pin instance]]]} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] == 0} {
+    continue
+  }
+  set late [group_late $pins $mean_slow]
+  if {$late <= $::env(CTS_LATE_GROUP)} {
+    continue
+  }
+  # The gate takes a buffer of its own, so that the tree net it moves to
+  # sees one small input: moved bare onto a trunk net, it made the top's
+  # mean 13 ps later (run 121).
+  set gate_pin [get_pins [[$clock_input getInst] getName]/[[$clock_input getMTerm] getName]]
+  insert_buffer -buffer_cell $::env(CTS_LATE_BUFFER) -load_pins $gate_pin -buffer_name tap_clock_buffer -net_name tap_clock
+  estimate_parasitics -placement
+  set clock_input ""
+  foreach iterm [[[[$block findInst [get_full_name [get_property $gate_pin instance]]] findITerm [get_property $gate_pin lib_pin_name]] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal]} {
+          set clock_input $input
+        }
+      }
+    }
+  }
+  set late [group_late $pins $mean_slow]
+  set present [$clock_input getNet]
+  set input_pin [get_pins [[$clock_input getInst] getName]/[[$clock_input getMTerm] getName]]
+  set wanted [expr {[clock_arrival $input_pin slow] - $late}]
+  lassign [pin_location $clock_input] pin_x pin_y
+  set ranked {}
+  foreach candidate $candidates arrival $slow_arrivals {
+    lassign $candidate net driver
+    if {$arrival > $wanted + $late / 2.0 || $driver eq "" || $net eq $present} {
+      continue
+    }
+    lassign [pin_location $driver] driver_x driver_y
+    lappend ranked [list [expr {abs($arrival - $wanted) + 0.5 * [ord::dbu_to_microns [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]]}] $net]
+  }
+  set best $present
+  set best_late $late
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 11] {
+    $clock_input connect [lindex $entry 1]
+    estimate_parasitics -placement
+    set tried [group_late $pins $mean_slow]
+    if {abs($tried) < abs($best_late)} {
+      set best [lindex $entry 1]
+      set best_late $tried
+    }
+  }
+  $clock_input connect $best
+  estimate_parasitics -placement
+  if {$best ne $present} {
+    incr moved_groups
+  }
+  puts [format "clock tree: %d port registers behind %s %.1f ps after the mean at the slow corner, its clock on %s, now %.1f" \
+    [llength $pins] [[$clock_input getInst] getName] $late [$best getName] $best_late]
+}
+puts "clock tree: $moved_groups groups of late port registers moved"
+
 # timing with the built tree
 # The constraints are read again so that the port budgets count from the
 # registers' mean arrival.
@@ -435,17 +486,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_opt_config -keep_sizing_vt 1
 repair_timing_helper
 
-# hold in scan shift
-# The constraints hold scan_en low, so the paths into the scan inputs
-# are repaired here with it raised. Hold does not depend on the period.
-# Their setup belongs to the shift mode's 10 ns, which this session does
-# not time, so the repair may spend setup at the functional clock on them.
-# With scan_en free instead, hold repair also padded the scan_en net to
-# the test-enable pins, which no mode times, and 49 of them then missed
-# the slew limit at sign-off (run 117).
-set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
-set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -16,6 +16,8 @@ set_case_analysis 1 [get_ports scan_mode]
 repair_hold_on_extraction $::env(ROUTE_HOLD_MARGIN)
 set_case_analysis 0 [get_ports scan_mode]
 
+source $::env(PROJECT_DIR)/flow/scripts/route_slew_eco.tcl
+
 # wiring
 # Opens left by the router fail the stage here rather than at sign-off.
 set faults [wiring_faults]

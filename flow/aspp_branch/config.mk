@@ -61,7 +61,6 @@ export SCAN_PORT_REGION = 1 30
 
 # placement
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/place_global_post.tcl
-export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/place_resize_post.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/place_repair.tcl
 export PLACE_DENSITY = 0.62
 # Setup repair on the legal placement keeps 50 ps in hand. On the 500 worst

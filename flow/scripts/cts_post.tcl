@@ -131,17 +131,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_opt_config -keep_sizing_vt 1
 repair_timing_helper
 
-# hold in scan shift
-# The constraints hold scan_en low, so the paths into the scan inputs
-# are repaired here with it raised. Hold does not depend on the period.
-# Their setup belongs to the shift mode's 10 ns, which this session does
-# not time, so the repair may spend setup at the functional clock on them.
-# With scan_en free instead, hold repair also padded the scan_en net to
-# the test-enable pins, which no mode times, and 49 of them then missed
-# the slew limit at sign-off (run 117).
-set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
-set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -9,7 +9,7 @@
 # puts it back afterwards. Repair on the nets of ports under case analysis
 # follows, as before.
 source $::env(LAYOUT_HOOKS)
-set case_ports [get_ports {scan_mode scan_en}]
+set case_ports [get_ports scan_mode]
 unset_case_analysis $case_ports
 estimate_parasitics -placement
 repair_design
