@@ -281,7 +281,7 @@ puts "clock tree: $delayed register groups buffered"
 # register. Registers at the foot of the east column stand up to 300 um
 # from the clock pin, and a tap word of the crossbar came 47 ps after the
 # top's mean at the slow corner (run 119), a result queue register 50 ps
-# (run 127's candidate). Port registers are those that a top port or a
+# (run 127). Port registers are those that a top port or a
 # partition pin reaches through buffers and inverters alone. The buffer
 # or clock gate above a group of them whose mean comes more than
 # CTS_LATE_GROUP after the top's mean takes a buffer of its own, moved to

@@ -2,8 +2,8 @@
 # Repair on extracted wires takes back a round that costs setup, and a
 # few long nets can keep their slew misses: the enables of the crossbar's
 # east-half word gates, driven by OAI21x1 gates in the band across to the
-# east column, read up to 0.61 ns against 0.32 ns at sign-off (run 127's
-# candidate). Each net that still misses its slew limit gets a buffer
+# east column, read up to 0.61 ns against 0.32 ns at sign-off (run 127).
+# Each net that still misses its slew limit gets a buffer
 # beside its driver, and the changed nets are routed again.
 estimate_parasitics -placement
 extract_parasitics -ext_model_file $::env(RCX_RULES)
