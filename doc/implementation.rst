@@ -542,6 +542,17 @@ The top has 56 scan ports a direction. Chain ``i`` of ``u_branch`` ``b`` is bit 
 top's own chains are bits 40 to 55. A chain holds at most 500 flops, so the counts leave room for
 growth.
 
+The flow's functional constraints leave ``scan_en`` free, so the shift paths through the scan
+muxes are timed at the functional clock and repaired there for hold, and sign-off's functional mode
+holds it low. Runs 109 to 123 held it low in the flow as well, with a hold pass of its own for the
+shift paths after each functional hold repair. The top's worst placement loss then moved from the
+``SI`` pin of a result queue's first scan register (154.0 ps, run 107) to a functional endpoint, but
+design repair passes a net under case analysis by, and 24 to 49 clock gate test-enable pins on the
+``scan_en`` net missed sign-off's slew limit (0.379 ns against 0.32 ns, runs 109, 117 and 123).
+Repairing the net with ``scan_en`` free after routing put length buffers on functional paths and
+took the top's setup from +66 to +11 ps (runs 112 and 116), so the flow keeps ``scan_en`` free
+(``runs/109-second-pass-2.0.rst``).
+
 Timing budget
 =============
 
@@ -899,7 +910,7 @@ Each stage repairs setup toward a target margin, and the margin that it holds is
 that its repair reaches on its own wire estimate at the slow corner. That margin must cover the
 slack that the later stages take from the stage's 500 worst endpoints. A stage's loss on one
 endpoint is its slack at that stage less its slack at sign-off, counted on the endpoints that
-sign-off times in the functional mode (``scan_en`` low, so no ``SI`` pin). The table gives the worst
+sign-off times in the functional mode. The table gives the worst
 loss over the 500 endpoints and, in parentheses, the 90th percentile (``make setup-margins-branch``
 and ``make setup-margins-top``, on run 119).
 
