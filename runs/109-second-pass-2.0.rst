@@ -8,8 +8,8 @@ left open: the top's placed cells (48,524 against the goal of 40,400) and power 
 whose registers reach a mean of 509 ps at the slow corner against release 1.1's 390 ps. Every run
 is on the 2.0 sources at 8 threads unless it says otherwise.
 
-Scan enable in the flow's functional mode (runs 109 to 119)
-===========================================================
+Scan enable in the flow's functional mode (runs 109 to 123, not kept)
+=====================================================================
 
 Until run 108 the flow left ``scan_en`` free in its functional constraints, so the shift paths
 were timed at 909 ps and repaired for hold there. The top's worst placement loss (154.0 ps, run
@@ -55,6 +55,11 @@ ps). With ``scan_en`` low the shift passes found 32 endpoints in the partition a
 none at the top, and the top's port hold buffers fell from 4,480 hold buffers in all (run 107) to
 3,183 (run 109). Sign-off's functional mode still times hold at the ``SI`` pins with ``scan_en``
 held low, and they pass (+5.0 ps at the fast corner, run 119).
+
+Run 123, with the spare flops tied and the revision field (below), missed the slew limit again on
+42 test-enable pins (0.338 ns) and port skew on 13 port registers (46.9 ps, ``u_packer.res_tdata[40]``).
+The release candidate therefore leaves ``scan_en`` free in the flow as release 2.0's first pass did,
+and the setup margins of its release run are counted with the shift paths in the flow's reports.
 
 The worst shift-mode hold path of run 119 runs from ``csr_bready`` to ``u_csr.csr_bvalid`` (+0.2 ps
 at the fast corner). Sign-off's shift mode counts that input's budget from ``core_clk``'s mean

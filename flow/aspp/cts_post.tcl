@@ -335,10 +335,16 @@ foreach start $starts {
   }
 }
 puts "clock tree: [dict size $port_registers] port registers"
+# Sign-off sets a port register's late arrival against the mean, so the
+# groups are judged by their late arrivals.
 proc group_late {pins mean} {
   set sum 0.0
   foreach pin $pins {
-    set sum [expr {$sum + [clock_arrival $pin slow]}]
+    with_output_to_variable text [list report_arrival -scene slow -digits 2 $pin]
+    if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "clock tree: no rising clock arrival at [get_full_name $pin]"
+    }
+    set sum [expr {$sum + $late}]
   }
   expr {$sum / [llength $pins] - $mean}
 }
