@@ -53,7 +53,7 @@ Sizes
      - 16 x fakeram7_256x32 and 1 x fakeram7_64x256 at the top, 2 x fakeram_256x128 and
        1 x fakeram7_64x256 in each partition, 29 in all
    * - standard cells at the top, partitions as blocks
-     - 26,817 synthesized, 47,662 placed besides 9,673 taps, 400 of them spare cells (run 129)
+     - 26,817 synthesized, 48,176 placed besides 9,673 taps, 400 of them spare cells (run 130)
 
 The top was planned at about 14,000 cells and synthesizes to 25,691, mainly because of two units
 and the logic around their registers. The 16 bank write queues hold 1,408 registers and clock
@@ -517,7 +517,7 @@ their inputs tied and their outputs free, outside every scan chain, as the resou
 metal-only changes. Release 2.0 planned the top's placed cells besides taps and spare cells at
 40,000, on the estimate that synthesis gives about 27,000 and repair adds about half of that. The
 estimate did not hold, and the planned size is corrected to the count of release 2.0's release
-candidate (run 129), 47,662 placed cells besides taps with the 400 spare cells, which the placed-cell
+candidate (run 130), 48,176 placed cells besides taps with the 400 spare cells, which the placed-cell
 goal now bounds. The table gives that run's cells by kind, the cause of each and what tried to
 shrink it. The static IR drop limit of
 2% a rail is shared out as 0.5% in the partition and 1.5% at the top.

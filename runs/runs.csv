@@ -121,3 +121,5 @@ run,date,rtl,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,recor
 124,2026-12-24,partition power recovery on extracted wires (branch build; not kept),aspp_branch,GDS; the repair took its recovery back (slack 3.8 ps area -1.1%),28.9,0,8.1,,,33469,,109-second-pass-2.0.rst
 125,2026-12-24,spare flops' clock pins tied (branch build on 6afba84),both,GDS; sign-off clocks constrained slack electrical structure pass (partition +44.4/+8.0 ps; top +28.0/+6.0 ps); partition power 36.209 mW,44.4,0,8.0,,,,,109-second-pass-2.0.rst
 126,2026-12-24,revision field from tie cells (branch build),aspp,GDS; structure placement equiv rtl pass; bench 15 of 15 at 144 cycles,,,,,,47373,,109-second-pass-2.0.rst
+127,2026-12-25,91c6129 without the slew ECO and late port moves (scan_en free again; spare flops tied; revision field),both,GDS; partition sign-off slack clocks electrical power pass (setup +44.4 ps hold +8.0 ps 36.209 mW); top slack passes (setup +34.1 ps hold +6.1 ps) and fails electrical (7 pins: word gate enables of the crossbar's east half up to 0.614 ns) and port skew (50.4 ps),34.1,0,6.1,,,47699,,109-second-pass-2.0.rst
+128,2026-12-25,91c6129 (slew ECO; late port registers judged on the mean arrival),aspp,GDS; sign-off slack and electrical pass (setup +18.8 ps hold +9.2 ps); port skew fails (51.9 ps on u_packer.result_queue[0] whose late arrival the tree stage had not judged),18.8,0,9.2,,,47456,,109-second-pass-2.0.rst

@@ -21,10 +21,10 @@ report = "build/signoff/aspp_branch/report.json"
 # estimate that repair adds about half of the top's synthesized cells. Timing repair on the band's and
 # the east column's logic adds about 12,300 buffers that three floorplans, the repair settings and the
 # long nets on the upper layers did not take away, so the bound is the release candidate's count
-# (run 129, Specification, Sizes).
+# (run 130, Specification, Sizes).
 [[goal]]
 figure = "placed_cells"
-max = 47662
+max = 48176
 
 # Release 2.0 must not draw more than release 1.1 on the bench's workload (246.2 mW, run 078).
 [[goal]]

@@ -245,37 +245,6 @@ foreach inst [$block getInsts] {
     [$inst getName] $first $added $lack]
 }
 
-# early register groups
-# Registers behind a clock gate with no buffer under it, such as the
-# one-bit last slices of the input queues, came up to 50 ps before the
-# mean (run 105), past the 5% of the period that sign-off allows port
-# registers. A tree net whose registers come more than CTS_EARLY_GROUP
-# before the top's mean at the slow corner gets a buffer in front of them.
-set groups [dict create]
-foreach pin [all_registers -clock_pins -edge_triggered] {
-  set inst [get_property $pin instance]
-  if {[get_property $inst is_macro] || [get_property $inst is_memory] || [string match spare_* [get_full_name $inst]]} {
-    continue
-  }
-  dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
-}
-set delayed 0
-dict for {net pins} $groups {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [clock_arrival $pin slow]}]
-  }
-  set early [expr {$mean_slow - $sum / [llength $pins]}]
-  if {$early <= $::env(CTS_EARLY_GROUP)} {
-    continue
-  }
-  insert_buffer -buffer_cell $::env(CTS_GROUP_BUFFER) -load_pins $pins -buffer_name group_clock_delay -net_name group_clock
-  incr delayed
-  puts [format "clock tree: %d registers on %s %.1f ps before the mean at the slow corner, buffered" [llength $pins] $net $early]
-}
-estimate_parasitics -placement
-puts "clock tree: $delayed register groups buffered"
-
 # late port registers
 # Sign-off holds each port register within 5% of the period of the mean
 # register. Registers at the foot of the east column stand up to 300 um
@@ -476,6 +445,55 @@ dict for {key pins} $branches {
     [llength $pins] [[$clock_input getInst] getName] $late [$best getName] $best_late]
 }
 puts "clock tree: $moved_groups groups of late port registers moved"
+
+# early register groups
+# Registers behind a clock gate with no buffer under it, such as the
+# one-bit last slices of the input queues, came up to 50 ps before the
+# mean (run 105), past the 5% of the period that sign-off allows port
+# registers. A tree net whose registers come more than CTS_EARLY_GROUP
+# before the top's mean at the slow corner gets a buffer in front of them.
+set mean_slow [register_mean slow]
+set groups [dict create]
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set inst [get_property $pin instance]
+  if {[get_property $inst is_macro] || [get_property $inst is_memory] || [string match spare_* [get_full_name $inst]]} {
+    continue
+  }
+  dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set delayed 0
+dict for {net pins} $groups {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin slow]}]
+  }
+  set early [expr {$mean_slow - $sum / [llength $pins]}]
+  # Sign-off sets a port register's early arrival against the mean, and
+  # a weight distributor register 52.7 ps early by it, 20 ps less on the
+  # mean of its arrivals, missed the port skew (run 129).
+  set port_sum 0.0
+  set port_count 0
+  foreach pin $pins {
+    if {[dict exists $port_registers [get_full_name [get_property $pin instance]]]} {
+      with_output_to_variable text [list report_arrival -scene slow -digits 2 $pin]
+      if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> first last]} {
+        error "clock tree: no rising clock arrival at [get_full_name $pin]"
+      }
+      set port_sum [expr {$port_sum + $first}]
+      incr port_count
+    }
+  }
+  set port_early [expr {$port_count > 0 ? $mean_slow - $port_sum / $port_count : 0.0}]
+  if {$early <= $::env(CTS_EARLY_GROUP) && $port_early <= $::env(CTS_EARLY_PORT_GROUP)} {
+    continue
+  }
+  insert_buffer -buffer_cell $::env(CTS_GROUP_BUFFER) -load_pins $pins -buffer_name group_clock_delay -net_name group_clock
+  incr delayed
+  puts [format "clock tree: %d registers on %s %.1f ps before the mean at the slow corner, buffered" [llength $pins] $net $early]
+}
+estimate_parasitics -placement
+puts "clock tree: $delayed register groups buffered"
+
 
 # timing with the built tree
 # The constraints are read again so that the port budgets count from the
