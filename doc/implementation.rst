@@ -257,8 +257,10 @@ of its own on the tree net whose fast-corner arrival is nearest 45 ps before its
 0.5 ps a micron of distance. The lead is 40 ps for the tile banks and 35 ps for the pool SRAM, so
 that the slow corner, which takes them about twice as early, does not cost their inputs too much
 setup, and hold repair pads the rest of the 50 ps. An SRAM still late through its buffer's wire
-has the buffer tried on the twelve nearest earlier nets and left on the best by measured arrival,
-and the stage stops if any SRAM is less than half its lead early.
+has the buffer tried on the twelve nearest earlier nets and left on the best by measured arrival.
+A moved buffer loads the net it joins, so the moves are repeated against the mean of the moment
+until a round moves nothing, three rounds at most (the pool SRAM had gone from 203.9 to 224.8 ps
+after later moves, run 115). The stage stops if any SRAM is less than half its lead early.
 
 The tree balances each partition's clock pin against the latest register of its slow timing view,
 which left the partitions' registers 61 ps before the top's mean at the slow corner (run 105). The
@@ -270,6 +272,17 @@ that mean meets the top's within half a buffer (three or four per pin). A tree n
 come more than 35 ps before the mean gets a BUFx10 in front of them, which takes 51 groups, among
 them the input queues' one-bit last slices that hang on their clock gates without a buffer and
 came 50 ps early. Sign-off's port skew is then 43.0 ps against 45.45 ps (run 106).
+
+Sign-off sets each port register's late arrival, and its early one, against the mean register, and
+with the spare flops tied and the revision field a result queue register came 50 to 52 ps late and
+a weight distributor register 52.7 ps early (runs 127 to 129). The hook therefore finds the port
+registers, those that a top port or a partition pin reaches through buffers and inverters alone
+(2,996), and traces each group of them up to the buffer or clock gate whose clock input lies on the
+tree. A group whose late arrivals come more than 30 ps after the mean (``CTS_LATE_GROUP``) takes a
+BUFx12f of its own on the earlier tree net, among the twelve nearest in cost, that brings it
+nearest the mean (16 groups in run 130). The early groups are buffered after that, against the new
+mean, when their mean arrival or their port registers' early arrival comes more than 35 ps before
+it (58 groups in run 130). Run 130 passes sign-off's clocks check.
 
 Depth of the top's tree
 -----------------------

@@ -123,3 +123,5 @@ run,date,rtl,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,recor
 126,2026-12-24,revision field from tie cells (branch build),aspp,GDS; structure placement equiv rtl pass; bench 15 of 15 at 144 cycles,,,,,,47373,,109-second-pass-2.0.rst
 127,2026-12-25,91c6129 without the slew ECO and late port moves (scan_en free again; spare flops tied; revision field),both,GDS; partition sign-off slack clocks electrical power pass (setup +44.4 ps hold +8.0 ps 36.209 mW); top slack passes (setup +34.1 ps hold +6.1 ps) and fails electrical (7 pins: word gate enables of the crossbar's east half up to 0.614 ns) and port skew (50.4 ps),34.1,0,6.1,,,47699,,109-second-pass-2.0.rst
 128,2026-12-25,91c6129 (slew ECO; late port registers judged on the mean arrival),aspp,GDS; sign-off slack and electrical pass (setup +18.8 ps hold +9.2 ps); port skew fails (51.9 ps on u_packer.result_queue[0] whose late arrival the tree stage had not judged),18.8,0,9.2,,,47456,,109-second-pass-2.0.rst
+129,2026-12-25,cf39430 (late port registers judged on their late arrival),aspp,GDS; 16 late groups moved; sign-off slack and electrical pass (setup +22.4 ps hold +7.5 ps); port skew fails on an early register (u_wgt_dist.branch_data[194] 52.7 ps before the mean),22.4,0,7.5,,,47572,,109-second-pass-2.0.rst
+130,2026-12-25,35b693f (early port registers judged on their early arrival),aspp,GDS; 16 late groups moved and 58 early groups buffered; sign-off clocks electrical and slack pass (setup +38.9 ps hold +6.9 ps); 48176 placed cells besides taps,38.9,0,6.9,,,48176,,109-second-pass-2.0.rst
