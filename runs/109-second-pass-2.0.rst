@@ -1,6 +1,6 @@
 =====================================================
-Runs 109 to 127: release 2.0, second pass
-=====================================================
+Runs 109 to 131: release 2.0, second pass
+=========================================
 
 The second pass of release 2.0 keeps release 1.1's bank places and works on the items that run 107
 left open: the top's placed cells (48,524 against the goal of 40,400) and power (247.77 mW against
@@ -121,7 +121,7 @@ logic more than from wire resistance: the fitted table gives M7 about half the r
 mean signal layer, which shortens a repeater chain by little. Global routing then read 22 to 49 ps
 worse than run 109. The line was dropped and is not in the flow.
 
-Clock tree (runs 113 to 123)
+Clock tree (runs 113 to 130)
 ============================
 
 ``make clock-arrivals`` reads both levels flat on sign-off extraction. On runs 078 and 107 the
@@ -149,6 +149,50 @@ Run 121 moved only the crossbar's tap word gates, bare, onto a trunk net, and th
 later. From run 122 such a gate takes a buffer of its own, moved to the tree net that brings its
 registers nearest the mean: branch 3's tap words went from 54.7 to 3.2 ps after the mean at the tree
 stage.
+
+Runs 127 to 130 are the release candidate's: the flow with ``scan_en`` free, the spare flops tied
+and the revision field. Run 127 missed port skew on a result queue register of the packer, 50.4 ps
+after the mean, and run 128, which judged the port registers' groups by their mean arrival, missed
+it by the same register at 51.9 ps. Sign-off sets a port register's late arrival against the mean,
+and that register's late arrival at the tree stage was 503.5 ps against a midpoint of 464.7 ps. Run
+129 judged the late groups by their late arrivals and moved 16, and then missed port skew on an early
+register, ``u_wgt_dist.branch_data[194]``, 52.7 ps before the mean. Run 130 moves the late groups
+first and then buffers the early groups against the new mean, a group also when its port registers'
+early arrival comes more than 35 ps before it (58 groups), and passes sign-off's clocks check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tree-stage mean at the slow corner
+     - sign-off port skew
+     - setup, hold at sign-off
+   * - 127
+     - 434.2 ps
+     - 50.4 ps, 3 registers over
+     - +34.1, +6.1 ps
+   * - 128
+     - 443.3 ps
+     - 51.9 ps, 3 registers over
+     - +18.8, +9.2 ps
+   * - 129
+     - not read
+     - 52.7 ps, 4 registers over
+     - +22.4, +7.5 ps
+   * - 130
+     - not read
+     - within 45.45 ps
+     - +38.9, +6.9 ps
+
+Slew ECO (runs 127 and 128)
+===========================
+
+Run 127 missed sign-off's slew limit on the enables of the crossbar's east-half word gates (up to
+0.614 ns against 0.32 ns). Their OAI21x1 drivers stand in the band and the gates in the east column,
+and repair on extracted wires took back its rounds on them because they cost setup. From run 128 a
+scripted ECO after that repair puts a BUFx4f beside the driver of every net still over its slew limit
+and routes the changed nets again (``flow/scripts/route_slew_eco.tcl``). On run 127's layout it took
+four nets to no miss at the flow's extraction; on runs 128 to 130 the repair left none to take.
 
 Spare flops off the running clock (run 125)
 ===========================================
