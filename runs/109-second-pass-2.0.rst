@@ -168,7 +168,7 @@ early arrival comes more than 35 ps before it (58 groups), and passes sign-off's
      - sign-off port skew
      - setup, hold at sign-off
    * - 127
-     - 434.2 ps
+     - not read
      - 50.4 ps, 3 registers over
      - +34.1, +6.1 ps
    * - 128
