@@ -254,22 +254,25 @@ proc arrival {pin} {
     set early ""
     set late ""
     set clock ""
+    # A pin behind an inverting tree cell sees the rising clock edge as a falling transition.
     foreach vertex [$pin vertices] {
         foreach side {min max} {
-            set paths [$vertex path_iterator rise $side]
-            while {[$paths has_next]} {
-                set path [$paths next]
-                if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} {
-                    continue
+            foreach transition {rise fall} {
+                set paths [$vertex path_iterator $transition $side]
+                while {[$paths has_next]} {
+                    set path [$paths next]
+                    if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} {
+                        continue
+                    }
+                    set time [expr {[$path arrival] * 1e12}]
+                    if {$side eq "min"} {
+                        set early [expr {$early eq "" ? $time : min($early, $time)}]
+                    } else {
+                        set late [expr {$late eq "" ? $time : max($late, $time)}]
+                    }
                 }
-                set time [expr {[$path arrival] * 1e12}]
-                if {$side eq "min"} {
-                    set early [expr {$early eq "" ? $time : min($early, $time)}]
-                } else {
-                    set late [expr {$late eq "" ? $time : max($late, $time)}]
-                }
+                $paths finish
             }
-            $paths finish
         }
     }
     if {$early eq "" || $late eq ""} {
