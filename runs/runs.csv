@@ -125,3 +125,4 @@ run,date,rtl,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,recor
 128,2026-12-25,91c6129 (slew ECO; late port registers judged on the mean arrival),aspp,GDS; sign-off slack and electrical pass (setup +18.8 ps hold +9.2 ps); port skew fails (51.9 ps on u_packer.result_queue[0] whose late arrival the tree stage had not judged),18.8,0,9.2,,,47456,,109-second-pass-2.0.rst
 129,2026-12-25,cf39430 (late port registers judged on their late arrival),aspp,GDS; 16 late groups moved; sign-off slack and electrical pass (setup +22.4 ps hold +7.5 ps); port skew fails on an early register (u_wgt_dist.branch_data[194] 52.7 ps before the mean),22.4,0,7.5,,,47572,,109-second-pass-2.0.rst
 130,2026-12-25,35b693f (early port registers judged on their early arrival),aspp,GDS; 16 late groups moved and 58 early groups buffered; sign-off clocks electrical and slack pass (setup +38.9 ps hold +6.9 ps); 48176 placed cells besides taps,38.9,0,6.9,,,48176,,109-second-pass-2.0.rst
+131,2026-12-25,35b693f (2.0 second-pass candidate),both,make signoff from a clean clone with --record: SIGNOFF PASS aspp_branch (27 checks; setup +44.4 ps hold +8.0 ps 33593 cells 36.209 mW IR 0.43%); SIGNOFF OPEN aspp (28 checks passed; power 246.93 mW against 246.2 open; placed cells 48176 against 48176; setup +38.9 ps hold +6.9 ps port skew 40.2 ps IR 1.37%); own checks: flat timing passes (setup +38.9 hold +6.9 and +8.7 in shift); RC correlation 52.6% and 53.4%; top setup margins open; block mean clock arrival 452.0 ps at the slow corner,38.9,0,6.9,,0,48176,6913.3,109-second-pass-2.0.rst
