@@ -16,21 +16,24 @@ ECO leaves as they were are given from run 073.
 Release 2.0
 ===========
 
-Release 2.0 is not released. Its best commit, 724796e (run 107), keeps release 1.1's function,
+Release 2.0 is not released. Its best commit, 35b693f (run 131), keeps release 1.1's function,
 ports, outlines and keep-out window, and every pin in the place and on the layer that release 1.1's
 views give, which ``make views-against-1.1`` checks against the committed table of 1.1's views
-(``doc/views_release_1.1.tsv``). Its top misses its placed-cell and power goals, so the chip should
-keep release 1.1's views. An earlier candidate, commit deafe4f (run 099), had pins moved by the pin
-placer.
+(``doc/views_release_1.1.tsv``). Its top misses its power goal (246.93 against 246.2 mW), so the
+chip should keep release 1.1's views. Earlier candidates were commit deafe4f (run 099), whose pins
+the pin placer had moved, and commit 724796e (run 107).
 
-Against release 1.1, run 107's views differ as follows. The LEFs are unchanged in outline, window,
+Against release 1.1, run 131's views differ as follows. The LEFs are unchanged in outline, window,
 supply and pins. The Liberty models, netlists, SPEF and GDS are rewritten from new layouts: each
-tile bank has 32 more registers at its pins, both levels carry spare cells, and the top has about
-6,000 fewer repair and hold buffers. The clock reaches the block's registers later, because each partition's clock
-pin is now delayed until the partition's registers meet the top's: the mean register arrival is
-509 ps at the slow corner, 370 ps at the typical and 291 ps at the fast (release 1.1: 390, 275 and
-211 ps), and every port register lies within 43.8 ps of it at the slow corner. The port
-constraints are written from the new layouts in the same way.
+tile bank has 32 more registers at its pins, both levels carry spare cells with their flops off the
+clock, the top carries the revision field's tie cells, and the top has about 5,000 fewer repair and
+hold buffers. The top's timing models are written from both levels' routed netlists and
+extraction, one corner a session, rather than from the partition's models. The clock reaches the
+block's registers later, because each partition's clock pin is delayed until the partition's
+registers meet the top's mean: the mean register arrival of the block is 452.0 ps at the slow
+corner, 317.5 ps at the typical and 242.4 ps at the fast (release 1.1: 384.5, 273.5 and 211.2 ps,
+flat on sign-off's extraction), and every port register lies within 40.2 ps of the mean at the
+slow corner. The port constraints are written from the new layouts in the same way.
 
 Spare cells
 -----------
@@ -65,7 +68,7 @@ they drive (dont_touch), so no repair step buffers, resizes or replaces them.
 
 The cells are fixed after global placement in one row of the north-west band, in bit order from
 the west, each ``high`` cell west of its ``low`` cell, at the middle of the read gates that they
-drive. Every cell is 0.162 um wide and stands in orientation FS on the row at y = 265.410 um.
+drive. Every cell is 0.162 um wide and stands in orientation N on the row at y = 266.220 um (run 131).
 
 .. list-table::
    :header-rows: 1
