@@ -40,11 +40,11 @@ and `runs/109-second-pass-2.0.rst` record release 2.0's two passes.
 | hold buffers | at most 10% of cell area | 2.0% (2.9%) | 4.6% (7.0%) |
 | setup margins cover later losses | on the 500 worst endpoints, each stage's reached margin | covered: 71.1, 33.6, 25.4 ps reached against 46.1, 3.3, 0.7 ps lost | open: placement 86.0 against 141.1 ps, tree 58.5 against 81.2 ps, global route -67.3 against 28.0 ps (1.1: 143.0 and 108.5 ps against 100 and 80, open) |
 | block's mean register clock arrival, slow corner | at most 1.1's 390 ps (flat: 384.5) | | 452.0 ps: open (run 107: 514.3) |
-| pins, outlines and keep-out window of release 1.1 | unchanged | VIEWS1 | VIEWS2 |
+| pins, outlines and keep-out window of release 1.1 | unchanged | unchanged, 407 pins | unchanged, 879 pins |
 | global-route and extracted capacitance | within 10% on 90% of nets over 10 um | 52.6%: open (53.1%) | 53.4%: open (53.5%) |
-| hand-off views against flat timing | own tolerance, +10/-50 ps | HOB | HOT |
+| hand-off views against flat timing | own tolerance, +10/-50 ps | within it at every corner | within it at every corner: up to 2.0 ps optimistic, 49.7 ps pessimistic (1.1: slow corner missed in hold on three ports) |
 | spare cells | about 1%, tied, unloaded, out of the chains, flops off the clock | 336, checked | 400, checked |
-| revision field from tie cells | each bit on its own tie cell beside one of the other value | | REV |
+| revision field from tie cells | each bit on its own tie cell beside one of the other value | | 8 bits on their named cells, checked |
 | scan chains, shift simulation | at most 500 flops, within 10% | 10 of 400 and 401 | 16 of 470 and 471; all 56 shift |
 | mutants, coverage | 90% coverage | 90% and 95% of mutants, 100% and 100% | 93.3% and 95%, 99.8% and 99.4% |
 | channels between partitions | at most 12 um | | 11.88 um both ways |
@@ -153,13 +153,13 @@ power recovery in the partition's repair on extracted wires (run 124).
 | mean register clock arrival, slow, typical, fast | | 452.0, 317.5, 242.4 ps (run 107: 514.3, 372.2, 291.0; 1.1: 384.5, 273.5, 211.2) |
 | RC correlation (own check) | 52.6% within 10% (90% needed) | 53.4% |
 | setup margins (own check) | covered | placement, tree and global route open |
-| views against release 1.1 (own check) | VB | VT |
-| view check (own check) | HB2 | HT2 |
+| views against release 1.1 (own check) | 407 pins, outline: pass | 879 pins, outline, window: pass |
+| view check (own check) | passes at every corner | passes at every corner |
 
 Where 2.0 falls short of release 1.1: the top draws 0.73 mW more (246.93 against 246.2 mW), its
 registers reach the clock 62 to 68 ps later at the slow corner, and the top's tree-stage margin
 misses where 1.1's did too. It is better on setup (+38.9 against +13.7 ps at the top), on placed
-cells (48,176 against 53,128), on hold buffers and on port skew. The RC check fails as in 1.1.
+cells (48,176 against 53,128), on hold buffers and on port skew. The RC check fails as in 1.1; the view check, which failed at the slow corner in 1.1, passes.
 The `--release` run and the further DRC draws of the release procedure were not run on run 131's
 build, since the power goal already keeps 2.0 from release.
 
@@ -192,11 +192,12 @@ coverage and mutants at both levels, releases 1.0 and 1.1 signed off by the sign
 in release 2.0's release run (run 131, commit 35b693f) SIGNOFF PASS of the partition and every
 check of the top but its power goal. On that build the project's flat timing, the scan shift of all
 56 chains, the reset outputs, the floorplan and scan targets, the partition's setup margins, the
-cell accounting, the spare-cell check and the revision-field check pass.
+cell accounting, the view check at every corner, the check against release 1.1's views, the
+spare-cell check and the revision-field check pass.
 
 Open, each in `signoff/pending` with its figures from run 131: the top's power goal, the top's
 setup margins, the block's mean clock arrival against release 1.1's, the RC correlation at both
-levels and the view check at the top's slow corner (OPEN_VIEWS). CI (`.ci/run` with an empty HOME)
+levels. CI (`.ci/run` with an empty HOME)
 passed on 35b693f in 13.1 minutes; the figures in this file come from the runs named with them.
 
 ## Tools
