@@ -226,6 +226,8 @@ make handoff         # the chip team's views in build/handoff/, after make signo
 | `synth`, `floorplan`, `place` | a stage at both levels, or `LEVEL-synth`, `LEVEL-floorplan`, `LEVEL-global-place`, `LEVEL-place` for one |
 | `aspp_branch-cts`, `aspp_branch-route`, `aspp_branch-final`, `aspp_branch-views` (or `abstract`) | the partition's clock tree, routing, GDS and routed LEF and Liberty views |
 | `aspp-cts`, `aspp-grt`, `aspp-route`, `aspp-final` | the top's clock tree, global routing, routing and GDS |
+| `revision-check` | the revision field's tie cells in the top's final layout |
+| `clock-arrivals`, `clock-picture` | the block's register clock arrivals flat on sign-off's extraction at each corner, and the slow corner's picture (`CLOCK_PICTURE_RUN=N`) |
 | `spare-check`, `spare-table` | the spare-cell check of both final layouts, and `doc/spare_cells.rst` from them |
 | `views-against-1.1`, `release-views-table` | the hand-off LEFs against release 1.1's table, and that table from 1.1's views (`RELEASE_VIEWS_1_1=DIR`) |
 | `pictures` | `build/LEVEL/layout.png` |
