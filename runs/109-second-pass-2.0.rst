@@ -276,8 +276,108 @@ Run 124 gave the partition's repair on extracted wires power recovery and a hold
 repair took its own recovery back (worst slack 3.8 ps, area -1.1%), and the layout came out as
 before, so the setting was dropped.
 
+Release run (run 131)
+=====================
+
+Run 131 built commit 35b693f from a clean clone with ``make signoff NUM_CORES=8
+SIGNOFF_RUN_ARGS=--record`` in 75 minutes. Its layouts equal run 130's.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - ``aspp_branch``
+     - ``aspp``
+   * - verdict
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF OPEN, 28 checks passed, power goal open
+   * - setup, hold
+     - +44.4, +8.0 ps
+     - +38.9, +6.9 ps
+   * - port skew, IR drop
+     - 7.1 ps, 0.43%
+     - 40.2 ps, 1.37% VDD and 1.24% VSS
+   * - placed cells, power
+     - 33,593, 36.209 mW
+     - 48,176 (bound 48,176), 246.93 mW (goal 246.2)
+   * - flat timing
+     -
+     - setup +38.9 ps, hold +6.9 ps, +8.7 ps in shift
+   * - view check
+     - passes at every corner
+     - passes at every corner (up to 2.0 ps optimistic, 49.7 ps pessimistic)
+   * - setup margins
+     - covered
+     - placement 141.1 ps lost against 86.0 reached, tree 81.2 against 58.5, global route 28.0
+       against -67.3
+   * - RC correlation
+     - 52.6% within 10%
+     - 53.4% within 10%
+   * - block's mean clock arrival, slow, typical, fast
+     -
+     - 452.0, 317.5, 242.4 ps
+
+.. list-table:: Sign-off power by kind, mW (release 1.1 run 078, release 2.0 runs 107 and 131)
+   :header-rows: 1
+
+   * - level and kind
+     - 1.1
+     - 107
+     - 131
+   * - partition: clock
+     - 1.216
+     - 1.375
+     - 1.355
+   * - partition: sequential
+     - 2.934
+     - 2.985
+     - 2.928
+   * - partition: combinational
+     - 7.280
+     - 7.535
+     - 7.477
+   * - partition: macros
+     - 24.440
+     - 24.443
+     - 24.449
+   * - partition: spare cells, within the above
+     - none
+     - 0.056
+     - 0.000
+   * - partition: total
+     - 35.871
+     - 36.337
+     - 36.209
+   * - top: clock
+     - 2.640
+     - 3.131
+     - 2.861
+   * - top: sequential
+     - 2.651
+     - 2.987
+     - 2.916
+   * - top: combinational
+     - 7.429
+     - 6.246
+     - 6.285
+   * - top: macros with the four partitions
+     - 233.451
+     - 235.406
+     - 234.867
+   * - top: total
+     - 246.172
+     - 247.769
+     - 246.929
+
+The ``--release`` runs and the DRC draws with further seeds were not run on run 131's build, because
+the power goal keeps release 2.0 from release either way. The block's clock arrivals were read with
+``scripts/clock_arrivals.tcl`` as fixed after the run (commit of the README's figures), on run 131's
+build.
+
 Not checked
 ===========
 
 The upper-layer line was judged at global route only. Runs 110, 111, 118 and 124 were not signed
-off. The shift-mode budgets of the control ports are not timed by any flow pass.
+off. The shift-mode budgets of the control ports are not timed by any flow pass. The tree designs
+that the clock analysis proposed next (a spine for the east column, the partition pins off the
+balanced tree, the crossbar's word gates beside their registers) were not tried.
