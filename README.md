@@ -124,7 +124,8 @@ The first pass ended at run 107 with every check of both levels passing but the 
   placed in one row beside the read logic, so that a metal-only change can set a new revision;
   `make revision-check` fails if a bit is not driven by its named cell.
 - The top's timing models are written from both levels' routed netlists and extraction, which took
-  the view check's largest optimism at the slow corner from 12.7 to 7.6 ps.
+  the view check's largest optimism at the slow corner from 12.7 to 7.6 ps on run 107's build; on
+  run 131 the check passes at every corner.
 - The top's tree stage moves its SRAM clock buffers in rounds, gives late groups of port registers
   a buffer on an earlier tree net and buffers early ones, judged by the late and early arrivals that
   sign-off's port skew reads. The block's mean register arrival at the slow corner fell from 514.3
@@ -133,10 +134,12 @@ The first pass ended at run 107 with every check of both levels passing but the 
 - A scripted slew ECO after the repair on extracted wires buffers any net still over its slew
   limit (the crossbar's east-half word gate enables in run 127).
 - The setup-margin check takes each stage's margin as the worst slack its repair reached.
-- The top's planned size is corrected from 40,000 besides spares to the release candidate's
-  48,176 placed cells besides taps (Specification, Sizes), after timing repair's buffers (about
-  12,300) resisted three floorplans, the repair settings and routing the long nets on M6 and M7
-  (runs 110 and 111).
+- The goal of 40,000 placed cells besides taps and spares stands in the record. It was an
+  estimate (repair adding half of the synthesis), and the top's planned size is corrected to the
+  release candidate's 48,176 placed cells besides taps (Specification, Sizes), after timing
+  repair's buffers (about 12,300) resisted four lines: three floorplans (runs 082 to 090), the
+  repair settings (runs 092 to 098), and routing the long nets on M6 and M7 (runs 110 and 111,
+  13,203 and 13,205 repair buffers against 13,203).
 
 Tried and not kept: holding `scan_en` low in the flow's functional mode (runs 109 to 123; the
 `scan_en` net then missed sign-off's slew limit), sink clustering in the top's tree (run 118),
@@ -157,9 +160,9 @@ power recovery in the partition's repair on extracted wires (run 124).
 | view check (own check) | passes at every corner | passes at every corner |
 
 Where 2.0 falls short of release 1.1: the top draws 0.73 mW more (246.93 against 246.2 mW), its
-registers reach the clock 62 to 68 ps later at the slow corner, and the top's tree-stage margin
+registers reach the clock 67.5 ps later on the mean at the slow corner, and the top's tree-stage margin
 misses where 1.1's did too. It is better on setup (+38.9 against +13.7 ps at the top), on placed
-cells (48,176 against 53,128), on hold buffers and on port skew. The RC check fails as in 1.1; the view check, which failed at the slow corner in 1.1, passes.
+cells (48,176 against 53,128) and on hold buffers. The RC check fails as in 1.1; the view check, which failed at the slow corner in 1.1, passes.
 The `--release` run and the further DRC draws of the release procedure were not run on run 131's
 build, since the power goal already keeps 2.0 from release.
 
