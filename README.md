@@ -137,9 +137,10 @@ The first pass ended at run 107 with every check of both levels passing but the 
 - The goal of 40,000 placed cells besides taps and spares stands in the record. It was an
   estimate (repair adding half of the synthesis), and the top's planned size is corrected to the
   release candidate's 48,176 placed cells besides taps (Specification, Sizes), after timing
-  repair's buffers (about 12,300) resisted four lines: three floorplans (runs 082 to 090), the
-  repair settings (runs 092 to 098), and routing the long nets on M6 and M7 (runs 110 and 111,
-  13,203 and 13,205 repair buffers against 13,203).
+  repair's buffers (about 12,300) resisted four lines: three floorplans (wider column channels,
+  fewer banks in the column, the banks' pin registers at their pins; runs 082 to 090) and routing
+  the long nets on M6 and M7 (runs 110 and 111, 13,203 and 13,205 repair buffers against 13,203),
+  besides the repair settings (runs 092 to 098).
 
 Tried and not kept: holding `scan_en` low in the flow's functional mode (runs 109 to 123; the
 `scan_en` net then missed sign-off's slew limit), sink clustering in the top's tree (run 118),
