@@ -925,7 +925,7 @@ slack that the later stages take from the stage's 500 worst endpoints. A stage's
 endpoint is its slack at that stage less its slack at sign-off, counted on the endpoints that
 sign-off times in the functional mode. The table gives the worst
 loss over the 500 endpoints and, in parentheses, the 90th percentile (``make setup-margins-branch``
-and ``make setup-margins-top``, on run 119).
+and ``make setup-margins-top``, on run 131).
 
 .. list-table::
    :header-rows: 1
@@ -938,52 +938,52 @@ and ``make setup-margins-top``, on run 119).
      - reason
    * - placement, partition
      - 50 ps
-     - 50.1 ps
-     - 41.3 (27.7)
-     - 119
+     - 71.1 ps
+     - 46.1 (25.1)
+     - 131
      - Routing and extraction take slack from the worst placed endpoints, most of it on the long
        weight nets. The loss moves by about 6 ps from one build to the next.
    * - clock tree, partition
      - 25 ps
-     - 24.0 ps
-     - 10.7 (-2.9)
-     - 119
+     - 33.6 ps
+     - 3.3 (-4.3)
+     - 131
      - The fitted RC table reads placed wires lower than the platform's did, and with 15 ps the
        stage lost up to 20.8 ps (run 054).
    * - global route, partition
      - 25 ps
-     - 14.4 ps
-     - -2.2 (-8.5)
-     - 119
+     - 25.4 ps
+     - 0.7 (-9.4)
+     - 131
      - The same target as after the clock tree. Detailed routing and extraction gain slack on
        most endpoints.
    * - after detailed routing, partition
      - 5 ps
      - none
      - none
-     - 119
+     - 131
      - The repair runs on extracted wires, so only fillers and the final extraction follow.
    * - placement, top
      - 150 ps
-     - 85.9 ps
-     - 140.8 (70.0)
-     - 119
+     - 86.0 ps
+     - 141.1 (86.2)
+     - 131
      - Placement sees the planned clock. Its repair stops near 90 ps whatever its target (47,190
        cells against 47,140 with 100 ps, runs 093 and 097), so the target costs few cells. The
-       worst loss is on ``u_wgt_dist.u_queue.count[1]``.
+       worst loss is on the packer's ``hold_data`` registers.
    * - clock tree, top
      - 80 ps
-     - 63.4 ps
-     - 73.6 (24.9)
-     - 119
-     - The tree stage estimates wires as placement does. The worst loss is on the enable of the
-       weight distributor's forward clock gate. A target of 100 ps raised the loss with it (113.4
+     - 58.5 ps
+     - 81.2 (53.7)
+     - 131
+     - The tree stage estimates wires as placement does. The worst loss is on the packer's
+       ``hold_data`` registers. A target of 100 ps raised the loss with it (113.4
        ps on ``g_half[1]``) and cost setup at sign-off (run 098).
    * - global route, top
      - 80 ps
-     - -84.2 ps
-     - 62.5 (-0.9)
-     - 119
+     - -67.3 ps
+     - 28.0 (-12.2)
+     - 131
      - Global routing does not repair at the top. Its estimates read worse than extraction, and
        its repair put in about 6,500 cells that the repair on extracted wires does not need
        (runs 091 and 093). The target is the clock tree's setting, and the stage's own slack is
@@ -992,7 +992,7 @@ and ``make setup-margins-top``, on run 119).
      - 5 ps
      - none
      - none
-     - 119
+     - 131
      - As in the partition.
 
 The placement margin is ``PLACE_SETUP_MARGIN`` in each level's ``config.mk``. The clock tree and
@@ -1006,11 +1006,11 @@ about 10 ps earlier at the fast corner. With 6 ps, flat timing missed hold in sc
 miss that margin. Without this, it padded endpoints that met it, among them about 360 SRAM read
 nets with over 100 ps of hold slack.
 
-The partition's margins cover its losses. The top's do not: on run 119 placement reaches 85.9 ps
-and loses 140.8 ps, the clock tree reaches 63.4 ps and loses 73.6 ps, and global routing reads its
-worst endpoint at -84.2 ps on its own estimate. Until run 108 the top's worst placement loss was
-the ``SI`` pin of a result queue's first scan register, which the functional constraints then timed
-(154.0 ps against a target of 150 ps, run 107). On runs 068 to 073 the worst endpoints were crossbar
+The partition's margins cover its losses. The top's do not: on run 131 placement reaches 86.0 ps
+and loses 141.1 ps, the clock tree reaches 58.5 ps and loses 81.2 ps, and global routing reads its
+worst endpoint at -67.3 ps on its own estimate against a loss of 28.0 ps. On run 107 the top's worst
+placement loss was the ``SI`` pin of a result queue's first scan register (154.0 ps against a target
+of 150 ps), and with ``scan_en`` held low in the flow a functional endpoint (140.8 ps, run 119). On runs 068 to 073 the worst endpoints were crossbar
 words and the east column's bank write data. Four changes were tried against this on the fitted RC
 table (record of runs 054 to 066): placement that sees the planned clock, the table itself, the
 crossbar's select copies placed by their loads, and repair on global-route estimates from placement
