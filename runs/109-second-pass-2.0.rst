@@ -380,4 +380,6 @@ Not checked
 The upper-layer line was judged at global route only. Runs 110, 111, 118 and 124 were not signed
 off. The shift-mode budgets of the control ports are not timed by any flow pass. The tree designs
 that the clock analysis proposed next (a spine for the east column, the partition pins off the
-balanced tree, the crossbar's word gates beside their registers) were not tried.
+balanced tree, the crossbar's word gates beside their registers) were not tried. The
+launch-to-capture skew of the 500 worst setup paths was not measured before or after the tree
+changes; the top's clock power was (3.131 mW in run 107, 2.861 mW in run 131).
