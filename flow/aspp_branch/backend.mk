@@ -16,15 +16,16 @@ BACKEND_aspp_branch += CTS_SRAM_LEAD=70
 BACKEND_aspp_branch += CTS_SRAM_BUFFER=BUFx8_ASAP7_75t_L
 
 # repair margins
-# Setup keeps 25 ps in hand after the clock tree for the slack that routing
-# and extraction take on the worst endpoints. The fitted RC table estimates
-# placed wires lower than the platform's did, and with 15 ps the clock tree
-# stage lost up to 20.8 ps (run 054), against 12.4 ps with 25 (run 055).
+# After the clock tree and after global routing, setup keeps 10 ps in hand,
+# the worst loss of the stage's 500 worst endpoints to sign-off (3.3 and
+# 0.7 ps, run 131) and the same 6 ps guard as placement. With 25 ps the
+# two repairs resized about 3,600 cells, most of them up and on paths that
+# met, and sign-off kept 44.4 ps (run 131).
 # Hold keeps 6 ps at the fast corner for the few
 # picoseconds that flat timing at the top loses. The final extraction
 # reads hold within 1 ps of sign-off, so no more is kept, because every
 # picosecond costs hold buffers on about 4,000 scan paths and 600 inputs.
-BACKEND_aspp_branch += SETUP_SLACK_MARGIN=25
+BACKEND_aspp_branch += SETUP_SLACK_MARGIN=10
 BACKEND_aspp_branch += HOLD_SLACK_MARGIN=6
 
 # routing

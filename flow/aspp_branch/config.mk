@@ -63,10 +63,11 @@ export SCAN_PORT_REGION = 1 30
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/place_global_post.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/place_repair.tcl
 export PLACE_DENSITY = 0.62
-# Setup repair on the legal placement keeps 50 ps in hand. On the 500 worst
-# endpoints the clock tree, routing and extraction took up to 42 ps of the
-# placed slack, and the loss moved by 6 ps from one build to the next.
-export PLACE_SETUP_MARGIN = 50
+# Setup repair on the legal placement keeps 52 ps in hand, the worst loss
+# of the 500 worst placed endpoints to sign-off (46.1 ps, run 131) and a
+# 6 ps guard, because the loss moves by about that from one build to the
+# next.
+export PLACE_SETUP_MARGIN = 52
 export SKIP_REPORT_METRICS = 1
 
 # spare cells
