@@ -52,6 +52,12 @@ export PDN_TCL = $(PROJECT_DIR)/flow/scripts/floorplan_pdn_aspp_branch.tcl
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/floorplan_vt.tcl
 export SKIP_VT_SWAP = 1
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/floorplan_scan_swap.tcl
+# The stock floorplan's setup repair times the unplaced netlist on
+# wire-load models. On release 2.0's netlist it found one clock gate
+# enable 16 ps short and resized 675 cells and replaced 258 buffers
+# before placement (run 131), so the partition drops the synthesis
+# buffers there instead, as the top does, and leaves sizing to placement.
+export REMOVE_ABC_BUFFERS = 1
 
 # scan
 # Ten chains of about 400 flops, with their ports on the south edge at
