@@ -34,6 +34,15 @@ proc repair_missed_hold_only {} {
   }
 }
 
+# the stock repair, setup changed only on failing paths, a few cells at a
+# time, rather than sizing every cell for slack and area
+proc repair_failing_paths_only {} {
+  rename ::repair_timing_helper ::broad_repair_timing_helper
+  proc ::repair_timing_helper {args} {
+    broad_repair_timing_helper -few_cells {*}$args
+  }
+}
+
 # open or dangling wiring
 proc wiring_faults {} {
   check_wiring
