@@ -26,6 +26,12 @@ BACKEND_aspp_branch += CTS_SRAM_BUFFER=BUFx8_ASAP7_75t_L
 # reads hold within 1 ps of sign-off, so no more is kept, because every
 # picosecond costs hold buffers on about 4,000 scan paths and 600 inputs.
 BACKEND_aspp_branch += SETUP_SLACK_MARGIN=10
+
+# Once placed, a stage that finds a few endpoints short of its margin
+# mends their paths alone. Sizing every cell for slack and area, the
+# repair after global routing resized about 2,400 cells, 1.2% of the
+# area, for one endpoint (run 133).
+BACKEND_aspp_branch += REPAIR_FAILING_ONLY=1
 BACKEND_aspp_branch += HOLD_SLACK_MARGIN=6
 
 # routing

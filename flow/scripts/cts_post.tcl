@@ -129,6 +129,10 @@ estimate_parasitics -placement
 # SLVT share.
 set_dont_use $::env(DONT_USE_CELLS)
 set_opt_config -keep_sizing_vt 1
+if {[info exists ::env(REPAIR_FAILING_ONLY)]} {
+  source $::env(LAYOUT_HOOKS)
+  repair_failing_paths_only
+}
 repair_timing_helper
 
 detailed_placement

@@ -6,3 +6,6 @@ source $::env(PROJECT_DIR)/flow/scripts/port_budgets.tcl
 # over 100 ps of hold slack, so here it repairs only the ends that miss.
 source $::env(LAYOUT_HOOKS)
 repair_missed_hold_only
+if {[info exists ::env(REPAIR_FAILING_ONLY)]} {
+  repair_failing_paths_only
+}
