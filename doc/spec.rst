@@ -573,6 +573,65 @@ the job settings are plain register levels that the core reads directly. ``ERR_P
 in the control domain and cleared by the control reset. The other status flags are held in the
 core.
 
+Clock distribution
+------------------
+
+``core_clk`` enters at the middle of the north edge (x = 162 um) and drives one balanced tree at
+each level. The top's sinks are its own registers and clock gates (about 7,500 and 242), the
+control clock gate and the four partitions' clock pins. A partition pin is counted with the
+insertion delay that the partition's timing view gives to its latest register. The SRAM clock pins
+are not sinks: each SRAM hangs behind a buffer of its own on a tree net that reaches it ahead of the
+mean register, by 40 ps for a tile bank and 35 ps for the pool SRAM at the fast corner, so that its
+inputs meet their 50 ps of hold without hold buffers.
+
+The partitions set the depth of the top's tree. Their clock pins stand on their north edges at
+x = 67 and 227 um, at y = 207.4 um for the upper pair and 98.3 um for the lower pair, 130 to 270 um
+from the clock pin along both axes. Behind a pin the partition's registers come 213 ps later on the
+mean at the slow corner, and 228 ps for the latest. The top's registers alone would be reached at
+about 250 to 280 ps on the mean at the slow corner, so the tree waits for the partitions. It
+balances each pin against the latest register behind it, so the block's mean register arrival
+follows the arrival that the tree gives the lower pins, plus the partition's 228 ps, less the trim
+of the pins' delay buffers. After the tree is built, each pin takes delay buffers until the
+mean of the partition's registers meets the top's mean within half a buffer, and the groups of port
+registers whose arrival lies more than 30 ps late or 35 ps early against the mean are moved or
+buffered, so that every port register stays within 5% of the period of the mean.
+
+The target for the block's mean register arrival is release 1.1's, at most 390 ps at the slow corner,
+measured flat on sign-off extraction. Release 2.0 reaches 452.0 ps (run 131). Three tree designs were
+judged at the tree stage on the top's mean register arrival (slow corner, placement estimate):
+
+.. list-table:: Top tree designs of release 2.0 at the tree stage
+   :header-rows: 1
+
+   * - design
+     - sinks beyond 250 um of the clock pin
+     - top's mean register arrival
+     - outcome
+   * - balanced tree, root where the tree builder puts it (run 131)
+     - 87, down the east column
+     - 425.6 ps (release 1.1: 370.5 ps)
+     - kept
+   * - crossbar's east half and branch 3's tap words held in the band's south-east corner (run 135)
+     - 77, other registers took the column
+     - not measured, 729 tree buffers against 622
+     - not kept
+   * - column south of y = 160 um closed to logic by a soft blockage (run 137)
+     - none, root at the band's south edge
+     - 425.2 ps
+     - not kept, setup -57.3 ps at the tree stage
+   * - partition pins off the balanced tree, on a buffered feed from the clock port (run 138)
+     - none
+     - pins at 142 and 220 ps, top later than the partitions' registers
+     - not kept, SRAM leads missed
+
+The table gives the stage's result after the pins' delay buffers and the port-register moves.
+Holding every register out of the column by a placement region was refused by the placer, which
+closes a region to all other cells. The soft blockage of run 137 also moved the column banks' pin
+registers 45 to 125 um from their SRAMs, which cost its setup. On run 137's placement the tree
+builder alone reached the top's registers at 247.1 ps on the mean without the partition pins and at
+398.6 ps with them. The target is therefore bound by the arrival that the tree gives the partition
+pins and by the partition's own insertion delay, not by the column's sinks.
+
 Resets
 ======
 
