@@ -319,3 +319,67 @@ floorplan record (``runs/080-floorplan-2.0.rst``).
      - low
      - Stated: 0.5% in the partition and 1.5% at the top, as the limits give.
      - IR checks of the release run
+
+Release 2.0 top clock distribution
+==================================
+
+The plan of the top's clock distribution (Clock distribution in the specification) was reviewed
+against the requirements alone. The cases worked were the crossbar's east-half paths from the
+column banks to the partitions, the column's sinks against the clock pin, the partitions' pin
+arrival against the 390 ps target and the port-skew rule at the slow and fast corners, the control
+clock gate in scan shift, and the SRAM leads. The east-half registers fit a cycle in the band and
+in the column alike (about 590 ps to spare on the longest stage at 0.5 ps a micron), the column's
+sinks lie 0 to 105 um beyond the farthest partition pin, and scan shift at 100 MHz meets setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The tree balances each partition pin against the latest register of its view (228 ps),
+       while the target and the pin's delay buffers use the mean (213 ps). Counted at the latest,
+       the block's mean lies 15 ps later than the plan's sum.
+     - high
+     - The plan now states the latest register as what the tree balances to, and the pin
+       buffers as the trim to the mean. A tree balanced to the mean needs a view for the tree
+       builder alone that differs from the hand-off view, and was not built in release 2.0. The
+       clock-arrival target stays open.
+     - ``make clock-arrivals`` on the release run
+   * - C2
+     - Release 1.1 reached the lower partitions' pins about 55 ps earlier than release 2.0 with
+       the same pins and a similar insertion delay, so the distance alone does not bind the
+       target.
+     - high
+     - A feed of the partition pins from the clock port ahead of the balanced tree was built and
+       judged at the tree stage. On the placement estimate it reached the upper pins at 142 ps
+       and the lower at 220 ps, later than the balanced tree, and its delay chain at the root
+       took the SRAM leads. Not kept. The plan names the pins' arrival, not the distance, as
+       what sets the block's mean.
+     - runs 137 and 138
+   * - C3
+     - The plan gave 425.2 ps for run 137 in its table and 398.6 ps in its text, and called the
+       column clear of sinks where its bank pin registers stood 45 to 125 um from their SRAMs.
+     - medium
+     - Corrected: 425.2 ps is the stage's result after the hook's pin buffers and group moves,
+       398.6 ps the tree builder's alone on the same placement. The soft blockage moved the
+       column's pin registers away from their banks, which caused run 137's setup loss.
+     - run 137
+   * - C4
+     - The control clock gate is a plain sink, so in scan shift the ``ctl_clk`` registers could
+       come 28 to 55 ps after the core registers at the fast corner and miss hold on shift paths.
+     - low
+     - None in the plan. Shift paths get hold repair in the flow, and sign-off and flat timing
+       time shift mode at every corner.
+     - shift-mode hold of the release run, partition and top, and flat timing in shift
+   * - C5
+     - The SRAM lead is set against the mean register, not the pin registers that drive the SRAM,
+       so a driver ahead of the mean leaves less hold at the SRAM inputs.
+     - low
+     - None in the plan. Hold repair after the tree pads the SRAM inputs that miss, and sign-off
+       times them at every corner.
+     - hold of the release run at the fast corner
