@@ -747,8 +747,11 @@ the flow's routing layers from them.
 The platform's ``config.mk`` overwrites ``DONT_USE_CELLS``, so the Makefile passes the list on the
 flow's command line. The floorplan's first hook and the repair hooks of placement, the clock tree
 and detailed routing set it again, because the stock floorplan and detailed placement steps set
-none, and their repairs then sized cells into barred xp cells (runs 070 and 071). The top drops the
-synthesis buffers at its floorplan instead of repairing the unplaced netlist there.
+none, and their repairs then sized cells into barred xp cells (runs 070 and 071). Both levels drop
+the synthesis buffers at the floorplan instead of repairing the unplaced netlist there on wire-load
+models. On release 2.0's partition netlist that repair found one clock gate enable 16.4 ps short,
+resized 675 cells up and replaced 258 buffers before placement, and the placement repair then
+started at -98.7 ps against -66.2 ps without it (runs 131 and 133).
 
 .. list-table:: Threshold voltages
    :header-rows: 1
@@ -937,26 +940,28 @@ and ``make setup-margins-top``, on run 131).
      - run
      - reason
    * - placement, partition
-     - 50 ps
-     - 71.1 ps
-     - 46.1 (25.1)
-     - 131
-     - Routing and extraction take slack from the worst placed endpoints, most of it on the long
-       weight nets. The loss moves by about 6 ps from one build to the next.
+     - 52 ps
+     - 55.3 ps
+     - 36.5 (27.5)
+     - 134
+     - The worst loss of release 2.0's first candidate (46.1 ps, run 131) and a guard of 6 ps, by
+       which the loss moves from one build to the next. Routing and extraction take it from the
+       worst placed endpoints, most of it on the long weight nets.
    * - clock tree, partition
-     - 25 ps
-     - 33.6 ps
-     - 3.3 (-4.3)
-     - 131
-     - The fitted RC table reads placed wires lower than the platform's did, and with 15 ps the
-       stage lost up to 20.8 ps (run 054).
+     - 10 ps
+     - 26.5 ps
+     - 18.4 (4.2)
+     - 134
+     - The worst loss of run 131 (3.3 ps) and the same guard. With 25 ps the repairs after the
+       tree and after global routing resized about 3,600 cells, most of them up and on paths
+       that met, and sign-off kept 44.4 ps (run 131). These repairs now mend failing paths only.
    * - global route, partition
-     - 25 ps
-     - 25.4 ps
-     - 0.7 (-9.4)
-     - 131
-     - The same target as after the clock tree. Detailed routing and extraction gain slack on
-       most endpoints.
+     - 10 ps
+     - 15.0 ps
+     - 0.5 (-5.8)
+     - 134
+     - The same target as after the clock tree (run 131 lost 0.7 ps). Detailed routing and
+       extraction gain slack on most endpoints.
    * - after detailed routing, partition
      - 5 ps
      - none
@@ -997,7 +1002,10 @@ and ``make setup-margins-top``, on run 131).
 
 The placement margin is ``PLACE_SETUP_MARGIN`` in each level's ``config.mk``. The clock tree and
 global-route margins are ``SETUP_SLACK_MARGIN``, and the margin after detailed routing is
-``ROUTE_SETUP_MARGIN``, in each level's ``backend.mk``. Hold is repaired at the fast corner to 6 ps
+``ROUTE_SETUP_MARGIN``, in each level's ``backend.mk``. In the partition the repairs after the tree
+and after global routing mend the failing paths alone (``REPAIR_FAILING_ONLY``). Finding a few
+endpoints short, the stock repair sized every cell for slack and area, 2,066 and 1,571 cells in run
+131 against 14 and 52 in run 134, whose partition draws 35.479 mW against 36.209. Hold is repaired at the fast corner to 6 ps
 after the clock tree and after global routing (``HOLD_SLACK_MARGIN``). On extracted wires the
 partition repairs to 6 ps and the top to 10 ps (``ROUTE_HOLD_MARGIN``), because flat timing counts
 the top's input budgets from a mean clock arrival that includes the partitions' registers and lies
