@@ -346,10 +346,12 @@ sinks lie 0 to 105 um beyond the farthest partition pin, and scan shift at 100 M
        the block's mean lies 15 ps later than the plan's sum.
      - high
      - The plan now states the latest register as what the tree balances to, and the pin
-       buffers as the trim to the mean. A tree balanced to the mean needs a view for the tree
-       builder alone that differs from the hand-off view, and was not built in release 2.0. The
-       clock-arrival target stays open.
-     - ``make clock-arrivals`` on the release run
+       buffers as the trim to the mean. A tree balanced to the mean was built at the tree stage
+       from a copy of the views, for the tree builder alone, whose latest arrival is the mean:
+       each pin then took one delay buffer in place of three or four, but the top's mean stayed
+       at 427.1 ps against 425.6 and the tree took 709 buffers against 622, so the pins came
+       later rather than the registers earlier. Not kept, and the clock-arrival target stays open.
+     - run 141, and ``make clock-arrivals`` on the release run
    * - C2
      - Release 1.1 reached the lower partitions' pins about 55 ps earlier than release 2.0 with
        the same pins and a similar insertion delay, so the distance alone does not bind the

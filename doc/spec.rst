@@ -597,7 +597,7 @@ registers whose arrival lies more than 30 ps late or 35 ps early against the mea
 buffered, so that every port register stays within 5% of the period of the mean.
 
 The target for the block's mean register arrival is release 1.1's, at most 390 ps at the slow corner,
-measured flat on sign-off extraction. Release 2.0 reaches 452.0 ps (run 131). Three tree designs were
+measured flat on sign-off extraction. Release 2.0 reaches 452.0 ps (run 131). Four tree designs were
 judged at the tree stage on the top's mean register arrival (slow corner, placement estimate):
 
 .. list-table:: Top tree designs of release 2.0 at the tree stage
@@ -623,14 +623,19 @@ judged at the tree stage on the top's mean register arrival (slow corner, placem
      - none
      - pins at 142 and 220 ps, top later than the partitions' registers
      - not kept, SRAM leads missed
+   * - partition pins balanced to the mean register of their views, not the latest (run 141)
+     - 87, down the east column
+     - 427.1 ps, one delay buffer a pin, 709 tree buffers
+     - not kept
 
 The table gives the stage's result after the pins' delay buffers and the port-register moves.
 Holding every register out of the column by a placement region was refused by the placer, which
 closes a region to all other cells. The soft blockage of run 137 also moved the column banks' pin
 registers 45 to 125 um from their SRAMs, which cost its setup. On run 137's placement the tree
 builder alone reached the top's registers at 247.1 ps on the mean without the partition pins and at
-398.6 ps with them. The target is therefore bound by the arrival that the tree gives the partition
-pins and by the partition's own insertion delay, not by the column's sinks.
+398.6 ps with them, and a copy of the views that gave the tree builder the partitions' mean in
+place of their latest register left the top's mean where it was (run 141). The target is therefore
+bound by the trunk that the tree builds to the lower partitions' pins, not by the column's sinks.
 
 Resets
 ======
