@@ -72,7 +72,7 @@ $(TOP_BACKEND_RESULTS)/5_1_grt.odb: $(TOP_BACKEND_DIR)/sig/grt
 	$(call backend_script,aspp,flow/scripts/final_summary.tcl,SUMMARY_STAGE=5_1_grt)
 
 # detailed routing, antennas and fillers
-$(eval $(call signature,$(TOP_BACKEND_DIR)/sig/route,$(TOP_BACKEND_RESULTS)/5_1_grt.odb $(TOP_BACKEND_SETTINGS) flow/aspp/route_detail_post.tcl flow/scripts/port_budgets.tcl tools/layout_hooks.tcl,aspp))
+$(eval $(call signature,$(TOP_BACKEND_DIR)/sig/route,$(TOP_BACKEND_RESULTS)/5_1_grt.odb $(TOP_BACKEND_SETTINGS) flow/aspp/route_detail_post.tcl flow/aspp/route_clock_eco.tcl flow/scripts/route_slew_eco.tcl flow/scripts/port_budgets.tcl tools/layout_hooks.tcl,aspp))
 
 # Extraction refuses a route with shorts, and then the stage's summary
 # says so in place of its figures, so that the layout still reaches GDS

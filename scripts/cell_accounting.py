@@ -37,7 +37,7 @@ KINDS = [
 # limit that it mends, and timing repair rebuffers, rebuilds logic and pads
 # hold. The gates of a functional ECO carry its prefix.
 FLOW_NAMES = [
-    (r"clkbuf_\w+|clkload\d+|(sram_clock_buffer|partition_clock_delay|group_clock_delay|tap_clock_buffer)\w*", "clock tree", "buffer"),
+    (r"clkbuf_\w+|clkload\d+|(sram_clock_buffer|partition_clock_delay|group_clock_delay|tap_clock_buffer|clock_eco)\w*", "clock tree", "buffer"),
     (r"scan_out_buffer_\d+", "scan-out buffers", "buffer"),
     (r"(input|output)\d+", "port buffers", "buffer"),
     (r"(load_slew|max_length|max_cap|fanout|wire|slew_eco)\d+", "design repair buffers", "buffer"),

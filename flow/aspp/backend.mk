@@ -60,6 +60,13 @@ BACKEND_aspp += SKIP_VT_SWAP=0
 BACKEND_aspp += HOLD_SLACK_MARGIN=6
 BACKEND_aspp += ROUTE_SETUP_MARGIN=5
 BACKEND_aspp += SLEW_ECO_BUFFER=BUFx4f_ASAP7_75t_R
+# After routing, a port register whose clock comes more than 30 ps after
+# the mean on extracted wires moves up its branch of the tree
+# (flow/aspp/route_clock_eco.tcl), which leaves 15 ps of sign-off's
+# 45.45 ps port skew for the 6 ps by which its reading differs.
+BACKEND_aspp += CLOCK_ECO_LATE=30
+BACKEND_aspp += CLOCK_ECO_REACH=40
+BACKEND_aspp += CLOCK_ECO_BUFFER=BUFx4f_ASAP7_75t_R
 
 # Flat timing counts the input budgets from the mean clock arrival of
 # the partitions' registers too, which at the fast corner lies about

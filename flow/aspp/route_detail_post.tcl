@@ -17,6 +17,14 @@ repair_hold_on_extraction $::env(ROUTE_HOLD_MARGIN)
 set_case_analysis 0 [get_ports scan_mode]
 
 source $::env(PROJECT_DIR)/flow/scripts/route_slew_eco.tcl
+source $::env(PROJECT_DIR)/flow/aspp/route_clock_eco.tcl
+
+# repair after the clock ECO
+# A moved clock pin or gate shifts setup and hold on the moved registers'
+# paths, so timing is repaired on extracted wires once more.
+if {$total > 0} {
+  repair_on_extraction $::env(ROUTE_SETUP_MARGIN) $::env(ROUTE_HOLD_MARGIN)
+}
 
 # wiring
 # Opens left by the router fail the stage here rather than at sign-off.
