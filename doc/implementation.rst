@@ -284,6 +284,22 @@ nearest the mean (16 groups in run 130). The early groups are buffered after tha
 mean, when their mean arrival or their port registers' early arrival comes more than 35 ps before
 it (58 groups in run 130). Run 130 passes sign-off's clocks check.
 
+The tree stage judges these arrivals on its placement estimate, and the routed clock to the east
+column reads slower. With release 2.0's final partition the first flop of scan chain 45, a crossbar
+word register down the column, came 64.8 ps after the mean at sign-off, where the tree stage had read
+it less than 15 ps late (run 139). A chain's ends are port registers, and the chains end on the flops
+nearest their ports on the south edge, which stand down the column. After routing, the top's hook
+therefore extracts the layout, reads the arrivals back for the slow corner, and moves the clock pin
+of each port register on ``core_clk`` that comes more than 30 ps after the mean (``CLOCK_ECO_LATE``)
+up its own branch of the tree, onto the net whose driver's arrival and 0.5 ps a micron of new wire
+bring it nearest the mean (``flow/aspp/route_clock_eco.tcl``). A register more than 40 um from that
+driver takes a BUFx4f of its own beside it (``clock_eco``), since joined bare it read 117.9 ps of
+clock slew (run 142). A register still late goes one net further up in each of two more rounds, and
+one at the top of its branch moves its clock gate instead. The changed nets are routed again, and
+timing is repaired on extracted wires once more. Read for the slow corner in a session that holds
+both corners, the extraction gave the registers 260 ps on the mean where sign-off reads 420 ps, so
+the hook writes the extraction out and reads it back for that corner.
+
 Depth of the top's tree
 -----------------------
 
