@@ -597,7 +597,7 @@ registers whose arrival lies more than 30 ps late or 35 ps early against the mea
 buffered, so that every port register stays within 5% of the period of the mean.
 
 The target for the block's mean register arrival is release 1.1's, at most 390 ps at the slow corner,
-measured flat on sign-off extraction. Release 2.0 reaches 452.0 ps (run 131). Four tree designs were
+measured flat on sign-off extraction. Release 2.0 reaches 429.8 ps (run 144; run 131: 452.0 ps). Four tree designs were
 judged at the tree stage on the top's mean register arrival (slow corner, placement estimate):
 
 .. list-table:: Top tree designs of release 2.0 at the tree stage
