@@ -8,32 +8,52 @@ registered inside the block, and no input reaches an output without a register. 
 registers are specified in the interface manual, and the behaviour in the specification. These notes
 give what the chip receives and what it must provide at the boundary. Figures name the run in
 ``runs/runs.csv`` that made them. Release 1.1 is commit 4150e54, built and judged by run 078, a
-``make signoff`` from a clean checkout that rebuilds release 1.0 and applies the ECO of 1.1 to it,
-and it stays the chip's view of the block. Release 1.0 is commit b82dd80, run 073. Release 2.0 was
-built by run 107 and is not released (Release 2.0 below). Figures of the routed layouts that the
-ECO leaves as they were are given from run 073.
+``make signoff`` from a clean checkout that rebuilds release 1.0 and applies the ECO of 1.1 to it.
+Release 1.0 is commit b82dd80, run 073. Release 2.0, commit 387f67d, built and judged by run 144,
+replaces release 1.1 as the chip's view of the block (Release 2.0 below). Where a section gives
+release 1.1's figures, figures of the routed layouts that 1.1's ECO leaves as they were are given
+from run 073.
 
 Release 2.0
 ===========
 
-Release 2.0 is not released. Its best commit, 35b693f (run 131), keeps release 1.1's function,
-ports, outlines and keep-out window, and every pin in the place and on the layer that release 1.1's
-views give, which ``make views-against-1.1`` checks against the committed table of 1.1's views
-(``doc/views_release_1.1.tsv``). Its top misses its power goal (246.93 against 246.2 mW), so the
-chip should keep release 1.1's views. Earlier candidates were commit deafe4f (run 099), whose pins
-the pin placer had moved, and commit 724796e (run 107).
+Release 2.0 is commit 387f67d (tag ``release-2.0``), built and judged by run 144, and it is the
+chip's view of the block. It keeps release 1.1's function, ports, outlines and keep-out window, and
+every pin in the place and on the layer that release 1.1's views give, which ``make
+views-against-1.1`` checks against the committed table of 1.1's views
+(``doc/views_release_1.1.tsv``). Earlier candidates were commit 35b693f (run 131), whose top missed
+its power goal, and commit 3c79b33 (run 140), whose top missed the port skew.
 
-Against release 1.1, run 131's views differ as follows. The LEFs are unchanged in outline, window,
-supply and pins. The Liberty models, netlists, SPEF and GDS are rewritten from new layouts: each
-tile bank has 32 more registers at its pins, both levels carry spare cells with their flops off the
-clock, the top carries the revision field's tie cells, and the top has about 5,000 fewer repair and
-hold buffers. The top's timing models are written from both levels' routed netlists and
-extraction, one corner a session, rather than from the partition's models. The clock reaches the
-block's registers later, because each partition's clock pin is delayed until the partition's
-registers meet the top's mean: the mean register arrival of the block is 452.0 ps at the slow
-corner, 317.5 ps at the typical and 242.4 ps at the fast (release 1.1: 384.5, 273.5 and 211.2 ps,
-flat on sign-off's extraction), and every port register lies within 40.2 ps of the mean at the
-slow corner. The port constraints are written from the new layouts in the same way.
+Against release 1.1, the LEFs are unchanged in outline, window, supply and pins. The Liberty models,
+netlists, SPEF and GDS are rewritten from new layouts: each tile bank has 32 more registers at its
+pins, both levels carry spare cells with their flops off the clock, the top carries the revision
+field's tie cells, and the top has about 5,900 fewer placed cells. The top's timing models are
+written from both levels' routed netlists and extraction, one corner a session, rather than from
+the partition's models. The clock reaches the block's registers later than in release 1.1, because
+each partition's clock pin is delayed until the partition's registers meet the top's mean, and the
+chip balances ``core_clk`` against this insertion delay, the top's mean register arrival as
+sign-off reports it (run 144):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow (ps)
+     - typical (ps)
+     - fast (ps)
+   * - ``core_clk``
+     - 421.0 (1.1: 390)
+     - 302.9 (275)
+     - 235.5 (211)
+   * - ``ctl_clk``
+     - 394.6 (413)
+     - 278.7 (290)
+     - 213.2 (221)
+
+Every port register lies within 32.7 ps of the mean at the slow corner (1.1: 23.9 ps). Flat on
+sign-off's extraction, the mean arrival of every register of the block is 429.8, 307.6 and 238.4 ps at the slow,
+typical and fast corners (release 1.1: 384.5, 273.5 and 211.2 ps). The port constraints are written
+from the new layouts in the same way as for 1.1.
 
 Spare cells
 -----------
@@ -68,7 +88,8 @@ they drive (dont_touch), so no repair step buffers, resizes or replaces them.
 
 The cells are fixed after global placement in one row of the north-west band, in bit order from
 the west, each ``high`` cell west of its ``low`` cell, at the middle of the read gates that they
-drive. Every cell is 0.162 um wide and stands in orientation N on the row at y = 266.220 um (run 131).
+drive. Every cell is 0.162 um wide and stands in orientation FS on the row at y = 265.950 um in
+release 2.0 (run 144), at the same x as in run 131, where the row was the one above (y = 266.220 um, N).
 
 .. list-table::
    :header-rows: 1
