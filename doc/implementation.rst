@@ -453,6 +453,14 @@ at 380.5 to 387.5 ps on the mean of each branch and those of ``g_half[1]`` at 39
 run 107 they come at 476.4 to 490.5 ps and 519.5 to 562.1 ps. The eight east column banks' SRAM
 clocks come 140.7 ps before the column's registers on the mean (run 078: 112.4 ps).
 
+In release 2.0's release run the root buffer's output comes at 58.9 ps at the slow corner, as in
+release 1.1 (57.9 ps), the clock gates' inputs at 341.5 ps and the top's registers at 421.0 ps on the
+mean. The partition pins see the clock at 198.2 to 236.6 ps, and their registers come 212.2 to 212.9
+ps behind them, within 1 ps of the 213.4 ps that the views record, so the block's mean is 429.8 ps
+with the partitions' registers 12.9 ps after the top's (run 144). The designs of the third pass that
+tried to shorten the tree, and why the trunk to the lower partitions' pins sets its depth, are in
+the specification (Clock distribution) and ``runs/132-third-pass-2.0.rst``.
+
 Power grid
 ==========
 
@@ -944,7 +952,7 @@ slack that the later stages take from the stage's 500 worst endpoints. A stage's
 endpoint is its slack at that stage less its slack at sign-off, counted on the endpoints that
 sign-off times in the functional mode. The table gives the worst
 loss over the 500 endpoints and, in parentheses, the 90th percentile (``make setup-margins-branch``
-and ``make setup-margins-top``, on run 131).
+and ``make setup-margins-top``, on run 134 for the partition and run 144 for the top).
 
 .. list-table::
    :header-rows: 1
@@ -986,25 +994,25 @@ and ``make setup-margins-top``, on run 131).
      - The repair runs on extracted wires, so only fillers and the final extraction follow.
    * - placement, top
      - 150 ps
-     - 86.0 ps
-     - 141.1 (86.2)
-     - 131
+     - 74.9 ps
+     - 122.5 (86.8)
+     - 144
      - Placement sees the planned clock. Its repair stops near 90 ps whatever its target (47,190
        cells against 47,140 with 100 ps, runs 093 and 097), so the target costs few cells. The
-       worst loss is on the packer's ``hold_data`` registers.
+       worst loss is on the packer's result registers.
    * - clock tree, top
      - 80 ps
-     - 58.5 ps
-     - 81.2 (53.7)
-     - 131
+     - 21.2 ps
+     - 62.0 (26.4)
+     - 144
      - The tree stage estimates wires as placement does. The worst loss is on the packer's
-       ``hold_data`` registers. A target of 100 ps raised the loss with it (113.4
+       result registers. A target of 100 ps raised the loss with it (113.4
        ps on ``g_half[1]``) and cost setup at sign-off (run 098).
    * - global route, top
      - 80 ps
-     - -67.3 ps
-     - 28.0 (-12.2)
-     - 131
+     - -32.5 ps
+     - 19.5 (-2.2)
+     - 144
      - Global routing does not repair at the top. Its estimates read worse than extraction, and
        its repair put in about 6,500 cells that the repair on extracted wires does not need
        (runs 091 and 093). The target is the clock tree's setting, and the stage's own slack is
@@ -1030,9 +1038,10 @@ about 10 ps earlier at the fast corner. With 6 ps, flat timing missed hold in sc
 miss that margin. Without this, it padded endpoints that met it, among them about 360 SRAM read
 nets with over 100 ps of hold slack.
 
-The partition's margins cover its losses. The top's do not: on run 131 placement reaches 86.0 ps
-and loses 141.1 ps, the clock tree reaches 58.5 ps and loses 81.2 ps, and global routing reads its
-worst endpoint at -67.3 ps on its own estimate against a loss of 28.0 ps. On run 107 the top's worst
+The partition's margins cover its losses. The top's do not: on run 144 placement reaches 74.9 ps
+and loses 122.5 ps, the clock tree reaches 21.2 ps and loses 62.0 ps, both on ``u_packer.res_tdata[41]``,
+and global routing reads its worst endpoint at -32.5 ps on its own estimate against a loss of
+19.5 ps (run 131: 86.0 against 141.1, 58.5 against 81.2 and -67.3 against 28.0 ps). On run 107 the top's worst
 placement loss was the ``SI`` pin of a result queue's first scan register (154.0 ps against a target
 of 150 ps), and with ``scan_en`` held low in the flow a functional endpoint (140.8 ps, run 119). On runs 068 to 073 the worst endpoints were crossbar
 words and the east column's bank write data. Four changes were tried against this on the fitted RC
