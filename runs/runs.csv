@@ -126,3 +126,16 @@ run,date,rtl,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,recor
 129,2026-12-25,cf39430 (late port registers judged on their late arrival),aspp,GDS; 16 late groups moved; sign-off slack and electrical pass (setup +22.4 ps hold +7.5 ps); port skew fails on an early register (u_wgt_dist.branch_data[194] 52.7 ps before the mean),22.4,0,7.5,,,47572,,109-second-pass-2.0.rst
 130,2026-12-25,35b693f (early port registers judged on their early arrival),aspp,GDS; 16 late groups moved and 58 early groups buffered; sign-off clocks electrical and slack pass (setup +38.9 ps hold +6.9 ps); 48176 placed cells besides taps,38.9,0,6.9,,,48176,,109-second-pass-2.0.rst
 131,2026-12-25,35b693f (2.0 second-pass candidate),both,make signoff from a clean clone with --record: SIGNOFF PASS aspp_branch (27 checks; setup +44.4 ps hold +8.0 ps 33593 cells 36.209 mW IR 0.43%); SIGNOFF OPEN aspp (28 checks passed; power 246.93 mW against 246.2 open; placed cells 48176 against 48176; setup +38.9 ps hold +6.9 ps port skew 40.2 ps IR 1.37%); own checks: flat timing passes (setup +38.9 hold +6.9 and +8.7 in shift); RC correlation 52.6% and 53.4%; top setup margins open; block mean clock arrival 452.0 ps at the slow corner,38.9,0,6.9,,0,48176,6913.3,109-second-pass-2.0.rst
+132,2026-12-25,abd1c08 with the partition's margins at each stage's loss and a 6 ps guard (52/10/10 ps),aspp_branch,GDS; sign-off slack clocks electrical power pass (setup +33.3 ps hold +5.7 ps 35.972 mW); the tree-stage repair found one endpoint short and resized 5247 cells,33.3,0,5.7,,,32666,4634.8,132-third-pass-2.0.rst
+133,2026-12-25,run 132 and the floorplan drops the synthesis buffers in place of the wire-load repair,aspp_branch,GDS; placement repair starts at -66.2 ps (run 131: -98.7); 201 tree buffers (268); sign-off slack clocks electrical power pass (setup +30.9 ps hold +5.7 ps 35.743 mW),30.9,0,5.7,,,31884,4534.3,132-third-pass-2.0.rst
+134,2026-12-25,run 133 and the repairs after placement mend failing paths alone,aspp_branch,GDS; 14 and 52 cells resized after the tree and global routing (2066 and 1571); sign-off slack clocks electrical power pass (setup +29.7 ps hold +5.5 ps 35.479 mW); margins 55.3 26.5 15.0 reached against 36.5 18.4 0.5 lost,29.7,0,5.5,,,31127,4442.9,132-third-pass-2.0.rst
+135,2026-12-25,abd1c08 with the crossbar's east half and branch 3's tap words in a region at the band's south-east corner,aspp,tree stage; root at (161.6 208.4) um; 77 sinks beyond 250 um (other registers took the column); 729 tree buffers depth 10; not kept,29.7,0,4.6,,,48902,7047.2,132-third-pass-2.0.rst
+136,2026-12-25,abd1c08 with every top register and clock gate in one region (band and column north of 160 um),aspp,global placement failed: GPL-0301 (a region is closed to all other cells); not kept,,,,,,,,132-third-pass-2.0.rst
+137,2026-12-25,abd1c08 with the column south of 160 um a soft placement blockage,aspp,tree stage; no sink beyond 250 um; root at (149.5 208.7) um; 580 tree buffers; top mean 425.2 ps at the slow corner (run 131: 425.6); tree builder alone 247.1 ps without the partition pins and 398.6 ps with them; setup -57.3 ps; not kept,-57.3,-607.7,4.7,,,47078,,132-third-pass-2.0.rst
+138,2026-12-25,abd1c08 with the partition pins on a feed from the clock port and the top's tree delayed at its root,aspp,tree stage; pins at 142 and 220 ps; top mean 518.5 ps with SRAM buffers on the root's delay chain; without them seven SRAMs short of half their lead (stage stopped); not kept,,,,,,,,132-third-pass-2.0.rst
+139,2026-12-25,9ca52fd (run 134's partition under run 131's top flow) and five tree-hook variants,aspp,GDS; top sign-off slack and electrical pass (setup +33.2 ps hold +9.5 ps) and clocks fail: port skew 64.8 ps on the first flop of chain 45 down the east column (5 registers over 45.45); top's own power 101.88 mW; mean arrival 419.1 ps at the slow corner; the variants failed port skew at 56.6 to 91.8 ps and were taken back,33.2,0,9.5,,,,,132-third-pass-2.0.rst
+140,2026-12-25,3c79b33 (run 134 partition and run 131 top flow; port skew listed open),both,make signoff from a clean clone with --record: SIGNOFF PASS aspp_branch (27 checks; setup +29.7 ps hold +5.5 ps 31179 cells 35.479 mW); SIGNOFF OPEN aspp (28 checks passed; open: clocks (port skew 64.8 ps on the first flop of chain 45); power 243.80 mW; 47198 placed cells),33.2,0,9.5,,0,47198,,132-third-pass-2.0.rst
+141,2026-12-25,abd1c08 with the tree builder reading a copy of the partition views whose latest arrival is their mean register,aspp,tree stage; one delay buffer a partition pin (three or four); top mean 427.1 ps at the slow corner (run 131: 425.6); 709 tree buffers (622); not kept,31.3,0,5.0,,,46977,,132-third-pass-2.0.rst
+142,2026-12-25,9ca52fd with the clock ECO after routing (registers moved bare),aspp,GDS; 10 moves; top sign-off port skew passes and clock slew fails (117.9 ps at the crossbar word register of chain 45 joined bare to its gate output 150 um away),,,,,,,,132-third-pass-2.0.rst
+143,2026-12-25,9ca52fd with the clock ECO and a BUFx4f beside far registers,aspp,GDS; 16 moves; top sign-off slack clocks electrical pass (setup +33.3 ps hold +6.6 ps port skew 32.7 ps clock slew 41.9 ps),33.3,0,6.6,,,,,132-third-pass-2.0.rst
+144,2026-12-25,387f67d (release 2.0),both,make signoff from a clean clone with --record: SIGNOFF PASS aspp_branch (27 checks; setup +29.7 ps hold +5.5 ps 31179 cells 35.479 mW IR 0.40%); SIGNOFF PASS aspp (29 checks; power 243.84 mW; 47260 placed cells; setup +33.3 ps hold +6.6 ps port skew 32.7 ps IR 1.37%); own checks: flat timing passes (setup +29.7 hold +7.5 and +9.2 in shift); RC correlation 52.5% and 54.0%; top setup margins open; block mean clock arrival 429.8 ps at the slow corner,33.3,0,6.6,,0,47260,6863.1,132-third-pass-2.0.rst

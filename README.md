@@ -4,45 +4,50 @@ Gandia-ASPP is the atrous spatial pyramid pooling engine of an automotive segmen
 
 ![aspp after placement](runs/pictures/aspp_placed.png)
 
-*`aspp` after placement, 325.9 x 271.6 um, run 131 (release 2.0 candidate, commit 35b693f): the
-four partitions in a 2x2 block with 11.88 um channels, eight tile banks at the band's west end,
-eight in the east column above the keep-out, the pool SRAM at the band's east end, and every pin
-in release 1.1's place.*
+*`aspp` after placement, 325.9 x 271.6 um, run 144 (release 2.0, commit 387f67d): the four
+partitions in a 2x2 block with 11.88 um channels, eight tile banks at the band's west end, eight in
+the east column above the keep-out, the pool SRAM at the band's east end, and every pin in release
+1.1's place.*
 
 ## Released view
 
-Release 1.1 (commit 4150e54, run 078) stays the chip's view of the block. Release 2.0 is not
-released. Its best commit, 35b693f, keeps every pin where release 1.1 has it. Its release run (run
-131, `make signoff` from a clean clone with `--record`) gave SIGNOFF PASS for the partition and
-SIGNOFF OPEN for the top, whose power goal (246.93 mW against release 1.1's 246.2) is missed and
-listed as open. It does not match release 1.1 on every target (Release 2.0). The block is not
-signed off by the specification's definition in this release.
+Release 2.0 (commit 387f67d, tag `release-2.0`) is the chip's view of the block. Its release run
+(run 144, `make signoff` from a clean clone with `--record`) gave SIGNOFF PASS at both levels. On
+its build `signoff run signoff/NAME.toml --release` gave SIGNOFF PASS at both levels, and the DRC
+check passed on four further `--seed` draws in the partition and on two at the top, whose other two
+had not finished at this commit (Release 2.0, Release procedure). Every target of release 1.1 holds,
+and so do 2.0's own: power 243.84 mW against 246.2, 47,260 placed cells against 48,176, the spare
+and revision checks. Three of the project's own checks stay open, as the first two were in release
+1.1: the RC correlation, the top's setup margins and the block's mean clock arrival (Status), so
+the block is not signed off by the specification's definition. Releases 1.1 (commit 4150e54) and
+1.0 (commit b82dd80) are described below.
 
 ## Targets and results
 
-Figures of release 2.0 in this table are from run 131 (commit 35b693f) and those of release 1.1
+Figures of release 2.0 in this table are from run 144 (commit 387f67d) and those of release 1.1
 from run 078, each a `make signoff` from a clean clone with `--record`. Run numbers refer to
-`runs/runs.csv`. `runs/signoff-2.0.txt` holds excerpts of the reports, `runs/080-floorplan-2.0.rst`
-and `runs/109-second-pass-2.0.rst` record release 2.0's two passes.
+`runs/runs.csv`. `runs/signoff-2.0.txt` holds excerpts of the reports, and `runs/080-floorplan-2.0.rst`,
+`runs/109-second-pass-2.0.rst` and `runs/132-third-pass-2.0.rst` record release 2.0's three passes.
 
 | target | specification | `aspp_branch` 2.0 (1.1) | `aspp` 2.0 (1.1) |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 27 checks (PASS) | OPEN: power goal missed (PASS) |
-| setup, extracted, slow corner, 5% OCV | slack >= 0 | +44.4 ps (+27.0) | +38.9 ps (+13.7) |
-| hold, extracted, every corner and mode | slack >= 0 | +8.0 ps (+6.1) | +6.9 ps (+7.0) |
-| flat timing across the levels, both modes | slack >= 0 | | setup +38.9 ps, hold +6.9 ps, +8.7 ps in shift (+9.5, +6.9, +3.7) |
-| placed cells besides taps | at most 48,176 at the top (corrected from 40,400) | 33,593 (32,704) | 48,176 (53,128) |
-| power on the bench's workload | not above 1.1's 246.2 mW | 36.2 mW (35.9) | 246.93 mW (246.2): open |
+| sign-off verdict | SIGNOFF PASS | PASS, 27 checks (PASS) | PASS, 29 checks (PASS) |
+| setup, extracted, slow corner, 5% OCV | slack >= 0 | +29.7 ps (+27.0) | +33.3 ps (+13.7) |
+| hold, extracted, every corner and mode | slack >= 0 | +5.5 ps (+6.1) | +6.6 ps (+7.0) |
+| flat timing across the levels, both modes | slack >= 0 | | setup +29.7 ps, hold +7.5 ps, +9.2 ps in shift (+9.5, +6.9, +3.7) |
+| placed cells besides taps | at most 48,176 at the top (corrected from 40,400) | 31,179 (32,704) | 47,260 (53,128) |
+| power on the bench's workload | not above 1.1's 246.2 mW | 35.48 mW (35.87) | 243.84 mW (246.2) |
 | throughput, bench `channel_cycles` | at most 144 | 144 | 144 |
-| static IR drop | 0.5% partition, 1.5% top | 0.43% (0.34%) | 1.37% VDD, 1.24% VSS (1.37%, 1.16%) |
+| static IR drop | 0.5% partition, 1.5% top | 0.40% (0.34%) | 1.37% VDD, 1.18% VSS (1.37%, 1.16%) |
 | DRC, LVS, routing | no class beyond a stock block's | 0, clean, 0 | 0, clean, 0 |
-| SLVT share of cells | at most 32% | 21.6% (21.9%) | 7.2% (6.1%) |
-| hold buffers | at most 10% of cell area | 2.0% (2.9%) | 4.6% (7.0%) |
-| setup margins cover later losses | on the 500 worst endpoints, each stage's reached margin | covered: 71.1, 33.6, 25.4 ps reached against 46.1, 3.3, 0.7 ps lost | open: placement 86.0 against 141.1 ps, tree 58.5 against 81.2 ps, global route -67.3 against 28.0 ps (1.1: 143.0 and 108.5 ps against 100 and 80, open) |
-| block's mean register clock arrival, slow corner | at most 1.1's 390 ps (flat: 384.5) | | 452.0 ps: open (run 107: 514.3) |
+| SLVT share of cells | at most 32% | 20.8% (21.9%) | 7.1% (6.1%) |
+| hold buffers | at most 10% of cell area | 2.0% (2.9%) | 3.7% (7.0%) |
+| port skew, slow corner | within 5% of the period (45.45 ps) | 6.6 ps | 32.7 ps (23.9) |
+| setup margins cover later losses | on the 500 worst endpoints, each stage's reached margin | covered: 55.3, 26.5, 15.0 ps reached against 36.5, 18.4, 0.5 ps lost | open: placement 74.9 against 122.5 ps, tree 21.2 against 62.0 ps, global route -32.5 against 19.5 ps (1.1: 143.0 and 108.5 ps against 100 and 80, open) |
+| block's mean register clock arrival, slow corner | at most 1.1's 390 ps (flat: 384.5) | | 429.8 ps: open (run 131: 452.0) |
 | pins, outlines and keep-out window of release 1.1 | unchanged | unchanged, 407 pins | unchanged, 879 pins |
-| global-route and extracted capacitance | within 10% on 90% of nets over 10 um | 52.6%: open (53.1%) | 53.4%: open (53.5%) |
-| hand-off views against flat timing | own tolerance, +10/-50 ps | within it at every corner | within it at every corner: up to 2.0 ps optimistic, 49.7 ps pessimistic (1.1: slow corner missed in hold on three ports) |
+| global-route and extracted capacitance | within 10% on 90% of nets over 10 um | 52.5%: open (53.1%) | 54.0%: open (53.5%) |
+| hand-off views against flat timing | own tolerance, +10/-50 ps | within it at every corner | within it at every corner: up to 5.0 ps optimistic, 49.7 ps pessimistic (1.1: slow corner missed in hold on three ports) |
 | spare cells | about 1%, tied, unloaded, out of the chains, flops off the clock | 336, checked | 400, checked |
 | revision field from tie cells | each bit on its own tie cell beside one of the other value | | 8 bits on their named cells, checked |
 | scan chains, shift simulation | at most 500 flops, within 10% | 10 of 400 and 401 | 16 of 470 and 471; all 56 shift |
@@ -160,12 +165,62 @@ power recovery in the partition's repair on extracted wires (run 124).
 | views against release 1.1 (own check) | 407 pins, outline: pass | 879 pins, outline, window: pass |
 | view check (own check) | passes at every corner | passes at every corner |
 
-Where 2.0 falls short of release 1.1: the top draws 0.73 mW more (246.93 against 246.2 mW), its
-registers reach the clock 67.5 ps later on the mean at the slow corner, and the top's tree-stage margin
-misses where 1.1's did too. It is better on setup (+38.9 against +13.7 ps at the top), on placed
-cells (48,176 against 53,128) and on hold buffers. The RC check fails as in 1.1; the view check, which failed at the slow corner in 1.1, passes.
-The `--release` run and the further DRC draws of the release procedure were not run on run 131's
-build, since the power goal already keeps 2.0 from release.
+Run 131 fell short of release 1.1 on the top's power (246.93 against 246.2 mW) and on the block's
+mean clock arrival (452.0 against 384.5 ps), and the `--release` runs and further DRC draws were not
+run on its build.
+
+### Third pass (runs 132 to 144)
+
+- The partition's repair targets are each stage's measured loss and a 6 ps guard (52, 10 and
+  10 ps), the floorplan drops the synthesis buffers in place of a repair on wire-load models, and
+  the repairs after placement mend failing paths alone. The partition draws 35.479 mW against run
+  131's 36.209 (release 1.1: 35.871), with 201 tree buffers against 268 and 31,179 placed cells
+  against 33,593 (`runs/132-third-pass-2.0.rst`).
+- After routing, the top's hook reads the port registers' clock arrivals on the extracted layout
+  and moves any that comes more than 30 ps after the mean up its branch of the tree. The tree
+  stage's placement estimate had read the first flop of a scan chain down the east column less than
+  15 ps late, and sign-off 64.8 ps (run 139).
+- The top's tree was designed anew at its cause (Specification, Clock distribution, and its review
+  in `doc/design_review.rst`). Four designs were judged at the tree stage: the crossbar's east half
+  held in the band by a region (run 135), the column closed to logic south of 160 um (run 137), the
+  partition pins fed from the clock port past the balanced tree (run 138), and the tree balanced to
+  the partitions' mean register (run 141). None lowered the top's mean, which the trunk to the lower
+  partitions' pins sets: without those pins the tree builder reached the top's registers at 247.1
+  ps on the mean, with them at 398.6 ps (run 137's placement). None is kept.
+
+### Release procedure (runs 140 and 144)
+
+Run 140 built commit 3c79b33, the third pass without the clock ECO, from a clean clone: SIGNOFF PASS
+for the partition and SIGNOFF OPEN for the top, whose port skew (64.8 ps) was listed as open. Run
+144 built the release commit 387f67d the same way, and the `--release` runs and the DRC draws used
+its build, each with its own `--out`:
+
+```
+git checkout 387f67d    # release-2.0
+make signoff NUM_CORES=8 SIGNOFF_RUN_ARGS=--record
+signoff run signoff/aspp_branch.toml --release --out build/signoff-release/aspp_branch
+signoff run signoff/aspp.toml --release --out build/signoff-release/aspp
+signoff run signoff/NAME.toml --only drc --seed N --out build/signoff-drc/NAME-N    # N = 1 to 4
+```
+
+| | `aspp_branch` | `aspp` |
+|---|---|---|
+| verdict, run 144 | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 29 checks |
+| verdict with `--release`, run 144's build | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks |
+| DRC on four further draws | pass at all four (36 of 150 windows each) | pass at draws 1 and 2 (185 of 924 windows each); draws 3 and 4 not finished at this commit |
+| setup, hold, port skew | +29.7 ps, +5.5 ps, 6.6 ps | +33.3 ps, +6.6 ps, 32.7 ps |
+| flat timing (own check) | | setup +29.7 ps, hold +7.5 ps and +9.2 ps in shift |
+| placed cells, power | 31,179, 35.479 mW | 47,260 against 48,176, 243.84 mW against 246.2 |
+| power by kind: clock, sequential, combinational, macros (mW) | 1.186, 2.924, 6.896, 24.473 (run 131: 1.355, 2.928, 7.477, 24.449) | 2.886, 2.918, 6.071, 231.960 with the partitions (run 131: 2.861, 2.916, 6.285, 234.867) |
+| mean register clock arrival, slow, typical, fast | | 429.8, 307.6, 238.4 ps (run 131: 452.0, 317.5, 242.4; 1.1: 384.5, 273.5, 211.2) |
+| setup margins (own check) | covered | placement, tree and global route open |
+| RC correlation (own check) | 52.5% within 10% (90% needed) | 54.0% |
+| views against release 1.1, view check (own checks) | pass | pass |
+| spare and revision checks (own checks) | pass | pass |
+
+`make signoff` on run 144 failed only on the three items open in `signoff/pending`: the RC
+correlation at both levels and the top's setup margins. The block's mean clock arrival is also
+listed there, after the four tree designs above.
 
 ## Release 1.1
 
@@ -192,17 +247,19 @@ levels on that build (run 074). It has the same three own checks open.
 
 Closed: the RTL of both levels at full size, the outline 325.944 x 271.62 um fixed at RTL freeze,
 the specification, interface manual and design reviews, the reference model and testbench,
-coverage and mutants at both levels, releases 1.0 and 1.1 signed off by the sign-off command, and
-in release 2.0's release run (run 131, commit 35b693f) SIGNOFF PASS of the partition and every
-check of the top but its power goal. On that build the project's flat timing, the scan shift of all
-56 chains, the reset outputs, the floorplan and scan targets, the partition's setup margins, the
-cell accounting, the view check at every corner, the check against release 1.1's views, the
-spare-cell check and the revision-field check pass.
+coverage and mutants at both levels, releases 1.0, 1.1 and 2.0 signed off by the sign-off command.
+In release 2.0's release run (run 144, commit 387f67d) both levels gave SIGNOFF PASS, with the
+top's power and placed-cell goals met, and on that build the project's flat timing, the scan shift
+of all 56 chains, the reset outputs, the floorplan and scan targets, the partition's setup margins,
+the cell accounting, the view check at every corner, the check against release 1.1's views, the
+spare-cell check and the revision-field check pass. The `--release` runs gave SIGNOFF PASS at
+both levels.
 
-Open, each in `signoff/pending` with its figures from run 131: the top's power goal, the top's
-setup margins, the block's mean clock arrival against release 1.1's, the RC correlation at both
-levels. CI (`.ci/run` with an empty HOME)
-passed on 35b693f in 13.1 minutes; the figures in this file come from the runs named with them.
+Open, each in `signoff/pending` with its figures from run 144: the top's setup margins and the RC
+correlation at both levels, as in release 1.1, and the block's mean clock arrival (429.8 ps at the
+slow corner against release 1.1's 384.5), after four tree designs; the integration notes give the
+chip the insertion delay to balance against. CI (`.ci/run` with an empty HOME) passed on 46758a9 in 14.0 minutes; the
+figures in this file come from the runs named with them.
 
 ## Tools
 
