@@ -1,11 +1,12 @@
-=====================================================
-Runs 132 to 141: release 2.0, third pass
-=====================================================
+========================================
+Runs 132 to 144: release 2.0, third pass
+========================================
 
 The third pass of release 2.0 works on the two figures that kept run 131 behind release 1.1: the
 block's power (246.93 mW against 246.2) and the block's mean register clock arrival (452.0 ps at
-the slow corner against 384.5). It ends with the release run, 140. Run 141 is a tree design judged after it. Every run is on the 2.0 sources
-at 8 threads unless it says otherwise. Partition figures come from ``signoff run`` with ``--only
+the slow corner against 384.5). It ends with the release run, 144, which releases 2.0. Run 140
+was the release run of the candidate before the clock ECO, and run 141 a tree design judged while it
+ran. Every run is on the 2.0 sources at 8 threads unless it says otherwise. Partition figures come from ``signoff run`` with ``--only
 power,slack,clocks,electrical``, top figures at the tree stage from a session on the stage's
 database at the slow corner on the placement estimate.
 
