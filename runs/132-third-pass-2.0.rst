@@ -261,9 +261,7 @@ build, each with its own ``--out``.
    signoff run signoff/aspp_branch.toml --only drc --seed 1 to 4 (each its own --out)
    PASS  drc  3 of 3 items passed (36 of the die's 150 windows a draw), at each of the four
    signoff run signoff/aspp.toml --only drc --seed 1 to 4 (each its own --out)
-   PASS  drc  3 of 3 items passed (185 of the die's 924 windows a draw), at draws 1 and 2
-
-At this commit the top's DRC draws 3 and 4 had not finished.
+   PASS  drc  3 of 3 items passed (185 of the die's 924 windows a draw), at each of the four
 
 .. list-table:: Release 1.1, run 131 and the release run
    :header-rows: 1

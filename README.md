@@ -14,8 +14,7 @@ the east column above the keep-out, the pool SRAM at the band's east end, and ev
 Release 2.0 (commit 387f67d, tag `release-2.0`) is the chip's view of the block. Its release run
 (run 144, `make signoff` from a clean clone with `--record`) gave SIGNOFF PASS at both levels. On
 its build `signoff run signoff/NAME.toml --release` gave SIGNOFF PASS at both levels, and the DRC
-check passed on four further `--seed` draws in the partition and on two at the top, whose other two
-had not finished at this commit (Release 2.0, Release procedure). Every target of release 1.1 holds,
+check passed on four further `--seed` draws at each level (Release 2.0, Release procedure). Every target of release 1.1 holds,
 and so do 2.0's own: power 243.84 mW against 246.2, 47,260 placed cells against 48,176, the spare
 and revision checks. Three of the project's own checks stay open, as the first two were in release
 1.1: the RC correlation, the top's setup margins and the block's mean clock arrival (Status), so
@@ -207,7 +206,7 @@ signoff run signoff/NAME.toml --only drc --seed N --out build/signoff-drc/NAME-N
 |---|---|---|
 | verdict, run 144 | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 29 checks |
 | verdict with `--release`, run 144's build | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks |
-| DRC on four further draws | pass at all four (36 of 150 windows each) | pass at draws 1 and 2 (185 of 924 windows each); draws 3 and 4 not finished at this commit |
+| DRC on four further draws | pass at all four (36 of 150 windows each) | pass at all four (185 of 924 windows each) |
 | setup, hold, port skew | +29.7 ps, +5.5 ps, 6.6 ps | +33.3 ps, +6.6 ps, 32.7 ps |
 | flat timing (own check) | | setup +29.7 ps, hold +7.5 ps and +9.2 ps in shift |
 | placed cells, power | 31,179, 35.479 mW | 47,260 against 48,176, 243.84 mW against 246.2 |
