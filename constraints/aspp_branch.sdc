@@ -41,9 +41,9 @@ set_case_analysis 0 [get_ports scan_mode]
 if {[info exists ::env(SCAN_EN_VALUE)]} {
     set_case_analysis $::env(SCAN_EN_VALUE) [get_ports scan_en]
 } elseif {![info exists ::env(TIMING_MODEL)]} {
-    # scan_en itself switches only between shift and capture at the shift rate, and the shift mode
-    # times it against 10 ns. The flow keeps its hold check and leaves its setup to that mode. The
-    # timing views keep its setup arcs, so that the top's shift mode times it.
+    # scan_en itself switches only between shift and capture at the shift rate, and the capture
+    # mode times it against 10 ns. The flow keeps its hold check and leaves its setup to that mode.
+    # The timing views keep its setup arcs, so that the top's capture mode times it.
     set_false_path -setup -from [get_ports scan_en]
 }
 

@@ -37,7 +37,12 @@ set_timing_derate -late -cell_delay 1.10 $typical_only
 # Scan shift holds scan_mode and scan_en high: every clock gate is open and every scan flop takes
 # its scan input.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
+
+# Scan capture (SCAN_CAPTURE) leaves scan_en free, so that its paths into every scan flop and clock
+# gate are timed at the shift period. No other mode times them.
+if {![info exists ::env(SCAN_CAPTURE)]} {
+    set_case_analysis 1 [get_ports scan_en]
+}
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports core_clk]

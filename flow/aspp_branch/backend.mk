@@ -16,16 +16,15 @@ BACKEND_aspp_branch += CTS_SRAM_LEAD=70
 BACKEND_aspp_branch += CTS_SRAM_BUFFER=BUFx8_ASAP7_75t_L
 
 # repair margins
-# After the clock tree and after global routing, setup keeps 10 ps in hand,
-# the worst loss of the stage's 500 worst endpoints to sign-off (3.3 and
-# 0.7 ps, run 131) and the same 6 ps guard as placement. With 25 ps the
-# two repairs resized about 3,600 cells, most of them up and on paths that
-# met, and sign-off kept 44.4 ps (run 131).
+# After the clock tree and after global routing, setup keeps 25 ps in hand,
+# the worst loss of the tree stage's 500 worst endpoints to sign-off
+# (18.4 ps, run 134) and the same 6 ps guard as placement. Global routing
+# lost 0.5 ps there and shares the setting.
 # Hold keeps 6 ps at the fast corner for the few
 # picoseconds that flat timing at the top loses. The final extraction
 # reads hold within 1 ps of sign-off, so no more is kept, because every
 # picosecond costs hold buffers on about 4,000 scan paths and 600 inputs.
-BACKEND_aspp_branch += SETUP_SLACK_MARGIN=10
+BACKEND_aspp_branch += SETUP_SLACK_MARGIN=25
 
 # Once placed, a stage that finds a few endpoints short of its margin
 # mends their paths alone. Sizing every cell for slack and area, the
