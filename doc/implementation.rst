@@ -946,9 +946,10 @@ placed slack reads higher than before, and the margins of the next section allow
 Setup margins
 =============
 
-Each stage repairs setup toward a target margin, and the margin that it holds is the worst slack
-that its repair reaches on its own wire estimate at the slow corner. That margin must cover the
-slack that the later stages take from the stage's 500 worst endpoints. A stage's loss on one
+Each stage repairs setup toward its margin, the flow's setting that the table gives. The margin
+must cover the slack that the later stages take from the stage's 500 worst endpoints, and a stage
+holds it only where its repair reaches it, so the loss is held to both the margin and the worst
+slack that the repair reached on its own wire estimate at the slow corner. A stage's loss on one
 endpoint is its slack at that stage less its slack at sign-off, counted on the endpoints that
 sign-off times in the functional mode. The table gives the worst
 loss over the 500 endpoints and, in parentheses, the 90th percentile (``make setup-margins-branch``
@@ -958,8 +959,8 @@ and ``make setup-margins-top``, on run 134 for the partition and run 144 for the
    :header-rows: 1
 
    * - stage
-     - repair target
-     - margin reached
+     - margin
+     - reached
      - measured loss (ps)
      - run
      - reason

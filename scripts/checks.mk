@@ -258,6 +258,7 @@ script-cases: tools-check-cases
 	$(call fails,rc_estimate_off,$(PYTHON) -B scripts/rc_compare.py $(CASES)/rc/capacitance_bad.tsv --def $(CASES)/rc/routed.def)
 	$(PYTHON) -B scripts/setup_margins.py $(CASES)/margins/reports $(CASES)/margins/signoff.tsv --level partition --settings $(CASES)/margins/margins_good.mk
 	$(call fails,margins_short,$(PYTHON) -B scripts/setup_margins.py $(CASES)/margins/reports_short $(CASES)/margins/signoff.tsv --level partition --settings $(CASES)/margins/margins_good.mk)
+	$(call fails,margins_below_loss,$(PYTHON) -B scripts/setup_margins.py $(CASES)/margins/reports $(CASES)/margins/signoff.tsv --level partition --settings $(CASES)/margins/margins_bad.mk)
 
 .PHONY: script-cases flat-timing $(FLAT_RUNS) flat-timing-case setup-margins setup-margins-branch setup-margins-top
 

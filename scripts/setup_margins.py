@@ -71,7 +71,7 @@ def written_margins(path, level):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="slack lost after each stage on its worst endpoints, against the margin that the stage's repair reached")
+    parser = argparse.ArgumentParser(description="slack lost after each stage on its worst endpoints, against the stage's written margin and the slack that its repair reached")
     parser.add_argument("reports", help="the level's flow reports folder")
     parser.add_argument("signoff", help="the sign-off run's slow-corner functional timing table (sta.tsv)")
     parser.add_argument("--settings", nargs="*", default=[], help="the level's flow settings")
@@ -89,7 +89,7 @@ def main():
     written = written_margins(arguments.document, arguments.level) if arguments.document else {}
 
     failed = 0
-    print(f"{'stage':<13} {'endpoints':>9} {'worst loss':>10} {'90th pct':>8} {'target':>6} {'reached':>8}  written")
+    print(f"{'stage':<13} {'endpoints':>9} {'worst loss':>10} {'90th pct':>8} {'margin':>6} {'reached':>8}  written")
     for stage, report, variable in STAGES:
         path = Path(arguments.reports) / report
         if not path.is_file():
@@ -110,15 +110,19 @@ def main():
         losses = sorted(slacks[name] - final[name] for name in matched)
         loss, ninetieth = losses[-1], losses[int(0.9 * (len(losses) - 1))]
         target = margins.get(variable, 0.0)
-        # the margin is what the stage's repair reached: its worst endpoint's slack
+        # a stage holds its margin only where its repair reaches it
         reached = slacks[worst[0]]
         note = f"{written[stage]:g} ps" if stage in written else "none"
         print(f"{stage:<13} {len(matched):>9} {loss:>8.1f} ps {ninetieth:>5.1f} ps {target:>3g} ps {reached:>5.1f} ps  {note}")
+        worst_endpoint = sorted(matched, key=lambda name: final[name] - slacks[name])[0]
+        if loss > target:
+            print(f"FAIL setup margins: {stage}: {loss:.1f} ps lost on the worst endpoint ({worst_endpoint}), margin {target:g} ps")
+            failed += 1
         if loss > reached:
-            print(f"FAIL setup margins: {stage}: {loss:.1f} ps lost on the worst endpoint ({sorted(matched, key=lambda name: final[name] - slacks[name])[0]}), margin reached {reached:.1f} ps")
+            print(f"FAIL setup margins: {stage}: {loss:.1f} ps lost on the worst endpoint ({worst_endpoint}), repair reached {reached:.1f} ps")
             failed += 1
         if stage in written and written[stage] != target:
-            print(f"FAIL setup margins: {stage}: the document gives a target of {written[stage]:g} ps, the flow sets {target:g} ps")
+            print(f"FAIL setup margins: {stage}: the document gives {written[stage]:g} ps, the flow sets {target:g} ps")
             failed += 1
     if failed:
         raise SystemExit(1)
