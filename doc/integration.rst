@@ -729,5 +729,6 @@ with their figures.
        lengthens
      - 078
 
-The specification does not yet fix the partition's weight loading rate while its branch reads no
-weights. One surviving mutant would be caught if it did.
+The specification lets the partition write a weight word into its memory only in a cycle without
+a weight read, but does not fix its loading rate while its branch reads no weights. One surviving
+mutant would be caught if it did.

@@ -215,8 +215,11 @@ Timing at the partition boundary
 - ``tap_valid`` comes at most once a cycle in 3x3 mode and at most once in two cycles in 1x1
   mode, with any gap.
 - ``seq_half_full`` of a half falls within 8 cycles after the partition has registered the last tap
-  that reads that half. It rises only after the last word of a segment.
-- ``wgt_ready`` is low while the half being loaded still holds a chunk in use.
+  that reads that half. It rises at the first or second edge after the edge that transfers the last
+  word of a segment.
+- ``wgt_ready`` is low while the half being loaded still holds a chunk in use. The first word of the
+  next segment can be taken into the input register while its half is still in use. It waits
+  there, and ``wgt_ready`` stays low until the last tap of that chunk has been registered.
 - A result word is written no earlier than 2 cycles after the last tap that it depends on has been
   registered, and no word of the previous pass is overwritten before the partition has read it
   (the top's address generators hold taps to ensure this).
@@ -254,7 +257,7 @@ and after the core reset for the performance counters, which are held in the cor
      - ``STATUS_CLEAR``
      - W
      -
-     - writing 1 to a bit of 1 to 6 clears that status bit
+     - writing 1 to a bit of 1 to 6 clears that status bit. Reads 0
    * - 0x00C
      - ``IRQ_ENABLE``
      - R/W
@@ -322,7 +325,9 @@ Jobs
 ----
 
 The core takes a ``START`` request at a ``core_clk`` edge, called ``T`` here, once the previous job
-has ended. At ``T`` it raises ``BUSY`` and copies every setting as it stands before that edge.
+has ended. When ``BUSY`` is low and no other request is kept, ``T`` is the third ``core_clk`` edge
+after the ``ctl_clk`` edge at which the write's ``csr_bvalid`` rises. At ``T`` it raises ``BUSY``
+and copies every setting as it stands before that edge.
 Settings written after ``START`` and before ``T`` are therefore used, so software changes them only
 while ``CTRL.START`` reads 0. ``START`` reads 0 from the first ``ctl_clk`` edge after ``T``, unless
 another request is kept.
@@ -332,9 +337,9 @@ to 18 is refused. At edge ``T+1`` ``BUSY`` falls and ``DONE`` and ``ERR_CONFIG``
 read, and the performance counters keep their values.
 
 An accepted job runs from edge ``T+3+floor(G/K)``, at which the performance counters are cleared,
-until the edge at which ``BUSY`` falls and ``DONE`` rises. That edge follows the one that transfers
-the job's last result beat on ``res_``. No job runs in any other cycle, which includes the first
-``3+floor(G/K)`` cycles with ``BUSY`` high.
+until the edge at which ``BUSY`` falls and ``DONE`` rises. That edge is the one after the edge that
+transfers the job's last result beat on ``res_``. No job runs in any other cycle, which includes the
+first ``3+floor(G/K)`` cycles with ``BUSY`` high.
 
 Each stream input has a queue of two beats. ``tile_tready`` and ``wgt_tready`` depend only on the room
 in their queue, and each is high when its queue will hold at most one beat after the current edge.

@@ -38,7 +38,8 @@ Sizes
    * - item
      - value
    * - MAC columns per partition (``COLUMNS``)
-     - 8 (accepted 6 to 8), set by the parameter's default in ``aspp_branch``
+     - 8 (accepted 6 to 8), set both in ``aspp`` and by the parameter's default in ``aspp_branch``,
+       which must agree
    * - input channels per job
      - 4 to 512, in groups of four (``G`` = 1 to 128 groups)
    * - output channels per pass and branch
@@ -324,11 +325,13 @@ last requantization of that half has used it. Header bits for column ``c``:
 
 A beat is transferred in a cycle in which ``wgt_valid`` and ``wgt_ready`` are both high.
 ``wgt_ready`` comes from a register and is high only when the partition can take a beat in that
-cycle. The partition registers the beat and writes it into the memory in a cycle without a weight
-read, so while a 3x3 pass runs it takes at most one word in every second cycle. A half that still
-holds a chunk in use takes no word, and ``wgt_ready`` stays low until the last tap of that chunk has
-been registered. A header word also waits, with ``wgt_ready`` low, as long as a requantization that
-reads the header of its half is in the pipeline.
+cycle. The partition registers the beat, and the memory takes a word only in a cycle without a
+weight read, so with a tap in every cycle of a 3x3 pass it takes one word in two cycles on average.
+The input register can take words on consecutive edges. A half that still holds a chunk in use
+takes no word. The first word of the next segment can be taken into the input register while its
+half is still in use. It waits there, and ``wgt_ready`` stays low until the last tap of that chunk
+has been registered. A header word also waits, with ``wgt_ready`` low, as long as a requantization
+that reads the header of its half is in the pipeline.
 
 The partition does not count the words of a segment, and ``wgt_last`` alone ends it. A segment
 that is too short leaves the words it did not reach as they were, and one that is too long writes
@@ -361,13 +364,14 @@ after its own tap. Reads take the memory port first, then result writes, sum wri
 Drain
 -----
 
-A partition reads each result word as soon as it has been written, in pixel order, into a queue
-of two words in front of ``out_`` (``8*COLUMNS`` bits), at most one word a cycle and only in cycles
-the pass does not use. ``seq_drain_pass`` is the parity of the pass being read out and
-``seq_drain_count`` the number of its words read so far. After the 64th word the parity toggles and
-the count returns to zero. Passes are counted over the whole job, across its tiles and images, so
-pass ``n`` of a job has parity ``n mod 2``, and the address generators count the parity the same
-way.
+A partition reads each result word as soon as it has been written, in pixel order, at most one word
+a cycle and only in cycles the pass does not use. The words go into a queue of two words in front of
+the output register of ``out_`` (``8*COLUMNS`` bits), so ``seq_drain_count`` runs at most three
+words ahead of the words transferred on ``out_``. ``seq_drain_pass`` is the parity of the pass being
+read out and ``seq_drain_count`` the number of its words read so far. After the 64th word the parity
+toggles and the count returns to zero. Passes are counted over the whole job, across its tiles and
+images, so pass ``n`` of a job has parity ``n mod 2``, and the address generators count the parity
+the same way.
 
 In 3x3 mode the memory port is free in most cycles of a pass, and each result word is read out a
 few cycles after it has been written. In 1x1 mode the last group of a pass can take the port in
@@ -402,8 +406,8 @@ writes the sums instead of adding. After the image's last pass each mean is::
     mean = min(max((sum * POOL_RECIP + 2**23) >>> 24, -127), 127)
 
 with ``POOL_RECIP`` unsigned 24-bit, normally ``round(2**24 / (64 * TILES))``. The sums of one image
-fill the memory, so the first beat of the next image is held (``tile_tready`` low) until the last
-mean has been read. That time is counted in ``PERF_IMAGE_HOLD``.
+fill the memory, so the first beat of the next image waits at the head of the tile queue until the
+last word of means has been read from the pool memory. That time is counted in ``PERF_IMAGE_HOLD``.
 
 Weights order check
 ===================
