@@ -262,7 +262,8 @@ Sequencing
 An address generator starts a group when all of these hold:
 
 - the tile of that group is completely in its slot,
-- for the first group of a chunk, every branch holds that chunk's weights (``seq_half_full``).
+- for the first group of a chunk, every branch has started that chunk or holds its weights
+  (``seq_half_full``).
 
 A generator that finishes a group goes on with the next one in the following cycle when the
 conditions hold, so groups follow without a gap. Branches may drift apart by up to one group,
@@ -279,10 +280,18 @@ the last group of a pass at two pixels every 18 cycles and read as soon as they 
 
 The top registers ``seq_half_full``, ``seq_drain_pass`` and ``seq_drain_count`` on arrival, and the
 drain check acts on values two cycles old. Within a pass both only move towards allowing a tap, so
-the delay can hold a tap but never release one early. When a branch checks a half for the first
-group of a chunk, every branch issued the last tap of the chunk that the half held before at least
-242 cycles earlier, because the tile slot of the group has been reloaded since. ``seq_half_full`` of
-that half therefore already refers to the new chunk.
+the delay can hold a tap but never release one early.
+
+A branch that runs a group ahead, as one in 1x1 mode does, can use up a chunk of one group, and its partition then
+clears ``seq_half_full`` before the other branches have checked that half. The top therefore keeps a
+flag for each branch and half. It is set two cycles after the branch decides to start the first
+group of a chunk in that half, while the branch's ``seq_half_full`` is still set, and all four flags
+of the half are cleared once every branch has started the chunk. A half is ready for a branch when,
+for every partition, ``seq_half_full`` or the flag is set. When a branch checks half ``n mod 2`` for
+chunk ``n``, every branch issued the last tap of chunk ``n-2`` at least 242 cycles earlier, because
+the tile slot of the group has been reloaded since. Every branch has therefore started chunk
+``n-2``, so its flags are clear, and the ``seq_half_full`` of a branch that has not started chunk
+``n`` refers to chunk ``n``.
 
 Branch partition
 ================

@@ -24,6 +24,7 @@ module aspp_addr_gen (
   output wire [7:0]  word,
   output wire        last_tap,
   output reg         slot,
+  output reg  [1:0]  chunk_start,
   output reg         finished
 );
 
@@ -266,6 +267,19 @@ module aspp_addr_gen (
     else if (!request_valid) begin
       request_valid <= running & start_ready;
     end
+  end
+
+  // first group of a chunk started, one bit per weight half
+  // At a group end the new chunk's half is the one that weight_half turns to.
+  always @(posedge clk) begin
+    if (!rst_n || job_start)
+      chunk_start <= 2'b00;
+    else if (group_end)
+      chunk_start <= {2{~job_end & next_start_ready & chunk_end}} & {~weight_half, weight_half};
+    else if (!request_valid)
+      chunk_start <= {2{running & start_ready & first_of_chunk}} & {weight_half, ~weight_half};
+    else
+      chunk_start <= 2'b00;
   end
 
   // a 1x1 branch requests at most every second cycle

@@ -51,10 +51,29 @@ module aspp_tap_fetch (
     end
   end
 
+  // chunks started, by branch and weight half
+  // A branch a group ahead can use up a chunk of one group, so its partition
+  // clears seq_half_full before the other branches have checked that half. The
+  // flag stands in for it until all four branches have started the chunk.
+  wire [7:0] chunk_start;
+  reg  [7:0] chunk_started;
+  wire [1:0] chunk_all_started;
+
+  assign chunk_all_started[0] = chunk_started[0] & chunk_started[2] & chunk_started[4] & chunk_started[6];
+  assign chunk_all_started[1] = chunk_started[1] & chunk_started[3] & chunk_started[5] & chunk_started[7];
+
+  always @(posedge core_clk) begin
+    if (!rst_n || job_start)
+      chunk_started <= 8'd0;
+    else
+      chunk_started <= (chunk_started & ~{4{chunk_all_started}}) | chunk_start;
+  end
+
+  wire [7:0] weights_held = half_full_in | chunk_started;
   wire [1:0] weights_ready;
 
-  assign weights_ready[0] = half_full_in[0] & half_full_in[2] & half_full_in[4] & half_full_in[6];
-  assign weights_ready[1] = half_full_in[1] & half_full_in[3] & half_full_in[5] & half_full_in[7];
+  assign weights_ready[0] = weights_held[0] & weights_held[2] & weights_held[4] & weights_held[6];
+  assign weights_ready[1] = weights_held[1] & weights_held[3] & weights_held[5] & weights_held[7];
 
   // address generators
   wire [3:0]   request;
@@ -95,6 +114,7 @@ module aspp_tap_fetch (
         .word            (request_word[8*b+7:8*b]),
         .last_tap        (last_tap[b]),
         .slot            (request_slot[b]),
+        .chunk_start     (chunk_start[2*b+1:2*b]),
         .finished        (finished[b])
       );
     end
