@@ -342,10 +342,11 @@ A running job takes beats from the queues until it has its ``242*G*PASSES*TILES*
 and its last weight segment. Every other beat stays in its queue, so up to two beats of each stream
 wait there for the next job, and the port then holds its ready low.
 
-``FLUSH`` is a level that the core reads from the ``core_clk`` cycle after the ``ctl_clk`` edge that
-writes it. While ``FLUSH`` is 1 and ``BUSY`` is 0, the beat at the head of each queue is dropped in
-every cycle, so both ports take and drop one beat a cycle. Nothing is dropped while ``BUSY`` is 1,
-so a ``START`` written while ``FLUSH`` is still 1 loses no beat of its job. Dropped beats are not
+``FLUSH`` and the kept ``START`` requests are levels that the core reads from the ``core_clk`` cycle
+after the ``ctl_clk`` edge that writes them. While ``FLUSH`` is 1, ``BUSY`` is 0 and no ``START`` is
+kept, the beat at the head of each queue is dropped in every cycle, so both ports take and drop one
+beat a cycle. A ``START`` is kept until the core takes it at ``T``, so no beat is dropped from the
+write of a ``START`` until its job has ended, even while ``FLUSH`` is 1. Dropped beats are not
 checked for ``tile_tlast`` or ``wgt_tdest``.
 
 The control domain keeps at most two ``START`` requests that the core has not taken, one presented

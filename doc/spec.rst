@@ -90,7 +90,7 @@ cycle of their own. None of these units reads a setting before the fourth cycle 
 A job takes exactly its own beats from the streams, which are ``242*G*PASSES*TILES*IMAGES`` tile
 beats and ``4*K*PASSES*TILES*IMAGES`` weight segments. Beats that follow them wait at the ports for
 the next job. The interface manual gives the cycles in which a job runs, and how ``FLUSH`` drops
-beats while none runs.
+beats while none runs and no ``START`` is kept.
 
 Loop order of a job, outermost first::
 
@@ -577,10 +577,10 @@ Paths between the two clocks are timed as ordinary single-cycle paths, so their 
 the 2:1 ratio. A core event (done, error) is held as a level until software clears it. ``START``
 and the clears of the core's status flags are requests, each a level that stays until the core
 acknowledges it, so the core acts on it exactly once whichever phase it arrives in. ``FLUSH`` and
-the job settings are plain register levels that the core reads directly. ``ERR_PHASE`` and
-``ERR_CORE_RESET`` describe the clock and the core as the control domain sees them, so they are held
-in the control domain and cleared by the control reset. The other status flags are held in the
-core.
+the job settings are plain register levels that the core reads directly, and the flush reads the
+kept ``START`` requests in the same way. ``ERR_PHASE`` and ``ERR_CORE_RESET`` describe the clock and
+the core as the control domain sees them, so they are held in the control domain and cleared by the
+control reset. The other status flags are held in the core.
 
 Clock distribution
 ------------------

@@ -77,6 +77,7 @@ module aspp (
   wire [7:0]   revision;
 
   wire         start_req;
+  wire         start_pending;
   wire         start_ack;
   wire         clear_req;
   wire [3:0]   clear_flags;
@@ -220,6 +221,7 @@ module aspp (
     .perf_image_hold    (perf_image_hold),
     .revision           (revision),
     .start_req          (start_req),
+    .start_pending      (start_pending),
     .start_ack          (start_ack),
     .clear_req          (clear_req),
     .clear_flags        (clear_flags),
@@ -237,9 +239,9 @@ module aspp (
   assign csr_bresp = 2'b00;
   assign csr_rresp = 2'b00;
 
-  // flush drops beats only while no job is busy, so a START written with
-  // FLUSH still set cannot lose the first beats of its job
-  assign flush_idle = flush & ~busy;
+  // flush drops beats only while no job is busy and no START is kept, so a
+  // START written with FLUSH still set cannot lose the first beats of its job
+  assign flush_idle = flush & ~busy & ~start_pending & ~start_req;
 
   // a partition counts its drained words modulo 64 and marks the wrap with
   // seq_drain_pass, so the top bit of each count field is zero

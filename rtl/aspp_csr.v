@@ -42,6 +42,7 @@ module aspp_csr #(
   input  wire [7:0]  revision,
 
   output reg         start_req,
+  output reg         start_pending,
   input  wire        start_ack,
   output reg         clear_req,
   output reg  [3:0]  clear_flags,
@@ -83,7 +84,6 @@ module aspp_csr #(
   reg        read_address_held;
   reg [9:0]  read_address;
 
-  reg        start_pending;
   reg [3:0]  clear_pending;
   reg        err_core_reset;
   reg        core_in_reset_previous;
