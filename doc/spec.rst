@@ -91,7 +91,7 @@ cycle of their own. None of these units reads a setting before the fourth cycle 
 A job takes exactly its own beats from the streams, which are ``242*G*PASSES*TILES*IMAGES`` tile
 beats and ``4*K*PASSES*TILES*IMAGES`` weight segments. Beats that follow them wait at the ports for
 the next job. The interface manual gives the cycles in which a job runs, and how ``FLUSH`` drops
-beats while none runs.
+beats while none runs and no ``START`` is kept.
 
 Loop order of a job, outermost first::
 
@@ -263,7 +263,8 @@ Sequencing
 An address generator starts a group when all of these hold:
 
 - the tile of that group is completely in its slot,
-- for the first group of a chunk, every branch holds that chunk's weights (``seq_half_full``).
+- for the first group of a chunk, every branch has started that chunk or holds its weights
+  (``seq_half_full``).
 
 A generator that finishes a group goes on with the next one in the following cycle when the
 conditions hold, so groups follow without a gap. Branches may drift apart by up to one group,
@@ -280,10 +281,18 @@ the last group of a pass at two pixels every 18 cycles and read as soon as they 
 
 The top registers ``seq_half_full``, ``seq_drain_pass`` and ``seq_drain_count`` on arrival, and the
 drain check acts on values two cycles old. Within a pass both only move towards allowing a tap, so
-the delay can hold a tap but never release one early. When a branch checks a half for the first
-group of a chunk, every branch issued the last tap of the chunk that the half held before at least
-242 cycles earlier, because the tile slot of the group has been reloaded since. ``seq_half_full`` of
-that half therefore already refers to the new chunk.
+the delay can hold a tap but never release one early.
+
+A branch that runs a group ahead, as one in 1x1 mode does, can use up a chunk of one group, and its partition then
+clears ``seq_half_full`` before the other branches have checked that half. The top therefore keeps a
+flag for each branch and half. It is set two cycles after the branch decides to start the first
+group of a chunk in that half, while the branch's ``seq_half_full`` is still set, and all four flags
+of the half are cleared once every branch has started the chunk. A half is ready for a branch when,
+for every partition, ``seq_half_full`` or the flag is set. When a branch checks half ``n mod 2`` for
+chunk ``n``, every branch issued the last tap of chunk ``n-2`` at least 242 cycles earlier, because
+the tile slot of the group has been reloaded since. Every branch has therefore started chunk
+``n-2``, so its flags are clear, and the ``seq_half_full`` of a branch that has not started chunk
+``n`` refers to chunk ``n``.
 
 Branch partition
 ================
@@ -572,10 +581,10 @@ Paths between the two clocks are timed as ordinary single-cycle paths, so their 
 the 2:1 ratio. A core event (done, error) is held as a level until software clears it. ``START``
 and the clears of the core's status flags are requests, each a level that stays until the core
 acknowledges it, so the core acts on it exactly once whichever phase it arrives in. ``FLUSH`` and
-the job settings are plain register levels that the core reads directly. ``ERR_PHASE`` and
-``ERR_CORE_RESET`` describe the clock and the core as the control domain sees them, so they are held
-in the control domain and cleared by the control reset. The other status flags are held in the
-core.
+the job settings are plain register levels that the core reads directly, and the flush reads the
+kept ``START`` requests in the same way. ``ERR_PHASE`` and ``ERR_CORE_RESET`` describe the clock and
+the core as the control domain sees them, so they are held in the control domain and cleared by the
+control reset. The other status flags are held in the core.
 
 Clock distribution
 ------------------
