@@ -48,10 +48,15 @@ Runs
    * - ``resets_done`` (two seeds)
      - realignment of ``ctl_clk`` inside a reset, the same sweep around the last result beat,
        resets at random points, one seed from a random start state
+   * - ``one_group``
+     - jobs of one group with branches in both modes and the streams running throughout, two
+       passes at ``MODES`` 0x1, 0x3, 0x7, 0x8 and 0xE, and 0x1 with two tiles or two images. Each
+       job must give its results, ``DONE`` and ``BUSY`` 0 within 2,500 cycles a group and pass, and a
+       core reset ends a job that hangs, so that the next one is judged alone
 
 Every run also checks the port rules: no output unknown after reset, AXI4-Lite and AXI4-Stream
 handshake rules, and each port's handshake edges in reset at the cycles the interface manual
-tabulates. The twelve runs take about 25 s together in Verilator and pass four-state in the
+tabulates. The thirteen runs take about 30 s together in Verilator and pass four-state in the
 simulator.
 
 Figures

@@ -27,6 +27,15 @@ CASES = {
     "passes": dict(groups=1, passes=33, rates=(2, 9, 16, 18), modes=0b1111, seed=0xE00E),
     "medium": dict(groups=15, passes=1, tiles=2, rates=(1, 6, 12, 18), seed=0xB00B),
     "bound": dict(groups=12, passes=1, rates=(1, 6, 12, 18), seed=0xB198),
+    "one_group": dict(groups=1, passes=2, rates=(1, 6, 12, 18), modes=0b0001, seed=0x1611),
+    "one_group_tiles": dict(groups=1, passes=1, tiles=2, rates=(1, 6, 12, 18), modes=0b0001,
+                            seed=0x1612),
+    "one_group_images": dict(groups=1, passes=1, images=2, rates=(1, 6, 12, 18), modes=0b0001,
+                             seed=0x1613),
+    "one_group_modes3": dict(groups=1, passes=2, rates=(1, 6, 12, 18), modes=0b0011, seed=0x1614),
+    "one_group_modes7": dict(groups=1, passes=2, rates=(1, 6, 12, 18), modes=0b0111, seed=0x1615),
+    "one_group_modes8": dict(groups=1, passes=2, rates=(1, 6, 12, 18), modes=0b1000, seed=0x1616),
+    "one_group_modes14": dict(groups=1, passes=2, rates=(1, 6, 12, 18), modes=0b1110, seed=0x1617),
 }
 
 # Values on and around the bounds of symmetric INT8, before saturation. In the cases of
@@ -204,7 +213,7 @@ def main():
     names = arguments.names or list(CASES)
     for name in names:
         job, beats = write_case(name, CASES[name], arguments.columns, arguments.out)
-        print("{:14} G {:3}  passes {}  tiles {}  images {}  beats {}".format(
+        print("{:18} G {:3}  passes {}  tiles {}  images {}  beats {}".format(
             name, job.groups, job.passes, job.tiles, job.images, len(beats)))
 
 

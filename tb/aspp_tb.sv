@@ -2300,6 +2300,70 @@ module aspp_tb;
     end
   endtask
 
+  // A job's results are judged within a bound of about four times the specification's 144 cycles
+  // a channel, so that a job that hangs fails once, with where it stopped, and the run goes on.
+  task automatic judge_jobs(input string what, output bit hung);
+    logic [31:0] status;
+    longint bound;
+    longint start;
+    longint tile_beats;
+    bound = 2000;
+    tile_beats = 0;
+    for (int job = 0; job < job_count; job++) begin
+      bound += 2500 * longint'(job_groups[job]) * job_passes[job] * job_tiles[job] * job_images[job]
+               + 1000 * job_images[job];
+      tile_beats += longint'(TILE_BEATS) * job_groups[job] * job_passes[job] * job_tiles[job] * job_images[job];
+    end
+    start = core_cycle;
+    while (sink_index < sink_total && core_cycle - start <= bound)
+      @(posedge bench_clk);
+    hung = (sink_index < sink_total);
+    if (hung) begin
+      read_register(STATUS, status);
+      fail($sformatf("%s: hangs, %0d of %0d results beats in %0d cycles, none from %s on, STATUS %h, %0d of %0d tile beats and %0s weight beats taken",
+                     what, sink_index, sink_total, bound, beat_place(sink_index), status, tile_sent, tile_beats,
+                     weight_exhausted ? "all" : "not all"));
+      return;
+    end
+    wait_status(BUSY, 0, 400, what);
+    read_register(STATUS, status);
+    if (status[6:0] !== 7'b0000010)
+      fail($sformatf("%s: STATUS %h after the last results beat, expected DONE alone", what, status));
+    core_cycles(200);
+    if (sink_index != sink_total)
+      fail($sformatf("%s: %0d results beats seen, %0d expected", what, sink_index, sink_total));
+    if (!tile_exhausted || !weight_exhausted)
+      fail($sformatf("%s: the job ended with stream beats unread (%0d tile beats accepted)", what, tile_sent));
+  endtask
+
+  // jobs of one group with branches in both modes, each alone with the streams running
+  // throughout, and a core reset after a hang so that each case is judged on its own
+  string one_group_cases [7] = '{"one_group", "one_group_tiles", "one_group_images", "one_group_modes3",
+                                 "one_group_modes7", "one_group_modes8", "one_group_modes14"};
+  int one_group_count = 7;
+
+  task automatic test_one_group();
+    string what;
+    bit hung;
+    for (int i = 0; i < one_group_count; i++) begin
+      queue_clear();
+      queue_add(one_group_cases[i]);
+      what = $sformatf("case %s (PASSES %0d, TILES %0d, IMAGES %0d, MODES %h)", job_name[0], job_passes[0],
+                       job_tiles[0], job_images[0], job_modes[0]);
+      streams_rewind();
+      configure(0);
+      streams_go();
+      write_register(CTRL, 1);
+      judge_jobs(what, hung);
+      if (hung) begin
+        core_reset_and_stop(0, CORE_RESET_CYCLES);
+        recover_after_core_reset({what, ", core reset after the hang"}, 1);
+      end
+      else
+        clear_status();
+    end
+  endtask
+
   // sequencer
   initial begin
     int phase;
@@ -2327,6 +2391,7 @@ module aspp_tb;
       "resets": test_resets(1);
       "resets_done": test_resets(2);
       "bound": test_bound();
+      "one_group": test_one_group();
       default: fail({"unknown test ", test_name});
     endcase
     core_cycles(50);
