@@ -53,10 +53,15 @@ Runs
        passes at ``MODES`` 0x1, 0x3, 0x7, 0x8 and 0xE, and 0x1 with two tiles or two images. Each
        job must give its results, ``DONE`` and ``BUSY`` 0 within 2,500 cycles a group and pass, and a
        core reset ends a job that hangs, so that the next one is judged alone
+   * - ``flush_start``
+     - ``START`` written under ``FLUSH``: kept behind a running job of two groups while the next
+       job's beats wait in the queues, with ``FLUSH`` cleared 50 cycles after the running job ends,
+       and from idle with empty queues and the job's first beats taken at the two edges after
+       ``csr_bvalid`` rises. Every beat from the write to the end of the job must be kept
 
 Every run also checks the port rules: no output unknown after reset, AXI4-Lite and AXI4-Stream
 handshake rules, and each port's handshake edges in reset at the cycles the interface manual
-tabulates. The thirteen runs take about 30 s together in Verilator and pass four-state in the
+tabulates. The fourteen runs take about 30 s together in Verilator and pass four-state in the
 simulator.
 
 Figures

@@ -36,6 +36,7 @@ CASES = {
     "one_group_modes7": dict(groups=1, passes=2, rates=(1, 6, 12, 18), modes=0b0111, seed=0x1615),
     "one_group_modes8": dict(groups=1, passes=2, rates=(1, 6, 12, 18), modes=0b1000, seed=0x1616),
     "one_group_modes14": dict(groups=1, passes=2, rates=(1, 6, 12, 18), modes=0b1110, seed=0x1617),
+    "two_groups": dict(groups=2, passes=1, rates=(1, 6, 12, 18), seed=0x2622),
 }
 
 # Values on and around the bounds of symmetric INT8, before saturation. In the cases of

@@ -2364,6 +2364,106 @@ module aspp_tb;
     end
   endtask
 
+  // no beat is dropped from the write of a START until its job ends, whatever FLUSH is
+  task automatic test_flush_start();
+    string what;
+    bit hung;
+    longint accepted_edge;
+    longint response_edge;
+    longint tile_edges [2];
+    longint weight_edges [2];
+    int tile_seen;
+    int weight_seen;
+    int waited;
+
+    // the second job's beats wait behind the first's, and its START is kept under FLUSH
+    what = "START kept under FLUSH behind a running job";
+    queue_clear();
+    queue_add("two_groups");
+    queue_add("small");
+    streams_rewind();
+    configure(0);
+    write_register(CTRL, 1);
+    streams_go();
+    wait_status(BUSY, 1, 2000, what);
+    write_register(CTRL, 2);
+    configure(1);
+    write_register(CTRL, 3);
+    expect_register(CTRL, 32'h3, 32'h3, {what, ": START and FLUSH read 1"});
+    if (sink_index >= job_expected_base[1])
+      fail({what, ": the first job ended before the second START was written"});
+    waited = 0;
+    while (sink_index < job_expected_base[1] && waited < 20000) begin
+      @(posedge bench_clk);
+      waited++;
+    end
+    if (sink_index < job_expected_base[1])
+      fail($sformatf("%s: the first job hangs at %s", what, beat_place(sink_index)));
+    core_cycles(52);
+    write_register(CTRL, 0);
+    judge_jobs(what, hung);
+    if (hung) begin
+      core_reset_and_stop(0, CORE_RESET_CYCLES);
+      recover_after_core_reset({what, ", core reset after the hang"}, 1);
+    end
+    else
+      clear_status();
+
+    // from idle with FLUSH set and empty queues, the first beats offered from the cycle after the
+    // write response rises
+    what = "START from idle under FLUSH, beats offered after the write response";
+    queue_clear();
+    queue_add("two_groups");
+    streams_rewind();
+    write_register(CTRL, 2);
+    configure(0);
+    core_cycles(20);
+    tile_seen = 0;
+    weight_seen = 0;
+    fork
+      write_register(CTRL, 3);
+      begin
+        // woken at the edge itself, so that the sources offer in the cycle after it
+        waited = 0;
+        while (!csr_bvalid && waited < CSR_TIMEOUT) begin
+          @(posedge csr_bvalid or posedge bench_clk);
+          waited++;
+        end
+        response_edge = core_cycle + 1;
+        streams_go();
+        repeat (4) begin
+          @(negedge bench_clk);
+          if (tile_tvalid && tile_tready && tile_seen < 2) begin
+            tile_edges[tile_seen] = core_cycle + 1;
+            tile_seen++;
+          end
+          if (wgt_tvalid && wgt_tready && weight_seen < 2) begin
+            weight_edges[weight_seen] = core_cycle + 1;
+            weight_seen++;
+          end
+        end
+      end
+    join
+    accepted_edge = write_accepted_core_cycle + 2;
+    if (tile_seen < 2 || weight_seen < 2)
+      fail({what, ": the first two beats of a stream were not taken in the four cycles after the response"});
+    else begin
+      note($sformatf("%s: write taken at edge E, csr_bvalid rose at E+%0d, first tile beats taken at E+%0d and E+%0d, first weight beats at E+%0d and E+%0d",
+                     what, response_edge - accepted_edge, tile_edges[0] - accepted_edge, tile_edges[1] - accepted_edge,
+                     weight_edges[0] - accepted_edge, weight_edges[1] - accepted_edge));
+      if (tile_edges[0] != response_edge + 1 || weight_edges[0] != response_edge + 1)
+        fail({what, ": the first beats were not taken at the edge after the response rose"});
+    end
+    judge_jobs(what, hung);
+    if (hung) begin
+      core_reset_and_stop(0, CORE_RESET_CYCLES);
+      recover_after_core_reset({what, ", core reset after the hang"}, 1);
+    end
+    else
+      clear_status();
+    write_register(CTRL, 0);
+  endtask
+
   // sequencer
   initial begin
     int phase;
@@ -2392,6 +2492,7 @@ module aspp_tb;
       "resets_done": test_resets(2);
       "bound": test_bound();
       "one_group": test_one_group();
+      "flush_start": test_flush_start();
       default: fail({"unknown test ", test_name});
     endcase
     core_cycles(50);
