@@ -283,9 +283,9 @@ The top registers ``seq_half_full``, ``seq_drain_pass`` and ``seq_drain_count`` 
 drain check acts on values two cycles old. Within a pass both only move towards allowing a tap, so
 the delay can hold a tap but never release one early.
 
-A branch that runs a group ahead, as one in 1x1 mode does, can use up a chunk of one group, and its partition then
-clears ``seq_half_full`` before the other branches have checked that half. The top therefore keeps a
-flag for each branch and half. It is set two cycles after the branch decides to start the first
+A branch that runs a group ahead, as one in 1x1 mode does, can use up a chunk of one group, and its
+partition then clears ``seq_half_full`` before the other branches have checked that half. The top
+therefore keeps a flag for each branch and half. It is set two cycles after the branch decides to start the first
 group of a chunk in that half, while the branch's ``seq_half_full`` is still set, and all four flags
 of the half are cleared once every branch has started the chunk. A half is ready for a branch when,
 for every partition, ``seq_half_full`` or the flag is set. When a branch checks half ``n mod 2`` for
