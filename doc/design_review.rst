@@ -385,3 +385,55 @@ sinks lie 0 to 105 um beyond the farthest partition pin, and scan shift at 100 M
      - None in the plan. Hold repair after the tree pads the SRAM inputs that miss, and sign-off
        times them at every corner.
      - hold of the release run at the fast corner
+
+Release 2.0 rework
+==================
+
+Two faults of release 2.0's function and two gaps in its checks led to a change of the sequencing
+and of the flush, which were reviewed against the requirements, the specification and the
+interface manual alone. The cases worked were jobs of one to 15 groups in every mix of 1x1 and 3x3
+branches, with several passes, tiles and images, late weight segments and result stalls, and
+``START`` and ``FLUSH`` written in both ``ctl_clk`` phases, around a job's end, with two kept
+requests, a refused job and each reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - ``GROUPS`` 1, ``PASSES`` 2, ``MODES`` 0x1: branch 0 in 1x1 runs a group ahead, uses up
+       chunk 1 and its partition clears ``seq_half_full`` of half 1 before the 3x3 branches
+       check it, so they never start pass 1 and the job hangs after 128 of 257 beats. The same
+       with two tiles, two images and ``MODES`` 0x3, 0x7, 0x8 and 0xE.
+     - high
+     - A flag for each branch and half stands in for ``seq_half_full`` from the branch's start
+       of the chunk until all four branches have started it (Specification, Sequencing). Only
+       ``G`` = 1 gives chunks of one group.
+     - bench run ``one_group``
+   * - R2
+     - A ``START`` written while ``FLUSH`` is 1, behind a running job or from idle, lost the
+       beats at the head of the queues in the cycles with ``BUSY`` 0 before ``T``, and its job
+       never ended.
+     - high
+     - The drop is gated by the kept and presented ``START`` requests as well as ``BUSY``
+       (Interface manual, Jobs).
+     - bench run ``flush_start``
+   * - R3
+     - After a refused job that was kept behind a running job, ``START`` stays kept until the
+       first ``ctl_clk`` edge after ``T``, one cycle after ``BUSY`` falls in one phase, so the
+       manual's rule, kept until ``T``, dropped one beat a port a cycle early.
+     - low
+     - The manual states the edge at which a taken ``START`` stops being kept.
+     - none; the beats dropped are the same, one cycle later
+   * - R4
+     - ``scan_en`` was held at 0 in the functional mode and at 1 in scan shift, so no mode timed
+       its paths into the scan flops and clock gates.
+     - medium
+     - A scan capture mode at the shift period leaves ``scan_en`` free, at both levels, in
+       sign-off, flat timing and the hand-off constraints.
+     - capture mode of the release run, partition and top, and flat timing in capture

@@ -350,9 +350,10 @@ wait there for the next job, and the port then holds its ready low.
 ``FLUSH`` and the kept ``START`` requests are levels that the core reads from the ``core_clk`` cycle
 after the ``ctl_clk`` edge that writes them. While ``FLUSH`` is 1, ``BUSY`` is 0 and no ``START`` is
 kept, the beat at the head of each queue is dropped in every cycle, so both ports take and drop one
-beat a cycle. A ``START`` is kept until the core takes it at ``T``, so no beat is dropped from the
-write of a ``START`` until its job has ended, even while ``FLUSH`` is 1. Dropped beats are not
-checked for ``tile_tlast`` or ``wgt_tdest``.
+beat a cycle. A ``START`` is kept from the write until the first ``ctl_clk`` edge after ``T``, the
+edge from which ``CTRL.START`` reads 0, so no beat is dropped from the write of a ``START`` until its
+job has ended, even while ``FLUSH`` is 1. After a refused job, dropping resumes at that edge.
+Dropped beats are not checked for ``tile_tlast`` or ``wgt_tdest``.
 
 The control domain keeps at most two ``START`` requests that the core has not taken, one presented
 to the core and one behind it, which is presented once the core has acknowledged the first. A
