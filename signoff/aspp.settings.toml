@@ -8,6 +8,35 @@ vars = { SCAN_EN_VALUE = "0" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Scan capture is the shift constraints with scan_en free, so that its paths into the scan flops and
+# clock gates are timed at the shift period.
+[[mode]]
+name = "capture"
+sdc = ["constraints/shift.sdc"]
+vars = { SCAN_CAPTURE = "1" }
+
+# scan capture
+# The limits give clocks and ports for the functional and shift modes only. The capture mode runs at
+# the shift period with the same tester, so it takes the shift mode's bars.
+[[timing.clock]]
+name = ["*"]
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.port]]
+name = ["core_clk"]
+modes = ["capture"]
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["*"]
+modes = ["capture"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 # memories
 [[macro]]
 name = "fakeram7_256x32"

@@ -8,6 +8,13 @@ vars = { SCAN_EN_VALUE = "0" }
 name = "shift"
 sdc = ["constraints/aspp_branch_shift.sdc"]
 
+# Scan capture is the shift constraints with scan_en free, so that its paths into the scan flops and
+# clock gates are timed at the shift period.
+[[mode]]
+name = "capture"
+sdc = ["constraints/aspp_branch_shift.sdc"]
+vars = { SCAN_CAPTURE = "1" }
+
 # memories
 [[macro]]
 name = "fakeram_256x128"
@@ -30,7 +37,7 @@ model = ["sim/fakeram7_256x32.v"]
 # result wires about 280 um to the packer (about 350 ps).
 [[timing.port]]
 name = ["core_clk"]
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 driver = "BUFx8_ASAP7_75t_R"
 
 [[timing.port]]
@@ -48,14 +55,23 @@ output_ns = [0.0, 0.450]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
-# every port in scan shift, as at the top
+# every port in scan shift and capture, as at the top
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# scan capture clock
+# The limits give clocks for the functional and shift modes only. The capture mode runs at the shift
+# period with the same tester, so it takes the shift mode's bars.
+[[timing.clock]]
+name = ["*"]
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
 
 # scan
 [[inserted]]
