@@ -283,9 +283,12 @@ top's SPEF, and the partition's SPEF once under each instance (``u_branch0`` to 
 net that crosses a partition's boundary is written in both files, and the two halves join at the
 instance's pin, so a driver on one side reaches its loads on the other. Setup is checked at the
 slow corner and hold at the fast corner, each in the functional mode (``constraints/func.sdc``
-with ``scan_en`` held low) and in scan shift (``constraints/shift.sdc``, with ``scan_mode`` and
-``scan_en`` high), as sign-off sets its two modes. The partition's own constraints add nothing at
-this level, apart from the typical-only derate of its weight SRAMs, which the check applies.
+with ``scan_en`` held low), in scan shift (``constraints/shift.sdc``, with ``scan_mode`` and
+``scan_en`` high) and in scan capture (the same file with ``SCAN_CAPTURE`` set, which leaves
+``scan_en`` free), as sign-off sets its three modes. The partition's own constraints add nothing at
+this level, apart from the typical-only derate of its weight SRAMs, which the check applies. In
+scan capture the check also fails when no path from ``scan_en`` is timed, and it reports how many
+endpoints those paths reach, how many of them are clock gates, and their worst slack.
 
 Every driver must reach each of its loads through extracted parasitics. A driver without a load
 has no wire and passes, counted by kind: a cell output that the netlist leaves open (the full
@@ -293,7 +296,9 @@ adders' unused ``CON`` and ``SN``), a tie cell and a top input that nothing read
 passes with loads too, since it is constant. Any other driver without parasitics, a driver whose
 parasitics reach only some of its loads, and negative slack fail the check. ``make flat-timing-case`` leaves out the SPEF of ``u_branch3`` and, on run 051's outputs, sees the
 check fail on 34,735 drivers without parasitics and 404 partly annotated ones, although the slack
-alone (+0.7 ps) would have passed.
+alone (+0.7 ps) would have passed. It also times scan shift with paths from ``scan_en`` asked
+for, which must fail because the shift constraints hold ``scan_en`` high. Neither the capture mode
+nor this case has been run on a full build yet.
 
 .. list-table::
    :header-rows: 1

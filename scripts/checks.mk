@@ -93,7 +93,7 @@ include tools/checks.mk
 
 # flat timing of the top with the partitions' own netlists and extraction
 # The SPEF of each corner is sign-off's, and the partition's is read under each of its instances.
-# Setup is judged at the slow corner and hold at the fast one, each in both modes, with the
+# Setup is judged at the slow corner and hold at the fast one, each in every mode, with the
 # constraints and case values that sign-off gives the mode.
 FLAT_INSTANCES := u_branch0 u_branch1 u_branch2 u_branch3
 FLAT_MACRO_LIBS := $(KIT_LIB_fakeram7_256x32) $(KIT_LIB_fakeram7_64x256) $(KIT_LIB_fakeram_256x128)
@@ -106,9 +106,12 @@ FLAT_CHECK_fast := hold
 FLAT_MODE_func := FLAT_SDC=constraints/func.sdc SCAN_EN_VALUE=0
 FLAT_MODE_shift := FLAT_SDC=constraints/shift.sdc
 
+# Scan capture must time paths from scan_en, which the other modes hold constant.
+FLAT_MODE_capture := FLAT_SDC=constraints/shift.sdc SCAN_CAPTURE=1 FLAT_TIMED_FROM=scan_en
+
 # $(1) corner, $(2) mode, $(3) instances whose extraction is read, $(4) report
 define flat_timing_command
-env -u SCAN_EN_VALUE FLAT_TOP=aspp FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_CHECK=$(FLAT_CHECK_$(1)) \
+env -u SCAN_EN_VALUE -u SCAN_CAPTURE FLAT_TOP=aspp FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_CHECK=$(FLAT_CHECK_$(1)) \
   FLAT_LIBERTY="$(FLAT_LIBS_$(1)) $(FLAT_MACRO_LIBS)" \
   FLAT_NETLISTS="$(SIGNOFF_OUT_aspp)/layout/final.v $(SIGNOFF_OUT_aspp_branch)/layout/final.v" \
   FLAT_SPEF=$(SIGNOFF_OUT_aspp)/parasitics/$(FLAT_SPEF_$(1)).spef \
@@ -124,7 +127,8 @@ define flat_timing
 	  status=$$?; grep -E "^(unannotated|flat timing|PASS|FAIL)" $(CHECKS_DIR)/flat/$(1)-$(2).log; exit $$status
 endef
 
-FLAT_RUNS := flat-timing-slow-func flat-timing-slow-shift flat-timing-fast-func flat-timing-fast-shift
+FLAT_RUNS := flat-timing-slow-func flat-timing-slow-shift flat-timing-slow-capture \
+  flat-timing-fast-func flat-timing-fast-shift flat-timing-fast-capture
 
 flat-timing:
 	@failed=""; \
@@ -139,11 +143,17 @@ flat-timing-slow-func:
 flat-timing-slow-shift:
 	$(call flat_timing,slow,shift)
 
+flat-timing-slow-capture:
+	$(call flat_timing,slow,capture)
+
 flat-timing-fast-func:
 	$(call flat_timing,fast,func)
 
 flat-timing-fast-shift:
 	$(call flat_timing,fast,shift)
+
+flat-timing-fast-capture:
+	$(call flat_timing,fast,capture)
 
 # clock arrival at every register of the block, flat on both levels' netlists and extraction
 # The partition's views record the mean arrival behind its pin at each corner, which the report
@@ -225,14 +235,16 @@ clock-picture-cases: clock-arrivals-cases
 
 .PHONY: clock-arrivals $(CLOCK_RUNS) clock-arrivals-cases clock-picture clock-picture-cases
 
-# The partition alone at a clock that it cannot meet must fail, and so must the top with one
-# partition's extraction left out. Both need the sign-off runs.
+# The partition alone at a clock that it cannot meet must fail, so must the top with one
+# partition's extraction left out, and so must the shift constraints, which hold scan_en, where
+# paths from scan_en are asked for. All need the sign-off runs.
 flat-timing-case:
 	$(call fails,flat_timing_tight,env FLAT_TOP=aspp_branch FLAT_CORNER=slow FLAT_MODE=func FLAT_CHECK=setup \
 	  FLAT_LIBERTY="$(KIT_SLOW_LIB_FILES) $(FLAT_MACRO_LIBS)" FLAT_NETLISTS=$(SIGNOFF_OUT_aspp_branch)/layout/final.v \
 	  FLAT_SPEF=$(SIGNOFF_OUT_aspp_branch)/parasitics/SS.spef FLAT_SDC=$(CASES)/flat_timing/tight.sdc \
 	  FLAT_REPORT=$(CASE_LOGS)/flat_timing_tight.rpt sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl)
 	$(call fails,flat_timing_partition_missing,$(call flat_timing_command,slow,func,$(filter-out u_branch3,$(FLAT_INSTANCES)),$(CASE_LOGS)/flat_timing_partition_missing.rpt))
+	$(call fails,flat_timing_scan_en_held,env FLAT_TIMED_FROM=scan_en $(call flat_timing_command,slow,shift,$(FLAT_INSTANCES),$(CASE_LOGS)/flat_timing_scan_en_held.rpt))
 
 # slack that the later stages take from each stage's 500 worst endpoints, against its margin
 # $(1) level, $(2) level as the document names it

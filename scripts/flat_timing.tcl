@@ -151,6 +151,38 @@ close $report
 report_checks -path_delay $min_max -group_path_count 10 -format full_clock_expanded -digits 1 >> $::env(FLAT_REPORT)
 report_tns -$min_max -digits 1 >> $::env(FLAT_REPORT)
 
+# ports whose paths the mode must time
+# A port that a case value holds starts no path, so its loads would pass unseen.
+set timed_from [expr {[info exists ::env(FLAT_TIMED_FROM)] ? $::env(FLAT_TIMED_FROM) : {}}]
+set timed_summary {}
+foreach name $timed_from {
+    set port [get_ports -quiet $name]
+    if {[llength $port] != 1} {
+        stop "no port $name"
+    }
+    set path_ends [find_timing_paths -from $port -path_delay $min_max -group_path_count 1000000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint]
+    if {![llength $path_ends]} {
+        puts "FAIL flat timing: no $check path from $name in $::env(FLAT_MODE) mode"
+        set failed 1
+        continue
+    }
+    set gates 0
+    set from_worst 1e30
+    foreach path_end $path_ends {
+        set from_worst [expr {min($from_worst, [get_property $path_end slack])}]
+        set cell [get_cells -of_objects [get_property $path_end endpoint]]
+        foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+            if {[sta::is_clock $output]} {
+                incr gates
+                break
+            }
+        }
+    }
+    lappend timed_summary "from $name [llength $path_ends] endpoints ($gates on clock gates), worst [format %.1f $from_worst] ps"
+    report_checks -from $port -path_delay $min_max -format full_clock_expanded -digits 1 >> $::env(FLAT_REPORT)
+}
+
 # summary
 set worst_ps [format %.1f [sta::time_sta_ui $worst]]
 set counts {}
@@ -159,6 +191,9 @@ foreach kind [dict keys $kinds] {
 }
 puts "flat timing $::env(FLAT_TOP), $::env(FLAT_CORNER) corner, $::env(FLAT_MODE) mode: $check WNS $worst_ps ps,\
  [sta::endpoint_count] endpoints, $violations violating, unannotated drivers: [join $counts {, }]"
+foreach line $timed_summary {
+    puts "flat timing $::env(FLAT_TOP), $::env(FLAT_CORNER) corner, $::env(FLAT_MODE) mode: $check $line"
+}
 if {$worst < 0} {
     puts "FAIL flat timing: negative $check slack at the $::env(FLAT_CORNER) corner in $::env(FLAT_MODE) mode"
     set failed 1
