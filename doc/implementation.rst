@@ -590,6 +590,10 @@ Repairing the net with ``scan_en`` free after routing put length buffers on func
 took the top's setup from +66 to +11 ps (runs 112 and 116), so the flow keeps ``scan_en`` free
 (``runs/109-second-pass-2.0.rst``).
 
+The flow's functional constraints keep only the hold check of ``scan_en`` itself. Its setup to the
+scan flops and clock gates is timed in the scan capture mode of sign-off and flat timing, at the
+shift period with the scan port budgets (Integration notes, Port timing).
+
 Timing budget
 =============
 

@@ -188,7 +188,7 @@ runs after its sign-off.
      - sign-off's extraction of the top
      - read with the partition's SPEF of the same corner under each of ``u_branch0`` to
        ``u_branch3``, as the flat timing check does (Verification, Flat timing)
-   * - ``aspp_func.sdc``, ``aspp_shift.sdc``
+   * - ``aspp_func.sdc``, ``aspp_shift.sdc``, ``aspp_capture.sdc``
      - the block's port constraints as the chip sees them: ``core_clk`` on its port, ``ctl_clk``
        generated from it on the same port with the paths between the two clocks cut, the port
        budgets counted from the clock edge at the block's pin, the case values of the mode, the
@@ -200,9 +200,9 @@ The budgets in the SDC files are those of Port timing, moved from the block's re
 clock pin by the clock arrival at the reference register that sign-off's constraints choose, at the
 slow corner for maximum delays and at the fast corner for minimum delays. ``ctl_clk`` exists only
 inside the block, so the files give it on the clock port, and each control port is timed only
-against it and every other port only against ``core_clk``. ``scripts/handoff_sdc.py`` writes both
-files from the constraints as the timer writes them for the routed top, and stops on any line it
-does not know.
+against it and every other port only against ``core_clk``. ``scripts/handoff_sdc.py`` writes the
+three files from the constraints as the timer writes them for the routed top, and stops on any
+line it does not know.
 
 ``build/handoff/aspp_branch/`` holds ``aspp_branch.lef``, ``aspp_branch_slow.lib``,
 ``aspp_branch_typical.lib``, ``aspp_branch_fast.lib``, ``aspp_branch.v``, ``aspp_branch_slow.spef``,
@@ -327,7 +327,7 @@ Clocks and ``ctl_phase``
      - period
    * - ``core_clk``
      - port at the middle of the north edge, from the chip's clock controller
-     - 909 ps in functional mode, 10 ns in scan shift
+     - 909 ps in functional mode, 10 ns in scan shift and capture
    * - ``ctl_clk``
      - inside the block, ``core_clk`` through a clock gate enabled in every second cycle
      - 1,818 ps
@@ -439,8 +439,11 @@ every corner, with 5% OCV, 30 ps of setup and 8 ps of hold uncertainty. Minimum 
      -
      - 365
 
-In scan shift, at 100 MHz, every port takes 40% of the 10 ns period in both directions. In
-functional mode ``scan_mode`` and ``scan_en`` must be held low.
+The block is timed in three modes: functional, scan shift and scan capture. In scan shift and
+capture, at 100 MHz with ``scan_mode`` high, every port takes 40% of the 10 ns period in both
+directions. Scan shift holds ``scan_en`` high. In scan capture ``scan_en`` is free, so its paths to
+the ``SE`` pin of every scan flop and the test enable of every clock gate are timed against this
+budget. In functional mode ``scan_mode`` and ``scan_en`` must be held low.
 
 Scan
 ====

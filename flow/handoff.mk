@@ -21,7 +21,7 @@ HANDOFF_TOP := $(HANDOFF)/aspp
 HANDOFF_BRANCH := $(HANDOFF)/aspp_branch
 HANDOFF_FILES := $(HANDOFF_TOP)/aspp.gds $(HANDOFF_TOP)/aspp.lef $(HANDOFF_TOP)/aspp.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/aspp_$(corner).lib $(HANDOFF_TOP)/aspp_$(corner).spef) \
-  $(HANDOFF_TOP)/aspp_func.sdc $(HANDOFF_TOP)/aspp_shift.sdc \
+  $(HANDOFF_TOP)/aspp_func.sdc $(HANDOFF_TOP)/aspp_shift.sdc $(HANDOFF_TOP)/aspp_capture.sdc \
   $(HANDOFF_BRANCH)/aspp_branch.lef $(HANDOFF_BRANCH)/aspp_branch.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BRANCH)/aspp_branch_$(corner).lib $(HANDOFF_BRANCH)/aspp_branch_$(corner).spef)
 
@@ -78,7 +78,9 @@ $(HANDOFF_TOP)/aspp.lef: $(HANDOFF_WORK)/views.done scripts/handoff_lef.py flow/
 # $(1) level, $(2) mode, $(3) corner, $(4) constraints, $(5) settings
 HANDOFF_SDC_func := constraints/func.sdc
 HANDOFF_SDC_shift := constraints/shift.sdc
+HANDOFF_SDC_capture := constraints/shift.sdc
 HANDOFF_MODE_func := SCAN_EN_VALUE=0
+HANDOFF_MODE_capture := SCAN_CAPTURE=1
 HANDOFF_SDC_branch := constraints/aspp_branch.sdc
 
 define handoff_written
@@ -92,6 +94,7 @@ endef
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_written,aspp,func,$(corner),$(HANDOFF_SDC_func),$(HANDOFF_MODE_func))))
 $(foreach corner,slow fast,$(eval $(call handoff_written,aspp,shift,$(corner),$(HANDOFF_SDC_shift),)))
+$(foreach corner,slow fast,$(eval $(call handoff_written,aspp,capture,$(corner),$(HANDOFF_SDC_capture),$(HANDOFF_MODE_capture))))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_written,aspp_branch,func,$(corner),$(HANDOFF_SDC_branch),)))
 
 # The chip's constraints take each maximum budget at the slow corner and each minimum at the fast one.
