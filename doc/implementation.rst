@@ -957,7 +957,7 @@ slack that the repair reached on its own wire estimate at the slow corner. A sta
 endpoint is its slack at that stage less its slack at sign-off, counted on the endpoints that
 sign-off times in the functional mode. The table gives the worst
 loss over the 500 endpoints and, in parentheses, the 90th percentile (``make setup-margins-branch``
-and ``make setup-margins-top``, on run 134 for the partition and run 144 for the top).
+and ``make setup-margins-top``, on the release run 147).
 
 .. list-table::
    :header-rows: 1
@@ -971,25 +971,24 @@ and ``make setup-margins-top``, on run 134 for the partition and run 144 for the
    * - placement, partition
      - 52 ps
      - 55.3 ps
-     - 36.5 (27.5)
-     - 134
+     - 43.5 (29.9)
+     - 147
      - The worst loss of release 2.0's first candidate (46.1 ps, run 131) and a guard of 6 ps, by
        which the loss moves from one build to the next. Routing and extraction take it from the
        worst placed endpoints, most of it on the long weight nets.
    * - clock tree, partition
-     - 10 ps
-     - 26.5 ps
-     - 18.4 (4.2)
-     - 134
-     - The worst loss of run 131 (3.3 ps) and the same guard. With 25 ps the repairs after the
-       tree and after global routing resized about 3,600 cells, most of them up and on paths
-       that met, and sign-off kept 44.4 ps (run 131). These repairs now mend failing paths only.
+     - 25 ps
+     - 18.6 ps
+     - 15.7 (4.8)
+     - 147
+     - The worst loss of run 134 (18.4 ps) and the same guard. The repair mends failing paths
+       only, and the hold buffers that follow it take a few picoseconds of what it reached.
    * - global route, partition
-     - 10 ps
-     - 15.0 ps
-     - 0.5 (-5.8)
-     - 134
-     - The same target as after the clock tree (run 131 lost 0.7 ps). Detailed routing and
+     - 25 ps
+     - 12.5 ps
+     - 5.6 (-4.4)
+     - 147
+     - The same setting as after the clock tree (run 134 lost 0.5 ps). Detailed routing and
        extraction gain slack on most endpoints.
    * - after detailed routing, partition
      - 5 ps
@@ -999,25 +998,25 @@ and ``make setup-margins-top``, on run 134 for the partition and run 144 for the
      - The repair runs on extracted wires, so only fillers and the final extraction follow.
    * - placement, top
      - 150 ps
-     - 74.9 ps
-     - 122.5 (86.8)
-     - 144
+     - 79.3 ps
+     - 121.4 (79.5)
+     - 147
      - Placement sees the planned clock. Its repair stops near 90 ps whatever its target (47,190
        cells against 47,140 with 100 ps, runs 093 and 097), so the target costs few cells. The
        worst loss is on the packer's result registers.
    * - clock tree, top
      - 80 ps
-     - 21.2 ps
-     - 62.0 (26.4)
-     - 144
-     - The tree stage estimates wires as placement does. The worst loss is on the packer's
-       result registers. A target of 100 ps raised the loss with it (113.4
-       ps on ``g_half[1]``) and cost setup at sign-off (run 098).
+     - 37.0 ps
+     - 61.4 (33.3)
+     - 147
+     - The tree stage estimates wires as placement does. The worst loss is on the enable of a
+       crossbar word gate. A target of 100 ps raised the loss with it (113.4 ps on
+       ``g_half[1]``) and cost setup at sign-off (run 098).
    * - global route, top
      - 80 ps
-     - -32.5 ps
-     - 19.5 (-2.2)
-     - 144
+     - -77.4 ps
+     - 50.8 (12.2)
+     - 147
      - Global routing does not repair at the top. Its estimates read worse than extraction, and
        its repair put in about 6,500 cells that the repair on extracted wires does not need
        (runs 091 and 093). The target is the clock tree's setting, and the stage's own slack is
