@@ -75,9 +75,7 @@
       "+test=resets +seed=5",
       "+test=resets +seed=6 +phase=1",
       "+test=resets_done +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=resets_done +seed=8 +phase=1",
-      "+test=one_group",
-      "+test=flush_start +seed=9"
+      "+test=resets_done +seed=8 +phase=1"
     ]
   },
   "spec": "doc/spec.rst",

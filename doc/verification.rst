@@ -26,7 +26,8 @@ Runs
      - register reset values, widths and read-only addresses, jobs queued back to back, a 1x1
        branch among 3x3 branches, rate 18 at the tile edge, conflicting rates 4, 8, 12 and 16,
        all branches in 1x1 mode, 33 passes, refused settings, the interrupt, a status clear around
-       ``DONE``, and three 1x1 branches with one lagging 3x3 branch
+       ``DONE``, three 1x1 branches with one lagging 3x3 branch, and then the jobs of one group
+       (``one_group`` below)
    * - ``channels``
      - 512 channels in ten chunks, pooling over two tiles
    * - ``images``
@@ -40,7 +41,7 @@ Runs
    * - ``flush``
      - a core reset in mid-packet with sources that resume, ``FLUSH``, then a correct job,
        ``START`` with ``FLUSH`` still set, ``START`` during a core reset, a pending ``START``
-       cleared by a core reset
+       cleared by a core reset, and then ``START`` written under ``FLUSH`` (``flush_start`` below)
    * - ``resets`` (two seeds)
      - each reset alone in traffic with an access in the first cycle after release, and
        minimum-length core, control and joint resets at every core cycle from 7 before to 6 after
@@ -48,12 +49,12 @@ Runs
    * - ``resets_done`` (two seeds)
      - realignment of ``ctl_clk`` inside a reset, the same sweep around the last result beat,
        resets at random points, one seed from a random start state
-   * - ``one_group``
+   * - ``one_group``, in the ``modes`` run
      - jobs of one group with branches in both modes and the streams running throughout, two
        passes at ``MODES`` 0x1, 0x3, 0x7, 0x8 and 0xE, and 0x1 with two tiles or two images. Each
        job must give its results, ``DONE`` and ``BUSY`` 0 within 2,500 cycles a group and pass, and a
        core reset ends a job that hangs, so that the next one is judged alone
-   * - ``flush_start``
+   * - ``flush_start``, in the ``flush`` run
      - ``START`` written under ``FLUSH``: kept behind a running job of two groups while the next
        job's beats wait in the queues, with ``FLUSH`` cleared 50 cycles after the running job ends,
        and from idle with empty queues and the job's first beats taken at the two edges after
@@ -61,8 +62,9 @@ Runs
 
 Every run also checks the port rules: no output unknown after reset, AXI4-Lite and AXI4-Stream
 handshake rules, and each port's handshake edges in reset at the cycles the interface manual
-tabulates. The fourteen runs take about 30 s together in Verilator and pass four-state in the
-simulator.
+tabulates. Sign-off allows a bench twelve runs, so ``one_group`` and ``flush_start``, which can
+also be run alone with ``+test=``, end the ``modes`` and ``flush`` runs. The twelve runs take about
+35 s together in Verilator and pass four-state in the simulator.
 
 Figures
 =======

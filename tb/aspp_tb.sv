@@ -2482,12 +2482,18 @@ module aspp_tb;
     power_on();
     case (test_name)
       "workload": test_workload();
-      "modes": test_modes();
+      "modes": begin
+        test_modes();
+        test_one_group();
+      end
       "channels": test_channels();
       "images": test_images();
       "stalls": test_stalls();
       "errors": test_errors();
-      "flush": test_flush();
+      "flush": begin
+        test_flush();
+        test_flush_start();
+      end
       "resets": test_resets(1);
       "resets_done": test_resets(2);
       "bound": test_bound();
