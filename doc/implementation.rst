@@ -957,7 +957,7 @@ slack that the repair reached on its own wire estimate at the slow corner. A sta
 endpoint is its slack at that stage less its slack at sign-off, counted on the endpoints that
 sign-off times in the functional mode. The table gives the worst
 loss over the 500 endpoints and, in parentheses, the 90th percentile (``make setup-margins-branch``
-and ``make setup-margins-top``, on the release run 147).
+and ``make setup-margins-top``, on the release run 148).
 
 .. list-table::
    :header-rows: 1
@@ -972,7 +972,7 @@ and ``make setup-margins-top``, on the release run 147).
      - 52 ps
      - 55.3 ps
      - 43.5 (29.9)
-     - 147
+     - 148
      - The worst loss of release 2.0's first candidate (46.1 ps, run 131) and a guard of 6 ps, by
        which the loss moves from one build to the next. Routing and extraction take it from the
        worst placed endpoints, most of it on the long weight nets.
@@ -980,14 +980,14 @@ and ``make setup-margins-top``, on the release run 147).
      - 25 ps
      - 18.6 ps
      - 15.7 (4.8)
-     - 147
+     - 148
      - The worst loss of run 134 (18.4 ps) and the same guard. The repair mends failing paths
        only, and the hold buffers that follow it take a few picoseconds of what it reached.
    * - global route, partition
      - 25 ps
      - 12.5 ps
      - 5.6 (-4.4)
-     - 147
+     - 148
      - The same setting as after the clock tree (run 134 lost 0.5 ps). Detailed routing and
        extraction gain slack on most endpoints.
    * - after detailed routing, partition
@@ -1000,7 +1000,7 @@ and ``make setup-margins-top``, on the release run 147).
      - 150 ps
      - 79.3 ps
      - 121.4 (79.5)
-     - 147
+     - 148
      - Placement sees the planned clock. Its repair stops near 90 ps whatever its target (47,190
        cells against 47,140 with 100 ps, runs 093 and 097), so the target costs few cells. The
        worst loss is on the packer's result registers.
@@ -1008,7 +1008,7 @@ and ``make setup-margins-top``, on the release run 147).
      - 80 ps
      - 37.0 ps
      - 61.4 (33.3)
-     - 147
+     - 148
      - The tree stage estimates wires as placement does. The worst loss is on the enable of a
        crossbar word gate. A target of 100 ps raised the loss with it (113.4 ps on
        ``g_half[1]``) and cost setup at sign-off (run 098).
@@ -1016,7 +1016,7 @@ and ``make setup-margins-top``, on the release run 147).
      - 80 ps
      - -77.4 ps
      - 50.8 (12.2)
-     - 147
+     - 148
      - Global routing does not repair at the top. Its estimates read worse than extraction, and
        its repair put in about 6,500 cells that the repair on extracted wires does not need
        (runs 091 and 093). The target is the clock tree's setting, and the stage's own slack is

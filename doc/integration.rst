@@ -9,30 +9,35 @@ registers are specified in the interface manual, and the behaviour in the specif
 give what the chip receives and what it must provide at the boundary. Figures name the run in
 ``runs/runs.csv`` that made them. Release 1.1 is commit 4150e54, built and judged by run 078, a
 ``make signoff`` from a clean checkout that rebuilds release 1.0 and applies the ECO of 1.1 to it.
-Release 1.0 is commit b82dd80, run 073. Release 2.0, commit 387f67d, built and judged by run 144,
-replaces release 1.1 as the chip's view of the block (Release 2.0 below). Where a section gives
+Release 1.0 is commit b82dd80, run 073. Release 2.0 is commit 387f67d, run 144. Release 2.1,
+commit e0c8a2f, built and judged by run 148, replaces them as the chip's view of the block (Release
+2.1 below). Where a section gives
 release 1.1's figures, figures of the routed layouts that 1.1's ECO leaves as they were are given
 from run 073.
 
-Release 2.0
+Release 2.1
 ===========
 
-Release 2.0 is commit 387f67d (tag ``release-2.0``), built and judged by run 144, and it is the
-chip's view of the block. It keeps release 1.1's function, ports, outlines and keep-out window, and
-every pin in the place and on the layer that release 1.1's views give, which ``make
-views-against-1.1`` checks against the committed table of 1.1's views
-(``doc/views_release_1.1.tsv``). Earlier candidates were commit 35b693f (run 131), whose top missed
-its power goal, and commit 3c79b33 (run 140), whose top missed the port skew.
+Release 2.1 is commit e0c8a2f (tag ``release-2.1``), built and judged by run 148, and it is the
+chip's view of the block. It keeps release 1.1's ports, outlines and keep-out window, and every pin
+in the place and on the layer that release 1.1's views give, which ``make views-against-1.1``
+checks against the committed table of 1.1's views (``doc/views_release_1.1.tsv``). Against release
+2.0 (commit 387f67d, run 144) it changes the function in two places that software can see:
 
-Against release 1.1, the LEFs are unchanged in outline, window, supply and pins. The Liberty models,
-netlists, SPEF and GDS are rewritten from new layouts: each tile bank has 32 more registers at its
-pins, both levels carry spare cells with their flops off the clock, the top carries the revision
-field's tie cells, and the top has about 5,900 fewer placed cells. The top's timing models are
-written from both levels' routed netlists and extraction, one corner a session, rather than from
-the partition's models. The clock reaches the block's registers later than in release 1.1, because
-each partition's clock pin is delayed until the partition's registers meet the top's mean, and the
-chip balances ``core_clk`` against this insertion delay, the top's mean register arrival as
-sign-off reports it (run 144):
+- A job of one group with branches in both modes runs to its end (Specification, Sequencing).
+  Release 2.0 hung after the job's first pass.
+- A ``START`` written while ``FLUSH`` is 1 loses no beat of its job (Interface manual, Jobs).
+  Release 2.0 dropped the beats taken before the core took the request.
+
+The hand-off constraints add a scan capture mode (``aspp_capture.sdc``), in which ``scan_en`` is
+timed like every other port against 40% of the 10 ns shift period. The LEFs are unchanged. The
+Liberty models, netlists, SPEF and GDS are rewritten from new layouts of both levels. Against
+release 1.1, each tile bank has 32 more registers at its pins, both levels carry spare cells with
+their flops off the clock, and the top carries the revision field's tie cells. The top's
+timing models are written from both levels' routed netlists and extraction, one corner a session,
+and each partition's clock pin is delayed until the partition's registers meet the top's mean. The
+chip balances ``core_clk`` against the block's insertion delay, the top's mean register arrival as
+sign-off reports it (run 148; release 2.0, run 144, in parentheses):
 
 .. list-table::
    :header-rows: 1
@@ -42,18 +47,18 @@ sign-off reports it (run 144):
      - typical (ps)
      - fast (ps)
    * - ``core_clk``
-     - 421.0 (1.1: 390)
-     - 302.9 (275)
-     - 235.5 (211)
+     - 483.4 (421.0)
+     - 345.1 (302.9)
+     - 266.8 (235.5)
    * - ``ctl_clk``
-     - 394.6 (413)
-     - 278.7 (290)
-     - 213.2 (221)
+     - 461.5 (394.6)
+     - 325.6 (278.7)
+     - 248.9 (213.2)
 
-Every port register lies within 32.7 ps of the mean at the slow corner (1.1: 23.9 ps). Flat on
-sign-off's extraction, the mean arrival of every register of the block is 429.8, 307.6 and 238.4 ps at the slow,
-typical and fast corners (release 1.1: 384.5, 273.5 and 211.2 ps). The port constraints are written
-from the new layouts in the same way as for 1.1.
+Every port register lies within 43.1 ps of the mean at the slow corner (release 2.0: 32.7 ps).
+Flat on sign-off's extraction, the mean arrival of every register of the block is 476.9, 340.6 and 263.7 ps at
+the slow, typical and fast corners (release 2.0: 429.8, 307.6 and 238.4 ps, release 1.1: 384.5,
+273.5 and 211.2 ps).
 
 Spare cells
 -----------

@@ -139,3 +139,7 @@ run,date,rtl,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,recor
 142,2026-12-25,9ca52fd with the clock ECO after routing (registers moved bare),aspp,GDS; 10 moves; top sign-off port skew passes and clock slew fails (117.9 ps at the crossbar word register of chain 45 joined bare to its gate output 150 um away),,,,,,,,132-third-pass-2.0.rst
 143,2026-12-25,9ca52fd with the clock ECO and a BUFx4f beside far registers,aspp,GDS; 16 moves; top sign-off slack clocks electrical pass (setup +33.3 ps hold +6.6 ps port skew 32.7 ps clock slew 41.9 ps),33.3,0,6.6,,,,,132-third-pass-2.0.rst
 144,2026-12-25,387f67d (release 2.0),both,make signoff from a clean clone with --record: SIGNOFF PASS aspp_branch (27 checks; setup +29.7 ps hold +5.5 ps 31179 cells 35.479 mW IR 0.40%); SIGNOFF PASS aspp (29 checks; power 243.84 mW; 47260 placed cells; setup +33.3 ps hold +6.6 ps port skew 32.7 ps IR 1.37%); own checks: flat timing passes (setup +29.7 hold +7.5 and +9.2 in shift); RC correlation 52.5% and 54.0%; top setup margins open; block mean clock arrival 429.8 ps at the slow corner,33.3,0,6.6,,0,47260,6863.1,132-third-pass-2.0.rst
+145,2026-12-25,2da5dad (partition margin after the tree and global routing 25 ps),aspp_branch,GDS; sign-off slack clocks electrical pass (setup +22.7 ps hold +7.0 ps); margins 52 25 25 ps with 55.3 18.6 12.5 reached against 43.5 15.7 5.6 lost; capture mode from scan_en to 4001 flops and 78 clock gates,22.7,0,7.0,,,31177,4446.3,145-release-2.1.rst
+146,2026-12-25,42442fd (mended tap fetch and flush; run 145 partition),aspp,GDS; sign-off slack clocks electrical size pass (setup +28.8 ps hold +7.6 ps port skew 43.1 ps); capture mode slack passes,28.8,0,7.6,,,48143,6923.4,145-release-2.1.rst
+147,2026-12-25,af2b7b4,both,make signoff from a clean clone with --record: SIGNOFF PASS aspp_branch; SIGNOFF FAIL aspp on the design check alone (bench/runs: 14 runs at most 12); the new tests moved into the modes and flush runs,28.8,0,7.6,,0,48143,6923.4,145-release-2.1.rst
+148,2026-12-25,e0c8a2f (release 2.1),both,make signoff from a clean clone with --record: SIGNOFF PASS aspp_branch (26 checks; setup +22.7 ps hold +7.0 ps 31177 cells 35.485 mW IR 0.38%); SIGNOFF PASS aspp (28 checks; power 244.09 mW; 48143 placed cells; setup +28.8 ps hold +7.6 ps port skew 43.1 ps IR 1.36%); capture mode timed at both levels; own checks: flat timing passes in every mode (setup +22.7 hold +5.3 and +3.7 in shift and +5.3 in capture); RC correlation 53.3% and 54.0%; top setup margins open; view check open (csr_rready 52.0 ps pessimistic); block mean clock arrival 476.9 ps at the slow corner,28.8,0,7.6,,0,48143,6923.4,145-release-2.1.rst

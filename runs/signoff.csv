@@ -2,33 +2,33 @@ name,figure,value
 aspp,bench_channel_cycles,144
 aspp,bench_conflict_stall_percent,0
 aspp,bench_image_hold_cycles,0
-aspp,cell_area_um2,6863.08
+aspp,cell_area_um2,6923.39
 aspp,core_area_um2,87275.9
 aspp,die_area_um2,88532.9
 aspp,excepted_endpoints,0
 aspp,exceptions,4
-aspp,hold_slack_ns,0.006552
+aspp,hold_slack_ns,0.007576
 aspp,period_ns,0.909
-aspp,power_mw,243.835
-aspp,setup_slack_ns,0.033278
-aspp,synth_cells,26817
-aspp,timed_endpoints,35434
-aspp,wire_length_um,629177
+aspp,power_mw,244.087
+aspp,setup_slack_ns,0.028784
+aspp,synth_cells,26733
+aspp,timed_endpoints,61029
+aspp,wire_length_um,635503
 aspp_branch,bench_channel_cycles,144
 aspp_branch,bench_conflict_stall_percent,0
 aspp_branch,bench_image_hold_cycles,0
-aspp_branch,cell_area_um2,4445.18
+aspp_branch,cell_area_um2,4446.33
 aspp_branch,core_area_um2,13164
 aspp_branch,die_area_um2,13610.1
 aspp_branch,excepted_endpoints,0
 aspp_branch,exceptions,4
-aspp_branch,hold_slack_ns,0.005506
+aspp_branch,hold_slack_ns,0.007019
 aspp_branch,period_ns,0.909
-aspp_branch,power_mw,35.4794
-aspp_branch,setup_slack_ns,0.029727
+aspp_branch,power_mw,35.4855
+aspp_branch,setup_slack_ns,0.022678
 aspp_branch,synth_cells,26906
-aspp_branch,timed_endpoints,17410
-aspp_branch,wire_length_um,201645
+aspp_branch,timed_endpoints,30194
+aspp_branch,wire_length_um,201909
 aspp_branch_eco,bench_channel_cycles,144
 aspp_branch_eco,bench_conflict_stall_percent,0
 aspp_branch_eco,bench_image_hold_cycles,0

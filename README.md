@@ -4,52 +4,56 @@ Gandia-ASPP is the atrous spatial pyramid pooling engine of an automotive segmen
 
 ![aspp after placement](runs/pictures/aspp_placed.png)
 
-*`aspp` after placement, 325.9 x 271.6 um, run 144 (release 2.0, commit 387f67d): the four
+*`aspp` after placement, 325.9 x 271.6 um, run 148 (release 2.1, commit e0c8a2f): the four
 partitions in a 2x2 block with 11.88 um channels, eight tile banks at the band's west end, eight in
 the east column above the keep-out, the pool SRAM at the band's east end, and every pin in release
 1.1's place.*
 
 ## Released view
 
-Release 2.0 (commit 387f67d, tag `release-2.0`) is the chip's view of the block. Its release run
-(run 144, `make signoff` from a clean clone with `--record`) gave SIGNOFF PASS at both levels. On
-its build `signoff run signoff/NAME.toml --release` gave SIGNOFF PASS at both levels, and the DRC
-check passed on four further `--seed` draws at each level (Release 2.0, Release procedure). Every target of release 1.1 holds,
-and so do 2.0's own: power 243.84 mW against 246.2, 47,260 placed cells against 48,176, the spare
-and revision checks. Three of the project's own checks stay open, as the first two were in release
-1.1: the RC correlation, the top's setup margins and the block's mean clock arrival (Status), so
-the block is not signed off by the specification's definition. Releases 1.1 (commit 4150e54) and
-1.0 (commit b82dd80) are described below.
+Release 2.1 (commit e0c8a2f, tag `release-2.1`) is the chip's view of the block. It mends two
+faults of release 2.0's function, times `scan_en` in a scan capture mode, and holds each setup
+margin to the loss after it again (Release 2.1). Its release run (run 148, `make signoff` from a
+clean clone with `--record`) gave SIGNOFF PASS at both levels, and on its build `signoff run
+signoff/NAME.toml --release` gave SIGNOFF PASS at both levels (28 and 30 checks). DRC on four further `--seed` draws at each level: the partition passes at seeds 1 to 3, and the rest were running when this was written. Every target of release
+1.1 holds, and so do 2.0's own: power 244.09 mW against 246.2, 48,143 placed cells against 48,176,
+the spare and revision checks. Four of the project's own checks stay open (Status): the RC
+correlation and the top's setup margins, as in releases 1.1 and 2.0, the block's mean clock
+arrival, which rose from 2.0's 429.8 ps to 476.9 ps, and the view check, which reads the top's
+`csr_rready` 52.0 ps pessimistic in hold at the slow corner against a 50 ps tolerance. The block is
+therefore not signed off by the specification's definition. Releases 2.0 (commit 387f67d), 1.1
+(commit 4150e54) and 1.0 (commit b82dd80) are described below.
 
 ## Targets and results
 
-Figures of release 2.0 in this table are from run 144 (commit 387f67d) and those of release 1.1
-from run 078, each a `make signoff` from a clean clone with `--record`. Run numbers refer to
-`runs/runs.csv`. `runs/signoff-2.0.txt` holds excerpts of the reports, and `runs/080-floorplan-2.0.rst`,
-`runs/109-second-pass-2.0.rst` and `runs/132-third-pass-2.0.rst` record release 2.0's three passes.
+Figures of release 2.1 in this table are from run 148 (commit e0c8a2f) and those of release 2.0
+from run 144, each a `make signoff` from a clean clone with `--record`. Run numbers refer to
+`runs/runs.csv`. `runs/signoff-2.1.txt` and `runs/signoff-2.0.txt` hold excerpts of the reports, `runs/145-release-2.1.rst`
+records release 2.1, and `runs/080-floorplan-2.0.rst`, `runs/109-second-pass-2.0.rst` and
+`runs/132-third-pass-2.0.rst` record release 2.0's three passes.
 
-| target | specification | `aspp_branch` 2.0 (1.1) | `aspp` 2.0 (1.1) |
+| target | specification | `aspp_branch` 2.1 (2.0) | `aspp` 2.1 (2.0) |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 27 checks (PASS) | PASS, 29 checks (PASS) |
-| setup, extracted, slow corner, 5% OCV | slack >= 0 | +29.7 ps (+27.0) | +33.3 ps (+13.7) |
-| hold, extracted, every corner and mode | slack >= 0 | +5.5 ps (+6.1) | +6.6 ps (+7.0) |
-| flat timing across the levels, both modes | slack >= 0 | | setup +29.7 ps, hold +7.5 ps, +9.2 ps in shift (+9.5, +6.9, +3.7) |
-| placed cells besides taps | at most 48,176 at the top (corrected from 40,400) | 31,179 (32,704) | 47,260 (53,128) |
-| power on the bench's workload | not above 1.1's 246.2 mW | 35.48 mW (35.87) | 243.84 mW (246.2) |
+| sign-off verdict | SIGNOFF PASS | PASS, 26 checks; 28 with `--release` (PASS) | PASS, 28 checks; 30 with `--release` (PASS) |
+| setup, extracted, slow corner, 5% OCV | slack >= 0 | +22.7 ps (+29.7) | +28.8 ps (+33.3) |
+| hold, extracted, every corner and mode | slack >= 0 | +7.0 ps (+5.5) | +7.6 ps (+6.6) |
+| flat timing across the levels, every mode | slack >= 0 | | setup +22.7 ps, hold +5.3 ps, +3.7 ps in shift; capture: `scan_en` to 23,881 endpoints, setup +3,903.9 ps, hold +98.9 ps (2.0: +29.7, +7.5, +9.2, capture not timed) |
+| placed cells besides taps | at most 48,176 at the top | 31,177 (31,179) | 48,143 (47,260) |
+| power on the bench's workload | not above 1.1's 246.2 mW | 35.49 mW (35.48) | 244.09 mW (243.84) |
 | throughput, bench `channel_cycles` | at most 144 | 144 | 144 |
-| static IR drop | 0.5% partition, 1.5% top | 0.40% (0.34%) | 1.37% VDD, 1.18% VSS (1.37%, 1.16%) |
+| static IR drop | 0.5% partition, 1.5% top | 0.38% (0.40%) | 1.36% VDD, 1.18% VSS (1.37%, 1.18%) |
 | DRC, LVS, routing | no class beyond a stock block's | 0, clean, 0 | 0, clean, 0 |
-| SLVT share of cells | at most 32% | 20.8% (21.9%) | 7.1% (6.1%) |
-| hold buffers | at most 10% of cell area | 2.0% (2.9%) | 3.7% (7.0%) |
-| port skew, slow corner | within 5% of the period (45.45 ps) | 6.6 ps | 32.7 ps (23.9) |
-| setup margins cover later losses | on the 500 worst endpoints, each stage's reached margin | covered: 55.3, 26.5, 15.0 ps reached against 36.5, 18.4, 0.5 ps lost | open: placement 74.9 against 122.5 ps, tree 21.2 against 62.0 ps, global route -32.5 against 19.5 ps (1.1: 143.0 and 108.5 ps against 100 and 80, open) |
-| block's mean register clock arrival, slow corner | at most 1.1's 390 ps (flat: 384.5) | | 429.8 ps: open (run 131: 452.0) |
+| SLVT share of cells | at most 32% | 20.8% (20.8%) | 7.2% (7.1%) |
+| hold buffers | at most 10% of cell area | 2.0% (2.0%) | 4.5% (3.7%) |
+| port skew, slow corner | within 5% of the period (45.45 ps) | 7.7 ps (6.6) | 43.1 ps (32.7) |
+| setup margins cover later losses | on the 500 worst endpoints, each stage's written margin and the slack its repair reached | covered: margins 52, 25, 25 ps, reached 55.3, 18.6, 12.5 ps, lost 43.5, 15.7, 5.6 ps (2.0: tree margin 10 ps against 18.4 lost) | open: margins 150, 80, 80 ps cover 121.4, 61.4, 50.8 ps lost, repair reached 79.3, 37.0, -77.4 ps (2.0: 74.9, 21.2, -32.5 reached against 122.5, 62.0, 19.5) |
+| block's mean register clock arrival, slow corner | at most 1.1's 390 ps (flat: 384.5) | | 476.9 ps: open (2.0: 429.8) |
 | pins, outlines and keep-out window of release 1.1 | unchanged | unchanged, 407 pins | unchanged, 879 pins |
-| global-route and extracted capacitance | within 10% on 90% of nets over 10 um | 52.5%: open (53.1%) | 54.0%: open (53.5%) |
-| hand-off views against flat timing | own tolerance, +10/-50 ps | within it at every corner | within it at every corner: up to 5.0 ps optimistic, 49.7 ps pessimistic (1.1: slow corner missed in hold on three ports) |
+| global-route and extracted capacitance | within 10% on 90% of nets over 10 um | 53.3%: open (52.5%) | 54.0%: open (54.0%) |
+| hand-off views against flat timing | own tolerance, +10/-50 ps | within it at every corner | open: `csr_rready` 52.0 ps pessimistic in hold at the slow corner, the rest within it (up to 7.6 ps optimistic); 2.0: within it |
 | spare cells | about 1%, tied, unloaded, out of the chains, flops off the clock | 336, checked | 400, checked |
 | revision field from tie cells | each bit on its own tie cell beside one of the other value | | 8 bits on their named cells, checked |
-| scan chains, shift simulation | at most 500 flops, within 10% | 10 of 400 and 401 | 16 of 470 and 471; all 56 shift |
+| scan chains, shift simulation | at most 500 flops, within 10% | 10 of 400 and 401 | 16 of 471 and 472; all 56 shift |
 | mutants, coverage | 90% coverage | 90% and 95% of mutants, 100% and 100% | 93.3% and 95%, 99.8% and 99.4% |
 | channels between partitions | at most 12 um | | 11.88 um both ways |
 
@@ -57,6 +61,63 @@ The SRAMs have typical timing views only, and their power for IR analysis is the
 estimate, so every figure that involves them is an estimate. The top's IR drop assumes the chip's
 supply bumps at 43.2 um. At twice that pitch it read 4.48% on VDD and 3.70% on VSS (run 067, on an
 earlier layout), a weakness against a coarser bump plan.
+
+## Release 2.1
+
+Release 2.1 reworks release 2.0 on new layouts of both levels. What it changes:
+
+- A job of one group with branches in both modes no longer hangs after its first pass. The top
+  keeps a flag for each branch and weight half that stands in for the partition's `seq_half_full`
+  once the branch has started the chunk, until all four have started it (Specification,
+  Sequencing). The bench's `modes` run ends with seven such jobs, and on release 2.0's RTL it fails
+  on all seven (`hangs, 128 of 257 results beats in 8000 cycles`).
+- A `START` written while `FLUSH` is 1 loses no beat of its job: the flush's drop is gated by the
+  kept and presented `START` requests as well as `BUSY` (Interface manual, Jobs). The bench's
+  `flush` run ends with a `START` kept behind a running job and one from idle, and on release 2.0's
+  RTL both jobs hang (`129 of 258` and `0 of 129 results beats`). The sign-off command allows a
+  bench twelve runs, so the new tests end these two runs rather than standing as runs of their own
+  (run 147).
+- Both levels time a scan capture mode, the shift constraints with `scan_en` free, in sign-off,
+  flat timing and the hand-off constraints. No mode timed `scan_en` before.
+- The setup-margin check holds each stage's loss to the written margin, the flow's setting, as
+  well as to the slack that its repair reached, and fails on a bad case of each. The partition's
+  margin after the tree and global routing is 25 ps, which covers the tree's loss (15.7 ps; run
+  134 lost 18.4 ps against the 10 ps that release 2.0 set).
+- Nine sentences of the specification and the interface manual are corrected, and the plan's
+  changes are reviewed (`doc/design_review.rst`, Release 2.0 rework).
+
+`runs/145-release-2.1.rst` records the runs. The release procedure is that of release 2.0, on
+commit e0c8a2f:
+
+```
+git checkout e0c8a2f    # release-2.1
+make signoff NUM_CORES=8 SIGNOFF_RUN_ARGS=--record
+signoff run signoff/aspp_branch.toml --release --out build/signoff-release/aspp_branch
+signoff run signoff/aspp.toml --release --out build/signoff-release/aspp
+signoff run signoff/NAME.toml --only drc --seed N --out build/signoff-drc/NAME-N    # N = 1 to 4
+```
+
+| | `aspp_branch` | `aspp` |
+|---|---|---|
+| verdict, run 148 | SIGNOFF PASS, 26 checks | SIGNOFF PASS, 28 checks |
+| verdict with `--release`, run 148's build | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks |
+| DRC on four further draws | pass at seeds 1 to 3, seed 4 running | seeds 1 to 4 running |
+| setup, hold, port skew | +22.7 ps, +7.0 ps, 7.7 ps | +28.8 ps, +7.6 ps, 43.1 ps |
+| capture mode, setup and hold | +4,832.9 ps, +7.0 ps | +3,890.2 ps, +7.6 ps |
+| flat timing (own check) | | setup +22.7 ps, hold +5.3 ps, +3.7 ps in shift, +5.3 ps in capture |
+| placed cells, power | 31,177, 35.485 mW | 48,143 against 48,176, 244.09 mW against 246.2 |
+| power by kind: clock, sequential, combinational, macros (mW) | 1.187, 2.925, 6.903, 24.470 | 2.954, 2.939, 6.220, 231.975 with the partitions |
+| mean register clock arrival, slow, typical, fast | | 476.9, 340.6, 263.7 ps (2.0: 429.8, 307.6, 238.4) |
+| setup margins (own check) | covered | open: the repairs do not reach the written margins |
+| RC correlation (own check) | 53.3% within 10% (90% needed) | 54.0% |
+| views against release 1.1, view check (own checks) | pass, pass | pass; view check open (`csr_rready`) |
+| spare and revision checks (own checks) | pass | pass |
+
+`make signoff` on run 148 failed only on the items open in `signoff/pending`: the RC correlation
+at both levels, the top's setup margins and the view check. The block's mean clock arrival is
+listed there too (`make clock-arrivals`, picture `runs/pictures/clock_arrival_run148.png`). The
+lock check had no lock to compare in the release clone's place during `make signoff`, and compared
+it in the `--release` runs. CI (`.ci/run` with an empty HOME) passed on e0c8a2f in 18.4 minutes.
 
 ## Release 2.0
 
@@ -246,19 +307,20 @@ levels on that build (run 074). It has the same three own checks open.
 
 Closed: the RTL of both levels at full size, the outline 325.944 x 271.62 um fixed at RTL freeze,
 the specification, interface manual and design reviews, the reference model and testbench,
-coverage and mutants at both levels, releases 1.0, 1.1 and 2.0 signed off by the sign-off command.
-In release 2.0's release run (run 144, commit 387f67d) both levels gave SIGNOFF PASS, with the
-top's power and placed-cell goals met, and on that build the project's flat timing, the scan shift
-of all 56 chains, the reset outputs, the floorplan and scan targets, the partition's setup margins,
-the cell accounting, the view check at every corner, the check against release 1.1's views, the
-spare-cell check and the revision-field check pass. The `--release` runs gave SIGNOFF PASS at
-both levels.
+coverage and mutants at both levels, releases 1.0, 1.1, 2.0 and 2.1 signed off by the sign-off
+command. In release 2.1's release run (run 148, commit e0c8a2f) both levels gave SIGNOFF PASS, with
+the top's power and placed-cell goals met and the capture mode timed, and on that build the
+project's flat timing in every mode, the scan shift of all 56 chains, the reset outputs, the
+floorplan and scan targets, the partition's setup margins, the cell accounting, the check against
+release 1.1's views, the spare-cell check and the revision-field check pass. The `--release` runs gave SIGNOFF PASS at both levels.
 
-Open, each in `signoff/pending` with its figures from run 144: the top's setup margins and the RC
-correlation at both levels, as in release 1.1, and the block's mean clock arrival (429.8 ps at the
-slow corner against release 1.1's 384.5), after four tree designs; the integration notes give the
-chip the insertion delay to balance against. CI (`.ci/run` with an empty HOME) passed on 46758a9 in 14.0 minutes; the
-figures in this file come from the runs named with them.
+Open, each in `signoff/pending` with its figures from run 148: the top's setup margins, whose
+repairs do not reach the written margins, and the RC correlation at both levels, as in releases
+1.1 and 2.0; the block's mean clock arrival (476.9 ps at the slow corner against release 1.1's
+384.5, and 429.8 in release 2.0), for which the integration notes give the chip the insertion
+delay to balance against; and the view check, whose top model reads `csr_rready` 52.0 ps
+pessimistic in hold at the slow corner against the check's 50 ps tolerance, as release 1.1's did
+(52.8 ps). The figures in this file come from the runs named with them.
 
 ## Tools
 
