@@ -663,14 +663,12 @@ specification gives for IR analysis, so the SRAM part (187.7 mW of the total) is
 Estimates and open items
 ========================
 
-Both ECO configurations of release 1.1 give SIGNOFF PASS on run 078. The top meets setup with
-13.7 ps in hand at the slow corner and hold with 7.0 ps at the fast corner in scan shift, and the
-partition with 27.0 ps and 6.1 ps. Flat timing across the levels gives +9.5 ps setup at the slow
-corner in functional mode, and +6.9 ps hold at the fast corner in functional mode and +3.7 ps in
-scan shift. Release 1.0 gave 13.9 and 6.3 ps at the top, 34.2 and 6.1 ps in the partition and
-+9.6 ps flat setup (run 073). The block is still not signed off by the specification's definition,
-because three of the project's own checks fail on both releases. ``signoff/pending`` lists them
-with their figures.
+Release 2.1 gives SIGNOFF PASS at both levels on run 148. The top meets setup with 28.8 ps in hand
+at the slow corner and hold with 7.6 ps, and the partition with 22.7 ps and 7.0 ps. Flat timing
+across the levels gives +22.7 ps setup at the slow corner in functional mode, and +5.3 ps hold at
+the fast corner in functional mode, +3.7 ps in scan shift and +5.3 ps in scan capture. The block is
+still not signed off by the specification's definition, because four of the project's own checks
+fail. ``signoff/pending`` lists them with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -679,18 +677,25 @@ with their figures.
      - figure
      - run
    * - correlation of the global-route estimate with extraction (open)
-     - 53.1% of the partition's and 53.5% of the top's nets over 10 um within 10%, against 90%
-     - 078
-   * - the top's setup margins for placement and the clock tree (open)
-     - 100 ps against 143.0 ps lost and 80 ps against 108.5 ps, on the crossbar words of the upper
-       half (``g_half[1]``). The stages before routing are those of release 1.0
-     - 078
+     - 53.3% of the partition's and 54.0% of the top's nets over 10 um within 10%, against 90%
+     - 148
+   * - the top's setup margins (open)
+     - the written margins of 150, 80 and 80 ps cover the losses after placement, the clock tree
+       and global routing (121.4, 61.4 and 50.8 ps), but the repairs reach only 79.3, 37.0 and
+       -77.4 ps
+     - 148
+   * - the block's mean register clock arrival (open)
+     - 476.9 ps at the slow corner against release 1.1's 384.5 ps. The chip balances against the
+       insertion delay in Release 2.1 above
+     - 148
    * - the timing models against flat timing of the block (open)
      - outside the view check's tolerance (10 ps optimistic, 50 ps pessimistic) only in hold at the
-       slow corner. The top's ``csr_rready`` reads 52.8 ps pessimistic, and the partition's
-       ``out_data[38]`` and ``out_data[11]`` up to 10.4 ps optimistic, with at least 113.4 ps of
-       flat hold slack
-     - 078
+       slow corner, where the top's ``csr_rready`` reads 52.0 ps pessimistic with 108.2 ps of flat
+       hold slack. About 35 ps of it, at every AXI4-Lite input, is the clock reconvergence credit
+       on the shared ``ctl_clk`` tree that a budget written as a number cannot carry. A probe also
+       found the models' arcs matching a session with the block's derates applied, which, if
+       confirmed, a chip that applies its own derates counts twice, on the pessimistic side
+     - 148
    * - the top's IR drop with bumps at 86.4 um (weakness)
      - 4.48% VDD and 3.70% VSS, against 1.5%
      - 067
