@@ -162,6 +162,9 @@ On run 148's build, each with its own output folder::
   signoff run signoff/aspp_branch.toml --release: SIGNOFF PASS aspp_branch: 28 passed
   signoff run signoff/aspp.toml --release: SIGNOFF PASS aspp: 30 passed
 
+The DRC check on four further ``--seed`` draws passed at each level, on 36 of the partition's 150
+windows and 185 of the top's 924 windows each time.
+
 Flat timing in capture mode, run 148::
 
   flat timing aspp, slow corner, capture mode: setup from scan_en 23881 endpoints (540 on clock gates), worst 3903.9 ps

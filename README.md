@@ -15,7 +15,7 @@ Release 2.1 (commit e0c8a2f, tag `release-2.1`) is the chip's view of the block.
 faults of release 2.0's function, times `scan_en` in a scan capture mode, and holds each setup
 margin to the loss after it again (Release 2.1). Its release run (run 148, `make signoff` from a
 clean clone with `--record`) gave SIGNOFF PASS at both levels, and on its build `signoff run
-signoff/NAME.toml --release` gave SIGNOFF PASS at both levels (28 and 30 checks). DRC on four further `--seed` draws at each level: the partition passes at all four (36 of 150 windows each), and the top at seeds 1 and 2 (185 of 924 windows each), with seeds 3 and 4 running when this was written. Every target of release
+signoff/NAME.toml --release` gave SIGNOFF PASS at both levels (28 and 30 checks). DRC on four further `--seed` draws at each level: the partition passes at all four (36 of 150 windows each), and so does the top (185 of 924 windows each). Every target of release
 1.1 holds, and so do 2.0's own: power 244.09 mW against 246.2, 48,143 placed cells against 48,176,
 the spare and revision checks. Four of the project's own checks stay open (Status): the RC
 correlation and the top's setup margins, as in releases 1.1 and 2.0, the block's mean clock
@@ -101,7 +101,7 @@ signoff run signoff/NAME.toml --only drc --seed N --out build/signoff-drc/NAME-N
 |---|---|---|
 | verdict, run 148 | SIGNOFF PASS, 26 checks | SIGNOFF PASS, 28 checks |
 | verdict with `--release`, run 148's build | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks |
-| DRC on four further draws | pass at all four (36 of 150 windows each) | pass at seeds 1 and 2 (185 of 924 windows each), seeds 3 and 4 running |
+| DRC on four further draws | pass at all four (36 of 150 windows each) | pass at all four (185 of 924 windows each) |
 | setup, hold, port skew | +22.7 ps, +7.0 ps, 7.7 ps | +28.8 ps, +7.6 ps, 43.1 ps |
 | capture mode, setup and hold | +4,832.9 ps, +7.0 ps | +3,890.2 ps, +7.6 ps |
 | flat timing (own check) | | setup +22.7 ps, hold +5.3 ps, +3.7 ps in shift, +5.3 ps in capture |
