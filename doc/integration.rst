@@ -180,9 +180,11 @@ runs after its sign-off.
        ``OVERLAP`` layer (Keep-out)
    * - ``aspp_slow.lib``, ``aspp_typical.lib``, ``aspp_fast.lib``
      - timing models in functional mode, written from the routed netlists of both levels on
-       sign-off's extraction of each corner with propagated clocks, no driving cells and no on-chip
-       variation. The partitions are timed from their own netlists and extraction inside them, as
-       flat timing does, and the block's insertion delay is in every arc
+       sign-off's extraction of each corner with propagated clocks and no driving cells. Their
+       delay arcs carry no on-chip variation, which the chip's derate adds; their setup and hold
+       arcs carry the block's 5% derate (10% on its SRAMs), since a derate in the chip's timing
+       leaves timing checks alone. The partitions are timed from their own netlists and extraction
+       inside them, as flat timing does, and the block's insertion delay is in every arc
      - chip timing at SS (0.63 V, 100 C), TT and FF, with the chip's drivers and loads on the pins
        and the block's 5% derate applied to the model. They keep the setup arcs of ``scan_en`` but
        do not model scan shift
@@ -213,7 +215,8 @@ line it does not know.
 ``aspp_branch_typical.lib``, ``aspp_branch_fast.lib``, ``aspp_branch.v``, ``aspp_branch_slow.spef``,
 ``aspp_branch_typical.spef`` and ``aspp_branch_fast.spef``. These are the views that the top is
 built on, and the chip needs them to time the block in full, with the partition's SPEF under each
-instance.
+instance. Their arcs carry the partition's derates as the top's models carry the top's: none on the
+delay arcs, and the 5% derate (10% on the SRAMs) on the setup and hold arcs.
 
 The SRAM views are not copied. They are the kit's own LEF and Liberty files of fakeram7_256x32 and
 fakeram7_64x256 (top) and fakeram_256x128 (partition), as the chip reads them from its installation

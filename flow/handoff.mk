@@ -61,6 +61,7 @@ $(HANDOFF_WORK)/views.done: $(HANDOFF_WORK)/sig/views
 	  HANDOFF_SPEF=$(abspath $(SIGNOFF_OUT_aspp)/parasitics/$(SPEF_CORNER_$(corner)).spef) \
 	  HANDOFF_PARTITION_SPEF=$(abspath $(SIGNOFF_OUT_aspp_branch)/parasitics/$(SPEF_CORNER_$(corner)).spef) \
 	  SDC_FILE=$(abspath $(SDC_aspp)) TIMING_MODEL=1 HANDOFF_LIBERTY_OUT=$(abspath $(HANDOFF_WORK)/views/aspp_$(corner).lib) \
+	  HANDOFF_PLAIN_OUT=$(abspath $(HANDOFF_WORK)/views/aspp_$(corner)_plain.lib) \
 	  $(LAYOUT_SHELL) flow/scripts/handoff_model.tcl > $(HANDOFF_WORK)/views/aspp_$(corner).log 2>&1 \
 	  || { tail -5 $(HANDOFF_WORK)/views/aspp_$(corner).log; exit 1; } &&) true
 	touch $@
@@ -97,11 +98,39 @@ $(foreach corner,slow fast,$(eval $(call handoff_written,aspp,shift,$(corner),$(
 $(foreach corner,slow fast,$(eval $(call handoff_written,aspp,capture,$(corner),$(HANDOFF_SDC_capture),$(HANDOFF_MODE_capture))))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_written,aspp_branch,func,$(corner),$(HANDOFF_SDC_branch),)))
 
+# clock reconvergence credit of the input budgets, as sign-off's timer gives it on the flat block
+# under the constraints that each session above wrote (scripts/handoff_credit.tcl)
+HANDOFF_CREDIT_NETLISTS_aspp = $(HANDOFF_NETLISTS)
+HANDOFF_CREDIT_NETLISTS_aspp_branch = $(FINAL_NETLIST_aspp_branch)
+HANDOFF_CREDIT_PARTITIONS_aspp = $(foreach instance,$(FLAT_INSTANCES),$(instance)=$(SIGNOFF_OUT_aspp_branch)/parasitics/$(SPEF_CORNER_$(1)).spef)
+HANDOFF_CREDIT_PARTITIONS_aspp_branch =
+HANDOFF_CREDIT_THREADS ?= 4
+
+# $(1) level, $(2) mode, $(3) corner
+define handoff_credit
+$(HANDOFF_WORK)/$(1)_$(2)_$(3).credit_min $(HANDOFF_WORK)/$(1)_$(2)_$(3).credit_max &: $(HANDOFF_WORK)/$(1)_$(2)_$(3).sdc scripts/handoff_credit.tcl
+	env CREDIT_LIBERTY="$$(HANDOFF_LIBERTY_$(3)) $$(HANDOFF_MACRO_LIBS)" CREDIT_NETLISTS="$$(HANDOFF_CREDIT_NETLISTS_$(1))" \
+	  CREDIT_TOP=$(1) CREDIT_SPEF=$(SIGNOFF_OUT_$(1))/parasitics/$(SPEF_CORNER_$(3)).spef \
+	  CREDIT_PARTITIONS="$$(call HANDOFF_CREDIT_PARTITIONS_$(1),$(3))" CREDIT_SDC=$(HANDOFF_WORK)/$(1)_$(2)_$(3).sdc \
+	  CREDIT_OUT_MIN=$(HANDOFF_WORK)/$(1)_$(2)_$(3).credit_min CREDIT_OUT_MAX=$(HANDOFF_WORK)/$(1)_$(2)_$(3).credit_max \
+	  sta -no_init -no_splash -threads $(HANDOFF_CREDIT_THREADS) -exit scripts/handoff_credit.tcl \
+	  > $(HANDOFF_WORK)/$(1)_$(2)_$(3).credit.log 2>&1 || { tail -5 $(HANDOFF_WORK)/$(1)_$(2)_$(3).credit.log; exit 1; }
+	grep "^handoff credit" $(HANDOFF_WORK)/$(1)_$(2)_$(3).credit.log
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_credit,aspp,func,$(corner))))
+$(foreach corner,slow fast,$(eval $(call handoff_credit,aspp,shift,$(corner))))
+$(foreach corner,slow fast,$(eval $(call handoff_credit,aspp,capture,$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_credit,aspp_branch,func,$(corner))))
+
 # The chip's constraints take each maximum budget at the slow corner and each minimum at the fast one.
-$(HANDOFF_TOP)/aspp_%.sdc: $(HANDOFF_WORK)/aspp_%_slow.sdc $(HANDOFF_WORK)/aspp_%_fast.sdc scripts/handoff_sdc.py
+$(HANDOFF_TOP)/aspp_%.sdc: $(HANDOFF_WORK)/aspp_%_slow.sdc $(HANDOFF_WORK)/aspp_%_fast.sdc \
+  $(HANDOFF_WORK)/aspp_%_slow.credit_max $(HANDOFF_WORK)/aspp_%_fast.credit_min scripts/handoff_sdc.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/handoff_sdc.py --max $(HANDOFF_WORK)/aspp_$*_slow.sdc $(HANDOFF_WORK)/aspp_$*_slow.arrivals \
+	  --max-credit $(HANDOFF_WORK)/aspp_$*_slow.credit_max \
 	  --min $(HANDOFF_WORK)/aspp_$*_fast.sdc $(HANDOFF_WORK)/aspp_$*_fast.arrivals \
+	  --min-credit $(HANDOFF_WORK)/aspp_$*_fast.credit_min \
 	  --title "$* mode of aspp at its pins, maximum budgets at the slow corner and minimum at the fast one" --output $@
 
 # netlist, layout and extraction

@@ -32,10 +32,12 @@ $(VIEW_TECH_LEF): $(KIT_TECH_LEF)
 
 # $(1) level, $(2) corner
 define view_timing
-$(VIEW_CHECK)/$(1)_$(2).sdc: $(HANDOFF_WORK)/$(1)_func_$(2).sdc scripts/handoff_sdc.py
+$(VIEW_CHECK)/$(1)_$(2).sdc: $(HANDOFF_WORK)/$(1)_func_$(2).sdc $(HANDOFF_WORK)/$(1)_func_$(2).credit_min scripts/handoff_sdc.py
 	@mkdir -p $$(@D)
 	$$(PYTHON) scripts/handoff_sdc.py --max $(HANDOFF_WORK)/$(1)_func_$(2).sdc $(HANDOFF_WORK)/$(1)_func_$(2).arrivals \
-	  --min $(HANDOFF_WORK)/$(1)_func_$(2).sdc $(HANDOFF_WORK)/$(1)_func_$(2).arrivals --title "$(1) at its pins, $(2) corner" --output $$@
+	  --max-credit $(HANDOFF_WORK)/$(1)_func_$(2).credit_max \
+	  --min $(HANDOFF_WORK)/$(1)_func_$(2).sdc $(HANDOFF_WORK)/$(1)_func_$(2).arrivals \
+	  --min-credit $(HANDOFF_WORK)/$(1)_func_$(2).credit_min --title "$(1) at its pins, $(2) corner" --output $$@
 
 $(VIEW_CHECK)/$(1)_$(2)_model.txt: $(VIEW_CHECK)/$(1)_$(2).sdc $(VIEW_CHECK)/$(1)_view.v $(VIEW_DIR_$(1))/$(1)_$(2).lib scripts/view_timing.tcl
 	env VIEW_LIBERTY="$$(VIEW_LIBS_$(2)) $(VIEW_DIR_$(1))/$(1)_$(2).lib" VIEW_NETLISTS=$(VIEW_CHECK)/$(1)_view.v VIEW_TOP=$(1)_view \
@@ -71,6 +73,14 @@ VIEW_REPORTS := $(foreach level,aspp aspp_branch,$(VIEW_CHECK)/$(level)_lef.txt 
 # $(1) level, $(2) corner, $(3) model report
 view_compare = $(PYTHON) scripts/view_check.py compare --name $(1)/$(2) --model $(3) --flat $(VIEW_CHECK)/$(1)_$(2)_flat.txt \
   --optimism $(VIEW_OPTIMISM_PS) --pessimism $(VIEW_PESSIMISM_PS)
+# Each model against the one that its session wrote with no derates: the delay arcs must equal it
+# and the check arcs differ from it, so that each arc carries the block's derates once.
+# $(1) level, $(2) corner
+MODEL_PLAIN_aspp = $(HANDOFF_WORK)/views/aspp_$(1)_plain.lib
+MODEL_PLAIN_aspp_branch = $(FINAL_VIEWS)/plain/aspp_branch_$(1).lib
+model_arcs = $(PYTHON) scripts/model_arcs.py compare --name $(1)/$(2) --view $(VIEW_DIR_$(1))/$(1)_$(2).lib \
+  --plain $(call MODEL_PLAIN_$(1),$(2))
+
 # $(1) level, $(2) dump
 view_lef = $(PYTHON) scripts/view_check.py lef --design $(1) --dump $(2) --width $(word 1,$(VIEW_SIZE_$(1))) \
   --height $(word 2,$(VIEW_SIZE_$(1))) $(VIEW_LEF_$(1))
@@ -79,13 +89,14 @@ handoff-check: $(VIEW_REPORTS) handoff-check-cases
 	@failed=""; \
 	$(foreach level,aspp aspp_branch,$(call view_lef,$(level),$(VIEW_CHECK)/$(level)_lef.txt) || failed="$$failed $(level)/lef"; \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(call view_compare,$(level),$(corner),$(VIEW_CHECK)/$(level)_$(corner)_model.txt) \
-	    || failed="$$failed $(level)/$(corner)";)) \
+	    || failed="$$failed $(level)/$(corner)"; \
+	    $(call model_arcs,$(level),$(corner)) || failed="$$failed $(level)/$(corner)/arcs";)) \
 	if [ -n "$$failed" ]; then echo "handoff-check: failed:$$failed"; exit 1; fi; \
 	echo "handoff-check: every view agrees with its block"
 
 # bad views: the fast model against the slow corner, a pin moved to another side, the abstract as
-# the writer gives it, whose supply pins hold every layer, and an abstract
-# with the keep-out obstructed
+# the writer gives it, whose supply pins hold every layer, an abstract with the keep-out obstructed,
+# and a partition view whose delay arcs carry the derates
 $(VIEW_CHECK)/aspp_wrong_corner_model.txt: $(VIEW_CHECK)/aspp_slow.sdc $(VIEW_CHECK)/aspp_view.v $(HANDOFF_TOP)/aspp_fast.lib scripts/view_timing.tcl
 	env VIEW_LIBERTY="$(VIEW_LIBS_slow) $(HANDOFF_TOP)/aspp_fast.lib" VIEW_NETLISTS=$(VIEW_CHECK)/aspp_view.v VIEW_TOP=aspp_view \
 	  VIEW_SDC=$< VIEW_PROPAGATE=1 VIEW_CLOCK_PORT=core_clk VIEW_REPORT=$@ \
@@ -106,12 +117,20 @@ $(VIEW_CHECK)/aspp_window_obstructed_lef.txt: $(HANDOFF_WORK)/views.done $(VIEW_
 	env VIEW_TECH_LEF=$(VIEW_TECH_LEF) VIEW_LEF=$(VIEW_CHECK)/aspp_window_obstructed.lef VIEW_DESIGN=aspp VIEW_DUMP=$@ \
 	  $(LAYOUT_SHELL) scripts/view_lef.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 
+# a partition view whose delay arcs are scaled by the late derate, as if written with it
+$(VIEW_CHECK)/aspp_branch_derated_twice.lib: $(HANDOFF_BRANCH)/aspp_branch_slow.lib scripts/model_arcs.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/model_arcs.py scale --view $< --factor 1.05 --output $@
+
 handoff-check-cases: $(VIEW_CHECK)/aspp_wrong_corner_model.txt $(VIEW_CHECK)/aspp_slow_flat.txt \
-  $(VIEW_CHECK)/aspp_moved_pin_lef.txt $(VIEW_CHECK)/aspp_written_lef.txt $(VIEW_CHECK)/aspp_window_obstructed_lef.txt
+  $(VIEW_CHECK)/aspp_moved_pin_lef.txt $(VIEW_CHECK)/aspp_written_lef.txt $(VIEW_CHECK)/aspp_window_obstructed_lef.txt \
+  $(VIEW_CHECK)/aspp_branch_derated_twice.lib
 	$(call fails,view_wrong_corner,$(call view_compare,aspp,slow,$(VIEW_CHECK)/aspp_wrong_corner_model.txt))
 	$(call fails,view_moved_pin,$(call view_lef,aspp,$(VIEW_CHECK)/aspp_moved_pin_lef.txt))
 	$(call fails,view_written_abstract,$(call view_lef,aspp,$(VIEW_CHECK)/aspp_written_lef.txt))
 	$(call fails,view_window_obstructed,$(call view_lef,aspp,$(VIEW_CHECK)/aspp_window_obstructed_lef.txt))
+	$(call fails,model_derated_twice,$(PYTHON) scripts/model_arcs.py compare --name aspp_branch/slow \
+	  --view $(VIEW_CHECK)/aspp_branch_derated_twice.lib --plain $(call MODEL_PLAIN_aspp_branch,slow))
 
 .PHONY: handoff-check-cases
 

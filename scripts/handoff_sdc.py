@@ -42,12 +42,29 @@ def read_arrivals(path):
     return arrivals[0], {name: (early, late) for name, early, late in arrivals[1:]}
 
 
+# clock reconvergence credit of each input port in ps (scripts/handoff_credit.tcl)
+def read_credits(path):
+    credits = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if len(fields) != 2:
+                fail(f"{path}:{number}: unparsed line")
+            credits[fields[0]] = float(fields[1])
+    if not credits:
+        fail(f"{path}: no port")
+    return credits
+
+
 # The constraints as the tool wrote them, every line sorted into its kind. At the chip's side an
 # input budget counts on from the clock at the block's pin and an output budget ends at it, so the
-# reference pin's arrival from the clock pin moves into each budget. Resolved, the arrival counts
-# from the clock's edge, as the block's own timing sees it.
-def read_sdc(path, arrivals_path, bound, resolved):
+# reference pin's arrival from the clock pin moves into each budget. An input budget also takes the
+# clock reconvergence credit that the block's own timing gives its paths from the reference pin's
+# clock: a hold budget starts that much later and a setup budget ends that much earlier. Resolved,
+# the arrival counts from the clock's edge, as the block's own timing sees it, without credits.
+def read_sdc(path, arrivals_path, bound, resolved, credits_path=None):
     (clock_port, port_early, port_late), arrivals = read_arrivals(arrivals_path)
+    credits = read_credits(credits_path) if credits_path else None
     kinds = {"clock": [], "generated": [], "passed": [], "drivers": [], "inside": [], "budgets": []}
     # a command that the writer continues onto the next line is joined to it
     with open(path) as handle:
@@ -79,6 +96,13 @@ def read_sdc(path, arrivals_path, bound, resolved):
             if not resolved:
                 arrival -= port_late if kind == "max" else port_early
             delay = float(value) + arrival if direction == "input" else float(value) - arrival
+            if direction == "input" and credits is not None:
+                port = re.match(r"^\[get_ports \{(\S+)\}\]$", ports)
+                if not port:
+                    fail(f"{path}:{number}: an input budget on more than one port: {ports}")
+                if port[1] not in credits:
+                    fail(f"{path}:{number}: no clock reconvergence credit for {port[1]}")
+                delay += credits[port[1]] if kind == "min" else -credits[port[1]]
             kinds["budgets"].append(f"set_{direction}_delay {delay:.1f} -clock {clock} -{kind} -add_delay {ports}")
         else:
             fail(f"{path}:{number}: unparsed line: {line[:100]}")
@@ -99,9 +123,12 @@ def chip(options, late, early, clock_port):
             f"set_false_path -from [get_clocks {name}] -to [get_clocks {master}]",
         ]
     lines += ["", "# modes, drivers and loads"] + late["passed"] + [line for _, line in late["drivers"]]
-    # The models are written without the block's on-chip variation, which their reader applies.
+    # The models' delay arcs are written without the block's on-chip variation, which their reader
+    # applies; their setup and hold arcs carry it, since a reader's derate leaves timing checks alone
+    # (scripts/model_arcs.py checks both in each model).
     lines += ["", "# on-chip variation"] + [line for line in late["inside"] if re.match(r"^set_timing_derate -(early|late) [0-9.]+$", line)]
-    lines += ["", "# port budgets from the clock at the block's pin"] + late["budgets"] + early["budgets"]
+    lines += ["", "# port budgets from the clock at the block's pin; an input's budget takes the clock",
+              "# reconvergence credit that the block's own timing gives its paths"] + late["budgets"] + early["budgets"]
     return lines
 
 
@@ -116,13 +143,17 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--max", nargs=2, required=True, metavar=("SDC", "ARRIVALS"))
     parser.add_argument("--min", nargs=2, required=True, metavar=("SDC", "ARRIVALS"))
+    parser.add_argument("--max-credit", metavar="CREDITS", help="setup credit of each input port")
+    parser.add_argument("--min-credit", metavar="CREDITS", help="hold credit of each input port")
     parser.add_argument("--resolved", action="store_true", help="keep the block's own clocks, derates and drivers")
     parser.add_argument("--title", required=True)
     parser.add_argument("--output", required=True)
     options = parser.parse_args()
 
-    clock_port, late = read_sdc(*options.max, "max", options.resolved)
-    _, early = read_sdc(*options.min, "min", options.resolved)
+    if not options.resolved and (options.max_credit is None or options.min_credit is None):
+        fail("the chip's constraints need --max-credit and --min-credit")
+    clock_port, late = read_sdc(*options.max, "max", options.resolved, None if options.resolved else options.max_credit)
+    _, early = read_sdc(*options.min, "min", options.resolved, None if options.resolved else options.min_credit)
     for kind in ("clock", "generated", "passed", "drivers", "inside"):
         if sorted(map(str, late[kind])) != sorted(map(str, early[kind])):
             fail(f"the two corners' constraints differ in their {kind} lines")

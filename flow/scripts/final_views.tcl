@@ -41,3 +41,10 @@ close $handle
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
 }
+
+# The view's check arcs carry the constraints' derates, and its delay arcs are written without
+# them. A second view with no derates at all, beside it, lets the hand-off check see that each arc
+# carries them once (scripts/model_arcs.py).
+file mkdir $::env(VIEWS_DIR)/plain
+unset_timing_derate
+write_timing_model -scene $corner $::env(VIEWS_DIR)/plain/$::env(DESIGN_NAME)_$corner.lib

@@ -23,3 +23,9 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 write_timing_model $::env(HANDOFF_LIBERTY_OUT)
+
+# The model's check arcs carry the constraints' derates, and its delay arcs are written without
+# them. A second model with no derates at all lets the hand-off check see that each arc carries
+# them once (scripts/model_arcs.py).
+unset_timing_derate
+write_timing_model $::env(HANDOFF_PLAIN_OUT)
