@@ -1005,22 +1005,23 @@ and ``make setup-margins-top``, on the release run 148).
        cells against 47,140 with 100 ps, runs 093 and 097), so the target costs few cells. The
        worst loss is on the packer's result registers.
    * - clock tree, top
-     - 80 ps
+     - 112 ps
      - 37.0 ps
      - 61.4 (33.3)
      - 148
-     - The tree stage estimates wires as placement does. The worst loss is on the enable of a
-       crossbar word gate. A target of 100 ps raised the loss with it (113.4 ps on
-       ``g_half[1]``) and cost setup at sign-off (run 098).
+     - The worst loss of the tree with named root and trunk cells (105.1 ps, run 157) and the
+       partition's guard of 6 ps. The tree stage estimates wires as placement does. With 80 ps
+       the repair left the packer's result paths, which run 160 um from the pool's mean
+       multiplexers, above its target, and routing took about 100 ps from them.
    * - global route, top
-     - 80 ps
+     - 112 ps
      - -77.4 ps
      - 50.8 (12.2)
      - 148
-     - Global routing does not repair at the top. Its estimates read worse than extraction, and
-       its repair put in about 6,500 cells that the repair on extracted wires does not need
-       (runs 091 and 093). The target is the clock tree's setting, and the stage's own slack is
-       what its estimate reads.
+     - Global routing does not repair at the top. Its repair put in about 6,500 cells that the
+       repair on extracted wires does not need (runs 091 and 093, and 153 on the extraction
+       rules). The target is the clock tree's setting, and the stage's own slack is what its
+       estimate reads.
    * - after detailed routing, top
      - 5 ps
      - none

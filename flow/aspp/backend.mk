@@ -22,7 +22,16 @@ BACKEND_aspp += CTS_SDC_FILE=$(abspath $(SDC_aspp))
 # 570 buffers against 649, and the top's registers come 38.6 ps earlier
 # on the mean at the slow corner (414.4 against 453.0 ps at the tree
 # stage, on run 116's placement).
-BACKEND_aspp += CTS_ARGS="-sink_clustering_enable -sink_clustering_max_diameter 50 -repair_clock_nets -max_slew 45 -max_skew 40"
+# The root and the buffers above the sink clusters are named. Left to pick
+# them, the tree builder took a BUFx16f root and BUFx16f and BUFx24 below
+# it for release 2.0, and a BUFx12 root and a BUFx12 west trunk for 2.1,
+# whose first three stages then took 60 to 80 ps each against 46 to 60,
+# and the whole tree is balanced to its latest branch: the top's registers
+# came 69.6 ps later on the mean at the tree stage (519.2 against 449.6 ps
+# on placement estimates). Named BUFx24 and BUFx16f cells take them to
+# 423.9 ps on 2.1's placement (run 150). The root alone named BUFx24 gave
+# 442.2 ps, and SLVT trunk cells 424.8 ps (runs 149 and 151).
+BACKEND_aspp += CTS_ARGS="-root_buf BUFx24_ASAP7_75t_R -tree_buf {BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R} -sink_clustering_enable -sink_clustering_max_diameter 50 -repair_clock_nets -max_slew 45 -max_skew 40"
 BACKEND_aspp += CTS_EARLY_PIN_COUNT=17
 BACKEND_aspp += CTS_SRAM_LEAD=40
 # The pool SRAM's lead is smaller. Its clock reached it about twice as
@@ -41,15 +50,15 @@ BACKEND_aspp += CTS_LATE_BUFFER=BUFx12f_ASAP7_75t_R
 BACKEND_aspp += CTS_GROUP_BUFFER=BUFx10_ASAP7_75t_R
 
 # repair margins
-# Setup keeps 80 ps after the clock tree. The stages after it took up to
-# 85.7 ps from its 500 worst endpoints (run 097), on the result ports, whose
-# budgets count from a register that sign-off picks again on the routed
-# layout. With 100 ps the loss grew with the margin, to 113.4 ps on the
-# crossbar's east half, and sign-off's setup slack fell from +37.8 to
-# +17.3 ps (run 098), so the margin stays at 80 ps, short of the loss. Hold
-# keeps 6 ps at the fast corner, and repair on extracted wires keeps 5 ps
-# of setup.
-BACKEND_aspp += SETUP_SLACK_MARGIN=80
+# Setup keeps 112 ps after the clock tree: the worst loss of the tree
+# named above, 105.1 ps on the packer's result registers (run 157), and a
+# guard of 6 ps, as in the partition. On that tree the repair with 80 ps
+# leaves those paths, from the pool's mean multiplexers 160 um west of the
+# result registers, with over 130 ps at the tree stage, and routing then
+# takes about 100 ps from them. With 112 ps the loss was 111.4 ps and
+# sign-off's setup +22.6 against +12.2 ps (run 158). Hold keeps 6 ps at the
+# fast corner, and repair on extracted wires keeps 5 ps of setup.
+BACKEND_aspp += SETUP_SLACK_MARGIN=112
 
 # From the clock tree on, repair may swap a cell on a failing path to a
 # faster threshold voltage. The top's cells are about 6% SLVT against the

@@ -241,12 +241,16 @@ for {set round 1} {$round <= 3} {incr round} {
     $clock connect $net
     # A register far from its new net's driver gets a buffer of its own
     # beside it: joined bare, a crossbar word register down the column
-    # read 117.9 ps of clock slew at sign-off (run 142).
+    # read 117.9 ps of clock slew at sign-off (run 142). So does one joined
+    # to a clock gate's output, which the gate drives weakly beside the
+    # root buffer of its branch: a packer register 32 um from its gate read
+    # 98 to 105 ps at the typical corner (runs 150 and 156).
     set driver [[$net getFirstOutput] getInst]
     lassign [$driver getLocation] driver_x driver_y
     lassign [[$clock getInst] getLocation] x y
     if {[[[$clock getInst] getMaster] isSequential] && \
-      [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]] > $::env(CLOCK_ECO_REACH)} {
+      ([ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]] > $::env(CLOCK_ECO_REACH) || \
+       [string match ICG* [[$driver getMaster] getName]])} {
       set pin [get_pins [[$clock getInst] getName]/[[$clock getMTerm] getName]]
       insert_buffer -buffer_cell $::env(CLOCK_ECO_BUFFER) -load_pins $pin -buffer_name clock_eco -net_name clock_eco \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
