@@ -143,3 +143,14 @@ run,date,rtl,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,recor
 146,2026-12-25,42442fd (mended tap fetch and flush; run 145 partition),aspp,GDS; sign-off slack clocks electrical size pass (setup +28.8 ps hold +7.6 ps port skew 43.1 ps); capture mode slack passes,28.8,0,7.6,,,48143,6923.4,145-release-2.1.rst
 147,2026-12-25,af2b7b4,both,make signoff from a clean clone with --record: SIGNOFF PASS aspp_branch; SIGNOFF FAIL aspp on the design check alone (bench/runs: 14 runs at most 12); the new tests moved into the modes and flush runs,28.8,0,7.6,,0,48143,6923.4,145-release-2.1.rst
 148,2026-12-25,e0c8a2f (release 2.1),both,make signoff from a clean clone with --record: SIGNOFF PASS aspp_branch (26 checks; setup +22.7 ps hold +7.0 ps 31177 cells 35.485 mW IR 0.38%); SIGNOFF PASS aspp (28 checks; power 244.09 mW; 48143 placed cells; setup +28.8 ps hold +7.6 ps port skew 43.1 ps IR 1.36%); capture mode timed at both levels; own checks: flat timing passes in every mode (setup +22.7 hold +5.3 and +3.7 in shift and +5.3 in capture); RC correlation 53.3% and 54.0%; top setup margins open; view check open (csr_rready 52.0 ps pessimistic); block mean clock arrival 476.9 ps at the slow corner,28.8,0,7.6,,0,48143,6923.4,145-release-2.1.rst
+149,2026-12-25,dee02fe with the tree's root named BUFx24,aspp,GDS from run 148's placement (flow's figures); top registers' mean at the tree stage 442.2 ps against 519.2; global route -41.6 ps,11.3,0,6.3,,,47308,,149-release-2.2.rst
+150,2026-12-25,as 149 with the trunk named BUFx16f and BUFx24,aspp,GDS; sign-off setup +12.2 ps hold +9.1 ps; clocks fail on a clock slew of 97.9 ps at the typical corner (u_packer.hold_data[11]); tree-stage mean 423.9 ps; global route -12.2 ps,12.2,0,9.1,,,47022,,149-release-2.2.rst
+151,2026-12-25,as 150 with SLVT root and trunk,aspp,GDS (flow's figures); tree-stage mean 424.8 ps; global route -101.4 ps; not kept,0.3,0,2.7,,,47674,,149-release-2.2.rst
+152,2026-12-25,as 150 with estimates on global routes from the extraction rules at both levels,both,GDS; sign-off setup +25.7 and +16.5 ps hold +6.4 and +9.1 ps; block mean arrival 399.0 ps; partition's loss after the tree 20.8 ps over its reached 18.6 ps; top global route -62.2 ps with 20.8 ps lost; view check with the new credit passes at both levels; not kept,16.5,0,9.1,,,47326,,149-release-2.2.rst
+153,2026-12-25,as 152 with the top repairing after global routing on failing paths,aspp,GDS (flow's figures); 6612 cells added at global routing; not kept,-32.4,-66.0,6.7,,,53731,,149-release-2.2.rst
+154,2026-12-25,as 150 with the top's margin after the tree 112 ps,aspp,GDS; sign-off setup +22.6 ps hold +5.8 ps; clocks fail on the clock slew of run 150; losses 120.0 111.6 87.0 ps,22.6,0,5.8,,,47189,,149-release-2.2.rst
+155,2026-12-25,dee02fe with the tree's root named BUFx16f,aspp,GDS (flow's figures); tree-stage mean 459.1 ps; global route -77.0 ps; not kept,-19.5,-132.2,-0.8,,,48463,,149-release-2.2.rst
+156,2026-12-25,as 149 (same layout),aspp,sign-off timing: setup +20.7 ps hold +4.6 ps; clocks fail on port skew 156.1 ps (a crossbar word register) and the clock slew of run 150,20.7,0,4.6,,,47308,,149-release-2.2.rst
+157,2026-12-25,as 150 with the clock ECO's buffer for registers joined to a clock gate's output,aspp,GDS; sign-off setup +12.2 ps hold +7.0 ps; clocks pass; block mean arrival 396.7 288.4 226.4 ps; losses 129.7 105.1 68.0 ps; global route -12.2 ps,12.2,0,7.0,,,47042,,149-release-2.2.rst
+158,2026-12-25,as 157 with the top's margin after the tree 112 ps,aspp,GDS; sign-off setup +22.6 ps hold +5.8 ps; clocks pass; block mean arrival 392.2 284.8 223.4 ps; losses 120.1 111.4 86.9 ps; global route -16.9 ps,22.6,0,5.8,,,47193,,149-release-2.2.rst
+159,2026-12-26,ca060e9 (release 2.2),both,make signoff from a clean clone with --record: SIGNOFF PASS aspp_branch (27 checks; setup +22.7 ps hold +7.0 ps 31177 cells 35.485 mW IR 0.38%); SIGNOFF PASS aspp (29 checks; power 244.22 mW; 47283 placed cells; setup +22.6 ps hold +5.8 ps port skew 31.0 ps IR 1.31%); own checks: flat timing passes in every mode (setup +22.6 hold +5.8 and +9.7 in shift and +5.8 in capture); view check and model arcs pass at both levels (csr_rready -15.5 ps); RC correlation 53.3% and 53.9%; top setup margins open (global route 86.9 ps lost); block mean clock arrival 392.2 ps at the slow corner,22.6,0,5.8,,0,47283,6902.8,149-release-2.2.rst

@@ -2,18 +2,18 @@ name,figure,value
 aspp,bench_channel_cycles,144
 aspp,bench_conflict_stall_percent,0
 aspp,bench_image_hold_cycles,0
-aspp,cell_area_um2,6923.39
+aspp,cell_area_um2,6902.83
 aspp,core_area_um2,87275.9
 aspp,die_area_um2,88532.9
 aspp,excepted_endpoints,0
 aspp,exceptions,4
-aspp,hold_slack_ns,0.007576
+aspp,hold_slack_ns,0.005828
 aspp,period_ns,0.909
-aspp,power_mw,244.087
-aspp,setup_slack_ns,0.028784
+aspp,power_mw,244.223
+aspp,setup_slack_ns,0.022629
 aspp,synth_cells,26733
 aspp,timed_endpoints,61029
-aspp,wire_length_um,635503
+aspp,wire_length_um,629081
 aspp_branch,bench_channel_cycles,144
 aspp_branch,bench_conflict_stall_percent,0
 aspp_branch,bench_image_hold_cycles,0
