@@ -957,7 +957,7 @@ slack that the repair reached on its own wire estimate at the slow corner. A sta
 endpoint is its slack at that stage less its slack at sign-off, counted on the endpoints that
 sign-off times in the functional mode. The table gives the worst
 loss over the 500 endpoints and, in parentheses, the 90th percentile (``make setup-margins-branch``
-and ``make setup-margins-top``, on the release run 148).
+and ``make setup-margins-top``, on the release run 159).
 
 .. list-table::
    :header-rows: 1
@@ -972,7 +972,7 @@ and ``make setup-margins-top``, on the release run 148).
      - 52 ps
      - 55.3 ps
      - 43.5 (29.9)
-     - 148
+     - 159
      - The worst loss of release 2.0's first candidate (46.1 ps, run 131) and a guard of 6 ps, by
        which the loss moves from one build to the next. Routing and extraction take it from the
        worst placed endpoints, most of it on the long weight nets.
@@ -980,14 +980,14 @@ and ``make setup-margins-top``, on the release run 148).
      - 25 ps
      - 18.6 ps
      - 15.7 (4.8)
-     - 148
+     - 159
      - The worst loss of run 134 (18.4 ps) and the same guard. The repair mends failing paths
        only, and the hold buffers that follow it take a few picoseconds of what it reached.
    * - global route, partition
      - 25 ps
      - 12.5 ps
      - 5.6 (-4.4)
-     - 148
+     - 159
      - The same setting as after the clock tree (run 134 lost 0.5 ps). Detailed routing and
        extraction gain slack on most endpoints.
    * - after detailed routing, partition
@@ -999,29 +999,31 @@ and ``make setup-margins-top``, on the release run 148).
    * - placement, top
      - 150 ps
      - 79.3 ps
-     - 121.4 (79.5)
-     - 148
+     - 120.1 (68.0)
+     - 159
      - Placement sees the planned clock. Its repair stops near 90 ps whatever its target (47,190
        cells against 47,140 with 100 ps, runs 093 and 097), so the target costs few cells. The
        worst loss is on the packer's result registers.
    * - clock tree, top
      - 112 ps
-     - 37.0 ps
-     - 61.4 (33.3)
-     - 148
+     - 16.8 ps
+     - 111.4 (24.0)
+     - 159
      - The worst loss of the tree with named root and trunk cells (105.1 ps, run 157) and the
        partition's guard of 6 ps. The tree stage estimates wires as placement does. With 80 ps
        the repair left the packer's result paths, which run 160 um from the pool's mean
        multiplexers, above its target, and routing took about 100 ps from them.
    * - global route, top
      - 112 ps
-     - -77.4 ps
-     - 50.8 (12.2)
-     - 148
+     - -16.9 ps
+     - 86.9 (5.3)
+     - 159
      - Global routing does not repair at the top. Its repair put in about 6,500 cells that the
        repair on extracted wires does not need (runs 091 and 093, and 153 on the extraction
        rules). The target is the clock tree's setting, and the stage's own slack is what its
-       estimate reads.
+       estimate reads. That estimate, on the per-layer table, reads the clock's global routes 43 ps
+       late on the mean against sign-off and 19 to 63 ps from register to register (runs 148 and
+       150), so the stage loses most where it reads a capturing clock late.
    * - after detailed routing, top
      - 5 ps
      - none
@@ -1369,33 +1371,22 @@ keeps. ``runs/075-eco-1.1.rst`` gives the ECO's figures and those of the release
 Open items
 ==========
 
-- Release 2.0 (run 099) misses the top's placed-cell goal (46,864 besides taps and spares against
-  40,000) and its power goal (246.83 against 246.2 mW), and the pin placer moved pins from
-  release 1.1's places. With the pins placed from release 1.1's table (commit ed56421) the top's
-  ``scan_mode`` net stays unbuffered at 610 ps of slew (run 100). ``signoff/pending`` gives each
-  with its reason.
-- The top's clock tree margin (80 ps) is 5.7 ps short of its loss (85.7 ps, run 099). Placement
-  and global routing are covered.
-- The RC correlation check stops on release 2.0's partition (476 drivers without extracted wire),
-  and read 53.1% and 53.5% on release 1.1 against 90% (Wire estimates).
-- The view check finds release 2.0's models outside its tolerance at the slow and typical corners,
-  up to 15.3 ps optimistic in hold (run 099).
+These are release 2.2's (run 159); ``signoff/pending`` gives each with its figures and reason.
 
-- The top's setup margins for placement (100 ps) and the clock tree (80 ps) are smaller than the
-  slack that the later stages take on the worst endpoints (143.0 and 108.3 ps, run 073), which are
-  the crossbar words of the upper half (``g_half[1]``). Four changes were tried (Setup margins), and
-  the one that covered every loss cost setup and hold buffers beyond the specification's limits.
-  The top meets setup at sign-off with 13.9 ps in hand (run 073).
+- The top's setup margins. The written margins of 150, 112 and 112 ps cover the losses after
+  placement, the clock tree and global routing (120.1, 111.4 and 86.9 ps, all on the packer's
+  result registers), but the repairs reach only 79.3, 16.8 and -16.9 ps, and global routing, which
+  does not repair at the top, loses 86.9 ps against release 2.0's 19.5 ps (Setup margins,
+  ``runs/149-release-2.2.rst``). The top meets setup at sign-off with 22.6 ps in hand.
+- The block's mean register clock arrival, 392.2 ps at the slow corner against the target of
+  release 1.1's 390 ps. The tree is balanced to the partitions' latest register, whose view puts it
+  230 ps behind the partition's clock pin.
 - The per-layer RC table is fitted to both levels and loaded at every stage, but its global-route
-  estimate agrees with extraction within 10% on 53.0% of the partition's and 53.5% of the top's
-  nets over 10 um (run 073), against 90% (Wire estimates).
+  estimate agrees with extraction within 10% on 53.3% of the partition's and 53.9% of the top's
+  nets over 10 um, against 90% (Wire estimates). On the top's clock routes it reads 19 to 63 ps
+  late from register to register.
 - The top's IR drop is within its 1.5% share with the chip's bump array at 43.2 um, and far over it
   at 86.4 um: 4.48% on VDD and 3.70% on VSS (run 067, on run 051's layout).
-- The routed top measures 58.1% flat (run 073), above the netlists' 52.1% (run 047), because the
-  flow adds buffers and hold buffers. The specification sets no routed figure, and the outline is
-  fixed from the netlists.
-- The view check finds the hand-off timing models outside its tolerance (10 ps optimistic, 50 ps
-  pessimistic) only in hold at the slow corner (run 073). The top's model of ``csr_rready`` reads
-  52.8 ps pessimistic, against 117.5 ps of flat slack. The partition's models of ``out_data[38]``
-  and ``out_data[11]`` read up to 10.4 ps optimistic, against at least 113.4 ps of flat slack. Every
-  other port, corner and check lies within the tolerance, and the LEF checks pass at both levels.
+- The timing models, which the layout tool's timer writes, read ``csr_rready``'s hold 12.9 ps more
+  cautiously than sign-off's timer, whose delay of an AO221 with two inputs on one net is the
+  slower one (Verification, View check). Every port lies within the view check's tolerance.

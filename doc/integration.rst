@@ -9,56 +9,39 @@ registers are specified in the interface manual, and the behaviour in the specif
 give what the chip receives and what it must provide at the boundary. Figures name the run in
 ``runs/runs.csv`` that made them. Release 1.1 is commit 4150e54, built and judged by run 078, a
 ``make signoff`` from a clean checkout that rebuilds release 1.0 and applies the ECO of 1.1 to it.
-Release 1.0 is commit b82dd80, run 073. Release 2.0 is commit 387f67d, run 144. Release 2.1,
-commit e0c8a2f, built and judged by run 148, replaces them as the chip's view of the block (Release
-2.1 below). Where a section gives
-release 1.1's figures, figures of the routed layouts that 1.1's ECO leaves as they were are given
-from run 073.
+Release 1.0 is commit b82dd80, run 073. Release 2.0 is commit 387f67d, run 144, and release 2.1
+commit e0c8a2f, run 148. Release 2.2, commit ca060e9, built and judged by run 159, replaces them as
+the chip's view of the block (Release 2.2 below). Where a section gives release 1.1's figures,
+figures of the routed layouts that 1.1's ECO leaves as they were are given from run 073.
 
-Release 2.1
+Release 2.2
 ===========
 
-Release 2.1 is commit e0c8a2f (tag ``release-2.1``), built and judged by run 148, and it is the
+Release 2.2 is commit ca060e9 (tag ``release-2.2``), built and judged by run 159, and it is the
 chip's view of the block. It keeps release 1.1's ports, outlines and keep-out window, and every pin
 in the place and on the layer that release 1.1's views give, which ``make views-against-1.1``
-checks against the committed table of 1.1's views (``doc/views_release_1.1.tsv``). Against release
-2.0 (commit 387f67d, run 144) it changes the function in two places that software can see:
+checks against the committed table of 1.1's views (``doc/views_release_1.1.tsv``). Its function is
+release 2.1's (commit e0c8a2f, run 148), which changed two things that software can see against
+release 2.0 (commit 387f67d, run 144):
 
 - A job of one group with branches in both modes runs to its end (Specification, Sequencing).
   Release 2.0 hung after the job's first pass.
 - A ``START`` written while ``FLUSH`` is 1 loses no beat of its job (Interface manual, Jobs).
   Release 2.0 dropped the beats taken before the core took the request.
 
-The hand-off constraints add a scan capture mode (``aspp_capture.sdc``), in which ``scan_en`` is
-timed like every other port against 40% of the 10 ns shift period. The LEFs are unchanged. The
-Liberty models, netlists, SPEF and GDS are rewritten from new layouts of both levels. Against
-release 1.1, each tile bank has 32 more registers at its pins, both levels carry spare cells with
-their flops off the clock, and the top carries the revision field's tie cells. The top's
-timing models are written from both levels' routed netlists and extraction, one corner a session,
-and each partition's clock pin is delayed until the partition's registers meet the top's mean. The
-chip balances ``core_clk`` against the block's insertion delay, the top's mean register arrival as
-sign-off reports it (run 148; release 2.0, run 144, in parentheses):
+Against release 2.1, the partition's layout is the same and the top's is new: its clock tree has
+named root and trunk cells, and the top's insertion delay is 88.5 ps lower at the slow corner
+(Clocks). The hand-off constraints' input budgets take the clock reconvergence credit of the
+block's own timing (Views), which gives the 54 control inputs that reach only the control clock's
+registers 19.8 ps more hold budget and 33.4 ps more setup budget than release 2.1's files. The
+LEFs are unchanged. The top's Liberty models, netlist, SPEF and GDS are rewritten.
 
-.. list-table::
-   :header-rows: 1
-
-   * - clock
-     - slow (ps)
-     - typical (ps)
-     - fast (ps)
-   * - ``core_clk``
-     - 483.4 (421.0)
-     - 345.1 (302.9)
-     - 266.8 (235.5)
-   * - ``ctl_clk``
-     - 461.5 (394.6)
-     - 325.6 (278.7)
-     - 248.9 (213.2)
-
-Every port register lies within 43.1 ps of the mean at the slow corner (release 2.0: 32.7 ps).
-Flat on sign-off's extraction, the mean arrival of every register of the block is 476.9, 340.6 and 263.7 ps at
-the slow, typical and fast corners (release 2.0: 429.8, 307.6 and 238.4 ps, release 1.1: 384.5,
-273.5 and 211.2 ps).
+Against release 1.1, each tile bank has 32 more registers at its pins, both levels carry spare cells
+with their flops off the clock, the top carries the revision field's tie cells, and a scan capture
+mode (``aspp_capture.sdc``) times ``scan_en`` like every other port against 40% of the 10 ns shift
+period. The top's timing models are written from both levels' routed netlists and extraction, one
+corner a session, and each partition's clock pin is delayed until the partition's registers meet the
+top's mean.
 
 Spare cells
 -----------
@@ -205,7 +188,14 @@ runs after its sign-off.
 
 The budgets in the SDC files are those of Port timing, moved from the block's registers to its
 clock pin by the clock arrival at the reference register that sign-off's constraints choose, at the
-slow corner for maximum delays and at the fast corner for minimum delays. ``ctl_clk`` exists only
+slow corner for maximum delays and at the fast corner for minimum delays. An input's budget also
+takes the clock reconvergence credit that the block's own timing gives its paths: the reference
+register's clock shares part of the tree with the registers that the port reaches, and the smallest
+such shared part over the port's registers is credited, added to the minimum delay and taken from
+the maximum (``scripts/handoff_credit.tcl``). With it the chip times each input as the block's
+sign-off does. On release 2.2 only the 54 control inputs that reach registers of the control clock
+alone take a credit, 33.4 ps at the slow corner for setup and 19.8 ps at the fast corner for
+hold. ``ctl_clk`` exists only
 inside the block, so the files give it on the clock port, and each control port is timed only
 against it and every other port only against ``core_clk``. ``scripts/handoff_sdc.py`` writes the
 three files from the constraints as the timer writes them for the routed top, and stops on any
@@ -344,9 +334,10 @@ There is no other clock and no asynchronous crossing apart from the two resets. 
 run during either reset, because both resets are released through synchronisers on it.
 
 The block's tree carries ``core_clk`` from its pin to the registers of both levels. The chip
-balances the pin against its own registers with the insertion delay below, which is the mean
-clock arrival at the registers as sign-off reports it (run 073). Every port register lies within
-23.9 ps of it at the slow corner.
+balances the pin against its own registers with the insertion delay below, the mean clock arrival
+at the top's registers of each clock, flat on sign-off's extraction (``make clock-arrivals``, run
+159; release 2.1, run 148, in parentheses). Every port register lies within 31.0 ps of the
+mean at the slow corner (2.1: 43.1 ps).
 
 .. list-table::
    :header-rows: 1
@@ -356,13 +347,17 @@ clock arrival at the registers as sign-off reports it (run 073). Every port regi
      - typical (ps)
      - fast (ps)
    * - ``core_clk``
-     - 390
-     - 275
-     - 211
+     - 394.9 (483.4)
+     - 286.8 (345.1)
+     - 225.2 (266.8)
    * - ``ctl_clk``
-     - 413
-     - 290
-     - 221
+     - 380.7 (461.5)
+     - 276.9 (325.6)
+     - 217.4 (248.9)
+
+The mean arrival of every register of the block, both levels together, is 392.2, 284.8 and
+223.4 ps at the slow, typical and fast corners (release 2.1: 476.9, 340.6 and 263.7 ps, release
+2.0: 429.8, 307.6 and 238.4 ps, release 1.1: 384.5, 273.5 and 211.2 ps).
 
 The chip drives ``ctl_phase`` from a ``core_clk`` register, high in every cycle that ends with an
 edge of the chip's own 550 MHz clock. The AXI4-Lite ports are timed against ``ctl_clk``, so the
@@ -680,25 +675,22 @@ fail. ``signoff/pending`` lists them with their figures.
      - figure
      - run
    * - correlation of the global-route estimate with extraction (open)
-     - 53.3% of the partition's and 54.0% of the top's nets over 10 um within 10%, against 90%
-     - 148
+     - 53.3% and 53.9% of the partition's and the top's nets over 10 um within 10%, against 90%
+     - 159
    * - the top's setup margins (open)
-     - the written margins of 150, 80 and 80 ps cover the losses after placement, the clock tree
-       and global routing (121.4, 61.4 and 50.8 ps), but the repairs reach only 79.3, 37.0 and
-       -77.4 ps
-     - 148
+     - the written margins of 150, 112 and 112 ps cover the losses after placement, the clock tree
+       and global routing (120.1, 111.4 and 86.9 ps), but the repairs reach only 79.3, 16.8 and
+       -16.9 ps; global routing loses more than in release 2.0 (19.5 ps)
+     - 159
    * - the block's mean register clock arrival (open)
-     - 476.9 ps at the slow corner against release 1.1's 384.5 ps. The chip balances against the
-       insertion delay in Release 2.1 above
-     - 148
-   * - the timing models against flat timing of the block (open)
-     - outside the view check's tolerance (10 ps optimistic, 50 ps pessimistic) only in hold at the
-       slow corner, where the top's ``csr_rready`` reads 52.0 ps pessimistic with 108.2 ps of flat
-       hold slack. About 35 ps of it, at every AXI4-Lite input, is the clock reconvergence credit
-       on the shared ``ctl_clk`` tree that a budget written as a number cannot carry. A probe also
-       found the models' arcs matching a session with the block's derates applied, which, if
-       confirmed, a chip that applies its own derates counts twice, on the pessimistic side
-     - 148
+     - 392.2 ps at the slow corner against the target of release 1.1's 390 ps (1.1 itself: 384.5
+       ps). The chip balances against the insertion delay in Clocks
+     - 159
+   * - hold through the control interface's AO221 (weakness)
+     - the timing models, which the layout tool's timer writes, read ``csr_rready``'s hold 12.9 ps
+       more cautiously than sign-off's timer, which does not speed up a gate whose two inputs
+       switch together (Verification, View check)
+     - 159
    * - the top's IR drop with bumps at 86.4 um (weakness)
      - 4.48% VDD and 3.70% VSS, against 1.5%
      - 067

@@ -306,11 +306,13 @@ Every driver must reach each of its loads through extracted parasitics. A driver
 has no wire and passes, counted by kind: a cell output that the netlist leaves open (the full
 adders' unused ``CON`` and ``SN``), a tie cell and a top input that nothing reads. A tie cell
 passes with loads too, since it is constant. Any other driver without parasitics, a driver whose
-parasitics reach only some of its loads, and negative slack fail the check. ``make flat-timing-case`` leaves out the SPEF of ``u_branch3`` and, on run 051's outputs, sees the
-check fail on 34,735 drivers without parasitics and 404 partly annotated ones, although the slack
-alone (+0.7 ps) would have passed. It also times scan shift with paths from ``scan_en`` asked
-for, which must fail because the shift constraints hold ``scan_en`` high. Neither the capture mode
-nor this case has been run on a full build yet.
+parasitics reach only some of its loads, and negative slack fail the check. ``make flat-timing-case`` times the partition under a clock too tight for it, leaves out the SPEF of
+``u_branch3``, and times scan shift with paths from ``scan_en`` asked for, which must fail because
+the shift constraints hold ``scan_en`` high. Run 159 timed the capture mode at both corners (the
+figures below), and ``make flat-timing-case`` on run 159's outputs saw each of the three cases fail
+as it must: the tight partition on 1,560 endpoints, the top without ``u_branch3``'s SPEF on 33,840
+drivers without parasitics and 404 partly annotated ones, and scan shift on finding no path from
+``scan_en``.
 
 .. list-table::
    :header-rows: 1
@@ -322,33 +324,41 @@ nor this case has been run on a full build yet.
      - run
    * - slow, functional
      - setup
-     - +16.2 ps
-     - 0 of 50,128
-     - 068
+     - +22.6 ps
+     - 0 of 51,037
+     - 159
    * - slow, scan shift
      - setup
-     - +5519.8 ps
-     - 0 of 50,128
-     - 068
+     - +5,503.3 ps
+     - 0 of 51,037
+     - 159
+   * - slow, scan capture
+     - setup
+     - +3,824.2 ps
+     - 0 of 75,131
+     - 159
    * - fast, functional
      - hold
      - +5.8 ps
-     - 0 of 50,128
-     - 068
+     - 0 of 51,037
+     - 159
    * - fast, scan shift
      - hold
-     - +8.4 ps
-     - 0 of 50,128
-     - 068
+     - +9.7 ps
+     - 0 of 51,037
+     - 159
+   * - fast, scan capture
+     - hold
+     - +5.8 ps
+     - 0 of 75,131
+     - 159
 
-On the layouts of run 068, each of the four runs finds the same 892 drivers without parasitics,
-none of them at a partition boundary: 825 open outputs, 56 tie cells and 11 unread inputs, which
-are the control slave's ignored address, write data and strobe bits. The worst functional setup
-(+16.2 ps) is bank 9's write data from its queue, 1.2 ps below the top's sign-off, which times
-each partition from its views. The worst functional hold (+5.8 ps) is from the pool's image count
-into the tile input. On run 051 the worst shift hold was +3.0 ps, from ``ctl_rst_n`` into the
-control clock's ``skipped`` register, because the input budget counts from the mean clock arrival
-of every register, which read flat takes in the partitions' registers. On run 068 it is +8.4 ps.
+On the layouts of run 159, each of the six runs finds the same 2,120 drivers without parasitics,
+none of them at a partition boundary: 2,045 open outputs, 64 tie cells and 11 unread inputs, the
+control slave's ignored address, write data and strobe bits among them. In scan capture the paths
+from ``scan_en`` reach 23,881 endpoints, 540 of them clock gates, with +3,824.2 ps of setup and
++107.2 ps of hold at worst. The worst functional setup equals the top's sign-off (+22.6 ps), which
+times each partition from its views.
 
 View check
 ==========
@@ -362,10 +372,24 @@ of that corner alone. The routed block is timed flat at the same corner from its
 sign-off's SPEF, the partition's under each instance, under the functional constraints as the timer
 wrote them for the routed top, so that both sides count the budgets from the same reference
 register. For every port the worst setup and hold slack of the two are compared. A model may be
-10 ps better than the block and 50 ps worse. The pessimism bound is the wider because a model has
-no reconvergence credit for the clock paths that the block shares inside. A port held by a case
-value, an input that reaches no register, and the clock port are left out. A port timed on one
-side only fails.
+10 ps better than the block and 50 ps worse. A port held by a case value, an input that reaches no
+register, and the clock port are left out. A port timed on one side only fails.
+
+A budget counts from a reference register, and flat timing credits the clock path that this
+register shares with each register that the port reaches. The chip's constraints carry that credit
+as a number: ``scripts/handoff_credit.tcl`` times each input's endpoints in OpenSTA with and without
+clock reconvergence pessimism removal, and the smallest difference over a port's endpoints is added
+to its hold budget and taken from its setup budget. On release 2.2 the 54 inputs of the control
+interface that reach only registers of the control clock take 35.3 ps, since their reference
+register shares the control clock's tree below its gate with every register they reach; every other
+port of both levels takes none.
+
+Each view is also written a second time in the same session with every derate at 1, and
+``scripts/model_arcs.py`` compares the two table by table: the delay arcs (clock to output and the
+clock tree paths) must be the same and every check arc (setup, hold, pulse width, period) must
+differ. A reader's ``set_timing_derate`` applies to cell and net delays and not to timing checks, so
+the block's derates are then counted once on every arc, in the block's check arcs and by the chip
+on the delay arcs.
 
 Each LEF abstract is read into a fresh database with the kit's technology LEF and an ``OVERLAP``
 layer added to it. Its size must equal the level's outline, every signal pin must lie on the edge
@@ -377,10 +401,11 @@ settings), no obstruction on M1 to M7 may cover any part of the window, the ``OV
 cover the outline without the window and nothing inside it, and the supply layers must carry no
 obstruction.
 
-Four bad views must fail, and do: the fast model timed at the slow corner, the top's LEF with
+Five bad views must fail, and do: the fast model timed at the slow corner, the top's LEF with
 ``core_clk`` moved to the south edge, the top's abstract as the layout tool writes it, whose
-supply pins hold every layer of the grid, and the top's LEF written as release 1.0 wrote it, with
-M1 to M7 obstructed over the window and no ``OVERLAP`` shapes.
+supply pins hold every layer of the grid, the top's LEF written as release 1.0 wrote it, with
+M1 to M7 obstructed over the window and no ``OVERLAP`` shapes, and the partition's slow view with
+its delay arcs scaled by 1.05, as if written with the late derate.
 
 .. list-table::
    :header-rows: 1
@@ -392,41 +417,40 @@ M1 to M7 obstructed over the window and no ``OVERLAP`` shapes.
      - result
    * - top, slow
      - 859
-     - -39.0 to +6.9 ps
-     - -52.8 to +8.7 ps
-     - fails hold at ``csr_rready``
+     - -7.1 to +2.8 ps
+     - -15.5 to +5.6 ps
+     - passes
    * - top, typical
      - 859
-     - -26.5 to +5.5 ps
-     - -38.4 to +6.8 ps
+     - -5.6 to +2.6 ps
+     - -12.3 to +4.6 ps
      - passes
    * - top, fast
      - 859
-     - -19.9 to +3.5 ps
-     - -29.4 to +5.4 ps
+     - -4.5 to +1.9 ps
+     - -9.7 to +3.3 ps
      - passes
    * - partition, slow
      - 402 and 403
-     - -12.1 to +5.5 ps
-     - -6.2 to +10.4 ps
-     - fails hold at ``out_data[38]`` and ``out_data[11]``
+     - -10.2 to +5.5 ps
+     - -11.4 to +8.2 ps
+     - passes
    * - partition, typical
      - 402 and 403
-     - -9.1 to +4.2 ps
-     - -5.0 to +7.7 ps
+     - -7.4 to +3.6 ps
+     - -7.4 to +5.8 ps
      - passes
    * - partition, fast
      - 402 and 403
-     - -7.1 to +3.4 ps
-     - -4.2 to +5.9 ps
+     - -4.8 to +2.5 ps
+     - -3.9 to +4.0 ps
      - passes
 
-These are the figures of run 073. On release 1.1 (run 078) every range is the same within 0.2 ps, with the same three misses. Every LEF check passes at both levels (877 and 405 signal pins), the top's window checks included on release 1.1.
-The check fails on two ports of the partition and one of the top, all in hold at the slow corner,
-where their flat slack is 113 to 118 ps. The control interface's ports are the most pessimistic at
-every corner, because their registers sit behind the control clock's gate and flat timing removes
-the reconvergence pessimism of the path through it. The outputs of both levels come out later
-through the model than flat by a few picoseconds in setup and hold alike, up to 10.4 ps in the
-partition's hold. That points to the model's clock pin, whose arcs were written without a driving
-cell and are read with one, rather than to the data paths, but it was not traced further. Both
-misses remain open in ``signoff/pending``.
+These are the figures of run 159. The model arcs check passes on every view of both levels (1,820
+delay and 2,536 check tables at the top, 684 and 1,276 in the partition), and every LEF check
+passes at both levels. The top's most pessimistic port is ``csr_rready`` in hold at every corner,
+-15.5 ps at the slow one with 106.6 ps of flat slack: it enters one AO221 on two inputs, and the
+layout tool's timer, which writes the models, speeds that gate up by 12.9 ps for inputs that switch
+together, which sign-off's timer does not (``tools/README.rst``). Without the reconvergence credit
+the control interface's inputs read 38.4 ps more pessimistic, and ``csr_rready`` missed the
+tolerance by 0.9 to 2.0 ps (runs 148 and 152).

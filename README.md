@@ -4,53 +4,57 @@ Gandia-ASPP is the atrous spatial pyramid pooling engine of an automotive segmen
 
 ![aspp after placement](runs/pictures/aspp_placed.png)
 
-*`aspp` after placement, 325.9 x 271.6 um, run 148 (release 2.1, commit e0c8a2f): the four
+*`aspp` after placement, 325.9 x 271.6 um, run 159 (release 2.2, commit ca060e9): the four
 partitions in a 2x2 block with 11.88 um channels, eight tile banks at the band's west end, eight in
 the east column above the keep-out, the pool SRAM at the band's east end, and every pin in release
 1.1's place.*
 
 ## Released view
 
-Release 2.1 (commit e0c8a2f, tag `release-2.1`) is the chip's view of the block. It mends two
-faults of release 2.0's function, times `scan_en` in a scan capture mode, and holds each setup
-margin to the loss after it again (Release 2.1). Its release run (run 148, `make signoff` from a
-clean clone with `--record`) gave SIGNOFF PASS at both levels, and on its build `signoff run
-signoff/NAME.toml --release` gave SIGNOFF PASS at both levels (28 and 30 checks). DRC on four further `--seed` draws at each level: the partition passes at all four (36 of 150 windows each), and so does the top (185 of 924 windows each). Every target of release
-1.1 holds, and so do 2.0's own: power 244.09 mW against 246.2, 48,143 placed cells against 48,176,
-the spare and revision checks. Four of the project's own checks stay open (Status): the RC
-correlation and the top's setup margins, as in releases 1.1 and 2.0, the block's mean clock
-arrival, which rose from 2.0's 429.8 ps to 476.9 ps, and the view check, which reads the top's
-`csr_rready` 52.0 ps pessimistic in hold at the slow corner against a 50 ps tolerance. The block is
-therefore not signed off by the specification's definition. Releases 2.0 (commit 387f67d), 1.1
-(commit 4150e54) and 1.0 (commit b82dd80) are described below.
+Release 2.2 (commit ca060e9, tag `release-2.2`) is the chip's view of the block. It keeps release
+2.1's RTL and every repair of 2.1, and lays out the top again with named root and trunk cells in its
+clock tree, which brings the block's mean register clock arrival from 2.1's 476.9 ps to 392.2 ps at
+the slow corner (2.0: 429.8 ps), and its hand-off constraints give each input the clock
+reconvergence credit of the block's own timing, which brings every port of both levels within the
+view check's tolerance (Release 2.2). Its release run (run 159, `make signoff` from a clean clone
+with `--record`) gave SIGNOFF PASS at both levels (27 and 29 checks). Every target of release 1.1
+holds, and so do 2.0's own: power 244.22 mW against 246.2, 47,283 placed cells against 48,176, the
+spare and revision checks. Three of the project's own checks stay open (Status): the RC correlation
+at both levels, as in every release; the top's setup margins, whose repairs do not reach them and
+whose global routing now loses 86.9 ps against 2.0's 19.5 ps; and the block's mean clock arrival,
+2.2 ps above the target of release 1.1's 390 ps. The block is therefore not signed off by the
+specification's definition. Releases 2.1 (commit e0c8a2f), 2.0 (commit 387f67d), 1.1 (commit
+4150e54) and 1.0 (commit b82dd80) are described below.
 
 ## Targets and results
 
-Figures of release 2.1 in this table are from run 148 (commit e0c8a2f) and those of release 2.0
-from run 144, each a `make signoff` from a clean clone with `--record`. Run numbers refer to
-`runs/runs.csv`. `runs/signoff-2.1.txt` and `runs/signoff-2.0.txt` hold excerpts of the reports, `runs/145-release-2.1.rst`
-records release 2.1, and `runs/080-floorplan-2.0.rst`, `runs/109-second-pass-2.0.rst` and
-`runs/132-third-pass-2.0.rst` record release 2.0's three passes.
+Figures of release 2.2 in this table are from run 159 (commit ca060e9) and those of release 2.1
+from run 148, each a `make signoff` from a clean clone with `--record`. Run numbers refer to
+`runs/runs.csv`. `runs/signoff-2.2.txt`, `runs/signoff-2.1.txt` and `runs/signoff-2.0.txt` hold
+excerpts of the reports, `runs/149-release-2.2.rst` records release 2.2, `runs/145-release-2.1.rst`
+release 2.1, and `runs/080-floorplan-2.0.rst`, `runs/109-second-pass-2.0.rst` and
+`runs/132-third-pass-2.0.rst` record release 2.0's three passes. The partition of release 2.2 is
+2.1's layout, rebuilt.
 
-| target | specification | `aspp_branch` 2.1 (2.0) | `aspp` 2.1 (2.0) |
+| target | specification | `aspp_branch` 2.2 (2.1) | `aspp` 2.2 (2.1) |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 26 checks; 28 with `--release` (PASS) | PASS, 28 checks; 30 with `--release` (PASS) |
-| setup, extracted, slow corner, 5% OCV | slack >= 0 | +22.7 ps (+29.7) | +28.8 ps (+33.3) |
-| hold, extracted, every corner and mode | slack >= 0 | +7.0 ps (+5.5) | +7.6 ps (+6.6) |
-| flat timing across the levels, every mode | slack >= 0 | | setup +22.7 ps, hold +5.3 ps, +3.7 ps in shift; capture: `scan_en` to 23,881 endpoints, setup +3,903.9 ps, hold +98.9 ps (2.0: +29.7, +7.5, +9.2, capture not timed) |
-| placed cells besides taps | at most 48,176 at the top | 31,177 (31,179) | 48,143 (47,260) |
-| power on the bench's workload | not above 1.1's 246.2 mW | 35.49 mW (35.48) | 244.09 mW (243.84) |
+| sign-off verdict | SIGNOFF PASS | PASS, 27 checks | PASS, 29 checks |
+| setup, extracted, slow corner, 5% OCV | slack >= 0 | +22.7 ps (+22.7) | +22.6 ps (+28.8) |
+| hold, extracted, every corner and mode | slack >= 0 | +7.0 ps (+7.0) | +5.8 ps (+7.6) |
+| flat timing across the levels, every mode | slack >= 0 | | setup +22.6 ps, hold +5.8 ps, +9.7 ps in shift, +5.8 ps in capture; `scan_en` to 23,881 endpoints, setup +3,824.2 ps, hold +107.2 ps (2.1: +22.7, +5.3, +3.7, +5.3) |
+| placed cells besides taps | at most 48,176 at the top | 31,177 (31,177) | 47,283 (48,143) |
+| power on the bench's workload | not above 1.1's 246.2 mW | 35.49 mW (35.49) | 244.22 mW (244.09) |
 | throughput, bench `channel_cycles` | at most 144 | 144 | 144 |
-| static IR drop | 0.5% partition, 1.5% top | 0.38% (0.40%) | 1.36% VDD, 1.18% VSS (1.37%, 1.18%) |
+| static IR drop | 0.5% partition, 1.5% top | 0.38% (0.38%) | 1.31% VDD, 1.20% VSS (1.36%, 1.18%) |
 | DRC, LVS, routing | no class beyond a stock block's | 0, clean, 0 | 0, clean, 0 |
-| SLVT share of cells | at most 32% | 20.8% (20.8%) | 7.2% (7.1%) |
-| hold buffers | at most 10% of cell area | 2.0% (2.0%) | 4.5% (3.7%) |
-| port skew, slow corner | within 5% of the period (45.45 ps) | 7.7 ps (6.6) | 43.1 ps (32.7) |
-| setup margins cover later losses | on the 500 worst endpoints, each stage's written margin and the slack its repair reached | covered: margins 52, 25, 25 ps, reached 55.3, 18.6, 12.5 ps, lost 43.5, 15.7, 5.6 ps (2.0: tree margin 10 ps against 18.4 lost) | open: margins 150, 80, 80 ps cover 121.4, 61.4, 50.8 ps lost, repair reached 79.3, 37.0, -77.4 ps (2.0: 74.9, 21.2, -32.5 reached against 122.5, 62.0, 19.5) |
-| block's mean register clock arrival, slow corner | at most 1.1's 390 ps (flat: 384.5) | | 476.9 ps: open (2.0: 429.8) |
+| SLVT share of cells | at most 32% | 20.8% (20.8%) | 7.3% (7.2%) |
+| hold buffers | at most 10% of cell area | 2.0% (2.0%) | 3.8% (4.5%) |
+| port skew, slow corner | within 5% of the period (45.45 ps) | 7.7 ps (7.7) | 31.0 ps (43.1) |
+| setup margins cover later losses | on the 500 worst endpoints, each stage's written margin and the slack its repair reached | covered: margins 52, 25, 25 ps, reached 55.3, 18.6, 12.5 ps, lost 43.5, 15.7, 5.6 ps | open: margins 150, 112, 112 ps cover 120.1, 111.4, 86.9 ps lost, repair reached 79.3, 16.8, -16.9 ps (2.1: margins 150, 80, 80 ps, 121.4, 61.4, 50.8 lost, 79.3, 37.0, -77.4 reached; 2.0: 122.5, 62.0, 19.5 lost, 74.9, 21.2, -32.5 reached) |
+| block's mean register clock arrival, slow corner | at most 1.1's 390 ps (flat: 384.5) | | 392.2 ps: open (2.1: 476.9, 2.0: 429.8) |
 | pins, outlines and keep-out window of release 1.1 | unchanged | unchanged, 407 pins | unchanged, 879 pins |
-| global-route and extracted capacitance | within 10% on 90% of nets over 10 um | 53.3%: open (52.5%) | 54.0%: open (54.0%) |
-| hand-off views against flat timing | own tolerance, +10/-50 ps | within it at every corner | open: `csr_rready` 52.0 ps pessimistic in hold at the slow corner, the rest within it (up to 7.6 ps optimistic); 2.0: within it |
+| global-route and extracted capacitance | within 10% on 90% of nets over 10 um | 53.3%: open (53.3%) | 53.9%: open (54.0%) |
+| hand-off views against flat timing | own tolerance, +10/-50 ps | within it at every corner (-11.4 to +8.2 ps) | within it at every corner (-15.5 to +5.6 ps, `csr_rready` at -15.5 ps in slow hold; 2.1: -52.0 ps there) |
 | spare cells | about 1%, tied, unloaded, out of the chains, flops off the clock | 336, checked | 400, checked |
 | revision field from tie cells | each bit on its own tie cell beside one of the other value | | 8 bits on their named cells, checked |
 | scan chains, shift simulation | at most 500 flops, within 10% | 10 of 400 and 401 | 16 of 471 and 472; all 56 shift |
@@ -61,6 +65,63 @@ The SRAMs have typical timing views only, and their power for IR analysis is the
 estimate, so every figure that involves them is an estimate. The top's IR drop assumes the chip's
 supply bumps at 43.2 um. At twice that pitch it read 4.48% on VDD and 3.70% on VSS (run 067, on an
 earlier layout), a weakness against a coarser bump plan.
+
+## Release 2.2
+
+Release 2.2 lays out release 2.1's RTL again at the top and changes its hand-off views. What it
+changes (`runs/149-release-2.2.rst`):
+
+- The top's clock tree names its root cell (BUFx24) and its trunk cells (BUFx16f and BUFx24).
+  Left to pick them, the tree builder had taken a weaker root and west trunk for 2.1 than for 2.0,
+  and its first levels ended 19 to 57 ps later; the tree, balanced to its latest branch, carried
+  that to every register. The block's mean register clock arrival is 392.2, 284.8 and 223.4 ps at
+  the slow, typical and fast corners (2.1: 476.9, 340.6, 263.7; 2.0: 429.8, 307.6, 238.4).
+- The route stage's clock ECO gives a register that it joins to a clock gate's output a buffer of
+  its own. Joined bare, a packer register read up to 105 ps of clock slew at the typical corner on
+  the new tree (runs 150, 154 and 156).
+- The top's setup margin after the tree and global routing is 112 ps, the tree's worst loss on the
+  new tree (105.1 ps, run 157) and the 6 ps guard. It covers the losses, and sign-off's setup is
+  +22.6 ps against +12.2 ps with 80 ps.
+- The chip's constraints give each input budget the clock reconvergence credit of the block's own
+  timing (`scripts/handoff_credit.tcl`): 33.4 ps of setup and 19.8 ps of hold budget for the 54
+  control inputs that reach only the control clock's registers, none elsewhere. Every port of both
+  levels is now within the view check's tolerance at every corner (2.1: `csr_rready` 52.0 ps
+  pessimistic in hold).
+- The views' derates are settled: their check arcs carry the block's derates and their delay arcs
+  do not, and a reader's derate applies to delay arcs only, so each arc counts them once.
+  `scripts/model_arcs.py` checks this in every view of both levels against a view written without
+  derates in the same session, and fails on one whose delay arcs carry them.
+- The verification manual says which run timed the capture mode and ran the failing case with
+  `scan_en` held.
+
+The release procedure is that of release 2.1, on commit ca060e9:
+
+```
+git checkout ca060e9    # release-2.2
+make signoff NUM_CORES=8 SIGNOFF_RUN_ARGS=--record
+make clock-arrivals flat-timing-case
+```
+
+| | `aspp_branch` | `aspp` |
+|---|---|---|
+| verdict, run 159 | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 29 checks |
+| setup, hold, port skew | +22.7 ps, +7.0 ps, 7.7 ps | +22.6 ps, +5.8 ps, 31.0 ps |
+| capture mode, setup and hold | +4,832.9 ps, +7.0 ps | +3,811.7 ps, +5.8 ps |
+| flat timing (own check) | | setup +22.6 ps, hold +5.8 ps, +9.7 ps in shift, +5.8 ps in capture |
+| placed cells, power | 31,177, 35.485 mW | 47,283 against 48,176, 244.22 mW against 246.2 |
+| power by kind: clock, sequential, combinational, macros (mW) | 1.187, 2.925, 6.903, 24.470 | 3.079, 2.939, 6.228, 231.978 with the partitions |
+| mean register clock arrival, slow, typical, fast | | 392.2, 284.8, 223.4 ps (2.1: 476.9, 340.6, 263.7) |
+| setup margins (own check) | covered | open: written margins cover the losses, the repairs do not reach them, and global routing loses 86.9 ps |
+| RC correlation (own check) | 53.3% within 10% (90% needed) | 53.9% |
+| views against release 1.1, view check (own checks) | pass, pass | pass, pass |
+| spare and revision checks (own checks) | pass | pass |
+
+`make signoff` on run 159 failed only on the items open in `signoff/pending`: the RC correlation at both levels and the top's setup margins. The
+block's mean clock arrival is listed there too (`make clock-arrivals`, picture
+`runs/pictures/clock_arrival_run159.png`). No further DRC draws (`--seed`) and no `--release`
+runs were made on release 2.2; release 2.1's passed on the partition's same layout. CI (`.ci/run`
+with an empty HOME) passed on ca060e9 in 12.5 minutes. No ECO or metal-change script left the
+build with this release.
 
 ## Release 2.1
 
@@ -307,20 +368,20 @@ levels on that build (run 074). It has the same three own checks open.
 
 Closed: the RTL of both levels at full size, the outline 325.944 x 271.62 um fixed at RTL freeze,
 the specification, interface manual and design reviews, the reference model and testbench,
-coverage and mutants at both levels, releases 1.0, 1.1, 2.0 and 2.1 signed off by the sign-off
-command. In release 2.1's release run (run 148, commit e0c8a2f) both levels gave SIGNOFF PASS, with
+coverage and mutants at both levels, releases 1.0, 1.1, 2.0, 2.1 and 2.2 signed off by the sign-off
+command. In release 2.2's release run (run 159, commit ca060e9) both levels gave SIGNOFF PASS, with
 the top's power and placed-cell goals met and the capture mode timed, and on that build the
 project's flat timing in every mode, the scan shift of all 56 chains, the reset outputs, the
-floorplan and scan targets, the partition's setup margins, the cell accounting, the check against
-release 1.1's views, the spare-cell check and the revision-field check pass. The `--release` runs gave SIGNOFF PASS at both levels.
+floorplan and scan targets, the partition's setup margins, the cell accounting, the view check and
+the model arcs check at both levels, the check against release 1.1's views, the spare-cell check
+and the revision-field check pass.
 
-Open, each in `signoff/pending` with its figures from run 148: the top's setup margins, whose
-repairs do not reach the written margins, and the RC correlation at both levels, as in releases
-1.1 and 2.0; the block's mean clock arrival (476.9 ps at the slow corner against release 1.1's
-384.5, and 429.8 in release 2.0), for which the integration notes give the chip the insertion
-delay to balance against; and the view check, whose top model reads `csr_rready` 52.0 ps
-pessimistic in hold at the slow corner against the check's 50 ps tolerance, as release 1.1's did
-(52.8 ps). The figures in this file come from the runs named with them.
+Open, each in `signoff/pending` with its figures from run 159: the RC correlation at both levels, as
+in every release; the top's setup margins, whose repairs do not reach the written margins and whose
+global routing loses 86.9 ps against release 2.0's 19.5 ps (three attempts, `runs/149-release-2.2.rst`);
+and the block's mean clock arrival, 392.2 ps at the slow corner against the target of release 1.1's
+390 ps, for which the integration notes give the chip the insertion delay to balance against. The
+figures in this file come from the runs named with them.
 
 ## Tools
 
