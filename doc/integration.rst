@@ -190,9 +190,10 @@ The budgets in the SDC files are those of Port timing, moved from the block's re
 clock pin by the clock arrival at the reference register that sign-off's constraints choose, at the
 slow corner for maximum delays and at the fast corner for minimum delays. An input's budget also
 takes the clock reconvergence credit that the block's own timing gives its paths: the reference
-register's clock shares part of the tree with the registers that the port reaches, and the smallest
-such shared part over the port's registers is credited, added to the minimum delay and taken from
-the maximum (``scripts/handoff_credit.tcl``). With it the chip times each input as the block's
+register's clock shares part of the tree with the registers that the port reaches, whose early and
+late arrivals the block's timing does not count against each other, and the smallest such credit
+over the port's registers is added to the minimum delay and taken from the maximum
+(``scripts/handoff_credit.tcl``). With it the chip times each input as the block's
 sign-off does. On release 2.2 only the 54 control inputs that reach registers of the control clock
 alone take a credit, 33.4 ps at the slow corner for setup and 19.8 ps at the fast corner for
 hold. ``ctl_clk`` exists only
