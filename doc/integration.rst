@@ -32,9 +32,10 @@ release 2.0 (commit 387f67d, run 144):
 Against release 2.1, the partition's layout is the same and the top's is new: its clock tree has
 named root and trunk cells, and the top's insertion delay is 88.5 ps lower at the slow corner
 (Clocks). The hand-off constraints' input budgets take the clock reconvergence credit of the
-block's own timing (Views), which gives the 54 control inputs that reach only the control clock's
-registers 19.8 ps more hold budget and 33.4 ps more setup budget than release 2.1's files. The
-LEFs are unchanged. The top's Liberty models, netlist, SPEF and GDS are rewritten.
+block's own timing (Views). On the 54 control inputs that reach only the control clock's registers,
+the maximum input delays are smaller and the minimum input delays larger than in release 2.1's
+files by that credit, so the chip's paths to them have that much less room; Views gives the
+figures. The LEFs are unchanged. The top's Liberty models, netlist, SPEF and GDS are rewritten.
 
 Against release 1.1, each tile bank has 32 more registers at its pins, both levels carry spare cells
 with their flops off the clock, the top carries the revision field's tie cells, and a scan capture
@@ -195,8 +196,9 @@ late arrivals the block's timing does not count against each other, and the smal
 over the port's registers is added to the minimum delay and taken from the maximum
 (``scripts/handoff_credit.tcl``). With it the chip times each input as the block's
 sign-off does. On release 2.2 only the 54 control inputs that reach registers of the control clock
-alone take a credit, 33.4 ps at the slow corner for setup and 19.8 ps at the fast corner for
-hold. ``ctl_clk`` exists only
+alone take a credit: their maximum input delays are 33.4 ps smaller (setup check, slow corner) and
+their minimum input delays 19.8 ps larger (hold check, fast corner) than in release 2.1's files, so
+the chip's paths to them have that much less room. ``ctl_clk`` exists only
 inside the block, so the files give it on the clock port, and each control port is timed only
 against it and every other port only against ``core_clk``. ``scripts/handoff_sdc.py`` writes the
 three files from the constraints as the timer writes them for the routed top, and stops on any

@@ -379,10 +379,11 @@ A budget counts from a reference register, and flat timing credits the clock pat
 register shares with each register that the port reaches. The chip's constraints carry that credit
 as a number: ``scripts/handoff_credit.tcl`` times each input's endpoints in OpenSTA with and without
 clock reconvergence pessimism removal, and the smallest difference over a port's endpoints is added
-to its hold budget and taken from its setup budget. On release 2.2 the 54 inputs of the control
-interface that reach only registers of the control clock take 35.3 ps, since their reference
-register shares the control clock's tree below its gate with every register they reach; every other
-port of both levels takes none.
+to its minimum input delay and taken from its maximum input delay. On release 2.2 the 54 inputs of
+the control interface that reach only registers of the control clock take a credit, since their
+reference register shares the control clock's tree below its gate with every register they reach;
+every other port of both levels takes none. The integration notes (Views) give the credit with its
+corner and check.
 
 Each view is also written a second time in the same session with every derate at 1, and
 ``scripts/model_arcs.py`` compares the two table by table: the delay arcs (clock to output and the

@@ -83,8 +83,10 @@ changes (`runs/149-release-2.2.rst`):
   new tree (105.1 ps, run 157) and the 6 ps guard. It covers the losses, and sign-off's setup is
   +22.6 ps against +12.2 ps with 80 ps.
 - The chip's constraints give each input budget the clock reconvergence credit of the block's own
-  timing (`scripts/handoff_credit.tcl`): 33.4 ps of setup and 19.8 ps of hold budget for the 54
-  control inputs that reach only the control clock's registers, none elsewhere. Every port of both
+  timing (`scripts/handoff_credit.tcl`). On the 54 control inputs that reach only the control
+  clock's registers, the maximum input delays are smaller and the minimum input delays larger than
+  in release 2.1's files by that credit, so the chip's paths to them have less room; the integration
+  notes (Views) give the figures, and no other input takes a credit. Every port of both
   levels is now within the view check's tolerance at every corner (2.1: `csr_rready` 52.0 ps
   pessimistic in hold).
 - The views' derates are settled: their check arcs carry the block's derates and their delay arcs
