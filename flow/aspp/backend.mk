@@ -2,7 +2,7 @@
 # One tree from core_clk. The control clock gate hangs on it, so ctl_clk
 # is balanced with the core registers. The tree balances each partition's
 # clock pin against the latest register of its timing view, and the hook
-# then delays the pin until the mean of the partition's registers (207 ps
+# then delays the pin until the mean of the partition's registers (150 ps
 # behind the pin at the slow corner) meets the top's own. Timing is
 # repaired in the hook, after the constraints are read again on the built
 # tree. Register clock pins aim at 45 ps of slew at the slow corner, which
@@ -30,8 +30,13 @@ BACKEND_aspp += CTS_SDC_FILE=$(abspath $(SDC_aspp))
 # came 69.6 ps later on the mean at the tree stage (519.2 against 449.6 ps
 # on placement estimates). Named BUFx24 and BUFx16f cells take them to
 # 423.9 ps on 2.1's placement (run 150). The root alone named BUFx24 gave
-# 442.2 ps, and SLVT trunk cells 424.8 ps (runs 149 and 151).
-BACKEND_aspp += CTS_ARGS="-root_buf BUFx24_ASAP7_75t_R -tree_buf {BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R} -sink_clustering_enable -sink_clustering_max_diameter 50 -repair_clock_nets -max_slew 45 -max_skew 40"
+# 442.2 ps, and SLVT trunk cells 424.8 ps (runs 149 and 151), since the
+# tree is balanced to the partitions' latest register, which then lay
+# 230 ps behind their clock pins. With the partitions' trees in SLVT
+# (150 ps on the mean), the whole tree in SLVT takes the top's registers
+# to 295.5 ps at the tree stage, against 392.9 on release 2.2's tree
+# (run 164).
+BACKEND_aspp += CTS_ARGS="-root_buf BUFx24_ASAP7_75t_SL -tree_buf {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -sink_clustering_buffer {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -sink_clustering_enable -sink_clustering_max_diameter 50 -repair_clock_nets -max_slew 45 -max_skew 40"
 BACKEND_aspp += CTS_EARLY_PIN_COUNT=17
 BACKEND_aspp += CTS_SRAM_LEAD=40
 # The pool SRAM's lead is smaller. Its clock reached it about twice as
