@@ -88,7 +88,9 @@ $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_DIR)/sig/floorplan
 	$$($(1)_FLOW) do-1_synth do-floorplan
 
 # global placement: scan stitching and pins
-$$(eval $$(call signature,$$($(1)_DIR)/sig/global_place,$$($(1)_RESULTS)/2_floorplan.odb flow/$(1)/config.mk flow/kit/layer_rc.tcl $$(filter-out %_$$(OTHER_LEVEL_$(1)).tcl,$$(wildcard flow/scripts/place_*.tcl)) $$(wildcard flow/$(1)/place_*.tcl),$(1)))
+# Placement times the partitions through their views, and plans their clock pins from the slow
+# view's insertion delay, so the views count among its inputs.
+$$(eval $$(call signature,$$($(1)_DIR)/sig/global_place,$$($(1)_RESULTS)/2_floorplan.odb flow/$(1)/config.mk flow/kit/layer_rc.tcl $$(filter-out %_$$(OTHER_LEVEL_$(1)).tcl,$$(wildcard flow/scripts/place_*.tcl)) $$(wildcard flow/$(1)/place_*.tcl) $$(ABSTRACT_FILES_$(1)),$(1)))
 
 $$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_DIR)/sig/global_place
 	$$($(1)_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -99,7 +101,7 @@ $$($(1)_DIR)/placed.def $$($(1)_DIR)/placed.v &: $$($(1)_RESULTS)/3_3_place_gp.o
 	env DATABASE=$$< DEF=$$($(1)_DIR)/placed.def NETLIST=$$($(1)_DIR)/placed.v $$(LAYOUT_SHELL) flow/scripts/write_def.tcl
 
 # repair and legal placement, then placed timing at the slow corner
-$$(eval $$(call signature,$$($(1)_DIR)/sig/place,$$($(1)_RESULTS)/3_3_place_gp.odb flow/$(1)/config.mk $$(filter-out %_$$(OTHER_LEVEL_$(1)).tcl,$$(wildcard flow/scripts/place_*.tcl)) $$(wildcard flow/$(1)/place_*.tcl) flow/scripts/report_placed.tcl tools/layout_hooks.tcl,$(1)))
+$$(eval $$(call signature,$$($(1)_DIR)/sig/place,$$($(1)_RESULTS)/3_3_place_gp.odb flow/$(1)/config.mk $$(filter-out %_$$(OTHER_LEVEL_$(1)).tcl,$$(wildcard flow/scripts/place_*.tcl)) $$(wildcard flow/$(1)/place_*.tcl) flow/scripts/report_placed.tcl tools/layout_hooks.tcl $$(ABSTRACT_FILES_$(1)),$(1)))
 
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_DIR)/sig/place
 	$$($(1)_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
