@@ -74,11 +74,16 @@ BACKEND_aspp += SKIP_VT_SWAP=0
 BACKEND_aspp += HOLD_SLACK_MARGIN=6
 BACKEND_aspp += ROUTE_SETUP_MARGIN=5
 BACKEND_aspp += SLEW_ECO_BUFFER=BUFx4f_ASAP7_75t_R
-# After routing, a port register whose clock comes more than 30 ps after
+# After routing, a port register whose clock comes more than 40 ps after
 # the mean on extracted wires moves up its branch of the tree
-# (flow/aspp/route_clock_eco.tcl), which leaves 15 ps of sign-off's
-# 45.45 ps port skew for the 6 ps by which its reading differs.
-BACKEND_aspp += CLOCK_ECO_LATE=30
+# (flow/aspp/route_clock_eco.tcl), which leaves 5.45 ps of sign-off's
+# 45.45 ps port skew for the reading's difference (about 6 ps, and the
+# clocks check passed at 40 in run 168). At 30 ps, on the SLVT tree, it
+# moved three crossbar registers 33 to 35 ps late onto their clock gates'
+# outputs, 90 um from them, and they came 88 to 98 ps late; moving the
+# gates next left the flow's own setup at -95.2 ps after routing, against
+# +5.5 ps before the moves (run 166).
+BACKEND_aspp += CLOCK_ECO_LATE=40
 BACKEND_aspp += CLOCK_ECO_REACH=40
 BACKEND_aspp += CLOCK_ECO_BUFFER=BUFx4f_ASAP7_75t_R
 
