@@ -2,7 +2,7 @@
 # One tree from core_clk. The control clock gate hangs on it, so ctl_clk
 # is balanced with the core registers. The tree balances each partition's
 # clock pin against the latest register of its timing view, and the hook
-# then delays the pin until the mean of the partition's registers (150 ps
+# then delays the pin until the mean of the partition's registers (207 ps
 # behind the pin at the slow corner) meets the top's own. Timing is
 # repaired in the hook, after the constraints are read again on the built
 # tree. Register clock pins aim at 45 ps of slew at the slow corner, which
@@ -30,13 +30,8 @@ BACKEND_aspp += CTS_SDC_FILE=$(abspath $(SDC_aspp))
 # came 69.6 ps later on the mean at the tree stage (519.2 against 449.6 ps
 # on placement estimates). Named BUFx24 and BUFx16f cells take them to
 # 423.9 ps on 2.1's placement (run 150). The root alone named BUFx24 gave
-# 442.2 ps, and SLVT trunk cells 424.8 ps (runs 149 and 151), since the
-# tree is balanced to the partitions' latest register, which then lay
-# 230 ps behind their clock pins. With the partitions' trees in SLVT
-# (150 ps on the mean), the whole tree in SLVT takes the top's registers
-# to 295.5 ps at the tree stage, against 392.9 on release 2.2's tree
-# (run 164).
-BACKEND_aspp += CTS_ARGS="-root_buf BUFx24_ASAP7_75t_SL -tree_buf {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -sink_clustering_buffer {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -sink_clustering_enable -sink_clustering_max_diameter 50 -repair_clock_nets -max_slew 45 -max_skew 40"
+# 442.2 ps, and SLVT trunk cells 424.8 ps (runs 149 and 151).
+BACKEND_aspp += CTS_ARGS="-root_buf BUFx24_ASAP7_75t_R -tree_buf {BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R} -sink_clustering_enable -sink_clustering_max_diameter 50 -repair_clock_nets -max_slew 45 -max_skew 40"
 BACKEND_aspp += CTS_EARLY_PIN_COUNT=17
 BACKEND_aspp += CTS_SRAM_LEAD=40
 # The pool SRAM's lead is smaller. Its clock reached it about twice as
@@ -74,16 +69,11 @@ BACKEND_aspp += SKIP_VT_SWAP=0
 BACKEND_aspp += HOLD_SLACK_MARGIN=6
 BACKEND_aspp += ROUTE_SETUP_MARGIN=5
 BACKEND_aspp += SLEW_ECO_BUFFER=BUFx4f_ASAP7_75t_R
-# After routing, a port register whose clock comes more than 40 ps after
+# After routing, a port register whose clock comes more than 30 ps after
 # the mean on extracted wires moves up its branch of the tree
-# (flow/aspp/route_clock_eco.tcl), which leaves 5.45 ps of sign-off's
-# 45.45 ps port skew for the reading's difference (about 6 ps, and the
-# clocks check passed at 40 in run 168). At 30 ps, on the SLVT tree, it
-# moved three crossbar registers 33 to 35 ps late onto their clock gates'
-# outputs, 90 um from them, and they came 88 to 98 ps late; moving the
-# gates next left the flow's own setup at -95.2 ps after routing, against
-# +5.5 ps before the moves (run 166).
-BACKEND_aspp += CLOCK_ECO_LATE=40
+# (flow/aspp/route_clock_eco.tcl), which leaves 15 ps of sign-off's
+# 45.45 ps port skew for the 6 ps by which its reading differs.
+BACKEND_aspp += CLOCK_ECO_LATE=30
 BACKEND_aspp += CLOCK_ECO_REACH=40
 BACKEND_aspp += CLOCK_ECO_BUFFER=BUFx4f_ASAP7_75t_R
 

@@ -216,10 +216,7 @@ for {set round 1} {$round <= 3} {incr round} {
 # the mean of every register, which then lay 42 ps before the top's port
 # registers, and their inputs missed hold by up to 24 ps. Each partition
 # pin gets buffers ahead of it until the mean of its registers, which the
-# partition's views record, comes within half a buffer of the top's. A
-# buffer that leaves the partition further from the top's mean than it
-# was, as one of 29.5 ps did for a partition 11.7 ps early (run 163), is
-# taken out.
+# partition's views record, comes within half a buffer of the top's.
 set handle [open $::env(CTS_PARTITION_CLOCK)]
 set record [read $handle]
 close $handle
@@ -237,28 +234,9 @@ foreach inst [$block getInsts] {
   set step 20.0
   set added 0
   while {$lack > $step / 2.0 && $added < 6} {
-    set buffer [$block findInst [get_full_name [insert_buffer -buffer_cell $::env(CTS_PARTITION_BUFFER) -load_pins $pin \
-      -buffer_name partition_clock_delay -net_name partition_clock]]]
+    insert_buffer -buffer_cell $::env(CTS_PARTITION_BUFFER) -load_pins $pin -buffer_name partition_clock_delay -net_name partition_clock
     estimate_parasitics -placement
     set now [expr {$mean_slow - [clock_arrival $pin slow] - $partition_mean}]
-    if {abs($now) > abs($lack)} {
-      foreach iterm [$buffer getITerms] {
-        if {[$iterm isInputSignal]} {
-          set input [$iterm getNet]
-        } elseif {[$iterm isOutputSignal]} {
-          set output [$iterm getNet]
-        }
-      }
-      set clock_pin [$inst findITerm core_clk]
-      $clock_pin disconnect
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $output
-      $clock_pin connect $input
-      estimate_parasitics -placement
-      puts [format "clock tree: %s a buffer ahead of its pin left it %.1f ps from the top's mean, against %.1f without, taken out" \
-        [$inst getName] [expr {abs($now)}] [expr {abs($lack)}]]
-      break
-    }
     set step [expr {max($lack - $now, 5.0)}]
     set lack $now
     incr added

@@ -7,19 +7,11 @@
 # The SRAMs hang on a tree net that the fast corner reaches 70 ps ahead of
 # the mean register, for their 50 ps of hold and the 8 ps of hold
 # uncertainty, behind a buffer of their own.
-# The root, the buffers above the sink clusters and the clusters' drivers
-# are named, in SLVT, with clusters of at most 50 um as at the top. Left
-# to the tree builder, which picked RVT cells, the registers came 213.2 ps
-# behind the clock pin on the mean at the slow corner; named RVT cells
-# gave 207.9 ps (run 162), and SLVT cells 150.0 ps, with 783 hold buffers
-# against 1,053 (run 163). The partition's registers set the top's tree
-# (the top balances each clock pin to the latest register of its view), so
-# this depth is the whole block's.
 BACKEND_aspp_branch := SKIP_CTS_REPAIR_TIMING=1
 BACKEND_aspp_branch += PRE_CTS_TCL=$(PROJECT_DIR)/flow/scripts/cts_pre.tcl
 BACKEND_aspp_branch += POST_CTS_TCL=$(PROJECT_DIR)/flow/scripts/cts_post.tcl
 BACKEND_aspp_branch += CTS_SDC_FILE=$(abspath $(SDC_aspp_branch))
-BACKEND_aspp_branch += CTS_ARGS="-root_buf BUFx24_ASAP7_75t_SL -tree_buf {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -sink_clustering_buffer {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -sink_clustering_enable -sink_clustering_max_diameter 50 -repair_clock_nets -max_slew 45 -max_skew 40"
+BACKEND_aspp_branch += CTS_ARGS="-repair_clock_nets -max_slew 45 -max_skew 40"
 BACKEND_aspp_branch += CTS_SRAM_LEAD=70
 BACKEND_aspp_branch += CTS_SRAM_BUFFER=BUFx8_ASAP7_75t_L
 
