@@ -1380,7 +1380,10 @@ These are release 2.2's (run 159); ``signoff/pending`` gives each with its figur
   ``runs/149-release-2.2.rst``). The top meets setup at sign-off with 22.6 ps in hand.
 - The block's mean register clock arrival, 392.2 ps at the slow corner against the target of
   release 1.1's 390 ps. The tree is balanced to the partitions' latest register, whose view puts it
-  230 ps behind the partition's clock pin.
+  230 ps behind the partition's clock pin. Clock trees of named SLVT cells at both levels took the
+  partition's registers to 150.0 ps behind the pin and the block's mean to 292.2 ps on release
+  2.2's placement of the top, but clean builds of that flow failed the top's IR drop and power
+  goal, or setup, and the flow keeps release 2.2's trees (``runs/160-slvt-trees.rst``).
 - The per-layer RC table is fitted to both levels and loaded at every stage, but its global-route
   estimate agrees with extraction within 10% on 53.3% of the partition's and 53.9% of the top's
   nets over 10 um, against 90% (Wire estimates). On the top's clock routes it reads 19 to 63 ps

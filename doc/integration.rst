@@ -687,7 +687,8 @@ fail. ``signoff/pending`` lists them with their figures.
      - 159
    * - the block's mean register clock arrival (open)
      - 392.2 ps at the slow corner against the target of release 1.1's 390 ps (1.1 itself: 384.5
-       ps). The chip balances against the insertion delay in Clocks
+       ps). The chip balances against the insertion delay in Clocks. Lower trees built after
+       release 2.2 were not released
      - 159
    * - hold through the control interface's AO221 (weakness)
      - the timing models, which the layout tool's timer writes, read ``csr_rready``'s hold 12.9 ps

@@ -66,6 +66,26 @@ estimate, so every figure that involves them is an estimate. The top's IR drop a
 supply bumps at 43.2 um. At twice that pitch it read 4.48% on VDD and 3.70% on VSS (run 067, on an
 earlier layout), a weakness against a coarser bump plan.
 
+## After release 2.2
+
+The commits after release 2.2 change no layout: the flow builds release 2.2's layouts again (Status),
+and release 2.2 stays the chip's view.
+
+- The integration notes, this file and the verification manual state the hand-off credit's effect
+  on the chip as it is: the control inputs' maximum input delays are smaller and their minimum
+  input delays larger than in release 2.1's files, so the chip has less room on them (integration
+  notes, Views).
+- The top's placement stages count the partition's timing views among their inputs (`Makefile`),
+  since placement times the partitions through them and plans their clock pins from the slow
+  view's insertion delay. A new partition view had left an old placement of the top standing.
+- Runs 160 to 170 (`runs/160-slvt-trees.rst`) built both clock trees from named SLVT cells. The
+  partition's registers came 150.0 ps behind its clock pin at the slow corner (213.2 ps before),
+  and on release 2.2's placement of the top the block's mean clock arrival fell to 292.2 ps with
+  sign-off timing and the clocks check passing (run 164). From clean clones the top's tree came out
+  differently: one build failed the IR limit (1.65% on VDD at an SLVT leaf in the channel between
+  two tile banks) and the power goal (246.38 mW against 246.2) in run 169, and with the tree kept
+  out of those channels setup missed by 13.6 ps (run 170; excerpts in `runs/signoff-run169.txt`). The flow keeps release 2.2's trees, and the clock arrival stays open at 392.2 ps.
+
 ## Release 2.2
 
 Release 2.2 lays out release 2.1's RTL again at the top and changes its hand-off views. What it
@@ -382,8 +402,11 @@ Open, each in `signoff/pending` with its figures from run 159: the RC correlatio
 in every release; the top's setup margins, whose repairs do not reach the written margins and whose
 global routing loses 86.9 ps against release 2.0's 19.5 ps (three attempts, `runs/149-release-2.2.rst`);
 and the block's mean clock arrival, 392.2 ps at the slow corner against the target of release 1.1's
-390 ps, for which the integration notes give the chip the insertion delay to balance against. The
-figures in this file come from the runs named with them.
+390 ps, for which the integration notes give the chip the insertion delay to balance against (a
+fourth attempt, SLVT clock trees, reached 292.2 ps on release 2.2's placement but failed the IR
+limit and the power goal on a clean build; After release 2.2). The figures in this file come from the runs named with
+them. The final commit builds release 2.2's layouts: rebuilt from global placement on, its top gave
+the same DEF as release 2.2's flow on the same machine; no sign-off was run on it.
 
 ## Tools
 
