@@ -5,10 +5,10 @@ Runs 160 to 170: SLVT clock trees, not released
 Release 2.2 left the block's mean register clock arrival at 392.2 ps at the slow corner, 2.2 ps
 above the target of release 1.1's 390 ps. These runs keep release 2.2's RTL, constraints,
 floorplans and every repair, and change the cells of both levels' clock trees, one step of the
-top's clock hook and the threshold of the top's clock ECO after routing (commits ce3f995 and
-8cfbe23). They brought the block's mean clock arrival to 292.2 ps on release 2.2's placement of the
+top's clock hook and the threshold of the top's clock ECO after routing (commits ccbd523 and
+6c20abb). They brought the block's mean clock arrival to 292.2 ps on release 2.2's placement of the
 top, but clean builds failed the top's IR drop and power goal (run 169) or setup (run 170), and
-the flow went back to release 2.2's trees (commit 978485e). Release 2.2 stays the chip's view. Every run is on 8 threads. Runs 160 to 165
+the flow went back to release 2.2's trees (commit 521a9a9). Release 2.2 stays the chip's view. Every run is on 8 threads. Runs 160 to 165
 start from release 2.2's placement of the top, runs 167, 168 and 170 from run 166's, and each is
 judged by ``signoff run signoff/NAME.toml --only`` with the groups that the text names and its own
 output folder; runs 166 and 169 are ``make signoff`` from clean clones.
@@ -118,7 +118,7 @@ and fast corners, the top's registers at 292.1 and the partitions' at 292.3 ps a
 The first clean build
 =====================
 
-Run 166 was ``make signoff`` from a clean clone of commit ce3f995. Its partition was run 163's and
+Run 166 was ``make signoff`` from a clean clone of commit ccbd523. Its partition was run 163's and
 passed sign-off (27 checks), but its top was placed anew. Runs 163 to 165 had kept release 2.2's
 placement of the top, because the placement stages did not count the partition's views among their
 inputs, and the new views change both the timing of the partitions and their planned clock (167.4
@@ -157,7 +157,7 @@ allows.
 The second clean build
 ======================
 
-Run 169 was ``make signoff`` from a clean clone of commit 8cfbe23. It gave the layouts of runs 163
+Run 169 was ``make signoff`` from a clean clone of commit 6c20abb. It gave the layouts of runs 163
 (partition) and 168 (top), and the partition's SIGNOFF PASS (27 checks; setup +31.8 ps, hold
 +7.0 ps, 35.855 mW against release 2.2's 35.485 mW). The top gave SIGNOFF FAIL: 27 checks passed,
 among them every timing group and the clocks check (setup +33.4 ps, hold +8.3 ps), and two failed.
@@ -186,5 +186,5 @@ SLVT tree's leaf in a bank channel broke the IR limit and the block drew 0.18 mW
 (run 169), and keeping the tree out of the channels missed setup (run 170). The flow keeps release
 2.2's trees, and the block's mean clock arrival stays open in ``signoff/pending`` at release 2.2's
 392.2 ps. The change to the build (the placement stages count the partition's views, commit
-46fee5b) stays. It changes no result: at the final commit the top, rebuilt from global placement
+8771239) stays. It changes no result: at the final commit the top, rebuilt from global placement
 on, gave the same DEF as release 2.2's flow on the same machine.

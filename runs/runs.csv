@@ -158,10 +158,10 @@ run,date,rtl,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,recor
 161,2026-12-26,as 160 with a buffer chain from the root buffer to each partition pin every 60 um,aspp,clock tree: top registers 354.5 ps; pins at 160.6 to 237.3 ps; five SRAMs late; stopped,,,,,,,,160-slvt-trees.rst
 162,2026-12-26,as 159 with named RVT root and trunk and cluster cells in the partition's tree,aspp_branch,views: registers 207.9 ps behind the clock pin at the slow corner (159: 213.2),,,,,,,,160-slvt-trees.rst
 163,2026-12-26,as 162 in SLVT and the top's tree in SLVT on release 2.2's placement,both,partition: registers 150.0 ps behind the pin; sign-off timing setup +31.8 ps hold +7.0 ps; 783 hold buffers; top: tree stage 295.0 ps; sign-off timing setup +15.5 ps hold +8.6 ps,15.5,0,8.6,,,,,160-slvt-trees.rst
-164,2026-12-26,as 163 with an overshooting partition padding buffer taken out (ce3f995),aspp,sign-off timing and clocks pass: setup +21.5 ps hold +8.4 ps; block mean arrival 292.2 227.8 194.3 ps; losses 121.2 121.0 90.5 ps; reached 79.3 61.5 -22.5 ps,21.5,0,8.4,,,46532,,160-slvt-trees.rst
+164,2026-12-26,as 163 with an overshooting partition padding buffer taken out (ccbd523),aspp,sign-off timing and clocks pass: setup +21.5 ps hold +8.4 ps; block mean arrival 292.2 227.8 194.3 ps; losses 121.2 121.0 90.5 ps; reached 79.3 61.5 -22.5 ps,21.5,0,8.4,,,46532,,160-slvt-trees.rst
 165,2026-12-26,as 164 with the top's margin after the tree 127 ps,aspp,sign-off timing: setup +17.2 ps hold +8.5 ps; losses 106.5 121.2 69.5 ps; reached 79.3 49.3 -27.6 ps,17.2,0,8.5,,,46267,,160-slvt-trees.rst
-166,2026-12-26,ce3f995 (clean clone),both,make signoff: SIGNOFF PASS aspp_branch (27 checks); top placed anew; flow setup -95.2 ps after routing once the clock ECO had moved three crossbar registers; stopped in the top's sign-off,-95.2,-200.9,10.1,,,45895,,160-slvt-trees.rst
+166,2026-12-26,ccbd523 (clean clone),both,make signoff: SIGNOFF PASS aspp_branch (27 checks); top placed anew; flow setup -95.2 ps after routing once the clock ECO had moved three crossbar registers; stopped in the top's sign-off,-95.2,-200.9,10.1,,,45895,,160-slvt-trees.rst
 167,2026-12-26,as 166 with release 2.2's RVT tree cells at the top,aspp,clock tree: top registers 404.7 ps; pool SRAM less than half its lead early; stopped,,,,,,,,160-slvt-trees.rst
-168,2026-12-26,as 166 with the clock ECO at 40 ps (8cfbe23),aspp,sign-off timing and clocks pass: setup +33.4 ps hold +8.3 ps; losses 94.3 53.5 80.5 ps; reached 76.3 35.8 -30.3 ps,33.4,0,8.3,,,45778,,160-slvt-trees.rst
-169,2026-12-26,8cfbe23 (clean clone),both,make signoff: SIGNOFF PASS aspp_branch (27 checks; setup +31.8 ps hold +7.0 ps; 35.855 mW); SIGNOFF FAIL aspp (27 checks passed; setup +33.4 ps hold +8.3 ps; ir 1.6536% on VDD at an SLVT BUFx24 clock leaf in a channel between tile banks; power 246.38 mW against the goal of 246.2),33.4,0,8.3,,,45778,,160-slvt-trees.rst
+168,2026-12-26,as 166 with the clock ECO at 40 ps (6c20abb),aspp,sign-off timing and clocks pass: setup +33.4 ps hold +8.3 ps; losses 94.3 53.5 80.5 ps; reached 76.3 35.8 -30.3 ps,33.4,0,8.3,,,45778,,160-slvt-trees.rst
+169,2026-12-26,6c20abb (clean clone),both,make signoff: SIGNOFF PASS aspp_branch (27 checks; setup +31.8 ps hold +7.0 ps; 35.855 mW); SIGNOFF FAIL aspp (27 checks passed; setup +33.4 ps hold +8.3 ps; ir 1.6536% on VDD at an SLVT BUFx24 clock leaf in a channel between tile banks; power 246.38 mW against the goal of 246.2),33.4,0,8.3,,,45778,,160-slvt-trees.rst
 170,2026-12-26,as 168 with the channels between tile banks blocked while the tree is built (not committed),aspp,sign-off timing: setup -13.6 ps (u_pool.means_valid to u_packer.res_tdata[56]); stopped,-13.6,,,,,46394,,160-slvt-trees.rst
