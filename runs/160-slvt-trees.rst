@@ -3,15 +3,15 @@ Runs 160 to 170: SLVT clock trees, not released
 =======================================================
 
 Release 2.2 left the block's mean register clock arrival at 392.2 ps at the slow corner, 2.2 ps
-above the target of release 1.1's 390 ps. These runs keep release 2.2's RTL, constraints,
-floorplans and every repair, and change the cells of both levels' clock trees, one step of the
-top's clock hook and the threshold of the top's clock ECO after routing (commits ccbd523 and
-6c20abb). They brought the block's mean clock arrival to 292.2 ps on release 2.2's placement of the
-top, but clean builds failed the top's IR drop and power goal (run 169) or setup (run 170), and
-the flow went back to release 2.2's trees (commit 521a9a9). Release 2.2 stays the chip's view. Every run is on 8 threads. Runs 160 to 165
-start from release 2.2's placement of the top, runs 167, 168 and 170 from run 166's, and each is
-judged by ``signoff run signoff/NAME.toml --only`` with the groups that the text names and its own
-output folder; runs 166 and 169 are ``make signoff`` from clean clones.
+above the target of release 1.1's 390 ps. These runs keep release 2.2's RTL, constraints, floorplans
+and every repair, and change the cells of both levels' clock trees, one step of the top's clock hook
+and the threshold of the top's clock ECO after routing (commits ccbd523 and 6c20abb). They brought
+the block's mean clock arrival to 292.2 ps on release 2.2's placement of the top, but clean builds
+failed the top's IR drop and power goal (run 169) or setup (run 170), and the flow went back to
+release 2.2's trees (commit 521a9a9). Release 2.2 stays the chip's view. Every run is on 8 threads.
+Runs 160 to 165 start from release 2.2's placement of the top, runs 167, 168 and 170 from run 166's,
+and each is judged by ``signoff run signoff/NAME.toml --only`` with the groups that the text names
+and its own output folder; runs 166 and 169 are ``make signoff`` from clean clones.
 
 What sets the depth
 ===================

@@ -68,8 +68,8 @@ earlier layout), a weakness against a coarser bump plan.
 
 ## After release 2.2
 
-The commits after release 2.2 change no layout: the flow builds release 2.2's layouts again (Status),
-and release 2.2 stays the chip's view.
+At the final commit the flow builds release 2.2's layouts again (Status), and release 2.2 stays the
+chip's view. Since release 2.2:
 
 - The integration notes, this file and the verification manual state the hand-off credit's effect
   on the chip as it is: the control inputs' maximum input delays are smaller and their minimum
@@ -84,7 +84,8 @@ and release 2.2 stays the chip's view.
   sign-off timing and the clocks check passing (run 164). From clean clones the top's tree came out
   differently: one build failed the IR limit (1.65% on VDD at an SLVT leaf in the channel between
   two tile banks) and the power goal (246.38 mW against 246.2) in run 169, and with the tree kept
-  out of those channels setup missed by 13.6 ps (run 170; excerpts in `runs/signoff-run169.txt`). The flow keeps release 2.2's trees, and the clock arrival stays open at 392.2 ps.
+  out of those channels setup missed by 13.6 ps (run 170; excerpts in `runs/signoff-run169.txt`).
+  The flow keeps release 2.2's trees, and the clock arrival stays open at 392.2 ps.
 
 ## Release 2.2
 
